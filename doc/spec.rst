@@ -1,0 +1,289 @@
+Witham-ITE specification
+========================
+
+Witham-ITE keeps the version counters of one DDR5 channel's protected memory in an 8-ary counter tree and answers version fetch and increment requests from the encryption engine. Every counter it returns has been checked against a chain of MACs that ends in on-chip state. It is one flat level, ``witham_ite``, built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. What is seen at the ports is specified in the interface document, and the assumptions about the surrounding chip are in the integration notes.
+
+Tree and nodes
+--------------
+
+A node is 512 bits. Counter *i* (56 bits) sits in bits 56i+55:56i for i = 0 to 7, the MAC in bits 503:448, and bits 511:504 must be zero. A node is named by its 34-bit key {top, domain[9:0], height[2:0], index[19:0]}, and its memory address is {key, 6'b0}, so the whole AXI space of the block is the tree. Height 0 holds the leaves. The parent of (h, i) is (h+1, i>>3), and the node's counter is slot i[2:0] of the parent.
+
+A domain of depth D (1 to 8) has its leaves at height 0 and its subtree root node S at height D-1, index 0. The parent counter of S is the domain root, held in the root store. Request counter index k[22:0] selects leaf (0, k[22:3]) and slot k[2:0], so a request's leaf key comes straight from the request and the hit path never reads the domain entry. A request is in range when k < 8^D.
+
+The top tree authenticates roots that have left the root store. It has top = 1 and domain = 0. Top leaf d>>2 holds domain d's root counter in slot 2(d mod 4) and its packed domain entry in slot 2(d mod 4)+1. Heights 1 and 2 have 32 and 4 nodes, and the four counters of the top root (height 3) stay in flops. Top nodes are cached like domain nodes.
+
+.. table:: Domain entry (bits 63:56 unused and zero)
+
+   ======= ============ =============================================
+   Bits    Field        Meaning
+   ======= ============ =============================================
+   0       live         domain created since the last core reset
+   1       written      a node of the domain has been written back
+   7:2     key          key ID used for the domain's pads
+   11:8    depth        1 to 8
+   27:12   generation   advanced by every CREATE, never wraps
+   55:28   zero
+   ======= ============ =============================================
+
+A node whose parent counter is zero has never been written back. The walker installs it as eight zero counters without a memory read and does not check its MAC. So a new domain needs no memory initialisation, and after a core reset every domain reads as empty.
+
+MAC and pads
+~~~~~~~~~~~~
+
+The hash works in GF(2^64) modulo x^64 + x^4 + x^3 + x + 1, where bit j of a word is the coefficient of x^j. Starting from acc = 0, each counter in turn is folded in as acc = (acc XOR c_i) * H for i = 0 to 7, with c_i zero-extended. The MAC is (acc XOR pad)[55:0]. Note that every counter, c7 included, is multiplied by H at least once, so flipping the same bit of c7 and of the stored MAC no longer verifies. A node verifies when its stored MAC equals the computed one and bits 511:504 are zero.
+
+.. table:: Nonce block sent with each pad request
+
+   ========== =================== ============================================
+   Bits       Field               Value
+   ========== =================== ============================================
+   127        top
+   126:117    domain
+   116:114    height
+   113:94     index
+   93:38      parent counter      56 bits
+   37:22      generation          0 for top nodes
+   21:0       zero
+   ========== =================== ============================================
+
+Domain nodes use the domain entry's key ID and top nodes use key ID 0. The hash subkey H is the pad of the all-ones nonce under key ID 0. It is requested after a core reset once aes_pad_valid has been low for 32 consecutive cycles, because pads asked for before the reset may still arrive. Pads arriving before that are accepted and dropped.
+
+Units
+-----
+
+.. table:: Units and first cell estimates (estimates, before synthesis)
+
+   ============ ============================================================= ===========
+   Unit         Work                                                           Cells
+   ============ ============================================================= ===========
+   Front end    request decode, range and hazard checks, response arbiter     3,000
+   Root store   128-entry domain CAM in flops, spill and fill, top root        6,000
+   Node cache   tag compare, line state flops, way and counter select          10,000
+   Walker       eight walks, walk CAM, request queue                           4,000
+   MAC lane     two-stage 64x64 carry-less multiplier, reduction, line buffer  9,000 each
+   Pad link     pad request queue, in-order matching, hash subkey              1,500
+   Memory port  AXI master, write-address table, reissue, FIFO control         5,000
+   ============ ============================================================= ===========
+
+With MAC_LANES = 2 the estimate is about 47,500 cells. One lane hashes a node every 8 cycles (two nodes interleaved over a two-stage multiplier, latency about 18 cycles), so two lanes verify a node every 4 cycles. MAC_LANES is set after first synthesis from the expected placed count, which includes the hold buffers derived under Budgets.
+
+Node cache
+----------
+
+The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. Valid, pending, dirty, pinned, PLRU, child count and owning walk are flops, so a reset clears them at once.
+
+Set function
+~~~~~~~~~~~~
+
+The set of a node is index[5:0] XOR G[height] XOR DH(top, domain), where DH = domain[5:0] XOR {domain[9:6], 2'b00} XOR {top, 5'b0}. DH is the same for every node of a path, so it moves no collision within a path but spreads the 1,024 subtree roots over the sets. G was found by an exhaustive check over all 2^20 leaf indices of a depth-8 domain.
+
+.. table:: Height constants G
+
+   ====== === === === === === === === ===
+   Height 0   1   2   3   4   5   6   7
+   ====== === === === === === === === ===
+   G      0   17  8   32  4   11  57  60
+   ====== === === === === === === === ===
+
+With this table no path puts more than four nodes in one set, and paths of domains up to depth 6 put at most three. Four cannot be avoided with any XOR table at depth 7 or 8, because heights 0, 2, 4 and 6 read disjoint index bits, so some leaf always lines up all four. A table with h at height h fails. Leaf 274,759 then puts heights 0, 2, 4, 6 and 7 in one set and can never be cached. ``model/set_hash.py`` repeats the check, prints the worst set per depth and the table as a Verilog localparam, and fails above four.
+
+.. table:: Most path nodes in one set, per domain depth
+
+   ====== === === === === === === === ===
+   Depth  1   2   3   4   5   6   7   8
+   ====== === === === === === === === ===
+   Most   1   1   2   2   3   3   4   4
+   ====== === === === === === === === ===
+
+Inclusion and victims
+~~~~~~~~~~~~~~~~~~~~~
+
+The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU.
+
+When a set has no such line, the walker evicts the cached descendants of the least recently used unpinned valid line, lowest first, writing back the dirty ones, and then the line itself. Without this rule a request can hang. For example, once a deep domain's path holds a set through its subtree root, a walk of another domain whose root node maps to the same set never finds a way, since nothing else evicts the leaf below. If descendants are themselves pending, the walk gives back its reservations and waits in the request queue.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+Cycle numbers count from the request handshake edge.
+
+.. table:: Hit pipeline
+
+   ===== ===== ==================================================================
+   Cycle Stage Work
+   ===== ===== ==================================================================
+   1     LK    decode, set to the four tag macros, walk CAM
+   2     TG    tag read, compare of four ways with valid, way hit registered
+   3     DA    the hit way's two data macros read
+   4     SE    8:1 counter select and 4:1 way select registered, INC adds one
+   5     RS    rsp_data registered, rsp_valid high, INC writes its line
+   ===== ===== ==================================================================
+
+An undisturbed hit answers 5 cycles after its handshake, and every hit answers within 7 while rsp_ready is high. The pipeline never stalls a lookup. Instead, every other user of the macros takes an LK slot in which no request was accepted:
+
+1. After accepting an INC, req_ready is held low for two cycles. The second empty slot keeps the INC's write in cycle 5 away from any DA read of the same way. The first one means that no younger lookup reads a line while an older INC to it is in SE or RS, so no forwarding path is needed.
+2. A fill write, a tag reservation and a replay each take a slot by holding req_ready low in the cycle before, so an accepted request never waits for LK. A lane reads its line in any cycle in which that way's macros are neither read at DA nor written, and takes a slot in the same way only when none comes. Lookups therefore have priority over lane reads.
+3. A lookup that misses, or hits a pending way, joins the wait list of the walk that owns the node, in arrival order. The walk CAM compares with the walks that exist and with the lookup one stage ahead, so two requests to one node never start two walks. Otherwise the lookup takes a free walk, or waits in the request queue. A lookup whose leaf already has a request in the queue also goes to the queue, behind it.
+4. A node stays pending until its wait list has replayed through LK in order, and newer requests to it join the end of the list.
+
+Without rule 1, and with a lookup slipping one cycle at DA whenever it meets a write to its way, INCs to one line at edges 0, 2 and 3 and a FETCH at edge 4 hold the FETCH back three cycles, so it answers in its eighth cycle. Five such requests reach nine.
+
+Walker and memory traffic
+-------------------------
+
+A walk first makes its domain root live in the root store, through the top tree if the root has spilled. It then probes its path bottom-up in the tags until a hit or the root, reserves a way for every missing node and issues all its reads at once. The two read beats go straight into the reserved way's low and high macros. A probe that meets a node pending under another walk waits on that walk and takes its result.
+
+A node's pad is requested as soon as its parent counter is known, taken as read from memory when the parent arrives in the same walk, so the levels of one walk hash in parallel. Valid is set from the top down, each node once its own MAC and its parent have passed. A MAC mismatch drops the walk's lines and answers every waiting request with INTEGRITY. A read error answers them with BUS.
+
+A victim's write enters the memory port's write-address table when it is chosen, before any read of that key can be issued, and a read whose key matches a write not yet acknowledged waits for the B response. All writes use one AXI write ID, so they complete in issue order. Two writes of one key can therefore be in flight at once (a subtree root sealed by a re-parent and then evicted), and memory ends with the later one.
+
+REPARENT
+~~~~~~~~
+
+REPARENT(d, r) runs in this order:
+
+1. S is fetched by an ordinary walk if it is not cached, and pinned.
+2. New requests of d are held in the request queue. Walks of d drain and replay their wait lists.
+3. r is compared with d's current root. If it is not higher, the request is answered REFUSED and S is unpinned. The comparison is made here and not at acceptance, because an eviction of S before it was pinned increments the root.
+4. The pending re-parent register takes {1, d}.
+5. d's dirty nodes are written back, S is re-MACed under r and written back.
+6. The root store write commits root = r, clears the register and unpins S. The held requests are released.
+
+The register is loaded only after d's walks have drained, so revision B0's forced miss never meets a replay.
+
+Throughput
+~~~~~~~~~~
+
+A walk of four missing nodes takes about 33 + L + 8 core cycles, where L is the memory round trip. At the testbench's latency (L about 50 cycles) that is about 91 cycles. To verify a node every 4 cycles we need about 91 / 4 = 23 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (33 + L) / 8 = 10.4 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only.
+
+Clocks, resets and modes
+------------------------
+
+core_clk runs at 1.0 GHz and mem_clk at 800 MHz, asynchronous to each other. Data crosses only through the eight two-clock 64x64 macros, with Gray-coded pointers through ``witham_sync``. Each reset is active low, asserted asynchronously and released through ``witham_reset_sync``. Every other flop uses a synchronous reset, because ASAP7's scan flops have none.
+
+A core reset alone clears the engine: cache, root store, top root and H. The memory side finishes every burst already started, discards read data and zeroes its pointer halves. req_ready stays low until the core side has seen that and H is loaded.
+
+A memory reset alone loses nothing. The crossing pointers are held until the core side has frozen its copies and acknowledged. The memory side then restarts its write-data read pointer from the frozen retire pointer and reissues every unacknowledged write. The core reissues reads without a response and refills part-filled lines. Hits go on being served.
+
+.. table:: Minimum reset lengths
+
+   ========== ================================================
+   Reset      Minimum low time
+   ========== ================================================
+   core_rst_n 16 core_clk cycles and 16 mem_clk cycles (20 ns)
+   mem_rst_n  16 mem_clk cycles and 16 core_clk cycles (20 ns)
+   ========== ================================================
+
+In the func mode scan_en and test_mode are 0. In the shift mode both are 1 and both clocks run at 10 ns. Sixteen scan chains (14 on core_clk, 2 on mem_clk) never mix clocks and leave out the synchronisers.
+
+Floorplan
+---------
+
+The core area is (cell area + 15,600 um2 of macros) / 0.52 at 3:2. With 47,500 cells at about 0.13 um2 each (a 7.5-track flop is 0.29 um2, a NAND2 0.06 um2), the cells take about 6,200 um2. The core is then (6,200 + 15,600) / 0.52 = 41,900 um2, or about 250 x 167 um. These are estimates, and the flow reports the actual figures.
+
+The keep-out is 10 x 10 um, centred at x = 100 um and y = 91.9 um, so it spans x 95 to 105 and y 86.9 to 96.9. It is a hard placement blockage with routing obstructions on M1 to M4, and the M1/M2 rails are cut there.
+
+.. table:: Macros
+
+   ================= ===== ================ ============================================
+   Macro             Count Size (um)        Use
+   ================= ===== ================ ============================================
+   fakeram7_64x256   8     33.25 x 46.80    node data, way w low or high half
+   fakeram7_64x28    4     14.63 x 6.00     node tags, one per way
+   fakeram7_128x64   2     16.72 x 21.60    root counters, domain entries
+   fakeregfile_32x46 2     6.08 x 16.80     request queue, walk state
+   fakeregfile_64x64 8     8.36 x 28.00     read-data and write-data FIFOs
+   ================= ===== ================ ============================================
+
+The data macros sit in two rows of four, low halves in the lower row and high halves in the upper one. Within a row ways 0 and 1 face each other across one pin channel (the left macro flipped), and ways 2 and 3 across another. Macros stay in R0 or MY so their M4 pins are reached along M4. The four macros of a row take 133 um of the 165 um centre, which leaves about 16 um for each pin channel.
+
+.. table:: Regions
+
+   ============ ===================== =========================================================
+   Region       Extent                Contents
+   ============ ===================== =========================================================
+   South strip  y 0 to 37              eight 64x64 macros in facing pairs, AXI registers, mem_clk logic
+   Lower row    y 37.2 to 84.0         four low-half data macros
+   Row gap      y 84 to 100            keep-out, four tag macros, hit logic, 25 x 12 um B0 region
+   Upper row    y 100.0 to 146.8       four high-half data macros
+   North strip  y 146.8 to 167         front end, request and response registers
+   West strip   x 0 to 40              MAC lanes and pad link
+   East strip   x 205 to 250           walker and its macros, root store
+   ============ ===================== =========================================================
+
+The B0 region is held at 50% placement density beside the hit registers.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1/M2 rails, M5/M6 straps and an M8/M9 mesh whose M9 straps are the supply pins. Signals use M2 to M7. For the drop analysis, sources along the M9 straps under 16 um pads on a 50 um grid per rail stand in for the bumps.
+
+The macros draw 37 mW (8 x 3 mW for the data macros, 10 x 1 mW for the 64x64 and 128x64, 6 x 0.5 mW for the 64x28 and 32x46) and the cells an estimated 40 mW more. Over 0.042 mm2 that is 1.8 W/mm2 on average and up to 3 W/mm2 over the lanes. A kit measurement of 1.3% at 1.6 W/mm2 with such pads scales to 1.5% on average and 2.4% over the lanes, against the specification's 3% per rail (19 mV at 0.63 V). The mesh is densest over the west strip. These figures are estimates until the flow's IR check runs.
+
+Budgets
+-------
+
+.. table:: Path budgets at SS (ps)
+
+   ===================== ========================================================================== =====
+   Path                  Parts                                                                      Total
+   ===================== ========================================================================== =====
+   Tag path              macro 240, compare 100, wire 50, setup 35, uncertainty 30, skew 30         485
+   Data select           macro 240, wire 80, select 150, setup 35, uncertainty 30                   535
+   Domain CAM            launch 90, fan-out 70, compare 60, encode 100, wire 80, setup 35, unc. 30  465
+   Multiplier stage      launch 90, fan-out 50, five XOR levels 200, wire 100, setup 35, unc. 30    505
+   Port paths            1,000 less 400 less setup and uncertainty (core), 1,250 less 600 (memory)  535
+   ===================== ========================================================================== =====
+
+The tag path keeps at least 80 ps of its 515 ps slack for the B0 domain compare. Macro timing views are typical only, so macro paths carry a 10% derate and figures resting on them are estimates. Placed timing counts as converged when WNS at SS is within 50 ps. Clock insertion stays under 300 ps on core_clk and SLVT under 28% of cells.
+
+Every macro input needs 50 ps of hold plus 10 ps of uncertainty, about 22 ps more than a flop's launch gives at FF. At about 11 ps per BUFx2 at FF that is two hold buffers on each of the 3,142 driven macro inputs (2,112 on the data macros, 144 on the tags, 146 on the root store, 116 on the walker's register files and 624 on the FIFOs), so 6,300 cells at least and up to 16,000 with wire and skew spread. To avoid them, the macro clock pins are hung on the register tree about 40 ps ahead of the flops that launch into them. The hold margin then rises by 40 ps while the flop-to-macro paths, which have setup to spare, lose 40 ps.
+
+Revision B0
+-----------
+
+B0 adds the compare of each way's tag domain with the pending re-parent register to the hit term of request lookups. Walk probes and write-backs keep A0's hit term. It is about 60 gates and two flops, placed in the B0 region, and is applied as a scripted change on A0's routed database.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol before the RTL: ``model/protocol.m`` on messages and ``model/pipeline.m`` on the lookup pipeline cycle by cycle. ``make model`` runs both and the set-function check (outside CI). ``make -C model model-cases`` switches off each adopted rule in turn and expects the case it closes to come back.
+
+The message model has domain A of depth 2 (S over leaves L0 and L1) and domain B of depth 1. S and B's node share a set, L0 and L1 share another, and each set has one way. Two walks, two outstanding requests, two INCs and one REPARENT are allowed. A message that a state does not expect (read data for a line that is not waiting, a third write of a node in flight, a second read of a node) is an error. It checks inclusion, ownership of pending ways, one walk per node, every response against a reference counter, the MAC check of every fill against the current parent counter, and that every request is answered and every re-parent commits.
+
+The pipeline model has two sets of two ways with keys 1 and 2 in set 0 and key 3 in set 1, three walks, two outstanding requests and two INCs, with the stages, tags, data macros, walk states, wait lists and the LK slot rules above. Read data, MAC results and idle-cycle lane reads arrive after arbitrary delays, one walk event per edge. It checks the 7-cycle bound, one way per key in a set, ownership of pending ways, every response value and that every request is answered.
+
+.. table:: Model runs (2 threads)
+
+   ======== ========== ======== ======
+   Model    States     Rules    Time
+   ======== ========== ======== ======
+   protocol 734,773    2.77 M   26 s
+   pipeline 523,800    2.17 M   58 s
+   ======== ========== ======== ======
+
+What the models found, each now a testbench case:
+
+.. table:: Counterexamples
+
+   ========================= ======================================================================================= ===================================
+   Rule switched off         Case                                                                                    Outcome without the rule
+   ========================= ======================================================================================= ===================================
+   read after write          INC L0, then a fetch of B's node evicts S and L0 dirty, and S is read back before its B  stale S fails its MAC
+   descendant eviction       after A's path is cached, a FETCH of B's node finds only S in its set, with L0 below it  request never answered
+   queue compare             INC L1 waits in the queue for a way, then a FETCH of L1 takes a new walk and overtakes    FETCH returns the old value
+   register after drain      REPARENT pins S while a walk of A still holds a FETCH, and B0 forces its replay to miss  deadlock
+   late root check           REPARENT(r = root + 1) is accepted, then S is evicted dirty and the root reaches r         swap would not raise the root
+   ahead compare             FETCH k and FETCH k on consecutive edges to a missing leaf                              two walks for one node
+   INC hold                  INC, idle, INC, INC, FETCH to one line                                                  FETCH answers in its eighth cycle
+   ========================= ======================================================================================= ===================================
+
+We had to decide these points, and the text above now states them:
+
+* Forwarding from SE or RS is never used once an INC holds req_ready low for two cycles. The pipeline model passes with it removed, so the node cache has none.
+* A request whose leaf already waits in the request queue joins the queue behind it, and a walk that gives up puts its requests back at the front.
+* The REPARENT root comparison is made when the register would load, after S is pinned and d's walks have drained.
+* Two writes of one key may be in flight. One AXI write ID keeps them in order.
+* When a set has no victim, the descendants of one line are evicted, lowest first.
+
+The models leave out the top tree and root spills, the INTEGRITY and BUS paths, CREATE and KEY, both resets, pads and lane timing beyond an arbitrary delay, more than one counter per leaf, PLRU (victims are chosen freely) and the request queue in the pipeline model. Response backpressure is not modelled, since the bound holds only while rsp_ready is high. Both models run at the smallest size at which requests meet on one line, one set and one way. The pipeline model with three outstanding requests did not finish in 10 minutes.

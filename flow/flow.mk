@@ -1,0 +1,87 @@
+# Flow for witham_ite: ORFS synthesis, then the project's own OpenROAD stages.
+# A stage is redone when the hash of its inputs and settings changes, never on file dates.
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= $(or $(NUM_THREADS),8)
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+BUILD_DIR ?= build/witham_ite
+KEY_DIR = $(BUILD_DIR)/keys
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES = constraints/witham_ite.sdc constraints/witham_ite.func.sdc constraints/witham_ite.shift.sdc
+
+# Stage keys
+content_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
+
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/config.mk,$(SYNTH_DONT_USE))
+FLOORPLAN_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(SYNTH_KEY))
+PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),$(FLOORPLAN_KEY))
+
+SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
+FLOORPLAN_STAMP = $(KEY_DIR)/floorplan.$(FLOORPLAN_KEY)
+PLACE_STAMP = $(KEY_DIR)/place.$(PLACE_KEY)
+
+ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/witham_ite/base
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
+TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
+
+.PHONY: synth floorplan place pictures
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+
+$(BUILD_DIR)/1_synth.v: $(SYNTH_STAMP)
+$(BUILD_DIR)/2_floorplan.odb: $(FLOORPLAN_STAMP)
+$(BUILD_DIR)/3_place.odb: $(PLACE_STAMP)
+
+ifeq ($(wildcard $(BUILD_DIR)/1_synth.v),)
+$(shell rm -f $(SYNTH_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/2_floorplan.odb),)
+$(shell rm -f $(FLOORPLAN_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/3_place.odb),)
+$(shell rm -f $(PLACE_STAMP))
+endif
+
+$(SYNTH_STAMP):
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/synth.* $(BUILD_DIR)/1_synth.v
+	$(ORFS_MAKE) clean_synth >/dev/null
+	$(TIMED) -o $(BUILD_DIR)/logs/1_synth.time $(ORFS_MAKE) do-yosys-canonicalize do-yosys > $(BUILD_DIR)/logs/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+	cp $(ORFS_WORK)/reports/asap7/witham_ite/base/synth_stat.txt $(BUILD_DIR)/synth_stat.txt
+	touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/floorplan.* $(BUILD_DIR)/2_floorplan.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/2_1_floorplan.time $(RUN_STAGE) flow/scripts/floorplan.tcl > $(BUILD_DIR)/logs/2_1_floorplan.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/2_2_scan_swap.time $(RUN_STAGE) flow/scripts/scan_swap.tcl > $(BUILD_DIR)/logs/2_2_scan_swap.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/2_3_pdn.time $(RUN_STAGE) flow/scripts/pdn.tcl > $(BUILD_DIR)/logs/2_3_pdn.log 2>&1
+	touch $@
+
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/place.* $(BUILD_DIR)/3_place.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/3_place.time $(RUN_STAGE) flow/scripts/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+	touch $@
+
+# Pictures of the floorplan and the placement
+pictures: $(PLACE_STAMP)
+	for stage in 2_floorplan 3_place; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD_DIR)/$$stage.odb PICTURE_DIR=$(BUILD_DIR)/pictures \
+			$(RUN_STAGE) flow/scripts/save_pictures.tcl > $(BUILD_DIR)/logs/pictures_$$stage.log 2>&1 || exit 1; \
+	done

@@ -1,0 +1,663 @@
+// Four-way node cache with its hit pipeline (TG, DA, SE, RS after the LK register).
+// Tags and data sit in macros, line state in flops, so a reset clears the cache at once.
+// Every token from LK flows down the same stages: lookups read the hit way's line, increments
+// write it back from RS, and walker tokens probe, reserve or read tags.
+// Each way's data pair has one port, shared by lookups, RS writes and the auxiliary port.
+module witham_node_cache (
+    input  wire         clk,
+    input  wire         rst,
+
+    // token in LK
+    input  wire         lk_valid,
+    input  wire [2:0]   lk_kind,
+    input  wire         lk_increment,
+    input  wire         lk_queued,
+    input  wire [5:0]   lk_tag,
+    input  wire         lk_top,
+    input  wire [9:0]   lk_domain,
+    input  wire [2:0]   lk_height,
+    input  wire [19:0]  lk_index,
+    input  wire [2:0]   lk_slot,
+    input  wire [1:0]   lk_status,
+    input  wire [55:0]  lk_value,
+
+    // stage occupancy
+    output wire [3:0]   stage_respond,
+    output wire [1:0]   stage_lookup,
+
+    // token in TG
+    output wire         tg_lookup,
+    output wire         tg_top,
+    output wire [9:0]   tg_domain,
+    output wire [2:0]   tg_height,
+    output wire [19:0]  tg_index,
+
+    // token in DA
+    output wire         da_lookup,
+    output wire         da_served,
+    output wire         da_increment,
+    output wire         da_queued,
+    output wire [5:0]   da_tag,
+    output wire [9:0]   da_domain,
+    output wire [19:0]  da_index,
+    output wire [2:0]   da_slot,
+    output wire         da_scan,
+    output wire [111:0] da_scan_tags,
+
+    // token leaving RS
+    output wire         rs_response_valid,
+    output wire [63:0]  rs_response_data,
+    output wire         rs_result_valid,
+    output wire         rs_result_hit,
+    output wire         rs_result_pending,
+    output wire [1:0]   rs_result_way,
+    output wire [55:0]  rs_result_counter,
+
+    // line state operations
+    input  wire         state_valid,
+    input  wire [2:0]   state_op,
+    input  wire [1:0]   state_way,
+    input  wire [5:0]   state_set,
+    input  wire         install_valid,
+    input  wire [1:0]   install_way,
+    input  wire [5:0]   install_set,
+    input  wire         install_keep_pending,
+
+    // line state of one set
+    input  wire [5:0]   query_set,
+    output wire [3:0]   query_valid,
+    output wire [3:0]   query_pending,
+    output wire [3:0]   query_dirty,
+    output wire [3:0]   query_childless,
+    output wire [2:0]   query_order,
+
+    // auxiliary data port
+    input  wire         aux_request,
+    input  wire         aux_write,
+    input  wire [1:0]   aux_way,
+    input  wire [5:0]   aux_set,
+    input  wire         aux_low,
+    input  wire         aux_high,
+    input  wire [255:0] aux_write_data,
+    output wire         aux_grant,
+    output wire [511:0] aux_read_line
+);
+
+    localparam KIND_REQUEST   = 3'd0;
+    localparam KIND_REPLAY    = 3'd1;
+    localparam KIND_RESPONSE  = 3'd2;
+    localparam KIND_PROBE     = 3'd3;
+    localparam KIND_INCREMENT = 3'd4;
+    localparam KIND_RESERVE   = 3'd5;
+    localparam KIND_SCAN      = 3'd7;
+
+    localparam OP_INVALIDATE = 3'd0;
+    localparam OP_RELEASE    = 3'd1;
+    localparam OP_CLEAN      = 3'd2;
+    localparam OP_PARENT     = 3'd3;
+    localparam OP_TOUCH      = 3'd5;
+
+    localparam STATUS_OK      = 2'd0;
+    localparam STATUS_REFUSED = 2'd2;
+
+    genvar w;
+    genvar l;
+    genvar s;
+
+    // line state
+    wire [255:0]  line_valid;
+    wire [255:0]  line_pending;
+    wire [255:0]  line_dirty;
+    wire [255:0]  line_parent;
+    wire [191:0]  set_order;
+
+    // LK: set and tag address
+    wire [5:0]  lk_set;
+    wire [27:0] lk_line_tag;
+    wire        lk_reads_tags;
+
+    witham_node_cache_set u_lookup_set (
+        .top       (lk_top),
+        .domain    (lk_domain),
+        .height    (lk_height),
+        .index_low (lk_index[5:0]),
+        .set       (lk_set)
+    );
+
+    assign lk_line_tag = {lk_top, lk_domain, lk_height, lk_index[19:6]};
+    assign lk_reads_tags = lk_valid && lk_kind != KIND_RESPONSE && lk_kind != KIND_RESERVE;
+
+    wire [27:0] tag_read [0:3];
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : tag_way
+            wire reserve_here;
+
+            assign reserve_here = lk_valid && lk_kind == KIND_RESERVE && lk_value[1:0] == w;
+
+            witham_sram_64x28 u_tags (
+                .clk        (clk),
+                .enable     (lk_reads_tags || reserve_here),
+                .write      (reserve_here),
+                .address    (lk_set),
+                .write_data (lk_line_tag),
+                .read_data  (tag_read[w])
+            );
+        end
+    endgenerate
+
+    // TG registers
+    reg         tg_valid;
+    reg  [2:0]  tg_kind;
+    reg         tg_increment;
+    reg         tg_queued;
+    reg  [5:0]  tg_tag;
+    reg         tg_top_q;
+    reg  [9:0]  tg_domain_q;
+    reg  [2:0]  tg_height_q;
+    reg  [19:0] tg_index_q;
+    reg  [2:0]  tg_slot;
+    reg  [1:0]  tg_status;
+    reg  [55:0] tg_value;
+    reg  [5:0]  tg_set;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tg_valid <= 1'b0;
+        end else begin
+            tg_valid <= lk_valid && lk_kind != KIND_RESERVE;
+        end
+        tg_kind <= lk_kind;
+        tg_increment <= lk_increment;
+        tg_queued <= lk_queued;
+        tg_tag <= lk_tag;
+        tg_top_q <= lk_top;
+        tg_domain_q <= lk_domain;
+        tg_height_q <= lk_height;
+        tg_index_q <= lk_index;
+        tg_slot <= lk_slot;
+        tg_status <= lk_status;
+        tg_value <= lk_value;
+        tg_set <= lk_set;
+    end
+
+    assign tg_lookup = tg_valid && (tg_kind == KIND_REQUEST || tg_kind == KIND_REPLAY);
+    assign tg_top = tg_top_q;
+    assign tg_domain = tg_domain_q;
+    assign tg_height = tg_height_q;
+    assign tg_index = tg_index_q;
+
+    // TG: four-way tag compare, registered as the way hit
+    wire [27:0] tg_line_tag;
+    wire        tg_compares;
+
+    assign tg_line_tag = {tg_top_q, tg_domain_q, tg_height_q, tg_index_q[19:6]};
+    assign tg_compares = tg_valid && tg_kind != KIND_RESPONSE && tg_kind != KIND_SCAN;
+
+    wire present_way0 = line_valid[0 * 64 + tg_set] | line_pending[0 * 64 + tg_set];
+    wire present_way1 = line_valid[1 * 64 + tg_set] | line_pending[1 * 64 + tg_set];
+    wire present_way2 = line_valid[2 * 64 + tg_set] | line_pending[2 * 64 + tg_set];
+    wire present_way3 = line_valid[3 * 64 + tg_set] | line_pending[3 * 64 + tg_set];
+
+    // Hit term of each way; nothing may follow the compare before the way-hit flop
+    wire hit_term_way0 = tag_read[0] == tg_line_tag && present_way0;
+    wire hit_term_way1 = tag_read[1] == tg_line_tag && present_way1;
+    wire hit_term_way2 = tag_read[2] == tg_line_tag && present_way2;
+    wire hit_term_way3 = tag_read[3] == tg_line_tag && present_way3;
+
+    // DA registers
+    reg         da_valid;
+    reg  [2:0]  da_kind;
+    reg         da_increment_q;
+    reg         da_queued_q;
+    reg  [5:0]  da_tag_q;
+    reg         da_top;
+    reg  [9:0]  da_domain_q;
+    reg  [2:0]  da_height;
+    reg  [19:0] da_index_q;
+    reg  [2:0]  da_slot_q;
+    reg  [1:0]  da_status;
+    reg  [55:0] da_value;
+    reg  [5:0]  da_set;
+    reg  [3:0]  da_way_hit;
+    reg  [111:0] da_tags;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            da_valid <= 1'b0;
+            da_way_hit <= 4'b0000;
+        end else begin
+            da_valid <= tg_valid;
+            da_way_hit <= {hit_term_way3, hit_term_way2, hit_term_way1, hit_term_way0} & {4{tg_compares}};
+        end
+        da_kind <= tg_kind;
+        da_increment_q <= tg_increment;
+        da_queued_q <= tg_queued;
+        da_tag_q <= tg_tag;
+        da_top <= tg_top_q;
+        da_domain_q <= tg_domain_q;
+        da_height <= tg_height_q;
+        da_index_q <= tg_index_q;
+        da_slot_q <= tg_slot;
+        da_status <= tg_status;
+        da_value <= tg_value;
+        da_set <= tg_set;
+        if (tg_valid && tg_kind == KIND_SCAN) begin
+            da_tags <= {tag_read[3], tag_read[2], tag_read[1], tag_read[0]};
+        end
+    end
+
+    // DA: line state of the hit way, then the data read
+    wire [1:0] da_way;
+    wire       da_tag_hit;
+    wire [7:0] da_line;
+    wire       da_hit_valid;
+    wire       da_hit_pending;
+    wire       da_is_lookup;
+    wire       da_is_internal;
+    wire       da_read;
+
+    assign da_way = {da_way_hit[3] | da_way_hit[2], da_way_hit[3] | da_way_hit[1]};
+    assign da_tag_hit = |da_way_hit;
+    assign da_line = {da_way, da_set};
+    assign da_hit_valid = line_valid[da_line];
+    assign da_hit_pending = line_pending[da_line];
+    assign da_is_lookup = da_valid && (da_kind == KIND_REQUEST || da_kind == KIND_REPLAY);
+    assign da_is_internal = da_valid && (da_kind == KIND_PROBE || da_kind == KIND_INCREMENT);
+
+    // A replay reads its own line while the walk still holds it pending
+    assign da_served = da_is_lookup && da_tag_hit && da_hit_valid && (!da_hit_pending || da_kind == KIND_REPLAY);
+    assign da_read = da_served || (da_is_internal && da_tag_hit && da_hit_valid && !da_hit_pending);
+
+    assign da_lookup = da_is_lookup;
+    assign da_increment = da_increment_q;
+    assign da_queued = da_queued_q;
+    assign da_tag = da_tag_q;
+    assign da_domain = da_domain_q;
+    assign da_index = da_index_q;
+    assign da_slot = da_slot_q;
+    assign da_scan = da_valid && da_kind == KIND_SCAN;
+    assign da_scan_tags = da_tags;
+
+    // SE registers
+    reg         se_valid;
+    reg  [2:0]  se_kind;
+    reg         se_increment;
+    reg  [5:0]  se_tag;
+    reg  [2:0]  se_slot;
+    reg  [1:0]  se_status;
+    reg  [55:0] se_value;
+    reg  [5:0]  se_set;
+    reg  [1:0]  se_way;
+    reg         se_hit;
+    reg         se_pending;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            se_valid <= 1'b0;
+            se_hit <= 1'b0;
+        end else begin
+            se_valid <= da_valid && da_kind != KIND_SCAN;
+            se_hit <= da_read;
+        end
+        se_kind <= da_kind;
+        se_increment <= da_increment_q;
+        se_tag <= da_tag_q;
+        se_slot <= da_slot_q;
+        se_status <= da_status;
+        se_value <= da_value;
+        se_set <= da_set;
+        se_way <= da_way;
+        se_pending <= da_tag_hit && da_hit_pending;
+    end
+
+    // data macros
+    wire [255:0] data_low_read  [0:3];
+    wire [255:0] data_high_read [0:3];
+
+    // SE: way select, then counter select
+    wire [511:0] se_line;
+    wire [55:0]  se_counter;
+    wire         se_increments;
+    wire [1:0]   line_way;
+    wire [511:0] line_read;
+
+    // An increment in RS leaves SE empty, as LK took nothing in the two cycles after it,
+    // so SE and the RS write share one way select.
+    assign line_way = rs_increments ? rs_way : se_way;
+    assign line_read = line_way[1] ? (line_way[0] ? {data_high_read[3], data_low_read[3]} : {data_high_read[2], data_low_read[2]})
+                                   : (line_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
+    assign se_line = line_read;
+    assign se_counter = se_line[56 * se_slot +: 56];
+    assign se_increments = se_valid && se_hit
+                           && (((se_kind == KIND_REQUEST || se_kind == KIND_REPLAY) && se_increment)
+                               || se_kind == KIND_INCREMENT);
+
+    // RS registers
+    reg         rs_valid;
+    reg  [2:0]  rs_kind;
+    reg         rs_increment;
+    reg  [5:0]  rs_tag;
+    reg  [2:0]  rs_slot;
+    reg  [1:0]  rs_status;
+    reg  [55:0] rs_value;
+    reg  [5:0]  rs_set;
+    reg  [1:0]  rs_way;
+    reg         rs_hit;
+    reg         rs_pending;
+    reg  [55:0] rs_counter;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rs_valid <= 1'b0;
+            rs_hit <= 1'b0;
+        end else begin
+            rs_valid <= se_valid;
+            rs_hit <= se_hit;
+        end
+        rs_kind <= se_kind;
+        rs_increment <= se_increment;
+        rs_tag <= se_tag;
+        rs_slot <= se_slot;
+        rs_status <= se_status;
+        rs_value <= se_value;
+        rs_set <= se_set;
+        rs_way <= se_way;
+        rs_pending <= se_pending;
+        rs_counter <= se_counter;
+    end
+
+    // RS: increment, write back, response
+    wire [55:0]  rs_counter_next;
+    wire         rs_counter_full;
+    wire         rs_is_lookup;
+    wire         rs_increments;
+    wire         rs_writes;
+    wire [511:0] rs_line;
+    wire [511:0] rs_line_next;
+    wire         rs_write_low;
+    wire         rs_write_high;
+
+    // An internal increment with its flag set writes the token's value instead.
+    wire rs_sets;
+
+    assign rs_sets = rs_kind == KIND_INCREMENT && rs_increment;
+    assign rs_counter_next = rs_sets ? rs_value : rs_counter + 56'd1;
+    assign rs_counter_full = &rs_counter;
+    assign rs_is_lookup = rs_kind == KIND_REQUEST || rs_kind == KIND_REPLAY;
+    assign rs_increments = rs_valid && rs_hit && ((rs_is_lookup && rs_increment) || rs_kind == KIND_INCREMENT);
+    assign rs_writes = rs_increments && (!rs_counter_full || rs_sets);
+
+    // The line read in DA is still at the macro outputs, since nothing reads this way in SE.
+    assign rs_line = line_read;
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : slot_merge
+            assign rs_line_next[56 * s +: 56] = rs_slot == s ? rs_counter_next : rs_line[56 * s +: 56];
+        end
+    endgenerate
+
+    assign rs_line_next[511:448] = rs_line[511:448];
+    assign rs_write_low = rs_writes && rs_slot <= 3'd4;
+    assign rs_write_high = rs_writes && rs_slot >= 3'd4;
+
+    reg  [1:0]  response_status;
+    reg  [55:0] response_value;
+
+    always @(*) begin
+        response_status = STATUS_OK;
+        response_value = rs_counter;
+        if (rs_kind == KIND_RESPONSE) begin
+            response_status = rs_status;
+            response_value = rs_value;
+        end else if (rs_increment && rs_counter_full && rs_kind != KIND_INCREMENT) begin
+            response_status = STATUS_REFUSED;
+            response_value = 56'd0;
+        end else if (rs_increment) begin
+            response_value = rs_counter_next;
+        end
+    end
+
+    assign rs_response_valid = rs_valid && ((rs_is_lookup && rs_hit) || rs_kind == KIND_RESPONSE);
+    assign rs_response_data = {rs_tag, response_status, response_value};
+    assign rs_result_valid = rs_valid && (rs_kind == KIND_PROBE || rs_kind == KIND_INCREMENT);
+    assign rs_result_hit = rs_hit;
+    assign rs_result_pending = rs_pending;
+    assign rs_result_way = rs_way;
+    assign rs_result_counter = rs_kind == KIND_INCREMENT ? rs_counter_next : rs_counter;
+
+    // data port of each way
+    wire [3:0]   aux_blocked;
+    reg  [1:0]   aux_read_way;
+    wire [255:0] low_write_data;
+    wire [255:0] high_write_data;
+
+    assign low_write_data = rs_write_low ? rs_line_next[255:0] : aux_write_data;
+    assign high_write_data = rs_write_high ? rs_line_next[511:256] : aux_write_data;
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : data_way
+            wire lookup_read;
+            wire write_low;
+            wire write_high;
+            wire aux_here;
+            wire aux_low_here;
+            wire aux_high_here;
+            wire [5:0] address;
+
+            assign lookup_read = da_read && da_way == w;
+            assign write_low = rs_write_low && rs_way == w;
+            assign write_high = rs_write_high && rs_way == w;
+
+            // The SE increment keeps its way's outputs for the RS write
+            assign aux_blocked[w] = lookup_read || (rs_writes && rs_way == w) || (se_increments && se_way == w);
+
+            assign aux_here = aux_grant && aux_way == w;
+            assign aux_low_here = aux_here && aux_low;
+            assign aux_high_here = aux_here && aux_high;
+            assign address = lookup_read ? da_set : (rs_writes && rs_way == w) ? rs_set : aux_set;
+
+            witham_sram_64x256 u_low (
+                .clk        (clk),
+                .enable     (lookup_read || write_low || aux_low_here),
+                .write      (write_low || (aux_low_here && aux_write)),
+                .address    (address),
+                .write_data (low_write_data),
+                .read_data  (data_low_read[w])
+            );
+
+            witham_sram_64x256 u_high (
+                .clk        (clk),
+                .enable     (lookup_read || write_high || aux_high_here),
+                .write      (write_high || (aux_high_here && aux_write)),
+                .address    (address),
+                .write_data (high_write_data),
+                .read_data  (data_high_read[w])
+            );
+        end
+    endgenerate
+
+    // Writes share one data bus per half, so an auxiliary write also yields to any RS write.
+    assign aux_grant = aux_request && !aux_blocked[aux_way] && !(aux_write && rs_writes);
+
+    always @(posedge clk) begin
+        if (aux_grant && !aux_write) begin
+            aux_read_way <= aux_way;
+        end
+    end
+
+    assign aux_read_line = aux_read_way[1]
+                           ? (aux_read_way[0] ? {data_high_read[3], data_low_read[3]} : {data_high_read[2], data_low_read[2]})
+                           : (aux_read_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
+
+    // line state flops, written through one-hot decoders of way and set
+    wire reserve_token;
+
+    assign reserve_token = lk_valid && lk_kind == KIND_RESERVE;
+
+    wire [3:0]  reserve_way_hot;
+    wire [3:0]  install_way_hot;
+    wire [3:0]  state_way_hot;
+    wire [3:0]  lookup_way_hot;
+    wire [3:0]  dirty_way_hot;
+    wire [63:0] reserve_set_hot;
+    wire [63:0] install_set_hot;
+    wire [63:0] state_set_hot;
+    wire [63:0] da_set_hot;
+    wire [63:0] rs_set_hot;
+
+    witham_node_cache_decode u_reserve_decode (
+        .enable   (reserve_token),
+        .way      (lk_value[1:0]),
+        .set      (lk_set),
+        .way_hot  (reserve_way_hot),
+        .set_hot  (reserve_set_hot)
+    );
+
+    witham_node_cache_decode u_install_decode (
+        .enable   (install_valid),
+        .way      (install_way),
+        .set      (install_set),
+        .way_hot  (install_way_hot),
+        .set_hot  (install_set_hot)
+    );
+
+    witham_node_cache_decode u_state_decode (
+        .enable   (state_valid),
+        .way      (state_way),
+        .set      (state_set),
+        .way_hot  (state_way_hot),
+        .set_hot  (state_set_hot)
+    );
+
+    witham_node_cache_decode u_lookup_decode (
+        .enable   (da_served),
+        .way      (da_way),
+        .set      (da_set),
+        .way_hot  (lookup_way_hot),
+        .set_hot  (da_set_hot)
+    );
+
+    witham_node_cache_decode u_dirty_decode (
+        .enable   (rs_writes),
+        .way      (rs_way),
+        .set      (rs_set),
+        .way_hot  (dirty_way_hot),
+        .set_hot  (rs_set_hot)
+    );
+
+    generate
+        for (l = 0; l < 256; l = l + 1) begin : line_state
+            wire reserve_here;
+            wire install_here;
+            wire state_here;
+            wire dirty_here;
+
+            assign reserve_here = reserve_way_hot[l / 64] && reserve_set_hot[l % 64];
+            assign install_here = install_way_hot[l / 64] && install_set_hot[l % 64];
+            assign state_here = state_way_hot[l / 64] && state_set_hot[l % 64];
+            assign dirty_here = dirty_way_hot[l / 64] && rs_set_hot[l % 64];
+
+            reg valid_q;
+            reg pending_q;
+            reg dirty_q;
+            reg parent_q;
+
+            // parent_q is set once a child is reserved below the line and cleared only with the
+            // line itself, so a line without it has no cached children.
+            always @(posedge clk) begin
+                if (rst) begin
+                    valid_q <= 1'b0;
+                    pending_q <= 1'b0;
+                    dirty_q <= 1'b0;
+                    parent_q <= 1'b0;
+                end else if (reserve_here) begin
+                    valid_q <= 1'b0;
+                    pending_q <= 1'b1;
+                    dirty_q <= 1'b0;
+                    parent_q <= 1'b0;
+                end else begin
+                    if (install_here) begin
+                        valid_q <= 1'b1;
+                        pending_q <= install_keep_pending;
+                    end
+                    // dirty stays, so a write-back can follow the drain of older lookups
+                    if (state_here && state_op == OP_INVALIDATE) begin
+                        valid_q <= 1'b0;
+                        pending_q <= 1'b0;
+                        parent_q <= 1'b0;
+                    end
+                    if (state_here && state_op == OP_RELEASE) begin
+                        pending_q <= 1'b0;
+                    end
+                    if (state_here && state_op == OP_CLEAN) begin
+                        dirty_q <= 1'b0;
+                    end
+                    if (state_here && state_op == OP_PARENT) begin
+                        parent_q <= 1'b1;
+                    end
+                    if (dirty_here) begin
+                        dirty_q <= 1'b1;
+                    end
+                end
+            end
+
+            assign line_valid[l] = valid_q;
+            assign line_pending[l] = pending_q;
+            assign line_dirty[l] = dirty_q;
+            assign line_parent[l] = parent_q;
+        end
+    endgenerate
+
+    // replacement order, a three-bit tree per set
+    generate
+        for (s = 0; s < 64; s = s + 1) begin : set_state
+            wire touch_lookup;
+            wire touch_state;
+            wire [1:0] touch_way;
+
+            assign touch_lookup = |lookup_way_hot && da_set_hot[s];
+            assign touch_state = state_op == OP_TOUCH && state_set_hot[s];
+            assign touch_way = touch_lookup ? da_way : state_way;
+
+            reg [2:0] order_q;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    order_q <= 3'b000;
+                end else if (touch_lookup || touch_state) begin
+                    order_q[0] <= !touch_way[1];
+                    if (touch_way[1]) begin
+                        order_q[2] <= !touch_way[0];
+                    end else begin
+                        order_q[1] <= !touch_way[0];
+                    end
+                end
+            end
+
+            assign set_order[3 * s +: 3] = order_q;
+        end
+    endgenerate
+
+    // state of one set
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : query_way
+            assign query_valid[w] = line_valid[w * 64 + query_set];
+            assign query_pending[w] = line_pending[w * 64 + query_set];
+            assign query_dirty[w] = line_dirty[w * 64 + query_set];
+            assign query_childless[w] = !line_parent[w * 64 + query_set];
+        end
+    endgenerate
+
+    assign query_order = set_order[3 * query_set +: 3];
+
+    // occupancy for the front end's credits
+    wire tg_responds = tg_valid && (tg_kind == KIND_REQUEST || tg_kind == KIND_REPLAY || tg_kind == KIND_RESPONSE);
+    wire da_responds = da_valid && (da_kind == KIND_REQUEST || da_kind == KIND_REPLAY || da_kind == KIND_RESPONSE);
+    wire se_responds = se_valid && (se_kind == KIND_REQUEST || se_kind == KIND_REPLAY || se_kind == KIND_RESPONSE);
+    wire rs_responds = rs_valid && (rs_kind == KIND_REQUEST || rs_kind == KIND_REPLAY || rs_kind == KIND_RESPONSE);
+
+    assign stage_respond = {rs_responds, se_responds, da_responds, tg_responds};
+    assign stage_lookup = {da_is_lookup, tg_lookup};
+
+endmodule

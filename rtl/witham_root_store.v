@@ -1,0 +1,147 @@
+// Live domain roots: a 128-entry CAM on domain ID in flops, root counters and domain
+// entries in two macros, and the top root's four counters in flops.
+// A lookup registers the 128 compares, encodes them in the next cycle and answers in the third.
+module witham_root_store (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         lookup_valid,
+    input  wire [9:0]   lookup_domain,
+    output reg          lookup_done,
+    output reg          lookup_hit,
+    output reg  [6:0]   lookup_index,
+
+    input  wire         read_valid,
+    input  wire [6:0]   read_index,
+    output wire [55:0]  read_root,
+    output wire [63:0]  read_entry,
+
+    input  wire         write_root_valid,
+    input  wire         write_entry_valid,
+    input  wire [6:0]   write_index,
+    input  wire [55:0]  write_root,
+    input  wire [63:0]  write_entry,
+
+    input  wire         claim_valid,
+    input  wire [6:0]   claim_index,
+    input  wire [9:0]   claim_domain,
+    input  wire         release_valid,
+    input  wire [6:0]   release_index,
+    output reg          free_valid,
+    output reg  [6:0]   free_index,
+    output wire [127:0] entry_used,
+    output wire [1279:0] entry_domains,
+
+    input  wire         top_increment,
+    input  wire [1:0]   top_slot,
+    output wire [55:0]  top_counter
+);
+
+    genvar i;
+
+    wire [127:0] used;
+    wire [127:0] match;
+    reg          lookup_stage;
+
+    // CAM compare, registered
+    generate
+        for (i = 0; i < 128; i = i + 1) begin : cam
+            reg       used_q;
+            reg [9:0] domain_q;
+            reg       match_q;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    used_q <= 1'b0;
+                end else if (claim_valid && claim_index == i) begin
+                    used_q <= 1'b1;
+                end else if (release_valid && release_index == i) begin
+                    used_q <= 1'b0;
+                end
+                if (claim_valid && claim_index == i) begin
+                    domain_q <= claim_domain;
+                end
+                match_q <= used_q && domain_q == lookup_domain;
+            end
+
+            assign used[i] = used_q;
+            assign match[i] = match_q;
+            assign entry_domains[10 * i +: 10] = domain_q;
+        end
+    endgenerate
+
+    assign entry_used = used;
+
+    // encode
+    reg  [6:0] match_index;
+    reg  [6:0] first_free;
+    integer k;
+
+    always @(*) begin
+        match_index = 7'd0;
+        first_free = 7'd0;
+        for (k = 127; k >= 0; k = k - 1) begin
+            if (match[k]) begin
+                match_index = k;
+            end
+            if (!used[k]) begin
+                first_free = k;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup_stage <= 1'b0;
+            lookup_done <= 1'b0;
+            free_valid <= 1'b0;
+        end else begin
+            lookup_stage <= lookup_valid;
+            lookup_done <= lookup_stage;
+            free_valid <= !(&used);
+        end
+        lookup_hit <= |match;
+        lookup_index <= match_index;
+        free_index <= first_free;
+    end
+
+    // counters and entries
+    wire [63:0] root_word;
+
+    witham_sram_128x64 u_roots (
+        .clk        (clk),
+        .enable     (read_valid || write_root_valid),
+        .write      (write_root_valid),
+        .address    (write_root_valid ? write_index : read_index),
+        .write_data ({8'd0, write_root}),
+        .read_data  (root_word)
+    );
+
+    witham_sram_128x64 u_entries (
+        .clk        (clk),
+        .enable     (read_valid || write_entry_valid),
+        .write      (write_entry_valid),
+        .address    (write_entry_valid ? write_index : read_index),
+        .write_data (write_entry),
+        .read_data  (read_entry)
+    );
+
+    assign read_root = root_word[55:0];
+
+    // top root
+    reg [55:0] top_root [0:3];
+    integer t;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (t = 0; t < 4; t = t + 1) begin
+                top_root[t] <= 56'd0;
+            end
+        end else if (top_increment) begin
+            top_root[top_slot] <= top_root[top_slot] + 56'd1;
+        end
+    end
+
+    assign top_counter = top_root[top_slot];
+
+endmodule

@@ -1,0 +1,32 @@
+#!/bin/sh
+# Flow through placement for CI, with the checks that the placed design must pass
+set -eu
+
+build=${BUILD_DIR:-build/witham_ite}
+placed=$build/3_place.odb
+checks=$build/ci
+mkdir -p "$checks"
+
+make -f flow/flow.mk BUILD_DIR="$build" place
+
+# Constraints in each mode, then macros and supplies, on the placed database
+for mode in func shift layout; do
+    log=$checks/placed_checks.$mode.log
+    MODE=$mode PLACED=$placed PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7} BUILD_DIR=$build \
+        openroad -exit -no_init -no_splash -threads 2 flow/scripts/check_placed.tcl > "$log" 2>&1 || {
+        grep -v "STA-1212" "$log" | tail -40
+        echo "ci_flow: $mode checks failed"
+        exit 1
+    }
+    # A constraint that matches nothing is only a warning in the timer
+    if grep -E "STA-[0-9]+\].*(not found|matched no|matches no)" "$log"; then
+        echo "ci_flow: a constraint matches nothing in $mode"
+        exit 1
+    fi
+    echo "ci_flow: $mode checks passed"
+done
+
+signoff run "${SIGNOFF_CONFIG:-signoff/witham_ite.toml}" --early "$placed"
+
+CHECK_DB=$placed PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7} BUILD_DIR=$build \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -1,0 +1,1775 @@
+// Self-checking top-level testbench of witham_ite
+`timescale 1ns/1ps
+
+module witham_ite_tb;
+
+    import witham_tb_pkg::*;
+    import witham_tb_reference_pkg::*;
+
+    localparam int CHECK_EXACT = 0;
+    localparam int CHECK_NONE = 1;
+    localparam int HIT_LIMIT = 7;
+    localparam int HIT_UNDISTURBED = 5;
+    localparam int THRASH_DOMAIN = 1023;
+    localparam int THRASH_DEPTH = 5;
+    localparam int RESET_CORE_CYCLES = 16;
+    localparam int RESET_MEM_CYCLES = 16;
+    localparam int H_QUIET_CYCLES = 32;
+    localparam longint STALL_LIMIT = 20000;
+    localparam longint PREDICTOR_WINDOW = 3000;
+
+    // Clocks, resets and ports
+    real core_period_ns = 1.0;
+    real mem_period_ns = 1.25;
+
+    logic         core_clk = 1'b0;
+    logic         core_rst_n = 1'b0;
+    logic         mem_clk = 1'b0;
+    logic         mem_rst_n = 1'b0;
+
+    logic         req_valid = 1'b0;
+    logic         req_ready;
+    logic [127:0] req_data = '0;
+    logic         rsp_valid;
+    logic         rsp_ready = 1'b0;
+    logic [63:0]  rsp_data;
+
+    logic         aes_req_valid;
+    logic         aes_req_ready;
+    logic [5:0]   aes_req_key;
+    logic [127:0] aes_req_data;
+    logic         aes_pad_valid;
+    logic         aes_pad_ready;
+    logic [63:0]  aes_pad_data;
+
+    logic         axi_awvalid;
+    logic         axi_awready;
+    logic [3:0]   axi_awid;
+    logic [39:0]  axi_awaddr;
+    logic [7:0]   axi_awlen;
+    logic [2:0]   axi_awsize;
+    logic [1:0]   axi_awburst;
+    logic         axi_wvalid;
+    logic         axi_wready;
+    logic [255:0] axi_wdata;
+    logic [31:0]  axi_wstrb;
+    logic         axi_wlast;
+    logic         axi_bvalid;
+    logic         axi_bready;
+    logic [3:0]   axi_bid;
+    logic [1:0]   axi_bresp;
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [3:0]   axi_arid;
+    logic [39:0]  axi_araddr;
+    logic [7:0]   axi_arlen;
+    logic [2:0]   axi_arsize;
+    logic [1:0]   axi_arburst;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [3:0]   axi_rid;
+    logic [255:0] axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         axi_rlast;
+
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [15:0]  scan_in = '0;
+    logic [15:0]  scan_out;
+
+    witham_ite dut (.*);
+
+    witham_tb_aes u_aes (.*);
+
+    witham_tb_memory u_memory (.*);
+
+    // Run settings
+    string test_name = "basic";
+    int seed = 1;
+    int mac_lanes = 0;
+    int rsp_ready_percent = 100;
+    int req_valid_percent = 100;
+    longint core_cycle = 0;
+    int errors = 0;
+    int reset_count = 0;
+
+    witham_tb_reference reference;
+
+    function automatic void fail(string text);
+        errors++;
+        $display("BENCH FAIL: %s (core cycle %0d, %t)", text, core_cycle, $realtime);
+    endfunction
+
+    task automatic finish_run();
+        repeat (4) @(posedge core_clk);
+        $display("bench: %0d requests, %0d responses, %0d hits timed (longest %0d cycles), %0d node reads, %0d node writes, %0d pads (%0d under a zero parent counter)",
+                 accepted_count, response_count, hits_timed, longest_hit, u_memory.node_reads,
+                 u_memory.node_writes, u_aes.requests, zero_parent_pads);
+        if (errors + u_memory.errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", errors + u_memory.errors);
+        end
+        $finish(0);
+    endtask
+
+    // Requests and their expected responses
+    typedef struct {
+        longint      id;
+        int          opcode;
+        int          domain;
+        int          k;
+        logic [84:0] payload;
+        int          check;
+    } request_t;
+
+    typedef struct {
+        bit          busy;
+        longint      id;
+        int          opcode;
+        int          domain;
+        int          k;
+        logic [84:0] payload;
+        int          check;
+        int          expected_status;
+        logic [55:0] expected_value;
+        longint      accept_cycle;
+        bit          sure_hit;
+        int          stall;
+    } slot_t;
+
+    typedef struct {
+        longint      accept;
+        longint      done;
+        int          opcode;
+        int          domain;
+        int          k;
+        int          depth;
+        logic [63:0] sets;
+    } activity_t;
+
+    request_t send_queue [$];
+    request_t staged;
+    bit staged_valid = 0;
+    int staged_tag = 0;
+    slot_t slots [64];
+    longint next_id = 1;
+
+    int result_status [longint];
+    logic [55:0] result_value [longint];
+    int result_latency [longint];
+    bit result_hit [longint];
+
+    longint accepted_count = 0;
+    longint zero_parent_pads = 0;
+    longint response_count = 0;
+    longint hits_timed = 0;
+    int longest_hit = 0;
+    longint last_response_cycle = 0;
+    longint first_accept_in_window = -1;
+
+    // Hit prediction from the set function and recent traffic
+    activity_t activity [longint];
+    longint leaf_done [logic [33:0]];
+    int leaf_unsure [logic [33:0]];
+    bit created_since_reset [1024];
+    int live_since_reset = 0;
+    longint predictor_horizon = 0;
+    logic [15:0] leaf_generation [logic [33:0]];
+    bit set_member [logic [33:0]];
+    int set_size [64];
+    int reparent_pending [1024];
+    longint reparent_done [1024];
+
+    // Nodes that may have taken a way in each set since the core reset
+    function automatic void note_set_use(logic [33:0] node);
+        if (!set_member.exists(node)) begin
+            set_member[node] = 1;
+            set_size[node_set(node)]++;
+        end
+    endfunction
+
+    // With at most four nodes ever placed in a set, none of them was evicted
+    function automatic bit sets_roomy(logic [63:0] sets);
+        for (int set_index = 0; set_index < 64; set_index++) begin
+            if (sets[set_index] && set_size[set_index] > 4) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    function automatic int leaf_count(int domain);
+        int depth;
+        depth = reference.depth[domain];
+        if (depth >= 8) begin
+            return 1 << 20;
+        end
+        return 1 << (3 * (depth - 1));
+    endfunction
+
+    function automatic logic [33:0] path_node(int domain, int k, int height);
+        logic [22:0] counter_index;
+        counter_index = k[22:0];
+        return node_key(1'b0, domain[9:0], height[2:0], 20'(counter_index[22:3] >> (3 * height)));
+    endfunction
+
+    function automatic logic [63:0] path_sets(int domain, int k, int depth);
+        logic [63:0] sets;
+        sets = '0;
+        for (int height = 0; height < depth; height++) begin
+            sets[node_set(path_node(domain, k, height))] = 1'b1;
+        end
+        return sets;
+    endfunction
+
+    function automatic bit on_path(logic [33:0] node, int domain, int k, int depth);
+        if (node[33] || node[32:23] != domain[9:0] || node[22:20] >= depth) begin
+            return 0;
+        end
+        return node == path_node(domain, k, node[22:20]);
+    endfunction
+
+    // A request is timed as a hit when its leaf answered since the last event that could evict it
+    function automatic bit predict_hit(int opcode, int domain, int k, int status);
+        logic [33:0] leaf;
+        logic [63:0] danger;
+        longint since;
+        int depth;
+        if ((opcode != OP_FETCH && opcode != OP_INC) || status != STATUS_OK) begin
+            return 0;
+        end
+        leaf = leaf_key(domain[9:0], k[22:0]);
+        if (!leaf_done.exists(leaf)) begin
+            return 0;
+        end
+        if (leaf_unsure.exists(leaf) && leaf_unsure[leaf] > 0) begin
+            return 0;
+        end
+        if (leaf_generation[leaf] != reference.generation[domain] || reparent_pending[domain] > 0
+            || reparent_done[domain] >= leaf_done[leaf]) begin
+            return 0;
+        end
+        since = leaf_done[leaf];
+        depth = reference.depth[domain];
+        danger = path_sets(domain, k, depth);
+        if (live_since_reset <= 128 && sets_roomy(danger)) begin
+            return 1;
+        end
+        if (leaf_done[leaf] < predictor_horizon) begin
+            return 0;
+        end
+        foreach (activity[id]) begin
+            activity_t other;
+            other = activity[id];
+            if (other.done >= 0 && other.done <= since) begin
+                continue;
+            end
+            if (other.opcode == OP_CREATE || other.opcode == OP_REPARENT) begin
+                if (other.domain == domain) begin
+                    return 0;
+                end
+            end
+            if (live_since_reset > 128 && other.domain != domain) begin
+                return 0;
+            end
+            if ((other.sets & danger) == 0) begin
+                continue;
+            end
+            for (int height = 0; height < other.depth; height++) begin
+                logic [33:0] node;
+                if (other.opcode == OP_REPARENT && height != other.depth - 1) begin
+                    continue;
+                end
+                node = path_node(other.domain, other.k, height);
+                if (danger[node_set(node)] && !on_path(node, domain, k, depth)) begin
+                    return 0;
+                end
+            end
+        end
+        return 1;
+    endfunction
+
+    function automatic void note_activity(slot_t slot);
+        activity_t entry;
+        int depth;
+        if (slot.expected_status != STATUS_OK || slot.opcode == OP_KEY || slot.sure_hit) begin
+            return;
+        end
+        depth = reference.depth[slot.domain];
+        entry.accept = core_cycle;
+        entry.done = -1;
+        entry.opcode = slot.opcode;
+        entry.domain = slot.domain;
+        entry.k = (slot.opcode == OP_REPARENT) ? 0 : slot.k;
+        entry.depth = depth;
+        entry.sets = '0;
+        if (slot.opcode == OP_FETCH || slot.opcode == OP_INC) begin
+            entry.sets = path_sets(slot.domain, slot.k, depth);
+            for (int height = 0; height < depth; height++) begin
+                note_set_use(path_node(slot.domain, slot.k, height));
+            end
+        end else if (slot.opcode == OP_REPARENT) begin
+            entry.sets[node_set(path_node(slot.domain, 0, depth - 1))] = 1'b1;
+            note_set_use(path_node(slot.domain, 0, depth - 1));
+            reparent_pending[slot.domain]++;
+        end
+        activity[slot.id] = entry;
+    endfunction
+
+    function automatic void prune_predictor();
+        longint remove [$];
+        predictor_horizon = core_cycle - PREDICTOR_WINDOW;
+        foreach (activity[id]) begin
+            if (activity[id].done >= 0 && activity[id].done < predictor_horizon) begin
+                remove.push_back(id);
+            end
+        end
+        foreach (remove[index]) begin
+            activity.delete(remove[index]);
+        end
+    endfunction
+
+    // Request acceptance, in handshake order
+    function automatic void accept_request();
+        slot_t slot;
+        int status;
+        logic [55:0] value;
+        logic [33:0] leaf;
+        reference.accept(staged.opcode, staged.domain, staged.k, staged.payload, status, value);
+        slot.busy = 1;
+        slot.id = staged.id;
+        slot.opcode = staged.opcode;
+        slot.domain = staged.domain;
+        slot.k = staged.k;
+        slot.payload = staged.payload;
+        slot.check = staged.check;
+        slot.expected_status = status;
+        slot.expected_value = value;
+        slot.accept_cycle = core_cycle;
+        slot.stall = 0;
+        slot.sure_hit = predict_hit(staged.opcode, staged.domain, staged.k, status);
+        if (staged.opcode == OP_CREATE && status == STATUS_OK && !created_since_reset[staged.domain]) begin
+            created_since_reset[staged.domain] = 1;
+            live_since_reset++;
+        end
+        leaf = leaf_key(staged.domain[9:0], staged.k[22:0]);
+        if ((staged.opcode == OP_FETCH || staged.opcode == OP_INC) && status == STATUS_OK && !slot.sure_hit) begin
+            if (leaf_unsure.exists(leaf)) begin
+                leaf_unsure[leaf] = leaf_unsure[leaf] + 1;
+            end else begin
+                leaf_unsure[leaf] = 1;
+            end
+        end
+        note_activity(slot);
+        slots[staged_tag] = slot;
+        accepted_count++;
+        if (first_accept_in_window < 0) begin
+            first_accept_in_window = core_cycle;
+        end
+    endfunction
+
+    function automatic void take_response(logic [63:0] word);
+        int tag;
+        int status;
+        logic [55:0] value;
+        int latency;
+        slot_t slot;
+        logic [33:0] leaf;
+        tag = word[63:58];
+        status = word[57:56];
+        value = word[55:0];
+        if (!slots[tag].busy) begin
+            fail($sformatf("response with tag %0d, which has no request outstanding", tag));
+            return;
+        end
+        slot = slots[tag];
+        slots[tag].busy = 0;
+
+        // A response counts from the edge that registers rsp_valid, one before the edge that takes it
+        latency = core_cycle - slot.accept_cycle - 1;
+        if (slot.check == CHECK_EXACT) begin
+            if (status != slot.expected_status) begin
+                fail($sformatf("%s domain %0d k %0d payload %h: status %s, expected %s (value %h)",
+                               opcode_name(slot.opcode), slot.domain, slot.k, slot.payload,
+                               status_name(status), status_name(slot.expected_status), value));
+            end else if (status == STATUS_OK && value != slot.expected_value) begin
+                fail($sformatf("%s domain %0d k %0d: value %0d, expected %0d",
+                               opcode_name(slot.opcode), slot.domain, slot.k, value, slot.expected_value));
+            end
+        end
+        if (status != STATUS_OK && value != 0) begin
+            fail($sformatf("%s domain %0d k %0d: status %s with nonzero value %h",
+                           opcode_name(slot.opcode), slot.domain, slot.k, status_name(status), value));
+        end
+        if (slot.sure_hit) begin
+            hits_timed++;
+            if (latency > longest_hit) begin
+                longest_hit = latency;
+            end
+            if (latency > HIT_LIMIT + slot.stall) begin
+                fail($sformatf("%s hit on domain %0d k %0d answered after %0d cycles (%0d with rsp_ready low), over %0d",
+                               opcode_name(slot.opcode), slot.domain, slot.k, latency, slot.stall, HIT_LIMIT));
+            end
+        end
+        result_status[slot.id] = status;
+        result_value[slot.id] = value;
+        result_latency[slot.id] = latency;
+        result_hit[slot.id] = slot.sure_hit;
+        response_count++;
+        last_response_cycle = core_cycle;
+
+        // Hit prediction bookkeeping
+        leaf = leaf_key(slot.domain[9:0], slot.k[22:0]);
+        if (activity.exists(slot.id)) begin
+            activity[slot.id].done = core_cycle;
+        end
+        if (slot.opcode == OP_REPARENT && slot.expected_status == STATUS_OK) begin
+            reparent_pending[slot.domain]--;
+            reparent_done[slot.domain] = core_cycle;
+        end
+        if ((slot.opcode == OP_FETCH || slot.opcode == OP_INC) && slot.expected_status == STATUS_OK) begin
+            if (!slot.sure_hit && leaf_unsure.exists(leaf)) begin
+                leaf_unsure[leaf] = leaf_unsure[leaf] - 1;
+            end
+            if (status == STATUS_OK) begin
+                leaf_done[leaf] = core_cycle;
+                leaf_generation[leaf] = reference.generation[slot.domain];
+            end else begin
+                leaf_done.delete(leaf);
+            end
+        end
+    endfunction
+
+    function automatic bit tag_free(int tag);
+        return !slots[tag].busy && !(staged_valid && staged_tag == tag);
+    endfunction
+
+    function automatic int busy_count();
+        int count;
+        count = 0;
+        for (int tag = 0; tag < 64; tag++) begin
+            if (slots[tag].busy) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // Request and response links
+    always @(posedge core_clk) begin
+        core_cycle <= core_cycle + 1;
+
+        if (rsp_valid && rsp_ready && core_rst_n) begin
+            take_response(rsp_data);
+        end
+
+        if (req_valid && req_ready && core_rst_n) begin
+            accept_request();
+            staged_valid = 0;
+        end
+
+        if (!staged_valid && send_queue.size() > 0 && $urandom_range(99) < req_valid_percent) begin
+            int start;
+            start = $urandom_range(63);
+            for (int offset = 0; offset < 64; offset++) begin
+                if (!staged_valid && tag_free((start + offset) % 64)) begin
+                    staged_tag = (start + offset) % 64;
+                    staged = send_queue.pop_front();
+                    staged_valid = 1;
+                end
+            end
+        end
+        req_valid <= staged_valid;
+        if (staged_valid) begin
+            req_data <= request_word(staged.opcode, staged_tag, staged.domain, staged.k, staged.payload);
+        end else begin
+            req_data <= {$urandom, $urandom, $urandom, $urandom};
+        end
+
+        if (!rsp_ready) begin
+            for (int tag = 0; tag < 64; tag++) begin
+                if (slots[tag].busy) begin
+                    slots[tag].stall++;
+                end
+            end
+        end
+        rsp_ready <= ($urandom_range(99) < rsp_ready_percent);
+
+        if (core_cycle % 256 == 0) begin
+            prune_predictor();
+        end
+    end
+
+    // No handshake while its domain's reset is asserted
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            if (req_valid && req_ready) begin
+                fail("request accepted at an edge with core_rst_n asserted");
+            end
+            if (rsp_valid && rsp_ready) begin
+                fail("response taken at an edge with core_rst_n asserted");
+            end
+            if (aes_req_valid && aes_req_ready) begin
+                fail("pad request taken at an edge with core_rst_n asserted");
+            end
+            if (aes_pad_valid && aes_pad_ready) begin
+                fail("pad accepted at an edge with core_rst_n asserted");
+            end
+            if (req_ready || aes_pad_ready || rsp_valid || aes_req_valid) begin
+                fail($sformatf("core port handshake signal high under core_rst_n (req_ready %b aes_pad_ready %b rsp_valid %b aes_req_valid %b)",
+                               req_ready, aes_pad_ready, rsp_valid, aes_req_valid));
+            end
+        end
+    end
+
+    always @(posedge mem_clk) begin
+        if (!mem_rst_n) begin
+            if ((axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)
+                || (axi_rvalid && axi_rready) || (axi_bvalid && axi_bready)) begin
+                fail("AXI handshake at an edge with mem_rst_n asserted");
+            end
+            if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) begin
+                fail($sformatf("AXI handshake signal high under mem_rst_n (ar %b aw %b w %b rready %b bready %b)",
+                               axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+            end
+        end
+    end
+
+    // Hash subkey load after a core reset
+    longint last_pad_valid_cycle = 0;
+    bit h_requested = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            h_requested = 0;
+            last_pad_valid_cycle = core_cycle;
+        end else begin
+            if (aes_pad_valid) begin
+                last_pad_valid_cycle = core_cycle;
+            end
+            if (req_ready && !u_aes.hash_key_taken) begin
+                fail("req_ready high before the hash subkey was loaded");
+            end
+            if (aes_req_valid && aes_req_ready && aes_req_data == {128{1'b1}}) begin
+                if (h_requested) begin
+                    fail("hash subkey requested twice after one reset");
+                end
+                if (core_cycle - last_pad_valid_cycle <= H_QUIET_CYCLES) begin
+                    fail($sformatf("hash subkey requested %0d cycles after the last pad, before %0d quiet cycles",
+                                   core_cycle - last_pad_valid_cycle, H_QUIET_CYCLES));
+                end
+                if (aes_req_key != 0) begin
+                    fail("hash subkey requested under a key ID other than 0");
+                end
+                h_requested = 1;
+            end
+        end
+    end
+
+    // Pad requests
+    always @(posedge core_clk) begin
+        if (aes_req_valid && aes_req_ready && core_rst_n && aes_req_data != {128{1'b1}}) begin
+            check_pad_request(aes_req_key, aes_req_data);
+        end
+    end
+
+    function automatic void check_pad_request(logic [5:0] key_id, logic [127:0] nonce);
+        logic top;
+        logic [9:0] domain;
+        logic [2:0] height;
+        logic [19:0] index;
+        logic [55:0] parent;
+        logic [15:0] generation;
+        {top, domain, height, index, parent, generation} = nonce[127:22];
+        if (nonce[21:0] != 0) begin
+            fail($sformatf("pad nonce %h has nonzero fill bits", nonce));
+        end
+        if (!u_aes.hash_key_taken) begin
+            fail("pad requested before the hash subkey was loaded");
+        end
+        if (parent == 0) begin
+            zero_parent_pads++;
+        end
+        if (top) begin
+            if (key_id != 0 || generation != 0 || domain != 0 || height > 2) begin
+                fail($sformatf("top-tree pad request key %0d nonce %h", key_id, nonce));
+            end
+            return;
+        end
+        if (!reference.live[domain] || generation > reference.generation[domain]) begin
+            fail($sformatf("pad requested for domain %0d generation %0d, which does not exist", domain, generation));
+            return;
+        end
+        if (generation != reference.generation[domain]) begin
+            return;
+        end
+        if (key_id != reference.key_id[domain]) begin
+            fail($sformatf("pad for domain %0d under key ID %0d, expected %0d", domain, key_id, reference.key_id[domain]));
+        end
+        if (height >= reference.depth[domain]) begin
+            fail($sformatf("pad for domain %0d node at height %0d, above its depth %0d", domain, height, reference.depth[domain]));
+        end
+        if (height == reference.depth[domain] - 1 && index == 0 && parent > reference.root_seen[domain]) begin
+            reference.root_seen[domain] = parent;
+        end
+    endfunction
+
+    // Every written node carries the MAC of a pad requested for it, under a nonce used once
+    typedef struct {
+        int          epoch;
+        logic [63:0] pad;
+        logic [127:0] nonce;
+        logic [5:0]  key_id;
+    } signature_t;
+
+    logic [511:0] signed_images [string];
+    signature_t last_signature [logic [33:0]];
+
+    always @(posedge core_clk) begin
+        while (u_memory.write_log.size() > 0) begin
+            write_record_t record;
+            record = u_memory.write_log.pop_front();
+            check_write(record);
+        end
+    end
+
+    function automatic void check_write(write_record_t record);
+        logic [33:0] key;
+        logic [511:0] data;
+        logic top;
+        logic [9:0] domain;
+        logic [2:0] height;
+        logic [19:0] index;
+        int found;
+        logic [55:0] parent;
+        logic [15:0] generation;
+        string use_key;
+        key = record.key;
+        data = record.data;
+        {top, domain, height, index} = key;
+        if (data[511:504] != 0) begin
+            fail($sformatf("node %h written with reserved bits %h", key, data[511:504]));
+        end
+        if (!u_aes.log_by_node.exists(key)) begin
+            fail($sformatf("node %h written back, but no pad was requested for it", key));
+            return;
+        end
+        found = -1;
+        for (int entry = u_aes.log_by_node[key].size() - 1; entry >= 0; entry--) begin
+            if (found < 0 && node_mac(data, u_aes.hash_key(u_aes.log_by_node[key][entry].epoch),
+                                      u_aes.log_by_node[key][entry].pad) == data[503:448]) begin
+                found = entry;
+            end
+        end
+        if (found < 0) begin
+            fail($sformatf("node %h written with MAC %h, which no pad requested for it gives", key, data[503:448]));
+            return;
+        end
+        parent = u_aes.log_by_node[key][found].nonce[93:38];
+        generation = u_aes.log_by_node[key][found].nonce[37:22];
+        use_key = $sformatf("%h%h", u_aes.log_by_node[key][found].key, u_aes.log_by_node[key][found].nonce);
+        if (signed_images.exists(use_key)) begin
+            if (signed_images[use_key] != data) begin
+                fail($sformatf("nonce %h signed two different images of node %h under one key value",
+                               u_aes.log_by_node[key][found].nonce, key));
+            end
+        end
+        signed_images[use_key] = data;
+        last_signature[key] = '{epoch: u_aes.log_by_node[key][found].epoch, pad: u_aes.log_by_node[key][found].pad,
+                                nonce: u_aes.log_by_node[key][found].nonce,
+                                key_id: u_aes.log_by_node[key][found].key_id};
+        if (u_aes.log_by_node[key][found].epoch != u_aes.epoch) begin
+            return;
+        end
+
+        // Root values held in a top leaf
+        if (top) begin
+            if (height == 0) begin
+                for (int pair = 0; pair < 4; pair++) begin
+                    int spilled;
+                    logic [55:0] entry;
+                    logic [55:0] root;
+                    spilled = index * 4 + pair;
+                    root = node_counter(data, 2 * pair);
+                    entry = node_counter(data, 2 * pair + 1);
+                    if (spilled < 1024 && entry[0] && entry[27:12] == reference.generation[spilled]
+                        && root > reference.root_seen[spilled]) begin
+                        reference.root_seen[spilled] = root;
+                    end
+                end
+            end
+            return;
+        end
+
+        if (!reference.live[domain] || generation != reference.generation[domain]) begin
+            return;
+        end
+        reference.written[domain] = 1;
+        if (height == reference.depth[domain] - 1 && index == 0 && parent > reference.root_seen[domain]) begin
+            reference.root_seen[domain] = parent;
+        end
+        if (height == 0) begin
+            for (int slot = 0; slot < 8; slot++) begin
+                int k;
+                k = index * 8 + slot;
+                if (node_counter(data, slot) > reference.counter(domain, k)) begin
+                    fail($sformatf("leaf of domain %0d written with counter %0d = %0d, above the reference %0d",
+                                   domain, k, node_counter(data, slot), reference.counter(domain, k)));
+                end
+            end
+        end
+    endfunction
+
+    // Core reset takes every domain and every outstanding request with it
+    always @(negedge core_rst_n) begin
+        on_core_reset();
+    end
+
+    function automatic void on_core_reset();
+        for (int tag = 0; tag < 64; tag++) begin
+            if (slots[tag].busy) begin
+                result_status[slots[tag].id] = -1;
+                result_value[slots[tag].id] = '0;
+                result_latency[slots[tag].id] = 0;
+                result_hit[slots[tag].id] = 0;
+                slots[tag].busy = 0;
+            end
+        end
+        reference.reset();
+        activity.delete();
+        leaf_done.delete();
+        leaf_unsure.delete();
+        leaf_generation.delete();
+        set_member.delete();
+        for (int set_index = 0; set_index < 64; set_index++) begin
+            set_size[set_index] = 0;
+        end
+        for (int domain = 0; domain < 1024; domain++) begin
+            created_since_reset[domain] = 0;
+            reparent_pending[domain] = 0;
+            reparent_done[domain] = -1;
+        end
+        live_since_reset = 0;
+        reset_count++;
+    endfunction
+
+    // Resets at their minimum length, asserted between edges
+    localparam real CORE_FIRST_EDGE = 0.0;
+    localparam real MEM_FIRST_EDGE = 0.37;
+
+    // Keep an asynchronous edge of a reset at least 20 ps from every clock edge
+    function automatic bit near_edge(real at);
+        real core_phase;
+        real mem_phase;
+        core_phase = (at - core_period_ns / 2.0) - core_period_ns * $floor((at - core_period_ns / 2.0) / core_period_ns);
+        mem_phase = (at - MEM_FIRST_EDGE - mem_period_ns / 2.0)
+            - mem_period_ns * $floor((at - MEM_FIRST_EDGE - mem_period_ns / 2.0) / mem_period_ns);
+        return core_phase < 0.02 || core_phase > core_period_ns - 0.02
+            || mem_phase < 0.02 || mem_phase > mem_period_ns - 0.02;
+    endfunction
+
+    task automatic clear_of_edges();
+        while (near_edge($realtime)) begin
+            #(0.025);
+        end
+    endtask
+
+    task automatic pulse_reset(bit core, bit memory);
+        clear_of_edges();
+        if (core) begin
+            core_rst_n = 1'b0;
+        end
+        if (memory) begin
+            mem_rst_n = 1'b0;
+        end
+        fork
+            repeat (core ? RESET_CORE_CYCLES : RESET_MEM_CYCLES) @(posedge core_clk);
+            repeat (core ? RESET_CORE_CYCLES : RESET_MEM_CYCLES) @(posedge mem_clk);
+        join
+        #($urandom_range(30, 200) * 0.001);
+        clear_of_edges();
+        if (core) begin
+            core_rst_n = 1'b1;
+        end
+        if (memory) begin
+            mem_rst_n = 1'b1;
+        end
+    endtask
+
+    task automatic reset_at_phase(bit core, bit memory);
+        @(posedge core_clk);
+        #($urandom_range(20, 980) * 0.001 * core_period_ns);
+        pulse_reset(core, memory);
+    endtask
+
+    // Sending and waiting
+    function automatic longint send(int opcode, int domain, int k, logic [84:0] payload, int check = CHECK_EXACT);
+        request_t request;
+        request.id = next_id;
+        request.opcode = opcode;
+        request.domain = domain;
+        request.k = k;
+        request.payload = payload;
+        request.check = check;
+        next_id++;
+        send_queue.push_back(request);
+        return request.id;
+    endfunction
+
+    task automatic wait_result(longint id);
+        longint started;
+        started = core_cycle;
+        while (!result_status.exists(id)) begin
+            @(posedge core_clk);
+            if (core_cycle - started > STALL_LIMIT) begin
+                fail($sformatf("request %0d unanswered after %0d cycles", id, STALL_LIMIT));
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic request(int opcode, int domain, int k, logic [84:0] payload);
+        longint id;
+        id = send(opcode, domain, k, payload, CHECK_EXACT);
+        wait_result(id);
+    endtask
+
+    task automatic transact(int opcode, int domain, int k, logic [84:0] payload,
+                            output int status, output logic [55:0] value, output longint id);
+        id = send(opcode, domain, k, payload, CHECK_NONE);
+        wait_result(id);
+        status = result_status[id];
+        value = result_value[id];
+    endtask
+
+    task automatic create(int domain, int depth, int key_id);
+        request(OP_CREATE, domain, 0, {75'd0, key_id[5:0], depth[3:0]});
+    endtask
+
+    task automatic throttle(int depth);
+        while (send_queue.size() > depth) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    task automatic drain();
+        longint started;
+        started = core_cycle;
+        while (send_queue.size() > 0 || staged_valid || busy_count() > 0) begin
+            @(posedge core_clk);
+            if (core_cycle - started > STALL_LIMIT && core_cycle - last_response_cycle > STALL_LIMIT) begin
+                fail($sformatf("%0d requests outstanding and no response for %0d cycles", busy_count(), STALL_LIMIT));
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic settle(int quiet);
+        int count;
+        drain();
+        count = 0;
+        while (count < quiet) begin
+            @(posedge core_clk);
+            if (u_memory.idle() && u_aes.idle() && !axi_arvalid && !axi_awvalid && !axi_wvalid && !aes_req_valid) begin
+                count++;
+            end else begin
+                count = 0;
+            end
+        end
+    endtask
+
+    task automatic expect_hit(int opcode, int domain, int k, bit undisturbed);
+        longint id;
+        if (undisturbed) begin
+            drain();
+            repeat (3) @(posedge core_clk);
+        end
+        id = send(opcode, domain, k, '0, CHECK_EXACT);
+        wait_result(id);
+        if (!result_hit[id]) begin
+            fail($sformatf("bench could not show %s domain %0d k %0d to be a hit", opcode_name(opcode), domain, k));
+        end else if (undisturbed && result_latency[id] != HIT_UNDISTURBED) begin
+            fail($sformatf("undisturbed %s hit answered after %0d cycles, expected %0d",
+                           opcode_name(opcode), result_latency[id], HIT_UNDISTURBED));
+        end
+    endtask
+
+    // Cache pressure from a scratch domain whose nodes are never written
+    task automatic thrash(int passes);
+        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        for (int leaf = 0; leaf < 320 * passes; leaf++) begin
+            void'(send(OP_FETCH, THRASH_DOMAIN, (leaf % 4096) * 8 + $urandom_range(7), '0, CHECK_EXACT));
+            throttle(16);
+        end
+        drain();
+        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+    endtask
+
+    // Eight scratch leaves into one set
+    task automatic crowd_set(logic [5:0] set_index);
+        logic [5:0] low;
+        low = node_set(node_key(1'b0, THRASH_DOMAIN[9:0], 3'd0, 20'd0)) ^ set_index;
+        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        for (int way = 0; way < 8; way++) begin
+            void'(send(OP_FETCH, THRASH_DOMAIN, (way * 64 + low) * 8, '0, CHECK_EXACT));
+        end
+        drain();
+        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+    endtask
+
+    // Evict a dirty node so that its next use must read it
+    task automatic evict_node(logic [33:0] key, output bit evicted);
+        evicted = 0;
+        for (int round = 0; round < 8 && !evicted; round++) begin
+            if (round < 4) begin
+                crowd_set(node_set(key));
+            end else begin
+                thrash(2);
+            end
+            settle(100);
+            evicted = u_memory.written_since_read(key);
+        end
+        if (!evicted) begin
+            fail($sformatf("node %h could not be evicted", key));
+        end
+    endtask
+
+    // Random FETCH and INC traffic
+    int hot_domain [$];
+    int hot_k [$];
+
+    task automatic traffic(int count, int inc_percent, int domains [$], int leaf_span, int hot_percent);
+        for (int number = 0; number < count; number++) begin
+            int domain;
+            int k;
+            int leaves;
+            if (hot_domain.size() > 0 && $urandom_range(99) < hot_percent) begin
+                int pick;
+                pick = $urandom_range(hot_domain.size() - 1);
+                domain = hot_domain[pick];
+                k = hot_k[pick];
+            end else begin
+                domain = domains[$urandom_range(domains.size() - 1)];
+                leaves = leaf_count(domain);
+                if (leaves > leaf_span) begin
+                    leaves = leaf_span;
+                end
+                k = $urandom_range(leaves - 1) * 8 + $urandom_range(7);
+                if (reference.depth[domain] == 8 && leaf_span >= (1 << 20)) begin
+                    k = $urandom_range(23'h7FFFFF);
+                end
+                hot_domain.push_back(domain);
+                hot_k.push_back(k);
+                if (hot_domain.size() > 24) begin
+                    void'(hot_domain.pop_front());
+                    void'(hot_k.pop_front());
+                end
+            end
+            void'(send(($urandom_range(99) < inc_percent) ? OP_INC : OP_FETCH, domain, k, '0, CHECK_EXACT));
+            throttle(6);
+        end
+    endtask
+
+    // Counters touched since creation, for later read-back
+    int touched_domain [$];
+    int touched_k [$];
+
+    task automatic touch(int domain, int k);
+        touched_domain.push_back(domain);
+        touched_k.push_back(k);
+    endtask
+
+    task automatic read_back();
+        for (int index = 0; index < touched_domain.size(); index++) begin
+            void'(send(OP_FETCH, touched_domain[index], touched_k[index], '0, CHECK_EXACT));
+            throttle(8);
+        end
+        drain();
+    endtask
+
+    // Tests
+    task automatic test_basic();
+        int status;
+        logic [55:0] value;
+        longint id;
+        longint reads;
+
+        // Refusals
+        request(OP_FETCH, 5, 0, '0);
+        for (int opcode = 5; opcode < 16; opcode++) begin
+            request(opcode, 5, 0, '0);
+        end
+        request(OP_CREATE, 5, 0, 85'h10);
+        request(OP_CREATE, 5, 0, 85'h19);
+        request(OP_CREATE, 5, 0, 85'h1F);
+        request(OP_KEY, 6, 0, 85'd3);
+        request(OP_REPARENT, 6, 0, 85'd5);
+        request(OP_INC, 6, 0, '0);
+
+        create(1, 3, 1);
+        create(2, 8, 2);
+        create(3, 1, 3);
+        create(4, 2, 4);
+        request(OP_FETCH, 1, 512, '0);
+        request(OP_INC, 1, 23'h7FFFFF, '0);
+        request(OP_FETCH, 3, 8, '0);
+        request(OP_FETCH, 3, 7, '0);
+        request(OP_FETCH, 4, 64, '0);
+        request(OP_FETCH, 2, 23'h7FFFFF, '0);
+        for (int opcode = 5; opcode < 16; opcode++) begin
+            request(opcode, 1, 0, '0);
+        end
+
+        // Misses, then hits
+        request(OP_FETCH, 1, 100, '0);
+        expect_hit(OP_FETCH, 1, 100, 1);
+        expect_hit(OP_INC, 1, 101, 1);
+        expect_hit(OP_FETCH, 1, 101, 1);
+        request(OP_INC, 2, 23'h123456, '0);
+        expect_hit(OP_INC, 2, 23'h123456, 1);
+        expect_hit(OP_FETCH, 2, 23'h123457, 1);
+        request(OP_INC, 3, 5, '0);
+        expect_hit(OP_INC, 3, 5, 1);
+        request(OP_INC, 4, 9, '0);
+        expect_hit(OP_FETCH, 4, 9, 1);
+        request(OP_INC, 4, 17, '0);
+
+        // KEY hits_before any write-back
+        settle(50);
+        request(OP_KEY, 4, 0, 85'd12);
+        request(OP_INC, 4, 17, '0);
+
+        // Back-to-back hits while the sets still have room
+        hit_burst(2, 16, 64);
+        hit_burst(1, 8, 48);
+
+        // Pipelined traffic
+        traffic(400, 50, '{1, 2, 3, 4}, 64, 40);
+        drain();
+
+        // Written back and read again
+        for (int leaf = 0; leaf < 24; leaf++) begin
+            int k;
+            k = ($urandom_range(20'hFFFFF) * 8) + $urandom_range(7);
+            void'(send(OP_INC, 2, k, '0, CHECK_EXACT));
+            touch(2, k);
+        end
+        drain();
+        thrash(3);
+        reads = u_memory.node_reads;
+        read_back();
+        if (u_memory.node_reads == reads) begin
+            fail("no node was read back from memory after the cache was thrashed");
+        end
+
+        // KEY refused once the domain wrote back
+        settle(100);
+        if (!reference.written[2]) begin
+            fail("domain 2 wrote back no node");
+        end
+        request(OP_KEY, 2, 0, 85'd7);
+
+        // REPARENT at the boundary
+        settle(100);
+        request(OP_REPARENT, 2, 0, {29'd0, reference.root_floor(2)});
+        request(OP_REPARENT, 2, 0, {29'd0, reference.root_floor(2) + 56'd1});
+        read_back();
+
+        // CREATE twice
+        create(2, 8, 2);
+        read_back();
+        request(OP_INC, 2, touched_k[0], '0);
+        expect_hit(OP_INC, 2, touched_k[0], 1);
+    endtask
+
+    task automatic hit_burst(int domain, int leaves, int count);
+        int hits_before;
+        int saved_ready;
+        saved_ready = rsp_ready_percent;
+        rsp_ready_percent = 100;
+        drain();
+        for (int leaf = 0; leaf < leaves; leaf++) begin
+            request(OP_FETCH, domain, leaf * 8, '0);
+        end
+        hits_before = hits_timed;
+        for (int number = 0; number < count; number++) begin
+            void'(send(($urandom_range(1) == 0) ? OP_INC : OP_FETCH, domain,
+                       $urandom_range(leaves - 1) * 8 + $urandom_range(7), '0, CHECK_EXACT));
+        end
+        drain();
+        if (hits_timed - hits_before != count) begin
+            fail($sformatf("only %0d of %0d burst requests could be shown to be hits", hits_timed - hits_before, count));
+        end
+        rsp_ready_percent = saved_ready;
+    endtask
+
+    task automatic test_order();
+        int hits_before;
+        longint reads;
+
+        create(10, 4, 5);
+        create(11, 6, 6);
+
+        // One missing leaf, back to back
+        void'(send(OP_FETCH, 10, 80, '0, CHECK_EXACT));
+        void'(send(OP_INC, 10, 80, '0, CHECK_EXACT));
+        void'(send(OP_INC, 10, 81, '0, CHECK_EXACT));
+        void'(send(OP_FETCH, 10, 80, '0, CHECK_EXACT));
+        void'(send(OP_INC, 10, 80, '0, CHECK_EXACT));
+        void'(send(OP_INC, 10, 80, '0, CHECK_EXACT));
+        void'(send(OP_FETCH, 10, 81, '0, CHECK_EXACT));
+        void'(send(OP_INC, 10, 87, '0, CHECK_EXACT));
+        drain();
+
+        // Sibling leaves, back to back
+        for (int round = 0; round < 4; round++) begin
+            int base;
+            base = 512 + round * 64;
+            for (int number = 0; number < 12; number++) begin
+                int k;
+                k = base + ($urandom_range(7) * 8) + $urandom_range(1);
+                void'(send(($urandom_range(1) == 0) ? OP_INC : OP_FETCH, 10, k, '0, CHECK_EXACT));
+                touch(10, k);
+            end
+            drain();
+        end
+
+        // The same on leaves that must be read from memory
+        thrash(3);
+        reads = u_memory.node_reads;
+        for (int round = 0; round < 4; round++) begin
+            int base;
+            base = 512 + round * 64;
+            for (int number = 0; number < 12; number++) begin
+                int k;
+                k = base + ($urandom_range(7) * 8) + $urandom_range(1);
+                void'(send(($urandom_range(1) == 0) ? OP_INC : OP_FETCH, 10, k, '0, CHECK_EXACT));
+            end
+            drain();
+        end
+        if (u_memory.node_reads == reads) begin
+            fail("back-to-back requests to written-back leaves read nothing from memory");
+        end
+
+        // INCs hitting way 0 of different sets, in an empty cache
+        rsp_ready_percent = 100;
+        reset_at_phase(1, 0);
+        create(12, 2, 7);
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            request(OP_FETCH, 12, leaf * 8, '0);
+        end
+        hits_before = hits_timed;
+        for (int leaf = 0; leaf < 5; leaf++) begin
+            void'(send(OP_INC, 12, leaf * 8 + 1, '0, CHECK_EXACT));
+        end
+        drain();
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            void'(send(OP_INC, 12, leaf * 8 + 1, '0, CHECK_EXACT));
+        end
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            void'(send(OP_INC, 12, leaf * 8 + 1, '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 12, ((leaf + 3) % 8) * 8 + 1, '0, CHECK_EXACT));
+        end
+        drain();
+        if (hits_timed - hits_before != 29) begin
+            fail($sformatf("only %0d of 29 way-0 requests could be shown to be hits", hits_timed - hits_before));
+        end
+
+        // Eight INCs to one leaf among FETCHes of its set
+        create(10, 4, 5);
+        request(OP_FETCH, 10, 3 * 8, '0);
+        request(OP_FETCH, 10, 67 * 8, '0);
+        request(OP_FETCH, 10, 131 * 8, '0);
+        hits_before = hits_timed;
+        for (int number = 0; number < 8; number++) begin
+            void'(send(OP_INC, 10, 3 * 8 + 2, '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 10, ((number % 2 == 0) ? 67 : 131) * 8 + number % 8, '0, CHECK_EXACT));
+            if (number % 3 == 0) begin
+                void'(send(OP_FETCH, 10, 3 * 8 + 2, '0, CHECK_EXACT));
+            end
+        end
+        drain();
+        if (hits_timed - hits_before != 19) begin
+            fail($sformatf("only %0d of 19 same-set requests could be shown to be hits", hits_timed - hits_before));
+        end
+
+    endtask
+
+    task automatic test_reparent();
+        logic [55:0] root;
+        bit evicted;
+        longint reads;
+
+        create(20, 4, 8);
+        create(21, 3, 9);
+
+        // Dirty nodes of the domain, with traffic to it and to another
+        for (int number = 0; number < 40; number++) begin
+            int k;
+            k = $urandom_range(511) * 8 + $urandom_range(7);
+            void'(send(OP_INC, 20, k, '0, CHECK_EXACT));
+            touch(20, k);
+        end
+        drain();
+        for (int number = 0; number < 30; number++) begin
+            if (number == 10) begin
+                void'(send(OP_REPARENT, 20, 0, {29'd0, reference.root_floor(20) + 56'h100_0000}));
+            end
+            if (number == 20) begin
+                void'(send(OP_REPARENT, 20, 0, 85'd1));
+            end
+            void'(send(OP_INC, 20, touched_k[number], '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 21, $urandom_range(511), '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 20, touched_k[number + 5], '0, CHECK_EXACT));
+        end
+        drain();
+        thrash(3);
+        read_back();
+
+        // Subtree root no longer cached
+        for (int number = 0; number < 8; number++) begin
+            request(OP_INC, 20, touched_k[number], '0);
+        end
+        evict_node(path_node(20, 0, 3), evicted);
+        settle(100);
+        reads = u_memory.read_count(path_node(20, 0, 3));
+        for (int number = 0; number < 20; number++) begin
+            if (number == 0) begin
+                void'(send(OP_REPARENT, 20, 0, {29'd0, reference.root_floor(20) + 56'h100_0000}));
+            end
+            void'(send(OP_INC, 20, touched_k[number], '0, CHECK_EXACT));
+            void'(send(OP_INC, 21, $urandom_range(511), '0, CHECK_EXACT));
+        end
+        drain();
+        if (u_memory.read_count(path_node(20, 0, 3)) == reads) begin
+            fail("the subtree root was still cached at the REPARENT");
+        end
+        thrash(3);
+        read_back();
+
+        // Refused unless above the current root
+        settle(200);
+        root = reference.root_floor(20);
+        request(OP_REPARENT, 20, 0, {29'd0, root});
+        request(OP_REPARENT, 20, 0, {29'd0, root - 56'd1});
+        request(OP_REPARENT, 20, 0, {29'd0, root + 56'd1});
+        void'(send(OP_REPARENT, 20, 0, {29'd0, root + 56'd9}));
+        void'(send(OP_REPARENT, 20, 0, {29'd0, root + 56'd9}));
+        void'(send(OP_REPARENT, 20, 0, {29'd0, root + 56'd8}));
+        void'(send(OP_REPARENT, 20, 0, {29'd0, root + 56'd10}));
+        drain();
+        read_back();
+
+        // A new domain: its subtree root is signed under the new root and read back
+        create(22, 2, 10);
+        request(OP_REPARENT, 22, 0, 85'd0);
+        request(OP_REPARENT, 22, 0, 85'd1);
+        settle(100);
+        request(OP_KEY, 22, 0, 85'd11);
+        thrash(2);
+        request(OP_FETCH, 22, 9, '0);
+        request(OP_INC, 22, 9, '0);
+
+        // CREATE twice on one domain
+        create(20, 4, 8);
+        read_back();
+        traffic(200, 60, '{20, 21}, 512, 20);
+        drain();
+        thrash(3);
+        traffic(100, 20, '{20, 21}, 512, 50);
+        drain();
+    endtask
+
+    task automatic test_evict();
+        int domains [$];
+        for (int domain = 100; domain < 260; domain++) begin
+            void'(send(OP_CREATE, domain, 0, {75'd0, 6'(domain % 64), 4'(1 + domain % 4)}, CHECK_EXACT));
+            domains.push_back(domain);
+            throttle(4);
+        end
+        drain();
+        for (int number = 0; number < 1600; number++) begin
+            int domain;
+            int k;
+            domain = domains[$urandom_range(domains.size() - 1)];
+            k = $urandom_range(leaf_count(domain) > 16 ? 15 : leaf_count(domain) - 1) * 8 + $urandom_range(7);
+            void'(send(($urandom_range(99) < 75) ? OP_INC : OP_FETCH, domain, k, '0, CHECK_EXACT));
+            if (number % 4 == 0) begin
+                touch(domain, k);
+            end
+            throttle(6);
+        end
+        drain();
+        read_back();
+
+        // More leaves than the cache holds
+        create(300, 5, 33);
+        for (int leaf = 0; leaf < 400; leaf++) begin
+            int k;
+            k = (leaf * 9 % 4096) * 8 + $urandom_range(7);
+            void'(send(OP_INC, 300, k, '0, CHECK_EXACT));
+            touch(300, k);
+            throttle(6);
+        end
+        drain();
+        read_back();
+    endtask
+
+    // Corrupt one node of memory and expect the FETCH through it to fail
+    task automatic corrupt_case(string name, int domain, int k, int height, logic [511:0] mask, int expected);
+        logic [33:0] key;
+        bit evicted;
+        int status;
+        logic [55:0] value;
+        longint id;
+        longint reads;
+        key = path_node(domain, k, height);
+        request(OP_INC, domain, k, '0);
+        evict_node(path_node(domain, k, 0), evicted);
+        if (height > 0) begin
+            evict_node(key, evicted);
+        end
+        if (expected == STATUS_BUS) begin
+            u_memory.read_error[key] = 1;
+        end else begin
+            u_memory.corrupt_mask[key] = mask;
+        end
+        reads = u_memory.read_count(key);
+        transact(OP_FETCH, domain, k, '0, status, value, id);
+        if (u_memory.read_count(key) == reads) begin
+            fail($sformatf("%s: node %h was not read", name, key));
+        end else if (status != expected) begin
+            fail($sformatf("%s: FETCH through node %h gave %s %0d, expected %s", name, key,
+                           status_name(status), value, status_name(expected)));
+        end
+        if (u_memory.read_error.exists(key)) begin
+            u_memory.read_error.delete(key);
+        end
+        if (u_memory.corrupt_mask.exists(key)) begin
+            u_memory.corrupt_mask.delete(key);
+        end
+        request(OP_FETCH, domain, k, '0);
+        $display("bench: %s gave %s", name, status_name(status));
+    endtask
+
+    task automatic test_integrity();
+        logic [511:0] mask;
+        logic [511:0] image;
+        logic [33:0] key;
+        bit evicted;
+        int status;
+        logic [55:0] value;
+        longint id;
+        longint reads;
+        signature_t signature;
+
+        create(30, 4, 13);
+        create(31, 2, 14);
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            request(OP_INC, 30, leaf * 72 + 7, '0);
+        end
+
+        mask = '0;
+        mask[56 * 2 + 5] = 1'b1;
+        corrupt_case("counter bit of a leaf", 30, 7, 0, mask, STATUS_INTEGRITY);
+        mask = '0;
+        mask[448 + 17] = 1'b1;
+        corrupt_case("MAC bit of a leaf", 30, 72 + 7, 0, mask, STATUS_INTEGRITY);
+        mask = '0;
+        mask[509] = 1'b1;
+        corrupt_case("reserved bit of a leaf", 30, 144 + 7, 0, mask, STATUS_INTEGRITY);
+        mask = '0;
+        mask[56 * 7] = 1'b1;
+        mask[448] = 1'b1;
+        corrupt_case("bit 0 of counter 7 and of the MAC", 30, 216 + 7, 0, mask, STATUS_INTEGRITY);
+        mask = '0;
+        mask[448 + 3] = 1'b1;
+        corrupt_case("MAC bit of a height-1 node", 30, 288 + 7, 1, mask, STATUS_INTEGRITY);
+        mask = '0;
+        mask[56 * 1 + 40] = 1'b1;
+        corrupt_case("counter bit of the subtree root", 30, 360 + 7, 3, mask, STATUS_INTEGRITY);
+        corrupt_case("read error on a leaf", 30, 432 + 7, 0, '0, STATUS_BUS);
+        corrupt_case("read error on a height-2 node", 30, 504 + 7, 2, '0, STATUS_BUS);
+
+        // Two requests waiting on one failing walk
+        request(OP_INC, 31, 20, '0);
+        evict_node(path_node(31, 20, 0), evicted);
+        key = path_node(31, 20, 0);
+        u_memory.corrupt_mask[key] = {511'd0, 1'b1};
+        begin
+            longint first;
+            longint second;
+            first = send(OP_FETCH, 31, 20, '0, CHECK_NONE);
+            second = send(OP_INC, 31, 21, '0, CHECK_NONE);
+            wait_result(first);
+            wait_result(second);
+            if (result_status[first] != STATUS_INTEGRITY || result_status[second] != STATUS_INTEGRITY) begin
+                fail($sformatf("requests waiting on a failed walk gave %s and %s",
+                               status_name(result_status[first]), status_name(result_status[second])));
+            end
+            if (result_status[second] == STATUS_OK) begin
+                reference.undo_inc(31, 21);
+            end
+            reference.undo_inc(31, 21);
+        end
+        u_memory.corrupt_mask.delete(key);
+        request(OP_FETCH, 31, 20, '0);
+        request(OP_FETCH, 31, 21, '0);
+
+        // A counter at its limit, under a MAC made with the engine's own pad
+        request(OP_INC, 30, 600, '0);
+        key = path_node(30, 600, 0);
+        evict_node(key, evicted);
+        signature = last_signature[key];
+        image = u_memory.peek(key);
+        image[56 * 0 +: 56] = COUNTER_MAX;
+        image[56 * 1 +: 56] = COUNTER_MAX - 56'd1;
+        u_memory.image[key] = node_signed(image, u_aes.hash_key(signature.epoch), signature.pad);
+        reads = u_memory.read_count(key);
+        transact(OP_FETCH, 30, 600, '0, status, value, id);
+        if (u_memory.read_count(key) == reads) begin
+            fail("counter-limit case: leaf was not read");
+        end
+        if (status != STATUS_OK || value != COUNTER_MAX) begin
+            fail($sformatf("FETCH of a counter at its limit gave %s %h", status_name(status), value));
+        end
+        reference.set_counter(30, 600, COUNTER_MAX);
+        reference.set_counter(30, 601, COUNTER_MAX - 56'd1);
+        request(OP_INC, 30, 600, '0);
+        request(OP_INC, 30, 601, '0);
+        request(OP_INC, 30, 601, '0);
+        request(OP_FETCH, 30, 601, '0);
+
+        // A write-back refused by memory is lost, so its next read fails
+        request(OP_INC, 31, 40, '0);
+        key = path_node(31, 40, 0);
+        u_memory.write_error[key] = 1;
+        evict_node(key, evicted);
+        reads = u_memory.read_count(key);
+        transact(OP_FETCH, 31, 40, '0, status, value, id);
+        if (u_memory.read_count(key) == reads || status != STATUS_INTEGRITY) begin
+            fail($sformatf("FETCH of a leaf whose write-back failed gave %s", status_name(status)));
+        end
+        create(31, 2, 14);
+        request(OP_FETCH, 31, 40, '0);
+        request(OP_INC, 31, 40, '0);
+        thrash(2);
+        request(OP_FETCH, 31, 40, '0);
+    endtask
+
+    // Background traffic that survives core resets
+    bit background_run = 0;
+    int background_domains [$];
+
+    task automatic background();
+        int seen;
+        seen = -1;
+        while (background_run) begin
+            if (!core_rst_n) begin
+                @(posedge core_clk);
+                continue;
+            end
+            if (seen != reset_count) begin
+                longint ids [$];
+                seen = reset_count;
+                foreach (background_domains[index]) begin
+                    int domain;
+                    domain = background_domains[index];
+                    ids.push_back(send(OP_CREATE, domain, 0, {75'd0, 6'(domain), 4'(3 + domain % 3)}, CHECK_EXACT));
+                end
+                foreach (ids[index]) begin
+                    wait_result(ids[index]);
+                end
+            end
+            begin
+                int domain;
+                int k;
+                domain = background_domains[$urandom_range(background_domains.size() - 1)];
+                if (reference.live[domain]) begin
+                    k = $urandom_range((leaf_count(domain) > 600 ? 600 : leaf_count(domain)) - 1) * 8 + $urandom_range(7);
+                    void'(send(($urandom_range(99) < 60) ? OP_INC : OP_FETCH, domain, k, '0, CHECK_EXACT));
+                end
+            end
+            throttle(4);
+            @(posedge core_clk);
+        end
+    endtask
+
+    // Wait for a transfer of the given kind, or give up after a while
+    task automatic wait_traffic(int kind);
+        for (int count = 0; count < 4000; count++) begin
+            @(posedge mem_clk);
+            if (kind == 0 && u_memory.reads.size() > 0 && u_memory.responses.size() > 0) begin
+                return;
+            end
+            if (kind == 1 && axi_rvalid && axi_rready) begin
+                return;
+            end
+            if (kind == 2 && axi_bvalid && axi_bready) begin
+                return;
+            end
+            if (kind == 3 && axi_awvalid && axi_awready) begin
+                return;
+            end
+        end
+        $display("bench: no transfer of kind %0d seen, resetting anyway", kind);
+    endtask
+
+    task automatic test_reset_core();
+        background_domains = '{40, 41, 42};
+        background_run = 1;
+        fork
+            background();
+        join_none
+        for (int round = 0; round < 5; round++) begin
+            repeat (3000) @(posedge core_clk);
+            if (round == 2) begin
+                // Pads still in flight come back after the reset
+                u_aes.latency_min = 24;
+                u_aes.latency_max = 30;
+                for (int count = 0; count < 2000 && u_aes.queue.size() < 2; count++) begin
+                    @(posedge core_clk);
+                end
+            end
+            wait_traffic(round % 2);
+            void'(send(OP_FETCH, 40, 8, '0, CHECK_EXACT));
+            reset_at_phase(1, 0);
+            u_aes.latency_min = 4;
+            u_aes.latency_max = 12;
+        end
+        repeat (3000) @(posedge core_clk);
+        background_run = 0;
+        drain();
+    endtask
+
+    task automatic test_reset_mem();
+        background_domains = '{44, 45, 46, 47};
+        background_run = 1;
+        fork
+            background();
+        join_none
+        repeat (2000) @(posedge core_clk);
+        for (int round = 0; round < 6; round++) begin
+            repeat (1500) @(posedge core_clk);
+            wait_traffic((round % 2 == 0) ? 0 : 1 + round % 3);
+            void'(send(OP_FETCH, 44, 8, '0, CHECK_EXACT));
+            void'(send(OP_INC, 45, 16, '0, CHECK_EXACT));
+            pulse_reset(0, 1);
+        end
+        repeat (2000) @(posedge core_clk);
+        background_run = 0;
+        drain();
+    endtask
+
+    task automatic test_reset_sweep();
+        background_domains = '{50, 51, 52};
+        background_run = 1;
+        fork
+            background();
+        join_none
+        repeat (2500) @(posedge core_clk);
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int offset = 0; offset < 6; offset++) begin
+                repeat (300 + $urandom_range(700)) @(posedge core_clk);
+                wait_traffic(1 + (offset % 3));
+                repeat (offset) @(posedge mem_clk);
+                #($urandom_range(50, 1200) * 0.001);
+                void'(send(OP_FETCH, 50, 8 * offset, '0, CHECK_EXACT));
+                pulse_reset(kind != 1, kind != 0);
+                if (kind != 1) begin
+                    repeat (1500) @(posedge core_clk);
+                end
+            end
+        end
+        repeat (2000) @(posedge core_clk);
+        background_run = 0;
+        drain();
+    endtask
+
+    task automatic test_workload();
+        int leaves [$];
+        longint reads;
+        longint pads;
+        longint window;
+        real node_cycles;
+        real start_ns;
+        real end_ns;
+
+        u_aes.latency_min = 8;
+        u_aes.latency_max = 8;
+        for (int domain = 60; domain < 64; domain++) begin
+            create(domain, 8, domain);
+        end
+
+        // Deep paths written back to memory
+        for (int number = 0; number < 256; number++) begin
+            int k;
+            k = ($urandom_range(20'hFFFFF) * 8) + $urandom_range(7);
+            void'(send(OP_INC, 60 + number % 4, k, '0, CHECK_EXACT));
+            touch(60 + number % 4, k);
+            throttle(8);
+        end
+        drain();
+        for (int domain = 60; domain < 64; domain++) begin
+            request(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'd1000});
+        end
+        thrash(3);
+        settle(200);
+
+        // Measured window
+        reads = u_memory.node_reads;
+        pads = u_aes.requests;
+        first_accept_in_window = -1;
+        start_ns = $realtime;
+        for (int index = 0; index < touched_domain.size(); index++) begin
+            void'(send(OP_FETCH, touched_domain[index], touched_k[index], '0, CHECK_EXACT));
+        end
+        drain();
+        end_ns = $realtime;
+        window = last_response_cycle - first_accept_in_window;
+        reads = u_memory.node_reads - reads;
+        pads = u_aes.requests - pads;
+        if (reads == 0) begin
+            fail("the workload read no node");
+            return;
+        end
+        node_cycles = real'(window) / real'(reads);
+        $display("bench: workload %0d FETCHes, %0d cycles, %0d nodes read and verified, %0d pads",
+                 touched_domain.size(), window, reads, pads);
+        $display("FIGURE node_cycles %0.2f", node_cycles);
+        if (mac_lanes > 0) begin
+            $display("FIGURE mac_lanes %0d", mac_lanes);
+        end
+        $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+        $display("FIGURE workload_end_ns %0d", longint'(end_ns));
+    endtask
+
+    task automatic test_random();
+        int domains [$];
+        u_aes.ready_percent = 70;
+        u_aes.valid_percent = 80;
+        u_aes.latency_min = 2;
+        u_aes.latency_max = 20;
+        u_memory.ready_percent = 70;
+        u_memory.valid_percent = 80;
+        rsp_ready_percent = 75;
+        req_valid_percent = 80;
+        for (int domain = 70; domain < 82; domain++) begin
+            create(domain, 1 + $urandom_range(7), $urandom_range(63));
+            domains.push_back(domain);
+        end
+        for (int round = 0; round < 8; round++) begin
+            int choice;
+            traffic(300, 50, domains, 256, 30);
+            choice = $urandom_range(4);
+            if (choice == 0) begin
+                int domain;
+                domain = domains[$urandom_range(domains.size() - 1)];
+                void'(send(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'h100_0000}));
+                traffic(40, 50, '{domain}, 64, 30);
+            end else if (choice == 1) begin
+                int domain;
+                domain = domains[$urandom_range(domains.size() - 1)];
+                drain();
+                create(domain, 1 + $urandom_range(7), $urandom_range(63));
+                request(OP_KEY, domain, 0, {79'd0, 6'($urandom_range(63))});
+            end else if (choice == 2) begin
+                thrash(1);
+            end else if (choice == 3) begin
+                void'(send($urandom_range(5, 15), domains[0], 0, '0, CHECK_EXACT));
+                void'(send(OP_FETCH, 1000, 0, '0, CHECK_EXACT));
+                void'(send(OP_REPARENT, domains[1], 0, '0, CHECK_EXACT));
+            end
+        end
+        drain();
+    endtask
+
+    // Clocks
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+            core_period_ns = 1.0;
+        end
+        forever begin
+            #(core_period_ns / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        #(MEM_FIRST_EDGE);
+        forever begin
+            #(mem_period_ns / 2.0);
+            mem_clk = ~mem_clk;
+        end
+    end
+
+    // Watchdog
+    initial begin
+        real limit_us;
+        if (!$value$plusargs("limit_us=%f", limit_us)) begin
+            limit_us = 400.0;
+        end
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
+        finish_run();
+    end
+
+    always @(posedge core_clk) begin
+        if (errors > 20) begin
+            $display("BENCH FAIL: stopping after %0d errors", errors);
+            $finish(0);
+        end
+    end
+
+    // Run
+    initial begin
+        $timeformat(-9, 1, " ns", 1);
+        reference = new();
+        for (int tag = 0; tag < 64; tag++) begin
+            slots[tag].busy = 0;
+        end
+        for (int set_index = 0; set_index < 64; set_index++) begin
+            set_size[set_index] = 0;
+        end
+        for (int domain = 0; domain < 1024; domain++) begin
+            created_since_reset[domain] = 0;
+            reparent_pending[domain] = 0;
+            reparent_done[domain] = -1;
+        end
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("mac_lanes=%d", mac_lanes));
+        void'($urandom(seed));
+        u_aes.seed = seed;
+
+        core_rst_n = 1'b0;
+        mem_rst_n = 1'b0;
+        fork
+            repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+            repeat (RESET_MEM_CYCLES) @(posedge mem_clk);
+        join
+        // An access waits from the first cycle after reset
+        void'(send(OP_FETCH, 1, 0, '0, CHECK_EXACT));
+        #(0.1);
+        core_rst_n = 1'b1;
+        mem_rst_n = 1'b1;
+
+        case (test_name)
+            "basic": test_basic();
+            "order": test_order();
+            "reparent": test_reparent();
+            "evict": test_evict();
+            "integrity": test_integrity();
+            "reset_core": test_reset_core();
+            "reset_mem": test_reset_mem();
+            "reset_sweep": test_reset_sweep();
+            "workload": test_workload();
+            "random": test_random();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        drain();
+        finish_run();
+    end
+
+endmodule
