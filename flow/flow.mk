@@ -19,10 +19,12 @@ content_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/config.mk,$(SYNTH_DONT_USE))
 FLOORPLAN_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(SYNTH_KEY))
-PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),$(FLOORPLAN_KEY))
+GLOBAL_PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),$(FLOORPLAN_KEY))
+PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(SDC_FILES),$(GLOBAL_PLACE_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(KEY_DIR)/floorplan.$(FLOORPLAN_KEY)
+GLOBAL_PLACE_STAMP = $(KEY_DIR)/global_place.$(GLOBAL_PLACE_KEY)
 PLACE_STAMP = $(KEY_DIR)/place.$(PLACE_KEY)
 
 ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
@@ -36,7 +38,7 @@ STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-.PHONY: synth floorplan place pictures
+.PHONY: synth floorplan place pictures power_sources
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -44,6 +46,7 @@ place: $(PLACE_STAMP)
 
 $(BUILD_DIR)/1_synth.v: $(SYNTH_STAMP)
 $(BUILD_DIR)/2_floorplan.odb: $(FLOORPLAN_STAMP)
+$(BUILD_DIR)/3_1_place_gp.odb: $(GLOBAL_PLACE_STAMP)
 $(BUILD_DIR)/3_place.odb: $(PLACE_STAMP)
 
 ifeq ($(wildcard $(BUILD_DIR)/1_synth.v),)
@@ -51,6 +54,9 @@ $(shell rm -f $(SYNTH_STAMP))
 endif
 ifeq ($(wildcard $(BUILD_DIR)/2_floorplan.odb),)
 $(shell rm -f $(FLOORPLAN_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/3_1_place_gp.odb),)
+$(shell rm -f $(GLOBAL_PLACE_STAMP))
 endif
 ifeq ($(wildcard $(BUILD_DIR)/3_place.odb),)
 $(shell rm -f $(PLACE_STAMP))
@@ -73,10 +79,16 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	$(TIMED) -o $(BUILD_DIR)/logs/2_3_pdn.time $(RUN_STAGE) flow/scripts/pdn.tcl > $(BUILD_DIR)/logs/2_3_pdn.log 2>&1
 	touch $@
 
-$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/global_place.* $(BUILD_DIR)/3_1_place_gp.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/3_1_place_gp.time $(RUN_STAGE) flow/scripts/place.tcl > $(BUILD_DIR)/logs/3_1_place_gp.log 2>&1
+	touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
 	rm -f $(KEY_DIR)/place.* $(BUILD_DIR)/3_place.odb
-	$(TIMED) -o $(BUILD_DIR)/logs/3_place.time $(RUN_STAGE) flow/scripts/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/3_2_resize.time $(RUN_STAGE) flow/scripts/resize.tcl > $(BUILD_DIR)/logs/3_2_resize.log 2>&1
 	touch $@
 
 # Pictures of the floorplan and the placement
@@ -85,3 +97,8 @@ pictures: $(PLACE_STAMP)
 		QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD_DIR)/$$stage.odb PICTURE_DIR=$(BUILD_DIR)/pictures \
 			$(RUN_STAGE) flow/scripts/save_pictures.tcl > $(BUILD_DIR)/logs/pictures_$$stage.log 2>&1 || exit 1; \
 	done
+
+# Feed points for the IR check, from the placed outline and grid
+power_sources: $(PLACE_STAMP)
+	SOURCES_DB=$(BUILD_DIR)/3_place.odb SOURCES_OUT=flow/witham_ite.power_sources.toml \
+		$(RUN_STAGE) scripts/power_sources.tcl

@@ -62,6 +62,7 @@ module witham_engine #(
 
     // walker tokens
     wire         token_request;
+    wire         token_stream;
     wire         token_grant;
     wire [2:0]   token_kind;
     wire         token_increment;
@@ -117,6 +118,7 @@ module witham_engine #(
         .port_hold        (port_hold),
         .queue_free       (queue_free),
         .walker_request   (token_request),
+        .walker_stream    (token_stream),
         .walker_grant     (token_grant),
         .walker_kind      (token_kind),
         .walker_increment (token_increment),
@@ -154,6 +156,10 @@ module witham_engine #(
     );
 
     // node cache
+    wire [55:0]  response_value;
+    wire [55:0]  set_value;
+    wire         reparent_pending;
+    wire [9:0]   reparent_domain;
     wire         tg_lookup;
     wire         tg_top;
     wire [9:0]   tg_domain;
@@ -213,6 +219,10 @@ module witham_engine #(
         .lk_slot              (lk_slot),
         .lk_status            (lk_status),
         .lk_value             (lk_value),
+        .response_value_in    (response_value),
+        .set_value            (set_value),
+        .reparent_pending     (reparent_pending),
+        .reparent_domain      (reparent_domain),
         .stage_respond        (stage_respond),
         .stage_lookup         (stage_lookup),
         .tg_lookup            (tg_lookup),
@@ -282,10 +292,6 @@ module witham_engine #(
     wire [9:0]   root_claim_domain;
     wire         root_free_valid;
     wire [6:0]   root_free_index;
-    wire         root_release_valid;
-    wire [6:0]   root_release_index;
-    wire [127:0] root_entry_used;
-    wire [1279:0] root_entry_domains;
     wire         top_increment;
     wire [1:0]   top_slot;
     wire [55:0]  top_counter;
@@ -310,20 +316,14 @@ module witham_engine #(
         .claim_valid       (root_claim_valid),
         .claim_index       (root_claim_index),
         .claim_domain      (root_claim_domain),
-        .release_valid     (root_release_valid),
-        .release_index     (root_release_index),
         .free_valid        (root_free_valid),
         .free_index        (root_free_index),
-        .entry_used        (root_entry_used),
-        .entry_domains     (root_entry_domains),
         .top_increment     (top_increment),
         .top_slot          (top_slot),
         .top_counter       (top_counter)
     );
 
     // walker
-    wire         reparent_pending;
-    wire [9:0]   reparent_domain;
 
     witham_walker #(
         .MAC_LANES (MAC_LANES)
@@ -351,6 +351,7 @@ module witham_engine #(
         .rs_result_way          (rs_result_way),
         .rs_result_counter      (rs_result_counter),
         .token_request          (token_request),
+        .token_stream           (token_stream),
         .token_grant            (token_grant),
         .token_kind             (token_kind),
         .token_increment        (token_increment),
@@ -413,10 +414,6 @@ module witham_engine #(
         .root_claim_domain      (root_claim_domain),
         .root_free_valid        (root_free_valid),
         .root_free_index        (root_free_index),
-        .root_release_valid     (root_release_valid),
-        .root_release_index     (root_release_index),
-        .root_entry_used        (root_entry_used),
-        .root_entry_domains     (root_entry_domains),
         .top_increment          (top_increment),
         .top_slot               (top_slot),
         .top_counter            (top_counter),
@@ -456,6 +453,8 @@ module witham_engine #(
         .lane_done_id           (lane_done_id),
         .lane_done_ok           (lane_done_ok),
         .lane_done_mac          (lane_done_mac),
+        .response_value         (response_value),
+        .set_value              (set_value),
         .reparent_pending       (reparent_pending),
         .reparent_domain        (reparent_domain)
     );

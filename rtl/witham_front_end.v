@@ -21,6 +21,7 @@ module witham_front_end (
 
     // walker token
     input  wire         walker_request,
+    input  wire         walker_stream,
     output wire         walker_grant,
     input  wire [2:0]   walker_kind,
     input  wire         walker_increment,
@@ -264,7 +265,9 @@ module witham_front_end (
     wire req_ready_next;
 
     // A walker lookup is a replay that gave back its own queue entry, so only responses count.
-    assign walker_grant_next = walker_request && !walker_grant_q && !block && (response_room || !walker_responds);
+    // Only a streaming walker source has its next token ready in the cycle of a grant.
+    assign walker_grant_next = walker_request && (!walker_grant_q || walker_stream) && !block
+                               && (response_room || !walker_responds);
     assign req_ready_next = accept_enable && !port_hold && !block && response_room && queue_room
                             && config_room && !walker_grant_next;
 

@@ -20,6 +20,12 @@ module witham_node_cache (
     input  wire [2:0]   lk_slot,
     input  wire [1:0]   lk_status,
     input  wire [55:0]  lk_value,
+    input  wire [55:0]  response_value_in,
+    input  wire [55:0]  set_value,
+
+    // pending re-parent register, for the domain compare of a later revision's hit term
+    input  wire         reparent_pending,
+    input  wire [9:0]   reparent_domain,
 
     // stage occupancy
     output wire [3:0]   stage_respond,
@@ -158,7 +164,6 @@ module witham_node_cache (
     reg  [19:0] tg_index_q;
     reg  [2:0]  tg_slot;
     reg  [1:0]  tg_status;
-    reg  [55:0] tg_value;
     reg  [5:0]  tg_set;
 
     always @(posedge clk) begin
@@ -177,7 +182,6 @@ module witham_node_cache (
         tg_index_q <= lk_index;
         tg_slot <= lk_slot;
         tg_status <= lk_status;
-        tg_value <= lk_value;
         tg_set <= lk_set;
     end
 
@@ -211,13 +215,10 @@ module witham_node_cache (
     reg         da_increment_q;
     reg         da_queued_q;
     reg  [5:0]  da_tag_q;
-    reg         da_top;
     reg  [9:0]  da_domain_q;
-    reg  [2:0]  da_height;
     reg  [19:0] da_index_q;
     reg  [2:0]  da_slot_q;
     reg  [1:0]  da_status;
-    reg  [55:0] da_value;
     reg  [5:0]  da_set;
     reg  [3:0]  da_way_hit;
     reg  [111:0] da_tags;
@@ -234,13 +235,10 @@ module witham_node_cache (
         da_increment_q <= tg_increment;
         da_queued_q <= tg_queued;
         da_tag_q <= tg_tag;
-        da_top <= tg_top_q;
         da_domain_q <= tg_domain_q;
-        da_height <= tg_height_q;
         da_index_q <= tg_index_q;
         da_slot_q <= tg_slot;
         da_status <= tg_status;
-        da_value <= tg_value;
         da_set <= tg_set;
         if (tg_valid && tg_kind == KIND_SCAN) begin
             da_tags <= {tag_read[3], tag_read[2], tag_read[1], tag_read[0]};
@@ -286,7 +284,6 @@ module witham_node_cache (
     reg  [5:0]  se_tag;
     reg  [2:0]  se_slot;
     reg  [1:0]  se_status;
-    reg  [55:0] se_value;
     reg  [5:0]  se_set;
     reg  [1:0]  se_way;
     reg         se_hit;
@@ -305,7 +302,6 @@ module witham_node_cache (
         se_tag <= da_tag_q;
         se_slot <= da_slot_q;
         se_status <= da_status;
-        se_value <= da_value;
         se_set <= da_set;
         se_way <= da_way;
         se_pending <= da_tag_hit && da_hit_pending;
@@ -328,7 +324,16 @@ module witham_node_cache (
     assign line_read = line_way[1] ? (line_way[0] ? {data_high_read[3], data_low_read[3]} : {data_high_read[2], data_low_read[2]})
                                    : (line_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
     assign se_line = line_read;
-    assign se_counter = se_line[56 * se_slot +: 56];
+    wire [55:0] se_pair [0:3];
+    wire [55:0] se_half [0:1];
+
+    assign se_pair[0] = se_slot[0] ? se_line[111:56] : se_line[55:0];
+    assign se_pair[1] = se_slot[0] ? se_line[223:168] : se_line[167:112];
+    assign se_pair[2] = se_slot[0] ? se_line[335:280] : se_line[279:224];
+    assign se_pair[3] = se_slot[0] ? se_line[447:392] : se_line[391:336];
+    assign se_half[0] = se_slot[1] ? se_pair[1] : se_pair[0];
+    assign se_half[1] = se_slot[1] ? se_pair[3] : se_pair[2];
+    assign se_counter = se_slot[2] ? se_half[1] : se_half[0];
     assign se_increments = se_valid && se_hit
                            && (((se_kind == KIND_REQUEST || se_kind == KIND_REPLAY) && se_increment)
                                || se_kind == KIND_INCREMENT);
@@ -340,7 +345,6 @@ module witham_node_cache (
     reg  [5:0]  rs_tag;
     reg  [2:0]  rs_slot;
     reg  [1:0]  rs_status;
-    reg  [55:0] rs_value;
     reg  [5:0]  rs_set;
     reg  [1:0]  rs_way;
     reg         rs_hit;
@@ -360,7 +364,6 @@ module witham_node_cache (
         rs_tag <= se_tag;
         rs_slot <= se_slot;
         rs_status <= se_status;
-        rs_value <= se_value;
         rs_set <= se_set;
         rs_way <= se_way;
         rs_pending <= se_pending;
@@ -382,7 +385,7 @@ module witham_node_cache (
     wire rs_sets;
 
     assign rs_sets = rs_kind == KIND_INCREMENT && rs_increment;
-    assign rs_counter_next = rs_sets ? rs_value : rs_counter + 56'd1;
+    assign rs_counter_next = rs_sets ? set_value : rs_counter + 56'd1;
     assign rs_counter_full = &rs_counter;
     assign rs_is_lookup = rs_kind == KIND_REQUEST || rs_kind == KIND_REPLAY;
     assign rs_increments = rs_valid && rs_hit && ((rs_is_lookup && rs_increment) || rs_kind == KIND_INCREMENT);
@@ -409,7 +412,7 @@ module witham_node_cache (
         response_value = rs_counter;
         if (rs_kind == KIND_RESPONSE) begin
             response_status = rs_status;
-            response_value = rs_value;
+            response_value = rs_status == STATUS_OK ? response_value_in : 56'd0;
         end else if (rs_increment && rs_counter_full && rs_kind != KIND_INCREMENT) begin
             response_status = STATUS_REFUSED;
             response_value = 56'd0;
@@ -635,7 +638,9 @@ module witham_node_cache (
                 end
             end
 
-            assign set_order[3 * s +: 3] = order_q;
+            assign set_order[s] = order_q[0];
+            assign set_order[64 + s] = order_q[1];
+            assign set_order[128 + s] = order_q[2];
         end
     endgenerate
 
@@ -649,7 +654,7 @@ module witham_node_cache (
         end
     endgenerate
 
-    assign query_order = set_order[3 * query_set +: 3];
+    assign query_order = {set_order[128 + query_set], set_order[64 + query_set], set_order[query_set]};
 
     // occupancy for the front end's credits
     wire tg_responds = tg_valid && (tg_kind == KIND_REQUEST || tg_kind == KIND_REPLAY || tg_kind == KIND_RESPONSE);

@@ -8,7 +8,7 @@ module witham_node_cache_set (
 );
 
     // One six-bit constant per height, entry h in bits 6h+5:6h
-    localparam [47:0] HEIGHT_HASH = {6'd63, 6'd54, 6'd45, 6'd36, 6'd27, 6'd18, 6'd9, 6'd0};
+    localparam [47:0] HEIGHT_HASH = {6'd60, 6'd57, 6'd11, 6'd4, 6'd32, 6'd8, 6'd17, 6'd0};
 
     wire [5:0] height_hash;
     wire [5:0] domain_hash;

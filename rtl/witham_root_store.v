@@ -25,12 +25,8 @@ module witham_root_store (
     input  wire         claim_valid,
     input  wire [6:0]   claim_index,
     input  wire [9:0]   claim_domain,
-    input  wire         release_valid,
-    input  wire [6:0]   release_index,
-    output reg          free_valid,
-    output reg  [6:0]   free_index,
-    output wire [127:0] entry_used,
-    output wire [1279:0] entry_domains,
+    output wire         free_valid,
+    output wire [6:0]   free_index,
 
     input  wire         top_increment,
     input  wire [1:0]   top_slot,
@@ -39,9 +35,17 @@ module witham_root_store (
 
     genvar i;
 
-    wire [127:0] used;
     wire [127:0] match;
+    wire [127:0] claim_hot;
     reg          lookup_stage;
+    reg  [7:0]   claim_pointer;
+
+    witham_root_store_decode u_claim_decode (
+        .enable (claim_valid),
+        .index  (claim_index),
+        .hot    (claim_hot)
+    );
+
 
     // CAM compare, registered
     generate
@@ -53,56 +57,51 @@ module witham_root_store (
             always @(posedge clk) begin
                 if (rst) begin
                     used_q <= 1'b0;
-                end else if (claim_valid && claim_index == i) begin
+                end else if (claim_hot[i]) begin
                     used_q <= 1'b1;
-                end else if (release_valid && release_index == i) begin
-                    used_q <= 1'b0;
                 end
-                if (claim_valid && claim_index == i) begin
+                if (claim_hot[i]) begin
                     domain_q <= claim_domain;
                 end
                 match_q <= used_q && domain_q == lookup_domain;
             end
 
-            assign used[i] = used_q;
             assign match[i] = match_q;
-            assign entry_domains[10 * i +: 10] = domain_q;
         end
     endgenerate
 
-    assign entry_used = used;
 
-    // encode
-    reg  [6:0] match_index;
-    reg  [6:0] first_free;
+    // encode: at most one entry matches
+    reg [6:0] match_index;
     integer k;
 
     always @(*) begin
         match_index = 7'd0;
-        first_free = 7'd0;
-        for (k = 127; k >= 0; k = k - 1) begin
+        for (k = 0; k < 128; k = k + 1) begin
             if (match[k]) begin
-                match_index = k;
-            end
-            if (!used[k]) begin
-                first_free = k;
+                match_index = match_index | k[6:0];
             end
         end
     end
+
+    // Entries are claimed in order; once all are used, a spill frees one and reclaims it at once.
+    assign free_valid = !claim_pointer[7];
+    assign free_index = claim_pointer[6:0];
 
     always @(posedge clk) begin
         if (rst) begin
             lookup_stage <= 1'b0;
             lookup_done <= 1'b0;
-            free_valid <= 1'b0;
+            claim_pointer <= 8'd0;
         end else begin
             lookup_stage <= lookup_valid;
             lookup_done <= lookup_stage;
-            free_valid <= !(&used);
+            if (claim_valid && free_valid && claim_index == free_index) begin
+                claim_pointer <= claim_pointer + 8'd1;
+            end
         end
         lookup_hit <= |match;
         lookup_index <= match_index;
-        free_index <= first_free;
     end
 
     // counters and entries

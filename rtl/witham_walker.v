@@ -1,9 +1,7 @@
-// Walks for missing nodes, their wait lists, and the slow sequencer for rare events.
-// A lookup that misses joins the walk that owns its leaf, or takes a free walk. The sequencer
-// sets walks up one at a time (domain root, probes, way reservations with evictions, reads);
-// after that every node of every walk moves on by itself: read beats go straight into the
-// reserved way, pads follow the parent's counter, a lane checks the MAC, and valid is set top
-// down. Configuration packets run in the sequencer once the domain's walks have drained.
+// Walks for missing nodes, their wait lists, and one slow sequencer for everything rare.
+// The sequencer sets up one walk at a time (domain root, probes, way reservations with their
+// evictions, reads); from then on each node moves by itself from read beats to pad, lane and
+// install, top down. Configuration packets, spills and fills also run in the sequencer.
 module witham_walker #(
     parameter MAC_LANES = 2
 ) (
@@ -34,6 +32,7 @@ module witham_walker #(
 
     // tokens into LK
     output wire         token_request,
+    output wire         token_stream,
     input  wire         token_grant,
     output wire [2:0]   token_kind,
     output wire         token_increment,
@@ -104,10 +103,7 @@ module witham_walker #(
     output wire [9:0]   root_claim_domain,
     input  wire         root_free_valid,
     input  wire [6:0]   root_free_index,
-    output wire         root_release_valid,
-    output wire [6:0]   root_release_index,
-    input  wire [127:0] root_entry_used,
-    input  wire [1279:0] root_entry_domains,
+
     output wire         top_increment,
     output wire [1:0]   top_slot,
     input  wire [55:0]  top_counter,
@@ -155,6 +151,8 @@ module witham_walker #(
     input  wire [56*MAC_LANES-1:0]  lane_done_mac,
 
     // pending re-parent register
+    output wire [55:0]  response_value,
+    output wire [55:0]  set_value,
     output reg          reparent_pending,
     output reg  [9:0]   reparent_domain
 );
@@ -190,13 +188,11 @@ module witham_walker #(
     localparam LIST_HELD   = 4'd9;
 
     localparam OPCODE_CREATE   = 3'd2;
-    localparam OPCODE_REPARENT = 3'd3;
     localparam OPCODE_KEY      = 3'd4;
 
     genvar g;
-    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_6, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_14;
+    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15;
 
-    // ------------------------------------------------------------------
     // walk table
     reg  [2:0]  walk_state [0:7];
     reg         walk_top [0:7];
@@ -205,7 +201,6 @@ module witham_walker #(
     reg  [2:0]  walk_last [0:7];
     reg         walk_nodes [0:7];
     reg         walk_owns_leaf [0:7];
-    reg  [3:0]  walk_depth [0:7];
     reg  [1:0]  walk_status [0:7];
     reg         walk_internal [0:7];
     reg         walk_phase_top [0:7];
@@ -226,14 +221,12 @@ module witham_walker #(
 
     wire [7:0] walk_free;
     wire [7:0] walk_queued_setup;
-    wire [7:0] walk_retry;
     wire [7:0] walk_live;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : walk_flags
             assign walk_free[g] = walk_state[g] == WALK_FREE;
             assign walk_queued_setup[g] = walk_state[g] == WALK_QUEUED;
-            assign walk_retry[g] = walk_state[g] == WALK_RETRY;
             assign walk_live[g] = walk_state[g] != WALK_FREE;
         end
     endgenerate
@@ -263,7 +256,6 @@ module witham_walker #(
     reg [63:0] node_pad;
     reg [63:0] node_lane;
     reg [63:0] node_ok;
-    reg [63:0] node_installed;
     reg [1:0]  node_way [0:63];
 
     wire [7:0] walk_outstanding;
@@ -274,7 +266,6 @@ module witham_walker #(
         end
     endgenerate
 
-    // ------------------------------------------------------------------
     // walk CAM, compared in TG and used in DA
     reg [7:0] da_walk_match;
 
@@ -291,7 +282,6 @@ module witham_walker #(
     reg  [9:0]  ahead_domain;
     reg  [19:0] ahead_index;
 
-    // ------------------------------------------------------------------
     // DA: a lookup that was not served joins a walk, takes one, or waits
     wire [7:0]  walk_match_now;
     wire        ahead_match;
@@ -355,7 +345,6 @@ module witham_walker #(
         ahead_index <= da_index;
     end
 
-    // ------------------------------------------------------------------
     // request queue
     reg         read_request;
     reg  [3:0]  read_list;
@@ -380,7 +369,7 @@ module witham_walker #(
         .free_count     (queue_free)
     );
 
-    // walk state array: key ID and generation for the pads of each walk
+    // key ID and generation of each walk, for its pads
     reg         walk_info_write;
     reg  [2:0]  walk_info_address;
     reg  [21:0] walk_info_data;
@@ -397,8 +386,7 @@ module witham_walker #(
         .write_data    ({24'd0, walk_info_data})
     );
 
-    // ------------------------------------------------------------------
-    // read beats: registered, then written straight into the reserved way
+    // read beats, registered, then written straight into the reserved way
     reg         beat_valid;
     reg  [5:0]  beat_id;
     reg         beat_second;
@@ -426,10 +414,8 @@ module witham_walker #(
 
     wire [2:0]  beat_walk;
     wire [2:0]  beat_height;
-    wire [19:0] beat_node_index;
     wire [5:0]  beat_set;
     wire [2:0]  beat_child_slot;
-    wire [33:0] beat_node_key;
     wire        beat_walk_failed;
     wire        beat_zero;
     wire        beat_writes;
@@ -448,20 +434,24 @@ module witham_walker #(
         .domain     (node_domain[beat_walk]),
         .leaf_index (node_index[beat_walk]),
         .height     (beat_height),
-        .index      (beat_node_index),
+        .index      (),
         .set        (beat_set),
         .child_slot (beat_child_slot),
-        .key        (beat_node_key)
+        .key        ()
     );
 
-    // child counter: slots 0 to 3 from beat 0, slot 4 straddles, 5 to 7 from beat 1
-    wire [511:0] beat_view;
+    // Slots 0 to 3 come from beat 0, slot 4 straddles both beats, 5 to 7 come from beat 1.
     wire [55:0]  beat_first_counter;
 
-    assign beat_view = {beat_data, 256'd0};
-    assign beat_first_counter = beat_child_slot == 3'd4 ? {24'd0, beat_data[255:224]} : beat_data[56 * beat_child_slot[1:0] +: 56];
-    assign beat_child_counter = beat_child_slot == 3'd4 ? {beat_data[23:0], beat_counter[31:0]}
-                              : beat_child_slot[2] ? beat_view[56 * beat_child_slot +: 56] : beat_counter;
+    wire [55:0] beat_low_counter;
+    wire [55:0] beat_high_counter;
+
+    assign beat_low_counter = beat_child_slot[1] ? (beat_child_slot[0] ? beat_data[223:168] : beat_data[167:112])
+                                                 : (beat_child_slot[0] ? beat_data[111:56] : beat_data[55:0]);
+    assign beat_high_counter = beat_child_slot[1] ? (beat_child_slot[0] ? beat_data[191:136] : beat_data[135:80])
+                                                  : (beat_child_slot[0] ? beat_data[79:24] : {beat_data[23:0], beat_counter[31:0]});
+    assign beat_first_counter = beat_child_slot[2] ? {24'd0, beat_data[255:224]} : beat_low_counter;
+    assign beat_child_counter = beat_child_slot[2] ? beat_high_counter : beat_counter;
 
     assign beat_walk_failed = walk_state[beat_walk] != WALK_ACTIVE;
     assign beat_zero = node_zero[beat_id];
@@ -479,14 +469,10 @@ module witham_walker #(
         end
     end
 
-    // ------------------------------------------------------------------
     // pads and lane starts
     wire [2:0]  pad_walk;
     wire [2:0]  pad_height;
-    wire [19:0] pad_node_index;
     wire [5:0]  pad_set;
-    wire [2:0]  pad_child_slot;
-    wire [33:0] pad_node_key;
 
     assign pad_walk = pad_rsp_id[5:3];
     assign pad_height = pad_rsp_id[2:0];
@@ -496,18 +482,17 @@ module witham_walker #(
         .domain     (node_domain[pad_walk]),
         .leaf_index (node_index[pad_walk]),
         .height     (pad_height),
-        .index      (pad_node_index),
+        .index      (),
         .set        (pad_set),
-        .child_slot (pad_child_slot),
-        .key        (pad_node_key)
+        .child_slot (),
+        .key        ()
     );
 
-    reg         wb_pad_wait;
-    reg         wb_mac_wait;
-    reg  [5:0]  wb_id;
-    reg  [1:0]  wb_way;
-    reg  [5:0]  wb_set;
-    reg  [55:0] wb_mac;
+    reg         writeback_pad_wait;
+    reg         writeback_mac_wait;
+    reg  [5:0]  writeback_id;
+    reg  [1:0]  writeback_way;
+    reg  [5:0]  writeback_set;
 
     reg         start_pending;
     reg  [1:0]  start_lane;
@@ -522,7 +507,7 @@ module witham_walker #(
     wire [1:0]  start_way;
     wire [5:0]  start_set;
 
-    assign pad_for_writeback = wb_pad_wait && pad_rsp_id == wb_id;
+    assign pad_for_writeback = writeback_pad_wait && pad_rsp_id == writeback_id;
     assign pad_drop = pad_rsp_valid && !pad_for_writeback && walk_state[pad_walk] != WALK_ACTIVE && !start_pending;
     assign pad_startable = pad_rsp_valid && !start_pending
                            && (pad_for_writeback || (walk_state[pad_walk] == WALK_ACTIVE && node_data[pad_rsp_id]));
@@ -538,8 +523,8 @@ module witham_walker #(
     end
 
     assign start_aux_request = pad_startable && lane_free;
-    assign start_way = pad_for_writeback ? wb_way : node_way[pad_rsp_id];
-    assign start_set = pad_for_writeback ? wb_set : pad_set;
+    assign start_way = pad_for_writeback ? writeback_way : node_way[pad_rsp_id];
+    assign start_set = pad_for_writeback ? writeback_set : pad_set;
 
     generate
         for (g = 0; g < MAC_LANES; g = g + 1) begin : lane_start
@@ -553,117 +538,100 @@ module witham_walker #(
     assign lane_start_sign = start_sign;
     assign pad_rsp_ready = start_pending || pad_drop;
 
-    // ------------------------------------------------------------------
-    // zero installs
-    reg  [5:0]  zero_node;
-    reg         zero_found;
+    // install top down, each walk pointing at its next node
+    reg  [2:0]  walk_next [0:7];
+    wire [7:0]  walk_installing;
+    wire [7:0]  walk_zeroing;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : install_turn
+            wire [7:0] ok;
+            wire [7:0] zero;
+            wire [7:0] reading;
+
+            assign ok = node_ok[8 * g +: 8];
+            assign zero = node_zero[8 * g +: 8];
+            assign reading = node_read[8 * g +: 8];
+            assign walk_installing[g] = walk_state[g] == WALK_ACTIVE && walk_nodes[g] && ok[walk_next[g]];
+            assign walk_zeroing[g] = walk_state[g] == WALK_ACTIVE && walk_nodes[g] && zero[walk_next[g]]
+                                     && !reading[walk_next[g]] && !ok[walk_next[g]];
+        end
+    endgenerate
+
+    reg  [2:0] service_walk;
+    reg        install_found;
+    reg        zero_found;
 
     always @(*) begin
-        zero_found = 1'b0;
-        zero_node = 6'd0;
-        for (loop_5 = 63; loop_5 >= 0; loop_5 = loop_5 - 1) begin
-            if (node_zero[loop_5] && !node_read[loop_5] && !node_ok[loop_5] && walk_state[loop_5 / 8] == WALK_ACTIVE) begin
-                zero_found = 1'b1;
-                zero_node = loop_5;
+        service_walk = 3'd0;
+        install_found = |walk_installing;
+        zero_found = !install_found && |walk_zeroing;
+        for (loop_5 = 7; loop_5 >= 0; loop_5 = loop_5 - 1) begin
+            if (install_found ? walk_installing[loop_5] : walk_zeroing[loop_5]) begin
+                service_walk = loop_5[2:0];
             end
         end
     end
 
-    wire [19:0] zero_node_index;
-    wire [5:0]  zero_set;
-    wire [2:0]  zero_child_slot;
-    wire [33:0] zero_node_key;
+    wire [5:0]  service_node;
+    wire [5:0]  service_set;
 
-    witham_walker_node u_zero_node (
-        .top        (node_top[zero_node[5:3]]),
-        .domain     (node_domain[zero_node[5:3]]),
-        .leaf_index (node_index[zero_node[5:3]]),
-        .height     (zero_node[2:0]),
-        .index      (zero_node_index),
-        .set        (zero_set),
-        .child_slot (zero_child_slot),
-        .key        (zero_node_key)
-    );
+    assign service_node = {service_walk, walk_next[service_walk]};
 
-    // ------------------------------------------------------------------
-    // install top down
-    reg  [5:0]  install_node;
-    reg         install_found;
-    wire [63:0] installed_above;
-
-    assign installed_above = {1'b0, node_installed[63:1]};
-
-    always @(*) begin
-        install_found = 1'b0;
-        install_node = 6'd0;
-        for (loop_6 = 63; loop_6 >= 0; loop_6 = loop_6 - 1) begin
-            if (walk_state[loop_6 / 8] == WALK_ACTIVE && walk_nodes[loop_6 / 8] && (loop_6 % 8) <= walk_last[loop_6 / 8]
-                && node_ok[loop_6] && !node_installed[loop_6]
-                && ((loop_6 % 8) == walk_last[loop_6 / 8] || installed_above[loop_6])) begin
-                install_found = 1'b1;
-                install_node = loop_6;
-            end
-        end
-    end
-
-    wire [19:0] install_node_index;
-    wire [2:0]  install_child_slot;
-    wire [33:0] install_node_key;
-
-    witham_walker_node u_install_node (
-        .top        (node_top[install_node[5:3]]),
-        .domain     (node_domain[install_node[5:3]]),
-        .leaf_index (node_index[install_node[5:3]]),
-        .height     (install_node[2:0]),
-        .index      (install_node_index),
-        .set        (install_set),
-        .child_slot (install_child_slot),
-        .key        (install_node_key)
+    witham_walker_node u_service_node (
+        .top        (node_top[service_walk]),
+        .domain     (node_domain[service_walk]),
+        .leaf_index (node_index[service_walk]),
+        .height     (walk_next[service_walk]),
+        .index      (),
+        .set        (service_set),
+        .child_slot (),
+        .key        ()
     );
 
     assign install_valid = install_found;
-    assign install_way = node_way[install_node];
-    assign install_keep_pending = install_node[2:0] == 3'd0 && walk_owns_leaf[install_node[5:3]]
-                                  && !walk_internal[install_node[5:3]] && !walk_phase_top[install_node[5:3]];
+    assign install_way = node_way[service_node];
+    assign install_set = service_set;
+    assign install_keep_pending = walk_next[service_walk] == 3'd0 && walk_owns_leaf[service_walk]
+                                  && !walk_internal[service_walk] && !walk_phase_top[service_walk];
 
-    // ------------------------------------------------------------------
-    // auxiliary port: beats first, then lane reads, zero writes, the sequencer
-    reg          seq_aux_request;
-    reg  [1:0]   seq_aux_way;
-    reg  [5:0]   seq_aux_set;
-    reg          seq_aux_high;
+    // auxiliary port, beats first, then lane reads, zero writes and the sequencer
+    reg          step_aux_request;
+    reg  [1:0]   step_aux_way;
+    reg  [5:0]   step_aux_set;
+    reg          step_aux_high;
 
     wire beat_aux_selected;
     wire start_aux_selected;
     wire zero_aux_selected;
-    wire seq_aux_selected;
+    wire step_aux_selected;
 
     assign beat_aux_selected = beat_aux_request;
     assign start_aux_selected = !beat_aux_selected && start_aux_request;
     assign zero_aux_selected = !beat_aux_selected && !start_aux_request && zero_found;
-    assign seq_aux_selected = !beat_aux_selected && !start_aux_request && !zero_found && seq_aux_request;
+    assign step_aux_selected = !beat_aux_selected && !start_aux_request && !zero_found && step_aux_request;
 
-    assign aux_request = beat_aux_request || start_aux_request || zero_found || seq_aux_request;
+    assign aux_request = beat_aux_request || start_aux_request || zero_found || step_aux_request;
     assign aux_write = beat_aux_selected || zero_aux_selected;
     assign aux_way = beat_aux_selected ? node_way[beat_id]
                    : start_aux_selected ? start_way
-                   : zero_aux_selected ? node_way[zero_node]
-                   : seq_aux_way;
+                   : zero_aux_selected ? node_way[service_node]
+                   : step_aux_way;
     assign aux_set = beat_aux_selected ? beat_set
                    : start_aux_selected ? start_set
-                   : zero_aux_selected ? zero_set
-                   : seq_aux_set;
-    assign aux_low = beat_aux_selected ? !beat_second : seq_aux_selected ? !seq_aux_high : 1'b1;
-    assign aux_high = beat_aux_selected ? beat_second : seq_aux_selected ? seq_aux_high : 1'b1;
+                   : zero_aux_selected ? service_set
+                   : step_aux_set;
+    assign aux_low = beat_aux_selected ? !beat_second : step_aux_selected ? !step_aux_high : 1'b1;
+    assign aux_high = beat_aux_selected ? beat_second : step_aux_selected ? step_aux_high : 1'b1;
     assign aux_write_data = zero_aux_selected ? 256'd0 : beat_data;
 
     wire start_granted;
     wire zero_granted;
-    wire seq_aux_granted;
+    wire step_aux_granted;
 
     assign start_granted = start_aux_selected && aux_grant;
     assign zero_granted = zero_aux_selected && aux_grant;
-    assign seq_aux_granted = seq_aux_selected && aux_grant;
+    assign step_aux_granted = step_aux_selected && aux_grant;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -677,138 +645,162 @@ module witham_walker #(
         end
     end
 
-    // ------------------------------------------------------------------
     // lane results
-    reg [63:0] done_ok_set;
-    reg [63:0] done_clear;
-    reg [7:0]  done_fail;
-    reg        wb_mac_done;
-    reg [55:0] wb_mac_value;
+    wire [63:0] done_ok_set;
+    wire [63:0] done_clear;
+    wire [7:0]  done_fail;
+    wire [MAC_LANES-1:0] lane_writeback;
+    wire [MAC_LANES-1:0] lane_node;
+    wire [64*MAC_LANES-1:0] lane_done_hot;
+    wire        writeback_mac_done;
+    reg  [55:0] writeback_mac_value;
+
+    generate
+        for (g = 0; g < MAC_LANES; g = g + 1) begin : lane_done
+            assign lane_writeback[g] = lane_done_valid[g] && writeback_mac_wait && lane_done_id[6 * g +: 6] == writeback_id;
+            assign lane_node[g] = lane_done_valid[g] && !lane_writeback[g];
+
+            witham_walker_decode u_done (
+                .enable (lane_node[g]),
+                .id     (lane_done_id[6 * g +: 6]),
+                .hot    (lane_done_hot[64 * g +: 64])
+            );
+        end
+    endgenerate
+
+    reg [63:0] done_ok_any;
+    reg [63:0] done_any;
+    reg [63:0] done_bad;
 
     always @(*) begin
-        done_ok_set = 64'd0;
-        done_clear = 64'd0;
-        done_fail = 8'd0;
-        wb_mac_done = 1'b0;
-        wb_mac_value = 56'd0;
+        done_ok_any = 64'd0;
+        done_any = 64'd0;
+        done_bad = 64'd0;
+        writeback_mac_value = 56'd0;
         for (loop_7 = 0; loop_7 < MAC_LANES; loop_7 = loop_7 + 1) begin
-            if (lane_done_valid[loop_7]) begin
-                if (wb_mac_wait && lane_done_id[6 * loop_7 +: 6] == wb_id) begin
-                    wb_mac_done = 1'b1;
-                    wb_mac_value = lane_done_mac[56 * loop_7 +: 56];
-                end else begin
-                    done_clear[lane_done_id[6 * loop_7 +: 6]] = 1'b1;
-                    if (lane_done_ok[loop_7]) begin
-                        done_ok_set[lane_done_id[6 * loop_7 +: 6]] = 1'b1;
-                    end else begin
-                        done_fail[lane_done_id[6 * loop_7 + 3 +: 3]] = 1'b1;
-                    end
-                end
+            done_any = done_any | lane_done_hot[64 * loop_7 +: 64];
+            if (lane_done_ok[loop_7]) begin
+                done_ok_any = done_ok_any | lane_done_hot[64 * loop_7 +: 64];
+            end else begin
+                done_bad = done_bad | lane_done_hot[64 * loop_7 +: 64];
+            end
+            if (lane_writeback[loop_7]) begin
+                writeback_mac_value = lane_done_mac[56 * loop_7 +: 56];
             end
         end
     end
 
-    // ------------------------------------------------------------------
+    assign writeback_mac_done = |lane_writeback;
+    assign done_ok_set = done_ok_any;
+    assign done_clear = done_any;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : walk_fail
+            assign done_fail[g] = |done_bad[8 * g +: 8];
+        end
+    endgenerate
+
     // sequencer outputs, driven from its state machine below
-    reg          seq_token_want;
-    reg          seq_token_increment;
-    reg  [2:0]   seq_token_kind;
-    reg          seq_token_top;
-    reg  [9:0]   seq_token_domain;
-    reg  [2:0]   seq_token_height;
-    reg  [19:0]  seq_token_index;
-    reg  [2:0]   seq_token_slot;
-    reg  [5:0]   seq_token_tag;
-    reg  [1:0]   seq_token_status;
-    reg  [55:0]  seq_token_value;
+    reg          step_token_want;
+    reg          step_token_increment;
+    reg  [2:0]   step_token_kind;
+    reg          step_token_top;
+    reg  [9:0]   step_token_domain;
+    reg  [2:0]   step_token_height;
+    reg  [19:0]  step_token_index;
+    reg  [2:0]   step_token_slot;
+    reg  [5:0]   step_token_tag;
+    reg  [1:0]   step_token_status;
+    reg  [55:0]  step_token_value;
 
-    reg          seq_state_want;
-    reg  [2:0]   seq_state_op;
-    reg  [1:0]   seq_state_way;
-    reg  [5:0]   seq_state_set;
+    reg          step_state_want;
+    reg  [2:0]   step_state_op;
+    reg  [1:0]   step_state_way;
+    reg  [5:0]   step_state_set;
 
-    reg          seq_pad_want;
-    reg  [5:0]   seq_pad_key;
-    reg  [127:0] seq_pad_nonce;
-    reg  [5:0]   seq_pad_id;
+    reg          step_pad_want;
+    reg  [5:0]   step_pad_key;
+    reg  [127:0] step_pad_nonce;
+    reg  [5:0]   step_pad_id;
 
     // finish engine outputs
-    reg          fin_token_want;
-    reg          fin_state_want;
-    reg  [2:0]   fin_state_op;
-    reg  [1:0]   fin_state_way;
-    reg  [5:0]   fin_state_set;
+    reg          finish_token_want;
+    reg          finish_state_want;
+    reg  [2:0]   finish_state_op;
+    reg  [1:0]   finish_state_way;
+    reg  [5:0]   finish_state_set;
 
-    // ------------------------------------------------------------------
-    // token arbitration: the owner holds its token until granted
+    // token owner, which holds its token until granted
     reg token_owner;
-    wire [2:0]  fin_token_kind;
-    wire        fin_token_top;
-    wire [2:0]  fin_token_height;
-    wire        fin_token_increment;
-    wire        fin_token_queued;
-    wire [5:0]  fin_token_tag;
-    wire [9:0]  fin_token_domain;
-    wire [19:0] fin_token_index;
-    wire [2:0]  fin_token_slot;
-    wire [1:0]  fin_token_status;
-    wire        seq_token_granted;
-    wire        fin_token_granted;
+    wire [2:0]  finish_token_kind;
+    wire        finish_token_top;
+    wire [2:0]  finish_token_height;
+    wire        finish_token_increment;
+    wire        finish_token_queued;
+    wire [5:0]  finish_token_tag;
+    wire [9:0]  finish_token_domain;
+    wire [19:0] finish_token_index;
+    wire [2:0]  finish_token_slot;
+    wire [1:0]  finish_token_status;
+    wire        step_token_granted;
+    wire        finish_token_granted;
 
-    assign token_request = token_owner ? fin_token_want : seq_token_want;
-    assign seq_token_granted = token_grant && !token_owner;
-    assign fin_token_granted = token_grant && token_owner;
+    assign token_request = token_owner ? finish_token_want : step_token_want;
+
+    // Probes stream: in a grant cycle the request already stands for the next probe.
+    assign token_stream = !token_owner && (step == STEP_PROBE || (step == STEP_DFS_CHILD && !search_gathered));
+    assign step_token_granted = token_grant && !token_owner;
+    assign finish_token_granted = token_grant && token_owner;
 
     always @(posedge clk) begin
         if (rst) begin
             token_owner <= 1'b0;
         end else if (token_grant || !token_request) begin
-            if (token_owner ? seq_token_want : fin_token_want) begin
+            if (token_owner ? step_token_want : finish_token_want) begin
                 token_owner <= !token_owner;
             end
         end
     end
 
-    assign token_kind = token_owner ? fin_token_kind : seq_token_kind;
-    assign token_increment = token_owner ? fin_token_increment : seq_token_increment;
-    assign token_queued = token_owner ? fin_token_queued : 1'b0;
-    assign token_tag = token_owner ? fin_token_tag : seq_token_tag;
-    assign token_top = token_owner ? fin_token_top : seq_token_top;
-    assign token_domain = token_owner ? fin_token_domain : seq_token_domain;
-    assign token_height = token_owner ? fin_token_height : seq_token_height;
-    assign token_index = token_owner ? fin_token_index : seq_token_index;
-    assign token_slot = token_owner ? fin_token_slot : seq_token_slot;
-    assign token_status = token_owner ? fin_token_status : seq_token_status;
-    assign token_value = token_owner ? 56'd0 : seq_token_value;
+    assign token_kind = token_owner ? finish_token_kind : step_token_kind;
+    assign token_increment = token_owner ? finish_token_increment : step_token_increment;
+    assign token_queued = token_owner ? finish_token_queued : 1'b0;
+    assign token_tag = token_owner ? finish_token_tag : step_token_tag;
+    assign token_top = token_owner ? finish_token_top : step_token_top;
+    assign token_domain = token_owner ? finish_token_domain : step_token_domain;
+    assign token_height = token_owner ? finish_token_height : step_token_height;
+    assign token_index = token_owner ? finish_token_index : step_token_index;
+    assign token_slot = token_owner ? finish_token_slot : step_token_slot;
+    assign token_status = token_owner ? finish_token_status : step_token_status;
+    assign token_value = token_owner ? 56'd0 : step_token_value;
 
-    // state operations: the sequencer first
-    wire fin_state_granted;
+    // state operations, the sequencer first
+    wire finish_state_granted;
 
-    assign state_valid = seq_state_want || fin_state_want;
-    assign state_op = seq_state_want ? seq_state_op : fin_state_op;
-    assign state_way = seq_state_want ? seq_state_way : fin_state_way;
-    assign state_set = seq_state_want ? seq_state_set : fin_state_set;
-    assign fin_state_granted = fin_state_want && !seq_state_want;
+    assign state_valid = step_state_want || finish_state_want;
+    assign state_op = step_state_want ? step_state_op : finish_state_op;
+    assign state_way = step_state_want ? step_state_way : finish_state_way;
+    assign state_set = step_state_want ? step_state_set : finish_state_set;
+    assign finish_state_granted = finish_state_want && !step_state_want;
 
-    // pad requests: beats first
-    wire seq_pad_granted;
+    // pad requests, beats first
+    wire step_pad_granted;
 
-    assign pad_req_valid = beat_pad_request || seq_pad_want;
-    assign pad_req_key = beat_pad_request ? walk_info[21:16] : seq_pad_key;
+    assign pad_req_valid = beat_pad_request || step_pad_want;
+    assign pad_req_key = beat_pad_request ? walk_info[21:16] : step_pad_key;
     assign pad_req_nonce = beat_pad_request
                            ? {node_top[beat_walk], node_domain[beat_walk], beat_height - 3'd1,
                               node_index[beat_walk] >> (3 * beat_height - 3), beat_child_counter,
                               walk_info[15:0], 22'd0}
-                           : seq_pad_nonce;
-    assign pad_req_id = beat_pad_request ? beat_id - 6'd1 : seq_pad_id;
-    assign seq_pad_granted = seq_pad_want && !beat_pad_request && pad_req_ready;
+                           : step_pad_nonce;
+    assign pad_req_id = beat_pad_request ? beat_id - 6'd1 : step_pad_id;
+    assign step_pad_granted = step_pad_want && !beat_pad_request && pad_req_ready;
 
-    // ------------------------------------------------------------------
-    // outstanding write-backs: a read of the same key waits for its write's B
-    reg  [33:0] guard_key [0:7];
-    reg  [7:0]  guard_used;
-    reg  [2:0]  guard_head;
-    reg  [2:0]  guard_tail;
+    // A read of a key waits for the B response of its write, so read data returns in order.
+    reg  [33:0] guard_key [0:3];
+    reg  [3:0]  guard_used;
+    reg  [1:0]  guard_head;
+    reg  [1:0]  guard_tail;
     wire        guard_push;
     wire        guard_full;
     reg  [33:0] guard_probe;
@@ -818,7 +810,7 @@ module witham_walker #(
 
     always @(*) begin
         guard_hit = 1'b0;
-        for (loop_8 = 0; loop_8 < 8; loop_8 = loop_8 + 1) begin
+        for (loop_8 = 0; loop_8 < 4; loop_8 = loop_8 + 1) begin
             if (guard_used[loop_8] && guard_key[loop_8] == guard_probe) begin
                 guard_hit = 1'b1;
             end
@@ -827,17 +819,17 @@ module witham_walker #(
 
     always @(posedge clk) begin
         if (rst) begin
-            guard_used <= 8'd0;
-            guard_head <= 3'd0;
-            guard_tail <= 3'd0;
+            guard_used <= 4'd0;
+            guard_head <= 2'd0;
+            guard_tail <= 2'd0;
         end else begin
             if (guard_push) begin
                 guard_used[guard_tail] <= 1'b1;
-                guard_tail <= guard_tail + 3'd1;
+                guard_tail <= guard_tail + 2'd1;
             end
             if (wrd_valid) begin
                 guard_used[guard_head] <= 1'b0;
-                guard_head <= guard_head + 3'd1;
+                guard_head <= guard_head + 2'd1;
             end
         end
         if (guard_push) begin
@@ -845,92 +837,90 @@ module witham_walker #(
         end
     end
 
-    // ------------------------------------------------------------------
     // sequencer
-    localparam SQ_IDLE          = 7'd0;
-    localparam SQ_ROOT_LOOKUP   = 7'd1;
-    localparam SQ_ROOT_WAIT     = 7'd2;
-    localparam SQ_ROOT_READ     = 7'd3;
-    localparam SQ_PROBE         = 7'd4;
-    localparam SQ_DECIDE        = 7'd5;
-    localparam SQ_SCAN          = 7'd6;
-    localparam SQ_SCAN_WAIT     = 7'd7;
-    localparam SQ_CHOOSE        = 7'd8;
-    localparam SQ_EVICT         = 7'd9;
-    localparam SQ_DRAIN         = 7'd10;
-    localparam SQ_PARENT_DOWN   = 7'd11;
-    localparam SQ_RESERVE       = 7'd12;
-    localparam SQ_RESERVE_UP    = 7'd13;
-    localparam SQ_RESERVE_TOUCH = 7'd14;
-    localparam SQ_GIVE_BACK     = 7'd15;
-    localparam SQ_GIVE_PARENT   = 7'd16;
-    localparam SQ_ISSUE         = 7'd17;
-    localparam SQ_READ          = 7'd18;
-    localparam SQ_WB_LOOKUP     = 7'd19;
-    localparam SQ_WB_WAIT       = 7'd20;
-    localparam SQ_WB_ENTRY      = 7'd21;
-    localparam SQ_WB_PARENT     = 7'd22;
-    localparam SQ_WB_INCREMENT  = 7'd23;
-    localparam SQ_WB_PAD        = 7'd24;
-    localparam SQ_WB_MAC        = 7'd25;
-    localparam SQ_WB_READ_LOW   = 7'd26;
-    localparam SQ_WB_SEND_LOW   = 7'd27;
-    localparam SQ_WB_READ_HIGH  = 7'd28;
-    localparam SQ_WB_SEND_HIGH  = 7'd29;
-    localparam SQ_CFG_LOOKUP    = 7'd30;
-    localparam SQ_CFG_WAIT      = 7'd31;
-    localparam SQ_CFG_ENTRY     = 7'd32;
-    localparam SQ_CFG_APPLY     = 7'd33;
-    localparam SQ_CFG_SCAN      = 7'd34;
-    localparam SQ_CFG_SCAN_WAIT = 7'd35;
-    localparam SQ_CFG_DROP      = 7'd36;
-    localparam SQ_CFG_WRITE     = 7'd37;
-    localparam SQ_CFG_RESPOND   = 7'd38;
-    localparam SQ_CFG_RELEASE   = 7'd39;
-    localparam SQ_WB_CAPTURE_LOW  = 7'd40;
-    localparam SQ_WB_CAPTURE_HIGH = 7'd41;
-    localparam SQ_NO_WAY        = 7'd42;
-    localparam SQ_DFS_STEP      = 7'd43;
-    localparam SQ_DFS_SELF      = 7'd44;
-    localparam SQ_DFS_CHILD     = 7'd45;
-    localparam SQ_DFS_CHILD_HIT = 7'd46;
-    localparam SQ_DFS_UP        = 7'd47;
-    localparam SQ_DFS_NEXT      = 7'd48;
-    localparam SQ_FILL_ROOT     = 7'd49;
-    localparam SQ_FILL_ENTRY    = 7'd50;
-    localparam SQ_FILL_CHECK    = 7'd51;
-    localparam SQ_FILL_CLAIM    = 7'd52;
-    localparam SQ_TOP_NEED      = 7'd53;
-    localparam SQ_SPILL_PICK    = 7'd54;
-    localparam SQ_SPILL_READ    = 7'd55;
-    localparam SQ_SPILL_ROOT    = 7'd56;
-    localparam SQ_SPILL_REREAD  = 7'd57;
-    localparam SQ_SPILL_RECORD  = 7'd58;
-    localparam SQ_SPILL_TOP     = 7'd59;
-    localparam SQ_SPILL_SET     = 7'd60;
-    localparam SQ_SPILL_FREE    = 7'd61;
-    localparam SQ_SPILL_WAIT    = 7'd62;
-    localparam SQ_WAIT_TOP      = 7'd63;
-    localparam SQ_CLEAN         = 7'd64;
-    localparam SQ_CLEAN_DRAIN   = 7'd65;
-    localparam SQ_DFS_SELF_CHECK = 7'd66;
-    localparam SQ_RP_PROBE      = 7'd67;
-    localparam SQ_RP_FETCH      = 7'd68;
-    localparam SQ_RP_ROOT_NODE  = 7'd69;
-    localparam SQ_RP_COMMIT     = 7'd70;
+    localparam STEP_IDLE          = 7'd0;
+    localparam STEP_ROOT_LOOKUP   = 7'd1;
+    localparam STEP_ROOT_WAIT     = 7'd2;
+    localparam STEP_ROOT_READ     = 7'd3;
+    localparam STEP_PROBE         = 7'd4;
+    localparam STEP_DECIDE        = 7'd5;
+    localparam STEP_SCAN          = 7'd6;
+    localparam STEP_SCAN_WAIT     = 7'd7;
+    localparam STEP_CHOOSE        = 7'd8;
+    localparam STEP_EVICT         = 7'd9;
+    localparam STEP_DRAIN         = 7'd10;
+    localparam STEP_PARENT_DOWN   = 7'd11;
+    localparam STEP_RESERVE       = 7'd12;
+    localparam STEP_RESERVE_UP    = 7'd13;
+    localparam STEP_RESERVE_TOUCH = 7'd14;
+    localparam STEP_GIVE_BACK     = 7'd15;
+    localparam STEP_GIVE_PARENT   = 7'd16;
+    localparam STEP_ISSUE         = 7'd17;
+    localparam STEP_READ          = 7'd18;
+    localparam STEP_WB_LOOKUP     = 7'd19;
+    localparam STEP_WB_WAIT       = 7'd20;
+    localparam STEP_WB_ENTRY      = 7'd21;
+    localparam STEP_WB_PARENT     = 7'd22;
+    localparam STEP_WB_INCREMENT  = 7'd23;
+    localparam STEP_WB_PAD        = 7'd24;
+    localparam STEP_WB_MAC        = 7'd25;
+    localparam STEP_WB_READ_LOW   = 7'd26;
+    localparam STEP_WB_SEND_LOW   = 7'd27;
+    localparam STEP_WB_READ_HIGH  = 7'd28;
+    localparam STEP_WB_SEND_HIGH  = 7'd29;
+    localparam STEP_CFG_LOOKUP    = 7'd30;
+    localparam STEP_CFG_WAIT      = 7'd31;
+    localparam STEP_CFG_ENTRY     = 7'd32;
+    localparam STEP_CFG_APPLY     = 7'd33;
+    localparam STEP_CFG_SCAN      = 7'd34;
+    localparam STEP_CFG_SCAN_WAIT = 7'd35;
+    localparam STEP_CFG_DROP      = 7'd36;
+    localparam STEP_CFG_WRITE     = 7'd37;
+    localparam STEP_CFG_RESPOND   = 7'd38;
+    localparam STEP_CFG_RELEASE   = 7'd39;
+    localparam STEP_WB_CAPTURE_LOW  = 7'd40;
+    localparam STEP_WB_CAPTURE_HIGH = 7'd41;
+    localparam STEP_NO_WAY        = 7'd42;
+    localparam STEP_DFS_STEP      = 7'd43;
+    localparam STEP_DFS_SELF      = 7'd44;
+    localparam STEP_DFS_CHILD     = 7'd45;
+    localparam STEP_DFS_CHILD_HIT = 7'd46;
+    localparam STEP_DFS_UP        = 7'd47;
+    localparam STEP_DFS_NEXT      = 7'd48;
+    localparam STEP_FILL_ROOT     = 7'd49;
+    localparam STEP_FILL_ENTRY    = 7'd50;
+    localparam STEP_FILL_CHECK    = 7'd51;
+    localparam STEP_FILL_CLAIM    = 7'd52;
+    localparam STEP_TOP_NEED      = 7'd53;
+    localparam STEP_SPILL_PICK    = 7'd54;
+    localparam STEP_SPILL_CHECK   = 7'd55;
+    localparam STEP_SPILL_ROOT    = 7'd56;
+    localparam STEP_SPILL_REREAD  = 7'd57;
+    localparam STEP_SPILL_RECORD  = 7'd58;
+    localparam STEP_SPILL_TOP     = 7'd59;
+    localparam STEP_SPILL_SET     = 7'd60;
+    localparam STEP_SPILL_FREE    = 7'd61;
+    localparam STEP_WAIT_TOP      = 7'd63;
+    localparam STEP_CLEAN         = 7'd64;
+    localparam STEP_CLEAN_DRAIN   = 7'd65;
+    localparam STEP_DFS_SELF_CHECK = 7'd66;
+    localparam STEP_RP_PROBE      = 7'd67;
+    localparam STEP_RP_FETCH      = 7'd68;
+    localparam STEP_RP_ROOT_NODE  = 7'd69;
+    localparam STEP_RP_COMMIT     = 7'd70;
+    localparam STEP_CFG_SETTLE    = 7'd71;
 
-    reg  [6:0]   seq;
-    reg  [6:0]   seq_return;
-    reg  [2:0]   seq_walk;
-    reg          seq_top;
-    reg  [9:0]   seq_domain;
-    reg  [19:0]  seq_index;
-    reg  [3:0]   seq_depth;
-    reg  [5:0]   seq_key_id;
-    reg  [15:0]  seq_generation;
-    reg  [55:0]  seq_root;
-    reg  [6:0]   seq_root_index;
-    reg  [2:0]   seq_height;
+    reg  [6:0]   step;
+    reg  [6:0]   step_return;
+    reg  [2:0]   step_walk;
+    reg          step_top;
+    reg  [9:0]   step_domain;
+    reg  [19:0]  step_index;
+    reg  [3:0]   step_depth;
+    reg  [5:0]   step_key_id;
+    reg  [15:0]  step_generation;
+    reg  [55:0]  step_root;
+    reg  [2:0]   step_height;
     reg  [3:0]   probe_issued;
     reg  [3:0]   probe_count;
     reg          probe_found;
@@ -938,22 +928,21 @@ module witham_walker #(
     reg  [1:0]   probe_way;
     reg  [55:0]  probe_counter;
     reg          probe_blocked;
-    reg  [2:0]   seq_last;
-    reg  [55:0]  seq_top_counter;
-    reg  [111:0] scan_tags;
+    reg  [2:0]   step_last;
     reg  [2:0]   drain_count;
-    reg  [1:0]   seq_way;
+    reg  [1:0]   step_way;
     reg  [6:0]   evict_next;
-    reg  [6:0]   dfs_done_next;
-    reg  [6:0]   dfs_abort_next;
-    reg          dfs_clean;
-    reg          wb_given;
+    reg  [6:0]   search_done_next;
+    reg  [6:0]   search_abort_next;
+    reg          search_clean;
+    reg          writeback_given;
 
     // domain root fill and spill through the top tree
     reg          fill_config;
     reg  [9:0]   fill_domain;
     reg  [55:0]  fill_root;
     reg  [63:0]  fill_entry;
+    reg  [6:0]   fill_index;
     reg  [7:0]   top_need_index;
     reg  [6:0]   spill_pointer;
     reg  [6:0]   spill_index;
@@ -965,82 +954,86 @@ module witham_walker #(
     reg  [7:0]   top_fail_index;
     reg  [1:0]   top_fail_status;
     reg          config_turn;
-    reg          seq_config;
+    reg          step_config;
 
     // descendant eviction, depth first below the line that must go
-    reg          dfs_top;
-    reg  [9:0]   dfs_domain;
-    reg  [2:0]   dfs_height;
-    reg  [19:0]  dfs_index;
-    reg  [3:0]   dfs_child;
-    reg  [2:0]   dfs_root_height;
-    reg  [1:0]   dfs_root_way;
-    reg  [5:0]   dfs_root_set;
-    reg  [1:0]   dfs_hit_way;
+    reg          search_top;
+    reg  [9:0]   search_domain;
+    reg  [2:0]   search_height;
+    reg  [19:0]  search_index;
+    reg  [3:0]   search_child;
+    reg  [2:0]   search_root_height;
+    reg  [1:0]   search_root_way;
+    reg  [5:0]   search_root_set;
+    reg  [1:0]   search_hit_way;
+    reg          search_gathered;
+    reg          search_check;
+    reg          search_checked;
+    reg  [7:0]   search_hits;
+    reg  [7:0]   search_pendings;
+    reg  [15:0]  search_ways;
+    reg  [2:0]   search_next;
+    reg          search_next_found;
 
     // write-back
-    reg          wb_top;
-    reg  [9:0]   wb_domain;
-    reg  [2:0]   wb_height;
-    reg  [19:0]  wb_index;
-    reg  [5:0]   wb_key_id;
-    reg  [15:0]  wb_generation;
-    reg  [3:0]   wb_depth;
-    reg  [55:0]  wb_root;
-    reg  [63:0]  wb_entry;
-    reg  [6:0]   wb_root_index;
-    reg  [55:0]  wb_counter;
-    reg          wr_valid_q;
-    reg          wr_beat_q;
-    reg  [255:0] wr_data_q;
+    reg          writeback_top;
+    reg  [9:0]   writeback_domain;
+    reg  [2:0]   writeback_height;
+    reg  [19:0]  writeback_index;
+    reg  [5:0]   writeback_key_id;
+    reg  [15:0]  writeback_generation;
+    reg  [3:0]   writeback_depth;
+    reg  [55:0]  writeback_root;
+    reg  [63:0]  writeback_entry;
+    reg  [6:0]   writeback_root_index;
+    reg  [55:0]  writeback_counter;
+    reg          write_valid_q;
+    reg          write_beat_q;
+    reg  [255:0] write_data_q;
 
     // configuration
-    reg          cfg_active;
-    reg  [2:0]   cfg_opcode;
-    reg  [5:0]   cfg_tag;
-    reg  [9:0]   cfg_domain;
-    reg  [55:0]  cfg_payload;
-    reg          cfg_new;
-    reg  [6:0]   cfg_index;
-    reg  [63:0]  cfg_entry;
-    reg  [55:0]  cfg_root;
-    reg  [1:0]   cfg_status;
-    reg  [55:0]  cfg_value;
-    reg  [5:0]   cfg_set;
-    reg  [1:0]   cfg_way;
+    reg          packet_active;
+    reg  [2:0]   packet_opcode;
+    reg  [5:0]   packet_tag;
+    reg  [9:0]   packet_domain;
+    reg  [55:0]  packet_payload;
+    reg          packet_new;
+    reg  [6:0]   packet_index;
+    reg  [63:0]  packet_entry;
+    reg  [55:0]  packet_root;
+    reg  [1:0]   packet_status;
+    reg  [5:0]   packet_set;
+    reg  [1:0]   packet_way;
 
     // path node at the sequencer's current height
-    wire [19:0]  seq_node_index;
-    wire [5:0]   seq_node_set;
-    wire [2:0]   seq_node_child_slot;
-    wire [33:0]  seq_node_key;
+    wire [19:0]  step_node_index;
+    wire [5:0]   step_node_set;
+    wire [2:0]   step_node_child_slot;
+    wire [33:0]  step_node_key;
 
     witham_walker_node u_seq_node (
-        .top        (seq_top),
-        .domain     (seq_domain),
-        .leaf_index (seq_index),
-        .height     (seq_height),
-        .index      (seq_node_index),
-        .set        (seq_node_set),
-        .child_slot (seq_node_child_slot),
-        .key        (seq_node_key)
+        .top        (step_top),
+        .domain     (step_domain),
+        .leaf_index (step_index),
+        .height     (step_height),
+        .index      (step_node_index),
+        .set        (step_node_set),
+        .child_slot (step_node_child_slot),
+        .key        (step_node_key)
     );
 
     // the node above the current height, parent of a reservation
-    wire [19:0]  seq_parent_index;
-    wire [5:0]   seq_parent_set;
-    wire [2:0]   seq_parent_child_slot;
-    wire [33:0]  seq_parent_key;
+    wire [5:0]   step_parent_set;
 
     witham_walker_node u_seq_parent (
-        .top        (seq_top),
-        .domain     (seq_domain),
-        .leaf_index (seq_index),
-        .height     (seq_height + 3'd1),
-        .index      (seq_parent_index),
-        .set        (seq_parent_set),
-        .child_slot (seq_parent_child_slot),
-        .key        (seq_parent_key)
+        .top        (step_top),
+        .domain     (step_domain),
+        .leaf_index (step_index),
+        .height     (step_height + 3'd1),
+        .index      (),
+        .set        (step_parent_set),
+        .child_slot (),
+        .key        ()
     );
 
     // keys of the four lines of the set being reserved, from tag and set
@@ -1054,55 +1047,67 @@ module witham_walker #(
             wire [5:0]  index_low;
             wire [19:0] path_index;
 
-            assign tag = scan_tags[28 * g +: 28];
+            assign tag = da_scan_tags[28 * g +: 28];
 
             witham_node_cache_set u_index (
                 .top       (tag[27]),
                 .domain    (tag[26:17]),
                 .height    (tag[16:14]),
-                .index_low (seq_node_set),
+                .index_low (step_node_set),
                 .set       (index_low)
             );
 
             assign way_index[g] = {tag[13:0], index_low};
-            assign path_index = seq_index >> (3 * tag[16:14]);
-            assign way_on_path[g] = tag[27] == seq_top && tag[26:17] == seq_domain && path_index == way_index[g];
+            assign path_index = step_index >> (3 * tag[16:14]);
+            assign way_on_path[g] = tag[27] == step_top && tag[26:17] == step_domain && path_index == way_index[g];
             assign way_inner[g] = tag[16:14] != 3'd0;
         end
     endgenerate
 
-    // sets of the descendant search
-    wire [19:0]  dfs_child_index;
-    wire [5:0]   dfs_child_set;
-    wire [5:0]   dfs_set;
+    // next cached child at or after the current one
+    always @(*) begin
+        search_next = 3'd0;
+        search_next_found = 1'b0;
+        for (loop_15 = 7; loop_15 >= 0; loop_15 = loop_15 - 1) begin
+            if (search_hits[loop_15] && loop_15 >= search_child) begin
+                search_next = loop_15[2:0];
+                search_next_found = 1'b1;
+            end
+        end
+    end
 
-    assign dfs_child_index = {dfs_index[16:0], dfs_child[2:0]};
+    // sets of the descendant search
+    wire [19:0]  search_child_index;
+    wire [5:0]   search_child_set;
+    wire [5:0]   search_set;
+
+    assign search_child_index = {search_index[16:0], search_child[2:0]};
 
     witham_node_cache_set u_dfs_child_set (
-        .top       (dfs_top),
-        .domain    (dfs_domain),
-        .height    (dfs_height - 3'd1),
-        .index_low (dfs_child_index[5:0]),
-        .set       (dfs_child_set)
+        .top       (search_top),
+        .domain    (search_domain),
+        .height    (search_height - 3'd1),
+        .index_low (search_child_index[5:0]),
+        .set       (search_child_set)
     );
 
     witham_node_cache_set u_dfs_set (
-        .top       (dfs_top),
-        .domain    (dfs_domain),
-        .height    (dfs_height),
-        .index_low (dfs_index[5:0]),
-        .set       (dfs_set)
+        .top       (search_top),
+        .domain    (search_domain),
+        .height    (search_height),
+        .index_low (search_index[5:0]),
+        .set       (search_set)
     );
 
     // index whose leaf of domain 0 falls in the set being scanned
-    wire [5:0]   cfg_scan_index;
+    wire [5:0]   packet_scan_index;
 
     witham_node_cache_set u_scan_index (
         .top       (1'b0),
         .domain    (10'd0),
         .height    (3'd0),
-        .index_low (cfg_set),
-        .set       (cfg_scan_index)
+        .index_low (packet_set),
+        .set       (packet_scan_index)
     );
 
     // way choice in the set being reserved
@@ -1113,22 +1118,28 @@ module witham_walker #(
     reg  [1:0] free_way;
     reg  [1:0] evict_way;
 
-    assign query_set = (seq == SQ_DRAIN || seq == SQ_DFS_SELF_CHECK) ? wb_set : seq == SQ_DFS_CHILD_HIT ? dfs_child_set : seq_node_set;
+    assign query_set = (step == STEP_DRAIN || step == STEP_DFS_SELF_CHECK) ? writeback_set : step == STEP_DFS_CHILD_HIT ? search_child_set : step_node_set;
     assign way_free = ~query_valid & ~query_pending;
-    assign way_excluded = (seq_height == seq_last && probe_found && seq_parent_set == seq_node_set)
+    assign way_excluded = (step_height == step_last && probe_found && step_parent_set == step_node_set)
                           ? (4'b0001 << probe_way) : 4'b0000;
     assign way_evictable = query_valid & ~query_pending & query_childless & ~way_excluded;
     assign order_way = query_order[0] ? {1'b1, query_order[2]} : {1'b0, query_order[1]};
 
     wire [3:0] way_subtree;
     reg  [1:0] subtree_way;
+    wire       order_flagged;
+
+    // A line that once had a child stays flagged; when the replacement order points at it,
+    // its children are probed, and it goes if none is cached.
+    assign order_flagged = query_valid[order_way] && !query_pending[order_way] && !query_childless[order_way]
+                           && !way_excluded[order_way] && !way_on_path[order_way];
 
     assign way_subtree = query_valid & ~query_pending & ~way_on_path & way_inner;
 
     always @(*) begin
         subtree_way = 2'd0;
         for (loop_9 = 3; loop_9 >= 0; loop_9 = loop_9 - 1) begin
-            if (way_subtree[loop_9] && (!way_subtree[subtree_way] || scan_tags[28 * loop_9 + 14 +: 3] <= scan_tags[28 * subtree_way + 14 +: 3])) begin
+            if (way_subtree[loop_9] && (!way_subtree[subtree_way] || da_scan_tags[28 * loop_9 + 14 +: 3] <= da_scan_tags[28 * subtree_way + 14 +: 3])) begin
                 subtree_way = loop_9;
             end
         end
@@ -1151,25 +1162,25 @@ module witham_walker #(
     end
 
     // walk whose IDs a write-back may use
-    reg [2:0] wb_walk;
-    reg       wb_walk_found;
+    reg [2:0] writeback_walk;
+    reg       writeback_walk_found;
 
     always @(*) begin
-        wb_walk_found = 1'b0;
-        wb_walk = 3'd0;
+        writeback_walk_found = 1'b0;
+        writeback_walk = 3'd0;
         for (loop_11 = 7; loop_11 >= 0; loop_11 = loop_11 - 1) begin
             if (walk_state[loop_11] != WALK_ACTIVE && !walk_outstanding[loop_11]) begin
-                wb_walk_found = 1'b1;
-                wb_walk = loop_11[2:0];
+                writeback_walk_found = 1'b1;
+                writeback_walk = loop_11[2:0];
             end
         end
-        if (!seq_config) begin
-            wb_walk_found = 1'b1;
-            wb_walk = seq_walk;
+        if (!step_config) begin
+            writeback_walk_found = 1'b1;
+            writeback_walk = step_walk;
         end
     end
 
-    // configuration drain: no walk of the held domain is left
+    // held domain drained
     wire [7:0] walk_of_hold;
     wire       hold_drained;
 
@@ -1181,21 +1192,21 @@ module witham_walker #(
 
     assign hold_drained = !(|walk_of_hold);
 
-    // sequencer choice in IDLE: configuration and walk setups take turns
+    // configuration packets and walk setups take turns
     wire idle_latch;
     wire idle_config;
     wire idle_walk;
 
-    assign idle_latch = seq == SQ_IDLE && config_valid && !cfg_active && !concat_request;
-    assign idle_config = seq == SQ_IDLE && !idle_latch && cfg_active && hold_drained
+    assign idle_latch = step == STEP_IDLE && config_valid && !packet_active && !concat_request;
+    assign idle_config = step == STEP_IDLE && !idle_latch && packet_active && hold_drained
                          && (config_turn || !(|walk_queued_setup));
-    assign idle_walk = seq == SQ_IDLE && !idle_latch && !idle_config && |walk_queued_setup;
+    assign idle_walk = step == STEP_IDLE && !idle_latch && !idle_config && |walk_queued_setup;
 
-    // top walks: one per top leaf, started by the sequencer
+    // one top walk per top leaf
     wire [7:0] top_walk_match;
     wire       top_walk_exists;
     wire       top_need_fail;
-    wire       seq_allocate;
+    wire       step_allocate;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : top_walks
@@ -1205,19 +1216,20 @@ module witham_walker #(
 
     assign top_walk_exists = |top_walk_match;
     assign top_need_fail = top_fail_valid && top_fail_index == top_need_index;
-    assign seq_allocate = seq == SQ_TOP_NEED && fill_config && !top_need_fail && !top_walk_exists && |walk_free && !allocate;
+    assign step_allocate = step == STEP_TOP_NEED && fill_config && !top_need_fail && !top_walk_exists && |walk_free && !allocate;
 
     // a re-parent whose subtree root is not cached fetches it with a walk of leaf 0
-    wire seq_allocate_root;
+    wire step_allocate_root;
 
-    assign seq_allocate_root = seq == SQ_RP_FETCH && |walk_free && !allocate;
+    assign step_allocate_root = step == STEP_RP_FETCH && |walk_free && !allocate;
 
-    // spill candidate: a resident domain with no walk in flight
+    // spill candidate, a resident domain with no walk in flight
+    // The root store keeps each entry's domain in bits 63:54 of the entry word.
     wire [9:0] spill_candidate;
     wire [7:0] spill_candidate_walks;
     wire       spill_candidate_free;
 
-    assign spill_candidate = root_entry_domains[10 * spill_pointer +: 10];
+    assign spill_candidate = root_read_entry[63:54];
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : spill_walks
@@ -1225,7 +1237,7 @@ module witham_walker #(
         end
     endgenerate
 
-    assign spill_candidate_free = root_entry_used[spill_pointer] && !(|spill_candidate_walks)
+    assign spill_candidate_free = !(|spill_candidate_walks)
                                   && !(hold_active && hold_domain == spill_candidate) && spill_candidate != fill_domain;
 
     wire [5:0] spill_root_set;
@@ -1233,8 +1245,8 @@ module witham_walker #(
 
     witham_node_cache_set u_reparent_root_set (
         .top       (1'b0),
-        .domain    (cfg_domain),
-        .height    (cfg_entry[10:8] - 3'd1),
+        .domain    (packet_domain),
+        .height    (packet_entry[10:8] - 3'd1),
         .index_low (6'd0),
         .set       (rp_root_set)
     );
@@ -1247,7 +1259,7 @@ module witham_walker #(
         .set       (spill_root_set)
     );
 
-    // domain entry fields; a top walk has key ID 0, generation 0 and depth 3
+    // domain entry fields, key ID 0, generation 0 and depth 3 for a top walk
     wire [63:0]  setup_entry;
     wire [55:0]  setup_root;
     wire [5:0]   entry_key;
@@ -1261,307 +1273,319 @@ module witham_walker #(
     assign entry_key = root_read_entry[7:2];
     assign entry_depth = root_read_entry[11:8];
     assign entry_generation = root_read_entry[27:12];
-    assign setup_entry = seq_top ? {52'd0, 4'd3, 6'd0, 2'b01} : root_read_entry;
-    assign setup_root = seq_top ? top_counter : root_read_root;
+    assign setup_entry = step_top ? {52'd0, 4'd3, 6'd0, 2'b01} : root_read_entry;
+    assign setup_root = step_top ? top_counter : root_read_root;
     assign setup_live = setup_entry[0];
     assign setup_key = setup_entry[7:2];
     assign setup_depth = setup_entry[11:8];
     assign setup_generation = setup_entry[27:12];
 
-    // range: leaf index below 8^(depth-1)
+    // leaf index below 8^(depth-1)
     wire [22:0]  range_limit;
     wire         in_range;
 
     assign range_limit = 23'd1 << (3 * setup_depth - 3);
-    assign in_range = seq_top || {3'd0, seq_index} < range_limit;
+    assign in_range = step_top || {3'd0, step_index} < range_limit;
+
+    // new counter of a written-back subtree root in its domain root or the top root
+    wire [55:0] writeback_parent_next;
+
+    assign writeback_parent_next = (writeback_top ? top_counter : writeback_root) + 56'd1;
 
     // sequencer root store and memory commands
-    reg          seq_root_lookup;
-    reg  [9:0]   seq_root_domain;
-    reg          seq_root_read;
-    reg  [6:0]   seq_root_read_index;
-    reg          seq_write_root;
-    reg          seq_write_entry;
-    reg  [6:0]   seq_write_index;
-    reg  [55:0]  seq_write_root_value;
-    reg  [63:0]  seq_write_entry_value;
-    reg          seq_claim;
-    reg          seq_top_increment;
-    reg          seq_read_want;
+    reg          step_root_lookup;
+    reg  [9:0]   step_root_domain;
+    reg          step_root_read;
+    reg  [6:0]   step_root_read_index;
+    reg          step_write_root;
+    reg          step_write_entry;
+    reg  [6:0]   step_write_index;
+    reg  [55:0]  step_write_root_value;
+    reg  [63:0]  step_write_entry_value;
+    reg          step_claim;
+    reg          step_top_increment;
+    reg          step_read_want;
 
-    assign root_lookup_valid = seq_root_lookup;
-    assign root_lookup_domain = seq_root_domain;
-    assign root_read_valid = seq_root_read;
-    assign root_read_index = seq_root_read_index;
-    assign root_write_root_valid = seq_write_root;
-    assign root_write_entry_valid = seq_write_entry;
-    assign root_write_index = seq_write_index;
-    assign root_write_root = seq_write_root_value;
-    assign root_write_entry = seq_write_entry_value;
-    assign root_claim_valid = seq_claim;
-    assign root_claim_index = seq_write_index;
-    assign root_claim_domain = seq == SQ_FILL_CLAIM ? fill_domain : cfg_domain;
-    assign root_release_valid = seq == SQ_SPILL_FREE;
-    assign root_release_index = spill_index;
-    assign top_increment = seq_top_increment;
-    assign top_slot = seq == SQ_WB_PARENT ? wb_index[1:0] : seq_index[7:6];
+    assign root_lookup_valid = step_root_lookup;
+    assign root_lookup_domain = step_root_domain;
+    assign root_read_valid = step_root_read;
+    assign root_read_index = step_root_read_index;
+    assign root_write_root_valid = step_write_root;
+    assign root_write_entry_valid = step_write_entry;
+    assign root_write_index = step_write_index;
+    assign root_write_root = step_write_root_value;
+    assign root_write_entry = step_write_entry_value;
+    assign root_claim_valid = step_claim;
+    assign root_claim_index = step_write_index;
+    assign root_claim_domain = step == STEP_FILL_CLAIM ? fill_domain : packet_domain;
+    assign top_increment = step_top_increment;
+    assign top_slot = step == STEP_WB_PARENT ? writeback_index[1:0] : step_index[7:6];
 
-    assign rd_valid = seq_read_want && !guard_hit;
-    assign rd_key = seq_node_key;
-    assign rd_id = {seq_walk, seq_height};
+    assign rd_valid = step_read_want && !guard_hit;
+    assign rd_key = step_node_key;
+    assign rd_id = {step_walk, step_height};
 
-    assign wr_valid = wr_valid_q;
-    assign wr_key = {wb_top, wb_domain, wb_height, wb_index};
-    assign wr_beat = wr_beat_q;
-    assign wr_data = wr_data_q;
-    assign guard_push = wr_valid_q && wr_ready && !wr_beat_q;
+    assign wr_valid = write_valid_q;
+    assign wr_key = {writeback_top, writeback_domain, writeback_height, writeback_index};
+    assign wr_beat = write_beat_q;
+    assign wr_data = write_data_q;
+    assign guard_push = write_valid_q && wr_ready && !write_beat_q;
 
     always @(*) begin
-        guard_probe = seq_node_key;
+        guard_probe = step_node_key;
     end
 
-    assign config_take = seq == SQ_CFG_RELEASE;
+    assign config_take = step == STEP_CFG_RELEASE;
+
+    // values that stay put while their token runs down the pipeline
+    assign response_value = packet_opcode == OPCODE_CREATE ? {40'd0, packet_entry[27:12]}
+                          : packet_opcode == OPCODE_KEY ? {50'd0, packet_payload[5:0]} : packet_payload;
+    assign set_value = spill_entry_done ? {28'd0, spill_entry[27:0]} : spill_root;
     assign port_hold = list_nonempty[LIST_NOWALK] || concat_request;
 
     // combinational requests of each sequencer state
     always @(*) begin
-        seq_token_want = 1'b0;
-        seq_token_increment = 1'b0;
-        seq_token_kind = KIND_PROBE;
-        seq_token_top = seq_top;
-        seq_token_domain = seq_domain;
-        seq_token_height = seq_height;
-        seq_token_index = seq_node_index;
-        seq_token_slot = seq_node_child_slot;
-        seq_token_tag = cfg_tag;
-        seq_token_status = cfg_status;
-        seq_token_value = 56'd0;
-        seq_state_want = 1'b0;
-        seq_state_op = OP_INVALIDATE;
-        seq_state_way = wb_way;
-        seq_state_set = wb_set;
-        seq_pad_want = 1'b0;
-        seq_pad_key = seq_key_id;
-        seq_pad_nonce = {seq_node_key, seq_top_counter, seq_generation, 22'd0};
-        seq_pad_id = {seq_walk, seq_height};
-        seq_aux_request = 1'b0;
-        seq_aux_way = wb_way;
-        seq_aux_set = wb_set;
-        seq_aux_high = 1'b0;
-        seq_root_lookup = 1'b0;
-        seq_root_domain = seq_domain;
-        seq_root_read = 1'b0;
-        seq_root_read_index = root_lookup_index;
-        seq_write_root = 1'b0;
-        seq_write_entry = 1'b0;
-        seq_write_index = wb_root_index;
-        seq_write_root_value = wb_root + 56'd1;
-        seq_write_entry_value = wb_entry | 64'd2;
-        seq_claim = 1'b0;
-        seq_top_increment = 1'b0;
-        seq_read_want = 1'b0;
-        case (seq)
-            SQ_ROOT_LOOKUP: begin
-                seq_root_lookup = !seq_top;
+        step_token_want = 1'b0;
+        step_token_increment = 1'b0;
+        step_token_kind = KIND_PROBE;
+        step_token_top = step_top;
+        step_token_domain = step_domain;
+        step_token_height = step_height;
+        step_token_index = step_node_index;
+        step_token_slot = step_node_child_slot;
+        step_token_tag = packet_tag;
+        step_token_status = packet_status;
+        step_token_value = 56'd0;
+        step_state_want = 1'b0;
+        step_state_op = OP_INVALIDATE;
+        step_state_way = writeback_way;
+        step_state_set = writeback_set;
+        step_pad_want = 1'b0;
+        step_pad_key = step_key_id;
+        step_pad_nonce = {step_node_key, probe_counter, step_generation, 22'd0};
+        step_pad_id = {step_walk, step_height};
+        step_aux_request = 1'b0;
+        step_aux_way = writeback_way;
+        step_aux_set = writeback_set;
+        step_aux_high = 1'b0;
+        step_root_lookup = 1'b0;
+        step_root_domain = step_domain;
+        step_root_read = 1'b0;
+        step_root_read_index = root_lookup_index;
+        step_write_root = 1'b0;
+        step_write_entry = 1'b0;
+        step_write_index = writeback_root_index;
+        step_write_root_value = writeback_parent_next;
+        step_write_entry_value = writeback_entry | 64'd2;
+        step_claim = 1'b0;
+        step_top_increment = 1'b0;
+        step_read_want = 1'b0;
+        case (step)
+            STEP_ROOT_LOOKUP: begin
+                step_root_lookup = !step_top;
             end
-            SQ_FILL_ROOT, SQ_FILL_ENTRY: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = KIND_PROBE;
-                seq_token_top = 1'b1;
-                seq_token_domain = 10'd0;
-                seq_token_height = 3'd0;
-                seq_token_index = {12'd0, fill_domain[9:2]};
-                seq_token_slot = {fill_domain[1:0], seq == SQ_FILL_ENTRY};
+            STEP_FILL_ROOT, STEP_FILL_ENTRY: begin
+                step_token_want = probe_issued == 4'd0;
+                step_token_kind = KIND_PROBE;
+                step_token_top = 1'b1;
+                step_token_domain = 10'd0;
+                step_token_height = 3'd0;
+                step_token_index = {12'd0, fill_domain[9:2]};
+                step_token_slot = {fill_domain[1:0], step == STEP_FILL_ENTRY};
             end
-            SQ_FILL_CLAIM: begin
-                seq_write_root = 1'b1;
-                seq_write_entry = 1'b1;
-                seq_write_index = root_free_index;
-                seq_write_root_value = fill_root;
-                seq_write_entry_value = fill_entry;
-                seq_claim = 1'b1;
+            STEP_FILL_CLAIM: begin
+                step_write_root = 1'b1;
+                step_write_entry = 1'b1;
+                step_write_index = fill_index;
+                step_write_root_value = fill_root;
+                step_write_entry_value = {fill_domain, fill_entry[53:0]};
+                step_claim = 1'b1;
             end
-            SQ_SPILL_READ, SQ_SPILL_REREAD: begin
-                seq_root_read = 1'b1;
-                seq_root_read_index = spill_index;
+            STEP_SPILL_PICK: begin
+                step_root_read = 1'b1;
+                step_root_read_index = spill_pointer;
             end
-            SQ_SPILL_ROOT: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = KIND_PROBE;
-                seq_token_top = 1'b0;
-                seq_token_domain = spill_domain;
-                seq_token_height = spill_entry[10:8] - 3'd1;
-                seq_token_index = 20'd0;
-                seq_token_slot = 3'd0;
+            STEP_SPILL_REREAD: begin
+                step_root_read = 1'b1;
+                step_root_read_index = spill_index;
             end
-            SQ_SPILL_TOP, SQ_SPILL_SET: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = seq == SQ_SPILL_SET ? KIND_INCREMENT : KIND_PROBE;
-                seq_token_increment = seq == SQ_SPILL_SET;
-                seq_token_top = 1'b1;
-                seq_token_domain = 10'd0;
-                seq_token_height = 3'd0;
-                seq_token_index = {12'd0, spill_domain[9:2]};
-                seq_token_slot = {spill_domain[1:0], spill_entry_done};
-                seq_token_value = spill_entry_done ? spill_entry[55:0] : spill_root;
+            STEP_SPILL_ROOT: begin
+                step_token_want = probe_issued == 4'd0;
+                step_token_kind = KIND_PROBE;
+                step_token_top = 1'b0;
+                step_token_domain = spill_domain;
+                step_token_height = spill_entry[10:8] - 3'd1;
+                step_token_index = 20'd0;
+                step_token_slot = 3'd0;
             end
-            SQ_ROOT_WAIT: begin
-                seq_root_read = root_lookup_done && root_lookup_hit;
+            STEP_SPILL_TOP, STEP_SPILL_SET: begin
+                step_token_want = probe_issued == 4'd0;
+                step_token_kind = step == STEP_SPILL_SET ? KIND_INCREMENT : KIND_PROBE;
+                step_token_increment = step == STEP_SPILL_SET;
+                step_token_top = 1'b1;
+                step_token_domain = 10'd0;
+                step_token_height = 3'd0;
+                step_token_index = {12'd0, spill_domain[9:2]};
+                step_token_slot = {spill_domain[1:0], spill_entry_done};
+                step_token_value = 56'd0;
             end
-            SQ_PROBE: begin
-                seq_token_want = probe_issued < seq_depth;
-                seq_token_kind = KIND_PROBE;
+            STEP_ROOT_WAIT: begin
+                step_root_read = root_lookup_done && root_lookup_hit;
             end
-            SQ_SCAN: begin
-                seq_token_want = 1'b1;
-                seq_token_kind = KIND_SCAN;
+            STEP_PROBE: begin
+                step_token_want = probe_issued + {3'd0, step_token_granted} < step_depth;
+                step_token_kind = KIND_PROBE;
             end
-            SQ_EVICT: begin
-                seq_state_want = 1'b1;
-                seq_state_op = OP_INVALIDATE;
+            STEP_SCAN: begin
+                step_token_want = 1'b1;
+                step_token_kind = KIND_SCAN;
             end
-            SQ_CLEAN: begin
-                seq_state_want = 1'b1;
-                seq_state_op = OP_CLEAN;
+            STEP_EVICT: begin
+                step_state_want = 1'b1;
+                step_state_op = OP_INVALIDATE;
             end
-            SQ_RP_PROBE: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = KIND_PROBE;
-                seq_token_top = 1'b0;
-                seq_token_domain = cfg_domain;
-                seq_token_height = cfg_entry[10:8] - 3'd1;
-                seq_token_index = 20'd0;
-                seq_token_slot = 3'd0;
+            STEP_CLEAN: begin
+                step_state_want = 1'b1;
+                step_state_op = OP_CLEAN;
             end
-            SQ_RP_COMMIT: begin
-                seq_write_root = 1'b1;
-                seq_write_entry = 1'b1;
-                seq_write_index = cfg_index;
-                seq_write_root_value = cfg_payload;
-                seq_write_entry_value = cfg_entry | 64'd2;
+            STEP_RP_PROBE: begin
+                step_token_want = probe_issued == 4'd0;
+                step_token_kind = KIND_PROBE;
+                step_token_top = 1'b0;
+                step_token_domain = packet_domain;
+                step_token_height = packet_entry[10:8] - 3'd1;
+                step_token_index = 20'd0;
+                step_token_slot = 3'd0;
             end
-            SQ_DFS_CHILD: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = KIND_PROBE;
-                seq_token_top = dfs_top;
-                seq_token_domain = dfs_domain;
-                seq_token_height = dfs_height - 3'd1;
-                seq_token_index = dfs_child_index;
-                seq_token_slot = 3'd0;
+            STEP_RP_COMMIT: begin
+                step_write_root = 1'b1;
+                step_write_entry = 1'b1;
+                step_write_index = packet_index;
+                step_write_root_value = packet_payload;
+                step_write_entry_value = packet_entry | 64'd2;
             end
-            SQ_DFS_SELF: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = KIND_PROBE;
-                seq_token_top = dfs_top;
-                seq_token_domain = dfs_domain;
-                seq_token_height = dfs_height;
-                seq_token_index = dfs_index;
-                seq_token_slot = 3'd0;
+            STEP_DFS_CHILD: begin
+                step_token_want = !search_gathered && probe_issued + {3'd0, step_token_granted} < 4'd8;
+                step_token_kind = KIND_PROBE;
+                step_token_top = search_top;
+                step_token_domain = search_domain;
+                step_token_height = search_height - 3'd1;
+                step_token_index = {search_index[16:0], probe_issued[2:0]};
+                step_token_slot = 3'd0;
             end
-            SQ_RESERVE: begin
-                seq_token_want = 1'b1;
-                seq_token_kind = KIND_RESERVE;
-                seq_token_value = {54'd0, seq_way};
+            STEP_DFS_SELF: begin
+                step_token_want = probe_issued == 4'd0;
+                step_token_kind = KIND_PROBE;
+                step_token_top = search_top;
+                step_token_domain = search_domain;
+                step_token_height = search_height;
+                step_token_index = search_index;
+                step_token_slot = 3'd0;
             end
-            SQ_RESERVE_UP: begin
-                seq_state_want = seq_height != seq_last || probe_found;
-                seq_state_op = OP_PARENT;
-                seq_state_way = seq_height == seq_last ? probe_way : node_way[{seq_walk, seq_height + 3'd1}];
-                seq_state_set = seq_parent_set;
+            STEP_RESERVE: begin
+                step_token_want = 1'b1;
+                step_token_kind = KIND_RESERVE;
+                step_token_value = {54'd0, step_way};
             end
-            SQ_RESERVE_TOUCH: begin
-                seq_state_want = 1'b1;
-                seq_state_op = OP_TOUCH;
-                seq_state_way = seq_way;
-                seq_state_set = seq_node_set;
+            STEP_RESERVE_UP: begin
+                step_state_want = step_height != step_last || probe_found;
+                step_state_op = OP_PARENT;
+                step_state_way = step_height == step_last ? probe_way : node_way[{step_walk, step_height + 3'd1}];
+                step_state_set = step_parent_set;
             end
-            SQ_GIVE_BACK: begin
-                seq_state_want = 1'b1;
-                seq_state_op = OP_INVALIDATE;
-                seq_state_way = node_way[{seq_walk, seq_height}];
-                seq_state_set = seq_node_set;
+            STEP_RESERVE_TOUCH: begin
+                step_state_want = 1'b1;
+                step_state_op = OP_TOUCH;
+                step_state_way = step_way;
+                step_state_set = step_node_set;
             end
-            SQ_ISSUE: begin
-                seq_pad_want = 1'b1;
+            STEP_GIVE_BACK: begin
+                step_state_want = 1'b1;
+                step_state_op = OP_INVALIDATE;
+                step_state_way = node_way[{step_walk, step_height}];
+                step_state_set = step_node_set;
             end
-            SQ_READ: begin
-                seq_read_want = 1'b1;
+            STEP_ISSUE: begin
+                step_pad_want = probe_counter != 56'd0;
             end
-            SQ_WB_LOOKUP: begin
-                seq_root_lookup = !wb_top && wb_walk_found;
-                seq_root_domain = wb_domain;
+            STEP_READ: begin
+                step_read_want = 1'b1;
             end
-            SQ_WB_WAIT: begin
-                seq_root_read = root_lookup_done;
+            STEP_WB_LOOKUP: begin
+                step_root_lookup = !writeback_top && writeback_walk_found;
+                step_root_domain = writeback_domain;
             end
-            SQ_WB_PARENT: begin
-                if (wb_given) begin
-                end else if (wb_height == wb_depth - 4'd1) begin
-                    seq_top_increment = wb_top;
-                    seq_write_root = !wb_top;
-                    seq_write_entry = !wb_top;
+            STEP_WB_WAIT: begin
+                step_root_read = root_lookup_done;
+            end
+            STEP_WB_PARENT: begin
+                if (writeback_given) begin
+                end else if (writeback_height == writeback_depth - 4'd1) begin
+                    step_top_increment = writeback_top;
+                    step_write_root = !writeback_top;
+                    step_write_entry = !writeback_top;
                 end else begin
-                    seq_write_entry = !wb_top;
+                    step_write_entry = !writeback_top;
                 end
             end
-            SQ_WB_INCREMENT: begin
-                seq_token_want = probe_issued == 4'd0;
-                seq_token_kind = KIND_INCREMENT;
-                seq_token_top = wb_top;
-                seq_token_domain = wb_domain;
-                seq_token_height = wb_height + 3'd1;
-                seq_token_index = {3'd0, wb_index[19:3]};
-                seq_token_slot = wb_index[2:0];
+            STEP_WB_INCREMENT: begin
+                step_token_want = probe_issued == 4'd0;
+                step_token_kind = KIND_INCREMENT;
+                step_token_top = writeback_top;
+                step_token_domain = writeback_domain;
+                step_token_height = writeback_height + 3'd1;
+                step_token_index = {3'd0, writeback_index[19:3]};
+                step_token_slot = writeback_index[2:0];
             end
-            SQ_WB_PAD: begin
-                seq_pad_want = 1'b1;
-                seq_pad_key = wb_key_id;
-                seq_pad_nonce = {wb_top, wb_domain, wb_height, wb_index, wb_counter, wb_generation, 22'd0};
-                seq_pad_id = wb_id;
+            STEP_WB_PAD: begin
+                step_pad_want = 1'b1;
+                step_pad_key = writeback_key_id;
+                step_pad_nonce = {writeback_top, writeback_domain, writeback_height, writeback_index, writeback_counter, writeback_generation, 22'd0};
+                step_pad_id = writeback_id;
             end
-            SQ_WB_READ_LOW: begin
-                seq_aux_request = 1'b1;
-                seq_aux_high = 1'b0;
+            STEP_WB_READ_LOW: begin
+                step_aux_request = 1'b1;
+                step_aux_high = 1'b0;
             end
-            SQ_WB_READ_HIGH: begin
-                seq_aux_request = 1'b1;
-                seq_aux_high = 1'b1;
+            STEP_WB_READ_HIGH: begin
+                step_aux_request = 1'b1;
+                step_aux_high = 1'b1;
             end
-            SQ_CFG_LOOKUP: begin
-                seq_root_lookup = 1'b1;
-                seq_root_domain = cfg_domain;
+            STEP_CFG_LOOKUP: begin
+                step_root_lookup = 1'b1;
+                step_root_domain = packet_domain;
             end
-            SQ_CFG_WAIT: begin
-                seq_root_read = root_lookup_done && root_lookup_hit;
+            STEP_CFG_WAIT: begin
+                step_root_read = root_lookup_done && root_lookup_hit;
             end
-            SQ_CFG_SCAN: begin
-                seq_token_want = 1'b1;
-                seq_token_kind = KIND_SCAN;
-                seq_token_top = 1'b0;
-                seq_token_domain = 10'd0;
-                seq_token_height = 3'd0;
-                seq_token_index = {14'd0, cfg_scan_index};
+            STEP_CFG_SCAN: begin
+                step_token_want = 1'b1;
+                step_token_kind = KIND_SCAN;
+                step_token_top = 1'b0;
+                step_token_domain = 10'd0;
+                step_token_height = 3'd0;
+                step_token_index = {14'd0, packet_scan_index};
             end
-            SQ_CFG_DROP: begin
-                seq_state_want = scan_tags[28 * cfg_way + 27] == 1'b0 && scan_tags[28 * cfg_way + 17 +: 10] == cfg_domain;
-                seq_state_op = OP_INVALIDATE;
-                seq_state_way = cfg_way;
-                seq_state_set = cfg_set;
+            STEP_CFG_DROP: begin
+                step_state_want = da_scan_tags[28 * packet_way + 27] == 1'b0 && da_scan_tags[28 * packet_way + 17 +: 10] == packet_domain;
+                step_state_op = OP_INVALIDATE;
+                step_state_way = packet_way;
+                step_state_set = packet_set;
             end
-            SQ_CFG_WRITE: begin
-                seq_write_root = cfg_status == STATUS_OK;
-                seq_write_entry = cfg_status == STATUS_OK;
-                seq_write_index = cfg_index;
-                seq_write_root_value = cfg_root;
-                seq_write_entry_value = cfg_entry;
-                seq_claim = cfg_status == STATUS_OK && cfg_new;
+            STEP_CFG_WRITE: begin
+                step_write_root = packet_status == STATUS_OK;
+                step_write_entry = packet_status == STATUS_OK;
+                step_write_index = packet_index;
+                step_write_root_value = packet_root;
+                step_write_entry_value = packet_entry;
+                step_claim = packet_status == STATUS_OK && packet_new;
             end
-            SQ_CFG_RESPOND: begin
-                seq_token_want = 1'b1;
-                seq_token_kind = KIND_RESPONSE;
-                seq_token_tag = cfg_tag;
-                seq_token_status = cfg_status;
-                seq_token_value = cfg_value;
+            STEP_CFG_RESPOND: begin
+                step_token_want = 1'b1;
+                step_token_kind = KIND_RESPONSE;
+                step_token_tag = packet_tag;
+                step_token_status = packet_status;
+                step_token_value = 56'd0;
             end
             default: begin
             end
@@ -1575,224 +1599,227 @@ module witham_walker #(
     reg [7:0] walk_setup_present;
     reg [7:0] walk_setup_failed;
     reg [7:0] walk_setup_phase;
-    reg       seq_mark_zero;
-    reg       seq_mark_read;
-    reg       seq_mark_pad;
-    reg       seq_set_way;
+    reg       step_mark_zero;
+    reg       step_mark_read;
+    reg       step_mark_pad;
+    reg       step_set_way;
 
     always @(posedge clk) begin
         walk_info_write <= 1'b0;
         if (rst) begin
-            seq <= SQ_IDLE;
+            step <= STEP_IDLE;
             setup_turn <= 3'd0;
             config_turn <= 1'b0;
-            seq_config <= 1'b0;
+            step_config <= 1'b0;
             spill_pointer <= 7'd0;
             fill_domain <= 10'd0;
-            cfg_active <= 1'b0;
+            packet_active <= 1'b0;
             hold_active <= 1'b0;
             concat_request <= 1'b0;
-            wr_valid_q <= 1'b0;
-            wb_given <= 1'b0;
-            wb_pad_wait <= 1'b0;
-            wb_mac_wait <= 1'b0;
+            write_valid_q <= 1'b0;
+            writeback_given <= 1'b0;
+            search_check <= 1'b0;
+            search_checked <= 1'b0;
+            writeback_pad_wait <= 1'b0;
+            writeback_mac_wait <= 1'b0;
             reparent_pending <= 1'b0;
             reparent_domain <= 10'd0;
         end else begin
             if (concat_done) begin
                 concat_request <= 1'b0;
             end
-            if (wb_mac_done) begin
-                wb_mac_wait <= 1'b0;
-                wb_mac <= wb_mac_value;
+            if (writeback_mac_done) begin
+                writeback_mac_wait <= 1'b0;
             end
             if (start_granted && pad_for_writeback) begin
-                wb_pad_wait <= 1'b0;
-                wb_mac_wait <= 1'b1;
+                writeback_pad_wait <= 1'b0;
+                writeback_mac_wait <= 1'b1;
             end
-            case (seq)
-                SQ_IDLE: begin
+            case (step)
+                STEP_IDLE: begin
                     if (idle_latch) begin
-                        cfg_active <= 1'b1;
+                        packet_active <= 1'b1;
                         hold_active <= 1'b1;
                         hold_domain <= config_domain;
-                        cfg_opcode <= config_opcode;
-                        cfg_tag <= config_tag;
-                        cfg_domain <= config_domain;
-                        cfg_payload <= config_payload;
+                        packet_opcode <= config_opcode;
+                        packet_tag <= config_tag;
+                        packet_domain <= config_domain;
+                        packet_payload <= config_payload;
                     end else if (idle_config) begin
                         config_turn <= 1'b0;
-                        seq_config <= 1'b1;
-                        seq <= SQ_CFG_LOOKUP;
+                        step_config <= 1'b1;
+                        step <= STEP_CFG_LOOKUP;
                     end else if (idle_walk) begin
                         config_turn <= 1'b1;
-                        seq_config <= 1'b0;
+                        step_config <= 1'b0;
                         setup_turn <= queued_walk + 3'd1;
-                        seq_walk <= queued_walk;
-                        seq_top <= node_top[queued_walk];
-                        seq_domain <= node_domain[queued_walk];
-                        seq_index <= node_index[queued_walk];
-                        seq <= SQ_ROOT_LOOKUP;
+                        step_walk <= queued_walk;
+                        step_top <= node_top[queued_walk];
+                        step_domain <= node_domain[queued_walk];
+                        step_index <= node_index[queued_walk];
+                        step <= STEP_ROOT_LOOKUP;
                     end
                 end
 
                 // domain root
-                SQ_ROOT_LOOKUP: begin
-                    seq <= seq_top ? SQ_ROOT_READ : SQ_ROOT_WAIT;
+                STEP_ROOT_LOOKUP: begin
+                    step <= step_top ? STEP_ROOT_READ : STEP_ROOT_WAIT;
                 end
-                SQ_ROOT_WAIT: begin
+                STEP_ROOT_WAIT: begin
                     if (root_lookup_done) begin
-                        seq_root_index <= root_lookup_index;
                         fill_config <= 1'b0;
-                        fill_domain <= seq_domain;
+                        fill_domain <= step_domain;
                         probe_issued <= 4'd0;
-                        seq <= root_lookup_hit ? SQ_ROOT_READ : SQ_FILL_ROOT;
+                        step <= root_lookup_hit ? STEP_ROOT_READ : STEP_FILL_ROOT;
                     end
                 end
-                SQ_ROOT_READ: begin
-                    seq_depth <= setup_depth;
-                    seq_key_id <= setup_key;
-                    seq_generation <= setup_generation;
-                    seq_root <= setup_root;
+                STEP_ROOT_READ: begin
+                    step_depth <= setup_depth;
+                    step_key_id <= setup_key;
+                    step_generation <= setup_generation;
+                    step_root <= setup_root;
                     walk_info_write <= 1'b1;
-                    walk_info_address <= seq_walk;
+                    walk_info_address <= step_walk;
                     walk_info_data <= {setup_key, setup_generation};
                     probe_issued <= 4'd0;
                     probe_count <= 4'd0;
                     probe_found <= 1'b0;
                     probe_blocked <= 1'b0;
-                    seq_height <= 3'd0;
-                    seq <= (setup_live && in_range) ? SQ_PROBE : SQ_IDLE;
+                    step_height <= 3'd0;
+                    step <= (setup_live && in_range) ? STEP_PROBE : STEP_IDLE;
                 end
 
                 // domain root from its top leaf
-                SQ_FILL_ROOT: begin
-                    if (seq_token_granted) begin
+                STEP_FILL_ROOT: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
                         fill_root <= rs_result_counter;
                         probe_issued <= 4'd0;
                         top_need_index <= fill_domain[9:2];
-                        seq <= rs_result_hit ? SQ_FILL_ENTRY : SQ_TOP_NEED;
+                        step <= rs_result_hit ? STEP_FILL_ENTRY : STEP_TOP_NEED;
                     end
                 end
-                SQ_FILL_ENTRY: begin
-                    if (seq_token_granted) begin
+                STEP_FILL_ENTRY: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
                         fill_entry <= {8'd0, rs_result_counter};
-                        seq <= rs_result_hit ? SQ_FILL_CHECK : SQ_TOP_NEED;
+                        step <= rs_result_hit ? STEP_FILL_CHECK : STEP_TOP_NEED;
                     end
                 end
-                SQ_FILL_CHECK: begin
-                    if (!fill_entry[0] && !(fill_config && cfg_opcode == OPCODE_CREATE)) begin
-                        cfg_status <= STATUS_REFUSED;
-                        seq <= fill_config ? SQ_CFG_RESPOND : SQ_IDLE;
+                STEP_FILL_CHECK: begin
+                    if (!fill_entry[0] && !(fill_config && packet_opcode == OPCODE_CREATE)) begin
+                        packet_status <= STATUS_REFUSED;
+                        step <= fill_config ? STEP_CFG_RESPOND : STEP_IDLE;
                     end else if (root_free_valid) begin
-                        seq <= SQ_FILL_CLAIM;
+                        fill_index <= root_free_index;
+                        step <= STEP_FILL_CLAIM;
                     end else begin
-                        seq <= SQ_SPILL_PICK;
+                        step <= STEP_SPILL_PICK;
                     end
                 end
-                SQ_FILL_CLAIM: begin
-                    seq <= fill_config ? SQ_CFG_LOOKUP : SQ_ROOT_LOOKUP;
+                STEP_FILL_CLAIM: begin
+                    step <= fill_config ? STEP_CFG_LOOKUP : STEP_ROOT_LOOKUP;
                 end
-                SQ_TOP_NEED: begin
+                STEP_TOP_NEED: begin
                     if (fill_config && top_need_fail) begin
-                        cfg_status <= top_fail_status;
-                        seq <= SQ_CFG_RESPOND;
+                        packet_status <= top_fail_status;
+                        step <= STEP_CFG_RESPOND;
                     end else if (!fill_config && !top_walk_exists) begin
-                        seq_top <= 1'b1;
-                        seq_domain <= 10'd0;
-                        seq_index <= {12'd0, top_need_index};
-                        seq <= SQ_ROOT_LOOKUP;
+                        step_top <= 1'b1;
+                        step_domain <= 10'd0;
+                        step_index <= {12'd0, top_need_index};
+                        step <= STEP_ROOT_LOOKUP;
                     end else begin
-                        seq <= SQ_WAIT_TOP;
+                        step <= STEP_WAIT_TOP;
                     end
                 end
-                SQ_WAIT_TOP: begin
-                    seq <= SQ_IDLE;
+                STEP_WAIT_TOP: begin
+                    step <= STEP_IDLE;
                 end
 
-                // spill a resident domain: drop its lines, then its root into the top leaf
-                SQ_SPILL_PICK: begin
+                // spill of a resident domain, its lines dropped and its root put in the top leaf
+                STEP_SPILL_PICK: begin
+                    spill_index <= spill_pointer;
                     spill_pointer <= spill_pointer + 7'd1;
-                    if (spill_candidate_free) begin
-                        spill_index <= spill_pointer;
-                        spill_domain <= spill_candidate;
-                        seq <= SQ_SPILL_READ;
-                    end
+                    step <= STEP_SPILL_CHECK;
                 end
-                SQ_SPILL_READ: begin
+                STEP_SPILL_CHECK: begin
+                    spill_domain <= spill_candidate;
+                    spill_root <= root_read_root;
+                    spill_entry <= root_read_entry;
                     spill_entry_done <= 1'b0;
-                    seq <= SQ_SPILL_RECORD;
+                    probe_issued <= 4'd0;
+                    step <= spill_candidate_free ? STEP_SPILL_ROOT : STEP_SPILL_PICK;
                 end
-                SQ_SPILL_REREAD: begin
+                STEP_SPILL_REREAD: begin
                     spill_entry_done <= 1'b1;
-                    seq <= SQ_SPILL_RECORD;
+                    step <= STEP_SPILL_RECORD;
                 end
-                SQ_SPILL_RECORD: begin
+                STEP_SPILL_RECORD: begin
                     spill_root <= root_read_root;
                     spill_entry <= root_read_entry;
                     probe_issued <= 4'd0;
-                    seq <= spill_entry_done ? SQ_SPILL_TOP : SQ_SPILL_ROOT;
+                    step <= STEP_SPILL_TOP;
                 end
-                SQ_SPILL_ROOT: begin
-                    if (seq_token_granted) begin
+                STEP_SPILL_ROOT: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
-                        dfs_top <= 1'b0;
-                        dfs_domain <= spill_domain;
-                        dfs_height <= spill_entry[10:8] - 3'd1;
-                        dfs_index <= 20'd0;
-                        dfs_child <= 4'd0;
-                        dfs_root_height <= spill_entry[10:8] - 3'd1;
-                        dfs_root_way <= rs_result_way;
-                        dfs_root_set <= spill_root_set;
-                        dfs_done_next <= SQ_SPILL_REREAD;
-                        dfs_abort_next <= SQ_WAIT_TOP;
-                        dfs_clean <= 1'b0;
-                        seq <= rs_result_hit ? SQ_DFS_STEP : SQ_SPILL_REREAD;
+                        search_top <= 1'b0;
+                        search_domain <= spill_domain;
+                        search_height <= spill_entry[10:8] - 3'd1;
+                        search_index <= 20'd0;
+                        search_child <= 4'd0;
+                        search_gathered <= 1'b0;
+                        search_root_height <= spill_entry[10:8] - 3'd1;
+                        search_root_way <= rs_result_way;
+                        search_root_set <= spill_root_set;
+                        search_done_next <= STEP_SPILL_REREAD;
+                        search_abort_next <= STEP_WAIT_TOP;
+                        search_check <= 1'b0;
+                        search_clean <= 1'b0;
+                        step <= rs_result_hit ? STEP_DFS_STEP : STEP_SPILL_REREAD;
                     end
                 end
-                SQ_SPILL_TOP: begin
-                    if (seq_token_granted) begin
+                STEP_SPILL_TOP: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
                         probe_issued <= 4'd0;
                         spill_entry_done <= 1'b0;
                         top_need_index <= spill_domain[9:2];
-                        seq <= rs_result_hit ? SQ_SPILL_SET : SQ_TOP_NEED;
+                        step <= rs_result_hit ? STEP_SPILL_SET : STEP_TOP_NEED;
                     end
                 end
-                SQ_SPILL_SET: begin
-                    if (seq_token_granted) begin
+                STEP_SPILL_SET: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
                         probe_issued <= 4'd0;
                         spill_entry_done <= 1'b1;
                         if (spill_entry_done) begin
-                            seq <= SQ_SPILL_FREE;
+                            step <= STEP_SPILL_FREE;
                         end
                     end
                 end
-                SQ_SPILL_FREE: begin
-                    seq <= SQ_SPILL_WAIT;
-                end
-                SQ_SPILL_WAIT: begin
-                    seq <= SQ_FILL_CHECK;
+                // the spilled entry is claimed again at once, for the domain being filled
+                STEP_SPILL_FREE: begin
+                    fill_index <= spill_index;
+                    step <= STEP_FILL_CLAIM;
                 end
 
                 // probes, bottom up, all in flight together
-                SQ_PROBE: begin
-                    if (seq_token_granted) begin
+                STEP_PROBE: begin
+                    if (step_token_granted) begin
                         probe_issued <= probe_issued + 4'd1;
-                        seq_height <= seq_height + 3'd1;
+                        step_height <= step_height + 3'd1;
                     end
                     if (rs_result_valid) begin
                         probe_count <= probe_count + 4'd1;
@@ -1805,464 +1832,505 @@ module witham_walker #(
                         if (rs_result_pending && !probe_found) begin
                             probe_blocked <= 1'b1;
                         end
-                        if (probe_count + 4'd1 == seq_depth) begin
-                            seq <= SQ_DECIDE;
+                        if (probe_count + 4'd1 == step_depth) begin
+                            step <= STEP_DECIDE;
                         end
                     end
                 end
-                SQ_DECIDE: begin
-                    seq_last <= probe_found ? probe_height - 3'd1 : seq_depth[2:0] - 3'd1;
-                    seq_height <= probe_found ? probe_height - 3'd1 : seq_depth[2:0] - 3'd1;
-                    seq_top_counter <= probe_found ? probe_counter : seq_root;
+                STEP_DECIDE: begin
+                    step_last <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
+                    step_height <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
+                    probe_counter <= probe_found ? probe_counter : step_root;
                     if (probe_blocked || (probe_found && probe_height == 3'd0)) begin
-                        seq <= SQ_IDLE;
+                        step <= STEP_IDLE;
                     end else begin
-                        seq <= SQ_SCAN;
+                        step <= STEP_SCAN;
                     end
                 end
 
                 // way reservation, top down
-                SQ_SCAN: begin
-                    if (seq_token_granted) begin
-                        seq <= SQ_SCAN_WAIT;
+                STEP_SCAN: begin
+                    search_checked <= 1'b0;
+                    if (step_token_granted) begin
+                        step <= STEP_SCAN_WAIT;
                     end
                 end
-                SQ_SCAN_WAIT: begin
+                STEP_SCAN_WAIT: begin
                     if (da_scan) begin
-                        scan_tags <= da_scan_tags;
-                        seq <= SQ_CHOOSE;
+                        step <= STEP_CHOOSE;
                     end
                 end
-                SQ_CHOOSE: begin
+                STEP_CHOOSE: begin
+                    search_check <= 1'b0;
                     if (|way_free) begin
-                        seq_way <= free_way;
-                        seq <= SQ_RESERVE;
+                        step_way <= free_way;
+                        step <= STEP_RESERVE;
+                    end else if (order_flagged && !search_checked) begin
+                        search_check <= 1'b1;
+                        search_top <= da_scan_tags[28 * order_way + 27];
+                        search_domain <= da_scan_tags[28 * order_way + 17 +: 10];
+                        search_height <= da_scan_tags[28 * order_way + 14 +: 3];
+                        search_index <= way_index[order_way];
+                        search_child <= 4'd0;
+                        search_gathered <= 1'b0;
+                        search_root_height <= da_scan_tags[28 * order_way + 14 +: 3];
+                        search_root_way <= order_way;
+                        search_root_set <= step_node_set;
+                        search_done_next <= STEP_RESERVE;
+                        search_abort_next <= STEP_CHOOSE;
+                        search_clean <= 1'b0;
+                        step <= STEP_DFS_STEP;
                     end else if (|way_evictable) begin
-                        seq_way <= evict_way;
-                        wb_top <= scan_tags[28 * evict_way + 27];
-                        wb_domain <= scan_tags[28 * evict_way + 17 +: 10];
-                        wb_height <= scan_tags[28 * evict_way + 14 +: 3];
-                        wb_index <= way_index[evict_way];
-                        wb_way <= evict_way;
-                        wb_set <= seq_node_set;
-                        evict_next <= SQ_RESERVE;
-                        seq <= SQ_EVICT;
+                        step_way <= evict_way;
+                        writeback_top <= da_scan_tags[28 * evict_way + 27];
+                        writeback_domain <= da_scan_tags[28 * evict_way + 17 +: 10];
+                        writeback_height <= da_scan_tags[28 * evict_way + 14 +: 3];
+                        writeback_index <= way_index[evict_way];
+                        writeback_way <= evict_way;
+                        writeback_set <= step_node_set;
+                        evict_next <= STEP_RESERVE;
+                        step <= STEP_EVICT;
                     end else if (|way_subtree) begin
-                        dfs_top <= scan_tags[28 * subtree_way + 27];
-                        dfs_domain <= scan_tags[28 * subtree_way + 17 +: 10];
-                        dfs_height <= scan_tags[28 * subtree_way + 14 +: 3];
-                        dfs_index <= way_index[subtree_way];
-                        dfs_child <= 4'd0;
-                        dfs_root_height <= scan_tags[28 * subtree_way + 14 +: 3];
-                        dfs_root_way <= subtree_way;
-                        dfs_root_set <= seq_node_set;
-                        dfs_done_next <= SQ_RESERVE;
-                        dfs_abort_next <= SQ_NO_WAY;
-                        dfs_clean <= 1'b0;
-                        seq <= SQ_DFS_STEP;
+                        search_top <= da_scan_tags[28 * subtree_way + 27];
+                        search_domain <= da_scan_tags[28 * subtree_way + 17 +: 10];
+                        search_height <= da_scan_tags[28 * subtree_way + 14 +: 3];
+                        search_index <= way_index[subtree_way];
+                        search_child <= 4'd0;
+                        search_gathered <= 1'b0;
+                        search_root_height <= da_scan_tags[28 * subtree_way + 14 +: 3];
+                        search_root_way <= subtree_way;
+                        search_root_set <= step_node_set;
+                        search_done_next <= STEP_RESERVE;
+                        search_abort_next <= STEP_NO_WAY;
+                        search_clean <= 1'b0;
+                        step <= STEP_DFS_STEP;
                     end else begin
-                        seq <= SQ_NO_WAY;
+                        step <= STEP_NO_WAY;
                     end
                 end
-                SQ_NO_WAY: begin
-                    if (seq_height != seq_last) begin
-                        seq_height <= seq_height + 3'd1;
-                        seq <= SQ_GIVE_BACK;
+                STEP_NO_WAY: begin
+                    if (step_height != step_last) begin
+                        step_height <= step_height + 3'd1;
+                        step <= STEP_GIVE_BACK;
                     end else begin
-                        seq <= SQ_GIVE_PARENT;
+                        step <= STEP_GIVE_PARENT;
                     end
                 end
 
                 // descendants first, lowest first, then the line itself
-                SQ_DFS_STEP: begin
+                STEP_DFS_STEP: begin
                     probe_issued <= 4'd0;
-                    if (dfs_height == 3'd0 || dfs_child[3]) begin
-                        if (dfs_height == dfs_root_height && dfs_clean) begin
-                            seq <= dfs_done_next;
-                        end else if (dfs_height == dfs_root_height) begin
-                            wb_top <= dfs_top;
-                            wb_domain <= dfs_domain;
-                            wb_height <= dfs_height;
-                            wb_index <= dfs_index;
-                            wb_way <= dfs_root_way;
-                            wb_set <= dfs_root_set;
-                            seq_way <= dfs_root_way;
-                            evict_next <= dfs_done_next;
-                            seq <= SQ_EVICT;
+                    probe_count <= 4'd0;
+                    if (search_height == 3'd0 || search_child[3]) begin
+                        if (search_height == search_root_height && search_clean) begin
+                            step <= search_done_next;
+                        end else if (search_height == search_root_height) begin
+                            writeback_top <= search_top;
+                            writeback_domain <= search_domain;
+                            writeback_height <= search_height;
+                            writeback_index <= search_index;
+                            writeback_way <= search_root_way;
+                            writeback_set <= search_root_set;
+                            step_way <= search_root_way;
+                            evict_next <= search_done_next;
+                            step <= STEP_EVICT;
                         end else begin
-                            seq <= SQ_DFS_SELF;
+                            step <= STEP_DFS_SELF;
                         end
                     end else begin
-                        seq <= SQ_DFS_CHILD;
+                        step <= STEP_DFS_CHILD;
                     end
                 end
-                SQ_DFS_SELF: begin
-                    if (seq_token_granted) begin
+                STEP_DFS_SELF: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
-                        wb_top <= dfs_top;
-                        wb_domain <= dfs_domain;
-                        wb_height <= dfs_height;
-                        wb_index <= dfs_index;
-                        wb_way <= rs_result_way;
-                        wb_set <= dfs_set;
-                        evict_next <= SQ_DFS_UP;
-                        seq <= !rs_result_hit ? SQ_DFS_UP : dfs_clean ? SQ_DFS_SELF_CHECK : SQ_EVICT;
+                        writeback_top <= search_top;
+                        writeback_domain <= search_domain;
+                        writeback_height <= search_height;
+                        writeback_index <= search_index;
+                        writeback_way <= rs_result_way;
+                        writeback_set <= search_set;
+                        evict_next <= STEP_DFS_UP;
+                        step <= !rs_result_hit ? STEP_DFS_UP : search_clean ? STEP_DFS_SELF_CHECK : STEP_EVICT;
                     end
                 end
-                SQ_DFS_CHILD: begin
-                    if (seq_token_granted) begin
-                        probe_issued <= 4'd1;
-                    end
-                    if (rs_result_valid) begin
-                        dfs_hit_way <= rs_result_way;
-                        if (rs_result_pending) begin
-                            seq <= dfs_abort_next;
-                        end else if (rs_result_hit) begin
-                            seq <= SQ_DFS_CHILD_HIT;
-                        end else begin
-                            dfs_child <= dfs_child + 4'd1;
-                            seq <= SQ_DFS_STEP;
+                // all eight children probed back to back, then taken in order
+                STEP_DFS_CHILD: begin
+                    if (!search_gathered) begin
+                        if (step_token_granted) begin
+                            probe_issued <= probe_issued + 4'd1;
                         end
-                    end
-                end
-                SQ_DFS_SELF_CHECK: begin
-                    seq <= query_dirty[wb_way] ? SQ_CLEAN : SQ_DFS_UP;
-                end
-                SQ_DFS_CHILD_HIT: begin
-                    if (query_childless[dfs_hit_way]) begin
-                        wb_top <= dfs_top;
-                        wb_domain <= dfs_domain;
-                        wb_height <= dfs_height - 3'd1;
-                        wb_index <= dfs_child_index;
-                        wb_way <= dfs_hit_way;
-                        wb_set <= dfs_child_set;
-                        evict_next <= SQ_DFS_NEXT;
-                        seq <= !dfs_clean ? SQ_EVICT : query_dirty[dfs_hit_way] ? SQ_CLEAN : SQ_DFS_NEXT;
+                        if (rs_result_valid) begin
+                            probe_count <= probe_count + 4'd1;
+                            search_hits[probe_count[2:0]] <= rs_result_hit;
+                            search_pendings[probe_count[2:0]] <= rs_result_pending;
+                            search_ways[2 * probe_count[2:0] +: 2] <= rs_result_way;
+                            if (probe_count == 4'd7) begin
+                                search_gathered <= 1'b1;
+                            end
+                        end
+                    end else if (search_check && (|search_hits || |search_pendings)) begin
+                        search_checked <= 1'b1;
+                        step <= STEP_CHOOSE;
+                    end else if (|search_pendings) begin
+                        step <= search_abort_next;
+                    end else if (search_next_found) begin
+                        search_child <= {1'b0, search_next};
+                        search_hit_way <= search_ways[2 * search_next +: 2];
+                        step <= STEP_DFS_CHILD_HIT;
                     end else begin
-                        dfs_height <= dfs_height - 3'd1;
-                        dfs_index <= dfs_child_index;
-                        dfs_child <= 4'd0;
-                        seq <= SQ_DFS_STEP;
+                        search_child <= 4'd8;
+                        step <= STEP_DFS_STEP;
                     end
                 end
-                SQ_DFS_UP: begin
-                    dfs_child <= {1'b0, dfs_index[2:0]} + 4'd1;
-                    dfs_height <= dfs_height + 3'd1;
-                    dfs_index <= {3'd0, dfs_index[19:3]};
-                    seq <= SQ_DFS_STEP;
+                STEP_DFS_SELF_CHECK: begin
+                    step <= query_dirty[writeback_way] ? STEP_CLEAN : STEP_DFS_UP;
                 end
-                SQ_DFS_NEXT: begin
-                    dfs_child <= dfs_child + 4'd1;
-                    seq <= SQ_DFS_STEP;
+                STEP_DFS_CHILD_HIT: begin
+                    if (query_childless[search_hit_way]) begin
+                        writeback_top <= search_top;
+                        writeback_domain <= search_domain;
+                        writeback_height <= search_height - 3'd1;
+                        writeback_index <= search_child_index;
+                        writeback_way <= search_hit_way;
+                        writeback_set <= search_child_set;
+                        evict_next <= STEP_DFS_NEXT;
+                        step <= !search_clean ? STEP_EVICT : query_dirty[search_hit_way] ? STEP_CLEAN : STEP_DFS_NEXT;
+                    end else begin
+                        search_height <= search_height - 3'd1;
+                        search_index <= search_child_index;
+                        search_child <= 4'd0;
+                        search_gathered <= 1'b0;
+                        step <= STEP_DFS_STEP;
+                    end
+                end
+                STEP_DFS_UP: begin
+                    search_gathered <= 1'b0;
+                    search_child <= {1'b0, search_index[2:0]} + 4'd1;
+                    search_height <= search_height + 3'd1;
+                    search_index <= {3'd0, search_index[19:3]};
+                    step <= STEP_DFS_STEP;
+                end
+                STEP_DFS_NEXT: begin
+                    search_child <= search_child + 4'd1;
+                    step <= STEP_DFS_STEP;
                 end
 
-                SQ_EVICT: begin
-                    drain_count <= 3'd6;
-                    seq <= SQ_DRAIN;
+                // Only a domain leaf can be written by a lookup still in the pipeline.
+                STEP_EVICT: begin
+                    drain_count <= (writeback_height == 3'd0 && !writeback_top) ? 3'd6 : 3'd0;
+                    step <= STEP_DRAIN;
                 end
 
-                // write-back that keeps the line: clean first, so later increments dirty it again
-                SQ_CLEAN: begin
+                // Write-back that keeps the line: it is cleaned first, so later increments dirty it again.
+                STEP_CLEAN: begin
                     drain_count <= 3'd6;
-                    seq <= SQ_CLEAN_DRAIN;
+                    step <= STEP_CLEAN_DRAIN;
                 end
-                SQ_CLEAN_DRAIN: begin
+                STEP_CLEAN_DRAIN: begin
                     drain_count <= drain_count - 3'd1;
                     if (drain_count == 3'd0) begin
-                        seq_return <= evict_next;
-                        seq <= SQ_WB_LOOKUP;
+                        step_return <= evict_next;
+                        step <= STEP_WB_LOOKUP;
                     end
                 end
                 // lookups already past DA may still write the victim
-                SQ_DRAIN: begin
+                STEP_DRAIN: begin
                     drain_count <= drain_count - 3'd1;
                     if (drain_count == 3'd0) begin
-                        seq_return <= SQ_PARENT_DOWN;
-                        seq <= query_dirty[wb_way] ? SQ_WB_LOOKUP : SQ_PARENT_DOWN;
+                        step_return <= STEP_PARENT_DOWN;
+                        step <= query_dirty[writeback_way] ? STEP_WB_LOOKUP : STEP_PARENT_DOWN;
                     end
                 end
-                SQ_PARENT_DOWN: begin
-                    seq <= evict_next;
+                STEP_PARENT_DOWN: begin
+                    step <= evict_next;
                 end
-                SQ_RESERVE: begin
-                    if (seq_token_granted) begin
-                        seq <= SQ_RESERVE_UP;
+                STEP_RESERVE: begin
+                    if (step_token_granted) begin
+                        step <= STEP_RESERVE_UP;
                     end
                 end
-                SQ_RESERVE_UP: begin
-                    seq <= SQ_RESERVE_TOUCH;
+                STEP_RESERVE_UP: begin
+                    step <= STEP_RESERVE_TOUCH;
                 end
-                SQ_RESERVE_TOUCH: begin
-                    if (seq_height == 3'd0) begin
-                        seq_height <= seq_last;
-                        seq <= SQ_ISSUE;
+                STEP_RESERVE_TOUCH: begin
+                    if (step_height == 3'd0) begin
+                        step_height <= step_last;
+                        step <= STEP_ISSUE;
                     end else begin
-                        seq_height <= seq_height - 3'd1;
-                        seq <= SQ_SCAN;
+                        step_height <= step_height - 3'd1;
+                        step <= STEP_SCAN;
                     end
                 end
-                SQ_GIVE_BACK: begin
-                    if (seq_height == seq_last) begin
-                        seq <= SQ_GIVE_PARENT;
+                STEP_GIVE_BACK: begin
+                    if (step_height == step_last) begin
+                        step <= STEP_GIVE_PARENT;
                     end else begin
-                        seq_height <= seq_height + 3'd1;
+                        step_height <= step_height + 3'd1;
                     end
                 end
-                SQ_GIVE_PARENT: begin
-                    seq <= SQ_IDLE;
+                STEP_GIVE_PARENT: begin
+                    step <= STEP_IDLE;
                 end
 
                 // reads and the first pad
-                SQ_ISSUE: begin
-                    if (seq_top_counter == 56'd0) begin
-                        seq <= SQ_IDLE;
-                    end else if (seq_pad_granted) begin
-                        seq <= SQ_READ;
+                STEP_ISSUE: begin
+                    if (probe_counter == 56'd0) begin
+                        step <= STEP_IDLE;
+                    end else if (step_pad_granted) begin
+                        step <= STEP_READ;
                     end
                 end
-                SQ_READ: begin
+                STEP_READ: begin
                     if (rd_valid && rd_ready) begin
-                        if (seq_height == 3'd0) begin
-                            seq <= SQ_IDLE;
+                        if (step_height == 3'd0) begin
+                            step <= STEP_IDLE;
                         end else begin
-                            seq_height <= seq_height - 3'd1;
+                            step_height <= step_height - 3'd1;
                         end
                     end
                 end
 
                 // write-back of a dirty line
                 // The write-back borrows the pad and lane ID of a walk with nothing in flight
-                SQ_WB_LOOKUP: begin
-                    wb_id <= {wb_walk, 3'd0};
-                    if (!wb_walk_found) begin
-                        seq <= SQ_WB_LOOKUP;
-                    end else if (wb_top) begin
-                        wb_key_id <= 6'd0;
-                        wb_generation <= 16'd0;
-                        wb_depth <= 4'd3;
-                        seq <= SQ_WB_PARENT;
+                STEP_WB_LOOKUP: begin
+                    writeback_id <= {writeback_walk, 3'd0};
+                    if (!writeback_walk_found) begin
+                        step <= STEP_WB_LOOKUP;
+                    end else if (writeback_top) begin
+                        writeback_key_id <= 6'd0;
+                        writeback_generation <= 16'd0;
+                        writeback_depth <= 4'd3;
+                        step <= STEP_WB_PARENT;
                     end else begin
-                        seq <= SQ_WB_WAIT;
+                        step <= STEP_WB_WAIT;
                     end
                 end
-                SQ_WB_WAIT: begin
+                STEP_WB_WAIT: begin
                     if (root_lookup_done) begin
-                        wb_root_index <= root_lookup_index;
-                        seq <= SQ_WB_ENTRY;
+                        writeback_root_index <= root_lookup_index;
+                        step <= STEP_WB_ENTRY;
                     end
                 end
-                SQ_WB_ENTRY: begin
-                    wb_key_id <= entry_key;
-                    wb_generation <= entry_generation;
-                    wb_depth <= entry_depth;
-                    wb_root <= root_read_root;
-                    wb_entry <= root_read_entry;
-                    seq <= SQ_WB_PARENT;
+                STEP_WB_ENTRY: begin
+                    writeback_key_id <= entry_key;
+                    writeback_generation <= entry_generation;
+                    writeback_depth <= entry_depth;
+                    writeback_root <= root_read_root;
+                    writeback_entry <= root_read_entry;
+                    step <= STEP_WB_PARENT;
                 end
-                SQ_WB_PARENT: begin
+                STEP_WB_PARENT: begin
                     probe_issued <= 4'd0;
-                    if (wb_given) begin
-                        wb_counter <= cfg_payload;
-                        seq <= SQ_WB_PAD;
-                    end else if (wb_height == wb_depth - 4'd1) begin
-                        wb_counter <= wb_top ? top_counter + 56'd1 : wb_root + 56'd1;
-                        seq <= SQ_WB_PAD;
+                    if (writeback_given) begin
+                        writeback_counter <= packet_payload;
+                        step <= STEP_WB_PAD;
+                    end else if (writeback_height == writeback_depth - 4'd1) begin
+                        writeback_counter <= writeback_parent_next;
+                        step <= STEP_WB_PAD;
                     end else begin
-                        seq <= SQ_WB_INCREMENT;
+                        step <= STEP_WB_INCREMENT;
                     end
                 end
-                SQ_WB_INCREMENT: begin
-                    if (seq_token_granted) begin
+                STEP_WB_INCREMENT: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
-                        wb_counter <= rs_result_counter;
-                        seq <= SQ_WB_PAD;
+                        writeback_counter <= rs_result_counter;
+                        step <= STEP_WB_PAD;
                     end
                 end
-                SQ_WB_PAD: begin
-                    if (seq_pad_granted) begin
-                        wb_pad_wait <= 1'b1;
-                        seq <= SQ_WB_MAC;
+                STEP_WB_PAD: begin
+                    if (step_pad_granted) begin
+                        writeback_pad_wait <= 1'b1;
+                        step <= STEP_WB_MAC;
                     end
                 end
-                SQ_WB_MAC: begin
-                    if (wb_mac_done) begin
-                        seq <= SQ_WB_READ_LOW;
+                STEP_WB_MAC: begin
+                    if (writeback_mac_done) begin
+                        writeback_counter <= writeback_mac_value;
+                        step <= STEP_WB_READ_LOW;
                     end
                 end
-                SQ_WB_READ_LOW: begin
-                    if (seq_aux_granted && !guard_full) begin
-                        seq <= SQ_WB_CAPTURE_LOW;
+                STEP_WB_READ_LOW: begin
+                    if (step_aux_granted && !guard_full) begin
+                        step <= STEP_WB_CAPTURE_LOW;
                     end
                 end
-                SQ_WB_CAPTURE_LOW: begin
-                    wr_valid_q <= 1'b1;
-                    wr_beat_q <= 1'b0;
-                    wr_data_q <= aux_read_line[255:0];
-                    seq <= SQ_WB_SEND_LOW;
+                STEP_WB_CAPTURE_LOW: begin
+                    write_valid_q <= 1'b1;
+                    write_beat_q <= 1'b0;
+                    write_data_q <= aux_read_line[255:0];
+                    step <= STEP_WB_SEND_LOW;
                 end
-                SQ_WB_SEND_LOW: begin
+                STEP_WB_SEND_LOW: begin
                     if (wr_ready) begin
-                        wr_valid_q <= 1'b0;
-                        seq <= SQ_WB_READ_HIGH;
+                        write_valid_q <= 1'b0;
+                        step <= STEP_WB_READ_HIGH;
                     end
                 end
-                SQ_WB_READ_HIGH: begin
-                    if (seq_aux_granted) begin
-                        seq <= SQ_WB_CAPTURE_HIGH;
+                STEP_WB_READ_HIGH: begin
+                    if (step_aux_granted) begin
+                        step <= STEP_WB_CAPTURE_HIGH;
                     end
                 end
-                SQ_WB_CAPTURE_HIGH: begin
-                    wr_valid_q <= 1'b1;
-                    wr_beat_q <= 1'b1;
-                    wr_data_q <= {8'd0, wb_mac, aux_read_line[447:256]};
-                    seq <= SQ_WB_SEND_HIGH;
+                STEP_WB_CAPTURE_HIGH: begin
+                    write_valid_q <= 1'b1;
+                    write_beat_q <= 1'b1;
+                    write_data_q <= {8'd0, writeback_counter, aux_read_line[447:256]};
+                    step <= STEP_WB_SEND_HIGH;
                 end
-                SQ_WB_SEND_HIGH: begin
+                STEP_WB_SEND_HIGH: begin
                     if (wr_ready) begin
-                        wr_valid_q <= 1'b0;
-                        seq <= seq_return;
+                        write_valid_q <= 1'b0;
+                        step <= step_return;
                     end
                 end
 
                 // configuration packets
-                SQ_CFG_LOOKUP: begin
-                    cfg_status <= STATUS_OK;
-                    seq <= SQ_CFG_WAIT;
+                STEP_CFG_LOOKUP: begin
+                    packet_status <= STATUS_OK;
+                    step <= STEP_CFG_WAIT;
                 end
-                SQ_CFG_WAIT: begin
+                STEP_CFG_WAIT: begin
                     if (root_lookup_done) begin
-                        cfg_index <= root_lookup_index;
-                        cfg_new <= 1'b0;
+                        packet_index <= root_lookup_index;
+                        packet_new <= 1'b0;
                         fill_config <= 1'b1;
-                        fill_domain <= cfg_domain;
+                        fill_domain <= packet_domain;
                         probe_issued <= 4'd0;
-                        seq <= root_lookup_hit ? SQ_CFG_ENTRY : SQ_FILL_ROOT;
+                        step <= root_lookup_hit ? STEP_CFG_ENTRY : STEP_FILL_ROOT;
                     end
                 end
-                SQ_CFG_ENTRY: begin
-                    cfg_entry <= root_read_entry;
-                    cfg_root <= root_read_root;
-                    seq <= SQ_CFG_APPLY;
+                STEP_CFG_ENTRY: begin
+                    packet_entry <= root_read_entry;
+                    packet_root <= root_read_root;
+                    step <= STEP_CFG_APPLY;
                 end
-                SQ_CFG_APPLY: begin
-                    cfg_set <= 6'd0;
-                    cfg_way <= 2'd0;
-                    seq <= SQ_CFG_WRITE;
-                    if (cfg_status != STATUS_OK) begin
-                        seq <= SQ_CFG_RESPOND;
-                    end else if (cfg_opcode == OPCODE_CREATE) begin
-                        cfg_value <= {40'd0, cfg_entry[27:12] + 16'd1};
-                        cfg_root <= 56'd0;
-                        cfg_entry <= {36'd0, cfg_entry[27:12] + 16'd1, cfg_payload[3:0], cfg_payload[9:4], 2'b01};
-                        if (cfg_payload[3:0] == 4'd0 || cfg_payload[3:0] > 4'd8 || cfg_entry[27:12] == 16'hffff) begin
-                            cfg_status <= STATUS_REFUSED;
-                            seq <= SQ_CFG_RESPOND;
-                        end else if (cfg_entry[0]) begin
-                            seq <= SQ_CFG_SCAN;
+                STEP_CFG_APPLY: begin
+                    packet_set <= 6'd0;
+                    packet_way <= 2'd0;
+                    step <= STEP_CFG_WRITE;
+                    if (packet_status != STATUS_OK) begin
+                        step <= STEP_CFG_RESPOND;
+                    end else if (packet_opcode == OPCODE_CREATE) begin
+                        packet_root <= 56'd0;
+                        packet_entry <= {packet_domain, 26'd0, packet_entry[27:12] + 16'd1, packet_payload[3:0], packet_payload[9:4], 2'b01};
+                        if (packet_payload[3:0] == 4'd0 || packet_payload[3:0] > 4'd8 || packet_entry[27:12] == 16'hffff) begin
+                            packet_status <= STATUS_REFUSED;
+                            step <= STEP_CFG_RESPOND;
+                        end else if (packet_entry[0]) begin
+                            step <= STEP_CFG_SCAN;
                         end
-                    end else if (cfg_opcode == OPCODE_KEY) begin
-                        cfg_value <= {50'd0, cfg_payload[5:0]};
-                        cfg_entry[7:2] <= cfg_payload[5:0];
-                        if (!cfg_entry[0] || cfg_entry[1]) begin
-                            cfg_status <= STATUS_REFUSED;
-                            seq <= SQ_CFG_RESPOND;
+                    end else if (packet_opcode == OPCODE_KEY) begin
+                        packet_entry[7:2] <= packet_payload[5:0];
+                        if (!packet_entry[0] || packet_entry[1]) begin
+                            packet_status <= STATUS_REFUSED;
+                            step <= STEP_CFG_RESPOND;
                         end
                     end else begin
-                        cfg_value <= cfg_payload;
                         probe_issued <= 4'd0;
-                        if (!cfg_entry[0] || cfg_payload <= cfg_root) begin
-                            cfg_status <= STATUS_REFUSED;
-                            seq <= SQ_CFG_RESPOND;
+                        if (!packet_entry[0] || packet_payload <= packet_root) begin
+                            packet_status <= STATUS_REFUSED;
+                            step <= STEP_CFG_RESPOND;
                         end else begin
-                            seq <= SQ_RP_PROBE;
+                            step <= STEP_RP_PROBE;
                         end
                     end
                 end
 
-                // re-parent: subtree root cached, dirty nodes written back, then the root swap
-                SQ_RP_PROBE: begin
-                    if (seq_token_granted) begin
+                // re-parent with the subtree root cached and the dirty nodes written back
+                STEP_RP_PROBE: begin
+                    if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
-                        dfs_top <= 1'b0;
-                        dfs_domain <= cfg_domain;
-                        dfs_height <= cfg_entry[10:8] - 3'd1;
-                        dfs_index <= 20'd0;
-                        dfs_child <= 4'd0;
-                        dfs_root_height <= cfg_entry[10:8] - 3'd1;
-                        dfs_root_way <= rs_result_way;
-                        dfs_root_set <= rp_root_set;
-                        dfs_done_next <= SQ_RP_ROOT_NODE;
-                        dfs_abort_next <= SQ_WAIT_TOP;
-                        dfs_clean <= 1'b1;
+                        search_top <= 1'b0;
+                        search_domain <= packet_domain;
+                        search_height <= packet_entry[10:8] - 3'd1;
+                        search_index <= 20'd0;
+                        search_child <= 4'd0;
+                        search_gathered <= 1'b0;
+                        search_root_height <= packet_entry[10:8] - 3'd1;
+                        search_root_way <= rs_result_way;
+                        search_root_set <= rp_root_set;
+                        search_done_next <= STEP_RP_ROOT_NODE;
+                        search_abort_next <= STEP_WAIT_TOP;
+                        search_check <= 1'b0;
+                        search_clean <= 1'b1;
                         if (rs_result_hit) begin
                             reparent_pending <= 1'b1;
-                            reparent_domain <= cfg_domain;
-                            seq <= SQ_DFS_STEP;
+                            reparent_domain <= packet_domain;
+                            step <= STEP_DFS_STEP;
                         end else begin
-                            seq <= SQ_RP_FETCH;
+                            step <= STEP_RP_FETCH;
                         end
                     end
                 end
-                SQ_RP_FETCH: begin
-                    seq <= SQ_WAIT_TOP;
+                STEP_RP_FETCH: begin
+                    step <= STEP_WAIT_TOP;
                 end
-                SQ_RP_ROOT_NODE: begin
-                    wb_top <= 1'b0;
-                    wb_domain <= cfg_domain;
-                    wb_height <= cfg_entry[10:8] - 3'd1;
-                    wb_index <= 20'd0;
-                    wb_way <= dfs_root_way;
-                    wb_set <= dfs_root_set;
-                    wb_given <= 1'b1;
-                    evict_next <= SQ_RP_COMMIT;
-                    seq <= SQ_CLEAN;
+                STEP_RP_ROOT_NODE: begin
+                    writeback_top <= 1'b0;
+                    writeback_domain <= packet_domain;
+                    writeback_height <= packet_entry[10:8] - 3'd1;
+                    writeback_index <= 20'd0;
+                    writeback_way <= search_root_way;
+                    writeback_set <= search_root_set;
+                    writeback_given <= 1'b1;
+                    evict_next <= STEP_RP_COMMIT;
+                    step <= STEP_CLEAN;
                 end
-                SQ_RP_COMMIT: begin
-                    wb_given <= 1'b0;
+                STEP_RP_COMMIT: begin
+                    writeback_given <= 1'b0;
                     reparent_pending <= 1'b0;
-                    seq <= SQ_CFG_RESPOND;
+                    step <= STEP_CFG_RESPOND;
                 end
-                SQ_CFG_SCAN: begin
-                    if (seq_token_granted) begin
-                        seq <= SQ_CFG_SCAN_WAIT;
+                STEP_CFG_SCAN: begin
+                    if (step_token_granted) begin
+                        step <= STEP_CFG_SCAN_WAIT;
                     end
                 end
-                SQ_CFG_SCAN_WAIT: begin
+                STEP_CFG_SCAN_WAIT: begin
                     if (da_scan) begin
-                        scan_tags <= da_scan_tags;
-                        cfg_way <= 2'd0;
-                        seq <= SQ_CFG_DROP;
+                        packet_way <= 2'd0;
+                        step <= STEP_CFG_DROP;
                     end
                 end
-                SQ_CFG_DROP: begin
-                    cfg_way <= cfg_way + 2'd1;
-                    if (cfg_way == 2'd3) begin
-                        cfg_set <= cfg_set + 6'd1;
-                        seq <= cfg_set == 6'd63 ? SQ_CFG_WRITE : SQ_CFG_SCAN;
+                STEP_CFG_DROP: begin
+                    packet_way <= packet_way + 2'd1;
+                    if (packet_way == 2'd3) begin
+                        packet_set <= packet_set + 6'd1;
+                        step <= packet_set == 6'd63 ? STEP_CFG_WRITE : STEP_CFG_SCAN;
                     end
                 end
-                SQ_CFG_WRITE: begin
-                    seq <= SQ_CFG_RESPOND;
+                STEP_CFG_WRITE: begin
+                    step <= STEP_CFG_RESPOND;
                 end
-                SQ_CFG_RESPOND: begin
-                    if (seq_token_granted) begin
-                        seq <= SQ_CFG_RELEASE;
+                // the response value is read in RS, so the packet stays until its token has passed
+                STEP_CFG_RESPOND: begin
+                    drain_count <= 3'd5;
+                    if (step_token_granted) begin
+                        step <= STEP_CFG_SETTLE;
                     end
                 end
-                SQ_CFG_RELEASE: begin
-                    cfg_active <= 1'b0;
+                STEP_CFG_SETTLE: begin
+                    drain_count <= drain_count - 3'd1;
+                    if (drain_count == 3'd0) begin
+                        step <= STEP_CFG_RELEASE;
+                    end
+                end
+                STEP_CFG_RELEASE: begin
+                    packet_active <= 1'b0;
                     hold_active <= 1'b0;
                     concat_request <= list_nonempty[LIST_HELD];
-                    seq <= SQ_IDLE;
+                    step <= STEP_IDLE;
                 end
                 default: begin
-                    seq <= SQ_IDLE;
+                    step <= STEP_IDLE;
                 end
             endcase
         end
@@ -2276,60 +2344,59 @@ module witham_walker #(
         walk_setup_present = 8'd0;
         walk_setup_failed = 8'd0;
         walk_setup_phase = 8'd0;
-        seq_mark_zero = 1'b0;
-        seq_mark_read = 1'b0;
-        seq_mark_pad = 1'b0;
-        seq_set_way = 1'b0;
-        case (seq)
-            SQ_ROOT_READ: begin
-                walk_setup_refused[seq_walk] = !(setup_live && in_range);
+        step_mark_zero = 1'b0;
+        step_mark_read = 1'b0;
+        step_mark_pad = 1'b0;
+        step_set_way = 1'b0;
+        case (step)
+            STEP_ROOT_READ: begin
+                walk_setup_refused[step_walk] = !(setup_live && in_range);
             end
-            SQ_FILL_CHECK: begin
-                walk_setup_refused[seq_walk] = !fill_config && !fill_entry[0];
+            STEP_FILL_CHECK: begin
+                walk_setup_refused[step_walk] = !fill_config && !fill_entry[0];
             end
-            SQ_TOP_NEED: begin
-                walk_setup_phase[seq_walk] = !fill_config && !top_walk_exists;
+            STEP_TOP_NEED: begin
+                walk_setup_phase[step_walk] = !fill_config && !top_walk_exists;
             end
-            SQ_WAIT_TOP: begin
-                walk_setup_retry[seq_walk] = !fill_config;
+            STEP_WAIT_TOP: begin
+                walk_setup_retry[step_walk] = !fill_config;
             end
-            SQ_DECIDE: begin
-                walk_setup_retry[seq_walk] = probe_blocked;
-                walk_setup_present[seq_walk] = !probe_blocked && probe_found && probe_height == 3'd0;
+            STEP_DECIDE: begin
+                walk_setup_retry[step_walk] = probe_blocked;
+                walk_setup_present[step_walk] = !probe_blocked && probe_found && probe_height == 3'd0;
             end
-            SQ_GIVE_PARENT: begin
-                walk_setup_retry[seq_walk] = 1'b1;
+            STEP_GIVE_PARENT: begin
+                walk_setup_retry[step_walk] = 1'b1;
             end
-            SQ_RESERVE: begin
-                seq_set_way = seq_token_granted;
+            STEP_RESERVE: begin
+                step_set_way = step_token_granted;
             end
-            SQ_ISSUE: begin
-                seq_mark_zero = seq_top_counter == 56'd0;
-                walk_setup_done[seq_walk] = seq_top_counter == 56'd0;
-                seq_mark_pad = seq_pad_granted;
+            STEP_ISSUE: begin
+                step_mark_zero = probe_counter == 56'd0;
+                walk_setup_done[step_walk] = probe_counter == 56'd0;
+                step_mark_pad = step_pad_granted;
             end
-            SQ_READ: begin
-                seq_mark_read = rd_valid && rd_ready;
-                walk_setup_done[seq_walk] = rd_valid && rd_ready && seq_height == 3'd0;
+            STEP_READ: begin
+                step_mark_read = rd_valid && rd_ready;
+                walk_setup_done[step_walk] = rd_valid && rd_ready && step_height == 3'd0;
             end
             default: begin
             end
         endcase
     end
 
-    // ------------------------------------------------------------------
-    // finish engine: drop or replay, then free the walk
-    localparam FN_IDLE   = 3'd0;
-    localparam FN_DROP   = 3'd1;
-    localparam FN_REPLAY = 3'd2;
-    localparam FN_NOWALK = 3'd3;
+    // finish engine, which drops or replays and then frees a walk
+    localparam FINISH_IDLE   = 3'd0;
+    localparam FINISH_DROP   = 3'd1;
+    localparam FINISH_REPLAY = 3'd2;
+    localparam FINISH_NOWALK = 3'd3;
 
-    reg  [2:0]  fin;
-    reg  [2:0]  fin_walk;
-    reg  [2:0]  fin_height;
-    reg  [1:0]  fin_status;
+    reg  [2:0]  finish;
+    reg  [2:0]  finish_walk;
+    reg  [2:0]  finish_height;
+    reg  [1:0]  finish_status;
     reg         nowalk_in_flight;
-    reg  [7:0]  fin_free;
+    reg  [7:0]  finish_free;
 
     reg  [2:0]  done_walk;
     reg         done_found;
@@ -2345,67 +2412,64 @@ module witham_walker #(
         end
     end
 
-    wire [19:0] fin_node_index;
-    wire [5:0]  fin_node_set;
-    wire [2:0]  fin_node_child_slot;
-    wire [33:0] fin_node_key;
+    wire [5:0]  finish_node_set;
 
     witham_walker_node u_fin_node (
-        .top        (node_top[fin_walk]),
-        .domain     (node_domain[fin_walk]),
-        .leaf_index (node_index[fin_walk]),
-        .height     (fin_height),
-        .index      (fin_node_index),
-        .set        (fin_node_set),
-        .child_slot (fin_node_child_slot),
-        .key        (fin_node_key)
+        .top        (node_top[finish_walk]),
+        .domain     (node_domain[finish_walk]),
+        .leaf_index (node_index[finish_walk]),
+        .height     (finish_height),
+        .index      (),
+        .set        (finish_node_set),
+        .child_slot (),
+        .key        ()
     );
 
-    wire fin_list_filled;
-    wire fin_quiet;
+    wire finish_list_filled;
+    wire finish_quiet;
 
-    assign fin_list_filled = list_nonempty[{1'b0, fin_walk}];
+    assign finish_list_filled = list_nonempty[{1'b0, finish_walk}];
 
-    // The walk may go only when no lookup can still join_found it in this cycle.
-    assign fin_quiet = !fin_list_filled && !(push_valid && push_list == {1'b0, fin_walk})
+    // The walk may go only when no lookup can still join it in this cycle.
+    assign finish_quiet = !finish_list_filled && !(push_valid && push_list == {1'b0, finish_walk})
                        && !token_grant && !da_miss;
 
     // replay tokens come from the request queue read in the cycle before
-    assign fin_token_kind = fin == FN_NOWALK ? KIND_REQUEST
-                          : fin_status == STATUS_OK ? KIND_REPLAY : KIND_RESPONSE;
-    assign fin_token_increment = read_data[39];
-    assign fin_token_queued = fin == FN_NOWALK;
-    assign fin_token_tag = read_data[38:33];
-    assign fin_token_top = 1'b0;
-    assign fin_token_domain = read_data[32:23];
-    assign fin_token_height = 3'd0;
-    assign fin_token_index = read_data[22:3];
-    assign fin_token_slot = read_data[2:0];
-    assign fin_token_status = fin_status;
-    assign queue_pop = fin_token_granted;
+    assign finish_token_kind = finish == FINISH_NOWALK ? KIND_REQUEST
+                          : finish_status == STATUS_OK ? KIND_REPLAY : KIND_RESPONSE;
+    assign finish_token_increment = read_data[39];
+    assign finish_token_queued = finish == FINISH_NOWALK;
+    assign finish_token_tag = read_data[38:33];
+    assign finish_token_top = 1'b0;
+    assign finish_token_domain = read_data[32:23];
+    assign finish_token_height = 3'd0;
+    assign finish_token_index = read_data[22:3];
+    assign finish_token_slot = read_data[2:0];
+    assign finish_token_status = finish_status;
+    assign queue_pop = finish_token_granted;
 
     always @(*) begin
-        fin_token_want = 1'b0;
-        fin_state_want = 1'b0;
-        fin_state_op = OP_INVALIDATE;
-        fin_state_way = node_way[{fin_walk, fin_height}];
-        fin_state_set = fin_node_set;
+        finish_token_want = 1'b0;
+        finish_state_want = 1'b0;
+        finish_state_op = OP_INVALIDATE;
+        finish_state_way = node_way[{finish_walk, finish_height}];
+        finish_state_set = finish_node_set;
         read_request = 1'b0;
-        read_list = {1'b0, fin_walk};
-        case (fin)
-            FN_DROP: begin
-                fin_state_want = walk_nodes[fin_walk] && !node_installed[{fin_walk, fin_height}];
+        read_list = {1'b0, finish_walk};
+        case (finish)
+            FINISH_DROP: begin
+                finish_state_want = walk_nodes[finish_walk] && finish_height <= walk_next[finish_walk];
             end
-            FN_REPLAY: begin
-                read_request = fin_list_filled;
-                fin_token_want = fin_list_filled;
-                fin_state_want = fin_quiet && walk_owns_leaf[fin_walk] && !walk_internal[fin_walk] && fin_status == STATUS_OK;
-                fin_state_op = OP_RELEASE;
+            FINISH_REPLAY: begin
+                read_request = finish_list_filled;
+                finish_token_want = finish_list_filled;
+                finish_state_want = finish_quiet && walk_owns_leaf[finish_walk] && !walk_internal[finish_walk] && finish_status == STATUS_OK;
+                finish_state_op = OP_RELEASE;
             end
-            FN_NOWALK: begin
+            FINISH_NOWALK: begin
                 read_list = LIST_NOWALK;
                 read_request = 1'b1;
-                fin_token_want = 1'b1;
+                finish_token_want = 1'b1;
             end
             default: begin
             end
@@ -2414,57 +2478,57 @@ module witham_walker #(
 
     always @(posedge clk) begin
         if (rst) begin
-            fin <= FN_IDLE;
+            finish <= FINISH_IDLE;
             nowalk_in_flight <= 1'b0;
         end else begin
             if (da_lookup && da_queued) begin
                 nowalk_in_flight <= 1'b0;
             end
-            case (fin)
-                FN_IDLE: begin
+            case (finish)
+                FINISH_IDLE: begin
                     if (done_found) begin
-                        fin_walk <= done_walk;
-                        fin_height <= 3'd0;
-                        fin_status <= walk_status[done_walk];
-                        fin <= walk_state[done_walk] == WALK_FAILED ? FN_DROP : FN_REPLAY;
+                        finish_walk <= done_walk;
+                        finish_height <= 3'd0;
+                        finish_status <= walk_status[done_walk];
+                        finish <= walk_state[done_walk] == WALK_FAILED ? FINISH_DROP : FINISH_REPLAY;
                     end else if (list_nonempty[LIST_NOWALK] && |walk_free && !nowalk_in_flight) begin
-                        fin <= FN_NOWALK;
+                        finish <= FINISH_NOWALK;
                     end
                 end
-                FN_DROP: begin
-                    if (!walk_nodes[fin_walk]) begin
-                        fin <= FN_REPLAY;
-                    end else if (!fin_state_want || fin_state_granted) begin
-                        if (fin_height == walk_last[fin_walk]) begin
-                            fin_height <= 3'd0;
-                            fin <= FN_REPLAY;
+                FINISH_DROP: begin
+                    if (!walk_nodes[finish_walk]) begin
+                        finish <= FINISH_REPLAY;
+                    end else if (!finish_state_want || finish_state_granted) begin
+                        if (finish_height == walk_last[finish_walk]) begin
+                            finish_height <= 3'd0;
+                            finish <= FINISH_REPLAY;
                         end else begin
-                            fin_height <= fin_height + 3'd1;
+                            finish_height <= finish_height + 3'd1;
                         end
                     end
                 end
-                FN_REPLAY: begin
-                    if (fin_quiet && (!fin_state_want || fin_state_granted)) begin
-                        fin <= FN_IDLE;
+                FINISH_REPLAY: begin
+                    if (finish_quiet && (!finish_state_want || finish_state_granted)) begin
+                        finish <= FINISH_IDLE;
                     end
                 end
-                FN_NOWALK: begin
-                    if (fin_token_granted) begin
+                FINISH_NOWALK: begin
+                    if (finish_token_granted) begin
                         nowalk_in_flight <= 1'b1;
-                        fin <= FN_IDLE;
+                        finish <= FINISH_IDLE;
                     end
                 end
                 default: begin
-                    fin <= FN_IDLE;
+                    finish <= FINISH_IDLE;
                 end
             endcase
         end
     end
 
     always @(*) begin
-        fin_free = 8'd0;
-        if (fin == FN_REPLAY && fin_quiet && (!fin_state_want || fin_state_granted)) begin
-            fin_free[fin_walk] = 1'b1;
+        finish_free = 8'd0;
+        if (finish == FINISH_REPLAY && finish_quiet && (!finish_state_want || finish_state_granted)) begin
+            finish_free[finish_walk] = 1'b1;
         end
     end
 
@@ -2474,23 +2538,22 @@ module witham_walker #(
             top_fail_valid <= 1'b0;
             top_fail_index <= 8'd0;
             top_fail_status <= STATUS_OK;
-        end else if (|fin_free && walk_internal[fin_walk] && fin_status != STATUS_OK) begin
+        end else if (|finish_free && walk_internal[finish_walk] && finish_status != STATUS_OK) begin
             top_fail_valid <= 1'b1;
-            top_fail_index <= walk_index[fin_walk][7:0];
-            top_fail_status <= fin_status;
-        end else if (seq == SQ_TOP_NEED && top_need_fail) begin
+            top_fail_index <= walk_index[finish_walk][7:0];
+            top_fail_status <= finish_status;
+        end else if (step == STEP_TOP_NEED && top_need_fail) begin
             top_fail_valid <= 1'b0;
         end
     end
 
-    // ------------------------------------------------------------------
     // walk table updates
     wire [7:0] leaf_installed;
     wire [7:0] beat_fail;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : walk_events
-            assign leaf_installed[g] = install_found && install_node == {g[2:0], 3'd0};
+            assign leaf_installed[g] = install_found && service_walk == g && walk_next[g] == 3'd0;
             assign beat_fail[g] = beat_consume && beat_error && beat_walk == g;
         end
     endgenerate
@@ -2509,7 +2572,7 @@ module witham_walker #(
                     walk_internal[loop_13] <= 1'b0;
                     walk_phase_top[loop_13] <= 1'b0;
                 end
-                if (seq_allocate && free_walk == loop_13) begin
+                if (step_allocate && free_walk == loop_13) begin
                     walk_state[loop_13] <= WALK_QUEUED;
                     walk_top[loop_13] <= 1'b1;
                     walk_domain[loop_13] <= 10'd0;
@@ -2517,10 +2580,10 @@ module witham_walker #(
                     walk_internal[loop_13] <= 1'b1;
                     walk_phase_top[loop_13] <= 1'b0;
                 end
-                if (seq_allocate_root && free_walk == loop_13) begin
+                if (step_allocate_root && free_walk == loop_13) begin
                     walk_state[loop_13] <= WALK_QUEUED;
                     walk_top[loop_13] <= 1'b0;
-                    walk_domain[loop_13] <= cfg_domain;
+                    walk_domain[loop_13] <= packet_domain;
                     walk_index[loop_13] <= 20'd0;
                     walk_internal[loop_13] <= 1'b1;
                     walk_phase_top[loop_13] <= 1'b0;
@@ -2529,7 +2592,7 @@ module witham_walker #(
                     walk_phase_top[loop_13] <= 1'b1;
                     walk_phase_index[loop_13] <= top_need_index;
                 end
-                if (walk_state[loop_13] == WALK_RETRY && |fin_free) begin
+                if (walk_state[loop_13] == WALK_RETRY && |finish_free) begin
                     walk_state[loop_13] <= WALK_QUEUED;
                 end
                 if (idle_walk && queued_walk == loop_13) begin
@@ -2553,11 +2616,14 @@ module witham_walker #(
                     walk_state[loop_13] <= walk_phase_top[loop_13] ? WALK_QUEUED : WALK_DONE;
                     walk_phase_top[loop_13] <= 1'b0;
                 end
-                if (seq == SQ_DECIDE && seq_walk == loop_13) begin
-                    walk_last[loop_13] <= probe_found ? probe_height - 3'd1 : seq_depth[2:0] - 3'd1;
-                    walk_depth[loop_13] <= seq_depth;
+                if (install_found && service_walk == loop_13 && walk_next[loop_13] != 3'd0) begin
+                    walk_next[loop_13] <= walk_next[loop_13] - 3'd1;
                 end
-                if (seq == SQ_RESERVE && seq_walk == loop_13 && seq_token_granted) begin
+                if (step == STEP_DECIDE && step_walk == loop_13) begin
+                    walk_last[loop_13] <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
+                    walk_next[loop_13] <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
+                end
+                if (step == STEP_RESERVE && step_walk == loop_13 && step_token_granted) begin
                     walk_nodes[loop_13] <= 1'b1;
                     walk_owns_leaf[loop_13] <= 1'b1;
                 end
@@ -2572,31 +2638,62 @@ module witham_walker #(
                     walk_state[loop_13] <= walk_phase_top[loop_13] ? WALK_QUEUED : WALK_DONE;
                     walk_phase_top[loop_13] <= 1'b0;
                 end
-                if (fin_free[loop_13]) begin
+                if (finish_free[loop_13]) begin
                     walk_state[loop_13] <= WALK_FREE;
                 end
             end
         end
     end
 
-    // node flag updates
-    reg [63:0] node_lane_next;
-    reg [63:0] node_ok_next;
+    // node flag updates through one-hot node decoders
+    wire [63:0] step_hot;
+    wire [63:0] beat_hot;
+    wire [63:0] pad_hot;
+    wire [63:0] service_hot;
+    wire [63:0] child_hot;
+    wire [63:0] walk_clear;
+    wire [63:0] zero_mark;
 
-    always @(*) begin
-        node_lane_next = node_lane & ~done_clear;
-        node_ok_next = node_ok | done_ok_set;
-        if (start_pending && !start_sign) begin
-            node_lane_next[pad_rsp_id] = 1'b1;
+    witham_walker_decode u_seq_decode (
+        .enable (1'b1),
+        .id     ({step_walk, step_height}),
+        .hot    (step_hot)
+    );
+
+    witham_walker_decode u_beat_decode (
+        .enable (beat_consume && beat_second),
+        .id     (beat_id),
+        .hot    (beat_hot)
+    );
+
+    witham_walker_decode u_pad_decode (
+        .enable (pad_drop || (start_pending && !start_sign)),
+        .id     (pad_rsp_id),
+        .hot    (pad_hot)
+    );
+
+    witham_walker_decode u_service_decode (
+        .enable (zero_granted),
+        .id     (service_node),
+        .hot    (service_hot)
+    );
+
+    assign child_hot = {1'b0, beat_hot[63:1]};
+
+    wire [7:0] path_heights;
+
+    assign path_heights[0] = 1'b1;
+
+    generate
+        for (g = 1; g < 8; g = g + 1) begin : path_height
+            assign path_heights[g] = step_last >= g;
         end
-        if (zero_granted) begin
-            node_ok_next[zero_node] = 1'b1;
+
+        for (g = 0; g < 64; g = g + 1) begin : node_marks
+            assign walk_clear[g] = step == STEP_ROOT_LOOKUP && step_walk == g / 8;
+            assign zero_mark[g] = step_mark_zero && step_walk == g / 8 && path_heights[g % 8];
         end
-        if (seq == SQ_ROOT_LOOKUP) begin
-            node_lane_next[8 * seq_walk +: 8] = 8'd0;
-            node_ok_next[8 * seq_walk +: 8] = 8'd0;
-        end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -2606,62 +2703,20 @@ module witham_walker #(
             node_pad <= 64'd0;
             node_lane <= 64'd0;
             node_ok <= 64'd0;
-            node_installed <= 64'd0;
         end else begin
-            // new walk
-            if (seq == SQ_ROOT_LOOKUP) begin
-                node_read[8 * seq_walk +: 8] <= 8'd0;
-                node_data[8 * seq_walk +: 8] <= 8'd0;
-                node_zero[8 * seq_walk +: 8] <= 8'd0;
-                node_pad[8 * seq_walk +: 8] <= 8'd0;
-                node_installed[8 * seq_walk +: 8] <= 8'd0;
-            end
-            if (seq_mark_zero) begin
-                for (loop_14 = 0; loop_14 < 8; loop_14 = loop_14 + 1) begin
-                    if (loop_14 <= seq_last) begin
-                        node_zero[8 * seq_walk + loop_14] <= 1'b1;
-                    end
-                end
-            end
-            if (seq_mark_pad) begin
-                node_pad[{seq_walk, seq_height}] <= 1'b1;
-            end
-            if (seq_mark_read) begin
-                node_read[{seq_walk, seq_height}] <= 1'b1;
-            end
-
-            // beats
-            if (beat_consume && beat_second) begin
-                node_read[beat_id] <= 1'b0;
-                node_data[beat_id] <= 1'b1;
-                if (beat_child_zero) begin
-                    node_zero[beat_id - 6'd1] <= 1'b1;
-                end
-                if (beat_needs_pad) begin
-                    node_pad[beat_id - 6'd1] <= 1'b1;
-                end
-            end
-
-            // pads and lanes
-            if (pad_drop) begin
-                node_pad[pad_rsp_id] <= 1'b0;
-            end
-            if (start_pending && !start_sign) begin
-                node_pad[pad_rsp_id] <= 1'b0;
-            end
-            node_lane <= node_lane_next;
-            node_ok <= node_ok_next;
-
-            // install
-            if (install_found) begin
-                node_installed[install_node] <= 1'b1;
-            end
+            node_read <= (node_read & ~beat_hot & ~walk_clear) | (step_mark_read ? step_hot : 64'd0);
+            node_data <= (node_data | beat_hot) & ~walk_clear;
+            node_zero <= (node_zero | zero_mark | (beat_child_zero ? child_hot : 64'd0)) & ~walk_clear;
+            node_pad <= ((node_pad & ~pad_hot) | (step_mark_pad ? step_hot : 64'd0) | (beat_needs_pad ? child_hot : 64'd0))
+                        & ~walk_clear;
+            node_lane <= ((node_lane & ~done_clear) | (start_sign ? 64'd0 : pad_hot & ~{64{pad_drop}})) & ~walk_clear;
+            node_ok <= (node_ok | done_ok_set | service_hot) & ~walk_clear;
         end
     end
 
     always @(posedge clk) begin
-        if (seq_set_way) begin
-            node_way[{seq_walk, seq_height}] <= seq_way;
+        if (step_set_way) begin
+            node_way[{step_walk, step_height}] <= step_way;
         end
     end
 

@@ -316,18 +316,22 @@ proc check_all {} {
     set density [expr {100.0 * $used / (double($bx2 - $bx1) * ($by2 - $by1))}]
     set width [expr {($bx2 - $bx1) / double($dbu)}]
     set height [expr {($by2 - $by1) / double($dbu)}]
-    set nearest 1e9
+    # The late change joins the hit term ahead of the node cache's four way-hit registers.
+    set hit_registers 0
+    set farthest 0.0
     foreach inst [$block getInsts] {
-        if {[string match -nocase *hit* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        if {[string match *u_node_cache.da_way_hit* [$inst getName]] && [[$inst getMaster] isSequential]} {
             lassign [$inst getLocation] x y
             set dx [expr {max(0, max($bx1 - $x, $x - $bx2))}]
             set dy [expr {max(0, max($by1 - $y, $y - $by2))}]
-            set nearest [expr {min($nearest, hypot($dx, $dy) / $dbu)}]
+            set farthest [expr {max($farthest, hypot($dx, $dy) / $dbu)}]
+            incr hit_registers
         }
     }
-    result [expr {$held && abs($width - 25.0) < 0.1 && abs($height - 12.0) < 0.1 && $density <= 55.0 && $nearest <= 20.0}] b0_region \
-        [format "%.1f x %.1f um, limit %s, %.1f%% full, nearest hit register %.1f um (at most 20)" $width $height \
-        [expr {$held ? "50%" : "missing"}] $density $nearest]
+    result [expr {$held && abs($width - 25.0) < 0.1 && abs($height - 12.0) < 0.1 && $density <= 55.0
+                  && $hit_registers == 4 && $farthest <= 20.0}] b0_region \
+        [format "%.1f x %.1f um, limit %s, %.1f%% full, %d way-hit registers, farthest %.1f um away (at most 20)" \
+        $width $height [expr {$held ? "50%" : "missing"}] $density $hit_registers $farthest]
 }
 
 if {[catch check_all message]} {

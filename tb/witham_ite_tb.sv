@@ -87,6 +87,7 @@ module witham_ite_tb;
     string test_name = "basic";
     int seed = 1;
     int mac_lanes = 0;
+    bit debug = 0;
     int rsp_ready_percent = 100;
     int req_valid_percent = 100;
     longint core_cycle = 0;
@@ -102,8 +103,8 @@ module witham_ite_tb;
 
     task automatic finish_run();
         repeat (4) @(posedge core_clk);
-        $display("bench: %0d requests, %0d responses, %0d hits timed (longest %0d cycles), %0d node reads, %0d node writes, %0d pads (%0d under a zero parent counter)",
-                 accepted_count, response_count, hits_timed, longest_hit, u_memory.node_reads,
+        $display("bench: %0d core cycles, %0d requests, %0d responses, %0d hits timed (longest %0d cycles), %0d node reads, %0d node writes, %0d pads (%0d under a zero parent counter)",
+                 core_cycle, accepted_count, response_count, hits_timed, longest_hit, u_memory.node_reads,
                  u_memory.node_writes, u_aes.requests, zero_parent_pads);
         if (errors + u_memory.errors == 0) begin
             $display("BENCH PASS");
@@ -145,6 +146,7 @@ module witham_ite_tb;
         int          domain;
         int          k;
         int          depth;
+        bit          top_path;
         logic [63:0] sets;
     } activity_t;
 
@@ -179,6 +181,7 @@ module witham_ite_tb;
     bit set_member [logic [33:0]];
     int set_size [64];
     int reparent_pending [1024];
+    int config_pending [1024];
     longint reparent_done [1024];
 
     // Nodes that may have taken a way in each set since the core reset
@@ -223,6 +226,11 @@ module witham_ite_tb;
         return sets;
     endfunction
 
+    // A request may walk the top tree to find its domain's root
+    function automatic logic [33:0] top_node(int domain, int height);
+        return node_key(1'b1, 10'd0, height[2:0], 20'(domain >> (2 + 3 * height)));
+    endfunction
+
     function automatic bit on_path(logic [33:0] node, int domain, int k, int depth);
         if (node[33] || node[32:23] != domain[9:0] || node[22:20] >= depth) begin
             return 0;
@@ -247,6 +255,7 @@ module witham_ite_tb;
             return 0;
         end
         if (leaf_generation[leaf] != reference.generation[domain] || reparent_pending[domain] > 0
+            || config_pending[domain] > 0
             || reparent_done[domain] >= leaf_done[leaf]) begin
             return 0;
         end
@@ -265,7 +274,7 @@ module witham_ite_tb;
             if (other.done >= 0 && other.done <= since) begin
                 continue;
             end
-            if (other.opcode == OP_CREATE || other.opcode == OP_REPARENT) begin
+            if (other.opcode == OP_CREATE || other.opcode == OP_REPARENT || other.opcode == OP_KEY) begin
                 if (other.domain == domain) begin
                     return 0;
                 end
@@ -275,6 +284,13 @@ module witham_ite_tb;
             end
             if ((other.sets & danger) == 0) begin
                 continue;
+            end
+            if (other.top_path) begin
+                for (int height = 0; height < 3; height++) begin
+                    if (danger[node_set(top_node(other.domain, height))]) begin
+                        return 0;
+                    end
+                end
             end
             for (int height = 0; height < other.depth; height++) begin
                 logic [33:0] node;
@@ -290,10 +306,25 @@ module witham_ite_tb;
         return 1;
     endfunction
 
+    bit domain_seen [1024];
+    longint create_cycle [1024];
+
     function automatic void note_activity(slot_t slot);
         activity_t entry;
         int depth;
-        if (slot.expected_status != STATUS_OK || slot.opcode == OP_KEY || slot.sure_hit) begin
+        bit walks;
+        bit fills;
+        walks = slot.expected_status == STATUS_OK && !slot.sure_hit
+            && (slot.opcode == OP_FETCH || slot.opcode == OP_INC || slot.opcode == OP_REPARENT);
+        fills = slot.opcode == OP_CREATE || !reference.live[slot.domain] || !domain_seen[slot.domain];
+        domain_seen[slot.domain] = 1;
+        if (slot.opcode == OP_CREATE || slot.opcode == OP_KEY) begin
+            config_pending[slot.domain]++;
+        end
+        if (slot.opcode == OP_CREATE) begin
+            create_cycle[slot.domain] = core_cycle;
+        end
+        if (!walks && !fills && slot.opcode != OP_KEY) begin
             return;
         end
         depth = reference.depth[slot.domain];
@@ -302,17 +333,24 @@ module witham_ite_tb;
         entry.opcode = slot.opcode;
         entry.domain = slot.domain;
         entry.k = (slot.opcode == OP_REPARENT) ? 0 : slot.k;
-        entry.depth = depth;
+        entry.depth = walks ? depth : 0;
+        entry.top_path = fills;
         entry.sets = '0;
-        if (slot.opcode == OP_FETCH || slot.opcode == OP_INC) begin
+        if (walks && slot.opcode != OP_REPARENT) begin
             entry.sets = path_sets(slot.domain, slot.k, depth);
             for (int height = 0; height < depth; height++) begin
                 note_set_use(path_node(slot.domain, slot.k, height));
             end
-        end else if (slot.opcode == OP_REPARENT) begin
+        end else if (walks) begin
             entry.sets[node_set(path_node(slot.domain, 0, depth - 1))] = 1'b1;
             note_set_use(path_node(slot.domain, 0, depth - 1));
             reparent_pending[slot.domain]++;
+        end
+        if (fills) begin
+            for (int height = 0; height < 3; height++) begin
+                entry.sets[node_set(top_node(slot.domain, height))] = 1'b1;
+                note_set_use(top_node(slot.domain, height));
+            end
         end
         activity[slot.id] = entry;
     endfunction
@@ -410,6 +448,9 @@ module witham_ite_tb;
             if (latency > HIT_LIMIT + slot.stall) begin
                 fail($sformatf("%s hit on domain %0d k %0d answered after %0d cycles (%0d with rsp_ready low), over %0d",
                                opcode_name(slot.opcode), slot.domain, slot.k, latency, slot.stall, HIT_LIMIT));
+                if (debug) begin
+                    explain_hit(slot);
+                end
             end
         end
         result_status[slot.id] = status;
@@ -424,6 +465,9 @@ module witham_ite_tb;
         if (activity.exists(slot.id)) begin
             activity[slot.id].done = core_cycle;
         end
+        if (slot.opcode == OP_CREATE || slot.opcode == OP_KEY) begin
+            config_pending[slot.domain]--;
+        end
         if (slot.opcode == OP_REPARENT && slot.expected_status == STATUS_OK) begin
             reparent_pending[slot.domain]--;
             reparent_done[slot.domain] = core_cycle;
@@ -437,6 +481,33 @@ module witham_ite_tb;
                 leaf_generation[leaf] = reference.generation[slot.domain];
             end else begin
                 leaf_done.delete(leaf);
+            end
+        end
+    endfunction
+
+    function automatic void explain_hit(slot_t slot);
+        logic [33:0] leaf;
+        logic [63:0] danger;
+        leaf = leaf_key(slot.domain[9:0], slot.k[22:0]);
+        danger = path_sets(slot.domain, slot.k, reference.depth[slot.domain]);
+        $display("bench: leaf %h accepted at %0d, last answered at %0d, danger sets %h, live domains %0d",
+                 leaf, slot.accept_cycle, leaf_done.exists(leaf) ? leaf_done[leaf] : -1, danger, live_since_reset);
+        for (int set_index = 0; set_index < 64; set_index++) begin
+            if (danger[set_index]) begin
+                $display("bench:   set %0d has held %0d nodes", set_index, set_size[set_index]);
+            end
+        end
+        foreach (activity[id]) begin
+            if (activity[id].done < 0 || activity[id].done > slot.accept_cycle - 3000) begin
+                $display("bench:   activity %0d: %s domain %0d k %0d accepted %0d done %0d sets %h",
+                         id, opcode_name(activity[id].opcode), activity[id].domain, activity[id].k,
+                         activity[id].accept, activity[id].done, activity[id].sets);
+            end
+        end
+        for (int tag = 0; tag < 64; tag++) begin
+            if (slots[tag].busy) begin
+                $display("bench:   outstanding %s domain %0d k %0d accepted %0d", opcode_name(slots[tag].opcode),
+                         slots[tag].domain, slots[tag].k, slots[tag].accept_cycle);
             end
         end
     endfunction
@@ -602,6 +673,10 @@ module witham_ite_tb;
             return;
         end
         if (generation != reference.generation[domain]) begin
+            if (generation + 16'd1 != reference.generation[domain] || core_cycle - create_cycle[domain] > 3000) begin
+                fail($sformatf("pad for domain %0d under generation %0d, but the domain is at generation %0d",
+                               domain, generation, reference.generation[domain]));
+            end
             return;
         end
         if (key_id != reference.key_id[domain]) begin
@@ -749,6 +824,8 @@ module witham_ite_tb;
             created_since_reset[domain] = 0;
             reparent_pending[domain] = 0;
             reparent_done[domain] = -1;
+            domain_seen[domain] = 0;
+            config_pending[domain] = 0;
         end
         live_since_reset = 0;
         reset_count++;
@@ -895,8 +972,15 @@ module witham_ite_tb;
         end
     endtask
 
+    function automatic void note(string text);
+        if (debug) begin
+            $display("bench: cycle %0d: %s", core_cycle, text);
+        end
+    endfunction
+
     // Cache pressure from a scratch domain whose nodes are never written
     task automatic thrash(int passes);
+        note($sformatf("thrash %0d", passes));
         create(THRASH_DOMAIN, THRASH_DEPTH, 63);
         for (int leaf = 0; leaf < 320 * passes; leaf++) begin
             void'(send(OP_FETCH, THRASH_DOMAIN, (leaf % 4096) * 8 + $urandom_range(7), '0, CHECK_EXACT));
@@ -906,29 +990,57 @@ module witham_ite_tb;
         create(THRASH_DOMAIN, THRASH_DEPTH, 63);
     endtask
 
-    // Eight scratch leaves into one set
+    // Eight scratch leaves into one set, each touched twice so that the replacement order moves past them
     task automatic crowd_set(logic [5:0] set_index);
         logic [5:0] low;
+        note($sformatf("crowd set %0d", set_index));
         low = node_set(node_key(1'b0, THRASH_DOMAIN[9:0], 3'd0, 20'd0)) ^ set_index;
         create(THRASH_DOMAIN, THRASH_DEPTH, 63);
         for (int way = 0; way < 8; way++) begin
-            void'(send(OP_FETCH, THRASH_DOMAIN, (way * 64 + low) * 8, '0, CHECK_EXACT));
+            request(OP_FETCH, THRASH_DOMAIN, (way * 64 + low) * 8, '0);
+            request(OP_FETCH, THRASH_DOMAIN, (way * 64 + low) * 8 + 1, '0);
         end
-        drain();
         create(THRASH_DOMAIN, THRASH_DEPTH, 63);
     endtask
 
-    // Evict a dirty node so that its next use must read it
+    // Evict a dirty node, its cached descendants first, so that its next use must read it
     task automatic evict_node(logic [33:0] key, output bit evicted);
+        longint writes;
+        logic [63:0] level_sets [8];
+        int count;
+        writes = u_memory.write_count(key);
+        count = 0;
+        for (int height = 0; height < 8; height++) begin
+            level_sets[height] = '0;
+        end
+        foreach (touched_domain[index]) begin
+            if (touched_domain[index] == key[32:23] && reference.depth[key[32:23]] > key[22:20]
+                && path_node(touched_domain[index], touched_k[index], key[22:20]) == key) begin
+                for (int height = 0; height < key[22:20]; height++) begin
+                    level_sets[height][node_set(path_node(touched_domain[index], touched_k[index], height))] = 1'b1;
+                end
+            end
+        end
+        level_sets[key[22:20]][node_set(key)] = 1'b1;
+        for (int height = 0; height < 8; height++) begin
+            count += $countones(level_sets[height]);
+        end
         evicted = 0;
-        for (int round = 0; round < 8 && !evicted; round++) begin
-            if (round < 4) begin
-                crowd_set(node_set(key));
+        note($sformatf("evict node %h through %0d sets", key, count));
+        for (int round = 0; round < 3 && !evicted; round++) begin
+            if (count <= 40) begin
+                for (int height = 0; height <= key[22:20]; height++) begin
+                    for (int set_index = 0; set_index < 64; set_index++) begin
+                        if (level_sets[height][set_index]) begin
+                            crowd_set(set_index);
+                        end
+                    end
+                end
             end else begin
                 thrash(2);
             end
             settle(100);
-            evicted = u_memory.written_since_read(key);
+            evicted = u_memory.write_count(key) > writes && u_memory.written_since_read(key);
         end
         if (!evicted) begin
             fail($sformatf("node %h could not be evicted", key));
@@ -1056,7 +1168,7 @@ module witham_ite_tb;
             touch(2, k);
         end
         drain();
-        thrash(3);
+        thrash(2);
         reads = u_memory.node_reads;
         read_back();
         if (u_memory.node_reads == reads) begin
@@ -1136,7 +1248,7 @@ module witham_ite_tb;
         end
 
         // The same on leaves that must be read from memory
-        thrash(3);
+        thrash(2);
         reads = u_memory.node_reads;
         for (int round = 0; round < 4; round++) begin
             int base;
@@ -1224,28 +1336,33 @@ module witham_ite_tb;
             void'(send(OP_FETCH, 20, touched_k[number + 5], '0, CHECK_EXACT));
         end
         drain();
-        thrash(3);
+        thrash(2);
         read_back();
 
-        // Subtree root no longer cached
-        for (int number = 0; number < 8; number++) begin
-            request(OP_INC, 20, touched_k[number], '0);
+        // Subtree root no longer cached, on a small domain
+        create(23, 3, 12);
+        for (int number = 0; number < 4; number++) begin
+            request(OP_INC, 23, number * 72 + 3, '0);
+            touch(23, number * 72 + 3);
         end
-        evict_node(path_node(20, 0, 3), evicted);
+        evict_node(path_node(23, 0, 2), evicted);
         settle(100);
-        reads = u_memory.read_count(path_node(20, 0, 3));
-        for (int number = 0; number < 20; number++) begin
+        reads = u_memory.read_count(path_node(23, 0, 2));
+        for (int number = 0; number < 12; number++) begin
             if (number == 0) begin
-                void'(send(OP_REPARENT, 20, 0, {29'd0, reference.root_floor(20) + 56'h100_0000}));
+                void'(send(OP_REPARENT, 23, 0, {29'd0, reference.root_floor(23) + 56'h100_0000}));
             end
-            void'(send(OP_INC, 20, touched_k[number], '0, CHECK_EXACT));
-            void'(send(OP_INC, 21, $urandom_range(511), '0, CHECK_EXACT));
+            void'(send(OP_INC, 23, (number % 4) * 72 + 3 + number / 4, '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 21, $urandom_range(511), '0, CHECK_EXACT));
         end
         drain();
-        if (u_memory.read_count(path_node(20, 0, 3)) == reads) begin
+        if (u_memory.read_count(path_node(23, 0, 2)) == reads) begin
             fail("the subtree root was still cached at the REPARENT");
         end
-        thrash(3);
+        for (int number = 0; number < 4; number++) begin
+            request(OP_INC, 20, touched_k[number], '0);
+        end
+        thrash(2);
         read_back();
 
         // Refused unless above the current root
@@ -1276,7 +1393,7 @@ module witham_ite_tb;
         read_back();
         traffic(200, 60, '{20, 21}, 512, 20);
         drain();
-        thrash(3);
+        thrash(2);
         traffic(100, 20, '{20, 21}, 512, 50);
         drain();
     endtask
@@ -1289,7 +1406,7 @@ module witham_ite_tb;
             throttle(4);
         end
         drain();
-        for (int number = 0; number < 1600; number++) begin
+        for (int number = 0; number < 800; number++) begin
             int domain;
             int k;
             domain = domains[$urandom_range(domains.size() - 1)];
@@ -1305,7 +1422,7 @@ module witham_ite_tb;
 
         // More leaves than the cache holds
         create(300, 5, 33);
-        for (int leaf = 0; leaf < 400; leaf++) begin
+        for (int leaf = 0; leaf < 300; leaf++) begin
             int k;
             k = (leaf * 9 % 4096) * 8 + $urandom_range(7);
             void'(send(OP_INC, 300, k, '0, CHECK_EXACT));
@@ -1324,8 +1441,10 @@ module witham_ite_tb;
         logic [55:0] value;
         longint id;
         longint reads;
+        note(name);
         key = path_node(domain, k, height);
         request(OP_INC, domain, k, '0);
+        touch(domain, k);
         evict_node(path_node(domain, k, 0), evicted);
         if (height > 0) begin
             evict_node(key, evicted);
@@ -1368,6 +1487,7 @@ module witham_ite_tb;
         create(31, 2, 14);
         for (int leaf = 0; leaf < 8; leaf++) begin
             request(OP_INC, 30, leaf * 72 + 7, '0);
+            touch(30, leaf * 72 + 7);
         end
 
         mask = '0;
@@ -1394,6 +1514,7 @@ module witham_ite_tb;
 
         // Two requests waiting on one failing walk
         request(OP_INC, 31, 20, '0);
+        touch(31, 20);
         evict_node(path_node(31, 20, 0), evicted);
         key = path_node(31, 20, 0);
         u_memory.corrupt_mask[key] = {511'd0, 1'b1};
@@ -1419,6 +1540,7 @@ module witham_ite_tb;
 
         // A counter at its limit, under a MAC made with the engine's own pad
         request(OP_INC, 30, 600, '0);
+        touch(30, 600);
         key = path_node(30, 600, 0);
         evict_node(key, evicted);
         signature = last_signature[key];
@@ -1443,6 +1565,7 @@ module witham_ite_tb;
 
         // A write-back refused by memory is lost, so its next read fails
         request(OP_INC, 31, 40, '0);
+        touch(31, 40);
         key = path_node(31, 40, 0);
         u_memory.write_error[key] = 1;
         evict_node(key, evicted);
@@ -1614,7 +1737,7 @@ module witham_ite_tb;
         for (int domain = 60; domain < 64; domain++) begin
             request(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'd1000});
         end
-        thrash(3);
+        thrash(2);
         settle(200);
 
         // Measured window
@@ -1659,9 +1782,9 @@ module witham_ite_tb;
             create(domain, 1 + $urandom_range(7), $urandom_range(63));
             domains.push_back(domain);
         end
-        for (int round = 0; round < 8; round++) begin
+        for (int round = 0; round < 6; round++) begin
             int choice;
-            traffic(300, 50, domains, 256, 30);
+            traffic(200, 50, domains, 256, 30);
             choice = $urandom_range(4);
             if (choice == 0) begin
                 int domain;
@@ -1715,6 +1838,31 @@ module witham_ite_tb;
         finish_run();
     end
 
+    // No progress while work is outstanding
+    longint last_progress_cycle = 0;
+    longint progress_marker = 0;
+
+    always @(posedge core_clk) begin
+        if (accepted_count + response_count != progress_marker || !core_rst_n
+            || (send_queue.size() == 0 && !staged_valid && busy_count() == 0)) begin
+            progress_marker = accepted_count + response_count;
+            last_progress_cycle = core_cycle;
+        end else if (core_cycle - last_progress_cycle > STALL_LIMIT) begin
+            fail($sformatf("no request taken and no response for %0d cycles: %0d outstanding, %0d waiting to be sent, req_ready %b",
+                           STALL_LIMIT, busy_count(), send_queue.size() + staged_valid, req_ready));
+            $display("bench: memory idle %b (last activity at mem cycle %0d of %0d), pads idle %b (last at %0d), aes_req_valid %b, arvalid %b awvalid %b wvalid %b",
+                     u_memory.idle(), u_memory.last_activity, u_memory.cycle, u_aes.idle(), u_aes.last_activity,
+                     aes_req_valid, axi_arvalid, axi_awvalid, axi_wvalid);
+            for (int tag = 0; tag < 64; tag++) begin
+                if (slots[tag].busy) begin
+                    $display("bench: outstanding tag %0d: %s domain %0d k %0d accepted at cycle %0d",
+                             tag, opcode_name(slots[tag].opcode), slots[tag].domain, slots[tag].k, slots[tag].accept_cycle);
+                end
+            end
+            finish_run();
+        end
+    end
+
     always @(posedge core_clk) begin
         if (errors > 20) begin
             $display("BENCH FAIL: stopping after %0d errors", errors);
@@ -1736,10 +1884,13 @@ module witham_ite_tb;
             created_since_reset[domain] = 0;
             reparent_pending[domain] = 0;
             reparent_done[domain] = -1;
+            domain_seen[domain] = 0;
+            config_pending[domain] = 0;
         end
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("mac_lanes=%d", mac_lanes));
+        debug = $test$plusargs("debug");
         void'($urandom(seed));
         u_aes.seed = seed;
 

@@ -85,6 +85,7 @@ module witham_tb_memory
     // Logs and counts read by the bench top
     write_record_t write_log [$];
     longint reads_of [logic [33:0]];
+    longint writes_of [logic [33:0]];
     longint cycle = 0;
     longint node_reads = 0;
     longint node_writes = 0;
@@ -129,6 +130,13 @@ module witham_tb_memory
     function automatic longint read_count(logic [33:0] key);
         if (reads_of.exists(key)) begin
             return reads_of[key];
+        end
+        return 0;
+    endfunction
+
+    function automatic longint write_count(logic [33:0] key);
+        if (writes_of.exists(key)) begin
+            return writes_of[key];
         end
         return 0;
     endfunction
@@ -331,6 +339,11 @@ module witham_tb_memory
                 end
                 write_log.push_back('{key: address.key, data: data, lost: resp != 0, cycle: cycle});
                 last_write[address.key] = cycle;
+                if (writes_of.exists(address.key)) begin
+                    writes_of[address.key] = writes_of[address.key] + 1;
+                end else begin
+                    writes_of[address.key] = 1;
+                end
                 node_writes++;
                 responses.push_back('{key: address.key, id: address.id, resp: resp,
                                       due: cycle + write_latency - 1});

@@ -35,6 +35,31 @@ proc launched_behind_clock_gate {pin_name} {
     return 0
 }
 
+# Reached only from registers behind clock gates, or from the static test and reset ports
+proc launched_behind_clock_gates {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+        return 0
+    }
+    set starts [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled]
+    if {[llength $starts] == 0} {
+        return 0
+    }
+    foreach start $starts {
+        set name [get_full_name $start]
+        if {$name in {scan_en test_mode core_rst_n mem_rst_n}} {
+            continue
+        }
+        if {[get_ports -quiet $name] ne "" || ![behind_clock_gate $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 if {$mode ne "layout"} {
     read_sdc constraints/witham_ite.$mode.sdc
     # The resets have no input delay, being bounded by set_max_delay alone. OpenSTA passes no edge through
@@ -42,7 +67,8 @@ if {$mode ne "layout"} {
     foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
         set objects {}
         foreach object [lrange $error 1 end] {
-            if {[regexp {^(core|mem)_rst_n$} $object] || ($mode eq "shift" && ([behind_clock_gate $object] || [launched_behind_clock_gate $object]))} {
+            if {[regexp {^(core|mem)_rst_n$} $object] || ($mode eq "shift" && ([behind_clock_gate $object] || [launched_behind_clock_gate $object]
+                                                                   || [launched_behind_clock_gates $object]))} {
                 continue
             }
             lappend objects $object

@@ -53,6 +53,22 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Tie cells
+# Synthesis leaves one tie cell for each constant, which drove 651 loads at 13 ns of slew, and
+# electrical repair leaves tie nets alone. Each load gets its own tie cell here.
+set tie_masters {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name] && $master_name ni $tie_masters} {
+        lappend tie_masters $master_name
+    }
+}
+foreach master_name $tie_masters {
+    set library [get_name [get_property [lindex [get_lib_cells $master_name] 0] library]]
+    set pin [expr {[string match TIEHI* $master_name] ? "H" : "L"}]
+    repair_tie_fanout -separation 0 $library/$master_name/$pin
+}
+
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block macro_area_um2 $macro_area
 odb::dbDoubleProperty_create $block target_utilisation $utilisation
@@ -315,12 +331,45 @@ tapcell -distance 25 \
     -halo_width_x 2 -halo_width_y 2
 
 # B0 region beside the hit registers
-# The late change adds about 60 gates and two flops on the tag path, so this area is held at half density.
+# The late change adds about 60 gates and two flops to the hit term, so this area is held at half density.
+# The tag macros of ways 0 and 1 and those of ways 2 and 3 face each other across the keep-out, so the hit
+# term's inputs meet beside it. The region lies against whichever side of the keep-out has room for it.
 set b0_width 25.0
 set b0_height 12.0
-set b0_x1 [expr {$keepout_x2 + 2.0}]
+set macro_halo 2.0
 set b0_y1 [expr {$keepout_y - $b0_height / 2}]
-set b0_region [list $b0_x1 $b0_y1 [expr {$b0_x1 + $b0_width}] [expr {$b0_y1 + $b0_height}]]
+set b0_y2 [expr {$b0_y1 + $b0_height}]
+set west_limit $core_x1
+set east_limit $core_x2
+foreach inst $tag_macros {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set x2 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    if {$x2 <= $keepout_x1} {
+        set west_limit [expr {max($west_limit, $x2)}]
+    } elseif {$x1 >= $keepout_x2} {
+        set east_limit [expr {min($east_limit, $x1)}]
+    }
+}
+set b0_gap [expr {$cut_margin + 0.5}]
+if {$keepout_x1 - $b0_gap - $west_limit >= $b0_width} {
+    set b0_x2 [expr {$keepout_x1 - $b0_gap}]
+    set b0_x1 [expr {$b0_x2 - $b0_width}]
+} elseif {$east_limit - $keepout_x2 - $b0_gap >= $b0_width} {
+    set b0_x1 [expr {$keepout_x2 + $b0_gap}]
+    set b0_x2 [expr {$b0_x1 + $b0_width}]
+} else {
+    error "floorplan: no room for the B0 region beside the keep-out"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < [um $b0_x2] && [$box xMax] > [um $b0_x1] && [$box yMin] < [um $b0_y2] && [$box yMax] > [um $b0_y1]} {
+            error "floorplan: the B0 region overlaps [$inst getName]"
+        }
+    }
+}
+set b0_region [list $b0_x1 $b0_y1 $b0_x2 $b0_y2]
 set b0_blockage [odb::dbBlockage_create $block {*}[lmap value $b0_region {um $value}]]
 $b0_blockage setMaxDensity 50
 odb::dbStringProperty_create $block b0_region_um [join $b0_region " "]

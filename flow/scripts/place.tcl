@@ -1,4 +1,4 @@
-# Placement: global placement, scan stitching, port buffers, electrical repair, legalisation
+# Global placement and scan stitching
 source [file join [file dirname [info script]] load.tcl]
 read_db $build_dir/2_floorplan.odb
 read_views SS
@@ -6,38 +6,42 @@ read_flow_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# B0 fence
+# The way-hit registers and the tag compare's register operands are held inside the B0 region, and other
+# cells are kept out of it, so the late change finds its hit term beside free rows. Cells that the change
+# adds must join the group b0_hit, or the legaliser moves them out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fence_box [lmap value [[odb::dbStringProperty_find $block b0_region_um] getValue] {expr {round($value * $dbu)}}]
+set fence [odb::dbRegion_create $block b0_fence]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence {*}$fence_box
+set hit_group [odb::dbGroup_create $fence b0_hit]
+set hit_registers 0
+set operands 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {u_node_cache\.da_way_hit\[} $name]} {
+        $hit_group addInst $inst
+        incr hit_registers
+    } elseif {[regexp {u_node_cache\.tg_(valid|kind|top_q|domain_q|height_q)} $name]
+              || ([regexp {u_node_cache\.tg_index_q\[([0-9]+)\]} $name -> bit] && $bit >= 6)} {
+        $hit_group addInst $inst
+        incr operands
+    }
+}
+if {$hit_registers != 4} {
+    error "place: $hit_registers way-hit registers found, 4 expected"
+}
+puts "B0 fence: $hit_registers way-hit registers and $operands compare operands"
+
 # Global placement
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 
 # Scan chains need the placed locations
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Port buffers and electrical repair
-buffer_ports
-estimate_parasitics -placement
-repair_design
-
-# Legalisation
-# The B0 region's density limit steers global placement only, since the legaliser would treat it as a hard blockage.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        $blockage setSoft
-    }
-}
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Placed timing, ideal clocks
-estimate_parasitics -placement
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-# Supply pins of the cells added since the grid was built
-global_connect
-
-write_db $build_dir/3_place.odb
+write_db $build_dir/3_1_place_gp.odb

@@ -7,5 +7,15 @@ set stage [file rootname [file tail $::env(PICTURE_DB)]]
 
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $picture_dir/$stage.png
-save_image -resolution 0.25 $picture_dir/${stage}_grid.png
+    [file normalize $picture_dir/$stage.png]
+save_image -resolution 0.25 [file normalize $picture_dir/${stage}_grid.png]
+
+# Placement density and estimated routing congestion, once cells are placed
+if {[string match 3_* $stage]} {
+    foreach {name map} {density "Heat Maps/Placement Density" congestion "Heat Maps/Estimated Congestion (RUDY)"} {
+        save_image -resolution 0.25 \
+            -display_option [list $map true] \
+            -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+            [file normalize $picture_dir/${stage}_$name.png]
+    }
+}

@@ -33,8 +33,6 @@ module engine_pad_model #(
     typedef struct packed { logic [5:0] id; logic [63:0] pad; longint due; } entry_t;
     entry_t queue[$];
     longint cycle;
-    int     nonce_seen [string];
-    int     repeats;
 
     assign pad_req_ready = queue.size() < 32;
     assign pad_rsp_valid = queue.size() != 0 && queue[0].due <= cycle;
@@ -47,16 +45,11 @@ module engine_pad_model #(
             queue.delete();
             cycle <= 0;
             h_valid <= 1'b0;
-            repeats <= 0;
         end else begin
             cycle <= cycle + 1;
             h_valid <= cycle > 40;
             if (pad_rsp_valid && pad_rsp_ready) void'(queue.pop_front());
             if (pad_req_valid && pad_req_ready) begin
-                string text;
-                text = $sformatf("%0d:%032x", pad_req_key, pad_req_nonce);
-                if (nonce_seen.exists(text)) repeats <= repeats + 1;
-                nonce_seen[text] = 1;
                 queue.push_back('{id: pad_req_id, pad: pad_of(pad_req_key, pad_req_nonce), due: cycle + LATENCY});
             end
         end

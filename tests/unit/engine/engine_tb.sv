@@ -112,6 +112,7 @@ module engine_tb;
     int      hit_latency_max;
     bit      corrupt_mode;
     longint  last_latency;
+    int      error_statuses;
 
     always_ff @(posedge clk) cycle <= rst ? 0 : cycle + 1;
 
@@ -218,7 +219,7 @@ module engine_tb;
         for (int w = 0; w < 8; w++)
             if (trace && dut.u_walker.walk_state[w] != prev_state[w]) begin
                 $display("%0d WALK %0d state %0d -> %0d idx %0d seq %0d fin %0d", cycle, w, prev_state[w], dut.u_walker.walk_state[w],
-                         dut.u_walker.walk_index[w], dut.u_walker.seq, dut.u_walker.fin);
+                         dut.u_walker.walk_index[w], dut.u_walker.step, dut.u_walker.finish);
                 prev_state[w] = dut.u_walker.walk_state[w];
             end
         if (trace && pad_req_valid && pad_req_ready)
@@ -227,9 +228,9 @@ module engine_tb;
             $display("%0d PADRSP id %0d lane %b sign %0d", cycle, pad_rsp_id, lane_start_valid, lane_start_sign);
         if (trace && |lane_done_valid)
             $display("%0d DONE %b ids %0d %0d ok %b", cycle, lane_done_valid, lane_done_id[5:0], lane_done_id[11:6], lane_done_ok);
-        if (trace && dut.u_walker.seq != prev_seq) begin
-            $display("%0d SEQ %0d -> %0d", cycle, prev_seq, dut.u_walker.seq);
-            prev_seq = dut.u_walker.seq;
+        if (trace && dut.u_walker.step != prev_seq) begin
+            $display("%0d SEQ %0d -> %0d", cycle, prev_seq, dut.u_walker.step);
+            prev_seq = dut.u_walker.step;
         end
         if (trace && dut.u_walker.queue_pop)
             $display("%0d POP list %0d", cycle, dut.u_walker.read_list);
@@ -237,6 +238,8 @@ module engine_tb;
 
     // response checker
     bit backpressure;
+    bit backpressure_used;
+    always @(negedge clk) if (backpressure) backpressure_used = 1;
 
     always @(negedge clk) begin
         rsp_ready = backpressure ? ($urandom_range(0, 3) != 0) : 1'b1;
@@ -253,12 +256,18 @@ module engine_tb;
             if (!tag_busy[tag]) begin
                 $display("ERROR response for idle tag %0d at %0d", tag, cycle);
                 errors++;
-            end else if (expected[tag].allow_integrity && status == ST_INTEGRITY) begin
-                $display("note: INTEGRITY on tag %0d as allowed", tag);
+            end else if (expected[tag].allow_integrity && (status == ST_INTEGRITY || status == ST_BUS)) begin
+                $display("note: status %0d on tag %0d as allowed", status, tag);
+                error_statuses++;
             end else if (!expected[tag].any_status && (status != expected[tag].status ||
                          (status == ST_OK && value != expected[tag].value))) begin
                 $display("ERROR tag %0d opcode %0d: got status %0d value %0d, expected status %0d value %0d (cycle %0d)",
                          tag, expected[tag].opcode, status, value, expected[tag].status, expected[tag].value, cycle);
+                errors++;
+            end
+            // With rsp_ready always high so far, a hit answers at the fifth edge exactly.
+            if (!backpressure_used && latency > 6 && latency < 13 && expected[tag].opcode <= OP_INC) begin
+                $display("ERROR hit on tag %0d answered after %0d edges", tag, latency);
                 errors++;
             end
             if (latency < 64) latency_hist[latency]++;
@@ -310,6 +319,7 @@ module engine_tb;
             dom_root[d] = 0;
         end
         errors = 0;
+        error_statuses = 0;
         outstanding = 0;
         corrupt_mode = 0;
         repeat (4) @(posedge clk);
@@ -371,12 +381,28 @@ module engine_tb;
             $display("random done, responses %0d errors %0d, reads %0d writes %0d",
                      responses, errors, u_memory.read_count, u_memory.write_count);
             // everything again, now mostly from memory
+            verified_start = verified;
+            cycle_start = cycle;
             foreach (counters[key]) begin
                 if ($urandom_range(0, 7) == 0) send(OP_FETCH, int'(key >> 32), int'(key & 32'hffff_ffff), 0);
             end
             drain();
             $display("reread done, responses %0d errors %0d, reads %0d writes %0d",
                      responses, errors, u_memory.read_count, u_memory.write_count);
+            $display("reread verified %0d nodes in %0d cycles, %0d cycles per node", verified - verified_start,
+                     cycle - cycle_start, (cycle - cycle_start) / (verified - verified_start + 1));
+            // a second pass, with the dirty lines mostly written back by the first
+            busy_start = busy_cycles;
+            setups_start = setups;
+            verified_start = verified;
+            cycle_start = cycle;
+            foreach (counters[key]) begin
+                if ($urandom_range(0, 7) == 1) send(OP_FETCH, int'(key >> 32), int'(key & 32'hffff_ffff), 0);
+            end
+            drain();
+            $display("second pass verified %0d nodes in %0d cycles, %0d cycles per node", verified - verified_start,
+                     cycle - cycle_start, (cycle - cycle_start) / (verified - verified_start + 1));
+            $display("second pass: sequencer busy %0d cycles over %0d walk setups", busy_cycles - busy_start, setups - setups_start);
         end
 
         if (test == "create" || test == "all") begin
@@ -414,8 +440,58 @@ module engine_tb;
                 send(OP_FETCH, 20, int'(victim[19:0]) * 8, 0);
                 drain();
                 corrupt_mode = 0;
+                check(error_statuses == 1, "corrupted node not reported");
                 $display("integrity done on key %h, responses %0d errors %0d", victim, responses, errors);
             end
+            // a read error on another written-back leaf
+            found = 0;
+            foreach (u_memory.nodes[key]) begin
+                if (!found && key != victim && key[33] == 1'b0 && key[32:23] == 10'd20 && key[22:20] == 3'd0) begin
+                    victim = key;
+                    found = 1;
+                end
+            end
+            if (found) begin
+                u_memory.error_keys[victim] = 1;
+                for (int i = 0; i < 1500; i++) send(OP_INC, 21, $urandom_range(0, 262143), 0);
+                drain();
+                corrupt_mode = 1;
+                send(OP_FETCH, 20, int'(victim[19:0]) * 8, 0);
+                drain();
+                corrupt_mode = 0;
+                u_memory.error_keys.delete(victim);
+                $display("bus error done on key %h, responses %0d errors %0d", victim, responses, errors);
+            end
+        end
+
+        if (test == "reset" || test == "all") begin
+            single(OP_CREATE, 40, 0, latency, {6'd4, 4'd4});
+            for (int i = 0; i < 20; i++) send(OP_INC, 40, $urandom_range(0, 4095), 0);
+            // reset with walks, reads and pads in flight
+            core_rst_n_async = 1'b0;
+            @(negedge clk);
+            check(!req_ready && !rsp_valid, "a port stays open while its reset is asserted");
+            rst = 1'b1;
+            repeat (16) begin
+                @(negedge clk);
+                check(!req_ready && !rsp_valid, "a port opened during reset");
+            end
+            for (int g = 0; g < 64; g++) tag_busy[g] = 0;
+            outstanding = 0;
+            counters.delete();
+            for (int d = 0; d < 1024; d++) begin
+                dom_live[d] = 0;
+                dom_gen[d] = 0;
+                dom_root[d] = 0;
+            end
+            core_rst_n_async = 1'b1;
+            repeat (2) @(negedge clk);
+            rst = 1'b0;
+            single(OP_FETCH, 40, 3, latency);
+            single(OP_CREATE, 40, 0, latency, {6'd4, 4'd4});
+            single(OP_INC, 40, 3, latency);
+            single(OP_FETCH, 40, 3, latency);
+            $display("reset done, responses %0d errors %0d", responses, errors);
         end
 
         if (test == "domains" || test == "all") begin
@@ -477,12 +553,44 @@ module engine_tb;
     int wb_repeats;
     int wb_count;
     always @(posedge clk) begin
-        if (!rst && pad_req_valid && pad_req_ready && !dut.u_walker.beat_pad_request && dut.u_walker.seq == 6'd24) begin
+        if (!rst && pad_req_valid && pad_req_ready && !dut.u_walker.beat_pad_request && dut.u_walker.step == dut.u_walker.STEP_WB_PAD) begin
             string text;
             text = $sformatf("%0d:%032x", pad_req_key, pad_req_nonce);
             if (wb_nonce_seen.exists(text)) wb_repeats++;
             wb_nonce_seen[text] = 1;
             wb_count++;
+        end
+    end
+
+    // sequencer occupancy
+    longint busy_cycles;
+    int     setups;
+    always @(posedge clk) begin
+        if (rst) begin
+            busy_cycles <= 0;
+            setups <= 0;
+        end else begin
+            if (dut.u_walker.step != 0) busy_cycles <= busy_cycles + 1;
+            if (dut.u_walker.idle_walk) setups <= setups + 1;
+        end
+    end
+
+    // nodes verified by a lane
+    int     verified;
+    int     verified_start;
+    longint cycle_start;
+    longint busy_start;
+    int     setups_start;
+    always @(posedge clk) begin
+        if (rst) verified <= 0;
+        else if (|lane_start_valid && !lane_start_sign) verified <= verified + 1;
+    end
+
+    // every pad is requested under a nonzero parent counter
+    always @(posedge clk) begin
+        if (!rst && pad_req_valid && pad_req_ready && pad_req_nonce[93:38] == 56'd0) begin
+            $display("ERROR pad for id %0d under a zero parent counter, nonce %h", pad_req_id, pad_req_nonce);
+            errors++;
         end
     end
 
@@ -495,19 +603,19 @@ module engine_tb;
             last_response_cycle = cycle;
         end else if (cycle - last_response_cycle > 200000) begin
             $display("BENCH FAIL hang at cycle %0d, outstanding %0d, sequencer %0d, finish %0d, nowalk %0d, req_ready %0d",
-                     cycle, outstanding, dut.u_walker.seq, dut.u_walker.fin, dut.u_walker.list_nonempty, req_ready);
+                     cycle, outstanding, dut.u_walker.step, dut.u_walker.finish, dut.u_walker.list_nonempty, req_ready);
             for (int w = 0; w < 8; w++)
                 $display("  walk %0d state %0d dom %0d idx %0d last %0d nodes %0d read %b data %b zero %b pad %b lane %b ok %b inst %b way0 %0d",
                          w, dut.u_walker.walk_state[w], dut.u_walker.walk_domain[w], dut.u_walker.walk_index[w],
                          dut.u_walker.walk_last[w], dut.u_walker.walk_nodes[w],
                          dut.u_walker.node_read[8*w +: 8], dut.u_walker.node_data[8*w +: 8], dut.u_walker.node_zero[8*w +: 8],
                          dut.u_walker.node_pad[8*w +: 8], dut.u_walker.node_lane[8*w +: 8], dut.u_walker.node_ok[8*w +: 8],
-                         dut.u_walker.node_installed[8*w +: 8], dut.u_walker.node_way[8*w]);
+                         8'(dut.u_walker.walk_next[w]), dut.u_walker.node_way[8*w]);
             for (int g = 0; g < 64; g++) if (tag_busy[g]) $display("  tag %0d issued %0d opcode %0d", g, expected[g].issued, expected[g].opcode);
             $display("  pad head valid %0d id %0d, beat valid %0d id %0d", pad_rsp_valid, pad_rsp_id, dut.u_walker.beat_valid, dut.u_walker.beat_id);
             $display("  wb pad wait %0d mac wait %0d id %0d way %0d set %0d, lane ready %b, pads queued %0d, wb key %0d/%0d/%0d/%0d",
-                     dut.u_walker.wb_pad_wait, dut.u_walker.wb_mac_wait, dut.u_walker.wb_id, dut.u_walker.wb_way, dut.u_walker.wb_set,
-                     lane_start_ready, u_pads.queue.size(), dut.u_walker.wb_top, dut.u_walker.wb_domain, dut.u_walker.wb_height, dut.u_walker.wb_index);
+                     dut.u_walker.writeback_pad_wait, dut.u_walker.writeback_mac_wait, dut.u_walker.writeback_id, dut.u_walker.writeback_way, dut.u_walker.writeback_set,
+                     lane_start_ready, u_pads.queue.size(), dut.u_walker.writeback_top, dut.u_walker.writeback_domain, dut.u_walker.writeback_height, dut.u_walker.writeback_index);
             $finish;
         end
     end

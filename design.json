@@ -1,0 +1,105 @@
+{
+ "top": "witham_ite",
+ "files": [
+  "rtl/witham_clock_gate.v",
+  "rtl/witham_engine.v",
+  "rtl/witham_front_end.v",
+  "rtl/witham_gf64_partial.v",
+  "rtl/witham_gf64_reduce.v",
+  "rtl/witham_ite.v",
+  "rtl/witham_mac_lane.v",
+  "rtl/witham_mem_port.v",
+  "rtl/witham_node_cache.v",
+  "rtl/witham_node_cache_decode.v",
+  "rtl/witham_node_cache_set.v",
+  "rtl/witham_pad_link.v",
+  "rtl/witham_regfile_32x46.v",
+  "rtl/witham_regfile_64x64.v",
+  "rtl/witham_reset_sync.v",
+  "rtl/witham_root_store.v",
+  "rtl/witham_root_store_decode.v",
+  "rtl/witham_sram_128x64.v",
+  "rtl/witham_sram_64x256.v",
+  "rtl/witham_sram_64x28.v",
+  "rtl/witham_sync.v",
+  "rtl/witham_walker.v",
+  "rtl/witham_walker_decode.v",
+  "rtl/witham_walker_node.v",
+  "rtl/witham_walker_queue.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "mem_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "mem_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "witham_ite_tb",
+  "files": [
+   "tb/witham_tb_pkg.sv",
+   "tb/witham_tb_reference.sv",
+   "tb/witham_tb_aes.sv",
+   "tb/witham_tb_memory.sv",
+   "tb/witham_ite_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=basic +seed=1",
+   "+test=order +seed=2",
+   "+test=reparent +seed=3",
+   "+test=evict +seed=4",
+   "+test=integrity +seed=5",
+   "+test=reset_core +seed=6",
+   "+test=reset_mem +seed=7",
+   "+test=reset_sweep +seed=8",
+   "+test=random +seed=9",
+   "+test=workload +seed=10 +mac_lanes=2"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/witham_tb_reference.sv",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram7_64x28",
+  "fakeram7_128x64",
+  "fakeregfile_32x46",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/witham_ite.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "lane_node_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

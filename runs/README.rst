@@ -1,0 +1,49 @@
+Runs
+====
+
+Each flow run is listed here, newest last. A run that decided something has its own record beside
+this table. Timing is setup at the slow corner in the functional mode, with scan flops, clock gates,
+5% OCV and uncertainty in, and ideal clocks until the clock tree is built. Figures that rest on the
+memory macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - RTL snapshot
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`place_rtl2014`
+     - 2026-12-25
+     - 20:14, ``ebc461d1``
+     - placement
+     - -553
+     - -1220
+     - +10
+     - 0.10
+     - not routed
+     - 103,511
+     - 30,257
+   * - :doc:`ci_rtl2014`
+     - 2026-12-25
+     - 20:14, ``ebc461d1``
+     - placement, then the shift check failed
+     - -553
+     - -1220
+     - +10
+     - 0.10
+     - not routed
+     - 103,511
+     - 30,257
+
+The snapshot column gives the time the RTL was copied and the first digits of
+``sha256sum rtl/*.v | sha256sum``. Hold is read at the slow corner before the clock tree, so it only
+shows that nothing is grossly wrong. Cells count every placed standard cell, taps and end caps
+included.
