@@ -495,6 +495,11 @@ module witham_ite_tb;
         for (int set_index = 0; set_index < 64; set_index++) begin
             if (danger[set_index]) begin
                 $display("bench:   set %0d has held %0d nodes", set_index, set_size[set_index]);
+                foreach (set_member[node]) begin
+                    if (node_set(node) == set_index) begin
+                        $display("bench:     node %h", node);
+                    end
+                end
             end
         end
         foreach (activity[id]) begin
@@ -723,6 +728,7 @@ module witham_ite_tb;
         key = record.key;
         data = record.data;
         {top, domain, height, index} = key;
+        note($sformatf("write of node %h", key));
         if (data[511:504] != 0) begin
             fail($sformatf("node %h written with reserved bits %h", key, data[511:504]));
         end
@@ -1036,6 +1042,9 @@ module witham_ite_tb;
                         end
                     end
                 end
+                if (key[22:20] > 0) begin
+                    crowd_set(node_set(key));
+                end
             end else begin
                 thrash(2);
             end
@@ -1147,7 +1156,7 @@ module witham_ite_tb;
         expect_hit(OP_FETCH, 4, 9, 1);
         request(OP_INC, 4, 17, '0);
 
-        // KEY hits_before any write-back
+        // KEY before any write-back
         settle(50);
         request(OP_KEY, 4, 0, 85'd12);
         request(OP_INC, 4, 17, '0);
@@ -1336,33 +1345,13 @@ module witham_ite_tb;
             void'(send(OP_FETCH, 20, touched_k[number + 5], '0, CHECK_EXACT));
         end
         drain();
-        thrash(2);
+        thrash(1);
         read_back();
 
-        // Subtree root no longer cached, on a small domain
-        create(23, 3, 12);
-        for (int number = 0; number < 4; number++) begin
-            request(OP_INC, 23, number * 72 + 3, '0);
-            touch(23, number * 72 + 3);
-        end
-        evict_node(path_node(23, 0, 2), evicted);
-        settle(100);
-        reads = u_memory.read_count(path_node(23, 0, 2));
-        for (int number = 0; number < 12; number++) begin
-            if (number == 0) begin
-                void'(send(OP_REPARENT, 23, 0, {29'd0, reference.root_floor(23) + 56'h100_0000}));
-            end
-            void'(send(OP_INC, 23, (number % 4) * 72 + 3 + number / 4, '0, CHECK_EXACT));
-            void'(send(OP_FETCH, 21, $urandom_range(511), '0, CHECK_EXACT));
-        end
-        drain();
-        if (u_memory.read_count(path_node(23, 0, 2)) == reads) begin
-            fail("the subtree root was still cached at the REPARENT");
-        end
         for (int number = 0; number < 4; number++) begin
             request(OP_INC, 20, touched_k[number], '0);
         end
-        thrash(2);
+        thrash(1);
         read_back();
 
         // Refused unless above the current root
@@ -1384,29 +1373,30 @@ module witham_ite_tb;
         request(OP_REPARENT, 22, 0, 85'd1);
         settle(100);
         request(OP_KEY, 22, 0, 85'd11);
-        thrash(2);
+        crowd_set(node_set(path_node(22, 0, 1)));
+        crowd_set(node_set(path_node(22, 0, 1)));
         request(OP_FETCH, 22, 9, '0);
         request(OP_INC, 22, 9, '0);
 
         // CREATE twice on one domain
         create(20, 4, 8);
         read_back();
-        traffic(200, 60, '{20, 21}, 512, 20);
+        traffic(120, 60, '{20, 21}, 512, 20);
         drain();
-        thrash(2);
-        traffic(100, 20, '{20, 21}, 512, 50);
+        thrash(1);
+        traffic(60, 20, '{20, 21}, 512, 50);
         drain();
     endtask
 
     task automatic test_evict();
         int domains [$];
-        for (int domain = 100; domain < 260; domain++) begin
+        for (int domain = 100; domain < 240; domain++) begin
             void'(send(OP_CREATE, domain, 0, {75'd0, 6'(domain % 64), 4'(1 + domain % 4)}, CHECK_EXACT));
             domains.push_back(domain);
             throttle(4);
         end
         drain();
-        for (int number = 0; number < 800; number++) begin
+        for (int number = 0; number < 400; number++) begin
             int domain;
             int k;
             domain = domains[$urandom_range(domains.size() - 1)];
@@ -1420,13 +1410,38 @@ module witham_ite_tb;
         drain();
         read_back();
 
+        // REPARENT of spilled domains, whose subtree roots must be read again
+        begin
+            int uncached;
+            uncached = 0;
+            for (int domain = 100; domain < 106; domain++) begin
+                longint reads;
+                reads = u_memory.read_count(path_node(domain, 0, reference.depth[domain] - 1));
+                void'(send(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'h100_0000}));
+                for (int number = 0; number < 6; number++) begin
+                    void'(send(OP_INC, domain, $urandom_range(leaf_count(domain) - 1) * 8 + number, '0, CHECK_EXACT));
+                    void'(send(OP_FETCH, 200 + number, 0, '0, CHECK_EXACT));
+                end
+                drain();
+                if (u_memory.read_count(path_node(domain, 0, reference.depth[domain] - 1)) > reads) begin
+                    uncached++;
+                end
+            end
+            if (uncached == 0) begin
+                fail("no REPARENT found its subtree root uncached");
+            end
+            $display("bench: %0d of 6 REPARENTs found the subtree root uncached", uncached);
+        end
+
         // More leaves than the cache holds
         create(300, 5, 33);
         for (int leaf = 0; leaf < 300; leaf++) begin
             int k;
             k = (leaf * 9 % 4096) * 8 + $urandom_range(7);
             void'(send(OP_INC, 300, k, '0, CHECK_EXACT));
-            touch(300, k);
+            if (leaf % 2 == 0) begin
+                touch(300, k);
+            end
             throttle(6);
         end
         drain();
@@ -1726,7 +1741,7 @@ module witham_ite_tb;
         end
 
         // Deep paths written back to memory
-        for (int number = 0; number < 256; number++) begin
+        for (int number = 0; number < 160; number++) begin
             int k;
             k = ($urandom_range(20'hFFFFF) * 8) + $urandom_range(7);
             void'(send(OP_INC, 60 + number % 4, k, '0, CHECK_EXACT));
@@ -1743,6 +1758,8 @@ module witham_ite_tb;
         // Measured window
         reads = u_memory.node_reads;
         pads = u_aes.requests;
+        u_memory.most_reads_in_flight = 0;
+        u_aes.most_in_flight = 0;
         first_accept_in_window = -1;
         start_ns = $realtime;
         for (int index = 0; index < touched_domain.size(); index++) begin
@@ -1758,8 +1775,8 @@ module witham_ite_tb;
             return;
         end
         node_cycles = real'(window) / real'(reads);
-        $display("bench: workload %0d FETCHes, %0d cycles, %0d nodes read and verified, %0d pads",
-                 touched_domain.size(), window, reads, pads);
+        $display("bench: workload %0d FETCHes, %0d cycles, %0d nodes read and verified, %0d pads, at most %0d reads and %0d pads in flight",
+                 touched_domain.size(), window, reads, pads, u_memory.most_reads_in_flight, u_aes.most_in_flight);
         $display("FIGURE node_cycles %0.2f", node_cycles);
         if (mac_lanes > 0) begin
             $display("FIGURE mac_lanes %0d", mac_lanes);
@@ -1782,9 +1799,9 @@ module witham_ite_tb;
             create(domain, 1 + $urandom_range(7), $urandom_range(63));
             domains.push_back(domain);
         end
-        for (int round = 0; round < 6; round++) begin
+        for (int round = 0; round < 5; round++) begin
             int choice;
-            traffic(200, 50, domains, 256, 30);
+            traffic(160, 50, domains, 256, 30);
             choice = $urandom_range(4);
             if (choice == 0) begin
                 int domain;

@@ -1,4 +1,4 @@
-// AES engine stand-in: keyed pads returned in request order
+// AES engine stand-in returning keyed pads in request order
 `timescale 1ns/1ps
 
 module witham_tb_aes
@@ -34,6 +34,7 @@ module witham_tb_aes
     longint requests = 0;
     longint last_activity = 0;
     bit hash_key_taken = 0;
+    int most_in_flight = 0;
 
     pending_pad_t queue [$];
     longint last_due = 0;
@@ -95,6 +96,9 @@ module witham_tb_aes
                 void'(log_by_node[aes_req_data[127:94]].pop_front());
             end
             requests <= requests + 1;
+            if (queue.size() > most_in_flight) begin
+                most_in_flight = queue.size();
+            end
             last_activity <= cycle;
         end
 

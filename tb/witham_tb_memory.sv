@@ -92,6 +92,7 @@ module witham_tb_memory
     longint corrupt_reads = 0;
     longint error_reads = 0;
     longint lost_writes = 0;
+    int most_reads_in_flight = 0;
     longint last_activity = 0;
     int errors = 0;
     string first_error = "";
@@ -252,6 +253,9 @@ module witham_tb_memory
                                   resp: read_error.exists(key) ? 2'b10 : 2'b00,
                                   due: cycle + read_latency - 1});
                 last_read[key] = cycle;
+                if (reads.size() > most_reads_in_flight) begin
+                    most_reads_in_flight = reads.size();
+                end
                 if (reads_of.exists(key)) begin
                     reads_of[key] = reads_of[key] + 1;
                 end else begin

@@ -76,7 +76,7 @@ package witham_tb_pkg;
         return node[56 * slot +: 56];
     endfunction
 
-    // Stand-in for the AES engine: a keyed 64-bit mix of the nonce block
+    // The AES engine is stood in for by a keyed 64-bit mix of the nonce block
     function automatic logic [63:0] mix(logic [63:0] value);
         logic [63:0] x;
         x = value;

@@ -57,7 +57,7 @@ package witham_tb_reference_pkg;
             return k < (1 << (3 * depth[domain]));
         endfunction
 
-        // Lowest value the domain root can hold now; it rises when the subtree root is written back
+        // Lowest value the domain root can hold now, as it rises whenever the subtree root is written back
         function logic [55:0] root_floor(int domain);
             return (root_seen[domain] > root_set[domain]) ? root_seen[domain] : root_set[domain];
         endfunction
