@@ -16,16 +16,32 @@ SDC_FILES = constraints/witham_ite.sdc constraints/witham_ite.func.sdc constrain
 # Stage keys
 content_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
+# Share of failing endpoints that setup repair works on, as the stock flow's TNS_END_PERCENT
+TNS_END_PERCENT ?= 100
+# Setup repair left out at placement and after the tree, only for trials on RTL far from timing
+SKIP_SETUP_REPAIR ?= 0
+# Global router's passes against overflow
+CONGESTION_ITERATIONS ?= 30
+REPAIR_SETTINGS = $(TNS_END_PERCENT) $(SKIP_SETUP_REPAIR)
+
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/config.mk,$(SYNTH_DONT_USE))
 FLOORPLAN_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(SYNTH_KEY))
 GLOBAL_PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),$(FLOORPLAN_KEY))
-PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(SDC_FILES),$(GLOBAL_PLACE_KEY))
+PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(SDC_FILES),$(GLOBAL_PLACE_KEY) $(REPAIR_SETTINGS))
+CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
+GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
+ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY))
+FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ROUTE_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(KEY_DIR)/floorplan.$(FLOORPLAN_KEY)
 GLOBAL_PLACE_STAMP = $(KEY_DIR)/global_place.$(GLOBAL_PLACE_KEY)
 PLACE_STAMP = $(KEY_DIR)/place.$(PLACE_KEY)
+CTS_STAMP = $(KEY_DIR)/cts.$(CTS_KEY)
+GLOBAL_ROUTE_STAMP = $(KEY_DIR)/global_route.$(GLOBAL_ROUTE_KEY)
+ROUTE_STAMP = $(KEY_DIR)/route.$(ROUTE_KEY)
+FINAL_STAMP = $(KEY_DIR)/final.$(FINAL_KEY)
 
 ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/witham_ite/base
@@ -34,20 +50,28 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-.PHONY: synth floorplan place pictures power_sources
+.PHONY: synth floorplan place cts clock_report global_route route final pictures power_sources
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+global_route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 $(BUILD_DIR)/1_synth.v: $(SYNTH_STAMP)
 $(BUILD_DIR)/2_floorplan.odb: $(FLOORPLAN_STAMP)
 $(BUILD_DIR)/3_1_place_gp.odb: $(GLOBAL_PLACE_STAMP)
 $(BUILD_DIR)/3_place.odb: $(PLACE_STAMP)
+$(BUILD_DIR)/4_cts.odb: $(CTS_STAMP)
+$(BUILD_DIR)/5_1_grt.odb: $(GLOBAL_ROUTE_STAMP)
+$(BUILD_DIR)/5_2_route.odb: $(ROUTE_STAMP)
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds: $(FINAL_STAMP)
 
 ifeq ($(wildcard $(BUILD_DIR)/1_synth.v),)
 $(shell rm -f $(SYNTH_STAMP))
@@ -60,6 +84,18 @@ $(shell rm -f $(GLOBAL_PLACE_STAMP))
 endif
 ifeq ($(wildcard $(BUILD_DIR)/3_place.odb),)
 $(shell rm -f $(PLACE_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/4_cts.odb),)
+$(shell rm -f $(CTS_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/5_1_grt.odb),)
+$(shell rm -f $(GLOBAL_ROUTE_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/5_2_route.odb),)
+$(shell rm -f $(ROUTE_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/6_final.gds),)
+$(shell rm -f $(FINAL_STAMP))
 endif
 
 $(SYNTH_STAMP):
@@ -89,6 +125,39 @@ $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
 	rm -f $(KEY_DIR)/place.* $(BUILD_DIR)/3_place.odb
 	$(TIMED) -o $(BUILD_DIR)/logs/3_2_resize.time $(RUN_STAGE) flow/scripts/resize.tcl > $(BUILD_DIR)/logs/3_2_resize.log 2>&1
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/cts.* $(BUILD_DIR)/4_cts.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/4_cts.time $(RUN_STAGE) flow/scripts/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1
+	touch $@
+
+# Insertion delay and skew of the built tree, against the limit on core_clk
+clock_report: $(CTS_STAMP)
+	CLOCK_DB=$(BUILD_DIR)/4_cts.odb $(RUN_STAGE) scripts/clock_report.tcl > $(BUILD_DIR)/logs/4_clock_report.log 2>&1; \
+		status=$$?; grep -v '^\[' $(BUILD_DIR)/logs/4_clock_report.log; exit $$status
+
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/global_route.* $(BUILD_DIR)/5_1_grt.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/5_1_grt.time env ROUTE_STEP=global $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_1_grt.log 2>&1
+	touch $@
+
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/route.* $(BUILD_DIR)/5_2_route.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/5_2_route.time env ROUTE_STEP=detailed $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
+	touch $@
+
+# Fill and the final database, then the GDS streamed by the platform's KLayout setup from the flow's results folder
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs $(ORFS_RESULTS)
+	rm -f $(KEY_DIR)/final.* $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	$(TIMED) -o $(BUILD_DIR)/logs/6_final.time $(RUN_STAGE) flow/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
+	cp $(BUILD_DIR)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(TIMED) -o $(BUILD_DIR)/logs/6_gds.time $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*' do-gds > $(BUILD_DIR)/logs/6_gds.log 2>&1
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/6_final.gds
 	touch $@
 
 # Pictures of the floorplan and the placement

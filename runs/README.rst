@@ -42,8 +42,42 @@ memory macros' typical-only views are estimates.
      - not routed
      - 103,511
      - 30,257
+   * - :doc:`place_b0_rtl2014`
+     - 2026-12-25
+     - 20:14, ``ebc461d1``
+     - placement with setup repair, stopped after 600 s of repair
+     - -347
+     - -1,136
+     - not read
+     - not routed
+     - not routed
+     - not written
+     - not written
+   * - :doc:`cts_rtl2014`
+     - 2026-12-25
+     - 20:14, ``ebc461d1``
+     - clock tree, without setup repair
+     - -805
+     - -2,527
+     - -171
+     - not routed
+     - not routed
+     - 131,596
+     - 32,233
+   * - :doc:`cts_rtl2014`
+     - 2026-12-25
+     - 20:14, ``ebc461d1``
+     - global route, five passes
+     - -877
+     - -3,137
+     - -226
+     - 7,601
+     - not routed
+     - 131,596
+     - 32,233
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``. Hold is read at the slow corner before the clock tree, so it only
-shows that nothing is grossly wrong. Cells count every placed standard cell, taps and end caps
-included.
+shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast
+corners. Overflow is the placer's until global routing, and the router's after it. Cells count every
+placed standard cell, taps and end caps included.

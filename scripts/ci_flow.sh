@@ -21,7 +21,8 @@ if [ ! -f design.json ]; then
 fi
 mkdir -p "$checks"
 
-make -f flow/flow.mk BUILD_DIR="$build" NUM_THREADS="$threads" place
+# The checks need a legal placement, not a repaired one, and setup repair on RTL far from timing runs for hours.
+make -f flow/flow.mk BUILD_DIR="$build" NUM_THREADS="$threads" SKIP_SETUP_REPAIR=1 place
 step "placed"
 
 # Constraints in each mode, then macros and supplies, on the placed database

@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $macro_clock_pins] macro clock pins held off the tree"
 
 # Register tree
+# Without -no_insertion_delay the builder delays the register tree by seven buffers, 137 ps, to match the
+# clock gates' branches, which are hung on the register tree below instead.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -56,9 +58,11 @@ proc clock_tree_of {net_name} {
             set master [$inst getMaster]
             if {[string match BUF* [$master getName]] && ![$master isBlock]} {
                 set output [$inst findITerm Y]
-                lappend outputs $output
-                lappend pending [$output getNet]
-            } elseif {[$master isSequential]} {
+                if {[$output getNet] ne "NULL"} {
+                    lappend outputs $output
+                    lappend pending [$output getNet]
+                }
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 lappend sinks $iterm
             }
         }
@@ -74,15 +78,10 @@ proc arrival_of {iterm} {
     return [get_property [pin_of $iterm] arrival_max_rise]
 }
 
-# Macros hung on the register tree
-# Each macro's clock pin joins the buffer output nearest to 40 ps ahead of the mean register arrival, within
-# 40 um of the pin, so its inputs launched by the registers gain hold margin where setup has room.
-set macro_lead 40.0
-set search_radius [expr {40.0 * $dbu}]
+# Register tree of each clock: buffer outputs with their arrivals, and the mean register arrival
 set trees [dict create]
-foreach entry $macro_clock_pins {
-    lassign $entry iterm net_name
-    if {![dict exists $trees $net_name]} {
+proc register_tree {net_name} {
+    if {![dict exists $::trees $net_name]} {
         lassign [clock_tree_of $net_name] outputs sinks
         set total 0.0
         foreach sink $sinks {
@@ -94,35 +93,129 @@ foreach entry $macro_clock_pins {
             lassign [$output getAvgXY] found x y
             lappend candidates [list $output [arrival_of $output] $x $y]
         }
-        dict set trees $net_name [list $mean $candidates]
+        dict set ::trees $net_name [list $mean $candidates]
         puts [format "Clock tree of %s: %d buffers, %d registers, mean arrival %.1f ps" $net_name [llength $outputs] [llength $sinks] $mean]
     }
-    lassign [dict get $trees $net_name] mean candidates
-    set target [expr {$mean - $macro_lead}]
+    return [dict get $::trees $net_name]
+}
+
+# Moves a clock pin to the tree buffer output whose arrival is nearest the target, counting 0.5 ps for
+# each um of wire to it. A net takes at most six such pins, since each adds load that the tree was not built for.
+set added_loads [dict create]
+proc hang_on_tree {iterm candidates target} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
-    set nearest ""
     foreach candidate $candidates {
         lassign $candidate output arrival x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-            set nearest [list $output $distance $arrival]
+        set net_name [[$output getNet] getName]
+        if {[dict exists $::added_loads $net_name] && [dict get $::added_loads $net_name] >= 6} {
+            continue
         }
-        if {$distance <= $search_radius && ($best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target))} {
-            set best [list $output $distance $arrival]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 3]} {
+            set best [list $output $distance $arrival $cost]
         }
-    }
-    if {$best eq ""} {
-        set best $nearest
     }
     if {$best eq ""} {
         error "cts: no tree buffer for [[$iterm getInst] getName]"
     }
     lassign $best output distance arrival
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
     $iterm connect [$output getNet]
-    puts [format "Macro %s/%s on %s, %.1f um away, driver arrival %.1f ps against a target of %.1f" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$output getNet] getName] [expr {$distance / $dbu}] $arrival $target]
+    dict incr ::added_loads [[$output getNet] getName]
+    puts [format "%s/%s on %s, %.1f um away, driver arrival %.1f ps against a target of %.1f" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$output getNet] getName] $distance $arrival $target]
 }
+
+# Port net that drives this net through buffers only; empty behind a gate
+proc buffered_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+# Clock gates hung on the register tree
+# The tree builder drives the clock gates from the macros' tree, well ahead of the free registers, and the gated
+# registers then launched about 240 ps before free ones captured. Each gate joins the register tree where its own
+# registers come out at the free registers' mean.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set gate_moves {}
+foreach gate $gates {
+    set clock_iterm [$gate findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL"} {
+        continue
+    }
+    set root [buffered_root $clock_net]
+    if {$root eq ""} {
+        continue
+    }
+    lassign [clock_tree_of [$gated_net getName]] outputs sinks
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set total 0.0
+    foreach sink $sinks {
+        set total [expr {$total + [arrival_of $sink]}]
+    }
+    set below [expr {$total / [llength $sinks] - [arrival_of $clock_iterm]}]
+    lappend gate_moves [list $clock_iterm $root $below]
+}
+foreach move $gate_moves {
+    lassign $move clock_iterm root below
+    lassign [register_tree $root] mean candidates
+    hang_on_tree $clock_iterm $candidates [expr {$mean - $below}]
+}
+
+# Macros hung on the register tree
+# Each macro's clock pin comes out about 40 ps ahead of the mean register arrival, so its inputs, which
+# the registers launch, gain hold margin where setup has room.
+set macro_lead 40.0
+foreach entry $macro_clock_pins {
+    lassign $entry iterm net_name
+    lassign [register_tree $net_name] mean candidates
+    hang_on_tree $iterm $candidates [expr {$mean - $macro_lead}]
+}
+
+# Tree buffers left without loads
+set removed 1
+set dangling 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![string match clk* [$net getName]] || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        incr dangling
+    }
+}
+puts "Clock tree: $dangling buffers without loads removed"
 
 # Timing with the built tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now.
@@ -136,7 +229,10 @@ report_worst_slack -min
 
 # Setup and hold repair at both corners
 set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100}]
-repair_timing -setup -repair_tns $tns_end_percent -verbose
+# A trial on RTL that misses timing by far may skip this, since repair then runs for hours.
+if {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_SETUP_REPAIR)} {
+    repair_timing -setup -repair_tns $tns_end_percent -verbose
+}
 repair_timing -hold -hold_margin 10 -verbose
 
 # Legalisation
@@ -150,7 +246,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_worst_slack -min -corner fast
+report_checks -path_delay min -corner fast -format end -group_path_count 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

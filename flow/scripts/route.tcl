@@ -1,0 +1,65 @@
+# Routing on M2 to M7: global routing with its congestion report, or detailed routing of those guides
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set step $::env(ROUTE_STEP)
+file mkdir $build_dir/reports
+
+if {$step eq "global"} {
+    read_db $build_dir/4_cts.odb
+    read_corner_views
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # Routing resources
+    # The platform's adjustment of 0.25 on every layer, as in the stock flow.
+    set_global_routing_layer_adjustment $signal_layers 0.25
+
+    # Global routing
+    # Overflow is allowed here so that the congestion report and database are written; detailed
+    # routing refuses a database with overflow.
+    file delete -force $build_dir/reports/congestion.rpt
+    set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 30}]
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion.rpt \
+        -allow_congestion -verbose
+    # The router writes the congestion report only where overflow remains.
+    set congested [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    odb::dbIntProperty_create [ord::get_db_block] global_route_congested $congested
+    puts "Global routing: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
+
+    # Timing on global-route parasitics
+    estimate_parasitics -global_routing
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_checks -path_delay min -corner fast -format end -group_path_count 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+    write_guides $build_dir/route.guide
+    write_db $build_dir/5_1_grt.odb
+    exit
+}
+
+if {$step eq "detailed"} {
+    read_db $build_dir/5_1_grt.odb
+    read_views SS
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # Overflow left by global routing
+    set congested [odb::dbIntProperty_find [ord::get_db_block] global_route_congested]
+    if {$congested eq "NULL" || [$congested getValue]} {
+        error "route: global routing left overflow or did not run, see $build_dir/reports/congestion.rpt"
+    }
+
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1 -drc_report_iter_step 5
+    check_antennas -report_file $build_dir/reports/antennas.rpt
+    write_db $build_dir/5_2_route.odb
+    exit
+}
+
+error "route: ROUTE_STEP is '$step', not global or detailed"
