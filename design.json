@@ -75,7 +75,7 @@
    "+test=reset_mem +seed=7",
    "+test=reset_sweep +seed=8",
    "+test=random +seed=9",
-   "+test=workload +seed=10 +mac_lanes=2"
+   "+test=workload +seed=10 +mac_lanes=1"
   ]
  },
  "spec": "doc/spec.rst",

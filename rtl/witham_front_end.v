@@ -248,15 +248,16 @@ module witham_front_end (
     wire       config_room;
     wire       block;
 
+    // The counts leave out the request at the port, which arrives late, so it only picks
+    // between two compares at the end.
     assign responses_held = response_count + {3'd0, rsp_valid_q} + {3'd0, lk_responds}
                             + {3'd0, stage_respond[0]} + {3'd0, stage_respond[1]}
-                            + {3'd0, stage_respond[2]} + {3'd0, stage_respond[3]}
-                            + {3'd0, loading_responds};
-    assign lookups_held = {3'd0, lk_lookup} + {3'd0, stage_lookup[0]} + {3'd0, stage_lookup[1]} + {3'd0, loading_lookup};
-    assign configs_held = {1'b0, config_count} + {2'd0, lk_config} + {2'd0, loading_config};
-    assign response_room = responses_held < RESPONSE_DEPTH;
-    assign queue_room = {2'd0, lookups_held} < queue_free;
-    assign config_room = configs_held <= 3'd1;
+                            + {3'd0, stage_respond[2]} + {3'd0, stage_respond[3]};
+    assign lookups_held = {3'd0, lk_lookup} + {3'd0, stage_lookup[0]} + {3'd0, stage_lookup[1]};
+    assign configs_held = {1'b0, config_count} + {2'd0, lk_config};
+    assign response_room = loading_responds ? responses_held < RESPONSE_DEPTH - 1 : responses_held < RESPONSE_DEPTH;
+    assign queue_room = loading_lookup ? {2'd0, lookups_held} + 6'd1 < queue_free : {2'd0, lookups_held} < queue_free;
+    assign config_room = loading_config ? configs_held == 3'd0 : configs_held <= 3'd1;
 
     // An increment keeps LK empty for two cycles, so its RS write meets no DA read.
     assign block = loading_increment || lk_increments;

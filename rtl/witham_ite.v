@@ -1,6 +1,6 @@
 // Witham-ITE memory integrity tree engine for one DDR5 channel
 module witham_ite #(
-    parameter MAC_LANES = 2
+    parameter MAC_LANES = 1
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

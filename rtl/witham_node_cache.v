@@ -112,6 +112,10 @@ module witham_node_cache (
 
     // line state
     wire [255:0]  line_valid;
+    reg           state_late_valid;
+    reg  [2:0]    state_late_op;
+    reg  [1:0]    state_late_way;
+    reg  [5:0]    state_late_set;
     wire [255:0]  line_pending;
     wire [255:0]  line_dirty;
     wire [255:0]  line_parent;
@@ -134,6 +138,9 @@ module witham_node_cache (
     assign lk_reads_tags = lk_valid && lk_kind != KIND_RESPONSE && lk_kind != KIND_RESERVE;
 
     wire [27:0] tag_read [0:3];
+    wire        reserve_token;
+
+    assign reserve_token = lk_valid && lk_kind == KIND_RESERVE;
 
     generate
         for (w = 0; w < 4; w = w + 1) begin : tag_way
@@ -198,16 +205,56 @@ module witham_node_cache (
     assign tg_line_tag = {tg_top_q, tg_domain_q, tg_height_q, tg_index_q[19:6]};
     assign tg_compares = tg_valid && tg_kind != KIND_RESPONSE && tg_kind != KIND_SCAN;
 
-    wire present_way0 = line_valid[0 * 64 + tg_set] | line_pending[0 * 64 + tg_set];
-    wire present_way1 = line_valid[1 * 64 + tg_set] | line_pending[1 * 64 + tg_set];
-    wire present_way2 = line_valid[2 * 64 + tg_set] | line_pending[2 * 64 + tg_set];
-    wire present_way3 = line_valid[3 * 64 + tg_set] | line_pending[3 * 64 + tg_set];
+    wire [3:0] tg_way_valid;
+    wire [3:0] tg_way_pending;
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : tg_state
+            wire late_here;
+
+            assign late_here = state_late_valid && state_late_way == w && state_late_set == tg_set;
+            assign tg_way_valid[w] = line_valid[w * 64 + tg_set] && !(late_here && state_late_op == OP_INVALIDATE);
+            assign tg_way_pending[w] = line_pending[w * 64 + tg_set]
+                                       && !(late_here && (state_late_op == OP_INVALIDATE || state_late_op == OP_RELEASE));
+        end
+    endgenerate
+
+    wire present_way0 = tg_way_valid[0] | tg_way_pending[0];
+    wire present_way1 = tg_way_valid[1] | tg_way_pending[1];
+    wire present_way2 = tg_way_valid[2] | tg_way_pending[2];
+    wire present_way3 = tg_way_valid[3] | tg_way_pending[3];
 
     // Hit term of each way; nothing may follow the compare before the way-hit flop
     wire hit_term_way0 = tag_read[0] == tg_line_tag && present_way0;
     wire hit_term_way1 = tag_read[1] == tg_line_tag && present_way1;
     wire hit_term_way2 = tag_read[2] == tg_line_tag && present_way2;
     wire hit_term_way3 = tag_read[3] == tg_line_tag && present_way3;
+
+    // Line state of the four ways for DA, read here and passed through any state write at
+    // the same edge, so DA needs no 256:1 select.
+    wire [3:0] next_way_valid;
+    wire [3:0] next_way_pending;
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : next_state
+            wire reserve_same;
+            wire install_same;
+            wire state_same;
+            wire invalidate_same;
+            wire release_same;
+
+            assign reserve_same = reserve_token && lk_value[1:0] == w && lk_set == tg_set;
+            assign install_same = install_valid && install_way == w && install_set == tg_set;
+            assign state_same = state_valid && state_way == w && state_set == tg_set;
+            assign invalidate_same = state_same && state_op == OP_INVALIDATE;
+            assign release_same = state_same && state_op == OP_RELEASE;
+
+            assign next_way_valid[w] = !reserve_same && !invalidate_same && (install_same || tg_way_valid[w]);
+            assign next_way_pending[w] = reserve_same
+                                         || (!invalidate_same && !release_same
+                                             && (install_same ? install_keep_pending : tg_way_pending[w]));
+        end
+    endgenerate
 
     // DA registers
     reg         da_valid;
@@ -221,6 +268,8 @@ module witham_node_cache (
     reg  [1:0]  da_status;
     reg  [5:0]  da_set;
     reg  [3:0]  da_way_hit;
+    reg  [3:0]  da_way_valid;
+    reg  [3:0]  da_way_pending;
     reg  [111:0] da_tags;
 
     always @(posedge clk) begin
@@ -240,6 +289,8 @@ module witham_node_cache (
         da_slot_q <= tg_slot;
         da_status <= tg_status;
         da_set <= tg_set;
+        da_way_valid <= next_way_valid;
+        da_way_pending <= next_way_pending;
         if (tg_valid && tg_kind == KIND_SCAN) begin
             da_tags <= {tag_read[3], tag_read[2], tag_read[1], tag_read[0]};
         end
@@ -248,7 +299,6 @@ module witham_node_cache (
     // DA: line state of the hit way, then the data read
     wire [1:0] da_way;
     wire       da_tag_hit;
-    wire [7:0] da_line;
     wire       da_hit_valid;
     wire       da_hit_pending;
     wire       da_is_lookup;
@@ -257,9 +307,8 @@ module witham_node_cache (
 
     assign da_way = {da_way_hit[3] | da_way_hit[2], da_way_hit[3] | da_way_hit[1]};
     assign da_tag_hit = |da_way_hit;
-    assign da_line = {da_way, da_set};
-    assign da_hit_valid = line_valid[da_line];
-    assign da_hit_pending = line_pending[da_line];
+    assign da_hit_valid = |(da_way_hit & da_way_valid);
+    assign da_hit_pending = |(da_way_hit & da_way_pending);
     assign da_is_lookup = da_valid && (da_kind == KIND_REQUEST || da_kind == KIND_REPLAY);
     assign da_is_internal = da_valid && (da_kind == KIND_PROBE || da_kind == KIND_INCREMENT);
 
@@ -315,14 +364,15 @@ module witham_node_cache (
     wire [511:0] se_line;
     wire [55:0]  se_counter;
     wire         se_increments;
-    wire [1:0]   line_way;
     wire [511:0] line_read;
+    reg  [3:0]   line_way_hot;
 
     // An increment in RS leaves SE empty, as LK took nothing in the two cycles after it,
-    // so SE and the RS write share one way select.
-    assign line_way = rs_increments ? rs_way : se_way;
-    assign line_read = line_way[1] ? (line_way[0] ? {data_high_read[3], data_low_read[3]} : {data_high_read[2], data_low_read[2]})
-                                   : (line_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
+    // so SE and the RS write share one way select, registered one-hot a cycle ahead.
+    assign line_read = ({data_high_read[0], data_low_read[0]} & {512{line_way_hot[0]}})
+                       | ({data_high_read[1], data_low_read[1]} & {512{line_way_hot[1]}})
+                       | ({data_high_read[2], data_low_read[2]} & {512{line_way_hot[2]}})
+                       | ({data_high_read[3], data_low_read[3]} & {512{line_way_hot[3]}});
     assign se_line = line_read;
     wire [55:0] se_pair [0:3];
     wire [55:0] se_half [0:1];
@@ -338,31 +388,92 @@ module witham_node_cache (
                            && (((se_kind == KIND_REQUEST || se_kind == KIND_REPLAY) && se_increment)
                                || se_kind == KIND_INCREMENT);
 
+    // Increment with the carries looked ahead in bytes, since it follows the data select.
+    wire [6:0]  byte_full;
+    wire [7:0]  byte_carry;
+    wire [55:0] se_carry;
+    wire [55:0] se_counter_plus;
+
+    generate
+        for (s = 0; s < 7; s = s + 1) begin : increment_byte
+            assign byte_full[s] = &se_counter[8 * s +: 8];
+            if (s == 0) begin : lowest
+                assign byte_carry[s] = 1'b1;
+            end else begin : higher
+                assign byte_carry[s] = &byte_full[s - 1:0];
+            end
+
+            for (l = 0; l < 8; l = l + 1) begin : increment_bit
+                if (l == 0) begin : first
+                    assign se_carry[8 * s] = byte_carry[s];
+                end else begin : later
+                    assign se_carry[8 * s + l] = byte_carry[s] && &se_counter[8 * s +: l];
+                end
+            end
+        end
+    endgenerate
+
+    assign byte_carry[7] = &byte_full;
+    assign se_counter_plus = se_counter ^ se_carry;
+
+    // write selects for RS
+    wire se_sets;
+    wire se_counter_full;
+    wire se_writes;
+
+    assign se_sets = se_kind == KIND_INCREMENT && se_increment;
+    assign se_counter_full = byte_carry[7];
+    assign se_writes = se_increments && (!se_counter_full || se_sets);
+
+    always @(posedge clk) begin
+        if (se_increments) begin
+            line_way_hot <= 4'b0001 << se_way;
+        end else begin
+            line_way_hot <= 4'b0001 << da_way;
+        end
+    end
+
     // RS registers
     reg         rs_valid;
     reg  [2:0]  rs_kind;
     reg         rs_increment;
     reg  [5:0]  rs_tag;
-    reg  [2:0]  rs_slot;
     reg  [1:0]  rs_status;
     reg  [5:0]  rs_set;
     reg  [1:0]  rs_way;
     reg         rs_hit;
     reg         rs_pending;
     reg  [55:0] rs_counter;
+    reg  [55:0] rs_counter_plus;
+    reg         rs_counter_full;
+    reg         rs_writes;
+    reg         rs_write_low;
+    reg         rs_write_high;
+    reg  [3:0]  rs_way_writes;
+    reg  [7:0]  rs_slot_hot;
 
     always @(posedge clk) begin
         if (rst) begin
             rs_valid <= 1'b0;
             rs_hit <= 1'b0;
+            rs_writes <= 1'b0;
+            rs_write_low <= 1'b0;
+            rs_write_high <= 1'b0;
+            rs_way_writes <= 4'b0000;
         end else begin
             rs_valid <= se_valid;
             rs_hit <= se_hit;
+            rs_writes <= se_writes;
+            rs_write_low <= se_writes && se_slot <= 3'd4;
+            rs_write_high <= se_writes && se_slot >= 3'd4;
+            rs_way_writes <= {4{se_writes}} & (4'b0001 << se_way);
         end
+        rs_counter_plus <= se_counter_plus;
+        rs_counter_full <= se_counter_full;
+        rs_slot_hot <= 8'b00000001 << se_slot;
         rs_kind <= se_kind;
         rs_increment <= se_increment;
         rs_tag <= se_tag;
-        rs_slot <= se_slot;
         rs_status <= se_status;
         rs_set <= se_set;
         rs_way <= se_way;
@@ -372,37 +483,27 @@ module witham_node_cache (
 
     // RS: increment, write back, response
     wire [55:0]  rs_counter_next;
-    wire         rs_counter_full;
     wire         rs_is_lookup;
-    wire         rs_increments;
-    wire         rs_writes;
     wire [511:0] rs_line;
     wire [511:0] rs_line_next;
-    wire         rs_write_low;
-    wire         rs_write_high;
 
     // An internal increment with its flag set writes the token's value instead.
     wire rs_sets;
 
     assign rs_sets = rs_kind == KIND_INCREMENT && rs_increment;
-    assign rs_counter_next = rs_sets ? set_value : rs_counter + 56'd1;
-    assign rs_counter_full = &rs_counter;
+    assign rs_counter_next = rs_sets ? set_value : rs_counter_plus;
     assign rs_is_lookup = rs_kind == KIND_REQUEST || rs_kind == KIND_REPLAY;
-    assign rs_increments = rs_valid && rs_hit && ((rs_is_lookup && rs_increment) || rs_kind == KIND_INCREMENT);
-    assign rs_writes = rs_increments && (!rs_counter_full || rs_sets);
 
     // The line read in DA is still at the macro outputs, since nothing reads this way in SE.
     assign rs_line = line_read;
 
     generate
         for (s = 0; s < 8; s = s + 1) begin : slot_merge
-            assign rs_line_next[56 * s +: 56] = rs_slot == s ? rs_counter_next : rs_line[56 * s +: 56];
+            assign rs_line_next[56 * s +: 56] = rs_slot_hot[s] ? rs_counter_next : rs_line[56 * s +: 56];
         end
     endgenerate
 
     assign rs_line_next[511:448] = rs_line[511:448];
-    assign rs_write_low = rs_writes && rs_slot <= 3'd4;
-    assign rs_write_high = rs_writes && rs_slot >= 3'd4;
 
     reg  [1:0]  response_status;
     reg  [55:0] response_value;
@@ -449,16 +550,17 @@ module witham_node_cache (
             wire [5:0] address;
 
             assign lookup_read = da_read && da_way == w;
-            assign write_low = rs_write_low && rs_way == w;
-            assign write_high = rs_write_high && rs_way == w;
+            assign write_low = rs_write_low && rs_way_writes[w];
+            assign write_high = rs_write_high && rs_way_writes[w];
 
-            // The SE increment keeps its way's outputs for the RS write
-            assign aux_blocked[w] = lookup_read || (rs_writes && rs_way == w) || (se_increments && se_way == w);
+            // A tag hit in DA blocks its way whether or not it reads, so the grant waits for no
+            // line state. The SE increment keeps its way's outputs for the RS write.
+            assign aux_blocked[w] = (da_is_lookup || da_is_internal) && da_way_hit[w] || rs_way_writes[w] || (se_increments && se_way == w);
 
             assign aux_here = aux_grant && aux_way == w;
             assign aux_low_here = aux_here && aux_low;
             assign aux_high_here = aux_here && aux_high;
-            assign address = lookup_read ? da_set : (rs_writes && rs_way == w) ? rs_set : aux_set;
+            assign address = lookup_read ? da_set : rs_way_writes[w] ? rs_set : aux_set;
 
             witham_sram_64x256 u_low (
                 .clk        (clk),
@@ -494,9 +596,6 @@ module witham_node_cache (
                            : (aux_read_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
 
     // line state flops, written through one-hot decoders of way and set
-    wire reserve_token;
-
-    assign reserve_token = lk_valid && lk_kind == KIND_RESERVE;
 
     wire [3:0]  reserve_way_hot;
     wire [3:0]  install_way_hot;
@@ -525,10 +624,34 @@ module witham_node_cache (
         .set_hot  (install_set_hot)
     );
 
+    // State writes land one cycle late, so the walker's request reaches the 256 lines
+    // from flops. Every reader adds the waiting write, and a reserve or dirty write in the
+    // request cycle cancels it where the same-cycle write would have lost.
+    wire state_reserved;
+    wire state_dirtied;
+    wire state_touched;
+    wire state_cancel;
+
+    assign state_reserved = reserve_token && lk_value[1:0] == state_way && lk_set == state_set && state_op != OP_TOUCH;
+    assign state_dirtied = rs_writes && rs_way == state_way && rs_set == state_set && state_op == OP_CLEAN;
+    assign state_touched = da_served && da_set == state_set && state_op == OP_TOUCH;
+    assign state_cancel = state_reserved || state_dirtied || state_touched;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state_late_valid <= 1'b0;
+        end else begin
+            state_late_valid <= state_valid && !state_cancel;
+        end
+        state_late_op <= state_op;
+        state_late_way <= state_way;
+        state_late_set <= state_set;
+    end
+
     witham_node_cache_decode u_state_decode (
-        .enable   (state_valid),
-        .way      (state_way),
-        .set      (state_set),
+        .enable   (state_late_valid),
+        .way      (state_late_way),
+        .set      (state_late_set),
         .way_hot  (state_way_hot),
         .set_hot  (state_set_hot)
     );
@@ -580,24 +703,24 @@ module witham_node_cache (
                     dirty_q <= 1'b0;
                     parent_q <= 1'b0;
                 end else begin
-                    if (install_here) begin
-                        valid_q <= 1'b1;
-                        pending_q <= install_keep_pending;
-                    end
                     // dirty stays, so a write-back can follow the drain of older lookups
-                    if (state_here && state_op == OP_INVALIDATE) begin
+                    if (state_here && state_late_op == OP_INVALIDATE) begin
                         valid_q <= 1'b0;
                         pending_q <= 1'b0;
                         parent_q <= 1'b0;
                     end
-                    if (state_here && state_op == OP_RELEASE) begin
+                    if (state_here && state_late_op == OP_RELEASE) begin
                         pending_q <= 1'b0;
                     end
-                    if (state_here && state_op == OP_CLEAN) begin
+                    if (state_here && state_late_op == OP_CLEAN) begin
                         dirty_q <= 1'b0;
                     end
-                    if (state_here && state_op == OP_PARENT) begin
+                    if (state_here && state_late_op == OP_PARENT) begin
                         parent_q <= 1'b1;
+                    end
+                    if (install_here) begin
+                        valid_q <= 1'b1;
+                        pending_q <= install_keep_pending;
                     end
                     if (dirty_here) begin
                         dirty_q <= 1'b1;
@@ -617,23 +740,32 @@ module witham_node_cache (
         for (s = 0; s < 64; s = s + 1) begin : set_state
             wire touch_lookup;
             wire touch_state;
-            wire [1:0] touch_way;
 
             assign touch_lookup = |lookup_way_hot && da_set_hot[s];
-            assign touch_state = state_op == OP_TOUCH && state_set_hot[s];
-            assign touch_way = touch_lookup ? da_way : state_way;
+            assign touch_state = state_late_valid && state_late_op == OP_TOUCH && state_set_hot[s];
 
             reg [2:0] order_q;
 
+            // the late touch is older, so the lookup's touch is applied over it
             always @(posedge clk) begin
                 if (rst) begin
                     order_q <= 3'b000;
-                end else if (touch_lookup || touch_state) begin
-                    order_q[0] <= !touch_way[1];
-                    if (touch_way[1]) begin
-                        order_q[2] <= !touch_way[0];
-                    end else begin
-                        order_q[1] <= !touch_way[0];
+                end else begin
+                    if (touch_state) begin
+                        order_q[0] <= !state_late_way[1];
+                        if (state_late_way[1]) begin
+                            order_q[2] <= !state_late_way[0];
+                        end else begin
+                            order_q[1] <= !state_late_way[0];
+                        end
+                    end
+                    if (touch_lookup) begin
+                        order_q[0] <= !da_way[1];
+                        if (da_way[1]) begin
+                            order_q[2] <= !da_way[0];
+                        end else begin
+                            order_q[1] <= !da_way[0];
+                        end
                     end
                 end
             end
@@ -647,14 +779,30 @@ module witham_node_cache (
     // state of one set
     generate
         for (w = 0; w < 4; w = w + 1) begin : query_way
-            assign query_valid[w] = line_valid[w * 64 + query_set];
-            assign query_pending[w] = line_pending[w * 64 + query_set];
-            assign query_dirty[w] = line_dirty[w * 64 + query_set];
-            assign query_childless[w] = !line_parent[w * 64 + query_set];
+            wire late_here;
+            wire late_invalidate;
+
+            assign late_here = state_late_valid && state_late_way == w && state_late_set == query_set;
+            assign late_invalidate = late_here && state_late_op == OP_INVALIDATE;
+
+            assign query_valid[w] = line_valid[w * 64 + query_set] && !late_invalidate;
+            assign query_pending[w] = line_pending[w * 64 + query_set] && !late_invalidate
+                                      && !(late_here && state_late_op == OP_RELEASE);
+            assign query_dirty[w] = line_dirty[w * 64 + query_set] && !(late_here && state_late_op == OP_CLEAN);
+            assign query_childless[w] = late_invalidate
+                                        || (!line_parent[w * 64 + query_set] && !(late_here && state_late_op == OP_PARENT));
         end
     endgenerate
 
-    assign query_order = {set_order[128 + query_set], set_order[64 + query_set], set_order[query_set]};
+    // replacement order of the queried set with a waiting touch applied
+    wire [2:0] query_order_stored;
+    wire       query_touch;
+
+    assign query_order_stored = {set_order[128 + query_set], set_order[64 + query_set], set_order[query_set]};
+    assign query_touch = state_late_valid && state_late_op == OP_TOUCH && state_late_set == query_set;
+    assign query_order[0] = query_touch ? !state_late_way[1] : query_order_stored[0];
+    assign query_order[1] = query_touch && !state_late_way[1] ? !state_late_way[0] : query_order_stored[1];
+    assign query_order[2] = query_touch && state_late_way[1] ? !state_late_way[0] : query_order_stored[2];
 
     // occupancy for the front end's credits
     wire tg_responds = tg_valid && (tg_kind == KIND_REQUEST || tg_kind == KIND_REPLAY || tg_kind == KIND_RESPONSE);

@@ -34,6 +34,7 @@ module witham_root_store (
 );
 
     genvar i;
+    genvar b;
 
     wire [127:0] match;
     wire [127:0] claim_hot;
@@ -71,18 +72,20 @@ module witham_root_store (
     endgenerate
 
 
-    // encode: at most one entry matches
-    reg [6:0] match_index;
-    integer k;
+    // encode: at most one entry matches, so each index bit is a plain OR
+    wire [6:0] match_index;
 
-    always @(*) begin
-        match_index = 7'd0;
-        for (k = 0; k < 128; k = k + 1) begin
-            if (match[k]) begin
-                match_index = match_index | k[6:0];
+    generate
+        for (b = 0; b < 7; b = b + 1) begin : encode
+            wire [127:0] members;
+
+            for (i = 0; i < 128; i = i + 1) begin : member
+                assign members[i] = ((i >> b) & 1) ? match[i] : 1'b0;
             end
+
+            assign match_index[b] = |members;
         end
-    end
+    endgenerate
 
     // Entries are claimed in order; once all are used, a spill frees one and reclaims it at once.
     assign free_valid = !claim_pointer[7];

@@ -191,7 +191,7 @@ module witham_walker #(
     localparam OPCODE_KEY      = 3'd4;
 
     genvar g;
-    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15;
+    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16;
 
     // walk table
     reg  [2:0]  walk_state [0:7];
@@ -386,36 +386,106 @@ module witham_walker #(
         .write_data    ({24'd0, walk_info_data})
     );
 
-    // read beats, registered, then written straight into the reserved way
+    // Read beats, registered, then written straight into the reserved way. A spare entry
+    // behind the beat register lets rdd_ready come from a flop.
     reg         beat_valid;
     reg  [5:0]  beat_id;
     reg         beat_second;
     reg  [255:0] beat_data;
     reg         beat_error;
     reg  [55:0] beat_counter;
+    reg  [5:0]  beat_set;
+    reg  [2:0]  beat_child_slot;
+    reg  [1:0]  beat_way;
+    reg  [21:0] beat_info;
     wire        beat_consume;
 
-    assign rdd_ready = !beat_valid || beat_consume;
-    assign walk_info_read = rdd_valid && rdd_ready && !rdd_beat;
+    reg         spare_valid;
+    reg  [5:0]  spare_id;
+    reg         spare_second;
+    reg  [255:0] spare_data;
+    reg         spare_error;
+    reg  [5:0]  spare_set;
+    reg  [2:0]  spare_child_slot;
+    reg  [1:0]  spare_way;
+    reg  [21:0] spare_info;
+    reg         rdd_ready_q;
+
+    // set, way and child slot of the arriving node, looked up ahead of the beat register
+    wire [5:0]  arrival_set;
+    wire [2:0]  arrival_child_slot;
+
+    witham_walker_node u_arrival_node (
+        .top        (node_top[rdd_id[5:3]]),
+        .domain     (node_domain[rdd_id[5:3]]),
+        .leaf_index (node_index[rdd_id[5:3]]),
+        .height     (rdd_id[2:0]),
+        .index      (),
+        .set        (arrival_set),
+        .child_slot (arrival_child_slot),
+        .key        ()
+    );
+
+    wire arrival_take;
+    wire beat_free;
+
+    assign rdd_ready = rdd_ready_q;
+    assign arrival_take = rdd_valid && rdd_ready_q;
+    assign beat_free = !beat_valid || beat_consume;
+
+    // The info read with beat 0 is still at the macro output when beat 1 arrives, since the
+    // two beats of a node come back to back; it travels with beat 1 from there.
+    assign walk_info_read = arrival_take && !rdd_beat;
 
     always @(posedge clk) begin
         if (rst) begin
             beat_valid <= 1'b0;
-        end else if (rdd_ready) begin
-            beat_valid <= rdd_valid;
+            spare_valid <= 1'b0;
+            rdd_ready_q <= 1'b1;
+        end else begin
+            if (beat_free) begin
+                beat_valid <= spare_valid || arrival_take;
+            end
+            spare_valid <= !beat_free && (spare_valid || arrival_take);
+            rdd_ready_q <= beat_free || (!spare_valid && !arrival_take);
         end
-        if (rdd_valid && rdd_ready) begin
+
+        // spare entry, filled only while the beat register is held
+        if (arrival_take && !beat_free) begin
+            spare_id <= rdd_id;
+            spare_second <= rdd_beat;
+            spare_data <= rdd_data;
+            spare_error <= rdd_err;
+            spare_set <= arrival_set;
+            spare_child_slot <= arrival_child_slot;
+            spare_way <= node_way[rdd_id];
+            spare_info <= walk_info[21:0];
+        end
+
+        // beat register, from the spare entry first
+        if (beat_free && spare_valid) begin
+            beat_id <= spare_id;
+            beat_second <= spare_second;
+            beat_data <= spare_data;
+            beat_error <= spare_error;
+            beat_set <= spare_set;
+            beat_child_slot <= spare_child_slot;
+            beat_way <= spare_way;
+            beat_info <= spare_info;
+        end else if (beat_free && arrival_take) begin
             beat_id <= rdd_id;
             beat_second <= rdd_beat;
             beat_data <= rdd_data;
             beat_error <= rdd_err;
+            beat_set <= arrival_set;
+            beat_child_slot <= arrival_child_slot;
+            beat_way <= node_way[rdd_id];
+            beat_info <= walk_info[21:0];
         end
     end
 
     wire [2:0]  beat_walk;
     wire [2:0]  beat_height;
-    wire [5:0]  beat_set;
-    wire [2:0]  beat_child_slot;
     wire        beat_walk_failed;
     wire        beat_zero;
     wire        beat_writes;
@@ -428,17 +498,6 @@ module witham_walker #(
 
     assign beat_walk = beat_id[5:3];
     assign beat_height = beat_id[2:0];
-
-    witham_walker_node u_beat_node (
-        .top        (node_top[beat_walk]),
-        .domain     (node_domain[beat_walk]),
-        .leaf_index (node_index[beat_walk]),
-        .height     (beat_height),
-        .index      (),
-        .set        (beat_set),
-        .child_slot (beat_child_slot),
-        .key        ()
-    );
 
     // Slots 0 to 3 come from beat 0, slot 4 straddles both beats, 5 to 7 come from beat 1.
     wire [55:0]  beat_first_counter;
@@ -453,7 +512,7 @@ module witham_walker #(
     assign beat_first_counter = beat_child_slot[2] ? {24'd0, beat_data[255:224]} : beat_low_counter;
     assign beat_child_counter = beat_child_slot[2] ? beat_high_counter : beat_counter;
 
-    assign beat_walk_failed = walk_state[beat_walk] != WALK_ACTIVE;
+    assign beat_walk_failed = walk_state[beat_walk] == WALK_FAILED;
     assign beat_zero = node_zero[beat_id];
     assign beat_writes = !beat_walk_failed && !beat_zero;
     assign beat_has_child = beat_second && beat_height != 3'd0 && !beat_walk_failed;
@@ -508,7 +567,8 @@ module witham_walker #(
     wire [5:0]  start_set;
 
     assign pad_for_writeback = writeback_pad_wait && pad_rsp_id == writeback_id;
-    assign pad_drop = pad_rsp_valid && !pad_for_writeback && walk_state[pad_walk] != WALK_ACTIVE && !start_pending;
+    // A pad or a read beat can come back while its walk is still issuing reads in setup.
+    assign pad_drop = pad_rsp_valid && !pad_for_writeback && walk_state[pad_walk] == WALK_FAILED && !start_pending;
     assign pad_startable = pad_rsp_valid && !start_pending
                            && (pad_for_writeback || (walk_state[pad_walk] == WALK_ACTIVE && node_data[pad_rsp_id]));
     assign lane_free = |lane_start_ready;
@@ -606,14 +666,16 @@ module witham_walker #(
     wire zero_aux_selected;
     wire step_aux_selected;
 
-    assign beat_aux_selected = beat_aux_request;
+    // A held beat takes the port even when it does not write, so the selects and the write
+    // data depend on the beat register alone; the others then wait one cycle.
+    assign beat_aux_selected = beat_valid;
     assign start_aux_selected = !beat_aux_selected && start_aux_request;
     assign zero_aux_selected = !beat_aux_selected && !start_aux_request && zero_found;
     assign step_aux_selected = !beat_aux_selected && !start_aux_request && !zero_found && step_aux_request;
 
-    assign aux_request = beat_aux_request || start_aux_request || zero_found || step_aux_request;
+    assign aux_request = beat_valid ? beat_aux_request : start_aux_request || zero_found || step_aux_request;
     assign aux_write = beat_aux_selected || zero_aux_selected;
-    assign aux_way = beat_aux_selected ? node_way[beat_id]
+    assign aux_way = beat_aux_selected ? beat_way
                    : start_aux_selected ? start_way
                    : zero_aux_selected ? node_way[service_node]
                    : step_aux_way;
@@ -623,7 +685,7 @@ module witham_walker #(
                    : step_aux_set;
     assign aux_low = beat_aux_selected ? !beat_second : step_aux_selected ? !step_aux_high : 1'b1;
     assign aux_high = beat_aux_selected ? beat_second : step_aux_selected ? step_aux_high : 1'b1;
-    assign aux_write_data = zero_aux_selected ? 256'd0 : beat_data;
+    assign aux_write_data = beat_valid ? beat_data : 256'd0;
 
     wire start_granted;
     wire zero_granted;
@@ -700,144 +762,7 @@ module witham_walker #(
         end
     endgenerate
 
-    // sequencer outputs, driven from its state machine below
-    reg          step_token_want;
-    reg          step_token_increment;
-    reg  [2:0]   step_token_kind;
-    reg          step_token_top;
-    reg  [9:0]   step_token_domain;
-    reg  [2:0]   step_token_height;
-    reg  [19:0]  step_token_index;
-    reg  [2:0]   step_token_slot;
-    reg  [5:0]   step_token_tag;
-    reg  [1:0]   step_token_status;
-    reg  [55:0]  step_token_value;
-
-    reg          step_state_want;
-    reg  [2:0]   step_state_op;
-    reg  [1:0]   step_state_way;
-    reg  [5:0]   step_state_set;
-
-    reg          step_pad_want;
-    reg  [5:0]   step_pad_key;
-    reg  [127:0] step_pad_nonce;
-    reg  [5:0]   step_pad_id;
-
-    // finish engine outputs
-    reg          finish_token_want;
-    reg          finish_state_want;
-    reg  [2:0]   finish_state_op;
-    reg  [1:0]   finish_state_way;
-    reg  [5:0]   finish_state_set;
-
-    // token owner, which holds its token until granted
-    reg token_owner;
-    wire [2:0]  finish_token_kind;
-    wire        finish_token_top;
-    wire [2:0]  finish_token_height;
-    wire        finish_token_increment;
-    wire        finish_token_queued;
-    wire [5:0]  finish_token_tag;
-    wire [9:0]  finish_token_domain;
-    wire [19:0] finish_token_index;
-    wire [2:0]  finish_token_slot;
-    wire [1:0]  finish_token_status;
-    wire        step_token_granted;
-    wire        finish_token_granted;
-
-    assign token_request = token_owner ? finish_token_want : step_token_want;
-
-    // Probes stream: in a grant cycle the request already stands for the next probe.
-    assign token_stream = !token_owner && (step == STEP_PROBE || (step == STEP_DFS_CHILD && !search_gathered));
-    assign step_token_granted = token_grant && !token_owner;
-    assign finish_token_granted = token_grant && token_owner;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            token_owner <= 1'b0;
-        end else if (token_grant || !token_request) begin
-            if (token_owner ? step_token_want : finish_token_want) begin
-                token_owner <= !token_owner;
-            end
-        end
-    end
-
-    assign token_kind = token_owner ? finish_token_kind : step_token_kind;
-    assign token_increment = token_owner ? finish_token_increment : step_token_increment;
-    assign token_queued = token_owner ? finish_token_queued : 1'b0;
-    assign token_tag = token_owner ? finish_token_tag : step_token_tag;
-    assign token_top = token_owner ? finish_token_top : step_token_top;
-    assign token_domain = token_owner ? finish_token_domain : step_token_domain;
-    assign token_height = token_owner ? finish_token_height : step_token_height;
-    assign token_index = token_owner ? finish_token_index : step_token_index;
-    assign token_slot = token_owner ? finish_token_slot : step_token_slot;
-    assign token_status = token_owner ? finish_token_status : step_token_status;
-    assign token_value = token_owner ? 56'd0 : step_token_value;
-
-    // state operations, the sequencer first
-    wire finish_state_granted;
-
-    assign state_valid = step_state_want || finish_state_want;
-    assign state_op = step_state_want ? step_state_op : finish_state_op;
-    assign state_way = step_state_want ? step_state_way : finish_state_way;
-    assign state_set = step_state_want ? step_state_set : finish_state_set;
-    assign finish_state_granted = finish_state_want && !step_state_want;
-
-    // pad requests, beats first
-    wire step_pad_granted;
-
-    assign pad_req_valid = beat_pad_request || step_pad_want;
-    assign pad_req_key = beat_pad_request ? walk_info[21:16] : step_pad_key;
-    assign pad_req_nonce = beat_pad_request
-                           ? {node_top[beat_walk], node_domain[beat_walk], beat_height - 3'd1,
-                              node_index[beat_walk] >> (3 * beat_height - 3), beat_child_counter,
-                              walk_info[15:0], 22'd0}
-                           : step_pad_nonce;
-    assign pad_req_id = beat_pad_request ? beat_id - 6'd1 : step_pad_id;
-    assign step_pad_granted = step_pad_want && !beat_pad_request && pad_req_ready;
-
-    // A read of a key waits for the B response of its write, so read data returns in order.
-    reg  [33:0] guard_key [0:3];
-    reg  [3:0]  guard_used;
-    reg  [1:0]  guard_head;
-    reg  [1:0]  guard_tail;
-    wire        guard_push;
-    wire        guard_full;
-    reg  [33:0] guard_probe;
-    reg         guard_hit;
-
-    assign guard_full = &guard_used;
-
-    always @(*) begin
-        guard_hit = 1'b0;
-        for (loop_8 = 0; loop_8 < 4; loop_8 = loop_8 + 1) begin
-            if (guard_used[loop_8] && guard_key[loop_8] == guard_probe) begin
-                guard_hit = 1'b1;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            guard_used <= 4'd0;
-            guard_head <= 2'd0;
-            guard_tail <= 2'd0;
-        end else begin
-            if (guard_push) begin
-                guard_used[guard_tail] <= 1'b1;
-                guard_tail <= guard_tail + 2'd1;
-            end
-            if (wrd_valid) begin
-                guard_used[guard_head] <= 1'b0;
-                guard_head <= guard_head + 2'd1;
-            end
-        end
-        if (guard_push) begin
-            guard_key[guard_tail] <= wr_key;
-        end
-    end
-
-    // sequencer
+    // sequencer states and registers
     localparam STEP_IDLE          = 7'd0;
     localparam STEP_ROOT_LOOKUP   = 7'd1;
     localparam STEP_ROOT_WAIT     = 7'd2;
@@ -971,9 +896,146 @@ module witham_walker #(
     reg          search_checked;
     reg  [7:0]   search_hits;
     reg  [7:0]   search_pendings;
-    reg  [15:0]  search_ways;
+    reg  [1:0]   search_ways [0:7];
     reg  [2:0]   search_next;
     reg          search_next_found;
+
+    // sequencer outputs, driven from its state machine below
+    reg          step_token_want;
+    reg          step_token_increment;
+    reg  [2:0]   step_token_kind;
+    reg          step_token_top;
+    reg  [9:0]   step_token_domain;
+    reg  [2:0]   step_token_height;
+    reg  [19:0]  step_token_index;
+    reg  [2:0]   step_token_slot;
+    reg  [5:0]   step_token_tag;
+    reg  [1:0]   step_token_status;
+    reg  [55:0]  step_token_value;
+
+    reg          step_state_want;
+    reg  [2:0]   step_state_op;
+    reg  [1:0]   step_state_way;
+    reg  [5:0]   step_state_set;
+
+    reg          step_pad_want;
+    reg  [5:0]   step_pad_key;
+    reg  [127:0] step_pad_nonce;
+    reg  [5:0]   step_pad_id;
+
+    // finish engine outputs
+    reg          finish_token_want;
+    reg          finish_state_want;
+    reg  [2:0]   finish_state_op;
+    reg  [1:0]   finish_state_way;
+    reg  [5:0]   finish_state_set;
+
+    // token owner, which holds its token until granted
+    reg token_owner;
+    wire [2:0]  finish_token_kind;
+    wire        finish_token_top;
+    wire [2:0]  finish_token_height;
+    wire        finish_token_increment;
+    wire        finish_token_queued;
+    wire [5:0]  finish_token_tag;
+    wire [9:0]  finish_token_domain;
+    wire [19:0] finish_token_index;
+    wire [2:0]  finish_token_slot;
+    wire [1:0]  finish_token_status;
+    wire        step_token_granted;
+    wire        finish_token_granted;
+
+    assign token_request = token_owner ? finish_token_want : step_token_want;
+
+    // Probes stream: in a grant cycle the request already stands for the next probe.
+    assign token_stream = !token_owner && (step == STEP_PROBE || (step == STEP_DFS_CHILD && !search_gathered));
+    assign step_token_granted = token_grant && !token_owner;
+    assign finish_token_granted = token_grant && token_owner;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            token_owner <= 1'b0;
+        end else if (token_grant || !token_request) begin
+            if (token_owner ? step_token_want : finish_token_want) begin
+                token_owner <= !token_owner;
+            end
+        end
+    end
+
+    assign token_kind = token_owner ? finish_token_kind : step_token_kind;
+    assign token_increment = token_owner ? finish_token_increment : step_token_increment;
+    assign token_queued = token_owner ? finish_token_queued : 1'b0;
+    assign token_tag = token_owner ? finish_token_tag : step_token_tag;
+    assign token_top = token_owner ? finish_token_top : step_token_top;
+    assign token_domain = token_owner ? finish_token_domain : step_token_domain;
+    assign token_height = token_owner ? finish_token_height : step_token_height;
+    assign token_index = token_owner ? finish_token_index : step_token_index;
+    assign token_slot = token_owner ? finish_token_slot : step_token_slot;
+    assign token_status = token_owner ? finish_token_status : step_token_status;
+    assign token_value = token_owner ? 56'd0 : step_token_value;
+
+    // state operations, the sequencer first
+    wire finish_state_granted;
+
+    assign state_valid = step_state_want || finish_state_want;
+    assign state_op = step_state_want ? step_state_op : finish_state_op;
+    assign state_way = step_state_want ? step_state_way : finish_state_way;
+    assign state_set = step_state_want ? step_state_set : finish_state_set;
+    assign finish_state_granted = finish_state_want && !step_state_want;
+
+    // pad requests, beats first
+    wire step_pad_granted;
+
+    assign pad_req_valid = beat_pad_request || step_pad_want;
+    assign pad_req_key = beat_pad_request ? beat_info[21:16] : step_pad_key;
+    assign pad_req_nonce = beat_pad_request
+                           ? {node_top[beat_walk], node_domain[beat_walk], beat_height - 3'd1,
+                              node_index[beat_walk] >> (3 * beat_height - 3), beat_child_counter,
+                              beat_info[15:0], 22'd0}
+                           : step_pad_nonce;
+    assign pad_req_id = beat_pad_request ? beat_id - 6'd1 : step_pad_id;
+    assign step_pad_granted = step_pad_want && !beat_pad_request && pad_req_ready;
+
+    // A read of a key waits for the B response of its write, so read data returns in order.
+    reg  [33:0] guard_key [0:3];
+    reg  [3:0]  guard_used;
+    reg  [1:0]  guard_head;
+    reg  [1:0]  guard_tail;
+    wire        guard_push;
+    wire        guard_full;
+    reg  [33:0] guard_probe;
+    reg         guard_hit;
+
+    assign guard_full = &guard_used;
+
+    always @(*) begin
+        guard_hit = 1'b0;
+        for (loop_8 = 0; loop_8 < 4; loop_8 = loop_8 + 1) begin
+            if (guard_used[loop_8] && guard_key[loop_8] == guard_probe) begin
+                guard_hit = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            guard_used <= 4'd0;
+            guard_head <= 2'd0;
+            guard_tail <= 2'd0;
+        end else begin
+            if (guard_push) begin
+                guard_used[guard_tail] <= 1'b1;
+                guard_tail <= guard_tail + 2'd1;
+            end
+            if (wrd_valid) begin
+                guard_used[guard_head] <= 1'b0;
+                guard_head <= guard_head + 2'd1;
+            end
+        end
+        if (guard_push) begin
+            guard_key[guard_tail] <= wr_key;
+        end
+    end
 
     // write-back
     reg          writeback_top;
@@ -1004,37 +1066,18 @@ module witham_walker #(
     reg  [1:0]   packet_status;
     reg  [5:0]   packet_set;
     reg  [1:0]   packet_way;
+    reg  [3:0]   packet_drop;
 
-    // path node at the sequencer's current height
-    wire [19:0]  step_node_index;
-    wire [5:0]   step_node_set;
-    wire [2:0]   step_node_child_slot;
+    // path node at the sequencer's current height, registered
+    reg  [19:0]  step_node_index;
+    reg  [5:0]   step_node_set;
+    reg  [2:0]   step_node_child_slot;
     wire [33:0]  step_node_key;
 
-    witham_walker_node u_seq_node (
-        .top        (step_top),
-        .domain     (step_domain),
-        .leaf_index (step_index),
-        .height     (step_height),
-        .index      (step_node_index),
-        .set        (step_node_set),
-        .child_slot (step_node_child_slot),
-        .key        (step_node_key)
-    );
-
     // the node above the current height, parent of a reservation
-    wire [5:0]   step_parent_set;
+    reg  [5:0]   step_parent_set;
 
-    witham_walker_node u_seq_parent (
-        .top        (step_top),
-        .domain     (step_domain),
-        .leaf_index (step_index),
-        .height     (step_height + 3'd1),
-        .index      (),
-        .set        (step_parent_set),
-        .child_slot (),
-        .key        ()
-    );
+    assign step_node_key = {step_top, step_domain, step_height, step_node_index};
 
     // keys of the four lines of the set being reserved, from tag and set
     wire [19:0]  way_index [0:3];
@@ -1567,7 +1610,7 @@ module witham_walker #(
                 step_token_index = {14'd0, packet_scan_index};
             end
             STEP_CFG_DROP: begin
-                step_state_want = da_scan_tags[28 * packet_way + 27] == 1'b0 && da_scan_tags[28 * packet_way + 17 +: 10] == packet_domain;
+                step_state_want = packet_drop[packet_way];
                 step_state_op = OP_INVALIDATE;
                 step_state_way = packet_way;
                 step_state_set = packet_set;
@@ -1590,6 +1633,107 @@ module witham_walker #(
             default: begin
             end
         endcase
+    end
+
+    // next path position of the sequencer
+    // The node index and sets at the current height feed hundreds of flops and the memory
+    // port, so they are computed here from the next height and leaf and held in flops.
+    reg          step_top_next;
+    reg  [9:0]   step_domain_next;
+    reg  [19:0]  step_index_next;
+    reg  [2:0]   step_height_next;
+    wire [19:0]  step_node_index_next;
+    wire [5:0]   step_node_set_next;
+    wire [2:0]   step_node_child_slot_next;
+    wire [5:0]   step_parent_set_next;
+
+    always @(*) begin
+        step_top_next = step_top;
+        step_domain_next = step_domain;
+        step_index_next = step_index;
+        if (!rst && idle_walk) begin
+            step_top_next = node_top[queued_walk];
+            step_domain_next = node_domain[queued_walk];
+            step_index_next = node_index[queued_walk];
+        end
+        if (!rst && step == STEP_TOP_NEED && !fill_config && !top_walk_exists) begin
+            step_top_next = 1'b1;
+            step_domain_next = 10'd0;
+            step_index_next = {12'd0, top_need_index};
+        end
+    end
+
+    always @(*) begin
+        step_height_next = step_height;
+        if (!rst) begin
+            case (step)
+                STEP_ROOT_READ: begin
+                    step_height_next = 3'd0;
+                end
+                STEP_PROBE: begin
+                    if (step_token_granted) begin
+                        step_height_next = step_height + 3'd1;
+                    end
+                end
+                STEP_DECIDE: begin
+                    step_height_next = probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
+                end
+                STEP_NO_WAY: begin
+                    if (step_height != step_last) begin
+                        step_height_next = step_height + 3'd1;
+                    end
+                end
+                STEP_RESERVE_TOUCH: begin
+                    step_height_next = step_height == 3'd0 ? step_last : step_height - 3'd1;
+                end
+                STEP_GIVE_BACK: begin
+                    if (step_height != step_last) begin
+                        step_height_next = step_height + 3'd1;
+                    end
+                end
+                STEP_READ: begin
+                    if (rd_valid && rd_ready && step_height != 3'd0) begin
+                        step_height_next = step_height - 3'd1;
+                    end
+                end
+                default: begin
+                    step_height_next = step_height;
+                end
+            endcase
+        end
+    end
+
+    witham_walker_node u_seq_node (
+        .top        (step_top_next),
+        .domain     (step_domain_next),
+        .leaf_index (step_index_next),
+        .height     (step_height_next),
+        .index      (step_node_index_next),
+        .set        (step_node_set_next),
+        .child_slot (step_node_child_slot_next),
+        .key        ()
+    );
+
+    witham_walker_node u_seq_parent (
+        .top        (step_top_next),
+        .domain     (step_domain_next),
+        .leaf_index (step_index_next),
+        .height     (step_height_next + 3'd1),
+        .index      (),
+        .set        (step_parent_set_next),
+        .child_slot (),
+        .key        ()
+    );
+
+    always @(posedge clk) begin
+        step_top <= step_top_next;
+        step_domain <= step_domain_next;
+        step_index <= step_index_next;
+        step_height <= step_height_next;
+        step_node_index <= step_node_index_next;
+        step_node_set <= step_node_set_next;
+        step_node_child_slot <= step_node_child_slot_next;
+        step_parent_set <= step_parent_set_next;
     end
 
     // sequencer state machine
@@ -1654,9 +1798,6 @@ module witham_walker #(
                         step_config <= 1'b0;
                         setup_turn <= queued_walk + 3'd1;
                         step_walk <= queued_walk;
-                        step_top <= node_top[queued_walk];
-                        step_domain <= node_domain[queued_walk];
-                        step_index <= node_index[queued_walk];
                         step <= STEP_ROOT_LOOKUP;
                     end
                 end
@@ -1685,7 +1826,6 @@ module witham_walker #(
                     probe_count <= 4'd0;
                     probe_found <= 1'b0;
                     probe_blocked <= 1'b0;
-                    step_height <= 3'd0;
                     step <= (setup_live && in_range) ? STEP_PROBE : STEP_IDLE;
                 end
 
@@ -1729,9 +1869,6 @@ module witham_walker #(
                         packet_status <= top_fail_status;
                         step <= STEP_CFG_RESPOND;
                     end else if (!fill_config && !top_walk_exists) begin
-                        step_top <= 1'b1;
-                        step_domain <= 10'd0;
-                        step_index <= {12'd0, top_need_index};
                         step <= STEP_ROOT_LOOKUP;
                     end else begin
                         step <= STEP_WAIT_TOP;
@@ -1819,7 +1956,6 @@ module witham_walker #(
                 STEP_PROBE: begin
                     if (step_token_granted) begin
                         probe_issued <= probe_issued + 4'd1;
-                        step_height <= step_height + 3'd1;
                     end
                     if (rs_result_valid) begin
                         probe_count <= probe_count + 4'd1;
@@ -1839,7 +1975,6 @@ module witham_walker #(
                 end
                 STEP_DECIDE: begin
                     step_last <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
-                    step_height <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
                     probe_counter <= probe_found ? probe_counter : step_root;
                     if (probe_blocked || (probe_found && probe_height == 3'd0)) begin
                         step <= STEP_IDLE;
@@ -1910,7 +2045,6 @@ module witham_walker #(
                 end
                 STEP_NO_WAY: begin
                     if (step_height != step_last) begin
-                        step_height <= step_height + 3'd1;
                         step <= STEP_GIVE_BACK;
                     end else begin
                         step <= STEP_GIVE_PARENT;
@@ -1966,7 +2100,7 @@ module witham_walker #(
                             probe_count <= probe_count + 4'd1;
                             search_hits[probe_count[2:0]] <= rs_result_hit;
                             search_pendings[probe_count[2:0]] <= rs_result_pending;
-                            search_ways[2 * probe_count[2:0] +: 2] <= rs_result_way;
+                            search_ways[probe_count[2:0]] <= rs_result_way;
                             if (probe_count == 4'd7) begin
                                 search_gathered <= 1'b1;
                             end
@@ -1978,7 +2112,7 @@ module witham_walker #(
                         step <= search_abort_next;
                     end else if (search_next_found) begin
                         search_child <= {1'b0, search_next};
-                        search_hit_way <= search_ways[2 * search_next +: 2];
+                        search_hit_way <= search_ways[search_next];
                         step <= STEP_DFS_CHILD_HIT;
                     end else begin
                         search_child <= 4'd8;
@@ -2057,18 +2191,14 @@ module witham_walker #(
                 end
                 STEP_RESERVE_TOUCH: begin
                     if (step_height == 3'd0) begin
-                        step_height <= step_last;
                         step <= STEP_ISSUE;
                     end else begin
-                        step_height <= step_height - 3'd1;
                         step <= STEP_SCAN;
                     end
                 end
                 STEP_GIVE_BACK: begin
                     if (step_height == step_last) begin
                         step <= STEP_GIVE_PARENT;
-                    end else begin
-                        step_height <= step_height + 3'd1;
                     end
                 end
                 STEP_GIVE_PARENT: begin
@@ -2087,8 +2217,6 @@ module witham_walker #(
                     if (rd_valid && rd_ready) begin
                         if (step_height == 3'd0) begin
                             step <= STEP_IDLE;
-                        end else begin
-                            step_height <= step_height - 3'd1;
                         end
                     end
                 end
@@ -2297,6 +2425,9 @@ module witham_walker #(
                 STEP_CFG_SCAN_WAIT: begin
                     if (da_scan) begin
                         packet_way <= 2'd0;
+                        for (loop_16 = 0; loop_16 < 4; loop_16 = loop_16 + 1) begin
+                            packet_drop[loop_16] <= da_scan_tags[28 * loop_16 + 27] == 1'b0 && da_scan_tags[28 * loop_16 + 17 +: 10] == packet_domain;
+                        end
                         step <= STEP_CFG_DROP;
                     end
                 end

@@ -10,11 +10,19 @@ module witham_walker_node (
     output wire [33:0] key
 );
 
-    wire [19:0] below;
+    genvar h;
 
-    assign index = leaf_index >> (3 * height);
-    assign below = leaf_index >> (3 * height - 3);
-    assign child_slot = height == 3'd0 ? 3'd0 : below[2:0];
+    // index at each height, so the height only picks one of eight
+    wire [19:0] level_index [0:7];
+
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : level
+            assign level_index[h] = leaf_index >> (3 * h);
+        end
+    endgenerate
+
+    assign index = level_index[height];
+    assign child_slot = height == 3'd0 ? 3'd0 : level_index[height - 3'd1][2:0];
     assign key = {top, domain, height, index};
 
     witham_node_cache_set u_set (
