@@ -13,8 +13,8 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function
 
 unit:
-	sh tests/unit/lane/run.sh
-	sh tests/unit/mem/run.sh
+	bash tests/unit/lane/run.sh
+	bash tests/unit/mem/run.sh
 
 xcheck:
 	sh tests/xcheck/run.sh

@@ -1,7 +1,7 @@
 Witham-ITE design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives a case that failed on the plan as first written, its severity, the fix now in the specification, and the check that shows it. DR13 to DR18 came from a second reading of the plan, and DR19 and DR20 from the protocol models. Runs named "planned" are testbench runs still to be written.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives a case that failed on the plan as first written, its severity, the fix now in the specification, and the check that shows it. DR13 to DR18 came from a second reading of the plan, and DR19 and DR20 from the protocol models. Cases marked "not yet in the bench" have no bench run so far.
 
 .. list-table::
    :header-rows: 1
@@ -16,47 +16,47 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - FETCH k and FETCH k+1 to one missing leaf on consecutive edges start two walks, so one set holds the node twice. An INC that reaches LK during a verify write overtakes earlier INCs on the walk.
      - The walk CAM also compares with the lookup one stage ahead. Each pending way records its walk, and a node stays pending until its wait list has replayed.
-     - model case pipeline_no_ahead_compare, planned: same_leaf_back_to_back
+     - model case pipeline_no_ahead_compare, bench run order (one missing leaf, back to back)
    * - DR2
      - high
      - Eight INC misses fill the walks while every victim is a dirty leaf whose parent was evicted, so no write-back can proceed. All subtree roots also share set 0.
      - Inclusive cache, so a write-back never walks. The root is made live before ways are reserved. The set is hashed, and a walk without a way gives back its reservations.
-     - protocol model (liveness), planned: inc_many_domains
+     - protocol model (liveness), bench runs evict and random
    * - DR3
      - high
      - REPARENT with S uncached needs a walk of d, which stalls until the swap commits.
      - S is fetched and pinned by an ordinary walk first. Held requests wait in the queue, not in walks.
-     - protocol model, planned: reparent_cold_root
+     - protocol model, bench run evict (REPARENT of spilled domains); it fails at present, see the pending list
    * - DR4
      - high
      - CREATE again with the same key, REPARENT to a lower root or a core reset repeats nonces.
      - A 16-bit generation in the nonce, REPARENT only raises the root, key ID 0 for top nodes, new keys after a core reset.
-     - planned: nonce_unique (AES model assertion), create_twice, reparent_refused
+     - AES model assertion in every bench run; bench runs basic and reparent (CREATE twice, refused REPARENT)
    * - DR5
      - high
      - INC at edge 0 and a FETCH to the same set at edge 1 answer in 8 cycles, and a read and a write meet on one way.
      - No set stall. INC holds req_ready low for two cycles, and other macro users take reserved LK slots.
-     - pipeline model (7-cycle bound), planned: inc_fetch_same_set
+     - pipeline model (7-cycle bound), bench run order (eight INCs to one leaf among FETCHes of its set), latency check in every run
    * - DR6
      - high
      - A core reset alone leaves the memory side's FIFO pointers, so fills are misaligned. A write-back unacknowledged at a memory reset is lost.
      - Retire pointer advanced by B responses. Outstanding reads kept on core_clk. The reset side restarts from the other side's pointers.
-     - planned: core_reset_traffic, mem_reset_traffic, reset_crossing_sweep
+     - bench runs reset_core, reset_mem and reset_sweep; memory port unit bench
    * - DR7
      - high
      - Pads requested before a core reset arrive after it, and the first is taken as H.
      - Pads are dropped until aes_pad_valid has been low for 32 cycles. The AES latency bound is in the integration notes.
-     - planned: core_reset_pads_in_flight
+     - bench run reset_core (pads in flight return after the reset)
    * - DR8
      - medium
      - A request is accepted at the edge where core_rst_n is asserted, by a ready flop that is still high.
      - Ready and transfer-starting valid outputs are ANDed with the asynchronous reset.
-     - planned: handshake_in_reset (assertion on every port)
+     - port assertion in every bench run
    * - DR9
      - high
      - Walks that carry one node each verify at most one node every 10.4 cycles, against one every 4.
      - Pads use the parent counter as read, so one walk's levels hash in parallel. The workload walks deep, written-back domains.
-     - planned: sustained_fetch (node_cycles)
+     - bench run workload (FIGURE node_cycles); goal not met, see the pending list
    * - DR10
      - medium
      - About two hold buffers on each of 3,142 macro inputs add 6,000 to 16,000 cells.
@@ -76,39 +76,39 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - With the set as index XOR height, leaf 274,759 of a depth-8 domain puts five path nodes in one set of four ways. A set whose lines all have cached children blocks a walk of another domain forever.
      - Height constants from an exhaustive check, at most four path nodes per set. When no way is evictable, a line's descendants are evicted first.
-     - make model (set_hash.py, fails on the height table), model case protocol_no_descendant_eviction, planned: deep_leaf_274759, five_roots_one_set
+     - make model (set_hash.py, fails on the height table), model case protocol_no_descendant_eviction, not yet in the bench (deep_leaf_274759, five_roots_one_set)
    * - DR14
      - high
      - In B0, REPARENT loads its register while a walk of d holds a FETCH. The forced miss sends the replay back to the same wait list, and the swap never commits.
      - d's requests are held and its walks drained before the register loads.
-     - model case protocol_register_first, planned: reparent_walk_in_flight (B0)
+     - model case protocol_register_first, not yet in the bench (reparent_walk_in_flight, for B0)
    * - DR15
      - high
      - Horner's rule leaves c7 unmultiplied, so flipping one bit of c7 and of the MAC still verifies.
      - Every counter is XORed in and then multiplied by H.
-     - planned: mac_c7_flip
+     - bench run integrity (bit 0 of c7 and of the MAC flipped)
    * - DR16
      - high
      - A memory reset clears the retire pointer while it crosses. The core can read a false Gray value and free unacknowledged writes, and no copy remains to restart from.
      - Pointers held until the core has frozen its copies and acknowledged, then restored from the frozen retire pointer.
-     - planned: mem_reset_writes_outstanding, CDC check
+     - bench run reset_mem; memory port unit bench with skewed synchronisers; the crossings check needs a layout and has not run
    * - DR17
      - high
      - After 65,536 CREATEs the generation repeats and an old node verifies again.
      - CREATE refused at generation 0xFFFF. New key values after a core reset.
-     - planned: create_generation_exhausted
+     - not in the bench (65,535 CREATEs are too long for a run)
    * - DR18
      - high
      - INC hits to one way back to back make a later hit slip at DA twice, and answer in 8 or 9 cycles.
      - req_ready held low for two cycles after each INC. Fill writes reserve slots, lookups go before lane reads.
-     - model case pipeline_no_inc_hold, pipeline model, planned: inc_burst_one_way
+     - model case pipeline_no_inc_hold, pipeline model, bench run order (INCs hitting way 0 of different sets)
    * - DR19
      - high
      - An INC waits in the queue for a way, and a later FETCH of the same leaf takes a new walk and returns the old value.
      - A request whose leaf is queued joins the queue behind it. A walk that gives up puts its requests back in front.
-     - model case protocol_no_queue_compare, planned: queued_inc_then_fetch
+     - model case protocol_no_queue_compare, not yet in the bench (queued_inc_then_fetch)
    * - DR20
      - high
      - REPARENT(d, root + 1) is accepted, then S is evicted dirty and the root reaches the new value, so the swap would repeat nonces.
      - The root comparison is made when the register loads, after S is pinned.
-     - model case protocol_early_root_check, planned: reparent_root_overtaken
+     - model case protocol_early_root_check, not yet in the bench (reparent_root_overtaken)

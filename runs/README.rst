@@ -75,6 +75,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - 131,596
      - 32,233
+   * - :doc:`place_lane1`
+     - 2026-12-25
+     - 22:53, ``1cf5eb45``
+     - placement, without setup repair
+     - -510
+     - -1,000
+     - +10
+     - 0.099
+     - not routed
+     - 91,626
+     - 28,631
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``. Hold is read at the slow corner before the clock tree, so it only
