@@ -14,7 +14,7 @@ re-parent change) is not started. The table below and `signoff/pending` list eve
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of run `place_rtl2014` (`runs/place_rtl2014.rst`): data macros
+The picture is the placed design of run `place_rtl2014` (`runs/place_rtl2014.rst`, two lanes): data macros
 in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight two-clock
 FIFO macros along the south edge and the walker and root store macros on the east edge.
 
@@ -24,7 +24,7 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: placed WNS -553 ps before setup repair | place_rtl2014 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: placed WNS -510 ps, without setup repair (repair does not converge) | place_lane1 |
 | mem_clk 800 MHz at SS | met at placement: WNS +48 ps | place_rtl2014 |
 | Hold 10 ps uncertainty, SS and FF | not judged: hold needs the clock tree (first tree: -171 ps) | cts_rtl2014 |
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; early sign-off passes `sdc`, `constrained`, `exceptions` | ci flow |
@@ -35,9 +35,9 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | SLVT at most 28% of cells | 18% after synthesis | place_rtl2014 |
 | Tag path registered in one cycle, 80 ps kept for B0 | tag macro to way-hit register +364 ps placed; `tg_set` to `da_way_hit` -67 ps once fenced | place_b0_rtl2014 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
-| Two lanes verify one node every 4 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 44.79 at two lanes | bench workload |
-| About 50,000 placed cells | not met: 103,511 placed cells | place_rtl2014 |
-| Testbench passes on RTL | 13 of 14 items; the evict run misses its cold re-parent case | bench |
+| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 44.3 at one lane | bench workload |
+| About 50,000 placed cells | not met: 91,626 placed cells at one lane (83,403 synthesised) | place_lane1 |
+| Testbench passes on RTL | all ten runs pass; mutants 26 of 30 and 16 of 20 caught (8 survivors listed below) | signoff function check |
 
 ## Using it
 
@@ -82,3 +82,11 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 - Clock tree: insertion delay and skew over their limits on the first tree (`runs/cts_rtl2014.rst`).
 - Routing, GDS, power, IR drop, DRC, LVS and a full `signoff run` have not been done.
 - Revision B0 is not started.
+- Mutants that survive the bench and still need a better test: the root store CAM match of entry 14
+  and claim decode bit 72, the node cache's touch of way 3 on a lookup, a lookup decode constant, the
+  late-touch select, the walker's walk_index reset value, the lane enable's reset term and the front
+  end's response-room bound.
+- Review cases with no bench run yet: a leaf of a depth-8 domain whose path puts four nodes in one set,
+  five subtree roots in one set, a queued INC followed by a FETCH of its leaf, a REPARENT overtaken by
+  its root, and the generation limit (doc/design_review.rst).
+- Coverage has not been run.
