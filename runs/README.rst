@@ -86,6 +86,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - 91,626
      - 28,631
+   * - :doc:`place_ctrl3`
+     - 2026-12-25
+     - 23:13, ``a0250390``
+     - placement, without setup repair
+     - -623
+     - -851
+     - +10
+     - 0.100
+     - not routed
+     - 92,597
+     - 28,717
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``. Hold is read at the slow corner before the clock tree, so it only

@@ -24,7 +24,7 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: placed WNS -510 ps, without setup repair (repair does not converge) | place_lane1 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: placed WNS -623 ps (TNS -851 ns) on the committed RTL, without setup repair, which does not converge; best so far -510 ps on the previous snapshot | place_ctrl3, place_lane1 |
 | mem_clk 800 MHz at SS | met at placement: WNS +48 ps | place_rtl2014 |
 | Hold 10 ps uncertainty, SS and FF | not judged: hold needs the clock tree (first tree: -171 ps) | cts_rtl2014 |
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; early sign-off passes `sdc`, `constrained`, `exceptions` | ci flow |
@@ -36,7 +36,7 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | Tag path registered in one cycle, 80 ps kept for B0 | tag macro to way-hit register +364 ps placed; `tg_set` to `da_way_hit` -67 ps once fenced | place_b0_rtl2014 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 44.3 at one lane | bench workload |
-| About 50,000 placed cells | not met: 91,626 placed cells at one lane (83,403 synthesised) | place_lane1 |
+| About 50,000 placed cells | not met: 92,597 placed cells at one lane (84,885 synthesised) | place_ctrl3 |
 | Testbench passes on RTL | all ten runs pass; mutants 26 of 30 and 16 of 20 caught (8 survivors listed below) | signoff function check |
 
 ## Using it
@@ -74,9 +74,9 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-- Timing: the control core still has paths of 20 or more logic levels (walker sequencer height and
-  parent-key arithmetic, CREATE's line-state drop, the miss decision after DA). Setup repair at
-  placement does not converge on them. `runs/place_rtl2014.rst` lists them with their fixes.
+- Timing: the control core still has paths of 20 or more logic levels, now led by the walker
+  sequencer's state decode (`runs/place_ctrl3.rst`), then the miss decision after DA and the RS write
+  selects. Setup repair at placement does not converge on them.
 - Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs.
 - Size: about twice the planned cell count, mostly in the walker and node cache.
 - Clock tree: insertion delay and skew over their limits on the first tree (`runs/cts_rtl2014.rst`).
