@@ -38,3 +38,7 @@ its estimate, and one lane comes nearest. One lane verifies a node every 8 cycle
 does not limit the design today: the workload run measures 44.3 core cycles per verified node at
 one lane and 44.79 at two (bench runs of 22:53 and 22:41), since one sequencer sets up every walk.
 The choice should be revisited once walks overlap as the plan needs.
+
+With one lane, synthesis gave 83,403 cells and placement 91,626 (run :doc:`place_lane1`), against
+95,729 synthesised cells at two lanes on the same RTL (a run stopped after synthesis), so a lane
+costs about 12,300 synthesised cells in the flow.
