@@ -42,6 +42,22 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock port buffers
+# The constraints drive each clock port from a BUFx2, which took 85 ps to charge the wire from the pin to the
+# tree's root. A BUFx24 just inside the core beside the pin takes that wire instead.
+set core [$block getCoreArea]
+foreach port_name {core_clk mem_clk} {
+    set bterm [$block findBTerm $port_name]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name clkport_$port_name -net_name ${port_name}_port
+    puts [format "Clock port %s buffered at %.1f, %.1f um" $port_name $x $y]
+}
+
+estimate_parasitics -placement
+
 # Tree of one clock net: the buffer outputs and the register clock pins below it
 proc clock_tree_of {net_name} {
     set outputs {}
@@ -99,35 +115,56 @@ proc register_tree {net_name} {
     return [dict get $::trees $net_name]
 }
 
-# Moves a clock pin to the tree buffer output whose arrival is nearest the target, counting 0.5 ps for
-# each um of wire to it. A net takes at most six such pins, since each adds load that the tree was not built for.
+# Hangs a clock pin on the register tree through a buffer of its own, placed at the tree buffer whose
+# arrival plus the new buffer and its wire comes nearest the target. Joined straight to a tree net, a distant
+# pin loaded that net with its wire and delayed the net's other registers by up to 270 ps. The buffer is a
+# BUFx12, whose input is half a BUFx12f's, and a tree net takes at most eight of them.
+set hang_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set hang_buffer_ps 30.0
+set hang_wire_ps_per_um 0.1
+set hang_count 0
+set hung {}
 set added_loads [dict create]
-proc hang_on_tree {iterm candidates target} {
+proc hang_on_tree {iterm tree_net offset} {
+    lassign [register_tree $tree_net] mean candidates
+    set target [expr {$mean + $offset}]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     foreach candidate $candidates {
         lassign $candidate output arrival x y
         set net_name [[$output getNet] getName]
-        if {[dict exists $::added_loads $net_name] && [dict get $::added_loads $net_name] >= 6} {
+        if {[dict exists $::added_loads $net_name] && [dict get $::added_loads $net_name] >= 8} {
             continue
         }
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        set estimate [expr {$arrival + $::hang_buffer_ps + $::hang_wire_ps_per_um * $distance}]
+        set cost [expr {abs($estimate - $target)}]
         if {$best eq "" || $cost < [lindex $best 3]} {
-            set best [list $output $distance $arrival $cost]
+            set best [list $output $distance $estimate $cost]
         }
     }
     if {$best eq ""} {
         error "cts: no tree buffer for [[$iterm getInst] getName]"
     }
-    lassign $best output distance arrival
+    lassign $best output distance estimate
+    set driver [$output getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set name "clkhang_[incr ::hang_count]"
+    set buffer [odb::dbInst_create $::block $::hang_master $name]
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $net
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
-    $iterm connect [$output getNet]
+    $iterm connect $net
     dict incr ::added_loads [[$output getNet] getName]
-    puts [format "%s/%s on %s, %.1f um away, driver arrival %.1f ps against a target of %.1f" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$output getNet] getName] $distance $arrival $target]
+    lappend ::hung [list $iterm $buffer $tree_net $offset $candidates]
+    puts [format "%s/%s by %s from %s, %.1f um away, estimated arrival %.1f ps against a target of %.1f" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [[$output getNet] getName] $distance $estimate $target]
 }
 
 # Port net that drives this net through buffers only; empty behind a gate
@@ -182,8 +219,7 @@ foreach gate $gates {
 }
 foreach move $gate_moves {
     lassign $move clock_iterm root below
-    lassign [register_tree $root] mean candidates
-    hang_on_tree $clock_iterm $candidates [expr {$mean - $below}]
+    hang_on_tree $clock_iterm $root [expr {-$below}]
 }
 
 # Macros hung on the register tree
@@ -192,9 +228,70 @@ foreach move $gate_moves {
 set macro_lead 40.0
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
-    lassign [register_tree $net_name] mean candidates
-    hang_on_tree $iterm $candidates [expr {$mean - $macro_lead}]
+    hang_on_tree $iterm $net_name [expr {-$macro_lead}]
 }
+
+# Second pass
+# The first choice rests on an estimate of the new buffer and its wire. Where the measured arrival misses its
+# target by over 15 ps, the buffer moves to the tree net that corrects the measured error.
+# Every buffer loads the tree a little, so the targets follow the registers' new mean.
+estimate_parasitics -placement
+set fresh_means [dict create]
+foreach tree_net [dict keys $trees] {
+    dict unset trees $tree_net
+    dict set fresh_means $tree_net [lindex [register_tree $tree_net] 0]
+}
+set moved 0
+foreach entry $hung {
+    lassign $entry iterm buffer tree_net offset candidates
+    set target [expr {[dict get $fresh_means $tree_net] + $offset}]
+    set error [expr {[arrival_of $iterm] - $target}]
+    if {abs($error) <= 15.0} {
+        continue
+    }
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set driver ""
+    foreach source_iterm [$source getITerms] {
+        if {[$source_iterm isOutputSignal]} {
+            set driver $source_iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found old_x old_y
+    set old_distance [expr {(abs($old_x - $pin_x) + abs($old_y - $pin_y)) / double($dbu)}]
+    set below [expr {[arrival_of $iterm] - [arrival_of $driver]}]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate output arrival x y
+        set net_name [[$output getNet] getName]
+        if {[$output getNet] ne $source && [dict exists $added_loads $net_name] && [dict get $added_loads $net_name] >= 8} {
+            continue
+        }
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set estimate [expr {[arrival_of $output] + $below + $hang_wire_ps_per_um * ($distance - $old_distance)}]
+        set cost [expr {abs($estimate - $target)}]
+        if {$best eq "" || $cost < [lindex $best 2]} {
+            set best [list $output $estimate $cost]
+        }
+    }
+    lassign $best output estimate cost
+    if {$cost >= abs($error) || [$output getNet] eq $source} {
+        continue
+    }
+    $input disconnect
+    $input connect [$output getNet]
+    lassign [[$output getInst] getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    dict incr added_loads [$source getName] -1
+    dict incr added_loads [[$output getNet] getName]
+    incr moved
+    puts [format "%s moved to %s: error %.1f ps, estimated %.1f" [$buffer getName] [[$output getNet] getName] $error [expr {$estimate - $target}]]
+}
+puts "Clock tree: $moved hang buffers moved in the second pass"
 
 # Tree buffers left without loads
 set removed 1

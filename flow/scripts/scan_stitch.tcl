@@ -75,7 +75,8 @@ dict for {clock count} $chains_per_clock {
     }
 }
 
-# Stitching
+# Stitching, with the order recorded for the shift simulation
+set order_file [open $build_dir/scan_chains.txt w]
 foreach entry $chain_lists {
     lassign $entry chain clock members
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -88,6 +89,7 @@ foreach entry $chain_lists {
     foreach member $members {
         set inst [lindex $member 0]
         [$inst findITerm SI] connect $previous_net
+        puts $order_file "$chain $clock [$inst getName]"
         set previous_net [[$inst findITerm QN] getNet]
     }
 
@@ -111,3 +113,4 @@ foreach entry $chain_lists {
     $scan_out connect $previous_net
     puts "Scan chain $chain on $clock: [llength $members] flops"
 }
+close $order_file
