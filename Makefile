@@ -4,7 +4,7 @@ NUM_THREADS ?= 8
 BUILD := build
 SIGNOFF_CONFIG := signoff/witham_ite.toml
 
-.PHONY: all ci-checks function unit xcheck model signoff clean-signoff
+.PHONY: all ci-checks function unit xcheck model signoff own-checks coverage
 
 all: place
 
@@ -25,5 +25,24 @@ model:
 # Landing checks, run by .ci/run
 ci-checks: function xcheck unit
 	sh scripts/ci_flow.sh
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(NUM_THREADS) --out $(BUILD)/signoff/coverage
+
+# Targets that sign-off does not measure, on the final database; every check runs, and any failure fails the target
+own-checks: final
+	status=0; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/check_final.tcl || status=1; \
+	CLOCK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/clock_report.tcl || status=1; \
+	bash scripts/scan_shift.sh $(BUILD_DIR) || status=1; \
+	exit $$status
+
+# Full sign-off of the final database, then the own checks
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 include flow/flow.mk
