@@ -16,8 +16,10 @@ SDC_FILES = constraints/witham_ite.sdc constraints/witham_ite.func.sdc constrain
 # Stage keys
 content_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-# Share of failing endpoints that setup repair works on, as the stock flow's TNS_END_PERCENT
-TNS_END_PERCENT ?= 100
+# Share of failing endpoints that setup repair works on, as the stock flow's TNS_END_PERCENT. At 100 the repair of
+# the placed design ran for over an hour; at 0 it works on the worst path alone and reached -395 ps from -623 in
+# five minutes.
+TNS_END_PERCENT ?= 0
 # Setup repair left out at placement and after the tree, only for trials on RTL far from timing
 SKIP_SETUP_REPAIR ?= 0
 # Global router's passes against overflow
@@ -50,7 +52,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
+STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 

@@ -23,6 +23,13 @@ dict for {master_name count} $expected {
     }
 }
 
+# Synthesis buffers
+# The delay-driven mapping leaves about 8,000 buffers for fanout that it estimated without wires. Placement
+# buffers again with real distances, so they go here, before the outline is sized from the cell area.
+set synthesis_buffers [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] BUF*]]
+remove_buffers
+puts "Floorplan: $synthesis_buffers synthesis buffers removed"
+
 # Synthesised area
 set cell_area 0.0
 set macro_area 0.0

@@ -23,7 +23,7 @@ detailed_placement
 estimate_parasitics -placement
 report_tns
 report_wns
-set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100}]
+set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
 # A trial on RTL that misses timing by far may skip this, since repair then runs for hours.
 if {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_SETUP_REPAIR)} {
     repair_timing -setup -repair_tns $tns_end_percent -verbose

@@ -37,6 +37,12 @@ if {$step eq "global"} {
     report_checks -path_delay min -corner fast -format end -group_path_count 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+    # Congestion picture, from this session's routing
+    file mkdir $build_dir/pictures
+    save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        [file normalize $build_dir/pictures/5_1_grt_congestion.png]
+
     write_guides $build_dir/route.guide
     write_db $build_dir/5_1_grt.odb
     exit
