@@ -85,7 +85,8 @@ module witham_front_end (
     wire       port_config;
 
     assign opcode = req_data[127:124];
-    assign port_accept = req_valid && req_ready;
+    // A transfer at an edge where the reset is asserted lands in LK and is cleared there.
+    assign port_accept = req_valid && req_ready_q;
     assign port_lookup = opcode == 4'd0 || opcode == 4'd1;
     assign port_config = opcode == 4'd2 || opcode == 4'd3 || opcode == 4'd4;
 
@@ -118,7 +119,8 @@ module witham_front_end (
             lk_valid <= (port_accept && !port_config) || walker_grant_q;
             lk_config <= port_accept && port_config;
         end
-        if (port_accept) begin
+        // The port and the walker never load LK in one cycle, so the data select is the ready flop.
+        if (req_ready_q) begin
             lk_kind <= port_lookup ? KIND_REQUEST : KIND_RESPONSE;
             lk_increment <= opcode == 4'd1;
             lk_queued <= 1'b0;
@@ -129,7 +131,7 @@ module witham_front_end (
             lk_index <= req_data[107:88];
             lk_slot <= req_data[87:85];
             lk_status <= STATUS_REFUSED;
-            lk_value <= port_config ? req_data[55:0] : 56'd0;
+            lk_value <= req_data[55:0];
         end else begin
             lk_kind <= walker_kind;
             lk_increment <= walker_increment;
@@ -148,7 +150,7 @@ module witham_front_end (
     reg [2:0] lk_opcode;
 
     always @(posedge clk) begin
-        if (port_accept) begin
+        if (req_ready_q) begin
             lk_opcode <= opcode[2:0];
         end
     end

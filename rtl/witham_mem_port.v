@@ -478,7 +478,9 @@ module witham_mem_port (
     wire ar_accept = axi_arvalid & axi_arready;
 
     // Burst starts
-    wire aw_start = mem_run && address_node != write_mem && (!awvalid_q || aw_accept);
+    // An address waits for the previous one to be taken, so axi_awready reaches only awvalid_q. The
+    // two data beats of a burst take as long, so this costs no write bandwidth.
+    wire aw_start = mem_run && address_node != write_mem && !awvalid_q;
     wire w_load = fetch_pending && (!wvalid_q || w_accept);
     wire fetch_start = data_beat != {address_node, 1'b0} && (!fetch_pending || w_load);
     wire ar_start = mem_run && read_node != request_mem && (!arvalid_q || ar_accept);

@@ -112,7 +112,7 @@ module witham_node_cache (
 
     // line state
     wire [255:0]  line_valid;
-    reg           state_late_valid;
+    wire          state_late_valid;
     reg  [2:0]    state_late_op;
     reg  [1:0]    state_late_way;
     reg  [5:0]    state_late_set;
@@ -256,6 +256,18 @@ module witham_node_cache (
         end
     endgenerate
 
+    // Hit way outcomes per way, so DA decides a hit with one gate after the way-hit flops.
+    // A replay reads its own line while the walk still holds it pending.
+    wire       tg_replay;
+    wire       tg_internal;
+    wire [3:0] next_way_served;
+    wire [3:0] next_way_read;
+
+    assign tg_replay = tg_kind == KIND_REPLAY;
+    assign tg_internal = tg_valid && (tg_kind == KIND_PROBE || tg_kind == KIND_INCREMENT);
+    assign next_way_served = {4{tg_lookup}} & next_way_valid & (~next_way_pending | {4{tg_replay}});
+    assign next_way_read = next_way_served | ({4{tg_internal}} & next_way_valid & ~next_way_pending);
+
     // DA registers
     reg         da_valid;
     reg  [2:0]  da_kind;
@@ -270,6 +282,8 @@ module witham_node_cache (
     reg  [3:0]  da_way_hit;
     reg  [3:0]  da_way_valid;
     reg  [3:0]  da_way_pending;
+    reg  [3:0]  da_way_served;
+    reg  [3:0]  da_way_read;
     reg  [111:0] da_tags;
 
     always @(posedge clk) begin
@@ -291,6 +305,8 @@ module witham_node_cache (
         da_set <= tg_set;
         da_way_valid <= next_way_valid;
         da_way_pending <= next_way_pending;
+        da_way_served <= next_way_served;
+        da_way_read <= next_way_read;
         if (tg_valid && tg_kind == KIND_SCAN) begin
             da_tags <= {tag_read[3], tag_read[2], tag_read[1], tag_read[0]};
         end
@@ -299,7 +315,6 @@ module witham_node_cache (
     // DA: line state of the hit way, then the data read
     wire [1:0] da_way;
     wire       da_tag_hit;
-    wire       da_hit_valid;
     wire       da_hit_pending;
     wire       da_is_lookup;
     wire       da_is_internal;
@@ -307,14 +322,15 @@ module witham_node_cache (
 
     assign da_way = {da_way_hit[3] | da_way_hit[2], da_way_hit[3] | da_way_hit[1]};
     assign da_tag_hit = |da_way_hit;
-    assign da_hit_valid = |(da_way_hit & da_way_valid);
     assign da_hit_pending = |(da_way_hit & da_way_pending);
     assign da_is_lookup = da_valid && (da_kind == KIND_REQUEST || da_kind == KIND_REPLAY);
     assign da_is_internal = da_valid && (da_kind == KIND_PROBE || da_kind == KIND_INCREMENT);
 
-    // A replay reads its own line while the walk still holds it pending
-    assign da_served = da_is_lookup && da_tag_hit && da_hit_valid && (!da_hit_pending || da_kind == KIND_REPLAY);
-    assign da_read = da_served || (da_is_internal && da_tag_hit && da_hit_valid && !da_hit_pending);
+    wire [3:0] da_way_reads;
+
+    assign da_way_reads = da_way_hit & da_way_read;
+    assign da_served = |(da_way_hit & da_way_served);
+    assign da_read = |da_way_reads;
 
     assign da_lookup = da_is_lookup;
     assign da_increment = da_increment_q;
@@ -337,6 +353,7 @@ module witham_node_cache (
     reg  [1:0]  se_way;
     reg         se_hit;
     reg         se_pending;
+    reg  [31:0] se_pick;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -356,74 +373,84 @@ module witham_node_cache (
         se_pending <= da_tag_hit && da_hit_pending;
     end
 
+    // one flop per way and slot for the counter select
+    wire [31:0] da_pick;
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : pick_way
+            for (s = 0; s < 8; s = s + 1) begin : pick_slot
+                assign da_pick[8 * w + s] = da_way_hit[w] && da_slot_q == s;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        se_pick <= da_pick;
+    end
+
     // data macros
     wire [255:0] data_low_read  [0:3];
     wire [255:0] data_high_read [0:3];
 
-    // SE: way select, then counter select
-    wire [511:0] se_line;
+    // SE: counter select straight from the macro outputs
     wire [55:0]  se_counter;
+    wire [447:0] se_candidates;
     wire         se_increments;
     wire [511:0] line_read;
     reg  [3:0]   line_way_hot;
+    wire [511:0] way_line [0:3];
+
+    assign way_line[0] = {data_high_read[0], data_low_read[0]};
+    assign way_line[1] = {data_high_read[1], data_low_read[1]};
+    assign way_line[2] = {data_high_read[2], data_low_read[2]};
+    assign way_line[3] = {data_high_read[3], data_low_read[3]};
 
     // An increment in RS leaves SE empty, as LK took nothing in the two cycles after it,
-    // so SE and the RS write share one way select, registered one-hot a cycle ahead.
-    assign line_read = ({data_high_read[0], data_low_read[0]} & {512{line_way_hot[0]}})
-                       | ({data_high_read[1], data_low_read[1]} & {512{line_way_hot[1]}})
-                       | ({data_high_read[2], data_low_read[2]} & {512{line_way_hot[2]}})
-                       | ({data_high_read[3], data_low_read[3]} & {512{line_way_hot[3]}});
-    assign se_line = line_read;
-    wire [55:0] se_pair [0:3];
-    wire [55:0] se_half [0:1];
-
-    assign se_pair[0] = se_slot[0] ? se_line[111:56] : se_line[55:0];
-    assign se_pair[1] = se_slot[0] ? se_line[223:168] : se_line[167:112];
-    assign se_pair[2] = se_slot[0] ? se_line[335:280] : se_line[279:224];
-    assign se_pair[3] = se_slot[0] ? se_line[447:392] : se_line[391:336];
-    assign se_half[0] = se_slot[1] ? se_pair[1] : se_pair[0];
-    assign se_half[1] = se_slot[1] ? se_pair[3] : se_pair[2];
-    assign se_counter = se_slot[2] ? se_half[1] : se_half[0];
-    assign se_increments = se_valid && se_hit
-                           && (((se_kind == KIND_REQUEST || se_kind == KIND_REPLAY) && se_increment)
-                               || se_kind == KIND_INCREMENT);
-
-    // Increment with the carries looked ahead in bytes, since it follows the data select.
-    wire [6:0]  byte_full;
-    wire [7:0]  byte_carry;
-    wire [55:0] se_carry;
-    wire [55:0] se_counter_plus;
+    // so the RS write uses its own way select, registered one-hot a cycle ahead.
+    assign line_read = (way_line[0] & {512{line_way_hot[0]}})
+                       | (way_line[1] & {512{line_way_hot[1]}})
+                       | (way_line[2] & {512{line_way_hot[2]}})
+                       | (way_line[3] & {512{line_way_hot[3]}});
 
     generate
-        for (s = 0; s < 7; s = s + 1) begin : increment_byte
-            assign byte_full[s] = &se_counter[8 * s +: 8];
-            if (s == 0) begin : lowest
-                assign byte_carry[s] = 1'b1;
-            end else begin : higher
-                assign byte_carry[s] = &byte_full[s - 1:0];
-            end
+        for (s = 0; s < 8; s = s + 1) begin : candidate_slot
+            assign se_candidates[56 * s +: 56] = (way_line[0][56 * s +: 56] & {56{se_pick[s]}})
+                                                 | (way_line[1][56 * s +: 56] & {56{se_pick[8 + s]}})
+                                                 | (way_line[2][56 * s +: 56] & {56{se_pick[16 + s]}})
+                                                 | (way_line[3][56 * s +: 56] & {56{se_pick[24 + s]}});
+        end
+    endgenerate
 
-            for (l = 0; l < 8; l = l + 1) begin : increment_bit
+    assign se_counter = se_candidates[55:0] | se_candidates[111:56] | se_candidates[167:112] | se_candidates[223:168]
+                        | se_candidates[279:224] | se_candidates[335:280] | se_candidates[391:336] | se_candidates[447:392];
+
+    // Carries within each byte and bytes of all ones, registered for the increment in RS
+    wire [6:0]  se_byte_full;
+    wire [55:0] se_prefix;
+
+    generate
+        for (s = 0; s < 7; s = s + 1) begin : counter_byte
+            assign se_byte_full[s] = &se_counter[8 * s +: 8];
+
+            for (l = 0; l < 8; l = l + 1) begin : counter_bit
                 if (l == 0) begin : first
-                    assign se_carry[8 * s] = byte_carry[s];
+                    assign se_prefix[8 * s] = 1'b1;
                 end else begin : later
-                    assign se_carry[8 * s + l] = byte_carry[s] && &se_counter[8 * s +: l];
+                    assign se_prefix[8 * s + l] = &se_counter[8 * s +: l];
                 end
             end
         end
     endgenerate
 
-    assign byte_carry[7] = &byte_full;
-    assign se_counter_plus = se_counter ^ se_carry;
+    assign se_increments = se_valid && se_hit
+                           && (((se_kind == KIND_REQUEST || se_kind == KIND_REPLAY) && se_increment)
+                               || se_kind == KIND_INCREMENT);
 
-    // write selects for RS
-    wire se_sets;
-    wire se_counter_full;
+    // Every increment writes its line in RS, a refused one with the counter unchanged, so the
+    // write enables come from flops and not from the counter read in this cycle.
     wire se_writes;
 
-    assign se_sets = se_kind == KIND_INCREMENT && se_increment;
-    assign se_counter_full = byte_carry[7];
-    assign se_writes = se_increments && (!se_counter_full || se_sets);
+    assign se_writes = se_increments;
 
     always @(posedge clk) begin
         if (se_increments) begin
@@ -444,13 +471,14 @@ module witham_node_cache (
     reg         rs_hit;
     reg         rs_pending;
     reg  [55:0] rs_counter;
-    reg  [55:0] rs_counter_plus;
-    reg         rs_counter_full;
     reg         rs_writes;
     reg         rs_write_low;
     reg         rs_write_high;
     reg  [3:0]  rs_way_writes;
     reg  [7:0]  rs_slot_hot;
+    reg         rs_sets;
+    reg  [6:0]  rs_byte_full;
+    reg  [55:0] rs_prefix;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -468,8 +496,6 @@ module witham_node_cache (
             rs_write_high <= se_writes && se_slot >= 3'd4;
             rs_way_writes <= {4{se_writes}} & (4'b0001 << se_way);
         end
-        rs_counter_plus <= se_counter_plus;
-        rs_counter_full <= se_counter_full;
         rs_slot_hot <= 8'b00000001 << se_slot;
         rs_kind <= se_kind;
         rs_increment <= se_increment;
@@ -479,20 +505,45 @@ module witham_node_cache (
         rs_way <= se_way;
         rs_pending <= se_pending;
         rs_counter <= se_counter;
+        rs_sets <= se_kind == KIND_INCREMENT && se_increment;
+        rs_byte_full <= se_byte_full;
+        rs_prefix <= se_prefix;
     end
 
     // RS: increment, write back, response
+    wire [55:0]  rs_counter_plus;
+    wire         rs_counter_full;
     wire [55:0]  rs_counter_next;
     wire         rs_is_lookup;
+    wire         rs_updates;
     wire [511:0] rs_line;
     wire [511:0] rs_line_next;
 
-    // An internal increment with its flag set writes the token's value instead.
-    wire rs_sets;
+    // Increment from the registered carries. A full counter gets no carry, so a refused
+    // increment writes it back unchanged.
+    wire [6:0]  byte_carry;
+    wire [55:0] rs_carry;
 
-    assign rs_sets = rs_kind == KIND_INCREMENT && rs_increment;
+    assign rs_counter_full = &rs_byte_full;
+
+    generate
+        for (s = 0; s < 7; s = s + 1) begin : increment_byte
+            if (s == 0) begin : lowest
+                assign byte_carry[s] = !rs_counter_full;
+            end else begin : higher
+                assign byte_carry[s] = &rs_byte_full[s - 1:0] && !rs_counter_full;
+            end
+
+            assign rs_carry[8 * s +: 8] = rs_prefix[8 * s +: 8] & {8{byte_carry[s]}};
+        end
+    endgenerate
+
+    assign rs_counter_plus = rs_counter ^ rs_carry;
+
+    // An internal increment with its flag set writes the token's value instead.
     assign rs_counter_next = rs_sets ? set_value : rs_counter_plus;
     assign rs_is_lookup = rs_kind == KIND_REQUEST || rs_kind == KIND_REPLAY;
+    assign rs_updates = rs_writes && (!rs_counter_full || rs_sets);
 
     // The line read in DA is still at the macro outputs, since nothing reads this way in SE.
     assign rs_line = line_read;
@@ -532,6 +583,7 @@ module witham_node_cache (
 
     // data port of each way
     wire [3:0]   aux_blocked;
+    wire [3:0]   aux_granted;
     reg  [1:0]   aux_read_way;
     wire [255:0] low_write_data;
     wire [255:0] high_write_data;
@@ -549,7 +601,7 @@ module witham_node_cache (
             wire aux_high_here;
             wire [5:0] address;
 
-            assign lookup_read = da_read && da_way == w;
+            assign lookup_read = da_way_reads[w];
             assign write_low = rs_write_low && rs_way_writes[w];
             assign write_high = rs_write_high && rs_way_writes[w];
 
@@ -557,7 +609,9 @@ module witham_node_cache (
             // line state. The SE increment keeps its way's outputs for the RS write.
             assign aux_blocked[w] = (da_is_lookup || da_is_internal) && da_way_hit[w] || rs_way_writes[w] || (se_increments && se_way == w);
 
-            assign aux_here = aux_grant && aux_way == w;
+            // Writes share one data bus per half, so an auxiliary write also yields to any RS write.
+            assign aux_here = aux_request && aux_way == w && !aux_blocked[w] && !(aux_write && rs_writes);
+            assign aux_granted[w] = aux_here;
             assign aux_low_here = aux_here && aux_low;
             assign aux_high_here = aux_here && aux_high;
             assign address = lookup_read ? da_set : rs_way_writes[w] ? rs_set : aux_set;
@@ -582,8 +636,7 @@ module witham_node_cache (
         end
     endgenerate
 
-    // Writes share one data bus per half, so an auxiliary write also yields to any RS write.
-    assign aux_grant = aux_request && !aux_blocked[aux_way] && !(aux_write && rs_writes);
+    assign aux_grant = |aux_granted;
 
     always @(posedge clk) begin
         if (aux_grant && !aux_write) begin
@@ -626,27 +679,45 @@ module witham_node_cache (
 
     // State writes land one cycle late, so the walker's request reaches the 256 lines
     // from flops. Every reader adds the waiting write, and a reserve or dirty write in the
-    // request cycle cancels it where the same-cycle write would have lost.
-    wire state_reserved;
-    wire state_dirtied;
-    wire state_touched;
-    wire state_cancel;
-
-    assign state_reserved = reserve_token && lk_value[1:0] == state_way && lk_set == state_set && state_op != OP_TOUCH;
-    assign state_dirtied = rs_writes && rs_way == state_way && rs_set == state_set && state_op == OP_CLEAN;
-    assign state_touched = da_served && da_set == state_set && state_op == OP_TOUCH;
-    assign state_cancel = state_reserved || state_dirtied || state_touched;
+    // request cycle cancels it where the same-cycle write would have lost. The cancelling
+    // writes are compared in the late cycle, away from the walker's logic, so a reserve's set
+    // is then in tg_set and a touch's in se_set.
+    reg         state_late_request;
+    reg         cancel_reserve;
+    reg  [1:0]  cancel_reserve_way;
+    reg         cancel_dirty;
+    reg  [1:0]  cancel_dirty_way;
+    reg  [5:0]  cancel_dirty_set;
+    reg         cancel_touch;
 
     always @(posedge clk) begin
         if (rst) begin
-            state_late_valid <= 1'b0;
+            state_late_request <= 1'b0;
         end else begin
-            state_late_valid <= state_valid && !state_cancel;
+            state_late_request <= state_valid;
         end
         state_late_op <= state_op;
         state_late_way <= state_way;
         state_late_set <= state_set;
+        cancel_reserve <= reserve_token;
+        cancel_reserve_way <= lk_value[1:0];
+        cancel_dirty <= rs_updates;
+        cancel_dirty_way <= rs_way;
+        cancel_dirty_set <= rs_set;
+        cancel_touch <= da_served;
     end
+
+    wire state_reserved;
+    wire state_dirtied;
+    wire state_touched;
+
+    assign state_reserved = cancel_reserve && cancel_reserve_way == state_late_way && tg_set == state_late_set
+                            && state_late_op != OP_TOUCH;
+    assign state_dirtied = cancel_dirty && cancel_dirty_way == state_late_way && cancel_dirty_set == state_late_set
+                           && state_late_op == OP_CLEAN;
+    assign state_touched = cancel_touch && se_set == state_late_set && state_late_op == OP_TOUCH;
+
+    assign state_late_valid = state_late_request && !state_reserved && !state_dirtied && !state_touched;
 
     witham_node_cache_decode u_state_decode (
         .enable   (state_late_valid),
@@ -665,12 +736,20 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_dirty_decode (
-        .enable   (rs_writes),
+        .enable   (rs_updates),
         .way      (rs_way),
         .set      (rs_set),
         .way_hot  (dirty_way_hot),
         .set_hot  (rs_set_hot)
     );
+
+    // Line state and replacement order take the reset one cycle late, so their 1,216 flops
+    // are reset from a register and not from the pin's long net.
+    reg line_reset;
+
+    always @(posedge clk) begin
+        line_reset <= rst;
+    end
 
     generate
         for (l = 0; l < 256; l = l + 1) begin : line_state
@@ -692,7 +771,7 @@ module witham_node_cache (
             // parent_q is set once a child is reserved below the line and cleared only with the
             // line itself, so a line without it has no cached children.
             always @(posedge clk) begin
-                if (rst) begin
+                if (line_reset) begin
                     valid_q <= 1'b0;
                     pending_q <= 1'b0;
                     dirty_q <= 1'b0;
@@ -748,7 +827,7 @@ module witham_node_cache (
 
             // the late touch is older, so the lookup's touch is applied over it
             always @(posedge clk) begin
-                if (rst) begin
+                if (line_reset) begin
                     order_q <= 3'b000;
                 end else begin
                     if (touch_state) begin

@@ -48,11 +48,14 @@ module witham_pad_link (
     reg [4:0] id_read;
     reg [5:0] id_count;
 
-    // Pad buffer
-    wire [139:0] buffer_entries;
-    reg        buffer_write;
-    reg        buffer_read;
-    reg [1:0]  buffer_count;
+    // Pad buffer, a head register and one entry behind it
+    reg        head_valid;
+    reg [5:0]  head_id;
+    reg [63:0] head_data;
+    reg        spare_valid;
+    reg [5:0]  spare_id;
+    reg [63:0] spare_data;
+    wire [1:0] buffer_count;
 
     // No transfer completes at an edge where the core reset is asserted.
     assign aes_req_valid = request_valid & rst_n_async;
@@ -205,51 +208,46 @@ module witham_pad_link (
     end
 
     // Pad buffer
-    generate
-        for (entry = 0; entry < 2; entry = entry + 1) begin : buffer_slot
-            wire       entry_clk;
-            reg [69:0] pad;
+    // The walker sees the head straight from flops, since its pad decisions are long.
+    wire head_load_new;
+    wire head_load_spare;
+    wire spare_load;
 
-            witham_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (pad_match & (buffer_write == entry)),
-                .test_enable (test_enable),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                pad <= {id_head, pad_data};
-            end
-
-            assign buffer_entries[70 * entry +: 70] = pad;
-        end
-    endgenerate
+    assign head_load_new = pad_match & (~head_valid | (response_pop & ~spare_valid));
+    assign head_load_spare = response_pop & spare_valid;
+    assign spare_load = pad_match & head_valid & ~(response_pop & ~spare_valid);
 
     always @(posedge clk) begin
         if (rst) begin
-            buffer_write <= 1'b0;
-            buffer_read <= 1'b0;
-            buffer_count <= 2'd0;
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
-            if (pad_match) begin
-                buffer_write <= ~buffer_write;
-            end
-
-            if (response_pop) begin
-                buffer_read <= ~buffer_read;
-            end
-
-            if (pad_match & ~response_pop) begin
-                buffer_count <= buffer_count + 2'd1;
-            end else if (response_pop & ~pad_match) begin
-                buffer_count <= buffer_count - 2'd1;
-            end
+            head_valid <= head_load_new | head_load_spare | (head_valid & ~response_pop);
+            spare_valid <= spare_load | (spare_valid & ~response_pop);
         end
     end
 
-    assign pad_rsp_valid = buffer_count != 2'd0;
-    assign pad_rsp_id = buffer_read ? buffer_entries[139:134] : buffer_entries[69:64];
-    assign pad_rsp_data = buffer_read ? buffer_entries[133:70] : buffer_entries[63:0];
+    always @(posedge clk) begin
+        if (head_load_spare) begin
+            head_id <= spare_id;
+            head_data <= spare_data;
+        end else if (head_load_new) begin
+            head_id <= id_head;
+            head_data <= pad_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (spare_load) begin
+            spare_id <= id_head;
+            spare_data <= pad_data;
+        end
+    end
+
+    assign buffer_count = {head_valid & spare_valid, head_valid ^ spare_valid};
+    assign pad_rsp_valid = head_valid;
+    assign pad_rsp_id = head_id;
+    assign pad_rsp_data = head_data;
 
     // Ready is a flop, so it allows for the pad that may arrive at this edge unseen.
     wire [2:0] buffer_bound = {1'b0, buffer_count} + {2'd0, pad_match} + {2'd0, pad_ready} - {2'd0, response_pop};

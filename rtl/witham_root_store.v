@@ -131,19 +131,26 @@ module witham_root_store (
     assign read_root = root_word[55:0];
 
     // top root
-    reg [55:0] top_root [0:3];
-    integer t;
+    // Each counter's successor is formed from its own flops, so the late slot and increment
+    // only pick which counter loads.
+    wire [223:0] top_roots;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            for (t = 0; t < 4; t = t + 1) begin
-                top_root[t] <= 56'd0;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : top
+            reg [55:0] root_q;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    root_q <= 56'd0;
+                end else if (top_increment && top_slot == i) begin
+                    root_q <= root_q + 56'd1;
+                end
             end
-        end else if (top_increment) begin
-            top_root[top_slot] <= top_root[top_slot] + 56'd1;
-        end
-    end
 
-    assign top_counter = top_root[top_slot];
+            assign top_roots[56 * i +: 56] = root_q;
+        end
+    endgenerate
+
+    assign top_counter = top_roots[56 * top_slot +: 56];
 
 endmodule

@@ -191,7 +191,7 @@ module witham_walker #(
     localparam OPCODE_KEY      = 3'd4;
 
     genvar g;
-    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16;
+    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16, loop_17, loop_18, loop_19;
 
     // walk table
     reg  [2:0]  walk_state [0:7];
@@ -294,12 +294,16 @@ module witham_walker #(
     wire [9:0]  list_nonempty;
     reg         hold_active;
     reg  [9:0]  hold_domain;
+    reg         push_q_valid;
+    reg  [3:0]  push_q_list;
+    reg  [39:0] push_q_data;
+    wire [5:0]  queue_free_count;
 
     assign walk_match_now = da_walk_match & walk_live;
     assign ahead_match = ahead_valid && ahead_domain == da_domain && ahead_index == da_index;
     assign join_found = ahead_match || |walk_match_now;
     assign da_miss = da_lookup && !da_served;
-    assign nowalk_empty = !list_nonempty[LIST_NOWALK];
+    assign nowalk_empty = !list_nonempty[LIST_NOWALK] && !(push_q_valid && push_q_list == LIST_NOWALK);
     assign held = hold_active && da_domain == hold_domain;
     assign allocate = da_miss && !join_found && !held && (nowalk_empty || da_queued) && |walk_free;
 
@@ -345,6 +349,20 @@ module witham_walker #(
         ahead_index <= da_index;
     end
 
+    // A waiting request enters its list one cycle after DA, so the hit result reaches no list
+    // pointer. Until then the pending push counts wherever the lists are tested.
+    always @(posedge clk) begin
+        if (rst) begin
+            push_q_valid <= 1'b0;
+        end else begin
+            push_q_valid <= push_valid;
+        end
+        push_q_list <= push_list;
+        push_q_data <= push_data;
+    end
+
+    assign queue_free = queue_free_count - {5'd0, push_q_valid};
+
     // request queue
     reg         read_request;
     reg  [3:0]  read_list;
@@ -356,9 +374,9 @@ module witham_walker #(
     witham_walker_queue u_queue (
         .clk            (clk),
         .rst            (rst),
-        .push_valid     (push_valid),
-        .push_list      (push_list),
-        .push_data      (push_data),
+        .push_valid     (push_q_valid),
+        .push_list      (push_q_list),
+        .push_data      (push_q_data),
         .read_request   (read_request),
         .read_list      (read_list),
         .read_data      (read_data),
@@ -366,7 +384,7 @@ module witham_walker #(
         .concat_request (concat_request),
         .concat_done    (concat_done),
         .list_nonempty  (list_nonempty),
-        .free_count     (queue_free)
+        .free_count     (queue_free_count)
     );
 
     // key ID and generation of each walk, for its pads
@@ -386,30 +404,46 @@ module witham_walker #(
         .write_data    ({24'd0, walk_info_data})
     );
 
-    // Read beats, registered, then written straight into the reserved way. A spare entry
-    // behind the beat register lets rdd_ready come from a flop.
-    reg         beat_valid;
-    reg  [5:0]  beat_id;
-    reg         beat_second;
-    reg  [255:0] beat_data;
-    reg         beat_error;
+    // Read beats, registered in a two-entry buffer, then written straight into the reserved
+    // way. Entries are written by arrival alone and read through a pointer, so taking a beat
+    // moves only the pointers and rdd_ready comes from a flop.
+    reg  [1:0]  beat_count;
+    reg         beat_slot;
+    reg         fill_slot;
+    reg  [5:0]  slot_id [0:1];
+    reg         slot_second [0:1];
+    reg  [255:0] slot_data [0:1];
+    reg         slot_error [0:1];
+    reg  [5:0]  slot_set [0:1];
+    reg  [2:0]  slot_child_slot [0:1];
+    reg  [1:0]  slot_way [0:1];
+    reg  [21:0] slot_info [0:1];
+    reg  [33:0] slot_child_key [0:1];
     reg  [55:0] beat_counter;
-    reg  [5:0]  beat_set;
-    reg  [2:0]  beat_child_slot;
-    reg  [1:0]  beat_way;
-    reg  [21:0] beat_info;
+    reg         rdd_ready_q;
+
+    wire        beat_valid;
+    wire [5:0]  beat_id;
+    wire        beat_second;
+    wire [255:0] beat_data;
+    wire        beat_error;
+    wire [5:0]  beat_set;
+    wire [2:0]  beat_child_slot;
+    wire [1:0]  beat_way;
+    wire [21:0] beat_info;
+    wire [33:0] beat_child_key;
     wire        beat_consume;
 
-    reg         spare_valid;
-    reg  [5:0]  spare_id;
-    reg         spare_second;
-    reg  [255:0] spare_data;
-    reg         spare_error;
-    reg  [5:0]  spare_set;
-    reg  [2:0]  spare_child_slot;
-    reg  [1:0]  spare_way;
-    reg  [21:0] spare_info;
-    reg         rdd_ready_q;
+    assign beat_valid = beat_count != 2'd0;
+    assign beat_id = slot_id[beat_slot];
+    assign beat_second = slot_second[beat_slot];
+    assign beat_data = slot_data[beat_slot];
+    assign beat_error = slot_error[beat_slot];
+    assign beat_set = slot_set[beat_slot];
+    assign beat_child_slot = slot_child_slot[beat_slot];
+    assign beat_way = slot_way[beat_slot];
+    assign beat_info = slot_info[beat_slot];
+    assign beat_child_key = slot_child_key[beat_slot];
 
     // set, way and child slot of the arriving node, looked up ahead of the beat register
     wire [5:0]  arrival_set;
@@ -427,11 +461,11 @@ module witham_walker #(
     );
 
     wire arrival_take;
-    wire beat_free;
+    wire [1:0] beat_count_next;
 
     assign rdd_ready = rdd_ready_q;
     assign arrival_take = rdd_valid && rdd_ready_q;
-    assign beat_free = !beat_valid || beat_consume;
+    assign beat_count_next = beat_count + {1'b0, arrival_take} - {1'b0, beat_consume};
 
     // The info read with beat 0 is still at the macro output when beat 1 arrives, since the
     // two beats of a node come back to back; it travels with beat 1 from there.
@@ -439,48 +473,32 @@ module witham_walker #(
 
     always @(posedge clk) begin
         if (rst) begin
-            beat_valid <= 1'b0;
-            spare_valid <= 1'b0;
+            beat_count <= 2'd0;
+            beat_slot <= 1'b0;
+            fill_slot <= 1'b0;
             rdd_ready_q <= 1'b1;
         end else begin
-            if (beat_free) begin
-                beat_valid <= spare_valid || arrival_take;
+            beat_count <= beat_count_next;
+            if (beat_consume) begin
+                beat_slot <= !beat_slot;
             end
-            spare_valid <= !beat_free && (spare_valid || arrival_take);
-            rdd_ready_q <= beat_free || (!spare_valid && !arrival_take);
+            if (arrival_take) begin
+                fill_slot <= !fill_slot;
+            end
+            rdd_ready_q <= beat_count_next != 2'd2;
         end
 
-        // spare entry, filled only while the beat register is held
-        if (arrival_take && !beat_free) begin
-            spare_id <= rdd_id;
-            spare_second <= rdd_beat;
-            spare_data <= rdd_data;
-            spare_error <= rdd_err;
-            spare_set <= arrival_set;
-            spare_child_slot <= arrival_child_slot;
-            spare_way <= node_way[rdd_id];
-            spare_info <= walk_info[21:0];
-        end
-
-        // beat register, from the spare entry first
-        if (beat_free && spare_valid) begin
-            beat_id <= spare_id;
-            beat_second <= spare_second;
-            beat_data <= spare_data;
-            beat_error <= spare_error;
-            beat_set <= spare_set;
-            beat_child_slot <= spare_child_slot;
-            beat_way <= spare_way;
-            beat_info <= spare_info;
-        end else if (beat_free && arrival_take) begin
-            beat_id <= rdd_id;
-            beat_second <= rdd_beat;
-            beat_data <= rdd_data;
-            beat_error <= rdd_err;
-            beat_set <= arrival_set;
-            beat_child_slot <= arrival_child_slot;
-            beat_way <= node_way[rdd_id];
-            beat_info <= walk_info[21:0];
+        if (arrival_take) begin
+            slot_id[fill_slot] <= rdd_id;
+            slot_second[fill_slot] <= rdd_beat;
+            slot_data[fill_slot] <= rdd_data;
+            slot_error[fill_slot] <= rdd_err;
+            slot_set[fill_slot] <= arrival_set;
+            slot_child_slot[fill_slot] <= arrival_child_slot;
+            slot_way[fill_slot] <= node_way[rdd_id];
+            slot_info[fill_slot] <= walk_info[21:0];
+            slot_child_key[fill_slot] <= {node_top[rdd_id[5:3]], node_domain[rdd_id[5:3]], rdd_id[2:0] - 3'd1,
+                                          node_index[rdd_id[5:3]] >> (3 * rdd_id[2:0] - 3)};
         end
     end
 
@@ -495,6 +513,7 @@ module witham_walker #(
     wire        beat_needs_pad;
     wire        beat_aux_request;
     wire        beat_pad_request;
+    wire        pad_slot;
 
     assign beat_walk = beat_id[5:3];
     assign beat_height = beat_id[2:0];
@@ -518,9 +537,22 @@ module witham_walker #(
     assign beat_has_child = beat_second && beat_height != 3'd0 && !beat_walk_failed;
     assign beat_child_zero = beat_has_child && (beat_zero || beat_child_counter == 56'd0);
     assign beat_needs_pad = beat_has_child && !beat_child_zero;
-    assign beat_aux_request = beat_valid && beat_writes;
-    assign beat_pad_request = beat_valid && beat_needs_pad && (!beat_writes || aux_grant);
-    assign beat_consume = beat_valid && (!beat_writes || aux_grant) && (!beat_needs_pad || pad_req_ready);
+    // A beat is taken in the cycle after its write is granted, so the grant reaches only one flop.
+    reg beat_written;
+
+    assign beat_aux_request = beat_valid && beat_writes && !beat_written;
+    assign beat_pad_request = beat_valid && beat_needs_pad && (!beat_writes || beat_written);
+    assign beat_consume = beat_valid && (!beat_writes || beat_written) && (!beat_needs_pad || pad_slot);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            beat_written <= 1'b0;
+        end else if (beat_consume) begin
+            beat_written <= 1'b0;
+        end else if (beat_aux_request && aux_grant) begin
+            beat_written <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (beat_valid && !beat_second) begin
@@ -529,23 +561,48 @@ module witham_walker #(
     end
 
     // pads and lane starts
-    wire [2:0]  pad_walk;
-    wire [2:0]  pad_height;
-    wire [5:0]  pad_set;
-
-    assign pad_walk = pad_rsp_id[5:3];
-    assign pad_height = pad_rsp_id[2:0];
+    // held pad
+    reg         pad_valid;
+    reg  [5:0]  pad_id;
+    reg  [63:0] pad_data;
+    reg  [1:0]  pad_way;
+    reg  [5:0]  pad_set;
+    reg         start_pending;
+    wire        pad_drop;
+    wire [5:0]  arriving_pad_set;
 
     witham_walker_node u_pad_node (
-        .top        (node_top[pad_walk]),
-        .domain     (node_domain[pad_walk]),
-        .leaf_index (node_index[pad_walk]),
-        .height     (pad_height),
+        .top        (node_top[pad_rsp_id[5:3]]),
+        .domain     (node_domain[pad_rsp_id[5:3]]),
+        .leaf_index (node_index[pad_rsp_id[5:3]]),
+        .height     (pad_rsp_id[2:0]),
         .index      (),
-        .set        (pad_set),
+        .set        (arriving_pad_set),
         .child_slot (),
         .key        ()
     );
+
+    assign pad_rsp_ready = !pad_valid || start_pending;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pad_valid <= 1'b0;
+        end else if (pad_rsp_ready) begin
+            pad_valid <= pad_rsp_valid;
+        end else if (pad_drop) begin
+            pad_valid <= 1'b0;
+        end
+        if (pad_rsp_ready && pad_rsp_valid) begin
+            pad_id <= pad_rsp_id;
+            pad_data <= pad_rsp_data;
+            pad_way <= node_way[pad_rsp_id];
+            pad_set <= arriving_pad_set;
+        end
+    end
+
+    wire [2:0]  pad_walk;
+
+    assign pad_walk = pad_id[5:3];
 
     reg         writeback_pad_wait;
     reg         writeback_mac_wait;
@@ -553,12 +610,10 @@ module witham_walker #(
     reg  [1:0]  writeback_way;
     reg  [5:0]  writeback_set;
 
-    reg         start_pending;
     reg  [1:0]  start_lane;
     reg         start_sign;
 
     wire        pad_for_writeback;
-    wire        pad_drop;
     wire        pad_startable;
     wire        lane_free;
     reg  [1:0]  lane_pick;
@@ -566,11 +621,24 @@ module witham_walker #(
     wire [1:0]  start_way;
     wire [5:0]  start_set;
 
-    assign pad_for_writeback = writeback_pad_wait && pad_rsp_id == writeback_id;
+    assign pad_for_writeback = writeback_pad_wait && pad_id == writeback_id;
     // A pad or a read beat can come back while its walk is still issuing reads in setup.
-    assign pad_drop = pad_rsp_valid && !pad_for_writeback && walk_state[pad_walk] == WALK_FAILED && !start_pending;
-    assign pad_startable = pad_rsp_valid && !start_pending
-                           && (pad_for_writeback || (walk_state[pad_walk] == WALK_ACTIVE && node_data[pad_rsp_id]));
+    // The held pad is checked against its node one cycle before it asks for the port. A walk
+    // that fails in that cycle still hashes the node, and its finish waits for the lane.
+    reg         pad_check;
+    wire        start_granted;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pad_check <= 1'b0;
+        end else begin
+            pad_check <= pad_valid && !pad_rsp_ready && !start_granted
+                         && (pad_for_writeback || (walk_state[pad_walk] == WALK_ACTIVE && node_data[pad_id]));
+        end
+    end
+
+    assign pad_drop = pad_valid && !pad_check && !pad_for_writeback && walk_state[pad_walk] == WALK_FAILED && !start_pending;
+    assign pad_startable = pad_valid && pad_check && !start_pending;
     assign lane_free = |lane_start_ready;
 
     always @(*) begin
@@ -583,7 +651,7 @@ module witham_walker #(
     end
 
     assign start_aux_request = pad_startable && lane_free;
-    assign start_way = pad_for_writeback ? writeback_way : node_way[pad_rsp_id];
+    assign start_way = pad_for_writeback ? writeback_way : pad_way;
     assign start_set = pad_for_writeback ? writeback_set : pad_set;
 
     generate
@@ -593,10 +661,9 @@ module witham_walker #(
     endgenerate
 
     assign lane_start_line = aux_read_line;
-    assign lane_start_pad = pad_rsp_data;
-    assign lane_start_id = pad_rsp_id;
+    assign lane_start_pad = pad_data;
+    assign lane_start_id = pad_id;
     assign lane_start_sign = start_sign;
-    assign pad_rsp_ready = start_pending || pad_drop;
 
     // install top down, each walk pointing at its next node
     reg  [2:0]  walk_next [0:7];
@@ -620,15 +687,20 @@ module witham_walker #(
 
     reg  [2:0] service_walk;
     reg        install_found;
-    reg        zero_found;
+    reg  [2:0] zero_walk;
+    reg        zero_pick;
 
     always @(*) begin
         service_walk = 3'd0;
         install_found = |walk_installing;
-        zero_found = !install_found && |walk_zeroing;
+        zero_walk = 3'd0;
+        zero_pick = |walk_zeroing;
         for (loop_5 = 7; loop_5 >= 0; loop_5 = loop_5 - 1) begin
-            if (install_found ? walk_installing[loop_5] : walk_zeroing[loop_5]) begin
+            if (walk_installing[loop_5]) begin
                 service_walk = loop_5[2:0];
+            end
+            if (walk_zeroing[loop_5]) begin
+                zero_walk = loop_5[2:0];
             end
         end
     end
@@ -649,11 +721,59 @@ module witham_walker #(
         .key        ()
     );
 
-    assign install_valid = install_found;
-    assign install_way = node_way[service_node];
-    assign install_set = service_set;
-    assign install_keep_pending = walk_next[service_walk] == 3'd0 && walk_owns_leaf[service_walk]
+    // install, registered
+    reg         install_valid_q;
+    reg  [1:0]  install_way_q;
+    reg  [5:0]  install_set_q;
+    reg         install_keep_pending_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            install_valid_q <= 1'b0;
+        end else begin
+            install_valid_q <= install_found;
+        end
+        install_way_q <= node_way[service_node];
+        install_set_q <= service_set;
+        install_keep_pending_q <= walk_next[service_walk] == 3'd0 && walk_owns_leaf[service_walk]
                                   && !walk_internal[service_walk] && !walk_phase_top[service_walk];
+    end
+
+    // zero line writes, registered
+    // A pick made while the previous one is granted is dropped, so no node is zeroed twice.
+    wire [5:0]  zero_pick_set;
+    reg         zero_found;
+    reg  [5:0]  zero_node;
+    reg  [1:0]  zero_way;
+    reg  [5:0]  zero_set;
+    wire        zero_granted;
+
+    witham_walker_node u_zero_node (
+        .top        (node_top[zero_walk]),
+        .domain     (node_domain[zero_walk]),
+        .leaf_index (node_index[zero_walk]),
+        .height     (walk_next[zero_walk]),
+        .index      (),
+        .set        (zero_pick_set),
+        .child_slot (),
+        .key        ()
+    );
+
+    always @(posedge clk) begin
+        if (rst) begin
+            zero_found <= 1'b0;
+        end else begin
+            zero_found <= zero_pick && !zero_granted;
+        end
+        zero_node <= {zero_walk, walk_next[zero_walk]};
+        zero_way <= node_way[{zero_walk, walk_next[zero_walk]}];
+        zero_set <= zero_pick_set;
+    end
+
+    assign install_valid = install_valid_q;
+    assign install_way = install_way_q;
+    assign install_set = install_set_q;
+    assign install_keep_pending = install_keep_pending_q;
 
     // auxiliary port, beats first, then lane reads, zero writes and the sequencer
     reg          step_aux_request;
@@ -677,18 +797,16 @@ module witham_walker #(
     assign aux_write = beat_aux_selected || zero_aux_selected;
     assign aux_way = beat_aux_selected ? beat_way
                    : start_aux_selected ? start_way
-                   : zero_aux_selected ? node_way[service_node]
+                   : zero_aux_selected ? zero_way
                    : step_aux_way;
     assign aux_set = beat_aux_selected ? beat_set
                    : start_aux_selected ? start_set
-                   : zero_aux_selected ? service_set
+                   : zero_aux_selected ? zero_set
                    : step_aux_set;
     assign aux_low = beat_aux_selected ? !beat_second : step_aux_selected ? !step_aux_high : 1'b1;
     assign aux_high = beat_aux_selected ? beat_second : step_aux_selected ? step_aux_high : 1'b1;
     assign aux_write_data = beat_valid ? beat_data : 256'd0;
 
-    wire start_granted;
-    wire zero_granted;
     wire step_aux_granted;
 
     assign start_granted = start_aux_selected && aux_grant;
@@ -834,9 +952,22 @@ module witham_walker #(
     localparam STEP_RP_ROOT_NODE  = 7'd69;
     localparam STEP_RP_COMMIT     = 7'd70;
     localparam STEP_CFG_SETTLE    = 7'd71;
+    localparam STEP_SCAN_GATHER   = 7'd62;
+    localparam STEP_TAKE_WAY      = 7'd72;
+    localparam STEP_DFS_CHILD_TAKE = 7'd73;
+    localparam STEP_SETUP_LOAD    = 7'd74;
+    localparam STEPS              = 75;
 
-    reg  [6:0]   step;
-    reg  [6:0]   step_return;
+    // one-hot sequencer state
+    function [STEPS-1:0] state_hot;
+        input [6:0] state;
+        begin
+            state_hot = {{(STEPS - 1){1'b0}}, 1'b1} << state;
+        end
+    endfunction
+
+    reg  [STEPS-1:0] step;
+    reg  [STEPS-1:0] step_return;
     reg  [2:0]   step_walk;
     reg          step_top;
     reg  [9:0]   step_domain;
@@ -856,9 +987,9 @@ module witham_walker #(
     reg  [2:0]   step_last;
     reg  [2:0]   drain_count;
     reg  [1:0]   step_way;
-    reg  [6:0]   evict_next;
-    reg  [6:0]   search_done_next;
-    reg  [6:0]   search_abort_next;
+    reg  [STEPS-1:0] evict_next;
+    reg  [STEPS-1:0] search_done_next;
+    reg  [STEPS-1:0] search_abort_next;
     reg          search_clean;
     reg          writeback_given;
 
@@ -891,6 +1022,8 @@ module witham_walker #(
     reg  [1:0]   search_root_way;
     reg  [5:0]   search_root_set;
     reg  [1:0]   search_hit_way;
+    reg          child_childless;
+    reg          child_dirty;
     reg          search_gathered;
     reg          search_check;
     reg          search_checked;
@@ -948,7 +1081,7 @@ module witham_walker #(
     assign token_request = token_owner ? finish_token_want : step_token_want;
 
     // Probes stream: in a grant cycle the request already stands for the next probe.
-    assign token_stream = !token_owner && (step == STEP_PROBE || (step == STEP_DFS_CHILD && !search_gathered));
+    assign token_stream = !token_owner && (step[STEP_PROBE] || (step[STEP_DFS_CHILD] && !search_gathered));
     assign step_token_granted = token_grant && !token_owner;
     assign finish_token_granted = token_grant && token_owner;
 
@@ -983,18 +1116,37 @@ module witham_walker #(
     assign state_set = step_state_want ? step_state_set : finish_state_set;
     assign finish_state_granted = finish_state_want && !step_state_want;
 
-    // pad requests, beats first
+    // pad requests, beats first, through one output register
     wire step_pad_granted;
+    wire pad_load;
+    reg  pad_out_valid;
+    reg  [5:0]   pad_out_key;
+    reg  [127:0] pad_out_nonce;
+    reg  [5:0]   pad_out_id;
 
-    assign pad_req_valid = beat_pad_request || step_pad_want;
-    assign pad_req_key = beat_pad_request ? beat_info[21:16] : step_pad_key;
-    assign pad_req_nonce = beat_pad_request
-                           ? {node_top[beat_walk], node_domain[beat_walk], beat_height - 3'd1,
-                              node_index[beat_walk] >> (3 * beat_height - 3), beat_child_counter,
-                              beat_info[15:0], 22'd0}
-                           : step_pad_nonce;
-    assign pad_req_id = beat_pad_request ? beat_id - 6'd1 : step_pad_id;
-    assign step_pad_granted = step_pad_want && !beat_pad_request && pad_req_ready;
+    assign pad_slot = !pad_out_valid || pad_req_ready;
+    assign pad_load = pad_slot && (beat_pad_request || step_pad_want);
+    assign step_pad_granted = step_pad_want && !beat_pad_request && pad_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pad_out_valid <= 1'b0;
+        end else if (pad_slot) begin
+            pad_out_valid <= beat_pad_request || step_pad_want;
+        end
+        if (pad_load) begin
+            pad_out_key <= beat_pad_request ? beat_info[21:16] : step_pad_key;
+            pad_out_nonce <= beat_pad_request
+                             ? {beat_child_key, beat_child_counter, beat_info[15:0], 22'd0}
+                             : step_pad_nonce;
+            pad_out_id <= beat_pad_request ? beat_id - 6'd1 : step_pad_id;
+        end
+    end
+
+    assign pad_req_valid = pad_out_valid;
+    assign pad_req_key = pad_out_key;
+    assign pad_req_nonce = pad_out_nonce;
+    assign pad_req_id = pad_out_id;
 
     // A read of a key waits for the B response of its write, so read data returns in order.
     reg  [33:0] guard_key [0:3];
@@ -1076,6 +1228,8 @@ module witham_walker #(
 
     // the node above the current height, parent of a reservation
     reg  [5:0]   step_parent_set;
+    reg  [1:0]   step_node_way;
+    reg  [1:0]   step_parent_way;
 
     assign step_node_key = {step_top, step_domain, step_height, step_node_index};
 
@@ -1154,39 +1308,105 @@ module witham_walker #(
     );
 
     // way choice in the set being reserved
+    // The set's line state is registered one cycle before the choice, and the chosen way's
+    // tag is loaded one cycle after it.
+    reg  [3:0] scan_valid;
+    reg  [3:0] scan_pending;
+    reg  [3:0] scan_childless;
+    reg  [2:0] scan_order;
+    reg  [3:0] scan_excluded;
+    reg  [3:0] scan_on_path;
+    reg  [3:0] scan_inner;
+    reg  [15:0] scan_lower;
+    reg  [1:0] choose_way;
+    reg        choose_check;
+    reg        choose_evict;
+
+    wire [3:0] way_excluded;
+
+    // The queried set is a flop, loaded in the state before each state that reads line state.
+    reg  [5:0] query_set_q;
+    wire [5:0] next_child_set;
+
+    witham_node_cache_set u_dfs_next_set (
+        .top       (search_top),
+        .domain    (search_domain),
+        .height    (search_height - 3'd1),
+        .index_low ({search_index[2:0], search_next}),
+        .set       (next_child_set)
+    );
+
+    always @(posedge clk) begin
+        if (step[STEP_EVICT] || step[STEP_DRAIN]) begin
+            query_set_q <= writeback_set;
+        end else if (step[STEP_DFS_SELF]) begin
+            query_set_q <= search_set;
+        end else if (step[STEP_DFS_CHILD] && search_gathered && !(search_check && |search_hits) && !(|search_pendings)) begin
+            query_set_q <= next_child_set;
+        end else begin
+            query_set_q <= step_node_set;
+        end
+    end
+
+    assign query_set = query_set_q;
+    assign way_excluded = (step_height == step_last && probe_found && step_parent_set == step_node_set)
+                          ? (4'b0001 << probe_way) : 4'b0000;
+
+    always @(posedge clk) begin
+        if (step[STEP_SCAN_GATHER]) begin
+            scan_valid <= query_valid;
+            scan_pending <= query_pending;
+            scan_childless <= query_childless;
+            scan_order <= query_order;
+            scan_excluded <= way_excluded;
+            scan_on_path <= way_on_path;
+            scan_inner <= way_inner;
+            for (loop_17 = 0; loop_17 < 4; loop_17 = loop_17 + 1) begin
+                for (loop_18 = 0; loop_18 < 4; loop_18 = loop_18 + 1) begin
+                    scan_lower[4 * loop_17 + loop_18] <= da_scan_tags[28 * loop_17 + 14 +: 3] < da_scan_tags[28 * loop_18 + 14 +: 3];
+                end
+            end
+        end
+    end
+
     wire [3:0] way_free;
     wire [3:0] way_evictable;
-    wire [3:0] way_excluded;
     wire [1:0] order_way;
     reg  [1:0] free_way;
     reg  [1:0] evict_way;
 
-    assign query_set = (step == STEP_DRAIN || step == STEP_DFS_SELF_CHECK) ? writeback_set : step == STEP_DFS_CHILD_HIT ? search_child_set : step_node_set;
-    assign way_free = ~query_valid & ~query_pending;
-    assign way_excluded = (step_height == step_last && probe_found && step_parent_set == step_node_set)
-                          ? (4'b0001 << probe_way) : 4'b0000;
-    assign way_evictable = query_valid & ~query_pending & query_childless & ~way_excluded;
-    assign order_way = query_order[0] ? {1'b1, query_order[2]} : {1'b0, query_order[1]};
+    assign way_free = ~scan_valid & ~scan_pending;
+    assign way_evictable = scan_valid & ~scan_pending & scan_childless & ~scan_excluded;
+    assign order_way = scan_order[0] ? {1'b1, scan_order[2]} : {1'b0, scan_order[1]};
 
     wire [3:0] way_subtree;
-    reg  [1:0] subtree_way;
+    reg  [3:0] subtree_hot;
+    wire [1:0] subtree_way;
     wire       order_flagged;
 
     // A line that once had a child stays flagged; when the replacement order points at it,
     // its children are probed, and it goes if none is cached.
-    assign order_flagged = query_valid[order_way] && !query_pending[order_way] && !query_childless[order_way]
-                           && !way_excluded[order_way] && !way_on_path[order_way];
+    assign order_flagged = scan_valid[order_way] && !scan_pending[order_way] && !scan_childless[order_way]
+                           && !scan_excluded[order_way] && !scan_on_path[order_way];
 
-    assign way_subtree = query_valid & ~query_pending & ~way_on_path & way_inner;
+    assign way_subtree = scan_valid & ~scan_pending & ~scan_on_path & scan_inner;
 
+    // lowest subtree line, the lowest way among equals
     always @(*) begin
-        subtree_way = 2'd0;
-        for (loop_9 = 3; loop_9 >= 0; loop_9 = loop_9 - 1) begin
-            if (way_subtree[loop_9] && (!way_subtree[subtree_way] || da_scan_tags[28 * loop_9 + 14 +: 3] <= da_scan_tags[28 * subtree_way + 14 +: 3])) begin
-                subtree_way = loop_9;
+        for (loop_9 = 0; loop_9 < 4; loop_9 = loop_9 + 1) begin
+            subtree_hot[loop_9] = way_subtree[loop_9];
+            for (loop_19 = 0; loop_19 < 4; loop_19 = loop_19 + 1) begin
+                if (loop_19 < loop_9 && way_subtree[loop_19] && !scan_lower[4 * loop_9 + loop_19]) begin
+                    subtree_hot[loop_9] = 1'b0;
+                end
+                if (loop_19 > loop_9 && way_subtree[loop_19] && scan_lower[4 * loop_19 + loop_9]) begin
+                    subtree_hot[loop_9] = 1'b0;
+                end
             end
         end
     end
+
+    assign subtree_way = {subtree_hot[3] | subtree_hot[2], subtree_hot[3] | subtree_hot[1]};
 
     always @(*) begin
         free_way = 2'd0;
@@ -1203,6 +1423,11 @@ module witham_walker #(
             evict_way = order_way;
         end
     end
+
+    // tag fields of the chosen way
+    wire [27:0] choose_tag;
+
+    assign choose_tag = da_scan_tags[28 * choose_way +: 28];
 
     // walk whose IDs a write-back may use
     reg [2:0] writeback_walk;
@@ -1240,10 +1465,10 @@ module witham_walker #(
     wire idle_config;
     wire idle_walk;
 
-    assign idle_latch = step == STEP_IDLE && config_valid && !packet_active && !concat_request;
-    assign idle_config = step == STEP_IDLE && !idle_latch && packet_active && hold_drained
+    assign idle_latch = step[STEP_IDLE] && config_valid && !packet_active && !concat_request;
+    assign idle_config = step[STEP_IDLE] && !idle_latch && packet_active && hold_drained
                          && (config_turn || !(|walk_queued_setup));
-    assign idle_walk = step == STEP_IDLE && !idle_latch && !idle_config && |walk_queued_setup;
+    assign idle_walk = step[STEP_IDLE] && !idle_latch && !idle_config && |walk_queued_setup;
 
     // one top walk per top leaf
     wire [7:0] top_walk_match;
@@ -1259,12 +1484,12 @@ module witham_walker #(
 
     assign top_walk_exists = |top_walk_match;
     assign top_need_fail = top_fail_valid && top_fail_index == top_need_index;
-    assign step_allocate = step == STEP_TOP_NEED && fill_config && !top_need_fail && !top_walk_exists && |walk_free && !allocate;
+    assign step_allocate = step[STEP_TOP_NEED] && fill_config && !top_need_fail && !top_walk_exists && |walk_free && !allocate;
 
     // a re-parent whose subtree root is not cached fetches it with a walk of leaf 0
     wire step_allocate_root;
 
-    assign step_allocate_root = step == STEP_RP_FETCH && |walk_free && !allocate;
+    assign step_allocate_root = step[STEP_RP_FETCH] && |walk_free && !allocate;
 
     // spill candidate, a resident domain with no walk in flight
     // The root store keeps each entry's domain in bits 63:54 of the entry word.
@@ -1360,9 +1585,9 @@ module witham_walker #(
     assign root_write_entry = step_write_entry_value;
     assign root_claim_valid = step_claim;
     assign root_claim_index = step_write_index;
-    assign root_claim_domain = step == STEP_FILL_CLAIM ? fill_domain : packet_domain;
+    assign root_claim_domain = step[STEP_FILL_CLAIM] ? fill_domain : packet_domain;
     assign top_increment = step_top_increment;
-    assign top_slot = step == STEP_WB_PARENT ? writeback_index[1:0] : step_index[7:6];
+    assign top_slot = step[STEP_WB_PARENT] ? writeback_index[1:0] : step_index[7:6];
 
     assign rd_valid = step_read_want && !guard_hit;
     assign rd_key = step_node_key;
@@ -1378,13 +1603,13 @@ module witham_walker #(
         guard_probe = step_node_key;
     end
 
-    assign config_take = step == STEP_CFG_RELEASE;
+    assign config_take = step[STEP_CFG_RELEASE];
 
     // values that stay put while their token runs down the pipeline
     assign response_value = packet_opcode == OPCODE_CREATE ? {40'd0, packet_entry[27:12]}
                           : packet_opcode == OPCODE_KEY ? {50'd0, packet_payload[5:0]} : packet_payload;
     assign set_value = spill_entry_done ? {28'd0, spill_entry[27:0]} : spill_root;
-    assign port_hold = list_nonempty[LIST_NOWALK] || concat_request;
+    assign port_hold = list_nonempty[LIST_NOWALK] || (push_q_valid && push_q_list == LIST_NOWALK) || concat_request;
 
     // combinational requests of each sequencer state
     always @(*) begin
@@ -1423,20 +1648,21 @@ module witham_walker #(
         step_claim = 1'b0;
         step_top_increment = 1'b0;
         step_read_want = 1'b0;
-        case (step)
-            STEP_ROOT_LOOKUP: begin
+        (* parallel_case *)
+        case (1'b1)
+            step[STEP_ROOT_LOOKUP]: begin
                 step_root_lookup = !step_top;
             end
-            STEP_FILL_ROOT, STEP_FILL_ENTRY: begin
+            step[STEP_FILL_ROOT], step[STEP_FILL_ENTRY]: begin
                 step_token_want = probe_issued == 4'd0;
                 step_token_kind = KIND_PROBE;
                 step_token_top = 1'b1;
                 step_token_domain = 10'd0;
                 step_token_height = 3'd0;
                 step_token_index = {12'd0, fill_domain[9:2]};
-                step_token_slot = {fill_domain[1:0], step == STEP_FILL_ENTRY};
+                step_token_slot = {fill_domain[1:0], step[STEP_FILL_ENTRY]};
             end
-            STEP_FILL_CLAIM: begin
+            step[STEP_FILL_CLAIM]: begin
                 step_write_root = 1'b1;
                 step_write_entry = 1'b1;
                 step_write_index = fill_index;
@@ -1444,15 +1670,15 @@ module witham_walker #(
                 step_write_entry_value = {fill_domain, fill_entry[53:0]};
                 step_claim = 1'b1;
             end
-            STEP_SPILL_PICK: begin
+            step[STEP_SPILL_PICK]: begin
                 step_root_read = 1'b1;
                 step_root_read_index = spill_pointer;
             end
-            STEP_SPILL_REREAD: begin
+            step[STEP_SPILL_REREAD]: begin
                 step_root_read = 1'b1;
                 step_root_read_index = spill_index;
             end
-            STEP_SPILL_ROOT: begin
+            step[STEP_SPILL_ROOT]: begin
                 step_token_want = probe_issued == 4'd0;
                 step_token_kind = KIND_PROBE;
                 step_token_top = 1'b0;
@@ -1461,10 +1687,10 @@ module witham_walker #(
                 step_token_index = 20'd0;
                 step_token_slot = 3'd0;
             end
-            STEP_SPILL_TOP, STEP_SPILL_SET: begin
+            step[STEP_SPILL_TOP], step[STEP_SPILL_SET]: begin
                 step_token_want = probe_issued == 4'd0;
-                step_token_kind = step == STEP_SPILL_SET ? KIND_INCREMENT : KIND_PROBE;
-                step_token_increment = step == STEP_SPILL_SET;
+                step_token_kind = step[STEP_SPILL_SET] ? KIND_INCREMENT : KIND_PROBE;
+                step_token_increment = step[STEP_SPILL_SET];
                 step_token_top = 1'b1;
                 step_token_domain = 10'd0;
                 step_token_height = 3'd0;
@@ -1472,26 +1698,26 @@ module witham_walker #(
                 step_token_slot = {spill_domain[1:0], spill_entry_done};
                 step_token_value = 56'd0;
             end
-            STEP_ROOT_WAIT: begin
+            step[STEP_ROOT_WAIT]: begin
                 step_root_read = root_lookup_done && root_lookup_hit;
             end
-            STEP_PROBE: begin
+            step[STEP_PROBE]: begin
                 step_token_want = probe_issued + {3'd0, step_token_granted} < step_depth;
                 step_token_kind = KIND_PROBE;
             end
-            STEP_SCAN: begin
+            step[STEP_SCAN]: begin
                 step_token_want = 1'b1;
                 step_token_kind = KIND_SCAN;
             end
-            STEP_EVICT: begin
+            step[STEP_EVICT]: begin
                 step_state_want = 1'b1;
                 step_state_op = OP_INVALIDATE;
             end
-            STEP_CLEAN: begin
+            step[STEP_CLEAN]: begin
                 step_state_want = 1'b1;
                 step_state_op = OP_CLEAN;
             end
-            STEP_RP_PROBE: begin
+            step[STEP_RP_PROBE]: begin
                 step_token_want = probe_issued == 4'd0;
                 step_token_kind = KIND_PROBE;
                 step_token_top = 1'b0;
@@ -1500,14 +1726,14 @@ module witham_walker #(
                 step_token_index = 20'd0;
                 step_token_slot = 3'd0;
             end
-            STEP_RP_COMMIT: begin
+            step[STEP_RP_COMMIT]: begin
                 step_write_root = 1'b1;
                 step_write_entry = 1'b1;
                 step_write_index = packet_index;
                 step_write_root_value = packet_payload;
                 step_write_entry_value = packet_entry | 64'd2;
             end
-            STEP_DFS_CHILD: begin
+            step[STEP_DFS_CHILD]: begin
                 step_token_want = !search_gathered && probe_issued + {3'd0, step_token_granted} < 4'd8;
                 step_token_kind = KIND_PROBE;
                 step_token_top = search_top;
@@ -1516,7 +1742,7 @@ module witham_walker #(
                 step_token_index = {search_index[16:0], probe_issued[2:0]};
                 step_token_slot = 3'd0;
             end
-            STEP_DFS_SELF: begin
+            step[STEP_DFS_SELF]: begin
                 step_token_want = probe_issued == 4'd0;
                 step_token_kind = KIND_PROBE;
                 step_token_top = search_top;
@@ -1525,43 +1751,43 @@ module witham_walker #(
                 step_token_index = search_index;
                 step_token_slot = 3'd0;
             end
-            STEP_RESERVE: begin
+            step[STEP_RESERVE]: begin
                 step_token_want = 1'b1;
                 step_token_kind = KIND_RESERVE;
                 step_token_value = {54'd0, step_way};
             end
-            STEP_RESERVE_UP: begin
+            step[STEP_RESERVE_UP]: begin
                 step_state_want = step_height != step_last || probe_found;
                 step_state_op = OP_PARENT;
-                step_state_way = step_height == step_last ? probe_way : node_way[{step_walk, step_height + 3'd1}];
+                step_state_way = step_height == step_last ? probe_way : step_parent_way;
                 step_state_set = step_parent_set;
             end
-            STEP_RESERVE_TOUCH: begin
+            step[STEP_RESERVE_TOUCH]: begin
                 step_state_want = 1'b1;
                 step_state_op = OP_TOUCH;
                 step_state_way = step_way;
                 step_state_set = step_node_set;
             end
-            STEP_GIVE_BACK: begin
+            step[STEP_GIVE_BACK]: begin
                 step_state_want = 1'b1;
                 step_state_op = OP_INVALIDATE;
-                step_state_way = node_way[{step_walk, step_height}];
+                step_state_way = step_node_way;
                 step_state_set = step_node_set;
             end
-            STEP_ISSUE: begin
+            step[STEP_ISSUE]: begin
                 step_pad_want = probe_counter != 56'd0;
             end
-            STEP_READ: begin
+            step[STEP_READ]: begin
                 step_read_want = 1'b1;
             end
-            STEP_WB_LOOKUP: begin
+            step[STEP_WB_LOOKUP]: begin
                 step_root_lookup = !writeback_top && writeback_walk_found;
                 step_root_domain = writeback_domain;
             end
-            STEP_WB_WAIT: begin
+            step[STEP_WB_WAIT]: begin
                 step_root_read = root_lookup_done;
             end
-            STEP_WB_PARENT: begin
+            step[STEP_WB_PARENT]: begin
                 if (writeback_given) begin
                 end else if (writeback_height == writeback_depth - 4'd1) begin
                     step_top_increment = writeback_top;
@@ -1571,7 +1797,7 @@ module witham_walker #(
                     step_write_entry = !writeback_top;
                 end
             end
-            STEP_WB_INCREMENT: begin
+            step[STEP_WB_INCREMENT]: begin
                 step_token_want = probe_issued == 4'd0;
                 step_token_kind = KIND_INCREMENT;
                 step_token_top = writeback_top;
@@ -1580,28 +1806,28 @@ module witham_walker #(
                 step_token_index = {3'd0, writeback_index[19:3]};
                 step_token_slot = writeback_index[2:0];
             end
-            STEP_WB_PAD: begin
+            step[STEP_WB_PAD]: begin
                 step_pad_want = 1'b1;
                 step_pad_key = writeback_key_id;
                 step_pad_nonce = {writeback_top, writeback_domain, writeback_height, writeback_index, writeback_counter, writeback_generation, 22'd0};
                 step_pad_id = writeback_id;
             end
-            STEP_WB_READ_LOW: begin
+            step[STEP_WB_READ_LOW]: begin
                 step_aux_request = 1'b1;
                 step_aux_high = 1'b0;
             end
-            STEP_WB_READ_HIGH: begin
+            step[STEP_WB_READ_HIGH]: begin
                 step_aux_request = 1'b1;
                 step_aux_high = 1'b1;
             end
-            STEP_CFG_LOOKUP: begin
+            step[STEP_CFG_LOOKUP]: begin
                 step_root_lookup = 1'b1;
                 step_root_domain = packet_domain;
             end
-            STEP_CFG_WAIT: begin
+            step[STEP_CFG_WAIT]: begin
                 step_root_read = root_lookup_done && root_lookup_hit;
             end
-            STEP_CFG_SCAN: begin
+            step[STEP_CFG_SCAN]: begin
                 step_token_want = 1'b1;
                 step_token_kind = KIND_SCAN;
                 step_token_top = 1'b0;
@@ -1609,13 +1835,13 @@ module witham_walker #(
                 step_token_height = 3'd0;
                 step_token_index = {14'd0, packet_scan_index};
             end
-            STEP_CFG_DROP: begin
+            step[STEP_CFG_DROP]: begin
                 step_state_want = packet_drop[packet_way];
                 step_state_op = OP_INVALIDATE;
                 step_state_way = packet_way;
                 step_state_set = packet_set;
             end
-            STEP_CFG_WRITE: begin
+            step[STEP_CFG_WRITE]: begin
                 step_write_root = packet_status == STATUS_OK;
                 step_write_entry = packet_status == STATUS_OK;
                 step_write_index = packet_index;
@@ -1623,7 +1849,7 @@ module witham_walker #(
                 step_write_entry_value = packet_entry;
                 step_claim = packet_status == STATUS_OK && packet_new;
             end
-            STEP_CFG_RESPOND: begin
+            step[STEP_CFG_RESPOND]: begin
                 step_token_want = 1'b1;
                 step_token_kind = KIND_RESPONSE;
                 step_token_tag = packet_tag;
@@ -1651,12 +1877,12 @@ module witham_walker #(
         step_top_next = step_top;
         step_domain_next = step_domain;
         step_index_next = step_index;
-        if (!rst && idle_walk) begin
-            step_top_next = node_top[queued_walk];
-            step_domain_next = node_domain[queued_walk];
-            step_index_next = node_index[queued_walk];
+        if (!rst && step[STEP_SETUP_LOAD]) begin
+            step_top_next = node_top[step_walk];
+            step_domain_next = node_domain[step_walk];
+            step_index_next = node_index[step_walk];
         end
-        if (!rst && step == STEP_TOP_NEED && !fill_config && !top_walk_exists) begin
+        if (!rst && step[STEP_TOP_NEED] && !fill_config && !top_walk_exists) begin
             step_top_next = 1'b1;
             step_domain_next = 10'd0;
             step_index_next = {12'd0, top_need_index};
@@ -1666,32 +1892,33 @@ module witham_walker #(
     always @(*) begin
         step_height_next = step_height;
         if (!rst) begin
-            case (step)
-                STEP_ROOT_READ: begin
+            (* parallel_case *)
+            case (1'b1)
+                step[STEP_ROOT_READ]: begin
                     step_height_next = 3'd0;
                 end
-                STEP_PROBE: begin
+                step[STEP_PROBE]: begin
                     if (step_token_granted) begin
                         step_height_next = step_height + 3'd1;
                     end
                 end
-                STEP_DECIDE: begin
+                step[STEP_DECIDE]: begin
                     step_height_next = probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
                 end
-                STEP_NO_WAY: begin
+                step[STEP_NO_WAY]: begin
                     if (step_height != step_last) begin
                         step_height_next = step_height + 3'd1;
                     end
                 end
-                STEP_RESERVE_TOUCH: begin
+                step[STEP_RESERVE_TOUCH]: begin
                     step_height_next = step_height == 3'd0 ? step_last : step_height - 3'd1;
                 end
-                STEP_GIVE_BACK: begin
+                step[STEP_GIVE_BACK]: begin
                     if (step_height != step_last) begin
                         step_height_next = step_height + 3'd1;
                     end
                 end
-                STEP_READ: begin
+                step[STEP_READ]: begin
                     if (rd_valid && rd_ready && step_height != 3'd0) begin
                         step_height_next = step_height - 3'd1;
                     end
@@ -1725,6 +1952,12 @@ module witham_walker #(
         .key        ()
     );
 
+    // reserved ways at the next height
+    always @(posedge clk) begin
+        step_node_way <= node_way[{step_walk, step_height_next}];
+        step_parent_way <= node_way[{step_walk, step_height_next + 3'd1}];
+    end
+
     always @(posedge clk) begin
         step_top <= step_top_next;
         step_domain <= step_domain_next;
@@ -1751,7 +1984,7 @@ module witham_walker #(
     always @(posedge clk) begin
         walk_info_write <= 1'b0;
         if (rst) begin
-            step <= STEP_IDLE;
+            step <= state_hot(STEP_IDLE);
             setup_turn <= 3'd0;
             config_turn <= 1'b0;
             step_config <= 1'b0;
@@ -1779,8 +2012,9 @@ module witham_walker #(
                 writeback_pad_wait <= 1'b0;
                 writeback_mac_wait <= 1'b1;
             end
-            case (step)
-                STEP_IDLE: begin
+            (* parallel_case *)
+            case (1'b1)
+                step[STEP_IDLE]: begin
                     if (idle_latch) begin
                         packet_active <= 1'b1;
                         hold_active <= 1'b1;
@@ -1792,29 +2026,32 @@ module witham_walker #(
                     end else if (idle_config) begin
                         config_turn <= 1'b0;
                         step_config <= 1'b1;
-                        step <= STEP_CFG_LOOKUP;
+                        step <= state_hot(STEP_CFG_LOOKUP);
                     end else if (idle_walk) begin
                         config_turn <= 1'b1;
                         step_config <= 1'b0;
                         setup_turn <= queued_walk + 3'd1;
                         step_walk <= queued_walk;
-                        step <= STEP_ROOT_LOOKUP;
+                        step <= state_hot(STEP_SETUP_LOAD);
                     end
                 end
 
                 // domain root
-                STEP_ROOT_LOOKUP: begin
-                    step <= step_top ? STEP_ROOT_READ : STEP_ROOT_WAIT;
+                step[STEP_SETUP_LOAD]: begin
+                    step <= state_hot(STEP_ROOT_LOOKUP);
                 end
-                STEP_ROOT_WAIT: begin
+                step[STEP_ROOT_LOOKUP]: begin
+                    step <= step_top ? state_hot(STEP_ROOT_READ) : state_hot(STEP_ROOT_WAIT);
+                end
+                step[STEP_ROOT_WAIT]: begin
                     if (root_lookup_done) begin
                         fill_config <= 1'b0;
                         fill_domain <= step_domain;
                         probe_issued <= 4'd0;
-                        step <= root_lookup_hit ? STEP_ROOT_READ : STEP_FILL_ROOT;
+                        step <= root_lookup_hit ? state_hot(STEP_ROOT_READ) : state_hot(STEP_FILL_ROOT);
                     end
                 end
-                STEP_ROOT_READ: begin
+                step[STEP_ROOT_READ]: begin
                     step_depth <= setup_depth;
                     step_key_id <= setup_key;
                     step_generation <= setup_generation;
@@ -1826,11 +2063,11 @@ module witham_walker #(
                     probe_count <= 4'd0;
                     probe_found <= 1'b0;
                     probe_blocked <= 1'b0;
-                    step <= (setup_live && in_range) ? STEP_PROBE : STEP_IDLE;
+                    step <= (setup_live && in_range) ? state_hot(STEP_PROBE) : state_hot(STEP_IDLE);
                 end
 
                 // domain root from its top leaf
-                STEP_FILL_ROOT: begin
+                step[STEP_FILL_ROOT]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
@@ -1838,71 +2075,71 @@ module witham_walker #(
                         fill_root <= rs_result_counter;
                         probe_issued <= 4'd0;
                         top_need_index <= fill_domain[9:2];
-                        step <= rs_result_hit ? STEP_FILL_ENTRY : STEP_TOP_NEED;
+                        step <= rs_result_hit ? state_hot(STEP_FILL_ENTRY) : state_hot(STEP_TOP_NEED);
                     end
                 end
-                STEP_FILL_ENTRY: begin
+                step[STEP_FILL_ENTRY]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
                         fill_entry <= {8'd0, rs_result_counter};
-                        step <= rs_result_hit ? STEP_FILL_CHECK : STEP_TOP_NEED;
+                        step <= rs_result_hit ? state_hot(STEP_FILL_CHECK) : state_hot(STEP_TOP_NEED);
                     end
                 end
-                STEP_FILL_CHECK: begin
+                step[STEP_FILL_CHECK]: begin
                     if (!fill_entry[0] && !(fill_config && packet_opcode == OPCODE_CREATE)) begin
                         packet_status <= STATUS_REFUSED;
-                        step <= fill_config ? STEP_CFG_RESPOND : STEP_IDLE;
+                        step <= fill_config ? state_hot(STEP_CFG_RESPOND) : state_hot(STEP_IDLE);
                     end else if (root_free_valid) begin
                         fill_index <= root_free_index;
-                        step <= STEP_FILL_CLAIM;
+                        step <= state_hot(STEP_FILL_CLAIM);
                     end else begin
-                        step <= STEP_SPILL_PICK;
+                        step <= state_hot(STEP_SPILL_PICK);
                     end
                 end
-                STEP_FILL_CLAIM: begin
-                    step <= fill_config ? STEP_CFG_LOOKUP : STEP_ROOT_LOOKUP;
+                step[STEP_FILL_CLAIM]: begin
+                    step <= fill_config ? state_hot(STEP_CFG_LOOKUP) : state_hot(STEP_ROOT_LOOKUP);
                 end
-                STEP_TOP_NEED: begin
+                step[STEP_TOP_NEED]: begin
                     if (fill_config && top_need_fail) begin
                         packet_status <= top_fail_status;
-                        step <= STEP_CFG_RESPOND;
+                        step <= state_hot(STEP_CFG_RESPOND);
                     end else if (!fill_config && !top_walk_exists) begin
-                        step <= STEP_ROOT_LOOKUP;
+                        step <= state_hot(STEP_ROOT_LOOKUP);
                     end else begin
-                        step <= STEP_WAIT_TOP;
+                        step <= state_hot(STEP_WAIT_TOP);
                     end
                 end
-                STEP_WAIT_TOP: begin
-                    step <= STEP_IDLE;
+                step[STEP_WAIT_TOP]: begin
+                    step <= state_hot(STEP_IDLE);
                 end
 
                 // spill of a resident domain, its lines dropped and its root put in the top leaf
-                STEP_SPILL_PICK: begin
+                step[STEP_SPILL_PICK]: begin
                     spill_index <= spill_pointer;
                     spill_pointer <= spill_pointer + 7'd1;
-                    step <= STEP_SPILL_CHECK;
+                    step <= state_hot(STEP_SPILL_CHECK);
                 end
-                STEP_SPILL_CHECK: begin
+                step[STEP_SPILL_CHECK]: begin
                     spill_domain <= spill_candidate;
                     spill_root <= root_read_root;
                     spill_entry <= root_read_entry;
                     spill_entry_done <= 1'b0;
                     probe_issued <= 4'd0;
-                    step <= spill_candidate_free ? STEP_SPILL_ROOT : STEP_SPILL_PICK;
+                    step <= spill_candidate_free ? state_hot(STEP_SPILL_ROOT) : state_hot(STEP_SPILL_PICK);
                 end
-                STEP_SPILL_REREAD: begin
+                step[STEP_SPILL_REREAD]: begin
                     spill_entry_done <= 1'b1;
-                    step <= STEP_SPILL_RECORD;
+                    step <= state_hot(STEP_SPILL_RECORD);
                 end
-                STEP_SPILL_RECORD: begin
+                step[STEP_SPILL_RECORD]: begin
                     spill_root <= root_read_root;
                     spill_entry <= root_read_entry;
                     probe_issued <= 4'd0;
-                    step <= STEP_SPILL_TOP;
+                    step <= state_hot(STEP_SPILL_TOP);
                 end
-                STEP_SPILL_ROOT: begin
+                step[STEP_SPILL_ROOT]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
@@ -1916,14 +2153,14 @@ module witham_walker #(
                         search_root_height <= spill_entry[10:8] - 3'd1;
                         search_root_way <= rs_result_way;
                         search_root_set <= spill_root_set;
-                        search_done_next <= STEP_SPILL_REREAD;
-                        search_abort_next <= STEP_WAIT_TOP;
+                        search_done_next <= state_hot(STEP_SPILL_REREAD);
+                        search_abort_next <= state_hot(STEP_WAIT_TOP);
                         search_check <= 1'b0;
                         search_clean <= 1'b0;
-                        step <= rs_result_hit ? STEP_DFS_STEP : STEP_SPILL_REREAD;
+                        step <= rs_result_hit ? state_hot(STEP_DFS_STEP) : state_hot(STEP_SPILL_REREAD);
                     end
                 end
-                STEP_SPILL_TOP: begin
+                step[STEP_SPILL_TOP]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
@@ -1931,10 +2168,10 @@ module witham_walker #(
                         probe_issued <= 4'd0;
                         spill_entry_done <= 1'b0;
                         top_need_index <= spill_domain[9:2];
-                        step <= rs_result_hit ? STEP_SPILL_SET : STEP_TOP_NEED;
+                        step <= rs_result_hit ? state_hot(STEP_SPILL_SET) : state_hot(STEP_TOP_NEED);
                     end
                 end
-                STEP_SPILL_SET: begin
+                step[STEP_SPILL_SET]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
@@ -1942,18 +2179,18 @@ module witham_walker #(
                         probe_issued <= 4'd0;
                         spill_entry_done <= 1'b1;
                         if (spill_entry_done) begin
-                            step <= STEP_SPILL_FREE;
+                            step <= state_hot(STEP_SPILL_FREE);
                         end
                     end
                 end
                 // the spilled entry is claimed again at once, for the domain being filled
-                STEP_SPILL_FREE: begin
+                step[STEP_SPILL_FREE]: begin
                     fill_index <= spill_index;
-                    step <= STEP_FILL_CLAIM;
+                    step <= state_hot(STEP_FILL_CLAIM);
                 end
 
                 // probes, bottom up, all in flight together
-                STEP_PROBE: begin
+                step[STEP_PROBE]: begin
                     if (step_token_granted) begin
                         probe_issued <= probe_issued + 4'd1;
                     end
@@ -1969,90 +2206,95 @@ module witham_walker #(
                             probe_blocked <= 1'b1;
                         end
                         if (probe_count + 4'd1 == step_depth) begin
-                            step <= STEP_DECIDE;
+                            step <= state_hot(STEP_DECIDE);
                         end
                     end
                 end
-                STEP_DECIDE: begin
+                step[STEP_DECIDE]: begin
                     step_last <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
                     probe_counter <= probe_found ? probe_counter : step_root;
                     if (probe_blocked || (probe_found && probe_height == 3'd0)) begin
-                        step <= STEP_IDLE;
+                        step <= state_hot(STEP_IDLE);
                     end else begin
-                        step <= STEP_SCAN;
+                        step <= state_hot(STEP_SCAN);
                     end
                 end
 
                 // way reservation, top down
-                STEP_SCAN: begin
+                step[STEP_SCAN]: begin
                     search_checked <= 1'b0;
                     if (step_token_granted) begin
-                        step <= STEP_SCAN_WAIT;
+                        step <= state_hot(STEP_SCAN_WAIT);
                     end
                 end
-                STEP_SCAN_WAIT: begin
+                step[STEP_SCAN_WAIT]: begin
                     if (da_scan) begin
-                        step <= STEP_CHOOSE;
+                        step <= state_hot(STEP_SCAN_GATHER);
                     end
                 end
-                STEP_CHOOSE: begin
+                step[STEP_SCAN_GATHER]: begin
+                    step <= state_hot(STEP_CHOOSE);
+                end
+                step[STEP_CHOOSE]: begin
                     search_check <= 1'b0;
+                    choose_check <= 1'b0;
+                    choose_evict <= 1'b0;
                     if (|way_free) begin
                         step_way <= free_way;
-                        step <= STEP_RESERVE;
+                        step <= state_hot(STEP_RESERVE);
                     end else if (order_flagged && !search_checked) begin
-                        search_check <= 1'b1;
-                        search_top <= da_scan_tags[28 * order_way + 27];
-                        search_domain <= da_scan_tags[28 * order_way + 17 +: 10];
-                        search_height <= da_scan_tags[28 * order_way + 14 +: 3];
-                        search_index <= way_index[order_way];
-                        search_child <= 4'd0;
-                        search_gathered <= 1'b0;
-                        search_root_height <= da_scan_tags[28 * order_way + 14 +: 3];
-                        search_root_way <= order_way;
-                        search_root_set <= step_node_set;
-                        search_done_next <= STEP_RESERVE;
-                        search_abort_next <= STEP_CHOOSE;
-                        search_clean <= 1'b0;
-                        step <= STEP_DFS_STEP;
+                        choose_way <= order_way;
+                        choose_check <= 1'b1;
+                        step <= state_hot(STEP_TAKE_WAY);
                     end else if (|way_evictable) begin
-                        step_way <= evict_way;
-                        writeback_top <= da_scan_tags[28 * evict_way + 27];
-                        writeback_domain <= da_scan_tags[28 * evict_way + 17 +: 10];
-                        writeback_height <= da_scan_tags[28 * evict_way + 14 +: 3];
-                        writeback_index <= way_index[evict_way];
-                        writeback_way <= evict_way;
-                        writeback_set <= step_node_set;
-                        evict_next <= STEP_RESERVE;
-                        step <= STEP_EVICT;
+                        choose_way <= evict_way;
+                        choose_evict <= 1'b1;
+                        step <= state_hot(STEP_TAKE_WAY);
                     end else if (|way_subtree) begin
-                        search_top <= da_scan_tags[28 * subtree_way + 27];
-                        search_domain <= da_scan_tags[28 * subtree_way + 17 +: 10];
-                        search_height <= da_scan_tags[28 * subtree_way + 14 +: 3];
-                        search_index <= way_index[subtree_way];
-                        search_child <= 4'd0;
-                        search_gathered <= 1'b0;
-                        search_root_height <= da_scan_tags[28 * subtree_way + 14 +: 3];
-                        search_root_way <= subtree_way;
-                        search_root_set <= step_node_set;
-                        search_done_next <= STEP_RESERVE;
-                        search_abort_next <= STEP_NO_WAY;
-                        search_clean <= 1'b0;
-                        step <= STEP_DFS_STEP;
+                        choose_way <= subtree_way;
+                        step <= state_hot(STEP_TAKE_WAY);
                     end else begin
-                        step <= STEP_NO_WAY;
+                        step <= state_hot(STEP_NO_WAY);
                     end
                 end
-                STEP_NO_WAY: begin
-                    if (step_height != step_last) begin
-                        step <= STEP_GIVE_BACK;
+                step[STEP_TAKE_WAY]: begin
+                    if (choose_evict) begin
+                        step_way <= choose_way;
+                        writeback_top <= choose_tag[27];
+                        writeback_domain <= choose_tag[26:17];
+                        writeback_height <= choose_tag[16:14];
+                        writeback_index <= way_index[choose_way];
+                        writeback_way <= choose_way;
+                        writeback_set <= step_node_set;
+                        evict_next <= state_hot(STEP_RESERVE);
+                        step <= state_hot(STEP_EVICT);
                     end else begin
-                        step <= STEP_GIVE_PARENT;
+                        search_check <= choose_check;
+                        search_top <= choose_tag[27];
+                        search_domain <= choose_tag[26:17];
+                        search_height <= choose_tag[16:14];
+                        search_index <= way_index[choose_way];
+                        search_child <= 4'd0;
+                        search_gathered <= 1'b0;
+                        search_root_height <= choose_tag[16:14];
+                        search_root_way <= choose_way;
+                        search_root_set <= step_node_set;
+                        search_done_next <= state_hot(STEP_RESERVE);
+                        search_abort_next <= choose_check ? state_hot(STEP_SCAN_GATHER) : state_hot(STEP_NO_WAY);
+                        search_clean <= 1'b0;
+                        step <= state_hot(STEP_DFS_STEP);
+                    end
+                end
+                step[STEP_NO_WAY]: begin
+                    if (step_height != step_last) begin
+                        step <= state_hot(STEP_GIVE_BACK);
+                    end else begin
+                        step <= state_hot(STEP_GIVE_PARENT);
                     end
                 end
 
                 // descendants first, lowest first, then the line itself
-                STEP_DFS_STEP: begin
+                step[STEP_DFS_STEP]: begin
                     probe_issued <= 4'd0;
                     probe_count <= 4'd0;
                     if (search_height == 3'd0 || search_child[3]) begin
@@ -2067,15 +2309,15 @@ module witham_walker #(
                             writeback_set <= search_root_set;
                             step_way <= search_root_way;
                             evict_next <= search_done_next;
-                            step <= STEP_EVICT;
+                            step <= state_hot(STEP_EVICT);
                         end else begin
-                            step <= STEP_DFS_SELF;
+                            step <= state_hot(STEP_DFS_SELF);
                         end
                     end else begin
-                        step <= STEP_DFS_CHILD;
+                        step <= state_hot(STEP_DFS_CHILD);
                     end
                 end
-                STEP_DFS_SELF: begin
+                step[STEP_DFS_SELF]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
@@ -2086,12 +2328,12 @@ module witham_walker #(
                         writeback_index <= search_index;
                         writeback_way <= rs_result_way;
                         writeback_set <= search_set;
-                        evict_next <= STEP_DFS_UP;
-                        step <= !rs_result_hit ? STEP_DFS_UP : search_clean ? STEP_DFS_SELF_CHECK : STEP_EVICT;
+                        evict_next <= state_hot(STEP_DFS_UP);
+                        step <= !rs_result_hit ? state_hot(STEP_DFS_UP) : search_clean ? state_hot(STEP_DFS_SELF_CHECK) : state_hot(STEP_EVICT);
                     end
                 end
                 // all eight children probed back to back, then taken in order
-                STEP_DFS_CHILD: begin
+                step[STEP_DFS_CHILD]: begin
                     if (!search_gathered) begin
                         if (step_token_granted) begin
                             probe_issued <= probe_issued + 4'd1;
@@ -2107,211 +2349,216 @@ module witham_walker #(
                         end
                     end else if (search_check && (|search_hits || |search_pendings)) begin
                         search_checked <= 1'b1;
-                        step <= STEP_CHOOSE;
+                        step <= state_hot(STEP_SCAN_GATHER);
                     end else if (|search_pendings) begin
                         step <= search_abort_next;
                     end else if (search_next_found) begin
                         search_child <= {1'b0, search_next};
                         search_hit_way <= search_ways[search_next];
-                        step <= STEP_DFS_CHILD_HIT;
+                        step <= state_hot(STEP_DFS_CHILD_HIT);
                     end else begin
                         search_child <= 4'd8;
-                        step <= STEP_DFS_STEP;
+                        step <= state_hot(STEP_DFS_STEP);
                     end
                 end
-                STEP_DFS_SELF_CHECK: begin
-                    step <= query_dirty[writeback_way] ? STEP_CLEAN : STEP_DFS_UP;
+                step[STEP_DFS_SELF_CHECK]: begin
+                    step <= query_dirty[writeback_way] ? state_hot(STEP_CLEAN) : state_hot(STEP_DFS_UP);
                 end
-                STEP_DFS_CHILD_HIT: begin
-                    if (query_childless[search_hit_way]) begin
+                step[STEP_DFS_CHILD_HIT]: begin
+                    child_childless <= query_childless[search_hit_way];
+                    child_dirty <= query_dirty[search_hit_way];
+                    step <= state_hot(STEP_DFS_CHILD_TAKE);
+                end
+                step[STEP_DFS_CHILD_TAKE]: begin
+                    if (child_childless) begin
                         writeback_top <= search_top;
                         writeback_domain <= search_domain;
                         writeback_height <= search_height - 3'd1;
                         writeback_index <= search_child_index;
                         writeback_way <= search_hit_way;
                         writeback_set <= search_child_set;
-                        evict_next <= STEP_DFS_NEXT;
-                        step <= !search_clean ? STEP_EVICT : query_dirty[search_hit_way] ? STEP_CLEAN : STEP_DFS_NEXT;
+                        evict_next <= state_hot(STEP_DFS_NEXT);
+                        step <= !search_clean ? state_hot(STEP_EVICT) : child_dirty ? state_hot(STEP_CLEAN) : state_hot(STEP_DFS_NEXT);
                     end else begin
                         search_height <= search_height - 3'd1;
                         search_index <= search_child_index;
                         search_child <= 4'd0;
                         search_gathered <= 1'b0;
-                        step <= STEP_DFS_STEP;
+                        step <= state_hot(STEP_DFS_STEP);
                     end
                 end
-                STEP_DFS_UP: begin
+                step[STEP_DFS_UP]: begin
                     search_gathered <= 1'b0;
                     search_child <= {1'b0, search_index[2:0]} + 4'd1;
                     search_height <= search_height + 3'd1;
                     search_index <= {3'd0, search_index[19:3]};
-                    step <= STEP_DFS_STEP;
+                    step <= state_hot(STEP_DFS_STEP);
                 end
-                STEP_DFS_NEXT: begin
+                step[STEP_DFS_NEXT]: begin
                     search_child <= search_child + 4'd1;
-                    step <= STEP_DFS_STEP;
+                    step <= state_hot(STEP_DFS_STEP);
                 end
 
                 // Only a domain leaf can be written by a lookup still in the pipeline.
-                STEP_EVICT: begin
+                step[STEP_EVICT]: begin
                     drain_count <= (writeback_height == 3'd0 && !writeback_top) ? 3'd6 : 3'd0;
-                    step <= STEP_DRAIN;
+                    step <= state_hot(STEP_DRAIN);
                 end
 
                 // Write-back that keeps the line: it is cleaned first, so later increments dirty it again.
-                STEP_CLEAN: begin
+                step[STEP_CLEAN]: begin
                     drain_count <= 3'd6;
-                    step <= STEP_CLEAN_DRAIN;
+                    step <= state_hot(STEP_CLEAN_DRAIN);
                 end
-                STEP_CLEAN_DRAIN: begin
+                step[STEP_CLEAN_DRAIN]: begin
                     drain_count <= drain_count - 3'd1;
                     if (drain_count == 3'd0) begin
                         step_return <= evict_next;
-                        step <= STEP_WB_LOOKUP;
+                        step <= state_hot(STEP_WB_LOOKUP);
                     end
                 end
                 // lookups already past DA may still write the victim
-                STEP_DRAIN: begin
+                step[STEP_DRAIN]: begin
                     drain_count <= drain_count - 3'd1;
                     if (drain_count == 3'd0) begin
-                        step_return <= STEP_PARENT_DOWN;
-                        step <= query_dirty[writeback_way] ? STEP_WB_LOOKUP : STEP_PARENT_DOWN;
+                        step_return <= state_hot(STEP_PARENT_DOWN);
+                        step <= query_dirty[writeback_way] ? state_hot(STEP_WB_LOOKUP) : state_hot(STEP_PARENT_DOWN);
                     end
                 end
-                STEP_PARENT_DOWN: begin
+                step[STEP_PARENT_DOWN]: begin
                     step <= evict_next;
                 end
-                STEP_RESERVE: begin
+                step[STEP_RESERVE]: begin
                     if (step_token_granted) begin
-                        step <= STEP_RESERVE_UP;
+                        step <= state_hot(STEP_RESERVE_UP);
                     end
                 end
-                STEP_RESERVE_UP: begin
-                    step <= STEP_RESERVE_TOUCH;
+                step[STEP_RESERVE_UP]: begin
+                    step <= state_hot(STEP_RESERVE_TOUCH);
                 end
-                STEP_RESERVE_TOUCH: begin
+                step[STEP_RESERVE_TOUCH]: begin
                     if (step_height == 3'd0) begin
-                        step <= STEP_ISSUE;
+                        step <= state_hot(STEP_ISSUE);
                     end else begin
-                        step <= STEP_SCAN;
+                        step <= state_hot(STEP_SCAN);
                     end
                 end
-                STEP_GIVE_BACK: begin
+                step[STEP_GIVE_BACK]: begin
                     if (step_height == step_last) begin
-                        step <= STEP_GIVE_PARENT;
+                        step <= state_hot(STEP_GIVE_PARENT);
                     end
                 end
-                STEP_GIVE_PARENT: begin
-                    step <= STEP_IDLE;
+                step[STEP_GIVE_PARENT]: begin
+                    step <= state_hot(STEP_IDLE);
                 end
 
                 // reads and the first pad
-                STEP_ISSUE: begin
+                step[STEP_ISSUE]: begin
                     if (probe_counter == 56'd0) begin
-                        step <= STEP_IDLE;
+                        step <= state_hot(STEP_IDLE);
                     end else if (step_pad_granted) begin
-                        step <= STEP_READ;
+                        step <= state_hot(STEP_READ);
                     end
                 end
-                STEP_READ: begin
+                step[STEP_READ]: begin
                     if (rd_valid && rd_ready) begin
                         if (step_height == 3'd0) begin
-                            step <= STEP_IDLE;
+                            step <= state_hot(STEP_IDLE);
                         end
                     end
                 end
 
                 // write-back of a dirty line
                 // The write-back borrows the pad and lane ID of a walk with nothing in flight
-                STEP_WB_LOOKUP: begin
+                step[STEP_WB_LOOKUP]: begin
                     writeback_id <= {writeback_walk, 3'd0};
                     if (!writeback_walk_found) begin
-                        step <= STEP_WB_LOOKUP;
+                        step <= state_hot(STEP_WB_LOOKUP);
                     end else if (writeback_top) begin
                         writeback_key_id <= 6'd0;
                         writeback_generation <= 16'd0;
                         writeback_depth <= 4'd3;
-                        step <= STEP_WB_PARENT;
+                        step <= state_hot(STEP_WB_PARENT);
                     end else begin
-                        step <= STEP_WB_WAIT;
+                        step <= state_hot(STEP_WB_WAIT);
                     end
                 end
-                STEP_WB_WAIT: begin
+                step[STEP_WB_WAIT]: begin
                     if (root_lookup_done) begin
                         writeback_root_index <= root_lookup_index;
-                        step <= STEP_WB_ENTRY;
+                        step <= state_hot(STEP_WB_ENTRY);
                     end
                 end
-                STEP_WB_ENTRY: begin
+                step[STEP_WB_ENTRY]: begin
                     writeback_key_id <= entry_key;
                     writeback_generation <= entry_generation;
                     writeback_depth <= entry_depth;
                     writeback_root <= root_read_root;
                     writeback_entry <= root_read_entry;
-                    step <= STEP_WB_PARENT;
+                    step <= state_hot(STEP_WB_PARENT);
                 end
-                STEP_WB_PARENT: begin
+                step[STEP_WB_PARENT]: begin
                     probe_issued <= 4'd0;
                     if (writeback_given) begin
                         writeback_counter <= packet_payload;
-                        step <= STEP_WB_PAD;
+                        step <= state_hot(STEP_WB_PAD);
                     end else if (writeback_height == writeback_depth - 4'd1) begin
                         writeback_counter <= writeback_parent_next;
-                        step <= STEP_WB_PAD;
+                        step <= state_hot(STEP_WB_PAD);
                     end else begin
-                        step <= STEP_WB_INCREMENT;
+                        step <= state_hot(STEP_WB_INCREMENT);
                     end
                 end
-                STEP_WB_INCREMENT: begin
+                step[STEP_WB_INCREMENT]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
                     if (rs_result_valid) begin
                         writeback_counter <= rs_result_counter;
-                        step <= STEP_WB_PAD;
+                        step <= state_hot(STEP_WB_PAD);
                     end
                 end
-                STEP_WB_PAD: begin
+                step[STEP_WB_PAD]: begin
                     if (step_pad_granted) begin
                         writeback_pad_wait <= 1'b1;
-                        step <= STEP_WB_MAC;
+                        step <= state_hot(STEP_WB_MAC);
                     end
                 end
-                STEP_WB_MAC: begin
+                step[STEP_WB_MAC]: begin
                     if (writeback_mac_done) begin
                         writeback_counter <= writeback_mac_value;
-                        step <= STEP_WB_READ_LOW;
+                        step <= state_hot(STEP_WB_READ_LOW);
                     end
                 end
-                STEP_WB_READ_LOW: begin
+                step[STEP_WB_READ_LOW]: begin
                     if (step_aux_granted && !guard_full) begin
-                        step <= STEP_WB_CAPTURE_LOW;
+                        step <= state_hot(STEP_WB_CAPTURE_LOW);
                     end
                 end
-                STEP_WB_CAPTURE_LOW: begin
+                step[STEP_WB_CAPTURE_LOW]: begin
                     write_valid_q <= 1'b1;
                     write_beat_q <= 1'b0;
                     write_data_q <= aux_read_line[255:0];
-                    step <= STEP_WB_SEND_LOW;
+                    step <= state_hot(STEP_WB_SEND_LOW);
                 end
-                STEP_WB_SEND_LOW: begin
+                step[STEP_WB_SEND_LOW]: begin
                     if (wr_ready) begin
                         write_valid_q <= 1'b0;
-                        step <= STEP_WB_READ_HIGH;
+                        step <= state_hot(STEP_WB_READ_HIGH);
                     end
                 end
-                STEP_WB_READ_HIGH: begin
+                step[STEP_WB_READ_HIGH]: begin
                     if (step_aux_granted) begin
-                        step <= STEP_WB_CAPTURE_HIGH;
+                        step <= state_hot(STEP_WB_CAPTURE_HIGH);
                     end
                 end
-                STEP_WB_CAPTURE_HIGH: begin
+                step[STEP_WB_CAPTURE_HIGH]: begin
                     write_valid_q <= 1'b1;
                     write_beat_q <= 1'b1;
                     write_data_q <= {8'd0, writeback_counter, aux_read_line[447:256]};
-                    step <= STEP_WB_SEND_HIGH;
+                    step <= state_hot(STEP_WB_SEND_HIGH);
                 end
-                STEP_WB_SEND_HIGH: begin
+                step[STEP_WB_SEND_HIGH]: begin
                     if (wr_ready) begin
                         write_valid_q <= 1'b0;
                         step <= step_return;
@@ -2319,59 +2566,59 @@ module witham_walker #(
                 end
 
                 // configuration packets
-                STEP_CFG_LOOKUP: begin
+                step[STEP_CFG_LOOKUP]: begin
                     packet_status <= STATUS_OK;
-                    step <= STEP_CFG_WAIT;
+                    step <= state_hot(STEP_CFG_WAIT);
                 end
-                STEP_CFG_WAIT: begin
+                step[STEP_CFG_WAIT]: begin
                     if (root_lookup_done) begin
                         packet_index <= root_lookup_index;
                         packet_new <= 1'b0;
                         fill_config <= 1'b1;
                         fill_domain <= packet_domain;
                         probe_issued <= 4'd0;
-                        step <= root_lookup_hit ? STEP_CFG_ENTRY : STEP_FILL_ROOT;
+                        step <= root_lookup_hit ? state_hot(STEP_CFG_ENTRY) : state_hot(STEP_FILL_ROOT);
                     end
                 end
-                STEP_CFG_ENTRY: begin
+                step[STEP_CFG_ENTRY]: begin
                     packet_entry <= root_read_entry;
                     packet_root <= root_read_root;
-                    step <= STEP_CFG_APPLY;
+                    step <= state_hot(STEP_CFG_APPLY);
                 end
-                STEP_CFG_APPLY: begin
+                step[STEP_CFG_APPLY]: begin
                     packet_set <= 6'd0;
                     packet_way <= 2'd0;
-                    step <= STEP_CFG_WRITE;
+                    step <= state_hot(STEP_CFG_WRITE);
                     if (packet_status != STATUS_OK) begin
-                        step <= STEP_CFG_RESPOND;
+                        step <= state_hot(STEP_CFG_RESPOND);
                     end else if (packet_opcode == OPCODE_CREATE) begin
                         packet_root <= 56'd0;
                         packet_entry <= {packet_domain, 26'd0, packet_entry[27:12] + 16'd1, packet_payload[3:0], packet_payload[9:4], 2'b01};
                         if (packet_payload[3:0] == 4'd0 || packet_payload[3:0] > 4'd8 || packet_entry[27:12] == 16'hffff) begin
                             packet_status <= STATUS_REFUSED;
-                            step <= STEP_CFG_RESPOND;
+                            step <= state_hot(STEP_CFG_RESPOND);
                         end else if (packet_entry[0]) begin
-                            step <= STEP_CFG_SCAN;
+                            step <= state_hot(STEP_CFG_SCAN);
                         end
                     end else if (packet_opcode == OPCODE_KEY) begin
                         packet_entry[7:2] <= packet_payload[5:0];
                         if (!packet_entry[0] || packet_entry[1]) begin
                             packet_status <= STATUS_REFUSED;
-                            step <= STEP_CFG_RESPOND;
+                            step <= state_hot(STEP_CFG_RESPOND);
                         end
                     end else begin
                         probe_issued <= 4'd0;
                         if (!packet_entry[0] || packet_payload <= packet_root) begin
                             packet_status <= STATUS_REFUSED;
-                            step <= STEP_CFG_RESPOND;
+                            step <= state_hot(STEP_CFG_RESPOND);
                         end else begin
-                            step <= STEP_RP_PROBE;
+                            step <= state_hot(STEP_RP_PROBE);
                         end
                     end
                 end
 
                 // re-parent with the subtree root cached and the dirty nodes written back
-                STEP_RP_PROBE: begin
+                step[STEP_RP_PROBE]: begin
                     if (step_token_granted) begin
                         probe_issued <= 4'd1;
                     end
@@ -2385,23 +2632,23 @@ module witham_walker #(
                         search_root_height <= packet_entry[10:8] - 3'd1;
                         search_root_way <= rs_result_way;
                         search_root_set <= rp_root_set;
-                        search_done_next <= STEP_RP_ROOT_NODE;
-                        search_abort_next <= STEP_WAIT_TOP;
+                        search_done_next <= state_hot(STEP_RP_ROOT_NODE);
+                        search_abort_next <= state_hot(STEP_WAIT_TOP);
                         search_check <= 1'b0;
                         search_clean <= 1'b1;
                         if (rs_result_hit) begin
                             reparent_pending <= 1'b1;
                             reparent_domain <= packet_domain;
-                            step <= STEP_DFS_STEP;
+                            step <= state_hot(STEP_DFS_STEP);
                         end else begin
-                            step <= STEP_RP_FETCH;
+                            step <= state_hot(STEP_RP_FETCH);
                         end
                     end
                 end
-                STEP_RP_FETCH: begin
-                    step <= STEP_WAIT_TOP;
+                step[STEP_RP_FETCH]: begin
+                    step <= state_hot(STEP_WAIT_TOP);
                 end
-                STEP_RP_ROOT_NODE: begin
+                step[STEP_RP_ROOT_NODE]: begin
                     writeback_top <= 1'b0;
                     writeback_domain <= packet_domain;
                     writeback_height <= packet_entry[10:8] - 3'd1;
@@ -2409,59 +2656,59 @@ module witham_walker #(
                     writeback_way <= search_root_way;
                     writeback_set <= search_root_set;
                     writeback_given <= 1'b1;
-                    evict_next <= STEP_RP_COMMIT;
-                    step <= STEP_CLEAN;
+                    evict_next <= state_hot(STEP_RP_COMMIT);
+                    step <= state_hot(STEP_CLEAN);
                 end
-                STEP_RP_COMMIT: begin
+                step[STEP_RP_COMMIT]: begin
                     writeback_given <= 1'b0;
                     reparent_pending <= 1'b0;
-                    step <= STEP_CFG_RESPOND;
+                    step <= state_hot(STEP_CFG_RESPOND);
                 end
-                STEP_CFG_SCAN: begin
+                step[STEP_CFG_SCAN]: begin
                     if (step_token_granted) begin
-                        step <= STEP_CFG_SCAN_WAIT;
+                        step <= state_hot(STEP_CFG_SCAN_WAIT);
                     end
                 end
-                STEP_CFG_SCAN_WAIT: begin
+                step[STEP_CFG_SCAN_WAIT]: begin
                     if (da_scan) begin
                         packet_way <= 2'd0;
                         for (loop_16 = 0; loop_16 < 4; loop_16 = loop_16 + 1) begin
                             packet_drop[loop_16] <= da_scan_tags[28 * loop_16 + 27] == 1'b0 && da_scan_tags[28 * loop_16 + 17 +: 10] == packet_domain;
                         end
-                        step <= STEP_CFG_DROP;
+                        step <= state_hot(STEP_CFG_DROP);
                     end
                 end
-                STEP_CFG_DROP: begin
+                step[STEP_CFG_DROP]: begin
                     packet_way <= packet_way + 2'd1;
                     if (packet_way == 2'd3) begin
                         packet_set <= packet_set + 6'd1;
-                        step <= packet_set == 6'd63 ? STEP_CFG_WRITE : STEP_CFG_SCAN;
+                        step <= packet_set == 6'd63 ? state_hot(STEP_CFG_WRITE) : state_hot(STEP_CFG_SCAN);
                     end
                 end
-                STEP_CFG_WRITE: begin
-                    step <= STEP_CFG_RESPOND;
+                step[STEP_CFG_WRITE]: begin
+                    step <= state_hot(STEP_CFG_RESPOND);
                 end
                 // the response value is read in RS, so the packet stays until its token has passed
-                STEP_CFG_RESPOND: begin
+                step[STEP_CFG_RESPOND]: begin
                     drain_count <= 3'd5;
                     if (step_token_granted) begin
-                        step <= STEP_CFG_SETTLE;
+                        step <= state_hot(STEP_CFG_SETTLE);
                     end
                 end
-                STEP_CFG_SETTLE: begin
+                step[STEP_CFG_SETTLE]: begin
                     drain_count <= drain_count - 3'd1;
                     if (drain_count == 3'd0) begin
-                        step <= STEP_CFG_RELEASE;
+                        step <= state_hot(STEP_CFG_RELEASE);
                     end
                 end
-                STEP_CFG_RELEASE: begin
+                step[STEP_CFG_RELEASE]: begin
                     packet_active <= 1'b0;
                     hold_active <= 1'b0;
-                    concat_request <= list_nonempty[LIST_HELD];
-                    step <= STEP_IDLE;
+                    concat_request <= list_nonempty[LIST_HELD] || (push_q_valid && push_q_list == LIST_HELD);
+                    step <= state_hot(STEP_IDLE);
                 end
                 default: begin
-                    step <= STEP_IDLE;
+                    step <= state_hot(STEP_IDLE);
                 end
             endcase
         end
@@ -2479,35 +2726,36 @@ module witham_walker #(
         step_mark_read = 1'b0;
         step_mark_pad = 1'b0;
         step_set_way = 1'b0;
-        case (step)
-            STEP_ROOT_READ: begin
+        (* parallel_case *)
+        case (1'b1)
+            step[STEP_ROOT_READ]: begin
                 walk_setup_refused[step_walk] = !(setup_live && in_range);
             end
-            STEP_FILL_CHECK: begin
+            step[STEP_FILL_CHECK]: begin
                 walk_setup_refused[step_walk] = !fill_config && !fill_entry[0];
             end
-            STEP_TOP_NEED: begin
+            step[STEP_TOP_NEED]: begin
                 walk_setup_phase[step_walk] = !fill_config && !top_walk_exists;
             end
-            STEP_WAIT_TOP: begin
+            step[STEP_WAIT_TOP]: begin
                 walk_setup_retry[step_walk] = !fill_config;
             end
-            STEP_DECIDE: begin
+            step[STEP_DECIDE]: begin
                 walk_setup_retry[step_walk] = probe_blocked;
                 walk_setup_present[step_walk] = !probe_blocked && probe_found && probe_height == 3'd0;
             end
-            STEP_GIVE_PARENT: begin
+            step[STEP_GIVE_PARENT]: begin
                 walk_setup_retry[step_walk] = 1'b1;
             end
-            STEP_RESERVE: begin
+            step[STEP_RESERVE]: begin
                 step_set_way = step_token_granted;
             end
-            STEP_ISSUE: begin
+            step[STEP_ISSUE]: begin
                 step_mark_zero = probe_counter == 56'd0;
                 walk_setup_done[step_walk] = probe_counter == 56'd0;
                 step_mark_pad = step_pad_granted;
             end
-            STEP_READ: begin
+            step[STEP_READ]: begin
                 step_mark_read = rd_valid && rd_ready;
                 walk_setup_done[step_walk] = rd_valid && rd_ready && step_height == 3'd0;
             end
@@ -2543,15 +2791,25 @@ module witham_walker #(
         end
     end
 
-    wire [5:0]  finish_node_set;
+    // state operation of the next node, prepared as the finish engine moves to it
+    reg         finish_drop_want;
+    reg         finish_release;
+    reg  [1:0]  finish_way;
+    reg  [5:0]  finish_set;
+    wire [2:0]  finish_walk_load;
+    wire [2:0]  finish_height_load;
+    wire [5:0]  finish_load_set;
+
+    assign finish_walk_load = finish == FINISH_IDLE ? done_walk : finish_walk;
+    assign finish_height_load = finish == FINISH_IDLE ? 3'd0 : finish_height + 3'd1;
 
     witham_walker_node u_fin_node (
-        .top        (node_top[finish_walk]),
-        .domain     (node_domain[finish_walk]),
-        .leaf_index (node_index[finish_walk]),
-        .height     (finish_height),
+        .top        (node_top[finish_walk_load]),
+        .domain     (node_domain[finish_walk_load]),
+        .leaf_index (node_index[finish_walk_load]),
+        .height     (finish_height_load),
         .index      (),
-        .set        (finish_node_set),
+        .set        (finish_load_set),
         .child_slot (),
         .key        ()
     );
@@ -2562,7 +2820,7 @@ module witham_walker #(
     assign finish_list_filled = list_nonempty[{1'b0, finish_walk}];
 
     // The walk may go only when no lookup can still join it in this cycle.
-    assign finish_quiet = !finish_list_filled && !(push_valid && push_list == {1'b0, finish_walk})
+    assign finish_quiet = !finish_list_filled && !(push_q_valid && push_q_list == {1'b0, finish_walk})
                        && !token_grant && !da_miss;
 
     // replay tokens come from the request queue read in the cycle before
@@ -2583,18 +2841,18 @@ module witham_walker #(
         finish_token_want = 1'b0;
         finish_state_want = 1'b0;
         finish_state_op = OP_INVALIDATE;
-        finish_state_way = node_way[{finish_walk, finish_height}];
-        finish_state_set = finish_node_set;
+        finish_state_way = finish_way;
+        finish_state_set = finish_set;
         read_request = 1'b0;
         read_list = {1'b0, finish_walk};
         case (finish)
             FINISH_DROP: begin
-                finish_state_want = walk_nodes[finish_walk] && finish_height <= walk_next[finish_walk];
+                finish_state_want = finish_drop_want;
             end
             FINISH_REPLAY: begin
                 read_request = finish_list_filled;
                 finish_token_want = finish_list_filled;
-                finish_state_want = finish_quiet && walk_owns_leaf[finish_walk] && !walk_internal[finish_walk] && finish_status == STATUS_OK;
+                finish_state_want = finish_quiet && finish_release;
                 finish_state_op = OP_RELEASE;
             end
             FINISH_NOWALK: begin
@@ -2621,6 +2879,10 @@ module witham_walker #(
                         finish_walk <= done_walk;
                         finish_height <= 3'd0;
                         finish_status <= walk_status[done_walk];
+                        finish_drop_want <= walk_nodes[done_walk];
+                        finish_release <= walk_owns_leaf[done_walk] && !walk_internal[done_walk] && walk_status[done_walk] == STATUS_OK;
+                        finish_way <= node_way[{done_walk, 3'd0}];
+                        finish_set <= finish_load_set;
                         finish <= walk_state[done_walk] == WALK_FAILED ? FINISH_DROP : FINISH_REPLAY;
                     end else if (list_nonempty[LIST_NOWALK] && |walk_free && !nowalk_in_flight) begin
                         finish <= FINISH_NOWALK;
@@ -2635,6 +2897,9 @@ module witham_walker #(
                             finish <= FINISH_REPLAY;
                         end else begin
                             finish_height <= finish_height + 3'd1;
+                            finish_drop_want <= finish_height + 3'd1 <= walk_next[finish_walk];
+                            finish_way <= node_way[{finish_walk, finish_height + 3'd1}];
+                            finish_set <= finish_load_set;
                         end
                     end
                 end
@@ -2673,7 +2938,7 @@ module witham_walker #(
             top_fail_valid <= 1'b1;
             top_fail_index <= walk_index[finish_walk][7:0];
             top_fail_status <= finish_status;
-        end else if (step == STEP_TOP_NEED && top_need_fail) begin
+        end else if (step[STEP_TOP_NEED] && top_need_fail) begin
             top_fail_valid <= 1'b0;
         end
     end
@@ -2750,11 +3015,11 @@ module witham_walker #(
                 if (install_found && service_walk == loop_13 && walk_next[loop_13] != 3'd0) begin
                     walk_next[loop_13] <= walk_next[loop_13] - 3'd1;
                 end
-                if (step == STEP_DECIDE && step_walk == loop_13) begin
+                if (step[STEP_DECIDE] && step_walk == loop_13) begin
                     walk_last[loop_13] <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
                     walk_next[loop_13] <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
                 end
-                if (step == STEP_RESERVE && step_walk == loop_13 && step_token_granted) begin
+                if (step[STEP_RESERVE] && step_walk == loop_13 && step_token_granted) begin
                     walk_nodes[loop_13] <= 1'b1;
                     walk_owns_leaf[loop_13] <= 1'b1;
                 end
@@ -2799,13 +3064,13 @@ module witham_walker #(
 
     witham_walker_decode u_pad_decode (
         .enable (pad_drop || (start_pending && !start_sign)),
-        .id     (pad_rsp_id),
+        .id     (pad_id),
         .hot    (pad_hot)
     );
 
     witham_walker_decode u_service_decode (
         .enable (zero_granted),
-        .id     (service_node),
+        .id     (zero_node),
         .hot    (service_hot)
     );
 
@@ -2821,7 +3086,7 @@ module witham_walker #(
         end
 
         for (g = 0; g < 64; g = g + 1) begin : node_marks
-            assign walk_clear[g] = step == STEP_ROOT_LOOKUP && step_walk == g / 8;
+            assign walk_clear[g] = step[STEP_ROOT_LOOKUP] && step_walk == g / 8;
             assign zero_mark[g] = step_mark_zero && step_walk == g / 8 && path_heights[g % 8];
         end
     endgenerate
