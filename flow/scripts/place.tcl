@@ -39,7 +39,10 @@ if {$hit_registers != 4} {
 puts "B0 fence: $hit_registers way-hit registers and $operands compare operands"
 
 # Global placement
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+# At a target density of 0.60 the cells of the committed RTL clumped and left the outline's edges empty, and
+# global routing overflowed in 58,193 places after one pass. Spread to 0.45 and driven by routability as well,
+# 43,088, for 20 to 100 ps of setup before repair.
+global_placement -density 0.45 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
 # Scan chains need the placed locations
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -13,8 +13,10 @@ if {$step eq "global"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # Routing resources
-    # The platform's adjustment of 0.25 on every layer, as in the stock flow.
-    set_global_routing_layer_adjustment $signal_layers 0.25
+    # At the stock adjustment of 0.25 the placed design of the committed RTL overflowed in 43,088 places after
+    # one pass, and each further pass took two minutes; at 0.10, in 14,676. The supply rails and macro
+    # obstructions are counted from their shapes in either case.
+    set_global_routing_layer_adjustment $signal_layers 0.10
 
     # Global routing
     # Overflow is allowed here so that the congestion report and database are written; detailed
