@@ -53,7 +53,7 @@ Ports
    R       axi_rvalid, axi_rready, axi_rid[3:0], axi_rdata[255:0], axi_rresp[1:0], axi_rlast
    ======= ======================================================================================
 
-Every burst carries one node in two beats of 32 bytes (len 1, size 5, burst INCR, wstrb all ones). The address is {node key, 6'b0}. Beat 0 is node bits 255:0 and beat 1 bits 511:256. All writes use one AWID, so writes and their B responses complete in issue order.
+Every burst carries one node in two beats of 32 bytes (len 1, size 5, burst INCR, wstrb all ones). The address is {node key, 6'b0}. Beat 0 is node bits 255:0 and beat 1 bits 511:256. All writes use one AWID, so writes and their B responses complete in issue order. axi_awvalid is low for at least one mem_clk cycle after each address is taken, which costs no write bandwidth because every burst has two W beats.
 
 Requests
 --------
@@ -139,9 +139,10 @@ Handshake and timing
 req_ready is low in these cases:
 
 * after a core reset, until H is loaded and the memory port reports its core side ready,
-* for the two cycles after an INC is accepted,
-* in a cycle after which a replay, fill write, lane read or tag reservation takes the LK slot,
-* while the request queue is full.
+* for the two cycles after an INC is accepted, and likewise after each counter write the block makes itself (a parent counter for a write-back, or a spilled root written into its top leaf),
+* in a cycle after which the block takes the LK slot for its own work (a replay, a request taken from the queue, a probe, a tag read or reservation, or the response to a configuration request or a failed walk),
+* while a request waits in the request queue for a free walk, which includes requests of a domain released after a CREATE, KEY or REPARENT,
+* while the request queue, the response queue (counting responses still in the pipeline) or the two-entry configuration queue is full.
 
 A hit answers 5 cycles after its handshake edge when undisturbed, and within 7 whenever rsp_ready has been high. A request that misses answers once its walk has verified the path. rsp_valid holds with rsp_data unchanged until rsp_ready is high.
 

@@ -65,12 +65,12 @@ Units
    Memory port  AXI master, write-address table, reissue, FIFO control         5,000
    ============ ============================================================= ===========
 
-With MAC_LANES = 2 the estimate is about 47,500 cells. One lane hashes a node every 8 cycles (two nodes interleaved over a two-stage multiplier, latency about 18 cycles), so two lanes verify a node every 4 cycles. MAC_LANES is set after first synthesis from the expected placed count, which includes the hold buffers derived under Budgets.
+With MAC_LANES = 2 the estimate is about 47,500 cells. One lane hashes a node every 8 cycles (two nodes interleaved over a two-stage multiplier, latency about 18 cycles), so two lanes verify a node every 4 cycles. MAC_LANES is set after first synthesis from the expected placed count, which includes the hold buffers derived under Budgets. The first synthesis came out at about twice the estimate, so MAC_LANES is 1 (run record mac_lanes), and the block verifies one node every 8 cycles at best.
 
 Node cache
 ----------
 
-The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. Valid, pending, dirty, pinned, PLRU, child count and owning walk are flops, so a reset clears them at once.
+The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. The valid, pending and dirty bits of each line, a flag that the line has had a child, and the PLRU order of each set are flops, so a core reset clears the cache without touching the macros. These 1,216 flops take their reset from a register one cycle behind the rest of the core, to keep them off the long reset net, so they clear one cycle late and stay cleared for one cycle after the reset is released. Nothing writes line state in that cycle, because req_ready stays low until H has arrived.
 
 Set function
 ~~~~~~~~~~~~
@@ -98,7 +98,7 @@ With this table no path puts more than four nodes in one set, and paths of domai
 Inclusion and victims
 ~~~~~~~~~~~~~~~~~~~~~
 
-The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU.
+The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU. The child flag is cleared only with the line, so when the PLRU order points at a flagged line, its children are probed first and the line is evicted if none of them is cached.
 
 When a set has no such line, the walker evicts the cached descendants of the least recently used unpinned valid line, lowest first, writing back the dirty ones, and then the line itself. Without this rule a request can hang. For example, once a deep domain's path holds a set through its subtree root, a walk of another domain whose root node maps to the same set never finds a way, since nothing else evicts the leaf below. If descendants are themselves pending, the walk gives back its reservations and waits in the request queue.
 
@@ -109,21 +109,23 @@ Cycle numbers count from the request handshake edge.
 
 .. table:: Hit pipeline
 
-   ===== ===== ==================================================================
+   ===== ===== ===========================================================================
    Cycle Stage Work
-   ===== ===== ==================================================================
-   1     LK    decode, set to the four tag macros, walk CAM
-   2     TG    tag read, compare of four ways with valid, way hit registered
-   3     DA    the hit way's two data macros read
-   4     SE    8:1 counter select and 4:1 way select registered, INC adds one
-   5     RS    rsp_data registered, rsp_valid high, INC writes its line
-   ===== ===== ==================================================================
+   ===== ===== ===========================================================================
+   1     LK    decode, set to the four tag macros
+   2     TG    tag read, compare of four ways, way hit registered, walk CAM compare
+   3     DA    hit decided, the hit way's two data macros read, a miss goes to the walker
+   4     SE    counter picked from the macro outputs, carries within each byte registered
+   5     RS    INC adds one and writes its line, rsp_data registered, rsp_valid high
+   ===== ===== ===========================================================================
 
-An undisturbed hit answers 5 cycles after its handshake, and every hit answers within 7 while rsp_ready is high. The pipeline never stalls a lookup. Instead, every other user of the macros takes an LK slot in which no request was accepted:
+TG also registers, for each way, whether a lookup would be served there and whether the way's data would be read. Both come from line state alone, beside the compare, so the compare path is unchanged and DA decides a hit with one gate after the way-hit flops. In DA the four way hits and the slot are decoded into 32 way-and-slot selects, registered for SE. SE then picks the counter with one 32-input AND-OR straight from the four ways' macro outputs and registers, for each byte, the carries within it and whether it is all ones. RS adds one from those flops.
 
-1. After accepting an INC, req_ready is held low for two cycles. The second empty slot keeps the INC's write in cycle 5 away from any DA read of the same way. The first one means that no younger lookup reads a line while an older INC to it is in SE or RS, so no forwarding path is needed.
-2. A fill write, a tag reservation and a replay each take a slot by holding req_ready low in the cycle before, so an accepted request never waits for LK. A lane reads its line in any cycle in which that way's macros are neither read at DA nor written, and takes a slot in the same way only when none comes. Lookups therefore have priority over lane reads.
-3. A lookup that misses, or hits a pending way, joins the wait list of the walk that owns the node, in arrival order. The walk CAM compares with the walks that exist and with the lookup one stage ahead, so two requests to one node never start two walks. Otherwise the lookup takes a free walk, or waits in the request queue. A lookup whose leaf already has a request in the queue also goes to the queue, behind it.
+An undisturbed hit answers 5 cycles after its handshake, and every hit answers within 7 while rsp_ready is high. The pipeline never stalls a lookup. Instead, every other user of the tag macros takes an LK slot in which no request was accepted, and every other user of the data macros gives way to lookups:
+
+1. After accepting an INC, req_ready is held low for two cycles. The second empty slot keeps the INC's write in cycle 5 away from any DA read of the same way. The first one means that no younger lookup reads a line while an older INC to it is in SE or RS, so no forwarding path is needed. The walker's own increment tokens hold req_ready low in the same way. Every INC that hits writes its line in RS. An INC of a counter at 2^56-1 is refused, and its line is written back with the counter unchanged and is not marked dirty, so the write enables come from flops and not from the counter read in SE.
+2. Every walker token (replay, request taken from the queue, probe, tag read, reservation, parent increment or response) takes a slot by holding req_ready low in the cycle before, so an accepted request never waits for LK. Fill writes and lane reads take no slot. They use a way's data macros in any cycle in which no lookup, probe or increment hits that way at DA, no increment in SE holds it and RS does not write it. A fill write also waits for any RS write, because writes share one data bus per macro half. Lookups therefore have priority over fills and lane reads, and a way that is hit in every cycle holds them back until the hits stop.
+3. A lookup that misses, or hits a pending way, joins the wait list of the walk that owns the node, in arrival order. The walk CAM is compared in TG with the walks that exist, and DA also compares with the walk allocated in the cycle before, so two requests to one node never start two walks. Otherwise the lookup takes a free walk, or waits in the request queue. A lookup whose leaf already has a request in the queue also goes to the queue, behind it. A waiting lookup is written into its list in the cycle after DA. Until then the pending entry counts in every test of the lists (a request waiting without a walk, a walk's list being empty when the walk finishes, and the free count), so the order is kept and a replay can start one cycle later.
 4. A node stays pending until its wait list has replayed through LK in order, and newer requests to it join the end of the list.
 
 Without rule 1, and with a lookup slipping one cycle at DA whenever it meets a write to its way, INCs to one line at edges 0, 2 and 3 and a FETCH at edge 4 hold the FETCH back three cycles, so it answers in its eighth cycle. Five such requests reach nine.
@@ -131,7 +133,7 @@ Without rule 1, and with a lookup slipping one cycle at DA whenever it meets a w
 Walker and memory traffic
 -------------------------
 
-A walk first makes its domain root live in the root store, through the top tree if the root has spilled. It then probes its path bottom-up in the tags until a hit or the root, reserves a way for every missing node and issues all its reads at once. The two read beats go straight into the reserved way's low and high macros. A probe that meets a node pending under another walk waits on that walk and takes its result.
+A walk first makes its domain root live in the root store, through the top tree if the root has spilled. It then probes its path bottom-up in the tags until a hit or the root, reserves a way for every missing node and issues all its reads at once. The two read beats go straight into the reserved way's low and high macros, through a two-entry beat buffer. A beat that writes its way takes two cycles, because it leaves the buffer only in the cycle after its write is granted. So the walker takes at most one node every 4 cycles from the read-data FIFO, which is the rate of two lanes. A probe that meets a node pending under another walk waits on that walk and takes its result.
 
 A node's pad is requested as soon as its parent counter is known, taken as read from memory when the parent arrives in the same walk, so the levels of one walk hash in parallel. Valid is set from the top down, each node once its own MAC and its parent have passed. A MAC mismatch drops the walk's lines and answers every waiting request with INTEGRITY. A read error answers them with BUS.
 
@@ -154,7 +156,26 @@ The register is loaded only after d's walks have drained, so revision B0's force
 Throughput
 ~~~~~~~~~~
 
-A walk of four missing nodes takes about 33 + L + 8 core cycles, where L is the memory round trip. At the testbench's latency (L about 50 cycles) that is about 91 cycles. To verify a node every 4 cycles we need about 91 / 4 = 23 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (33 + L) / 8 = 10.4 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only.
+A walk of four missing nodes was first estimated at about 33 + L + 8 core cycles, where L is the memory round trip. Registering the walker's decisions for timing adds the cycles below.
+
+.. table:: Cycles added to a walk by registered walker steps
+
+   ============================================================= ==============================
+   Step                                                          Added
+   ============================================================= ==============================
+   walk setup, the walk's key loaded before the root lookup      1 per walk
+   way reservation, the set's line state and tag heights held    1 per reserved way
+   way choice that needs a victim or a descendant search         1 more per such reservation
+   descendant search, a cached child's line state registered     1 per cached child
+   pad request, through an output register                       1 per request
+   pad arrival to lane start, pad held and checked with its node 2 per pad
+   read beat written into its way                                1 per beat (2 cycles, not 1)
+   install of a verified node                                    1
+   zero-line write of a node under a zero parent counter         1
+   replay of a waiting request                                   up to 1
+   ============================================================= ==============================
+
+For four missing nodes with free ways, setup grows by 5 cycles. After the read, the last node verified waits up to about 6 cycles longer (its beats or its parent's, its pad request, the pad's two cycles to the lane and its install). So the walk takes up to about 38 + L + 14 core cycles. At the testbench's latency (L about 50 cycles) that is about 102 cycles, and each victim or descendant search adds more. To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only. With one lane it measures 47.93 core cycles per verified node, so the walks and not the lane set the rate.
 
 Clocks, resets and modes
 ------------------------
@@ -235,9 +256,9 @@ Budgets
    Port paths            1,000 less 400 less setup and uncertainty (core), 1,250 less 600 (memory)  535
    ===================== ========================================================================== =====
 
-The tag path keeps at least 80 ps of its 515 ps slack for the B0 domain compare. Macro timing views are typical only, so macro paths carry a 10% derate and figures resting on them are estimates. Placed timing counts as converged when WNS at SS is within 50 ps. Clock insertion stays under 300 ps on core_clk and SLVT under 28% of cells.
+The tag path keeps at least 80 ps of its 515 ps slack for the B0 domain compare. The data select ends at the SE flops with one 32-input AND-OR under registered selects, followed only by the carries within each byte, each an AND of at most eight counter bits, so the add is not in its budget. The add is in RS instead, from flops, and it lies on the RS write data to the data macros together with the slot merge. Macro timing views are typical only, so macro paths carry a 10% derate and figures resting on them are estimates. Placed timing counts as converged when WNS at SS is within 50 ps. Clock insertion stays under 300 ps on core_clk and SLVT under 28% of cells.
 
-Every macro input needs 50 ps of hold plus 10 ps of uncertainty, about 22 ps more than a flop's launch gives at FF. At about 11 ps per BUFx2 at FF that is two hold buffers on each of the 3,142 driven macro inputs (2,112 on the data macros, 144 on the tags, 146 on the root store, 116 on the walker's register files and 624 on the FIFOs), so 6,300 cells at least and up to 16,000 with wire and skew spread. To avoid them, the macro clock pins are hung on the register tree about 40 ps ahead of the flops that launch into them. The hold margin then rises by 40 ps while the flop-to-macro paths, which have setup to spare, lose 40 ps.
+Every macro input needs 50 ps of hold plus 10 ps of uncertainty, about 22 ps more than a flop's launch gives at FF. At about 11 ps per BUFx2 at FF that is two hold buffers on each of the 3,142 driven macro inputs (2,112 on the data macros, 144 on the tags, 146 on the root store, 116 on the walker's register files and 624 on the FIFOs), so 6,300 cells at least and up to 16,000 with wire and skew spread. To avoid them, the macro clock pins are hung on the register tree about 40 ps ahead of the flops that launch into them. The hold margin then rises by 40 ps while the flop-to-macro paths, which have setup to spare, lose 40 ps. The RS write data, which passes through the add, has the least to spare of these, and placed timing shows whether it keeps enough.
 
 Revision B0
 -----------
@@ -251,7 +272,7 @@ Two Murphi models check the protocol before the RTL: ``model/protocol.m`` on mes
 
 The message model has domain A of depth 2 (S over leaves L0 and L1) and domain B of depth 1. S and B's node share a set, L0 and L1 share another, and each set has one way. Two walks, two outstanding requests, two INCs and one REPARENT are allowed. A message that a state does not expect (read data for a line that is not waiting, a third write of a node in flight, a second read of a node) is an error. It checks inclusion, ownership of pending ways, one walk per node, every response against a reference counter, the MAC check of every fill against the current parent counter, and that every request is answered and every re-parent commits.
 
-The pipeline model has two sets of two ways with keys 1 and 2 in set 0 and key 3 in set 1, three walks, two outstanding requests and two INCs, with the stages, tags, data macros, walk states, wait lists and the LK slot rules above. Read data, MAC results and idle-cycle lane reads arrive after arbitrary delays, one walk event per edge. It checks the 7-cycle bound, one way per key in a set, ownership of pending ways, every response value and that every request is answered.
+The pipeline model has two sets of two ways with keys 1 and 2 in set 0 and key 3 in set 1, three walks, two outstanding requests and two INCs, with the stages, tags, data macros, walk states, wait lists and the LK slot rules above. Read data, MAC results and idle-cycle lane reads arrive after arbitrary delays, one walk event per edge. It checks the 7-cycle bound, one way per key in a set, ownership of pending ways, every response value and that every request is answered. Its timing differs from the RTL's in two places. It gives a fill write an LK slot, while the RTL writes fills in free cycles of the way. It also joins a lookup to its wait list at once, while the RTL writes the entry in the cycle after DA. Only the testbench covers the RTL's timing of these two.
 
 .. table:: Model runs (2 threads)
 
