@@ -24,6 +24,9 @@ TNS_END_PERCENT ?= 0
 SKIP_SETUP_REPAIR ?= 0
 # Global router's passes against overflow
 CONGESTION_ITERATIONS ?= 30
+# Detailed routing over global-route overflow, only for trials of the later stages, and its iteration limit
+ALLOW_OVERFLOW ?= 0
+DROUTE_END_ITER ?= 64
 REPAIR_SETTINGS = $(TNS_END_PERCENT) $(SKIP_SETUP_REPAIR)
 
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
@@ -33,7 +36,7 @@ GLOBAL_PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.
 PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(SDC_FILES),$(GLOBAL_PLACE_KEY) $(REPAIR_SETTINGS))
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
-ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY))
+ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
 FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ROUTE_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
@@ -52,7 +55,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
+STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 

@@ -58,13 +58,19 @@ if {$step eq "detailed"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # Overflow left by global routing
+    # Only a trial that proves the later stages may route over overflow, with ALLOW_OVERFLOW=1.
     set congested [odb::dbIntProperty_find [ord::get_db_block] global_route_congested]
-    if {$congested eq "NULL" || [$congested getValue]} {
+    set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
+    if {$congested eq "NULL" || ([$congested getValue] && !$allow_overflow)} {
         error "route: global routing left overflow or did not run, see $build_dir/reports/congestion.rpt"
     }
+    if {[$congested getValue]} {
+        puts "route: trial run over global-route overflow"
+    }
 
+    set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-        -verbose 1 -drc_report_iter_step 5
+        -verbose 1 -drc_report_iter_step 5 -droute_end_iter $end_iteration
     check_antennas -report_file $build_dir/reports/antennas.rpt
     write_db $build_dir/5_2_route.odb
     exit
