@@ -409,6 +409,9 @@ module witham_walker #(
     // moves only the pointers and rdd_ready comes from a flop.
     reg  [1:0]  beat_count;
     reg         beat_slot;
+    // A kept copy of beat_slot drives only the 256-bit data select, to split the pointer's fanout.
+    (* keep *)
+    reg         beat_data_slot;
     reg         fill_slot;
     reg  [5:0]  slot_id [0:1];
     reg         slot_second [0:1];
@@ -437,7 +440,7 @@ module witham_walker #(
     assign beat_valid = beat_count != 2'd0;
     assign beat_id = slot_id[beat_slot];
     assign beat_second = slot_second[beat_slot];
-    assign beat_data = slot_data[beat_slot];
+    assign beat_data = slot_data[beat_data_slot];
     assign beat_error = slot_error[beat_slot];
     assign beat_set = slot_set[beat_slot];
     assign beat_child_slot = slot_child_slot[beat_slot];
@@ -475,12 +478,14 @@ module witham_walker #(
         if (rst) begin
             beat_count <= 2'd0;
             beat_slot <= 1'b0;
+            beat_data_slot <= 1'b0;
             fill_slot <= 1'b0;
             rdd_ready_q <= 1'b1;
         end else begin
             beat_count <= beat_count_next;
             if (beat_consume) begin
                 beat_slot <= !beat_slot;
+                beat_data_slot <= !beat_data_slot;
             end
             if (arrival_take) begin
                 fill_slot <= !fill_slot;
@@ -511,8 +516,8 @@ module witham_walker #(
     wire        beat_has_child;
     wire        beat_child_zero;
     wire        beat_needs_pad;
-    wire        beat_aux_request;
     wire        beat_pad_request;
+    wire        beat_granted;
     wire        pad_slot;
 
     assign beat_walk = beat_id[5:3];
@@ -540,7 +545,6 @@ module witham_walker #(
     // A beat is taken in the cycle after its write is granted, so the grant reaches only one flop.
     reg beat_written;
 
-    assign beat_aux_request = beat_valid && beat_writes && !beat_written;
     assign beat_pad_request = beat_valid && beat_needs_pad && (!beat_writes || beat_written);
     assign beat_consume = beat_valid && (!beat_writes || beat_written) && (!beat_needs_pad || pad_slot);
 
@@ -549,7 +553,7 @@ module witham_walker #(
             beat_written <= 1'b0;
         end else if (beat_consume) begin
             beat_written <= 1'b0;
-        end else if (beat_aux_request && aux_grant) begin
+        end else if (beat_granted) begin
             beat_written <= 1'b1;
         end
     end
@@ -786,32 +790,78 @@ module witham_walker #(
     wire zero_aux_selected;
     wire step_aux_selected;
 
-    // A held beat takes the port even when it does not write, so the selects and the write
-    // data depend on the beat register alone; the others then wait one cycle.
+    // A held beat takes the port even when it does not write, so the others wait one cycle.
     assign beat_aux_selected = beat_valid;
-    assign start_aux_selected = !beat_aux_selected && start_aux_request;
-    assign zero_aux_selected = !beat_aux_selected && !start_aux_request && zero_found;
-    assign step_aux_selected = !beat_aux_selected && !start_aux_request && !zero_found && step_aux_request;
+    assign start_aux_selected = !beat_aux_selected && start_aux_request && !start_granted;
+    assign zero_aux_selected = !beat_aux_selected && !start_aux_selected && zero_found && !zero_granted;
+    assign step_aux_selected = !beat_aux_selected && !start_aux_selected && !zero_aux_selected && step_aux_request;
 
-    assign aux_request = beat_valid ? beat_aux_request : start_aux_request || zero_found || step_aux_request;
-    assign aux_write = beat_aux_selected || zero_aux_selected;
-    assign aux_way = beat_aux_selected ? beat_way
-                   : start_aux_selected ? start_way
-                   : zero_aux_selected ? zero_way
-                   : step_aux_way;
-    assign aux_set = beat_aux_selected ? beat_set
-                   : start_aux_selected ? start_set
-                   : zero_aux_selected ? zero_set
-                   : step_aux_set;
-    assign aux_low = beat_aux_selected ? !beat_second : step_aux_selected ? !step_aux_high : 1'b1;
-    assign aux_high = beat_aux_selected ? beat_second : step_aux_selected ? step_aux_high : 1'b1;
-    assign aux_write_data = beat_valid ? beat_data : 256'd0;
+    // The owner of the port is chosen one cycle ahead and registered, and each owner is checked
+    // against its own flops in the cycle it asks. A beat whose write was granted is taken in this
+    // cycle, so the beat behind it is chosen now and asks in the next.
+    wire        beat_next_slot;
+    wire [5:0]  beat_next_id;
+    wire        beat_next_writes;
+    wire        beat_next_request;
+
+    assign beat_next_slot = beat_written ? !beat_slot : beat_slot;
+    assign beat_next_id = slot_id[beat_next_slot];
+    assign beat_next_writes = walk_state[beat_next_id[5:3]] != WALK_FAILED && !node_zero[beat_next_id];
+    assign beat_next_request = beat_written ? beat_count == 2'd2 && beat_next_writes : beat_valid && beat_next_writes;
+
+    reg          aux_beat_q;
+    reg          aux_start_q;
+    reg          aux_zero_q;
+    reg          aux_step_q;
+    reg  [1:0]   aux_way_q;
+    reg  [5:0]   aux_set_q;
+    reg          aux_low_q;
+    reg          aux_high_q;
+    reg  [1:0]   aux_lane_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            aux_beat_q <= 1'b0;
+            aux_start_q <= 1'b0;
+            aux_zero_q <= 1'b0;
+            aux_step_q <= 1'b0;
+        end else begin
+            aux_beat_q <= beat_next_request;
+            aux_start_q <= start_aux_selected;
+            aux_zero_q <= zero_aux_selected;
+            aux_step_q <= step_aux_selected;
+        end
+        aux_way_q <= beat_valid ? slot_way[beat_next_slot] : start_aux_selected ? start_way : step_aux_way;
+        aux_set_q <= beat_valid ? slot_set[beat_next_slot] : start_aux_selected ? start_set : step_aux_set;
+        aux_low_q <= beat_valid ? !slot_second[beat_next_slot] : !(step_aux_selected && step_aux_high);
+        aux_high_q <= beat_valid ? slot_second[beat_next_slot] : !step_aux_selected || step_aux_high;
+        aux_lane_q <= lane_pick;
+    end
+
+    wire beat_aux_live;
+    wire start_aux_live;
+    wire zero_aux_live;
+    wire step_aux_live;
+
+    assign beat_aux_live = aux_beat_q && !beat_written;
+    assign start_aux_live = aux_start_q && pad_startable;
+    assign zero_aux_live = aux_zero_q && zero_found;
+    assign step_aux_live = aux_step_q && step_aux_request;
+
+    assign aux_request = beat_aux_live || start_aux_live || zero_aux_live || step_aux_live;
+    assign aux_write = aux_beat_q || aux_zero_q;
+    assign aux_way = aux_zero_q ? zero_way : aux_way_q;
+    assign aux_set = aux_zero_q ? zero_set : aux_set_q;
+    assign aux_low = aux_low_q;
+    assign aux_high = aux_high_q;
+    assign aux_write_data = aux_zero_q ? 256'd0 : beat_data;
 
     wire step_aux_granted;
 
-    assign start_granted = start_aux_selected && aux_grant;
-    assign zero_granted = zero_aux_selected && aux_grant;
-    assign step_aux_granted = step_aux_selected && aux_grant;
+    assign beat_granted = beat_aux_live && aux_grant;
+    assign start_granted = start_aux_live && aux_grant;
+    assign zero_granted = zero_aux_live && aux_grant;
+    assign step_aux_granted = step_aux_live && aux_grant;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -820,7 +870,7 @@ module witham_walker #(
             start_pending <= start_granted;
         end
         if (start_granted) begin
-            start_lane <= lane_pick;
+            start_lane <= aux_lane_q;
             start_sign <= pad_for_writeback;
         end
     end
@@ -1124,22 +1174,28 @@ module witham_walker #(
     reg  [127:0] pad_out_nonce;
     reg  [5:0]   pad_out_id;
 
+    wire beat_pad_turn;
+
     assign pad_slot = !pad_out_valid || pad_req_ready;
-    assign pad_load = pad_slot && (beat_pad_request || step_pad_want);
-    assign step_pad_granted = step_pad_want && !beat_pad_request && pad_slot;
+
+    // A second beat of an inner node holds the pad register for itself, whether or not it asks
+    // this cycle, so the data select and load come from flops.
+    assign beat_pad_turn = beat_valid && beat_second && beat_height != 3'd0;
+    assign pad_load = pad_slot;
+    assign step_pad_granted = step_pad_want && !beat_pad_turn && pad_slot;
 
     always @(posedge clk) begin
         if (rst) begin
             pad_out_valid <= 1'b0;
         end else if (pad_slot) begin
-            pad_out_valid <= beat_pad_request || step_pad_want;
+            pad_out_valid <= beat_pad_turn ? beat_pad_request : step_pad_want;
         end
         if (pad_load) begin
-            pad_out_key <= beat_pad_request ? beat_info[21:16] : step_pad_key;
-            pad_out_nonce <= beat_pad_request
+            pad_out_key <= beat_pad_turn ? beat_info[21:16] : step_pad_key;
+            pad_out_nonce <= beat_pad_turn
                              ? {beat_child_key, beat_child_counter, beat_info[15:0], 22'd0}
                              : step_pad_nonce;
-            pad_out_id <= beat_pad_request ? beat_id - 6'd1 : step_pad_id;
+            pad_out_id <= beat_pad_turn ? beat_id - 6'd1 : step_pad_id;
         end
     end
 
@@ -2947,10 +3003,11 @@ module witham_walker #(
     wire [7:0] leaf_installed;
     wire [7:0] beat_fail;
 
+    // A beat with a bus error fails its walk once written, without waiting for the pad register.
     generate
         for (g = 0; g < 8; g = g + 1) begin : walk_events
             assign leaf_installed[g] = install_found && service_walk == g && walk_next[g] == 3'd0;
-            assign beat_fail[g] = beat_consume && beat_error && beat_walk == g;
+            assign beat_fail[g] = beat_valid && beat_error && (!beat_writes || beat_written) && beat_walk == g;
         end
     endgenerate
 
@@ -2960,30 +3017,6 @@ module witham_walker #(
                 walk_state[loop_13] <= WALK_FREE;
                 walk_phase_top[loop_13] <= 1'b0;
             end else begin
-                if (allocate && free_walk == loop_13) begin
-                    walk_state[loop_13] <= WALK_QUEUED;
-                    walk_top[loop_13] <= 1'b0;
-                    walk_domain[loop_13] <= da_domain;
-                    walk_index[loop_13] <= da_index;
-                    walk_internal[loop_13] <= 1'b0;
-                    walk_phase_top[loop_13] <= 1'b0;
-                end
-                if (step_allocate && free_walk == loop_13) begin
-                    walk_state[loop_13] <= WALK_QUEUED;
-                    walk_top[loop_13] <= 1'b1;
-                    walk_domain[loop_13] <= 10'd0;
-                    walk_index[loop_13] <= {12'd0, top_need_index};
-                    walk_internal[loop_13] <= 1'b1;
-                    walk_phase_top[loop_13] <= 1'b0;
-                end
-                if (step_allocate_root && free_walk == loop_13) begin
-                    walk_state[loop_13] <= WALK_QUEUED;
-                    walk_top[loop_13] <= 1'b0;
-                    walk_domain[loop_13] <= packet_domain;
-                    walk_index[loop_13] <= 20'd0;
-                    walk_internal[loop_13] <= 1'b1;
-                    walk_phase_top[loop_13] <= 1'b0;
-                end
                 if (walk_setup_phase[loop_13]) begin
                     walk_phase_top[loop_13] <= 1'b1;
                     walk_phase_index[loop_13] <= top_need_index;
@@ -3037,6 +3070,33 @@ module witham_walker #(
                 if (finish_free[loop_13]) begin
                     walk_state[loop_13] <= WALK_FREE;
                 end
+
+                // Allocations only take a free walk, which no other update touches, so they come
+                // last and the late lookup result passes through one select.
+                if (allocate && free_walk == loop_13) begin
+                    walk_state[loop_13] <= WALK_QUEUED;
+                    walk_top[loop_13] <= 1'b0;
+                    walk_domain[loop_13] <= da_domain;
+                    walk_index[loop_13] <= da_index;
+                    walk_internal[loop_13] <= 1'b0;
+                    walk_phase_top[loop_13] <= 1'b0;
+                end
+                if (step_allocate && free_walk == loop_13) begin
+                    walk_state[loop_13] <= WALK_QUEUED;
+                    walk_top[loop_13] <= 1'b1;
+                    walk_domain[loop_13] <= 10'd0;
+                    walk_index[loop_13] <= {12'd0, top_need_index};
+                    walk_internal[loop_13] <= 1'b1;
+                    walk_phase_top[loop_13] <= 1'b0;
+                end
+                if (step_allocate_root && free_walk == loop_13) begin
+                    walk_state[loop_13] <= WALK_QUEUED;
+                    walk_top[loop_13] <= 1'b0;
+                    walk_domain[loop_13] <= packet_domain;
+                    walk_index[loop_13] <= 20'd0;
+                    walk_internal[loop_13] <= 1'b1;
+                    walk_phase_top[loop_13] <= 1'b0;
+                end
             end
         end
     end
@@ -3056,9 +3116,27 @@ module witham_walker #(
         .hot    (step_hot)
     );
 
+    // A taken beat marks its node and child one cycle later, so the beat's counter compare
+    // reaches only these flops. The node still reads as outstanding in that cycle.
+    reg         beat_mark_valid;
+    reg  [5:0]  beat_mark_id;
+    reg         beat_mark_pad;
+    reg         beat_mark_zero;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            beat_mark_valid <= 1'b0;
+        end else begin
+            beat_mark_valid <= beat_consume && beat_second;
+        end
+        beat_mark_id <= beat_id;
+        beat_mark_pad <= beat_needs_pad;
+        beat_mark_zero <= beat_child_zero;
+    end
+
     witham_walker_decode u_beat_decode (
-        .enable (beat_consume && beat_second),
-        .id     (beat_id),
+        .enable (beat_mark_valid),
+        .id     (beat_mark_id),
         .hot    (beat_hot)
     );
 
@@ -3102,8 +3180,8 @@ module witham_walker #(
         end else begin
             node_read <= (node_read & ~beat_hot & ~walk_clear) | (step_mark_read ? step_hot : 64'd0);
             node_data <= (node_data | beat_hot) & ~walk_clear;
-            node_zero <= (node_zero | zero_mark | (beat_child_zero ? child_hot : 64'd0)) & ~walk_clear;
-            node_pad <= ((node_pad & ~pad_hot) | (step_mark_pad ? step_hot : 64'd0) | (beat_needs_pad ? child_hot : 64'd0))
+            node_zero <= (node_zero | zero_mark | (beat_mark_zero ? child_hot : 64'd0)) & ~walk_clear;
+            node_pad <= ((node_pad & ~pad_hot) | (step_mark_pad ? step_hot : 64'd0) | (beat_mark_pad ? child_hot : 64'd0))
                         & ~walk_clear;
             node_lane <= ((node_lane & ~done_clear) | (start_sign ? 64'd0 : pad_hot & ~{64{pad_drop}})) & ~walk_clear;
             node_ok <= (node_ok | done_ok_set | service_hot) & ~walk_clear;
