@@ -69,7 +69,7 @@ if {$step eq "detailed"} {
     }
 
     set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt \
         -verbose 1 -drc_report_iter_step 5 -droute_end_iter $end_iteration
     check_antennas -report_file $build_dir/reports/antennas.rpt
     write_db $build_dir/5_2_route.odb
