@@ -75,7 +75,8 @@
    "+test=reset_mem +seed=7",
    "+test=reset_sweep +seed=8",
    "+test=random +seed=9",
-   "+test=workload +seed=10 +mac_lanes=1"
+   "+test=workload +seed=10 +mac_lanes=1",
+   "+test=cases +seed=11"
   ]
  },
  "spec": "doc/spec.rst",

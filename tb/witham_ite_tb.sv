@@ -88,6 +88,7 @@ module witham_ite_tb;
     int seed = 1;
     int mac_lanes = 0;
     bit debug = 0;
+    bit leaf_order = 0;
     int rsp_ready_percent = 100;
     int req_valid_percent = 100;
     longint core_cycle = 0;
@@ -163,6 +164,8 @@ module witham_ite_tb;
     bit result_hit [longint];
 
     longint accepted_count = 0;
+    longint last_accepted_id = 0;
+    longint domain_last_accept [1024];
     longint zero_parent_pads = 0;
     longint response_count = 0;
     longint hits_timed = 0;
@@ -402,6 +405,8 @@ module witham_ite_tb;
         note_activity(slot);
         slots[staged_tag] = slot;
         accepted_count++;
+        last_accepted_id = staged.id;
+        domain_last_accept[staged.domain] = core_cycle;
         if (first_accept_in_window < 0) begin
             first_accept_in_window = core_cycle;
         end
@@ -423,6 +428,21 @@ module witham_ite_tb;
         end
         slot = slots[tag];
         slots[tag].busy = 0;
+
+        // Responses to one leaf leave in acceptance order
+        if (leaf_order && slot.check == CHECK_EXACT && slot.expected_status == STATUS_OK
+            && (slot.opcode == OP_FETCH || slot.opcode == OP_INC)) begin
+            for (int other = 0; other < 64; other++) begin
+                if (slots[other].busy && slots[other].id < slot.id && slots[other].check == CHECK_EXACT
+                    && slots[other].expected_status == STATUS_OK
+                    && (slots[other].opcode == OP_FETCH || slots[other].opcode == OP_INC)
+                    && slots[other].domain == slot.domain && (slots[other].k >> 3) == (slot.k >> 3)) begin
+                    fail($sformatf("%s domain %0d k %0d answered before the earlier %s of k %0d on its leaf",
+                                   opcode_name(slot.opcode), slot.domain, slot.k,
+                                   opcode_name(slots[other].opcode), slots[other].k));
+                end
+            end
+        end
 
         // A response counts from the edge that registers rsp_valid, one before the edge that takes it
         latency = core_cycle - slot.accept_cycle - 1;
@@ -704,6 +724,8 @@ module witham_ite_tb;
     } signature_t;
 
     logic [511:0] signed_images [string];
+    logic [55:0] write_parent [logic [33:0]][$];
+    longint write_cycle [logic [33:0]][$];
     signature_t last_signature [logic [33:0]];
 
     always @(posedge core_clk) begin
@@ -757,6 +779,8 @@ module witham_ite_tb;
             end
         end
         signed_images[use_key] = data;
+        write_parent[key].push_back(parent);
+        write_cycle[key].push_back(core_cycle);
         last_signature[key] = '{epoch: u_aes.log_by_node[key][found].epoch, pad: u_aes.log_by_node[key][found].pad,
                                 nonce: u_aes.log_by_node[key][found].nonce,
                                 key_id: u_aes.log_by_node[key][found].key_id};
@@ -858,6 +882,21 @@ module witham_ite_tb;
         end
     endtask
 
+    // Both clocks' edges counted, as a fork here breaks Verilator's line coverage build
+    longint mem_edges = 0;
+
+    always @(posedge mem_clk) begin
+        mem_edges <= mem_edges + 1;
+    end
+
+    task automatic wait_edges(int count);
+        longint core_start;
+        longint mem_start;
+        core_start = core_cycle;
+        mem_start = mem_edges;
+        wait (core_cycle - core_start >= count && mem_edges - mem_start >= count);
+    endtask
+
     task automatic pulse_reset(bit core, bit memory);
         clear_of_edges();
         if (core) begin
@@ -866,10 +905,7 @@ module witham_ite_tb;
         if (memory) begin
             mem_rst_n = 1'b0;
         end
-        fork
-            repeat (core ? RESET_CORE_CYCLES : RESET_MEM_CYCLES) @(posedge core_clk);
-            repeat (core ? RESET_CORE_CYCLES : RESET_MEM_CYCLES) @(posedge mem_clk);
-        join
+        wait_edges(core ? RESET_CORE_CYCLES : RESET_MEM_CYCLES);
         #($urandom_range(30, 200) * 0.001);
         clear_of_edges();
         if (core) begin
@@ -1390,10 +1426,18 @@ module witham_ite_tb;
 
     task automatic test_evict();
         int domains [$];
+        int top_quarters [6];
+        top_quarters = '{420, 470, 650, 700, 900, 1010};
         for (int domain = 100; domain < 240; domain++) begin
             void'(send(OP_CREATE, domain, 0, {75'd0, 6'(domain % 64), 4'(1 + domain % 4)}, CHECK_EXACT));
             domains.push_back(domain);
             throttle(4);
+        end
+
+        // A few domains under each of the other three top root counters
+        foreach (top_quarters[index]) begin
+            void'(send(OP_CREATE, top_quarters[index], 0, {75'd0, 6'(index), 4'(1 + index % 4)}, CHECK_EXACT));
+            domains.push_back(top_quarters[index]);
         end
         drain();
         for (int number = 0; number < 400; number++) begin
@@ -1433,6 +1477,8 @@ module witham_ite_tb;
             $display("bench: %0d of 6 REPARENTs found the subtree root uncached", uncached);
         end
 
+        case_generation_limit(domains);
+
         // More leaves than the cache holds
         create(300, 5, 33);
         for (int leaf = 0; leaf < 300; leaf++) begin
@@ -1446,6 +1492,160 @@ module witham_ite_tb;
         end
         drain();
         read_back();
+    endtask
+
+    // A CREATE that would wrap the generation is refused. The limit is reached through a spilled
+    // domain entry whose top leaf is signed again with the pad the engine gave for that leaf.
+    task automatic case_generation_limit(int domains [$]);
+        int limited;
+        int tried;
+        limited = -1;
+        tried = 0;
+
+        // Least recently used domains first, as they are the likeliest to have left the root store
+        domains.sort() with (domain_last_accept[item]);
+        foreach (domains[index]) begin
+            int domain;
+            logic [33:0] top;
+            logic [511:0] image;
+            logic [511:0] original;
+            logic [55:0] entry;
+            logic [15:0] generation;
+            signature_t signature;
+            longint reads;
+            longint writes;
+            longint id;
+            int status;
+            domain = domains[index];
+            top = top_node(domain, 0);
+            if (limited >= 0 || tried >= 6 || !reference.live[domain] || !last_signature.exists(top)) begin
+                continue;
+            end
+
+            // Push the top leaf out of the cache, then look for the domain's entry in memory
+            crowd_set(node_set(top));
+            crowd_set(node_set(top));
+            settle(100);
+            if (!u_memory.image.exists(top) || !last_signature.exists(top)) begin
+                continue;
+            end
+            original = u_memory.peek(top);
+            entry = node_counter(original, 2 * (domain % 4) + 1);
+            generation = reference.generation[domain];
+            if (!entry[0] || entry[27:12] != generation) begin
+                continue;
+            end
+            tried++;
+            signature = last_signature[top];
+            image = original;
+            image[56 * (2 * (domain % 4) + 1) + 12 +: 16] = 16'hFFFE;
+            u_memory.image[top] = node_signed(image, u_aes.hash_key(signature.epoch), signature.pad);
+            reads = u_memory.read_count(top);
+            writes = u_memory.write_count(top);
+            reference.generation[domain] = 16'hFFFE;
+            id = send(OP_CREATE, domain, 0, {75'd0, 6'd40, 4'd2}, CHECK_NONE);
+            wait_result(id);
+            status = result_status[id];
+            if (status == STATUS_OK && result_value[id] == 56'hFFFF && u_memory.read_count(top) > reads) begin
+                limited = domain;
+            end else if (status == STATUS_OK && result_value[id] == generation + 16'd1) begin
+                // The entry was still in the root store, so the image in memory was stale
+                reference.generation[domain] = generation + 16'd1;
+                if (u_memory.write_count(top) == writes) begin
+                    u_memory.image[top] = original;
+                end
+            end else begin
+                fail($sformatf("CREATE of domain %0d from generation 0xFFFE gave %s %h", domain,
+                               status_name(status), result_value[id]));
+                reference.generation[domain] = generation;
+            end
+        end
+        if (limited < 0) begin
+            fail($sformatf("no domain entry could be brought to generation 0xFFFE (%0d tried)", tried));
+            return;
+        end
+
+        // At the limit: CREATE is refused and changes nothing, other requests go on
+        request(OP_INC, limited, 5, '0);
+        request(OP_CREATE, limited, 0, {75'd0, 6'd41, 4'd3});
+        request(OP_FETCH, limited, 5, '0);
+        request(OP_INC, limited, 13, '0);
+        request(OP_KEY, limited, 0, 85'd42);
+        touch(limited, 5);
+        touch(limited, 13);
+        begin
+            bit evicted;
+            evict_node(path_node(limited, 5, 0), evicted);
+        end
+        request(OP_FETCH, limited, 5, '0);
+        request(OP_FETCH, limited, 13, '0);
+        request(OP_CREATE, limited, 0, {75'd0, 6'd40, 4'd2});
+        if (reference.generation[limited] != 16'hFFFF) begin
+            fail($sformatf("domain %0d left generation 0xFFFF", limited));
+        end
+        $display("bench: domain %0d held at generation 0xFFFF, CREATE refused", limited);
+        top_leaf_failure(domains, limited);
+    endtask
+
+    // A KEY whose domain entry must come back through a corrupted top leaf answers INTEGRITY and
+    // changes nothing. The leaf is then restored and the domain is used again.
+    task automatic top_leaf_failure(int domains [$], int skip);
+        int done;
+        done = 0;
+        domains.sort() with (domain_last_accept[item]);
+        foreach (domains[index]) begin
+            int domain;
+            logic [33:0] top;
+            logic [511:0] original;
+            logic [511:0] mask;
+            logic [5:0] key_before;
+            longint reads;
+            longint id;
+            int status;
+            domain = domains[index];
+            top = top_node(domain, 0);
+            if (done > 0 || domain == skip || !reference.live[domain] || (top_node(skip, 0) == top)) begin
+                continue;
+            end
+            crowd_set(node_set(top));
+            settle(100);
+            if (!u_memory.image.exists(top)) begin
+                continue;
+            end
+            original = u_memory.peek(top);
+            mask = '0;
+            mask[56 * (2 * (domain % 4)) + 9] = 1'b1;
+            u_memory.corrupt_mask[top] = mask;
+            reads = u_memory.read_count(top);
+            key_before = reference.key_id[domain];
+            id = send(OP_KEY, domain, 0, 85'd44, CHECK_NONE);
+            wait_result(id);
+            status = result_status[id];
+            u_memory.corrupt_mask.delete(top);
+            if (u_memory.read_count(top) > reads) begin
+                done++;
+                reference.key_id[domain] = key_before;
+                if (status != STATUS_INTEGRITY) begin
+                    fail($sformatf("KEY of domain %0d through a corrupted top leaf gave %s", domain, status_name(status)));
+                end
+                $display("bench: KEY of domain %0d through a corrupted top leaf gave %s", domain, status_name(status));
+
+                // The domain afterwards, down to a write-back of its leaf
+                request(OP_FETCH, domain, 0, '0);
+                request(OP_INC, domain, 1, '0);
+                touch(domain, 1);
+                begin
+                    bit evicted;
+                    evict_node(path_node(domain, 1, 0), evicted);
+                end
+                request(OP_FETCH, domain, 1, '0);
+            end else if (status == STATUS_OK) begin
+                reference.key_id[domain] = 6'd44;
+            end
+        end
+        if (done == 0) begin
+            fail("no KEY met a corrupted top leaf");
+        end
     endtask
 
     // Corrupt one node of memory and expect the FETCH through it to fail
@@ -1634,6 +1834,13 @@ module witham_ite_tb;
         end
     endtask
 
+    initial begin
+        forever begin
+            wait (background_run);
+            background();
+        end
+    end
+
     // Wait for a transfer of the given kind, or give up after a while
     task automatic wait_traffic(int kind);
         for (int count = 0; count < 4000; count++) begin
@@ -1657,9 +1864,6 @@ module witham_ite_tb;
     task automatic test_reset_core();
         background_domains = '{40, 41, 42};
         background_run = 1;
-        fork
-            background();
-        join_none
         for (int round = 0; round < 5; round++) begin
             repeat (3000) @(posedge core_clk);
             if (round == 2) begin
@@ -1684,9 +1888,6 @@ module witham_ite_tb;
     task automatic test_reset_mem();
         background_domains = '{44, 45, 46, 47};
         background_run = 1;
-        fork
-            background();
-        join_none
         repeat (2000) @(posedge core_clk);
         for (int round = 0; round < 6; round++) begin
             repeat (1500) @(posedge core_clk);
@@ -1703,9 +1904,6 @@ module witham_ite_tb;
     task automatic test_reset_sweep();
         background_domains = '{50, 51, 52};
         background_run = 1;
-        fork
-            background();
-        join_none
         repeat (2500) @(posedge core_clk);
         for (int kind = 0; kind < 3; kind++) begin
             for (int offset = 0; offset < 6; offset++) begin
@@ -1825,6 +2023,545 @@ module witham_ite_tb;
         drain();
     endtask
 
+    // CREATE and KEY take effect before any later request of the domain is looked up, also while
+    // the walker is busy with misses of other domains
+    task automatic test_config_order();
+        create(99, 3, 55);
+        create(98, 5, 56);
+        for (int round = 0; round < 16; round++) begin
+            request(OP_INC, 99, round % 8, '0);
+            for (int walk = 0; walk < round % 6; walk++) begin
+                void'(send(OP_FETCH, 98, ((round * 37 + walk * 101) % 4096) * 8, '0, CHECK_EXACT));
+            end
+            void'(send(OP_CREATE, 99, 0, {75'd0, 6'(55 + round % 2), 4'd3}, CHECK_EXACT));
+            void'(send(OP_FETCH, 99, round % 8, '0, CHECK_EXACT));
+            void'(send(OP_INC, 99, 8 + round, '0, CHECK_EXACT));
+            void'(send(OP_KEY, 99, 0, {79'd0, 6'(round)}, CHECK_EXACT));
+            void'(send(OP_INC, 99, 8 + round, '0, CHECK_EXACT));
+            void'(send(OP_CREATE, 200 + round, 0, 85'h13, CHECK_EXACT));
+            void'(send(OP_INC, 200 + round, round % 8, '0, CHECK_EXACT));
+            drain();
+        end
+    endtask
+
+    // Cases from the design review, each after a core reset so the cache starts empty
+    task automatic test_cases();
+        case_deep_leaf();
+        fresh_start("five_roots_one_set");
+        case_five_roots();
+        fresh_start("queued_inc_then_fetch");
+        case_queued_inc();
+        fresh_start("reparent_root_overtaken");
+        case_root_overtaken();
+        fresh_start("recent_line_kept");
+        case_recent_kept(6'd10);
+        case_recent_kept(6'd11);
+        case_install_kept(6'd24);
+        fresh_start("response_backpressure");
+        case_backpressure();
+    endtask
+
+    task automatic fresh_start(string name);
+        settle(50);
+        $display("bench: %s from core cycle %0d", name, core_cycle);
+        reset_at_phase(1, 0);
+        touched_domain.delete();
+        touched_k.delete();
+    endtask
+
+    function automatic int crowded_set(int domain, int k, int depth, output int count);
+        int best;
+        count = 0;
+        best = 0;
+        for (int set_index = 0; set_index < 64; set_index++) begin
+            int members;
+            members = 0;
+            for (int height = 0; height < depth; height++) begin
+                if (node_set(path_node(domain, k, height)) == set_index) begin
+                    members++;
+                end
+            end
+            if (members > count) begin
+                count = members;
+                best = set_index;
+            end
+        end
+        return best;
+    endfunction
+
+    // Leaf 274759 put five path nodes in one set under the first height table; leaf 232764 puts four
+    // in one set under the present one, the subtree root among them
+    task automatic case_deep_leaf();
+        int leaves [2];
+        int most [2];
+        int sets [2];
+        longint reads [2][8];
+        leaves = '{274759, 232764};
+        create(90, 8, 21);
+        create(91, 5, 22);
+        foreach (leaves[index]) begin
+            int k;
+            k = leaves[index] * 8 + 3;
+            sets[index] = crowded_set(90, k, 8, most[index]);
+
+            // Valid lines of another domain in the crowded set, so the walk must evict them
+            for (int way = 0; way < 4; way++) begin
+                request(OP_FETCH, 91, ((way + 1) * 64 + (sets[index] ^ node_set(node_key(1'b0, 10'd91, 3'd0, 20'd0)))) * 8, '0);
+            end
+            request(OP_INC, 90, k, '0);
+            request(OP_INC, 90, k + 4, '0);
+            expect_hit(OP_FETCH, 90, k, 1);
+            expect_hit(OP_INC, 90, k + 4, 1);
+            touch(90, k);
+            touch(90, k + 4);
+        end
+        if (most[1] != 4) begin
+            fail($sformatf("leaf %0d puts %0d path nodes in one set, expected four", leaves[1], most[1]));
+        end
+
+        // More domains than the root store holds push the domain out, writing back every level
+        root_store_sweep(400, 130);
+        settle(100);
+        if (u_memory.write_count(path_node(90, 0, 7)) == 0) begin
+            fail("the deep domain's subtree root was not written back when its root left the root store");
+        end
+        foreach (leaves[index]) begin
+            for (int height = 0; height < 8; height++) begin
+                reads[index][height] = u_memory.read_count(path_node(90, leaves[index] * 8, height));
+            end
+        end
+        read_back();
+        foreach (leaves[index]) begin
+            for (int height = 0; height < 8; height++) begin
+                logic [33:0] node;
+                node = path_node(90, leaves[index] * 8, height);
+                if (u_memory.read_count(node) == reads[index][height]) begin
+                    fail($sformatf("deep leaf %0d: node %h at height %0d was not read back", leaves[index], node, height));
+                end
+            end
+            timed_hit(OP_FETCH, 90, leaves[index] * 8 + 3, "deep leaf read back");
+        end
+        $display("bench: deep leaves %0d and %0d, most path nodes in one set %0d and %0d", leaves[0], leaves[1], most[0], most[1]);
+    endtask
+
+    // Each root store entry claimed and matched: more domains than entries, each used at once, then
+    // the newest used again while every entry is taken. The CREATE is answered before the domain's
+    // traffic is sent, as requests sent right behind it can be looked up before it takes effect
+    // (test config_order).
+    task automatic root_store_sweep(int first, int count);
+        for (int number = 0; number < count; number++) begin
+            create(first + number, 1 + number % 3, number);
+            void'(send(OP_INC, first + number, number % 8, '0, CHECK_EXACT));
+            void'(send(OP_FETCH, first + number, number % 8, '0, CHECK_EXACT));
+            throttle(6);
+
+            // With the deep domain and its neighbour, the root store now holds exactly 128 domains, so
+            // no root has spilled yet and neither subtree root, which has cached children, is written
+            if (number == count - 5) begin
+                settle(100);
+                if (u_memory.write_count(path_node(90, 0, 7)) != 0 || u_memory.write_count(path_node(91, 0, 4)) != 0) begin
+                    fail("a root left the root store while it held 128 domains");
+                end
+            end
+
+            // Memory and pad links stalled while the first roots spill with their dirty lines
+            if (number == count - 4) begin
+                repeat (30) @(posedge core_clk);
+                u_memory.ready_percent = 0;
+                u_aes.ready_percent = 0;
+                repeat (150) @(posedge core_clk);
+                u_aes.ready_percent = 100;
+                repeat (250) @(posedge core_clk);
+                u_memory.ready_percent = 100;
+            end
+        end
+        drain();
+        for (int number = count - 1; number >= count - 40; number--) begin
+            void'(send(OP_INC, first + number, number % 8, '0, CHECK_EXACT));
+            throttle(6);
+        end
+        drain();
+    endtask
+
+    // Five depth-2 domains whose subtree roots share one set; four hold it, each with dirty leaves elsewhere
+    task automatic case_five_roots();
+        int domains [5];
+        int first_k [5];
+        int second_k [5];
+        logic [33:0] root;
+        logic [33:0] leaf;
+        logic [5:0] set_index;
+        int sealed;
+        domains = '{5, 65, 141, 201, 277};
+        set_index = node_set(path_node(domains[0], 0, 1));
+        foreach (domains[index]) begin
+            if (node_set(path_node(domains[index], 0, 1)) != set_index) begin
+                fail($sformatf("domain %0d has its subtree root outside set %0d", domains[index], set_index));
+            end
+            first_k[index] = index * 8 + 3;
+            second_k[index] = ((index + 5) % 8) * 8 + 2;
+            create(domains[index], 2, 30 + index);
+        end
+        for (int index = 0; index < 4; index++) begin
+            request(OP_INC, domains[index], first_k[index], '0);
+            request(OP_INC, domains[index], second_k[index], '0);
+            touch(domains[index], first_k[index]);
+            touch(domains[index], second_k[index]);
+        end
+
+        // The fifth finds no way until one line's descendants have gone
+        request(OP_INC, domains[4], first_k[4], '0);
+        request(OP_FETCH, domains[4], first_k[4], '0);
+        touch(domains[4], first_k[4]);
+        settle(100);
+        sealed = 0;
+        for (int index = 0; index < 4; index++) begin
+            root = path_node(domains[index], 0, 1);
+            if (u_memory.write_count(root) > 0) begin
+                sealed++;
+                foreach (touched_k[entry]) begin
+                    if (touched_domain[entry] == domains[index]) begin
+                        leaf = path_node(domains[index], touched_k[entry], 0);
+                        if (u_memory.write_count(leaf) == 0 || write_cycle[leaf][0] > write_cycle[root][0]) begin
+                            fail($sformatf("subtree root %h written back before its dirty leaf %h", root, leaf));
+                        end
+                    end
+                end
+            end
+        end
+        if (sealed == 0) begin
+            fail("no subtree root left its set for the fifth domain");
+        end
+
+        // Round robin over the five
+        for (int round = 0; round < 3; round++) begin
+            foreach (domains[index]) begin
+                void'(send(OP_INC, domains[index], first_k[index] + round, '0, CHECK_EXACT));
+                void'(send(OP_FETCH, domains[index], second_k[index], '0, CHECK_EXACT));
+            end
+            drain();
+        end
+        read_back();
+        $display("bench: five roots in set %0d, %0d of the first four written back for the fifth", set_index, sealed);
+    endtask
+
+    task automatic timed_hit(int opcode, int domain, int k, string what);
+        longint id;
+        drain();
+        repeat (3) @(posedge core_clk);
+        id = send(opcode, domain, k, '0, CHECK_EXACT);
+        wait_result(id);
+        if (result_latency[id] != HIT_UNDISTURBED) begin
+            fail($sformatf("%s: %s domain %0d k %0d answered after %0d cycles, not as an undisturbed hit",
+                           what, opcode_name(opcode), domain, k, result_latency[id]));
+        end
+    endtask
+
+    // The line used last in a set is never the next victim. Four clean leaves fill the set. For each
+    // leaf X and each choice of the last of the other three, X is used, then the others, then X again,
+    // and a fifth leaf comes in. Whatever the way of each leaf, X is the replacement choice until it is
+    // used again in at least one of two orders, as only one of the other three shares its pair.
+    task automatic case_recent_kept(logic [5:0] set_index);
+        int domain;
+        int leaf [$];
+        domain = 96;
+        for (int candidate = 0; candidate < 4096 && leaf.size() < 8; candidate++) begin
+            bit clear;
+            clear = node_set(node_key(1'b0, domain[9:0], 3'd0, 20'(candidate))) == set_index;
+            for (int height = 1; height < 5; height++) begin
+                if (node_set(path_node(domain, candidate * 8, height)) == set_index) begin
+                    clear = 0;
+                end
+            end
+            if (clear) begin
+                leaf.push_back(candidate);
+            end
+        end
+        for (int recent = 0; recent < 4; recent++) begin
+            for (int last = 0; last < 3; last++) begin
+                int order [$];
+                if (last == recent) begin
+                    continue;
+                end
+                create(domain, 5, 52);
+                for (int way = 0; way < 4; way++) begin
+                    request(OP_FETCH, domain, leaf[way] * 8, '0);
+                end
+                order.push_back(recent);
+                for (int way = 0; way < 4; way++) begin
+                    if (way != recent && way != last) begin
+                        order.push_back(way);
+                    end
+                end
+                order.push_back(last);
+                order.push_back(recent);
+                foreach (order[step]) begin
+                    timed_hit(OP_FETCH, domain, leaf[order[step]] * 8 + step, $sformatf("set %0d", set_index));
+                end
+                request(OP_FETCH, domain, leaf[4 + last] * 8, '0);
+                timed_hit(OP_FETCH, domain, leaf[recent] * 8 + 7, $sformatf("set %0d, line used last before a fill", set_index));
+            end
+        end
+    endtask
+
+    // Responses held back for long stretches while hits and misses keep coming
+    task automatic case_backpressure();
+        int saved_ready;
+        saved_ready = rsp_ready_percent;
+        create(97, 2, 53);
+        create(98, 4, 54);
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            request(OP_FETCH, 97, leaf * 8, '0);
+        end
+        for (int round = 0; round < 3; round++) begin
+            rsp_ready_percent = 0;
+            for (int number = 0; number < 40; number++) begin
+                if (number % 8 == 5) begin
+                    void'(send(OP_FETCH, 98, $urandom_range(511) * 8, '0, CHECK_EXACT));
+                end else begin
+                    void'(send((number % 3 == 0) ? OP_INC : OP_FETCH, 97, $urandom_range(63), '0, CHECK_EXACT));
+                end
+            end
+            repeat (200 + 100 * round) @(posedge core_clk);
+            rsp_ready_percent = 10 * round;
+            repeat (300) @(posedge core_clk);
+            rsp_ready_percent = 100;
+            drain();
+        end
+        rsp_ready_percent = saved_ready;
+    endtask
+
+    // Leaves of a depth-5 domain in one set whose other path nodes stay out of two sets
+    function automatic void leaves_in_set(int domain, logic [5:0] set_index, logic [5:0] avoid, int count,
+                                          ref int leaf [$]);
+        leaf.delete();
+        for (int candidate = 0; candidate < 4096 && leaf.size() < count; candidate++) begin
+            bit clear;
+            clear = node_set(node_key(1'b0, domain[9:0], 3'd0, 20'(candidate))) == set_index;
+            for (int height = 1; height < 5; height++) begin
+                if (node_set(path_node(domain, candidate * 8, height)) == set_index
+                    || node_set(path_node(domain, candidate * 8, height)) == avoid) begin
+                    clear = 0;
+                end
+            end
+            if (clear) begin
+                leaf.push_back(candidate);
+            end
+        end
+    endfunction
+
+    // A node installed by a walk, with no lookup of its own, counts as used. Its only child leaves,
+    // then a fifth line comes into its set and must take another way. The node is a subtree root
+    // that was written back, so a second read of it would show at the memory.
+    task automatic case_install_kept(logic [5:0] set_index);
+        int domain;
+        int child_k;
+        logic [33:0] root;
+        logic [5:0] child_set;
+        int lines [$];
+        int crowd [$];
+        longint reads;
+        bit evicted;
+        domain = -1;
+        for (int candidate = 600; candidate < 1000 && domain < 0; candidate++) begin
+            if (node_set(path_node(candidate, 0, 1)) == set_index) begin
+                domain = candidate;
+            end
+        end
+        root = path_node(domain, 0, 1);
+        create(domain, 2, 57);
+        request(OP_INC, domain, 3, '0);
+        touch(domain, 3);
+        evict_node(root, evicted);
+
+        // Four scratch leaves fill the set, each used once more in order
+        child_k = 8 * 5 + 1;
+        child_set = node_set(path_node(domain, child_k, 0));
+        leaves_in_set(96, set_index, child_set, 5, lines);
+        create(96, 5, 52);
+        for (int way = 0; way < 4; way++) begin
+            request(OP_FETCH, 96, lines[way] * 8, '0);
+        end
+        for (int way = 0; way < 4; way++) begin
+            request(OP_FETCH, 96, lines[way] * 8 + 1, '0);
+        end
+
+        // The subtree root comes in for a child in another set, then the child is pushed out
+        reads = u_memory.read_count(root);
+        request(OP_FETCH, domain, child_k, '0);
+        if (u_memory.read_count(root) == reads) begin
+            fail($sformatf("set %0d: subtree root %h was not read for its child", set_index, root));
+        end
+        leaves_in_set(86, child_set, set_index, 8, crowd);
+        create(86, 5, 58);
+        for (int round = 0; round < 2; round++) begin
+            foreach (crowd[index]) begin
+                request(OP_FETCH, 86, crowd[index] * 8 + round, '0);
+            end
+        end
+        create(86, 5, 58);
+
+        // A fifth line for the set, then the child again: its parent must still be cached
+        request(OP_FETCH, 96, lines[4] * 8, '0);
+        reads = u_memory.read_count(root);
+        request(OP_FETCH, domain, child_k, '0);
+        if (u_memory.read_count(root) != reads) begin
+            fail($sformatf("set %0d: subtree root %h, installed last, was the next victim", set_index, root));
+        end
+    endtask
+
+    task automatic wait_accepted(longint id);
+        while (last_accepted_id < id) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    // An INC that waits in the queue, for a walk or for a way, then a FETCH of its leaf after a gap
+    task automatic case_queued_inc();
+        int gaps [12];
+        gaps = '{0, 1, 2, 3, 4, 6, 9, 14, 20, 30, 45, 65};
+        create(92, 4, 25);
+        create(93, 3, 26);
+
+        // Four leaves written back and read again with a long memory latency, so their ways stay
+        // pending while the INC's walk looks for one and gives its reservations back
+        for (int slow = 0; slow < 2; slow++) begin
+            int leaf;
+            longint id;
+            leaf = 40 + slow * 7;
+            for (int way = 1; way <= 4; way++) begin
+                request(OP_INC, 92, (leaf + 64 * way) * 8 + way, '0);
+            end
+            crowd_set(node_set(leaf_key(10'd92, 23'(leaf * 8))));
+            settle(50);
+            u_memory.read_latency = 400;
+            for (int way = 1; way <= 4; way++) begin
+                void'(send(OP_FETCH, 92, (leaf + 64 * way) * 8 + way, '0, CHECK_EXACT));
+            end
+            id = send(OP_INC, 92, leaf * 8 + 5, '0, CHECK_EXACT);
+            wait_accepted(id);
+            repeat (1 + slow * 20) @(posedge core_clk);
+            void'(send(OP_FETCH, 92, leaf * 8 + 5, '0, CHECK_EXACT));
+            void'(send(OP_INC, 92, leaf * 8 + 5, '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 92, leaf * 8 + 6, '0, CHECK_EXACT));
+            drain();
+            u_memory.read_latency = 40;
+        end
+        foreach (gaps[round]) begin
+            int leaf;
+            longint id;
+            leaf = (round * 5 + 1) % 64;
+
+            // Four walks whose leaves take every way of the INC's set, and walks of another domain
+            for (int way = 1; way <= 4; way++) begin
+                void'(send(OP_FETCH, 92, (leaf + 64 * way) * 8 + way, '0, CHECK_EXACT));
+            end
+            for (int walk = 0; walk < 6; walk++) begin
+                void'(send(OP_FETCH, 93, ((round * 7 + walk * 11) % 64) * 8 + walk, '0, CHECK_EXACT));
+            end
+            id = send(OP_INC, 92, leaf * 8 + 5, '0, CHECK_EXACT);
+            wait_accepted(id);
+            repeat (gaps[round]) @(posedge core_clk);
+            void'(send(OP_FETCH, 92, leaf * 8 + 5, '0, CHECK_EXACT));
+            void'(send(OP_INC, 92, leaf * 8 + 5, '0, CHECK_EXACT));
+            void'(send(OP_FETCH, 92, leaf * 8 + 6, '0, CHECK_EXACT));
+            drain();
+            if (round % 4 == 3) begin
+                create(92, 4, 25);
+                create(93, 3, 26);
+            end
+        end
+    endtask
+
+    // A REPARENT to root + 1 queued behind misses that evict its subtree root dirty, which raises the root
+    task automatic case_root_overtaken();
+        int reached;
+        int refused;
+        logic [5:0] set_index;
+        logic [33:0] root_node;
+        create(94, 1, 27);
+        create(95, 5, 28);
+        root_node = path_node(94, 0, 0);
+        set_index = node_set(root_node);
+        reached = 0;
+        refused = 0;
+        for (int round = 0; round < 8; round++) begin
+            logic [55:0] root_before;
+            logic [55:0] wanted;
+            logic [55:0] kept;
+            int writes;
+            int status;
+            longint id;
+            longint accepted;
+            int crowd;
+            request(OP_INC, 94, round % 8, '0);
+            root_before = reference.root_floor(94);
+            wanted = root_before + 56'd1;
+            kept = reference.root_set[94];
+            writes = write_parent.exists(root_node) ? write_parent[root_node].size() : 0;
+
+            // Misses into the subtree root's set, some before the REPARENT and some after
+            crowd = 2 + round % 4;
+            for (int way = 0; way < 6; way++) begin
+                if (way == crowd) begin
+                    id = send(OP_REPARENT, 94, 0, {29'd0, wanted}, CHECK_NONE);
+                end
+                void'(send(OP_FETCH, 95, ((round * 6 + way + 1) * 64 + (set_index ^ node_set(node_key(1'b0, 10'd95, 3'd0, 20'd0)))) * 8,
+                           '0, CHECK_EXACT));
+            end
+            wait_accepted(id);
+            accepted = core_cycle;
+            wait_result(id);
+            status = result_status[id];
+            settle(50);
+
+            // Writes of the subtree root sealed under the wanted root or above
+            begin
+                int sealed;
+                int sealed_before;
+                bit overtaken;
+                sealed = 0;
+                sealed_before = 0;
+                overtaken = 0;
+                for (int entry = writes; write_parent.exists(root_node) && entry < write_parent[root_node].size(); entry++) begin
+                    if (write_parent[root_node][entry] >= wanted) begin
+                        sealed++;
+                        if (write_parent[root_node][entry] != wanted) begin
+                            sealed_before++;
+                        end
+                        if (write_cycle[root_node][entry] >= accepted) begin
+                            overtaken = 1;
+                        end
+                    end
+                end
+                if (status == STATUS_REFUSED) begin
+                    refused++;
+                    reference.root_set[94] = kept;
+                    if (sealed == 0) begin
+                        fail($sformatf("REPARENT to %0d refused while the root was %0d", wanted, reference.root_floor(94)));
+                    end
+                    if (overtaken) begin
+                        reached++;
+                    end
+                end else if (status == STATUS_OK) begin
+                    reference.root_set[94] = wanted;
+                    if (result_value[id] != wanted || sealed != 1 || sealed_before != 0) begin
+                        fail($sformatf("REPARENT to %0d answered %0d, with %0d writes of its subtree root sealed at or above it",
+                                       wanted, result_value[id], sealed));
+                    end
+                end else begin
+                    fail($sformatf("REPARENT to %0d answered %s", wanted, status_name(status)));
+                end
+            end
+            drain();
+            request(OP_FETCH, 94, round % 8, '0);
+        end
+        $display("bench: %0d of 8 REPARENTs refused, %0d overtaken by their own root", refused, reached);
+        if (reached == 0) begin
+            fail("no REPARENT was overtaken by its root");
+        end
+    endtask
+
     // Clocks
     initial begin
         if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
@@ -1908,15 +2645,13 @@ module witham_ite_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("mac_lanes=%d", mac_lanes));
         debug = $test$plusargs("debug");
+        leaf_order = $test$plusargs("leaf_order");
         void'($urandom(seed));
         u_aes.seed = seed;
 
         core_rst_n = 1'b0;
         mem_rst_n = 1'b0;
-        fork
-            repeat (RESET_CORE_CYCLES) @(posedge core_clk);
-            repeat (RESET_MEM_CYCLES) @(posedge mem_clk);
-        join
+        wait_edges(RESET_CORE_CYCLES);
         // An access waits from the first cycle after reset
         void'(send(OP_FETCH, 1, 0, '0, CHECK_EXACT));
         #(0.1);
@@ -1934,6 +2669,8 @@ module witham_ite_tb;
             "reset_sweep": test_reset_sweep();
             "workload": test_workload();
             "random": test_random();
+            "cases": test_cases();
+            "config_order": test_config_order();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         drain();
