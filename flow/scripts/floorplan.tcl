@@ -101,11 +101,12 @@ set core_y1 $margin
 set core_x2 [expr {$margin + $core_width}]
 set core_y2 [expr {$margin + $core_height}]
 
+# place_macro moves each macro onto the routing tracks. Placed on the row grid alone, 6,520 of 6,672 macro
+# pins lay off the M4 tracks, and detailed routing stopped on pins it could not reach (DRT-0255).
 proc place_at {inst x y orientation} {
     set x [expr {$::site_width * round($x / $::site_width)}]
     set y [expr {$::row_height * round($y / $::row_height)}]
-    $inst setOrient $orientation
-    $inst setLocation [um $x] [um $y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
