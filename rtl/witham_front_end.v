@@ -264,6 +264,12 @@ module witham_front_end (
     // An increment keeps LK empty for two cycles, so its RS write meets no DA read.
     assign block = loading_increment || lk_increments;
 
+    // A configuration packet stops the port until the walker releases it, so no later request
+    // is looked up against the state before the packet.
+    wire config_busy;
+
+    assign config_busy = loading_config || lk_config || config_count != 2'd0;
+
     wire walker_grant_next;
     wire req_ready_next;
 
@@ -272,7 +278,7 @@ module witham_front_end (
     assign walker_grant_next = walker_request && (!walker_grant_q || walker_stream) && !block
                                && (response_room || !walker_responds);
     assign req_ready_next = accept_enable && !port_hold && !block && response_room && queue_room
-                            && config_room && !walker_grant_next;
+                            && config_room && !config_busy && !walker_grant_next;
 
     always @(posedge clk) begin
         if (rst) begin
