@@ -66,17 +66,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=basic +seed=1",
-   "+test=order +seed=2",
-   "+test=reparent +seed=3",
-   "+test=evict +seed=4",
-   "+test=integrity +seed=5",
-   "+test=reset_core +seed=6",
-   "+test=reset_mem +seed=7",
-   "+test=reset_sweep +seed=8",
-   "+test=random +seed=9",
-   "+test=workload +seed=10 +mac_lanes=1",
-   "+test=cases +seed=11"
+   "+test=basic +seed=1 +leaf_order",
+   "+test=order +seed=2 +leaf_order",
+   "+test=reparent +seed=3 +leaf_order",
+   "+test=evict +seed=4 +leaf_order",
+   "+test=integrity +seed=5 +leaf_order",
+   "+test=reset_core +seed=6 +leaf_order",
+   "+test=reset_mem +seed=7 +leaf_order",
+   "+test=reset_sweep +seed=8 +leaf_order",
+   "+test=random +seed=9 +leaf_order",
+   "+test=workload +seed=10 +mac_lanes=1 +leaf_order",
+   "+test=cases +seed=11 +leaf_order",
+   "+test=config_order +seed=12 +leaf_order"
   ]
  },
  "spec": "doc/spec.rst",
