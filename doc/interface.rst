@@ -142,7 +142,8 @@ req_ready is low in these cases:
 * for the two cycles after an INC is accepted, and likewise after each counter write the block makes itself (a parent counter for a write-back, or a spilled root written into its top leaf),
 * in a cycle after which the block takes the LK slot for its own work (a replay, a request taken from the queue, a probe, a tag read or reservation, or the response to a configuration request or a failed walk),
 * while a request waits in the request queue for a free walk, which includes requests of a domain released after a CREATE, KEY or REPARENT,
-* while the request queue, the response queue (counting responses still in the pipeline) or the two-entry configuration queue is full.
+* from the cycle after a CREATE, KEY or REPARENT is accepted until the walker has finished with it and released its domain, for traffic of every domain,
+* while the request queue or the response queue (counting responses still in the pipeline) is full.
 
 A hit answers 5 cycles after its handshake edge when undisturbed, and within 7 whenever rsp_ready has been high. A request that misses answers once its walk has verified the path. rsp_valid holds with rsp_data unchanged until rsp_ready is high.
 
@@ -164,7 +165,7 @@ Requests take effect in acceptance order wherever they share a counter, a leaf o
    two write-backs of one node           Both are issued in order and memory ends with the later one.
    CREATE or KEY and traffic to d        The change takes effect after every earlier request of d has been answered and before any later one is looked up.
    REPARENT and traffic to d             Earlier requests of d are answered first. Later ones wait until the root swap commits and then see the new root.
-   REPARENT and traffic to other domains Order free. Other domains are never held.
+   REPARENT and traffic to other domains Order free. Requests of other domains accepted before the REPARENT are not held; later ones wait at req_ready until it has finished.
    two requests to different domains     Order free.
    ===================================== ===============================================================================
 
