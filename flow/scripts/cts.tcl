@@ -234,7 +234,10 @@ foreach entry $macro_clock_pins {
 # Second pass
 # The first choice rests on an estimate of the new buffer and its wire. Where the measured arrival misses its
 # target by over 15 ps, the buffer moves to the tree net that corrects the measured error.
-# Every buffer loads the tree a little, so the targets follow the registers' new mean.
+# Every buffer loads the tree a little, so the targets follow the registers' new mean. A hung pin 100 um or more
+# from its buffer came out up to 300 ps late on its wire alone, so long clock wires get repeaters first.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 set fresh_means [dict create]
 foreach tree_net [dict keys $trees] {
