@@ -8,9 +8,9 @@ SIGNOFF_CONFIG := signoff/witham_ite.toml
 
 all: place
 
-# Function: bench and mutants through sign-off, own four-state and unit checks
+# Function: bench, mutants and coverage through sign-off, own four-state and unit checks
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff/function
 
 unit:
 	bash tests/unit/lane/run.sh
