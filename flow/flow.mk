@@ -157,7 +157,7 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 
 # Fill and the final database, then the GDS streamed by the platform's KLayout setup from the flow's results folder
 $(FINAL_STAMP): | $(ROUTE_STAMP)
-	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs $(ORFS_RESULTS)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/witham_ite/base
 	rm -f $(KEY_DIR)/final.* $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 	$(TIMED) -o $(BUILD_DIR)/logs/6_final.time $(RUN_STAGE) flow/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1
 	cp $(BUILD_DIR)/6_final.def $(ORFS_RESULTS)/6_final.def

@@ -2,7 +2,14 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $build_dir/5_2_route.odb
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill in each threshold flavour that the rows hold, since the placer fills a gap only with its neighbours' flavour
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
