@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - With the set as index XOR height, leaf 274,759 of a depth-8 domain puts five path nodes in one set of four ways. A set whose lines all have cached children blocks a walk of another domain forever.
      - Height constants from an exhaustive check, at most four path nodes per set. When no way is evictable, a line's descendants are evicted first.
-     - make model (set_hash.py, fails on the height table), model case protocol_no_descendant_eviction, not yet in the bench (deep_leaf_274759, five_roots_one_set)
+     - make model (set_hash.py, fails on the height table), model case protocol_no_descendant_eviction, bench run cases (a depth-8 leaf, 232764, whose path puts four nodes in one set, since 274759 gives two under the chosen height table; five subtree roots in one set)
    * - DR14
      - high
      - In B0, REPARENT loads its register while a walk of d holds a FETCH. The forced miss sends the replay back to the same wait list, and the swap never commits.
@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - After 65,536 CREATEs the generation repeats and an old node verifies again.
      - CREATE refused at generation 0xFFFF. New key values after a core reset.
-     - not in the bench (65,535 CREATEs are too long for a run)
+     - bench run evict (a spilled top leaf re-signed at generation 0xFFFE, then two CREATEs: the first returns 0xFFFF, the second is REFUSED)
    * - DR18
      - high
      - INC hits to one way back to back make a later hit slip at DA twice, and answer in 8 or 9 cycles.
@@ -106,9 +106,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - An INC waits in the queue for a way, and a later FETCH of the same leaf takes a new walk and returns the old value.
      - A request whose leaf is queued joins the queue behind it. A walk that gives up puts its requests back in front.
-     - model case protocol_no_queue_compare, not yet in the bench (queued_inc_then_fetch)
+     - model case protocol_no_queue_compare, bench run cases (a queued INC then a FETCH of its leaf at twelve spacings)
    * - DR20
      - high
      - REPARENT(d, root + 1) is accepted, then S is evicted dirty and the root reaches the new value, so the swap would repeat nonces.
      - The root comparison is made when the register loads, after S is pinned.
-     - model case protocol_early_root_check, not yet in the bench (reparent_root_overtaken)
+     - model case protocol_early_root_check, bench run cases (a REPARENT overtaken by its root's eviction, judged from memory)
