@@ -8,15 +8,16 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off.** Revision A0 has been taken through placement at full size. The RTL is
-not frozen, and no clock tree, routing or full sign-off run exists for it yet. Revision B0 (the late
-re-parent change) is not started. The table below and `signoff/pending` list every open item.
+**Status: not signed off.** Revision A0 is taken through placement, clock tree and routing at full size
+in one flow; the full sign-off run and its open items are in the table below and in `signoff/pending`.
+The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
+a failing test, written in its commit message. Revision B0 (the late re-parent change) is not started.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of run `place_rtl2014` (`runs/place_rtl2014.rst`, two lanes): data macros
-in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight two-clock
-FIFO macros along the south edge and the walker and root store macros on the east edge.
+The picture is the placed design of run `place_c20aa56` (`runs/place_c20aa56.rst`, one lane): data
+macros in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight
+two-clock FIFO macros along the south edge and the walker and root store macros on the east edge.
 
 ## Targets and results
 
@@ -24,20 +25,22 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: placed WNS -623 ps (TNS -851 ns) on the committed RTL, without setup repair, which does not converge; best so far -510 ps on the previous snapshot | place_ctrl3, place_lane1 |
-| mem_clk 800 MHz at SS | met at placement: WNS +48 ps | place_rtl2014 |
-| Hold 10 ps uncertainty, SS and FF | not judged: hold needs the clock tree (first tree: -171 ps) | cts_rtl2014 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met at placement with ideal clocks: WNS +2.3 ps after setup repair (-3.3 ps on the frozen RTL); after the clock tree -90.7 ps on the previous RTL | place_c20aa56, place_5a076ed |
+| mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
+| Hold 10 ps uncertainty, SS and FF | +4.4 ps after the tree and 8,142 hold buffers | place_5a076ed |
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; early sign-off passes `sdc`, `constrained`, `exceptions` | ci flow |
-| Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | place_b0_rtl2014 |
-| Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check) | place_b0_rtl2014 |
-| Signals on M1 to M7 | set (M2 to M7); not routed yet | none |
-| Static IR drop within 3% per rail | not run | none |
+| Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
+| Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
+| Signals on M1 to M7 | set (M2 to M7) | flow |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 474 ps (mean 351 ps) | cts_ctrl3 |
+| Static IR drop within 3% per rail | not run yet | none |
 | SLVT at most 28% of cells | 18% after synthesis | place_rtl2014 |
-| Tag path registered in one cycle, 80 ps kept for B0 | tag macro to way-hit register +364 ps placed; `tg_set` to `da_way_hit` -67 ps once fenced | place_b0_rtl2014 |
+| Tag path registered in one cycle, 80 ps kept for B0 | +92.4 ps at the worst way-hit register | place_c20aa56 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
-| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 44.3 at one lane | bench workload |
-| About 50,000 placed cells | not met: 92,597 placed cells at one lane (84,885 synthesised) | place_ctrl3 |
-| Testbench passes on RTL | all ten runs pass; mutants 26 of 30 and 16 of 20 caught (8 survivors listed below) | signoff function check |
+| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 48.08 at one lane | bench workload |
+| About 50,000 placed cells | not met: 91,709 placed cells at one lane (87,141 synthesised, 8,132 synthesis buffers dropped at the floorplan), about 100,000 with the tree and hold buffers | place_c20aa56 |
+| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 29 of 30 and 17 of 20 caught; runs take 49 s against 40 | signoff function check |
+| Coverage 90% of lines and branches | 98.8% of lines, 98.3% of branches on `e5b72e2` | signoff coverage |
 
 ## Using it
 
@@ -48,11 +51,13 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci-checks` |
-| `make ci-checks` | bench and mutants through `signoff`, the four-state reset check, unit benches, the flow through placement with its checks, early sign-off and the floorplan check |
-| `make function` | `signoff run signoff/witham_ite.toml --only lock,design,bench,mutants` |
+| `make ci-checks` | bench, mutants and coverage through `signoff`, the four-state reset check, unit benches, the flow through placement with its checks, early sign-off and the floorplan check |
+| `make function` | `signoff run signoff/witham_ite.toml --only lock,design,bench,mutants,coverage` |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
-| `make synth floorplan place cts global_route` | the flow stages into `build/witham_ite/`, each keyed on its inputs |
+| `make synth floorplan place cts global_route route final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
+| `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails |
 
 `build/` is where every result goes; nothing in it is committed.
 
@@ -67,26 +72,31 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `model/` | Murphi models and the set-function search |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `scripts/` | CI flow, floorplan check, power sources and clock report |
+| `scripts/` | CI flow, floorplan and final checks, scan shift simulation, power sources and clock report |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of flow runs and a record of each run that decided something |
 
 ## Open items
 
-- Timing: the control core still has paths of 20 or more logic levels, now led by the walker
-  sequencer's state decode (`runs/place_ctrl3.rst`), then the miss decision after DA and the RS write
-  selects. Setup repair at placement does not converge on them.
-- Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs.
+- Timing after the clock tree: macros are hung 40 ps ahead of the registers, and the tree's skew of
+  about 200 ps costs setup; the previous RTL read -90.7 ps after repair at the tree (`runs/place_c20aa56.rst`).
+  No ECO stage on the routed database exists yet.
+- Clock tree: insertion delay 474 ps against 300, and some hung macros and gates still miss their
+  targets by up to 80 ps (`runs/cts_ctrl3.rst`).
+- Congestion: global routing at the stock adjustment overflowed over the whole logic area; the flow
+  now routes globally at 0.10 (`runs/grt_ctrl3.rst`).
+- Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
+  (node_cycles 48.08 against 8).
 - Size: about twice the planned cell count, mostly in the walker and node cache.
-- Clock tree: insertion delay and skew over their limits on the first tree (`runs/cts_rtl2014.rst`).
-- Routing, GDS, power, IR drop, DRC, LVS and a full `signoff run` have not been done.
+- While a CREATE, KEY or REPARENT is handled, requests of every domain wait at req_ready. A long
+  REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
+- A way that is hit in every cycle holds back its fills and lane reads until the hits stop; nothing
+  bounds that wait (`doc/spec.rst`, hit pipeline rule 2).
+- An earlier request of a domain that reaches the wait list only after that domain's CREATE is taken
+  by the walker would be answered after the packet. No test reaches that window.
+- Mutants that survive: the walker's walk_index reset value and the lane enable's reset term (no
+  output can show them, by reading of the RTL, not by proof), the top-root counter 3 increment select,
+  and a constant bit of walk_state's write, not yet analysed.
+- The bench's twelve runs take 49 s against the 40 s they should fit.
 - Revision B0 is not started.
-- Mutants that survive the bench and still need a better test: the root store CAM match of entry 14
-  and claim decode bit 72, the node cache's touch of way 3 on a lookup, a lookup decode constant, the
-  late-touch select, the walker's walk_index reset value, the lane enable's reset term and the front
-  end's response-room bound.
-- Review cases with no bench run yet: a leaf of a depth-8 domain whose path puts four nodes in one set,
-  five subtree roots in one set, a queued INC followed by a FETCH of its leaf, a REPARENT overtaken by
-  its root, and the generation limit (doc/design_review.rst).
-- Coverage has not been run.
