@@ -97,9 +97,53 @@ memory macros' typical-only views are estimates.
      - not routed
      - 92,597
      - 28,717
+   * - :doc:`cts_ctrl3`
+     - 2026-12-26
+     - 23:13, ``a0250390``
+     - clock tree trials, stopped before repair
+     - not read
+     - not read
+     - -283 to -130 before repair
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - :doc:`grt_ctrl3`
+     - 2026-12-26
+     - 23:13, ``a0250390``
+     - one pass of global routing, three settings
+     - -623 to -1,179 before repair
+     - not read
+     - not read
+     - 58,193 to 14,676
+     - not routed
+     - not read
+     - not read
+   * - :doc:`place_c20aa56` (place_5a076ed)
+     - 2026-12-26
+     - commit ``5a076ed``
+     - clock tree, with setup and hold repair
+     - -90.7
+     - -17.6
+     - +4.4
+     - not routed
+     - not routed
+     - not read
+     - 29,598
+   * - :doc:`place_c20aa56`
+     - 2026-12-26
+     - commit ``c20aa56``
+     - placement, with setup repair on the worst path
+     - +2.3
+     - 0
+     - +9.5
+     - not routed
+     - not routed
+     - 91,709 without taps
+     - 28,944
 
 The snapshot column gives the time the RTL was copied and the first digits of
-``sha256sum rtl/*.v | sha256sum``. Hold is read at the slow corner before the clock tree, so it only
+``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast
 corners. Overflow is the placer's until global routing, and the router's after it. Cells count every
 placed standard cell, taps and end caps included.
