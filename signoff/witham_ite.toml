@@ -119,3 +119,8 @@ input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Power from the sustained part of the workload run
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
