@@ -1,0 +1,78 @@
+route_e5b72e2: first full pass of the frozen RTL
+================================================
+
+The frozen RTL, commit ``e5b72e2``, taken by ``make`` through every stage into ``build/witham_ite`` at
+8 threads, with the macros placed on the routing tracks. Global routing was given 15 passes against
+overflow and detailed routing 20 iterations, and both were allowed to go on over what overflow was
+left (``CONGESTION_ITERATIONS=15 ALLOW_OVERFLOW=1 DROUTE_END_ITER=20``), since this pass is meant to
+reach GDS and a full sign-off run however dirty. Timing below is the flow's own, at SS in the
+functional mode, before sign-off's extraction.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other figures
+   * - synthesis
+     - 334
+     - not timed
+     - not timed
+     - 87,141 cells, 8,132 of them buffers that the floorplan drops
+   * - floorplan, scan swap, grid
+     - 38
+     - not timed
+     - not timed
+     - core 275.40 x 183.60 um, 52.04% from synthesis
+   * - global placement
+     - 470
+     - not timed
+     - not timed
+     - density 0.45, timing and routability driven
+   * - repair at placement
+     - 109
+     - -255.6 before, -3.3 after
+     - +10.2
+     - 91,427 cells without taps; tag path +116.9 ps at the worst way-hit register
+   * - clock tree and repair
+     - 679
+     - -53.1 before repair, -72.3 after
+     - -180.7 before, -117.4 after the chain reorder, -12.9 after
+     - 7,565 hold buffers; area 29,860 um2
+   * - global routing
+     - 2,390
+     - -641.2 on routing parasitics
+     - -173.7
+     - 565 overflows left after 15 passes (M6 300, M4 195, M2 55), 1,845 mm of wire
+
+The worst path at placement, ideal clocks::
+
+     3    2.7   68.2   68.2 v _156714_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+     1   31.0   27.6  847.4 ^ place15795/Y (BUFx6f_ASAP7_75t_SL)
+                71.1  918.5 ^ u_engine.u_walker.pad_out_valid$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+              -30.0  970.0   clock uncertainty
+              -54.8  915.2   library setup time
+                       -3.3   slack (VIOLATED)
+
+``scripts/clock_report.tcl`` on the tree: core_clk registers and macro clock pins at 353.4 ps on
+average, 277.1 ps at the earliest and 515.7 ps at the latest (skew 238.6 ps, insertion over the 300 ps
+limit); macro leads -51.9 to +39.2 ps against the 40 ps aimed at. mem_clk at 178.4 ps on average, skew
+66.9 ps.
+
+Diagnosis
+---------
+
+Setup lost 70 ps to the tree, mostly on paths into macros (clocked 40 ps early on purpose) and
+between registers of the 238 ps spread. Global routing then took the design from -72 to -641 ps: the
+routed wire is 1,845 mm against the placement's estimate, and the long nets detour in the congested
+logic area. Hold at -174 ps on routing parasitics follows the same detours on the clock side. The
+routing adjustment of 0.10 lets global routing finish with little overflow, but at this congestion
+its detours cost more than the RTL rework gained. The next step is less wire: fewer cells (the
+design is about twice the planned size) and a larger outline are the two levers, and the outline is
+fixed by the 52% starting utilization.
