@@ -188,6 +188,8 @@ A core reset alone clears the engine: cache, root store, top root and H. The mem
 
 A memory reset alone loses nothing. The crossing pointers are held until the core side has frozen its copies and acknowledged. The memory side then restarts its write-data read pointer from the frozen retire pointer and reissues every unacknowledged write. The core reissues reads without a response and refills part-filled lines. Hits go on being served.
 
+When both resets overlap, or a memory reset falls inside a core reset, the block behaves as for a core reset. Bursts in flight are abandoned and nothing is reissued, since the engine has forgotten its write-backs. The memory controller must be reset by mem_rst_n as well, so that an AW taken without its W beats is not left open in it.
+
 .. table:: Minimum reset lengths
 
    ========== ================================================

@@ -1902,23 +1902,26 @@ module witham_ite_tb;
     endtask
 
     task automatic test_reset_sweep();
+        bit short_waits;
+
+        short_waits = $test$plusargs("short_reset_waits");
         background_domains = '{50, 51, 52};
         background_run = 1;
-        repeat (2500) @(posedge core_clk);
+        repeat (short_waits ? 1500 : 2500) @(posedge core_clk);
         for (int kind = 0; kind < 3; kind++) begin
             for (int offset = 0; offset < 6; offset++) begin
-                repeat (300 + $urandom_range(700)) @(posedge core_clk);
+                repeat ((short_waits ? 200 : 300) + $urandom_range(short_waits ? 400 : 700)) @(posedge core_clk);
                 wait_traffic(1 + (offset % 3));
                 repeat (offset) @(posedge mem_clk);
                 #($urandom_range(50, 1200) * 0.001);
                 void'(send(OP_FETCH, 50, 8 * offset, '0, CHECK_EXACT));
                 pulse_reset(kind != 1, kind != 0);
                 if (kind != 1) begin
-                    repeat (1500) @(posedge core_clk);
+                    repeat (short_waits ? 800 : 1500) @(posedge core_clk);
                 end
             end
         end
-        repeat (2000) @(posedge core_clk);
+        repeat (short_waits ? 1000 : 2000) @(posedge core_clk);
         background_run = 0;
         drain();
     endtask

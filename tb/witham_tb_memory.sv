@@ -159,9 +159,10 @@ module witham_tb_memory
         return longint'(index) < (longint'(1) << (3 * (7 - height)));
     endfunction
 
+    // Under a core reset the engine forgets its write-backs, so none is owed again.
     task automatic clear_transfers();
         foreach (unacknowledged[key]) begin
-            if (unacknowledged[key] > 0) begin
+            if (unacknowledged[key] > 0 && core_rst_n) begin
                 reissue_due[key] = 1;
             end
         end
