@@ -8,16 +8,22 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off.** Revision A0 is taken through placement, clock tree and routing at full size
-in one flow; the full sign-off run and its open items are in the table below and in `signoff/pending`.
+**Status: not signed off.** The frozen RTL of revision A0 has been taken through placement, clock tree,
+global routing and a first iteration of detailed routing at full size (run `route_e5b72e2`), with
+565 global-route overflows and 70,427 detailed-route violations left; no full sign-off run exists yet.
+The table below and `signoff/pending` list every open item.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. Revision B0 (the late re-parent change) is not started.
 
 ![Placed layout](doc/images/placed.png)
 
+![Global-route congestion](doc/images/grt_congestion.png)
+
 The picture is the placed design of run `place_c20aa56` (`runs/place_c20aa56.rst`, one lane): data
 macros in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight
 two-clock FIFO macros along the south edge and the walker and root store macros on the east edge.
+The second picture is the global-route congestion of run `route_e5b72e2`: the worst is over and above the
+west and centre macro columns and between the data and FIFO macros.
 
 ## Targets and results
 
@@ -25,21 +31,21 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met at placement with ideal clocks: WNS +2.3 ps after setup repair (-3.3 ps on the frozen RTL); after the clock tree -90.7 ps on the previous RTL | place_c20aa56, place_5a076ed |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met at placement with ideal clocks: WNS +2.3 ps after setup repair, -3.3 ps on the frozen RTL; not met after the tree (-72.3 ps) or on global-routing parasitics (-641 ps) | place_c20aa56, route_e5b72e2 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | +4.4 ps after the tree and 8,142 hold buffers | place_5a076ed |
+| Hold 10 ps uncertainty, SS and FF | not met: -12.9 ps after the tree and 7,565 hold buffers, -174 ps on global-routing parasitics | route_e5b72e2 |
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; early sign-off passes `sdc`, `constrained`, `exceptions` | ci flow |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | set (M2 to M7) | flow |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 474 ps (mean 351 ps) | cts_ctrl3 |
+| Signals on M1 to M7 | routed on M2 to M7; 565 global-route overflows and 70,427 detailed-route violations after one iteration | route_e5b72e2 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 516 ps (mean 353 ps, skew 239 ps) | route_e5b72e2 |
 | Static IR drop within 3% per rail | not run yet | none |
-| SLVT at most 28% of cells | 18% after synthesis | place_rtl2014 |
-| Tag path registered in one cycle, 80 ps kept for B0 | +92.4 ps at the worst way-hit register | place_c20aa56 |
+| SLVT at most 28% of cells | 5.8% after the clock tree (`scripts/check_final.tcl`) | route_e5b72e2 |
+| Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 48.08 at one lane | bench workload |
-| About 50,000 placed cells | not met: 91,709 placed cells at one lane (87,141 synthesised, 8,132 synthesis buffers dropped at the floorplan), about 100,000 with the tree and hold buffers | place_c20aa56 |
-| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 29 of 30 and 17 of 20 caught; runs take 49 s against 40 | signoff function check |
+| About 50,000 placed cells | not met: 91,427 placed cells at one lane (87,141 synthesised, 8,132 synthesis buffers dropped at the floorplan), 100,447 with the tree and hold buffers | route_e5b72e2 |
+| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 29 of 30 and 17 of 20 caught; the runs take 43 to 49 s against 40 | signoff function check |
 | Coverage 90% of lines and branches | 98.8% of lines, 98.3% of branches on `e5b72e2` | signoff coverage |
 
 ## Using it
@@ -79,11 +85,15 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
+- Routing: global routing leaves 565 overflows after 15 passes, and its detours take setup from -72 to
+  -641 ps; detailed routing was cut to its first iterations to reach GDS and left 70,427 violations
+  (`runs/route_e5b72e2.rst`). The design needs less wire (fewer cells) before routing can close.
 - Timing after the clock tree: macros are hung 40 ps ahead of the registers, and the tree's skew of
-  about 200 ps costs setup; the previous RTL read -90.7 ps after repair at the tree (`runs/place_c20aa56.rst`).
-  No ECO stage on the routed database exists yet.
-- Clock tree: insertion delay 474 ps against 300, and some hung macros and gates still miss their
-  targets by up to 80 ps (`runs/cts_ctrl3.rst`).
+  about 240 ps costs setup (-72.3 ps after repair). No ECO stage on the routed database exists yet.
+- No full `signoff run` has finished on a routed database, so power, IR drop, DRC, LVS and
+  extracted timing are not judged.
+- Clock tree: insertion delay 516 ps against 300, and some hung macros and gates still miss their
+  targets by up to 80 ps (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`).
 - Congestion: global routing at the stock adjustment overflowed over the whole logic area; the flow
   now routes globally at 0.10 (`runs/grt_ctrl3.rst`).
 - Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
@@ -98,5 +108,8 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 - Mutants that survive: the walker's walk_index reset value and the lane enable's reset term (no
   output can show them, by reading of the RTL, not by proof), the top-root counter 3 increment select,
   and a constant bit of walk_state's write, not yet analysed.
-- The bench's twelve runs take 49 s against the 40 s they should fit.
+- The bench's twelve runs take 43 to 49 s against the 40 s they should fit. A shorter version (39.6 s)
+  lost two mutant catches and was not taken.
+- `tests/cases/reset_sweep_short.sh` keeps a probe's shorter reset waits as a case outside the twelve
+  runs; it failed on the bench's memory model, not the RTL, until that model was corrected.
 - Revision B0 is not started.
