@@ -49,6 +49,11 @@ Stages
      - -641.2 on routing parasitics
      - -173.7
      - 565 overflows left after 15 passes (M6 300, M4 195, M2 55), 1,845 mm of wire
+   * - detailed routing
+     - pin access and the first iteration about 2,900
+     - not read
+     - not read
+     - 70,427 violations after the first iteration (``DROUTE_END_ITER=1``, which also runs a second)
 
 The worst path at placement, ideal clocks::
 
@@ -73,6 +78,10 @@ between registers of the 238 ps spread. Global routing then took the design from
 routed wire is 1,845 mm against the placement's estimate, and the long nets detour in the congested
 logic area. Hold at -174 ps on routing parasitics follows the same detours on the clock side. The
 routing adjustment of 0.10 lets global routing finish with little overflow, but at this congestion
-its detours cost more than the RTL rework gained. The next step is less wire: fewer cells (the
+its detours cost more than the RTL rework gained. Global-routing parasitics are known to read worse
+than extraction on this kind of flow, so the figure is an upper bound until sign-off extracts the
+routed design. The congestion picture (``doc/images/grt_congestion.png``) puts the worst over and above
+the west and centre macro columns, where signals cross the macros only above M4, and between the data
+and FIFO macros. The next step is less wire: fewer cells (the
 design is about twice the planned size) and a larger outline are the two levers, and the outline is
 fixed by the 52% starting utilization.
