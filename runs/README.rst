@@ -141,6 +141,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - 91,709 without taps
      - 28,944
+   * - :doc:`route_e5b72e2`
+     - 2026-12-26
+     - commit ``e5b72e2`` (frozen)
+     - detailed routing, first iteration
+     - -641 (global routing)
+     - -634 (global routing)
+     - -174 (global routing)
+     - 565
+     - 70,427 (router)
+     - 100,447 without taps, after the tree
+     - 29,860 after the tree
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
