@@ -144,12 +144,12 @@ memory macros' typical-only views are estimates.
    * - :doc:`route_e5b72e2`
      - 2026-12-26
      - commit ``e5b72e2`` (frozen)
-     - detailed routing, first iteration
+     - GDS, detailed routing cut after two iterations
      - -641 (global routing)
      - -634 (global routing)
      - -174 (global routing)
      - 565
-     - 70,427 (router)
+     - 24,882 (router)
      - 100,447 without taps, after the tree
      - 29,860 after the tree
 

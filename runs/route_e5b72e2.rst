@@ -50,10 +50,16 @@ Stages
      - -173.7
      - 565 overflows left after 15 passes (M6 300, M4 195, M2 55), 1,845 mm of wire
    * - detailed routing
-     - pin access and the first iteration about 2,900
+     - 5,066 (20.7 GB peak)
      - not read
      - not read
-     - 70,427 violations after the first iteration (``DROUTE_END_ITER=1``, which also runs a second)
+     - 70,427 violations after the first iteration and 24,882 after the second (``DROUTE_END_ITER=1``
+       runs both); check_antennas found none
+   * - fill and GDS
+     - 48
+     - not read
+     - not read
+     - GDS of 200 MB, fakeram views empty by the kit's design
 
 The worst path at placement, ideal clocks::
 

@@ -9,8 +9,8 @@ memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouri
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
 **Status: not signed off.** The frozen RTL of revision A0 has been taken through placement, clock tree,
-global routing and a first iteration of detailed routing at full size (run `route_e5b72e2`), with
-565 global-route overflows and 70,427 detailed-route violations left; no full sign-off run exists yet.
+routing and GDS at full size (run `route_e5b72e2`), with 565 global-route overflows and 24,882
+detailed-route violations left after two router iterations.
 The table below and `signoff/pending` list every open item.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. Revision B0 (the late re-parent change) is not started.
@@ -37,7 +37,7 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; early sign-off passes `sdc`, `constrained`, `exceptions` | ci flow |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7; 565 global-route overflows and 70,427 detailed-route violations after one iteration | route_e5b72e2 |
+| Signals on M1 to M7 | routed on M2 to M7; 565 global-route overflows and 24,882 detailed-route violations after two iterations | route_e5b72e2 |
 | Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 516 ps (mean 353 ps, skew 239 ps) | route_e5b72e2 |
 | Static IR drop within 3% per rail | not run yet | none |
 | SLVT at most 28% of cells | 5.8% after the clock tree (`scripts/check_final.tcl`) | route_e5b72e2 |
@@ -86,7 +86,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 ## Open items
 
 - Routing: global routing leaves 565 overflows after 15 passes, and its detours take setup from -72 to
-  -641 ps; detailed routing was cut to its first iterations to reach GDS and left 70,427 violations
+  -641 ps; detailed routing was cut to two iterations to reach GDS and left 24,882 violations
   (`runs/route_e5b72e2.rst`). The design needs less wire (fewer cells) before routing can close.
 - Timing after the clock tree: macros are hung 40 ps ahead of the registers, and the tree's skew of
   about 240 ps costs setup (-72.3 ps after repair). No ECO stage on the routed database exists yet.
