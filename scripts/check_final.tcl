@@ -108,8 +108,25 @@ proc check_all {} {
             continue
         }
         incr routed_nets
-        foreach shape [$wire getShapes] {
-            if {[overlaps $shape $x1 $y1 $x2 $y2] && [llength [lsearch -all -inline -regexp [shape_layers $shape] {^M[1-4]$}]]} {
+        set box [$wire getBBox]
+        if {$box eq "NULL" || ![overlaps $box $x1 $y1 $x2 $y2]} {
+            continue
+        }
+        for {set index 0} {$index < [$wire count]} {incr index} {
+            set shape [$wire getShape $index]
+            if {![overlaps $shape $x1 $y1 $x2 $y2]} {
+                continue
+            }
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            if {[llength [lsearch -all -inline -regexp $layers {^M[1-4]$}]]} {
                 incr signal_shapes
             }
         }

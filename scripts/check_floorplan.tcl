@@ -304,9 +304,13 @@ proc check_all {} {
             set held 1
         }
     }
+    # Fill and decap leave with remove_fillers at the start of an ECO, so they do not count.
     set used 0.0
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
         if {[overlaps $box $bx1 $by1 $bx2 $by2]} {
             set dx [expr {min([$box xMax], $bx2) - max([$box xMin], $bx1)}]
             set dy [expr {min([$box yMax], $by2) - max([$box yMin], $by1)}]

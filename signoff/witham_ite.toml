@@ -124,3 +124,41 @@ load_ff = 5.0
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Memory port crossings between core_clk and mem_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_port.core_halt", "u_mem_port.mem_ack", "u_mem_port.filled_gray", "u_mem_port.request_gray",
+        "u_mem_port.retire_gray", "u_mem_port.write_gray"]
+modes = ["func"]
+reason = "Gray-coded FIFO and table pointers and the two reset handshake levels, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_port.table_entry[*].key"]
+to = ["u_mem_port.awkey_q"]
+modes = ["func"]
+reason = "write-address table entries, written on core_clk and read on mem_clk only once the synchronised request pointer shows them, held until retired"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_port.read_entry[*].key"]
+to = ["u_mem_port.arkey_q"]
+modes = ["func"]
+reason = "read table entries, written on core_clk and read on mem_clk only once the synchronised request pointer shows them, held until their data returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_port.read_error"]
+to = ["u_mem_port.rdd_err_q"]
+modes = ["func"]
+reason = "a node's read-error flag, written on mem_clk with its beats and read on core_clk only once the synchronised fill pointer shows the node"
+
+# Outputs that the AXI profile fixes: one ID, two-beat INCR bursts of 32 bytes, full strobes, node-aligned addresses
+[[allow]]
+what = "constant_output"
+names = ["axi_awid*", "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wstrb*", "axi_arid*", "axi_arlen*",
+         "axi_arsize*", "axi_arburst*", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+         "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+         "axi_araddr[4]", "axi_araddr[5]"]
+reason = "every burst is two beats of 32 bytes with ID 0, INCR and all strobes, and a node is 64-byte aligned (Interface, memory port)"
