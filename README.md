@@ -19,11 +19,14 @@ a failing test, written in its commit message. Revision B0 (the late re-parent c
 
 ![Global-route congestion](doc/images/grt_congestion.png)
 
+![Routed layout](doc/images/routed.png)
+
 The picture is the placed design of run `place_c20aa56` (`runs/place_c20aa56.rst`, one lane): data
 macros in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight
 two-clock FIFO macros along the south edge and the walker and root store macros on the east edge.
 The second picture is the global-route congestion of run `route_e5b72e2`: the worst is over and above the
-west and centre macro columns and between the data and FIFO macros.
+west and centre macro columns and between the data and FIFO macros. The third is the routed design of
+the same run, with the wiring over the macros on M5 to M7.
 
 ## Targets and results
 
