@@ -34,6 +34,7 @@ own-checks: final
 	status=0; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/check_final.tcl || status=1; \
+	python3 scripts/check_keepout_routing.py $(BUILD_DIR)/6_final.def || status=1; \
 	CLOCK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/clock_report.tcl || status=1; \
 	bash scripts/scan_shift.sh $(BUILD_DIR) || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 # Holds the final database to the targets that sign-off does not measure: cell count, SLVT share,
-# final utilisation and the keep-out's routing.
+# final utilisation and the keep-out's cells and supply shapes.
 # Usage: CHECK_DB=build/witham_ite/6_final.odb openroad -exit -no_init scripts/check_final.tcl
 set failures 0
 proc result {ok item detail} {
@@ -93,8 +93,6 @@ proc check_all {} {
     result [expr {[llength $intruders] == 0}] keepout_cells "[llength $intruders] instances overlap it [lrange $intruders 0 4]"
 
     set supply_shapes 0
-    set signal_shapes 0
-    set routed_nets 0
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
@@ -103,39 +101,8 @@ proc check_all {} {
                 }
             }
         }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        incr routed_nets
-        set box [$wire getBBox]
-        if {$box eq "NULL" || ![overlaps $box $x1 $y1 $x2 $y2]} {
-            continue
-        }
-        for {set index 0} {$index < [$wire count]} {incr index} {
-            set shape [$wire getShape $index]
-            if {![overlaps $shape $x1 $y1 $x2 $y2]} {
-                continue
-            }
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } else {
-                set layers [list [[$shape getTechLayer] getName]]
-            }
-            if {[llength [lsearch -all -inline -regexp $layers {^M[1-4]$}]]} {
-                incr signal_shapes
-            }
-        }
     }
-    if {$routed_nets == 0} {
-        error "no routed nets in $::env(CHECK_DB)"
-    }
-    result [expr {$supply_shapes == 0 && $signal_shapes == 0}] keepout_metal \
-        "$supply_shapes supply and $signal_shapes signal shapes on M1 to M4 inside it, $routed_nets routed nets read"
+    result [expr {$supply_shapes == 0}] keepout_metal "$supply_shapes supply shapes on M1 to M4 inside it; signal wires are read from the DEF by scripts/check_keepout_routing.py"
 }
 
 if {[catch check_all message]} {

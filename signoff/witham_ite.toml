@@ -162,3 +162,16 @@ names = ["axi_awid*", "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wstrb*",
          "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
          "axi_araddr[4]", "axi_araddr[5]"]
 reason = "every burst is two beats of 32 bytes with ID 0, INCR and all strobes, and a node is 64-byte aligned (Interface, memory port)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid*", "axi_rid*", "axi_rresp[0]", "axi_bresp*"]
+reason = "one AXI ID is used, so IDs are not read; a read error is bit 1 of RRESP (no exclusive access); the specification gives a write error no outcome, so B responses are only counted (listed as open in the README)"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]",
+         "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]",
+         "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]",
+         "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]"]
+reason = "payload bits above REPARENT's 56-bit root, the widest payload field, are reserved (Interface, request format)"

@@ -115,4 +115,6 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   lost two mutant catches and was not taken.
 - `tests/cases/reset_sweep_short.sh` keeps a probe's shorter reset waits as a case outside the twelve
   runs; it failed on the bench's memory model, not the RTL, until that model was corrected.
+- A write error in an AXI B response is not reported: the specification gives it no outcome, and the
+  block only counts B responses.
 - Revision B0 is not started.
