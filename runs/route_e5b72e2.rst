@@ -91,3 +91,46 @@ the west and centre macro columns, where signals cross the macros only above M4,
 and FIFO macros. The next step is less wire: fewer cells (the
 design is about twice the planned size) and a larger outline are the two levers, and the outline is
 fixed by the 52% starting utilization.
+
+Sign-off
+--------
+
+``signoff run signoff/witham_ite.toml -j 8`` on the final database, GDS and netlist of this run, started
+at the end of the flow. Lines as the tool printed them (notes left out); the full run used the
+configuration before the memory-port crossings and unread inputs were listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or first failure
+   * - lock, placement, size, design, bench, grid, equiv, coverage, parasitics, corners
+     - pass
+     - bench 16 of 16, coverage as in CI, final netlist equal to the synthesised one
+   * - power, gatesim, macros, exceptions, constrained, sdc
+     - pass
+     - gatesim 24 of 24 runs on both netlists
+   * - structure
+     - fail, then pass
+     - 78 constant AXI outputs and 40 unread inputs unlisted; with their [[allow]] entries, 7 of 7
+       (``--only structure``)
+   * - crossings
+     - fail, then pass
+     - 2,234 memory-port crossings unlisted; with their [[crossing]] entries, 8 of 8 (``--only crossings``)
+   * - slack
+     - fail
+     - setup/func/SS -0.8905 ns, rs_byte_full[4] to a data macro's wd_in[178], 6,411 of 30,638
+       endpoints; hold/func/FF -0.17144 ns, pad_out_id[5] to a pad-link ID slot
+   * - electrical
+     - fail
+     - slew/func/SS 3,641 pins over, worst 1.937 ns on a scan input; capacitance 153 pins over
+   * - lvs
+     - fail
+     - 950 shorts, among them VDD to VSS and signal to signal, from the router's unfinished iterations
+   * - clocks
+     - fail
+     - port_skew/func/SS/core_clk 0.26809 ns (h_key behind its clock gate), clock slew 195 ps at TT
+   * - ir
+     - fail
+     - drop/VSS 9.5917% and drop/VDD 7.312% at regfile macros, against 3%
