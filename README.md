@@ -10,7 +10,8 @@ block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macr
 
 **Status: not signed off.** The frozen RTL of revision A0 has been taken through placement, clock tree,
 routing and GDS at full size (run `route_e5b72e2`), with 565 global-route overflows and 24,882
-detailed-route violations left after two router iterations.
+detailed-route violations left after two router iterations, and through a full `signoff run`
+(SIGNOFF FAIL; see `runs/route_e5b72e2.rst` and `signoff/pending`).
 The table below and `signoff/pending` list every open item.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. Revision B0 (the late re-parent change) is not started.
@@ -34,15 +35,15 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | met at placement with ideal clocks: WNS +2.3 ps after setup repair, -3.3 ps on the frozen RTL; not met after the tree (-72.3 ps) or on global-routing parasitics (-641 ps) | place_c20aa56, route_e5b72e2 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -890 ps at SS on the routed design; at placement +2.3 ps, and -3.3 ps on the frozen RTL, with ideal clocks | route_e5b72e2, place_c20aa56 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: -12.9 ps after the tree and 7,565 hold buffers, -174 ps on global-routing parasitics | route_e5b72e2 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; early sign-off passes `sdc`, `constrained`, `exceptions` | ci flow |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -161 ps at SS and -171 ps at FF; -12.9 ps after the tree and 7,565 hold buffers | route_e5b72e2 |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew 268 ps against 50 | route_e5b72e2 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
 | Signals on M1 to M7 | routed on M2 to M7; 565 global-route overflows and 24,882 detailed-route violations after two iterations | route_e5b72e2 |
 | Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 516 ps (mean 353 ps, skew 239 ps) | route_e5b72e2 |
-| Static IR drop within 3% per rail | not run yet | none |
+| Static IR drop within 3% per rail | not met: 9.59% on VSS, 7.31% on VDD at regfile macros | route_e5b72e2 |
 | SLVT at most 28% of cells | 5.8% after the clock tree (`scripts/check_final.tcl`) | route_e5b72e2 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
@@ -93,8 +94,9 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   (`runs/route_e5b72e2.rst`). The design needs less wire (fewer cells) before routing can close.
 - Timing after the clock tree: macros are hung 40 ps ahead of the registers, and the tree's skew of
   about 240 ps costs setup (-72.3 ps after repair). No ECO stage on the routed database exists yet.
-- No full `signoff run` has finished on a routed database, so power, IR drop, DRC, LVS and
-  extracted timing are not judged.
+- The full `signoff run` on route_e5b72e2 fails slack, electrical, LVS (950 shorts), clocks and IR drop,
+  each in `signoff/pending` with its figure; it passes bench, gate simulation on both netlists,
+  equivalence, coverage, power, grid, macros and the constraint checks.
 - Clock tree: insertion delay 516 ps against 300, and some hung macros and gates still miss their
   targets by up to 80 ps (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`).
 - Congestion: global routing at the stock adjustment overflowed over the whole logic area; the flow
