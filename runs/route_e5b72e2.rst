@@ -134,3 +134,10 @@ configuration before the memory-port crossings and unread inputs were listed.
    * - ir
      - fail
      - drop/VSS 9.5917% and drop/VDD 7.312% at regfile macros, against 3%
+   * - drc
+     - fail
+     - 15 of 18 items: M4 may not bend 470, M4.S.1 393, M4.S.2 542, M5.S.2 108, and fewer on M3, M6, M7 and
+       V3, mostly above the west and centre macros
+   * - routing
+     - fail
+     - 3 of 38 items: cut shorts on V2 (152) to V6, among others, from the unfinished route
