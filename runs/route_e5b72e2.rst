@@ -96,7 +96,8 @@ Sign-off
 --------
 
 ``signoff run signoff/witham_ite.toml -j 8`` on the final database, GDS and netlist of this run, started
-at the end of the flow. Lines as the tool printed them (notes left out); the full run used the
+at the end of the flow. It took 4,544 s and ended SIGNOFF FAIL: 17 passed; failed rtl, structure,
+crossings, routing, ir, drc, lvs, slack, clocks, electrical and record; goals open; power 119.47 mW. Lines as the tool printed them (notes left out); the full run used the
 configuration before the memory-port crossings and unread inputs were listed.
 
 .. list-table::
@@ -141,3 +142,16 @@ configuration before the memory-port crossings and unread inputs were listed.
    * - routing
      - fail
      - 3 of 38 items: cut shorts on V2 (152) to V6, among others, from the unfinished route
+   * - rtl
+     - fail
+     - 22 of 610 outputs, 2,353 of 14,015 registers and 2,107 of 3,780 macro inputs differ from the RTL,
+       while equiv and gatesim pass; not diagnosed
+   * - mutants
+     - pass
+     - as in CI
+   * - goals
+     - open
+     - lane_node_cycles 48.08 against 8
+   * - record
+     - error
+     - no row in runs/signoff.csv (the run was made without ``--record``)

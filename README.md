@@ -94,8 +94,10 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   (`runs/route_e5b72e2.rst`). The design needs less wire (fewer cells) before routing can close.
 - Timing after the clock tree: macros are hung 40 ps ahead of the registers, and the tree's skew of
   about 240 ps costs setup (-72.3 ps after repair). No ECO stage on the routed database exists yet.
-- The full `signoff run` on route_e5b72e2 fails slack, electrical, LVS (950 shorts), DRC, routing, clocks
-  and IR drop,
+- The full `signoff run` on route_e5b72e2 (SIGNOFF FAIL) fails slack, electrical, LVS (950 shorts), DRC,
+  routing, clocks, IR drop and rtl (the final netlist differs from the RTL in 2,353 register next states
+  although it equals the synthesised netlist; not diagnosed, the walker's parallel_case attributes are
+  a suspect),
   each in `signoff/pending` with its figure; it passes bench, gate simulation on both netlists,
   equivalence, coverage, power, grid, macros and the constraint checks.
 - Clock tree: insertion delay 516 ps against 300, and some hung macros and gates still miss their
