@@ -20,7 +20,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# Synthesis keeps the RTL's state encodings and its registers ahead of constant tables, so that every register
+# of the netlist has its RTL name: recoded state machines and registers moved behind tables left 62 registers
+# of the first full pass without an RTL partner in the check against the RTL.
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
