@@ -36,7 +36,8 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins held off the tree
 # Register tree
 # Without -no_insertion_delay the builder delays the register tree by seven buffers, 137 ps, to match the
 # clock gates' branches, which are hung on the register tree below instead.
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+# Tree buffers are SLVT: in LVT the tree reached 516 ps at its latest pin against the 300 ps limit.
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 set_propagated_clock [all_clocks]
@@ -51,7 +52,7 @@ foreach port_name {core_clk mem_clk} {
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
     set x [expr {min(max($pin_x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
     set y [expr {min(max($pin_y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [get_nets [[$bterm getNet] getName]] \
         -location [list $x $y] -buffer_name clkport_$port_name -net_name ${port_name}_port
     puts [format "Clock port %s buffered at %.1f, %.1f um" $port_name $x $y]
 }
@@ -119,7 +120,7 @@ proc register_tree {net_name} {
 # arrival plus the new buffer and its wire comes nearest the target. Joined straight to a tree net, a distant
 # pin loaded that net with its wire and delayed the net's other registers by up to 270 ps. The buffer is a
 # BUFx12, whose input is half a BUFx12f's, and a tree net takes at most eight of them.
-set hang_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set hang_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set hang_buffer_ps 30.0
 set hang_wire_ps_per_um 0.1
 set hang_count 0
