@@ -30,6 +30,26 @@ if {$step eq "global"} {
     odb::dbIntProperty_create [ord::get_db_block] global_route_congested $congested
     puts "Global routing: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
 
+    # Repair on global-route parasitics
+    # Routing detours took setup from -72 ps after the tree to -641 ps here on the first full pass, which
+    # went to detailed routing unrepaired. Each repair is legalised and only the nets it touched are rerouted.
+    estimate_parasitics -global_routing
+    repair_design -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
+    repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
+    global_route -start_incremental
+    detailed_placement
+    file delete -force $build_dir/reports/congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion.rpt
+    set congested [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    [odb::dbIntProperty_find [ord::get_db_block] global_route_congested] setValue $congested
+    puts "Global routing after repair: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
+
     # Timing on global-route parasitics
     estimate_parasitics -global_routing
     report_tns
