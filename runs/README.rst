@@ -152,6 +152,17 @@ memory macros' typical-only views are estimates.
      - 24,882 (router)
      - 100,447 without taps, after the tree
      - 29,860 after the tree
+   * - :doc:`ir_grid`
+     - 2026-12-26
+     - commit ``e5b72e2`` (frozen), grid only
+     - supply grid rebuilt on the clock-tree database of route_e5b72e2, drop solved
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as route_e5b72e2
+     - as route_e5b72e2
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
