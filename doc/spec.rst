@@ -241,9 +241,9 @@ The B0 region is held at 50% placement density beside the hit registers.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid has M1/M2 rails, M5/M6 straps and an M8/M9 mesh whose M9 straps are the supply pins. Signals use M2 to M7. For the drop analysis, sources along the M9 straps under 16 um pads on a 50 um grid per rail stand in for the bumps.
+The grid has M1/M2 rails, M5 and M6 straps every 5.4 um, and an upper mesh of M7, M8 and M9 straps every 6.25 um a rail, whose M9 straps are the supply pins. The register files get M5 straps of their own every 1.08 um, because their M4 supply rails are too thin to carry their current sideways to the core's straps. Signals use M2 to M7, and the M7 straps take about 14% of that layer. For the drop analysis, sources along the M9 straps under 16 um pads on a 50 um grid per rail stand in for the bumps.
 
-The macros draw 37 mW (8 x 3 mW for the data macros, 10 x 1 mW for the 64x64 and 128x64, 6 x 0.5 mW for the 64x28 and 32x46) and the cells an estimated 40 mW more. Over 0.042 mm2 that is 1.8 W/mm2 on average and up to 3 W/mm2 over the lanes. A kit measurement of 1.3% at 1.6 W/mm2 with such pads scales to 1.5% on average and 2.4% over the lanes, against the specification's 3% per rail (19 mV at 0.63 V). The mesh is densest over the west strip. These figures are estimates until the flow's IR check runs.
+The specification assumes 37 mW in the macros (8 x 3 mW for the data macros, 10 x 1 mW for the 64x64 and 128x64, 6 x 0.5 mW for the 64x28 and 32x46). The kit's Liberty views, which sign-off uses, draw more from the register files: about 5.0 mW for each 64x64 and 5.5 mW for each 32x46 under the bench workload, and 2.8 mW for each 64x256. That is about 90 mW in the macros and 119 mW with the cells on the first full pass. The grid was sized on those figures (run record ir_grid). A sparser upper mesh, with M7 only under every fourth M9 strap, dropped 9.6%, most of it in the M6 straps and under the register files. The limit is 3% per rail at the typical supply.
 
 Budgets
 -------
