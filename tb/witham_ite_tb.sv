@@ -94,6 +94,7 @@ module witham_ite_tb;
     longint core_cycle = 0;
     int errors = 0;
     int reset_count = 0;
+    bit scratch_clean = 0;
 
     witham_tb_reference reference;
 
@@ -691,6 +692,10 @@ module witham_ite_tb;
             if (key_id != 0 || generation != 0 || domain != 0 || height > 2) begin
                 fail($sformatf("top-tree pad request key %0d nonce %h", key_id, nonce));
             end
+            if (height == 2 && parent != top_root[index[1:0]] && parent != top_root[index[1:0]] + 56'd1) begin
+                fail($sformatf("pad for top node %0d at height 2 under top root counter %0d after %0d write-backs",
+                               index, parent, top_root[index[1:0]]));
+            end
             return;
         end
         if (!reference.live[domain] || generation > reference.generation[domain]) begin
@@ -724,6 +729,10 @@ module witham_ite_tb;
     } signature_t;
 
     logic [511:0] signed_images [string];
+
+    // Each write-back of a top node at height 2 advances its counter in the top root by one
+    logic [55:0] top_root [4];
+    logic [511:0] top_root_image [4];
     logic [55:0] write_parent [logic [33:0]][$];
     longint write_cycle [logic [33:0]][$];
     signature_t last_signature [logic [33:0]];
@@ -790,6 +799,15 @@ module witham_ite_tb;
 
         // Root values held in a top leaf
         if (top) begin
+            if (height == 2) begin
+                if (parent == top_root[index[1:0]] + 56'd1) begin
+                    top_root[index[1:0]] = parent;
+                    top_root_image[index[1:0]] = data;
+                end else if (parent != top_root[index[1:0]] || data != top_root_image[index[1:0]]) begin
+                    fail($sformatf("top node %h written under top root counter %0d after %0d write-backs",
+                                   key, parent, top_root[index[1:0]]));
+                end
+            end
             if (height == 0) begin
                 for (int pair = 0; pair < 4; pair++) begin
                     int spilled;
@@ -858,6 +876,11 @@ module witham_ite_tb;
             config_pending[domain] = 0;
         end
         live_since_reset = 0;
+        scratch_clean = 0;
+        for (int slot = 0; slot < 4; slot++) begin
+            top_root[slot] = '0;
+            top_root_image[slot] = '0;
+        end
         reset_count++;
     endfunction
 
@@ -1020,16 +1043,47 @@ module witham_ite_tb;
         end
     endfunction
 
+    // The scratch domain is created again after each use, which drops its lines, so a use that
+    // follows another needs no CREATE of its own
+    task automatic scratch_start();
+        if (!scratch_clean) begin
+            create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        end
+        scratch_clean = 0;
+    endtask
+
+    task automatic scratch_end();
+        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        scratch_clean = 1;
+    endtask
+
     // Cache pressure from a scratch domain whose nodes are never written
     task automatic thrash(int passes);
         note($sformatf("thrash %0d", passes));
-        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        scratch_start();
         for (int leaf = 0; leaf < 320 * passes; leaf++) begin
             void'(send(OP_FETCH, THRASH_DOMAIN, (leaf % 4096) * 8 + $urandom_range(7), '0, CHECK_EXACT));
             throttle(16);
         end
         drain();
-        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        scratch_end();
+    endtask
+
+    // New scratch domains take every root store entry, and each domain pushed out writes back and
+    // drops all its cached lines. The range moves at each flush, as a CREATE of a domain that is
+    // still resident pushes nothing out.
+    int flush_count = 0;
+
+    task automatic flush_roots();
+        int first;
+        first = 512 + 128 * (flush_count % 3);
+        note($sformatf("flush roots through domains %0d to %0d", first, first + 127));
+        for (int number = 0; number < 128; number++) begin
+            void'(send(OP_CREATE, first + number, 0, {75'd0, 6'd62, 4'd1}, CHECK_EXACT));
+            throttle(4);
+        end
+        drain();
+        flush_count++;
     endtask
 
     // Eight scratch leaves into one set, each touched twice so that the replacement order moves past them
@@ -1037,12 +1091,12 @@ module witham_ite_tb;
         logic [5:0] low;
         note($sformatf("crowd set %0d", set_index));
         low = node_set(node_key(1'b0, THRASH_DOMAIN[9:0], 3'd0, 20'd0)) ^ set_index;
-        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        scratch_start();
         for (int way = 0; way < 8; way++) begin
             request(OP_FETCH, THRASH_DOMAIN, (way * 64 + low) * 8, '0);
             request(OP_FETCH, THRASH_DOMAIN, (way * 64 + low) * 8 + 1, '0);
         end
-        create(THRASH_DOMAIN, THRASH_DEPTH, 63);
+        scratch_end();
     endtask
 
     // Evict a dirty node, its cached descendants first, so that its next use must read it
@@ -1070,7 +1124,7 @@ module witham_ite_tb;
         evicted = 0;
         note($sformatf("evict node %h through %0d sets", key, count));
         for (int round = 0; round < 3 && !evicted; round++) begin
-            if (count <= 40) begin
+            if (count <= 8) begin
                 for (int height = 0; height <= key[22:20]; height++) begin
                     for (int set_index = 0; set_index < 64; set_index++) begin
                         if (level_sets[height][set_index]) begin
@@ -1082,7 +1136,8 @@ module witham_ite_tb;
                     crowd_set(node_set(key));
                 end
             end else begin
-                thrash(2);
+                // Crowding this many sets takes longer than pushing every domain out of the root store
+                flush_roots();
             end
             settle(100);
             evicted = u_memory.write_count(key) > writes && u_memory.written_since_read(key);
@@ -1137,8 +1192,8 @@ module witham_ite_tb;
         touched_k.push_back(k);
     endtask
 
-    task automatic read_back();
-        for (int index = 0; index < touched_domain.size(); index++) begin
+    task automatic read_back(int first = 0);
+        for (int index = first; index < touched_domain.size(); index++) begin
             void'(send(OP_FETCH, touched_domain[index], touched_k[index], '0, CHECK_EXACT));
             throttle(8);
         end
@@ -1213,7 +1268,7 @@ module witham_ite_tb;
             touch(2, k);
         end
         drain();
-        thrash(2);
+        flush_roots();
         reads = u_memory.node_reads;
         read_back();
         if (u_memory.node_reads == reads) begin
@@ -1293,7 +1348,7 @@ module witham_ite_tb;
         end
 
         // The same on leaves that must be read from memory
-        thrash(2);
+        flush_roots();
         reads = u_memory.node_reads;
         for (int round = 0; round < 4; round++) begin
             int base;
@@ -1360,6 +1415,7 @@ module witham_ite_tb;
 
         create(20, 4, 8);
         create(21, 3, 9);
+        slow_walks_setup();
 
         // Dirty nodes of the domain, with traffic to it and to another
         for (int number = 0; number < 40; number++) begin
@@ -1381,13 +1437,14 @@ module witham_ite_tb;
             void'(send(OP_FETCH, 20, touched_k[number + 5], '0, CHECK_EXACT));
         end
         drain();
-        thrash(1);
+        flush_roots();
         read_back();
+        reparent_beside_slow_walks();
 
         for (int number = 0; number < 4; number++) begin
             request(OP_INC, 20, touched_k[number], '0);
         end
-        thrash(1);
+        flush_roots();
         read_back();
 
         // Refused unless above the current root
@@ -1419,14 +1476,74 @@ module witham_ite_tb;
         read_back();
         traffic(120, 60, '{20, 21}, 512, 20);
         drain();
-        thrash(1);
+        flush_roots();
         traffic(60, 20, '{20, 21}, 512, 50);
         drain();
+    endtask
+
+    // Leaves of domain 23 and the single nodes of domains 24 and 25 are made dirty, to be written
+    // back by the next flush. Each walk first takes a leaf, so walk 7 holds a leaf's index.
+    task automatic slow_walks_setup();
+        create(23, 3, 12);
+        create(24, 1, 13);
+        create(25, 1, 14);
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            void'(send(OP_FETCH, 23, leaf * 8 + 1, '0, CHECK_EXACT));
+        end
+        drain();
+        for (int leaf = 1; leaf < 10; leaf++) begin
+            request(OP_INC, 23, leaf * 8 + 2, '0);
+        end
+        request(OP_INC, 24, 3, '0);
+        request(OP_INC, 25, 3, '0);
+    endtask
+
+    // Walks of domain 23 wait on slow reads of written-back leaves while a REPARENT of another
+    // domain, whose subtree root was written back and is not cached, takes the next free walk.
+    // With two walks waiting that is walk 2, and with seven it is walk 7. Either way the subtree
+    // root must be read while the other reads are still held.
+    task automatic reparent_beside_slow_walks();
+        request(OP_FETCH, 23, 1, '0);
+        request(OP_KEY, 24, 0, 85'd20);
+        request(OP_KEY, 25, 0, 85'd21);
+        reparent_after_walks(8, 2, 24);
+        reparent_after_walks(1, 7, 25);
+    endtask
+
+    task automatic reparent_after_walks(int first_leaf, int walks, int domain);
+        longint ids [$];
+        longint reads;
+        logic [33:0] root;
+        bit answered;
+        root = path_node(domain, 0, 0);
+        settle(50);
+        reads = u_memory.read_count(root);
+        u_memory.read_latency = 400;
+        for (int leaf = first_leaf; leaf < first_leaf + walks; leaf++) begin
+            ids.push_back(send(OP_FETCH, 23, leaf * 8 + 2, '0, CHECK_EXACT));
+        end
+        void'(send(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'd1}, CHECK_EXACT));
+        answered = 0;
+        while (!answered && core_cycle - last_response_cycle < STALL_LIMIT) begin
+            @(posedge core_clk);
+            foreach (ids[index]) begin
+                if (result_status.exists(ids[index])) begin
+                    answered = 1;
+                end
+            end
+        end
+        if (u_memory.read_count(root) == reads) begin
+            fail($sformatf("REPARENT of domain %0d did not read its subtree root while %0d walks waited on memory",
+                           domain, walks));
+        end
+        drain();
+        u_memory.read_latency = 40;
     endtask
 
     task automatic test_evict();
         int domains [$];
         int top_quarters [6];
+        int read_first;
         top_quarters = '{420, 470, 650, 700, 900, 1010};
         for (int domain = 100; domain < 240; domain++) begin
             void'(send(OP_CREATE, domain, 0, {75'd0, 6'(domain % 64), 4'(1 + domain % 4)}, CHECK_EXACT));
@@ -1453,6 +1570,7 @@ module witham_ite_tb;
         end
         drain();
         read_back();
+        read_first = touched_domain.size();
 
         // REPARENT of spilled domains, whose subtree roots must be read again
         begin
@@ -1463,7 +1581,10 @@ module witham_ite_tb;
                 reads = u_memory.read_count(path_node(domain, 0, reference.depth[domain] - 1));
                 void'(send(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'h100_0000}));
                 for (int number = 0; number < 6; number++) begin
-                    void'(send(OP_INC, domain, $urandom_range(leaf_count(domain) - 1) * 8 + number, '0, CHECK_EXACT));
+                    int k;
+                    k = $urandom_range(leaf_count(domain) - 1) * 8 + number;
+                    void'(send(OP_INC, domain, k, '0, CHECK_EXACT));
+                    touch(domain, k);
                     void'(send(OP_FETCH, 200 + number, 0, '0, CHECK_EXACT));
                 end
                 drain();
@@ -1491,7 +1612,17 @@ module witham_ite_tb;
             throttle(6);
         end
         drain();
-        read_back();
+
+        // Counters already read back once are left out, those changed around the REPARENTs are not
+        read_back(read_first);
+
+        // A new domain under the fourth top root counter, after write-backs under the others
+        if (top_root[0] == 0 && top_root[1] == 0 && top_root[2] == 0) begin
+            fail("no top node at height 2 was written back");
+        end
+        create(800, 2, 35);
+        request(OP_INC, 800, 3, '0);
+        request(OP_FETCH, 800, 3, '0);
     endtask
 
     // A CREATE that would wrap the generation is refused. The limit is reached through a spilled
@@ -1792,8 +1923,13 @@ module witham_ite_tb;
         create(31, 2, 14);
         request(OP_FETCH, 31, 40, '0);
         request(OP_INC, 31, 40, '0);
-        thrash(2);
+        key = path_node(31, 40, 1);
+        evict_node(key, evicted);
+        reads = u_memory.read_count(key);
         request(OP_FETCH, 31, 40, '0);
+        if (u_memory.read_count(key) == reads) begin
+            fail("subtree root of the created domain was not read back");
+        end
     endtask
 
     // Background traffic that survives core resets
@@ -1904,7 +2040,7 @@ module witham_ite_tb;
     task automatic test_reset_sweep();
         bit short_waits;
 
-        short_waits = $test$plusargs("short_reset_waits");
+        short_waits = !$test$plusargs("long_reset_waits");
         background_domains = '{50, 51, 52};
         background_run = 1;
         repeat (short_waits ? 1500 : 2500) @(posedge core_clk);
@@ -1953,7 +2089,7 @@ module witham_ite_tb;
         for (int domain = 60; domain < 64; domain++) begin
             request(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'd1000});
         end
-        thrash(2);
+        flush_roots();
         settle(200);
 
         // Measured window
@@ -2027,13 +2163,13 @@ module witham_ite_tb;
     endtask
 
     // CREATE and KEY take effect before any later request of the domain is looked up, also while
-    // the walker is busy with misses of other domains
+    // the walker is busy with misses of other domains, some of which wait in the queue for a walk
     task automatic test_config_order();
         create(99, 3, 55);
         create(98, 5, 56);
         for (int round = 0; round < 16; round++) begin
             request(OP_INC, 99, round % 8, '0);
-            for (int walk = 0; walk < round % 6; walk++) begin
+            for (int walk = 0; walk < 3 * (round % 6); walk++) begin
                 void'(send(OP_FETCH, 98, ((round * 37 + walk * 101) % 4096) * 8, '0, CHECK_EXACT));
             end
             void'(send(OP_CREATE, 99, 0, {75'd0, 6'(55 + round % 2), 4'd3}, CHECK_EXACT));
@@ -2643,6 +2779,10 @@ module witham_ite_tb;
             reparent_done[domain] = -1;
             domain_seen[domain] = 0;
             config_pending[domain] = 0;
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+            top_root[slot] = '0;
+            top_root_image[slot] = '0;
         end
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));

@@ -47,10 +47,10 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | SLVT at most 28% of cells | 5.8% after the clock tree (`scripts/check_final.tcl`) | route_e5b72e2 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
-| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 48.08 at one lane | bench workload |
+| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 47.02 at one lane | bench workload |
 | About 50,000 placed cells | not met: 91,427 placed cells at one lane (87,141 synthesised, 8,132 synthesis buffers dropped at the floorplan), 100,447 with the tree and hold buffers | route_e5b72e2 |
-| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 29 of 30 and 17 of 20 caught; the runs take 43 to 49 s against 40 | signoff function check |
-| Coverage 90% of lines and branches | 98.8% of lines, 98.3% of branches on `e5b72e2` | signoff coverage |
+| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 30 of 30 and 19 of 20 caught; the runs take 44 to 48 s against 40 | signoff function check |
+| Coverage 90% of lines and branches | 99.3% of lines, 98.8% of branches | signoff coverage |
 
 ## Using it
 
@@ -105,7 +105,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 - Congestion: global routing at the stock adjustment overflowed over the whole logic area; the flow
   now routes globally at 0.10 (`runs/grt_ctrl3.rst`).
 - Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
-  (node_cycles 48.08 against 8).
+  (node_cycles 47.02 against 8).
 - Size: about twice the planned cell count, mostly in the walker and node cache.
 - While a CREATE, KEY or REPARENT is handled, requests of every domain wait at req_ready. A long
   REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
@@ -113,13 +113,17 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   bounds that wait (`doc/spec.rst`, hit pipeline rule 2).
 - An earlier request of a domain that reaches the wait list only after that domain's CREATE is taken
   by the walker would be answered after the packet. No test reaches that window.
-- Mutants that survive: the walker's walk_index reset value and the lane enable's reset term (no
-  output can show them, by reading of the RTL, not by proof), the top-root counter 3 increment select,
-  and a constant bit of walk_state's write, not yet analysed.
-- The bench's twelve runs take 43 to 49 s against the 40 s they should fit. A shorter version (39.6 s)
-  lost two mutant catches and was not taken.
-- `tests/cases/reset_sweep_short.sh` keeps a probe's shorter reset waits as a case outside the twelve
-  runs; it failed on the bench's memory model, not the RTL, until that model was corrected.
+- One mutant survives: the lane clock enable's reset term. Outside reset the lane clock runs freely, an
+  idle edge only toggles the phase, and a node starting from idle issues the same in either phase, so
+  from any state after a completed reset the outputs match. It differs only from a power-up state with
+  every activity flop at 0, a step register not at 0 and start_valid low through the reset, which the
+  bench cannot choose. This rests on reading the RTL, not on a proof.
+- The bench's twelve runs take 44 to 48 s against the 40 s they should fit, measured while flow runs
+  loaded the machine (the same runs took 55 s before the latest shortening under the same load). The
+  scratch-domain flush that replaced most thrash passes is checked through read-backs in four runs, and
+  in the workload only through its read count.
+- `tests/cases/reset_sweep_long.sh` runs reset_sweep with the longer reset waits that the bench used
+  before; the bench now runs the shorter ones.
 - A write error in an AXI B response is not reported: the specification gives it no outcome, and the
   block only counts B responses.
 - Revision B0 is not started.
