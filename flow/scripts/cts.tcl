@@ -57,6 +57,8 @@ foreach port_name {core_clk mem_clk} {
     puts [format "Clock port %s buffered at %.1f, %.1f um" $port_name $x $y]
 }
 
+# Long clock wires of the tree builder get repeaters before anything is hung
+repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 
 # Tree of one clock net: the buffer outputs and the register clock pins below it
@@ -95,6 +97,79 @@ proc arrival_of {iterm} {
     return [get_property [pin_of $iterm] arrival_max_rise]
 }
 
+# Long branches below the clock gates
+# The builder strung a gate's registers up to 80 um along one branch, which reached 76 ps of slew at the
+# typical corner. The registers over 35 um from their branch's buffer get a buffer of their own beside them,
+# one for each group within 30 um, on branches that reach past 45 um.
+set branch_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    set nets [list $gated_net]
+    foreach output [lindex [clock_tree_of [$gated_net getName]] 0] {
+        lappend nets [$output getNet]
+    }
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set reach 0.0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+            set reach [expr {max($reach, $distance)}]
+            if {$distance > 35.0} {
+                lappend far [list $iterm $x $y $distance]
+            }
+        }
+        if {$reach <= 45.0} {
+            continue
+        }
+        set far [lsort -real -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed seed_x seed_y
+            set group {}
+            set rest {}
+            set total_x 0.0
+            set total_y 0.0
+            foreach entry $far {
+                lassign $entry iterm x y
+                if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= 30.0} {
+                    lappend group [pin_of $iterm]
+                    set total_x [expr {$total_x + $x}]
+                    set total_y [expr {$total_y + $y}]
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set x [expr {$total_x / [llength $group] / $dbu}]
+            set y [expr {$total_y / [llength $group] / $dbu}]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $group \
+                -location [list $x $y] -buffer_name clkbranch -net_name clkbranch_net
+            incr branch_buffers
+            set far $rest
+        }
+    }
+}
+puts "Clock tree: $branch_buffers buffers on long branches below the clock gates"
+estimate_parasitics -placement
+
 # Register tree of each clock: buffer outputs with their arrivals, and the mean register arrival
 set trees [dict create]
 proc register_tree {net_name} {
@@ -107,6 +182,9 @@ proc register_tree {net_name} {
         set mean [expr {[llength $sinks] ? $total / [llength $sinks] : 0.0}]
         set candidates {}
         foreach output $outputs {
+            if {[string match clkhang_* [[$output getInst] getName]]} {
+                continue
+            }
             lassign [$output getAvgXY] found x y
             lappend candidates [list $output [arrival_of $output] $x $y]
         }
@@ -116,56 +194,150 @@ proc register_tree {net_name} {
     return [dict get $::trees $net_name]
 }
 
-# Hangs a clock pin on the register tree through a buffer of its own, placed at the tree buffer whose
-# arrival plus the new buffer and its wire comes nearest the target. Joined straight to a tree net, a distant
-# pin loaded that net with its wire and delayed the net's other registers by up to 270 ps. The buffer is a
-# BUFx12, whose input is half a BUFx12f's, and a tree net takes at most eight of them.
+# Hangs a group of clock pins on the register tree through a buffer of their own, placed at the tree buffer
+# whose arrival plus the new buffers and their wire comes nearest the group's target. Joined straight to a tree
+# net, a distant pin loaded that net with its wire and delayed the net's other registers by up to 270 ps. The
+# buffer is a BUFx12, whose input is half a BUFx12f's, and a tree net takes at most eight of them.
+# Its wire gets repeaters at most 90 um apart, the last one beside the group, since a macro's clock pin takes
+# 25 fF and saw 220 ps of slew at the end of one 110 um wire. The search widens step by step from the group and
+# takes a distant tree buffer only where no near one comes within 8 ps of the target.
 set hang_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set hang_buffer_ps 30.0
-set hang_wire_ps_per_um 0.1
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set stage_ps 25.0
+set segment_um 90.0
+set hang_reaches {30 50 80 120 200 1000}
+set hang_tolerance 8.0
 set hang_count 0
-set hung {}
+set hung [dict create]
 set added_loads [dict create]
-proc hang_on_tree {iterm tree_net offset} {
+
+# Elmore delay of an M5 wire driven from one end, in ps for a length in um
+proc wire_ps {length} {
+    return [expr {0.0017 * $length * $length + 0.03 * $length}]
+}
+
+proc distance_um {x1 y1 x2 y2} {
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+}
+
+# Repeaters on a hang wire; none below 10 um
+proc repeater_count {length} {
+    if {$length <= 10.0} {
+        return 0
+    }
+    return [expr {int(ceil($length / $::segment_um))}]
+}
+
+# Delay of the hang buffer and its repeaters over a length
+proc chain_ps {length} {
+    set stages [expr {[repeater_count $length] + 1}]
+    set segments [expr {max(1, [repeater_count $length])}]
+    return [expr {$stages * $::stage_ps + $segments * [wire_ps [expr {$length / $segments}]]}]
+}
+
+# Mean position of a group of pins
+proc centre_of {members} {
+    set total_x 0.0
+    set total_y 0.0
+    foreach member $members {
+        lassign [[lindex $member 0] getAvgXY] found x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    return [list [expr {round($total_x / [llength $members])}] [expr {round($total_y / [llength $members])}]]
+}
+
+proc mean_offset {members} {
+    set total 0.0
+    foreach member $members {
+        set total [expr {$total + [lindex $member 1]}]
+    }
+    return [expr {$total / [llength $members]}]
+}
+
+# Members are {iterm offset} pairs, each offset counted from the tree's mean register arrival
+proc hang_on_tree {members tree_net {correction 0.0}} {
     lassign [register_tree $tree_net] mean candidates
-    set target [expr {$mean + $offset}]
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    set target [expr {$mean + [mean_offset $members] - $correction}]
+    lassign [centre_of $members] centre_x centre_y
     set best ""
-    foreach candidate $candidates {
-        lassign $candidate output arrival x y
-        set net_name [[$output getNet] getName]
-        if {[dict exists $::added_loads $net_name] && [dict get $::added_loads $net_name] >= 8} {
-            continue
+    foreach reach $::hang_reaches {
+        foreach candidate $candidates {
+            lassign $candidate output arrival x y
+            set net_name [[$output getNet] getName]
+            if {[dict exists $::added_loads $net_name] && [dict get $::added_loads $net_name] >= 8} {
+                continue
+            }
+            set distance [distance_um $x $y $centre_x $centre_y]
+            if {$distance > $reach} {
+                continue
+            }
+            set estimate [expr {[arrival_of $output] + [chain_ps $distance]}]
+            set cost [expr {abs($estimate - $target)}]
+            if {$best eq "" || $cost < [lindex $best 3]} {
+                set best [list $output $distance $estimate $cost]
+            }
         }
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-        set estimate [expr {$arrival + $::hang_buffer_ps + $::hang_wire_ps_per_um * $distance}]
-        set cost [expr {abs($estimate - $target)}]
-        if {$best eq "" || $cost < [lindex $best 3]} {
-            set best [list $output $distance $estimate $cost]
+        if {$best ne "" && [lindex $best 3] <= $::hang_tolerance} {
+            break
         }
     }
     if {$best eq ""} {
-        error "cts: no tree buffer for [[$iterm getInst] getName]"
+        error "cts: no tree buffer for [[[lindex $members 0 0] getInst] getName]"
     }
     lassign $best output distance estimate
-    set driver [$output getInst]
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$output getInst] getLocation] driver_x driver_y
     set name "clkhang_[incr ::hang_count]"
     set buffer [odb::dbInst_create $::block $::hang_master $name]
     $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
     [$buffer findITerm A] connect [$output getNet]
-    [$buffer findITerm Y] connect $net
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
+
+    # Repeaters evenly along the path, first across and then up, the last one at the group
+    set count [repeater_count $distance]
+    set repeaters {}
+    set driver $buffer
+    set across [expr {abs($centre_x - $driver_x)}]
+    set total [expr {$across + abs($centre_y - $driver_y)}]
+    for {set index 1} {$index <= $count + 1} {incr index} {
+        set net [odb::dbNet_create $::block ${name}_net$index]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        if {$index > $count} {
+            break
+        }
+        set step [expr {$total * $index / $count}]
+        if {$step <= $across} {
+            set x [expr {$driver_x + ($centre_x > $driver_x ? $step : -$step)}]
+            set y $driver_y
+        } else {
+            set x $centre_x
+            set y [expr {$driver_y + ($centre_y > $driver_y ? $step - $across : $across - $step)}]
+        }
+        set repeater [odb::dbInst_create $::block $::repeater_master ${name}_repeater$index]
+        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        lappend repeaters $repeater
+        set driver $repeater
     }
-    $iterm connect $net
+    foreach member $members {
+        set iterm [lindex $member 0]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+
     dict incr ::added_loads [[$output getNet] getName]
-    lappend ::hung [list $iterm $buffer $tree_net $offset $candidates]
-    puts [format "%s/%s by %s from %s, %.1f um away, estimated arrival %.1f ps against a target of %.1f" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [[$output getNet] getName] $distance $estimate $target]
+    dict set ::hung $name [list $members $buffer $repeaters $tree_net $correction]
+    set pin_names {}
+    foreach member $members {
+        set iterm [lindex $member 0]
+        lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    puts [format "%s by %s from %s, %.1f um away with %d repeaters, estimated arrival %.1f ps, target %.1f" \
+        [join $pin_names " "] $name [[$output getNet] getName] $distance [llength $repeaters] $estimate $target]
 }
 
 # Port net that drives this net through buffers only; empty behind a gate
@@ -195,7 +367,9 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set gate_moves {}
+
+# Each pin to hang with the lead it needs over the mean register arrival
+set hangs {}
 foreach gate $gates {
     set clock_iterm [$gate findITerm CLK]
     set clock_net [$clock_iterm getNet]
@@ -216,11 +390,7 @@ foreach gate $gates {
         set total [expr {$total + [arrival_of $sink]}]
     }
     set below [expr {$total / [llength $sinks] - [arrival_of $clock_iterm]}]
-    lappend gate_moves [list $clock_iterm $root $below]
-}
-foreach move $gate_moves {
-    lassign $move clock_iterm root below
-    hang_on_tree $clock_iterm $root [expr {-$below}]
+    lappend hangs [list $clock_iterm $root $below]
 }
 
 # Macros hung on the register tree
@@ -229,73 +399,231 @@ foreach move $gate_moves {
 set macro_lead 40.0
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
-    hang_on_tree $iterm $net_name [expr {-$macro_lead}]
+    lappend hangs [list $iterm $net_name $macro_lead]
 }
 
-# Second pass
-# The first choice rests on an estimate of the new buffer and its wire. Where the measured arrival misses its
-# target by over 15 ps, the buffer moves to the tree net that corrects the measured error.
-# Every buffer loads the tree a little, so the targets follow the registers' new mean. A hung pin 100 um or more
-# from its buffer came out up to 300 ps late on its wire alone, so long clock wires get repeaters first.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 100
-estimate_parasitics -placement
-set fresh_means [dict create]
-foreach tree_net [dict keys $trees] {
-    dict unset trees $tree_net
-    dict set fresh_means $tree_net [lindex [register_tree $tree_net] 0]
-}
-set moved 0
-foreach entry $hung {
-    lassign $entry iterm buffer tree_net offset candidates
-    set target [expr {[dict get $fresh_means $tree_net] + $offset}]
-    set error [expr {[arrival_of $iterm] - $target}]
-    if {abs($error) <= 15.0} {
-        continue
-    }
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    set driver ""
-    foreach source_iterm [$source getITerms] {
-        if {[$source_iterm isOutputSignal]} {
-            set driver $source_iterm
+# Gates grouped by tree, place and target
+# Gates of one kind sit together and want one target. Each group of gates within 30 um and 10 ps of its first
+# takes one hang buffer, so the trunk carries a few loads instead of over a hundred, which had moved the
+# registers under the loaded nets by up to 25 ps. Each macro, whose clock pin takes 25 fF, has its own.
+set unplaced [lsort -real -index 2 -decreasing $hangs]
+while {[llength $unplaced]} {
+    lassign [lindex $unplaced 0] first_iterm root first_lead
+    lassign [$first_iterm getAvgXY] found first_x first_y
+    set first_gate [string match ICG* [[[$first_iterm getInst] getMaster] getName]]
+    set members [list [list $first_iterm [expr {-$first_lead}]]]
+    set rest {}
+    foreach hang [lrange $unplaced 1 end] {
+        lassign $hang iterm tree_net lead
+        lassign [$iterm getAvgXY] found x y
+        set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
+        set near [expr {[distance_um $x $y $first_x $first_y] <= 30.0 && abs($lead - $first_lead) <= 10.0}]
+        if {$tree_net eq $root && $gate && $first_gate && $near && [llength $members] < 16} {
+            lappend members [list $iterm [expr {-$lead}]]
+        } else {
+            lappend rest $hang
         }
     }
-    if {$driver eq ""} {
-        continue
+    hang_on_tree $members $root
+    set unplaced $rest
+}
+
+# Correction passes
+# The first choice rests on an estimate of the new buffers and their wire. Where a group's measured arrival
+# misses its target by over 10 ps, its hang buffer takes its input from a tree net within 25 um that corrects
+# the error. Failing one, a group that missed by over 20 ps in the first pass is hung again, aimed early or late
+# by its error. The passes repeat, since every buffer loads the tree a little and the targets follow the
+# registers' new mean. A gate whose branch is too slow for any tap keeps the earliest one it can reach.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    lassign [$driver getAvgXY] found old_x old_y
-    set old_distance [expr {(abs($old_x - $pin_x) + abs($old_y - $pin_y)) / double($dbu)}]
-    set below [expr {[arrival_of $iterm] - [arrival_of $driver]}]
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate output arrival x y
-        set net_name [[$output getNet] getName]
-        if {[$output getNet] ne $source && [dict exists $added_loads $net_name] && [dict get $added_loads $net_name] >= 8} {
+    return ""
+}
+
+proc correct_hangs {rehang} {
+    estimate_parasitics -placement
+    set fresh_means [dict create]
+    foreach tree_net [dict keys $::trees] {
+        dict unset ::trees $tree_net
+        dict set fresh_means $tree_net [lindex [register_tree $tree_net] 0]
+    }
+    set moved 0
+    set rehung {}
+    set worst 0.0
+    dict for {name entry} $::hung {
+        lassign $entry members buffer repeaters tree_net correction
+        set target [expr {[dict get $fresh_means $tree_net] + [mean_offset $members]}]
+        set total 0.0
+        foreach member $members {
+            set total [expr {$total + [arrival_of [lindex $member 0]]}]
+        }
+        set arrival [expr {$total / [llength $members]}]
+        set error [expr {$arrival - $target}]
+        set worst [expr {max($worst, abs($error))}]
+        if {abs($error) <= 10.0} {
             continue
         }
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set estimate [expr {[arrival_of $output] + $below + $hang_wire_ps_per_um * ($distance - $old_distance)}]
-        set cost [expr {abs($estimate - $target)}]
-        if {$best eq "" || $cost < [lindex $best 2]} {
-            set best [list $output $estimate $cost]
+        set input [$buffer findITerm A]
+        set source [$input getNet]
+        set driver [driver_of $source]
+        lassign [$input getAvgXY] found buffer_x buffer_y
+        lassign [$driver getAvgXY] found old_x old_y
+        set below [expr {$arrival - [arrival_of $driver] - [wire_ps [distance_um $old_x $old_y $buffer_x $buffer_y]]}]
+        set best ""
+        foreach candidate [lindex [register_tree $tree_net] 1] {
+            lassign $candidate output candidate_arrival x y
+            set net_name [[$output getNet] getName]
+            if {[$output getNet] eq $source} {
+                continue
+            }
+            if {[dict exists $::added_loads $net_name] && [dict get $::added_loads $net_name] >= 8} {
+                continue
+            }
+            set distance [distance_um $x $y $buffer_x $buffer_y]
+            if {$distance > 25.0} {
+                continue
+            }
+            set estimate [expr {$candidate_arrival + $below + [wire_ps $distance]}]
+            set cost [expr {abs($estimate - $target)}]
+            if {$best eq "" || $cost < [lindex $best 2]} {
+                set best [list $output $estimate $cost]
+            }
+        }
+        lassign $best output estimate cost
+        if {$best ne "" && $cost < abs($error) - 5.0 && ($cost <= 10.0 || !$rehang || abs($error) <= 20.0)} {
+            $input disconnect
+            $input connect [$output getNet]
+            dict incr ::added_loads [$source getName] -1
+            dict incr ::added_loads [[$output getNet] getName]
+            incr moved
+            set new_error [expr {$estimate - $target}]
+            puts [format "%s moved to %s: error %.1f ps, estimated %.1f" $name [[$output getNet] getName] $error $new_error]
+            continue
+        }
+        if {!$rehang || abs($error) <= 20.0} {
+            continue
+        }
+
+        # Hung again, aimed by its error
+        dict incr ::added_loads [$source getName] -1
+        foreach inst [concat $buffer $repeaters] {
+            set output_net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+        }
+        dict unset ::hung $name
+        lappend rehung [list $members $tree_net [expr {$correction + $error}] $error]
+    }
+    foreach entry $rehung {
+        lassign $entry members tree_net correction error
+        puts [format "%d pins on %s hung again: error %.1f ps" [llength $members] $tree_net $error]
+        hang_on_tree $members $tree_net $correction
+    }
+    puts [format "Clock tree: %d hang buffers moved, %d groups hung again, worst error %.1f ps" \
+        $moved [llength $rehung] $worst]
+}
+
+foreach rehang {1 0 0} {
+    correct_hangs $rehang
+}
+
+# Register branches evened out
+# Branches behind the repeaters that the wire repair put on long tree wires came out up to 50 ps after the
+# mean, port registers among them. A repeater, and then a leaf buffer, whose registers miss the mean by over
+# 15 ps takes its input from the tree net within 80 um that corrects the error. A tree net takes two such
+# moves at most, and never one from its own branch.
+proc branch_of {net} {
+    set arrivals {}
+    set outputs {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]] && ![string match clkhang_* [$inst getName]]} {
+            set output [$inst findITerm Y]
+            lappend outputs $output
+            lassign [branch_of [$output getNet]] below_arrivals below_outputs
+            lappend arrivals {*}$below_arrivals
+            lappend outputs {*}$below_outputs
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend arrivals [arrival_of $iterm]
         }
     }
-    lassign $best output estimate cost
-    if {$cost >= abs($error) || [$output getNet] eq $source} {
-        continue
-    }
-    $input disconnect
-    $input connect [$output getNet]
-    lassign [[$output getInst] getLocation] driver_x driver_y
-    $buffer setLocation $driver_x $driver_y
-    dict incr added_loads [$source getName] -1
-    dict incr added_loads [[$output getNet] getName]
-    incr moved
-    puts [format "%s moved to %s: error %.1f ps, estimated %.1f" [$buffer getName] [[$output getNet] getName] $error [expr {$estimate - $target}]]
+    return [list $arrivals $outputs]
 }
-puts "Clock tree: $moved hang buffers moved in the second pass"
+
+proc even_branches {tree_net pattern} {
+    lassign [register_tree $tree_net] mean candidates
+    set taken [dict create]
+    set moved 0
+    foreach candidate $candidates {
+        set branch_output [lindex $candidate 0]
+        set branch [$branch_output getInst]
+        if {![string match $pattern [$branch getName]]} {
+            continue
+        }
+        lassign [branch_of [$branch_output getNet]] arrivals inside
+        if {![llength $arrivals]} {
+            continue
+        }
+        set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set error [expr {$branch_mean - $mean}]
+        if {abs($error) <= 15.0} {
+            continue
+        }
+        set input [$branch findITerm A]
+        set source [$input getNet]
+        set driver [driver_of $source]
+        lassign [$input getAvgXY] found x y
+        lassign [$driver getAvgXY] found old_x old_y
+        set below [expr {$branch_mean - [arrival_of $driver] - [wire_ps [distance_um $old_x $old_y $x $y]]}]
+        set best ""
+        foreach other $candidates {
+            lassign $other output arrival other_x other_y
+            set other_net [$output getNet]
+            if {$other_net eq $source || $output eq $branch_output || $output in $inside} {
+                continue
+            }
+            if {[dict exists $taken [$other_net getName]] && [dict get $taken [$other_net getName]] >= 2} {
+                continue
+            }
+            set distance [distance_um $other_x $other_y $x $y]
+            if {$distance > 80.0} {
+                continue
+            }
+            set estimate [expr {$arrival + $below + [wire_ps $distance]}]
+            set cost [expr {abs($estimate - $mean)}]
+            if {$best eq "" || $cost < [lindex $best 2]} {
+                set best [list $output $estimate $cost]
+            }
+        }
+        lassign $best output estimate cost
+        if {$best eq "" || $cost >= abs($error) - 10.0} {
+            continue
+        }
+        $input disconnect
+        $input connect [$output getNet]
+        dict incr taken [[$output getNet] getName]
+        incr moved
+        set new_error [expr {$estimate - $mean}]
+        puts [format "%s moved to %s: error %.1f ps, estimated %.1f" [$branch getName] [[$output getNet] getName] $error $new_error]
+    }
+    puts "Clock tree: $moved branches of $tree_net moved"
+}
+
+foreach pattern {wire* clkbuf_leaf_*} {
+    estimate_parasitics -placement
+    foreach tree_net [dict keys $trees] {
+        dict unset trees $tree_net
+        even_branches $tree_net $pattern
+    }
+}
+correct_hangs 0
 
 # Tree buffers left without loads
 set removed 1
@@ -334,6 +662,10 @@ report_worst_slack -min
 # fast corner, where clock-to-output is only 30 ps. Each chain keeps its flops, now in
 # falling order of clock arrival in 10 ps steps, and by location within a step, so each hop's capture
 # clock comes no later than its launch clock plus one step.
+# The first and last flops of a chain are port registers in functional mode, and in falling order they were the
+# chain's latest and earliest, up to 150 ps from the port registers' mean. Each chain therefore starts and ends
+# on the flops nearest its clock's mean register arrival, at the cost of one hop into the latest flop and one
+# out of the earliest, which hold repair mends.
 set arrival_step 10.0
 set order_path $build_dir/scan_chains.txt
 set order_in [open $order_path r]
@@ -377,6 +709,23 @@ dict for {chain members} $chain_members {
             set forward [expr {!$forward}]
         }
     }
+
+    # Ends nearest the mean
+    set mean [lindex [register_tree [dict get $chain_clock $chain]] 0]
+    set ranked {}
+    foreach entry $ordered {
+        set arrival [get_property [get_pins "[[lindex $entry 0] getName]/CLK"] arrival_max_rise]
+        lappend ranked [list $entry [expr {abs($arrival - $mean)}]]
+    }
+    set ends [lmap entry [lrange [lsort -real -index 1 $ranked] 0 1] {lindex $entry 0}]
+    set middle {}
+    foreach entry $ordered {
+        if {$entry ni $ends} {
+            lappend middle $entry
+        }
+    }
+    set ordered [concat [lrange $ends 0 0] $middle [lrange $ends 1 1]]
+
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach entry $ordered {
         set inst [lindex $entry 0]
