@@ -163,6 +163,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - as route_e5b72e2
      - as route_e5b72e2
+   * - :doc:`grt_301809c`
+     - 2026-12-26
+     - commit ``301809c``, clock tree of ``e0cf3ca``
+     - global routing with 30 and with 5 passes, repair at global routing, stopped in hold repair
+     - -311 before, -170 after repair (global routing)
+     - -31.0 after repair (global routing)
+     - -48 (global routing, not finished)
+     - 274 (30 passes), 6,939 (5 passes)
+     - not routed
+     - about 101,000 after repair
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

@@ -41,7 +41,9 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
     repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
-    repair_timing -hold -hold_margin 10 -verbose
+    # Hold repair is bounded here, since on gated port registers clocked late it kept adding buffers for hundreds
+    # of iterations without gain. The post-route ECO repairs hold again on extracted parasitics.
+    repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
     global_route -start_incremental
     detailed_placement
     file delete -force $build_dir/reports/congestion.rpt
