@@ -23,7 +23,9 @@ TNS_END_PERCENT ?= 0
 # Setup repair left out at placement and after the tree, only for trials on RTL far from timing
 SKIP_SETUP_REPAIR ?= 0
 # Global router's passes against overflow
-CONGESTION_ITERATIONS ?= 30
+# Thirty passes took 1 h 49 min and left 274 overflows where five took 6 minutes and left 6,939, in the same
+# places; detailed routing's violations lay mostly elsewhere, at M2 pin access.
+CONGESTION_ITERATIONS ?= 5
 # Detailed routing over global-route overflow, only for trials of the later stages, and its iteration limit
 ALLOW_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
@@ -37,6 +39,7 @@ PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
 ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
+ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl $(SDC_FILES),$(ROUTE_KEY))
 FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ROUTE_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
@@ -46,6 +49,7 @@ PLACE_STAMP = $(KEY_DIR)/place.$(PLACE_KEY)
 CTS_STAMP = $(KEY_DIR)/cts.$(CTS_KEY)
 GLOBAL_ROUTE_STAMP = $(KEY_DIR)/global_route.$(GLOBAL_ROUTE_KEY)
 ROUTE_STAMP = $(KEY_DIR)/route.$(ROUTE_KEY)
+ECO_STAMP = $(KEY_DIR)/eco.$(ECO_KEY)
 FINAL_STAMP = $(KEY_DIR)/final.$(FINAL_KEY)
 
 ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
@@ -59,7 +63,7 @@ STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-.PHONY: synth floorplan place cts clock_report global_route route final pictures power_sources
+.PHONY: synth floorplan place cts clock_report global_route route eco final pictures power_sources
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -67,6 +71,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 global_route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 $(BUILD_DIR)/1_synth.v: $(SYNTH_STAMP)
@@ -76,6 +81,7 @@ $(BUILD_DIR)/3_place.odb: $(PLACE_STAMP)
 $(BUILD_DIR)/4_cts.odb: $(CTS_STAMP)
 $(BUILD_DIR)/5_1_grt.odb: $(GLOBAL_ROUTE_STAMP)
 $(BUILD_DIR)/5_2_route.odb: $(ROUTE_STAMP)
+$(BUILD_DIR)/5_3_eco.odb: $(ECO_STAMP)
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds: $(FINAL_STAMP)
 
 ifeq ($(wildcard $(BUILD_DIR)/1_synth.v),)
@@ -98,6 +104,9 @@ $(shell rm -f $(GLOBAL_ROUTE_STAMP))
 endif
 ifeq ($(wildcard $(BUILD_DIR)/5_2_route.odb),)
 $(shell rm -f $(ROUTE_STAMP))
+endif
+ifeq ($(wildcard $(BUILD_DIR)/5_3_eco.odb),)
+$(shell rm -f $(ECO_STAMP))
 endif
 ifeq ($(wildcard $(BUILD_DIR)/6_final.gds),)
 $(shell rm -f $(FINAL_STAMP))
@@ -153,6 +162,13 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
 	rm -f $(KEY_DIR)/route.* $(BUILD_DIR)/5_2_route.odb
 	$(TIMED) -o $(BUILD_DIR)/logs/5_2_route.time env ROUTE_STEP=detailed $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
+	touch $@
+
+# Post-route repair on extracted parasitics, with only the changed nets routed again; not yet ahead of the final stage
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
+	rm -f $(KEY_DIR)/eco.* $(BUILD_DIR)/5_3_eco.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/5_3_eco.time $(RUN_STAGE) flow/scripts/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
 	touch $@
 
 # Fill and the final database, then the GDS streamed by the platform's KLayout setup from the flow's results folder

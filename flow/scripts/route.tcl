@@ -41,9 +41,10 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
     repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
-    # Hold repair is bounded here, since on gated port registers clocked late it kept adding buffers for hundreds
-    # of iterations without gain. The post-route ECO repairs hold again on extracted parasitics.
-    repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
+    # Hold repair is bounded here by the buffers it may add (1% of the cells). Unbounded, on scan inputs and gated
+    # registers it kept adding buffers for hundreds of iterations without gain, and -max_iterations did not stop
+    # it. The post-route ECO repairs hold again on extracted parasitics.
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose
     global_route -start_incremental
     detailed_placement
     file delete -force $build_dir/reports/congestion.rpt

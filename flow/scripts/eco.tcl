@@ -1,0 +1,106 @@
+# Post-route ECO: timing and electrical repair on extracted parasitics, then only the changed nets rerouted
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build_dir/5_2_route.odb
+read_corner_views
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# Extraction
+# The kit has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco_before.spef
+}
+puts "ECO: timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells and nets as routed
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set before_nets [$net getName] [lsort $pins]
+}
+
+# Repair
+# Only new and resized cells may move in legalisation, so the routing of the rest stays valid.
+global_route -start_incremental
+repair_design -verbose
+# Both repairs are bounded: on endpoints that cannot be met they kept trying for hundreds of iterations.
+repair_timing -setup -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $before_cells [$inst getName]]
+                && [dict get $before_cells [$inst getName]] ne [[$inst getMaster] getName]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets rerouted"
+global_route -end_incremental -allow_congestion
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration
+global_connect
+# Written ahead of extraction, which drops the router's patches
+write_db $build_dir/5_3_eco.odb
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco.spef
+}
+puts "ECO: timing after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
