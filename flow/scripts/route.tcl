@@ -41,10 +41,9 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
     repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
-    # Hold repair is bounded here by the buffers it may add (1% of the cells). Unbounded, on scan inputs and gated
-    # registers it kept adding buffers for hundreds of iterations without gain, and -max_iterations did not stop
-    # it. The post-route ECO repairs hold again on extracted parasitics.
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose
+    # No hold repair here: on scan inputs and gated registers it kept adding buffers for hundreds of iterations
+    # without gain, and neither -max_iterations nor -max_buffer_percent stopped it. Hold was repaired after
+    # the tree, and the post-route ECO repairs it on extracted parasitics.
     global_route -start_incremental
     detailed_placement
     file delete -force $build_dir/reports/congestion.rpt
