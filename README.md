@@ -9,12 +9,16 @@ memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouri
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
 **Status: not signed off.** The frozen RTL of revision A0 has been taken through placement, clock tree,
-routing and GDS at full size (run `route_e5b72e2`), with 565 global-route overflows and 24,882
-detailed-route violations left after two router iterations, and through a full `signoff run`
-(SIGNOFF FAIL; see `runs/route_e5b72e2.rst` and `signoff/pending`).
-The table below and `signoff/pending` list every open item.
+routing and GDS at full size twice. The first pass (run `route_e5b72e2`) went through a full `signoff run`
+(SIGNOFF FAIL; `runs/route_e5b72e2.rst`). The second pass (run `route_76f4bff`) carries the fixes that run
+called for: synthesis that keeps every register's RTL name (the check against the RTL now passes on the
+synthesised netlist), a denser upper supply mesh (9.6% of drop down to 2.2% in a study on the first pass's
+database), and a reworked clock tree (port-register skew 35 ps against 50, clock-pin slew under 60 ps,
+at placement parasitics). Its record is `runs/route_76f4bff.rst`; the table below gives the figures of
+whichever run is named, and `signoff/pending` lists every open item.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
-a failing test, written in its commit message. Revision B0 (the late re-parent change) is not started.
+a failing test, written in its commit message. No RTL change has been made since. Revision B0 (the late
+re-parent change) is not started.
 
 ![Placed layout](doc/images/placed.png)
 
@@ -22,12 +26,13 @@ a failing test, written in its commit message. Revision B0 (the late re-parent c
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the placed design of run `place_c20aa56` (`runs/place_c20aa56.rst`, one lane): data
+The first picture is the placed design of run `route_76f4bff` (`runs/route_76f4bff.rst`, one lane): data
 macros in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight
 two-clock FIFO macros along the south edge and the walker and root store macros on the east edge.
-The second picture is the global-route congestion of run `route_e5b72e2`: the worst is over and above the
-west and centre macro columns and between the data and FIFO macros. The third is the routed design of
-the same run, with the wiring over the macros on M5 to M7.
+The second picture is the global-route congestion of run `route_e5b72e2`: the worst is over the data
+macros of ways 1 and 2 and in the row gap beside the keep-out. The third is the routed design of that
+run, with the wiring over the macros on M5 to M7. `doc/images/placed_congestion.png` is the placer's
+congestion estimate for `route_76f4bff`.
 
 ## Targets and results
 
@@ -35,16 +40,16 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -890 ps at SS on the routed design; at placement +2.3 ps, and -3.3 ps on the frozen RTL, with ideal clocks | route_e5b72e2, place_c20aa56 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: +9.1 ps at placement, -13.1 ps after the tree, -77.1 ps on global-route parasitics after repair (281 endpoints); sign-off setup -890 ps on the first pass | route_76f4bff, route_e5b72e2 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -161 ps at SS and -171 ps at FF; -12.9 ps after the tree and 7,565 hold buffers | route_e5b72e2 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew 268 ps against 50 | route_e5b72e2 |
+| Hold 10 ps uncertainty, SS and FF | not met: -17.5 ps after the tree with 5,211 hold buffers, on scan inputs; sign-off hold -171 ps at FF on the first pass | route_76f4bff, route_e5b72e2 |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew 34.8 ps against 50 at SS after the tree, at placement parasitics (268 ps at sign-off on the first pass) | route_76f4bff, route_e5b72e2 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
 | Signals on M1 to M7 | routed on M2 to M7; 565 global-route overflows and 24,882 detailed-route violations after two iterations | route_e5b72e2 |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 516 ps (mean 353 ps, skew 239 ps) | route_e5b72e2 |
-| Static IR drop within 3% per rail | not met: 9.59% on VSS, 7.31% on VDD at regfile macros | route_e5b72e2 |
-| SLVT at most 28% of cells | 5.8% after the clock tree (`scripts/check_final.tcl`) | route_e5b72e2 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 378.3 ps (mean 292.2 ps, skew 141.1 ps); 516 ps on the first pass | route_76f4bff |
+| Static IR drop within 3% per rail | 2.20% on VDD and 1.49% on VSS with the current grid, solved on the first pass's database; 9.59% and 7.31% at sign-off on the first pass | ir_grid, route_e5b72e2 |
+| SLVT at most 28% of cells | 5.8% after the clock tree on the first pass (`scripts/check_final.tcl`) | route_e5b72e2 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 47.02 at one lane | bench workload |
@@ -66,6 +71,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
 | `make synth floorplan place cts global_route route final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
+| `make eco` | post-route repair on extracted parasitics with incremental rerouting, into `5_3_eco.odb`; not yet ahead of the final stage |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
 | `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails |
 
@@ -89,21 +95,21 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-- Routing: global routing leaves 565 overflows after 15 passes, and its detours take setup from -72 to
-  -641 ps; detailed routing was cut to two iterations to reach GDS and left 24,882 violations
-  (`runs/route_e5b72e2.rst`). The design needs less wire (fewer cells) before routing can close.
-- Timing after the clock tree: macros are hung 40 ps ahead of the registers, and the tree's skew of
-  about 240 ps costs setup (-72.3 ps after repair). No ECO stage on the routed database exists yet.
-- The full `signoff run` on route_e5b72e2 (SIGNOFF FAIL) fails slack, electrical, LVS (950 shorts), DRC,
-  routing, clocks, IR drop and rtl (the final netlist differs from the RTL in 2,353 register next states
-  although it equals the synthesised netlist; not diagnosed, the walker's parallel_case attributes are
-  a suspect),
-  each in `signoff/pending` with its figure; it passes bench, gate simulation on both netlists,
-  equivalence, coverage, power, grid, macros and the constraint checks.
-- Clock tree: insertion delay 516 ps against 300, and some hung macros and gates still miss their
-  targets by up to 80 ps (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`).
-- Congestion: global routing at the stock adjustment overflowed over the whole logic area; the flow
-  now routes globally at 0.10 (`runs/grt_ctrl3.rst`).
+- Routing: the horizontal wires across the data macros of ways 1 and 2, which stand back to back and
+  leave only M6 across 69 um, and beside the keep-out in the row gap, exceed the tracks there. Thirty
+  global-routing passes left 274 overflows after 1 h 49 min and five left 6,939 (`runs/grt_301809c.rst`).
+  Detailed routing of the first pass, cut after two iterations, left 24,882 violations, mostly at M2 pin
+  access across the logic area. The second pass routes over the overflow (`ALLOW_OVERFLOW=1`).
+- Timing: setup reads -77 ps on global-route parasitics after repair, on the node cache's last stage
+  (increment carry, slot merge and the data macros' write inputs). Hold repair at global routing stalled
+  on scan inputs and is left out there. `make eco` (post-route repair on extracted parasitics with
+  incremental rerouting) exists but has not yet run on a clean route.
+- The full `signoff run` on route_e5b72e2 (SIGNOFF FAIL) failed slack, electrical, LVS (950 shorts), DRC,
+  routing, clocks, IR drop and rtl, each in `signoff/pending` with its figure; it passed bench, gate
+  simulation on both netlists, equivalence, coverage, power, grid, macros and the constraint checks.
+  The rtl, IR and clock items have fixes in the second pass that sign-off has not yet judged.
+- Clock tree: insertion delay 378 ps at the latest pin against 300 (mean 292 ps). Three tree structures
+  were tried (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`).
 - Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
   (node_cycles 47.02 against 8).
 - Size: about twice the planned cell count, mostly in the walker and node cache.
