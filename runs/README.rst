@@ -174,6 +174,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - about 101,000 after repair
      - not read
+   * - :doc:`route_76f4bff`
+     - 2026-12-26
+     - commit ``76f4bff`` (RTL frozen at ``e5b72e2``)
+     - global routing done; detailed routing, final and sign-off running
+     - -80.0 (global routing)
+     - -8.4 (global routing)
+     - -41.8 (global routing)
+     - 5,869
+     - not read yet
+     - not read yet
+     - 29,487 after the tree
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
