@@ -56,7 +56,40 @@ and stopped each time: it ran over 450 iterations at -21.4 ps and -102 ps of TNS
 walker, adding and removing buffers, past both ``-max_iterations`` and ``-max_buffer_percent``. It is now left
 out of that stage.
 
-Detailed routing was started on this database at 14 threads with one iteration
+Detailed routing ran on this database at 14 threads with one iteration
 (``DROUTE_END_ITER=0 ALLOW_OVERFLOW=1``), so that the final database, the GDS and a full sign-off run fit in
-this pass; the first pass's router took 38 minutes for that iteration at 8 threads and left 70,427
-violations.
+this pass. It took 1,956 s (26 min in the router, 20.4 GB at peak) and left 58,284 violations, against 70,427
+after the same iteration on the first pass; 1,453 mm of wire. Most are again on M2 (end-of-line keep-out
+15,433, shorts 6,312) and M3, spread over the logic area. check_antennas found none. Fill and GDS followed (67 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after iteration 0
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - end-of-line keep-out
+     - 15,433
+     - 2,812
+     - 3,210
+     - 838
+     - 756
+     - 39
+   * - shorts
+     - 6,312
+     - 1,805
+     - 1,924
+     - 556
+     - 1,586
+     - 38
+   * - metal spacing
+     - 1,353
+     - 2,905
+     - 1,120
+     - 248
+     - 337
+     - 20

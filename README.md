@@ -29,9 +29,10 @@ re-parent change) is not started.
 The first picture is the placed design of run `route_76f4bff` (`runs/route_76f4bff.rst`, one lane): data
 macros in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight
 two-clock FIFO macros along the south edge and the walker and root store macros on the east edge.
-The second picture is the global-route congestion of run `route_e5b72e2`: the worst is over the data
-macros of ways 1 and 2 and in the row gap beside the keep-out. The third is the routed design of that
-run, with the wiring over the macros on M5 to M7. `doc/images/placed_congestion.png` is the placer's
+The second picture is the global-route congestion of run `route_76f4bff` after five passes: the worst
+is over the data macros of ways 1 and 2, in the row gap beside the keep-out and among the FIFO macros.
+The third is the routed design of that run after one detailed-routing iteration, with the wiring over
+the macros on M5 to M7. `doc/images/placed_congestion.png` is the placer's
 congestion estimate for `route_76f4bff`.
 
 ## Targets and results
