@@ -177,14 +177,14 @@ memory macros' typical-only views are estimates.
    * - :doc:`route_76f4bff`
      - 2026-12-26
      - commit ``76f4bff`` (RTL frozen at ``e5b72e2``)
-     - global routing done; detailed routing, final and sign-off running
-     - -80.0 (global routing)
-     - -8.4 (global routing)
-     - -41.8 (global routing)
+     - GDS and full sign-off, detailed routing cut after one iteration
+     - -172 (sign-off, SS)
+     - -49.5 (sign-off, SS)
+     - -50 (sign-off, FF)
      - 5,869
-     - not read yet
-     - not read yet
-     - 29,487 after the tree
+     - 58,284 (router)
+     - 98,560 without fill, decap and taps
+     - 29,451 (cells 13,852 and macros 15,599)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

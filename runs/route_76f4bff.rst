@@ -172,8 +172,8 @@ Worst paths, as sign-off reported them (key lines of its path reports)::
                                            -3.6685   data arrival time
                                             6.5334   slack (MET)
 
-The worst setup path runs from the node cache's set-select stage through eleven cells and four repair
-buffers on wires of 24 to 34 fF to the increment prefix register: placement left it long, and the single
+The worst setup path runs from the node cache's set-select stage through thirteen cells, four of them repair
+buffers driving 23 to 34 fF, to the increment prefix register: placement left it long, and the single
 router iteration added detours. The worst hold paths end on scan inputs, where a chain hops between the
 lane and the walker; hold was repaired after the tree only.
 
