@@ -186,4 +186,5 @@ passes all 16 chains on the final netlist (363 s).
 
 Not done in this pass: more detailed-routing iterations, the post-route ECO (``make eco``), and a repeat of
 the sign-off run without the three stale pending rows. ``make signoff`` was not timed as one command; the
-stages above add up to about 2 h 40 min at 8 threads (14 for detailed routing) and 44 minutes of sign-off.
+stages above add up to 6,091 s (1 h 42 min) at 8 threads (14 for detailed routing), then 44 minutes of
+sign-off.
