@@ -9,13 +9,13 @@ memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouri
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
 **Status: not signed off.** The frozen RTL of revision A0 has been taken through placement, clock tree,
-routing and GDS at full size twice. The first pass (run `route_e5b72e2`) went through a full `signoff run`
-(SIGNOFF FAIL; `runs/route_e5b72e2.rst`). The second pass (run `route_76f4bff`) carries the fixes that run
-called for: synthesis that keeps every register's RTL name (the check against the RTL now passes on the
-synthesised netlist), a denser upper supply mesh (9.6% of drop down to 2.2% in a study on the first pass's
-database), and a reworked clock tree (port-register skew 35 ps against 50, clock-pin slew under 60 ps,
-at placement parasitics). Its record is `runs/route_76f4bff.rst`; the table below gives the figures of
-whichever run is named, and `signoff/pending` lists every open item.
+routing, GDS and a full `signoff run` twice. The second pass (run `route_76f4bff`, `runs/route_76f4bff.rst`)
+carries the fixes that the first (`route_e5b72e2`) called for: synthesis that keeps every register's RTL
+name, a denser upper supply mesh and a reworked clock tree. Its sign-off run passed 19 checks. The check
+against the RTL and static IR drop (2.22%), which the first pass failed, met every item of their own, and
+they and record failed only because their rows still stood in `signoff/pending`; those rows are removed. Routing, DRC,
+LVS, slack, clocks, electrical and the throughput goal stay open, each in `signoff/pending` with its
+figure: detailed routing was cut after one iteration, so that this pass could reach sign-off.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. No RTL change has been made since. Revision B0 (the late
 re-parent change) is not started.
@@ -41,20 +41,20 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: +9.1 ps at placement, -13.1 ps after the tree, -77.1 ps on global-route parasitics after repair (281 endpoints); sign-off setup -890 ps on the first pass | route_76f4bff, route_e5b72e2 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -172 ps at SS, 1,115 endpoints (-890 ps on the first pass); +9.1 ps at placement and -13.1 ps after the tree | route_76f4bff |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: -17.5 ps after the tree with 5,211 hold buffers, on scan inputs; sign-off hold -171 ps at FF on the first pass | route_76f4bff, route_e5b72e2 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew 34.8 ps against 50 at SS after the tree, at placement parasitics (268 ps at sign-off on the first pass) | route_76f4bff, route_e5b72e2 |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -50 ps at FF and -13 ps at SS, worst on scan inputs (-171 ps on the first pass); -17.5 ps after the tree with 5,211 hold buffers | route_76f4bff |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew at sign-off 56.7 ps against 50 (29 of 900 over; 268 ps on the first pass), 34.8 ps after the tree at placement parasitics | route_76f4bff |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7; 565 global-route overflows and 24,882 detailed-route violations after two iterations | route_e5b72e2 |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 378.3 ps (mean 292.2 ps, skew 141.1 ps); 516 ps on the first pass | route_76f4bff |
-| Static IR drop within 3% per rail | 2.20% on VDD and 1.49% on VSS with the current grid, solved on the first pass's database; 9.59% and 7.31% at sign-off on the first pass | ir_grid, route_e5b72e2 |
-| SLVT at most 28% of cells | 5.8% after the clock tree on the first pass (`scripts/check_final.tcl`) | route_e5b72e2 |
+| Signals on M1 to M7 | routed on M2 to M7; 5,869 global-route overflows and 58,284 detailed-route violations after one iteration (2,668 shorts at sign-off) | route_76f4bff |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 382.1 ps on the final database (mean 294.2 ps, skew 142.7 ps); 516 ps on the first pass | route_76f4bff |
+| Static IR drop within 3% per rail | met at sign-off: 2.22% on VDD and 1.38% on VSS (9.59% and 7.31% on the first pass) | route_76f4bff |
+| SLVT at most 28% of cells | 8.1% on the final database (`scripts/check_final.tcl`) | route_76f4bff |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 47.02 at one lane | bench workload |
-| About 50,000 placed cells | not met: 91,427 placed cells at one lane (87,141 synthesised, 8,132 synthesis buffers dropped at the floorplan), 100,447 with the tree and hold buffers | route_e5b72e2 |
+| About 50,000 placed cells | not met: 98,560 cells on the final database without fill, decap and taps (86,937 synthesised at one lane) | route_76f4bff |
 | Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 30 of 30 and 19 of 20 caught; the runs take 44 to 48 s against 40 | signoff function check |
 | Coverage 90% of lines and branches | 99.3% of lines, 98.8% of branches | signoff coverage |
 
@@ -100,16 +100,22 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   leave only M6 across 69 um, and beside the keep-out in the row gap, exceed the tracks there. Thirty
   global-routing passes left 274 overflows after 1 h 49 min and five left 6,939 (`runs/grt_301809c.rst`).
   Detailed routing of the first pass, cut after two iterations, left 24,882 violations, mostly at M2 pin
-  access across the logic area. The second pass routes over the overflow (`ALLOW_OVERFLOW=1`).
-- Timing: setup reads -77 ps on global-route parasitics after repair, on the node cache's last stage
-  (increment carry, slot merge and the data macros' write inputs). Hold repair at global routing stalled
-  on scan inputs and is left out there. `make eco` (post-route repair on extracted parasitics with
-  incremental rerouting) exists but has not yet run on a clean route.
-- The full `signoff run` on route_e5b72e2 (SIGNOFF FAIL) failed slack, electrical, LVS (950 shorts), DRC,
-  routing, clocks, IR drop and rtl, each in `signoff/pending` with its figure; it passed bench, gate
-  simulation on both netlists, equivalence, coverage, power, grid, macros and the constraint checks.
-  The rtl, IR and clock items have fixes in the second pass that sign-off has not yet judged.
-- Clock tree: insertion delay 378 ps at the latest pin against 300 (mean 292 ps). Three tree structures
+  access across the logic area. The second pass routed over 5,869 overflows (`ALLOW_OVERFLOW=1`) with one
+  detailed-routing iteration, which left 58,284 violations, again mostly on M2.
+- Timing: sign-off setup is -172 ps at SS on the node cache's set-select to increment-prefix path, and
+  hold -50 ps at FF on scan inputs where a chain hops between units. Hold repair at global routing
+  stalled on scan inputs and is left out there. `make eco` (post-route repair on extracted parasitics
+  with incremental rerouting) exists but has not yet completed on a routed design.
+- The sign-off run of route_76f4bff leaves open routing (39 of 42 items), DRC (17 of 20), LVS (2,668
+  shorts), slack, clocks (port skew 56.7 ps against 50, clock-pin slew 81 ps against 60 on 14 pins),
+  electrical (680 slew pins at SS) and the throughput goal, each in `signoff/pending` with its figure.
+  It passes bench, mutants, coverage, gate simulation on both netlists, equivalence, the check against
+  the RTL, static IR drop, power, grid, macros, crossings, structure and the constraint checks.
+- Own checks on route_76f4bff: placed cells (98,560) and clock insertion (382 ps) fail; the keep-out
+  routing check fails on 50 signal shapes that the single router iteration left inside the keep-out;
+  SLVT share, keep-out cells and supplies and the scan shift through all 16 chains pass on the final
+  database, and the floorplan checks on the placed one.
+- Clock tree: insertion delay 382 ps at the latest pin on the final database against 300 (mean 294 ps). Three tree structures
   were tried (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`).
 - Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
   (node_cycles 47.02 against 8).
