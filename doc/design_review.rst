@@ -65,8 +65,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR11
      - medium
      - 77 mW with one supply point every 50 um gives 3.1% on average and up to 5.9% over the lanes.
-     - Sources under bump pads on a 50 um grid per rail, densest mesh over the lanes.
-     - signoff IR check at 3% per rail
+     - Sources under bump pads on a 50 um grid per rail. The mesh as built has M7, M8 and M9 straps every 6.25 um a rail and M5 straps every 1.08 um over the register files, whose Liberty views draw 5 to 5.5 mW each.
+     - signoff IR check at 3% per rail: 2.22% on VDD and 1.38% on VSS on run route_76f4bff (9.59% on route_e5b72e2, before the denser mesh)
    * - DR12
      - medium
      - The strips leave 2 um for other logic and the B0 region does not fit its gap.
