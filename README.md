@@ -74,7 +74,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make synth floorplan place cts global_route route final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
 | `make eco` | post-route repair on extracted parasitics with incremental rerouting, into `5_3_eco.odb`; not yet ahead of the final stage |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. With the default settings it stops at detailed routing while global routing leaves overflow; run `route_76f4bff` was made with `CONGESTION_ITERATIONS=5 ALLOW_OVERFLOW=1 DROUTE_END_ITER=0` and 14 threads for detailed routing |
 
 `build/` is where every result goes; nothing in it is committed.
 
