@@ -55,7 +55,7 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 47.02 at one lane | bench workload |
 | About 50,000 placed cells | not met: 98,560 cells on the final database without fill, decap and taps (86,937 synthesised at one lane) | route_76f4bff |
-| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 30 of 30 and 19 of 20 caught; the runs take 44 to 48 s against 40 | signoff function check |
+| Testbench passes on RTL | twelve runs, 16 of 16 items; mutants 30 of 30 and 19 of 20 caught; the runs take 44 to 55 s against 40 | signoff function check |
 | Coverage 90% of lines and branches | 99.3% of lines, 98.8% of branches | signoff coverage |
 
 ## Using it
@@ -131,7 +131,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   from any state after a completed reset the outputs match. It differs only from a power-up state with
   every activity flop at 0, a step register not at 0 and start_valid low through the reset, which the
   bench cannot choose. This rests on reading the RTL, not on a proof.
-- The bench's twelve runs take 44 to 48 s against the 40 s they should fit, measured while flow runs
+- The bench's twelve runs take 44 to 55 s against the 40 s they should fit, measured while flow runs
   loaded the machine (the same runs took 55 s before the latest shortening under the same load). The
   scratch-domain flush that replaced most thrash passes is checked through read-backs in four runs, and
   in the workload only through its read count.
