@@ -188,3 +188,13 @@ Not done in this pass: more detailed-routing iterations, the post-route ECO (``m
 the sign-off run without the three stale pending rows. ``make signoff`` was not timed as one command; the
 stages above add up to 6,091 s (1 h 42 min) at 8 threads (14 for detailed routing), then 44 minutes of
 sign-off.
+
+The sign-off run was then repeated on the same database with those rows removed
+(``signoff run signoff/witham_ite.toml -j 14 --record``, 45 minutes)::
+
+    PASS  ir           2 of 2 items passed, 1418 s
+    PASS  rtl          7 of 7 items passed, 2520 s
+    SIGNOFF OPEN witham_ite (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical,
+    goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failure is now on the pending list; nothing is signed off.
