@@ -22,10 +22,11 @@ content_key = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 TNS_END_PERCENT ?= 0
 # Setup repair left out at placement and after the tree, only for trials on RTL far from timing
 SKIP_SETUP_REPAIR ?= 0
-# Global router's passes against overflow
-# Thirty passes took 1 h 49 min and left 274 overflows where five took 6 minutes and left 6,939, in the same
-# places; detailed routing's violations lay mostly elsewhere, at M2 pin access.
-CONGESTION_ITERATIONS ?= 5
+# Global router's passes against overflow; it stops early once none is left
+# On run grt_301809c thirty passes took 1 h 49 min and left 274 overflows where five took 6 minutes and left
+# 6,939. On run route_76f4bff 3,200 of the 4,236 left after repair lay in the south strip, where the AXI data
+# pins now stand over their FIFO pairs.
+CONGESTION_ITERATIONS ?= 20
 # Detailed routing over global-route overflow, only for trials of the later stages, and its iteration limit
 ALLOW_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
@@ -40,7 +41,7 @@ CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flo
 GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
 ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
 ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl $(SDC_FILES),$(ROUTE_KEY))
-FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ROUTE_KEY))
+FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ECO_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(KEY_DIR)/floorplan.$(FLOORPLAN_KEY)
@@ -164,7 +165,7 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	$(TIMED) -o $(BUILD_DIR)/logs/5_2_route.time env ROUTE_STEP=detailed $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_2_route.log 2>&1
 	touch $@
 
-# Post-route repair on extracted parasitics, with only the changed nets routed again; not yet ahead of the final stage
+# Post-route repair on extracted parasitics, with only the changed nets routed again
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
 	rm -f $(KEY_DIR)/eco.* $(BUILD_DIR)/5_3_eco.odb
@@ -172,7 +173,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	touch $@
 
 # Fill and the final database, then the GDS streamed by the platform's KLayout setup from the flow's results folder
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+$(FINAL_STAMP): | $(ECO_STAMP)
 	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/witham_ite/base
 	rm -f $(KEY_DIR)/final.* $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 	$(TIMED) -o $(BUILD_DIR)/logs/6_final.time $(RUN_STAGE) flow/scripts/final.tcl > $(BUILD_DIR)/logs/6_final.log 2>&1

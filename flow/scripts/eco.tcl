@@ -43,6 +43,42 @@ global_route -start_incremental
 repair_design -verbose
 # Both repairs are bounded: on endpoints that cannot be met they kept trying for hundreds of iterations.
 repair_timing -setup -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
+
+# Scan inputs first
+# Slack and margins are in ps, the constraints' unit.
+# Hold repair at global routing stalled twice on a scan input of the walker, adding and removing buffers for
+# hundreds of iterations past both of its bounds. Those inputs get a bounded chain of buffers in front of the
+# pin here, sized from their slack, so that the general repair starts with them met.
+set scan_hold_target 8.0
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_buffer_delay 8.0
+set scan_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+                          -slack_max $scan_hold_target] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin lib_pin_name] eq "SI"} {
+            lappend short [list $pin [get_property $path_end slack]]
+        }
+    }
+    puts "ECO: round $round, [llength $short] scan inputs under $scan_hold_target ps of hold slack"
+    if {[llength $short] == 0} {
+        break
+    }
+    foreach entry $short {
+        lassign $entry pin slack
+        set count [expr {min(8, int(ceil(($scan_hold_target - $slack) / $scan_buffer_delay)))}]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $scan_buffer -load_pins [list $pin] -location $location \
+                -buffer_name scan_hold_$scan_buffers -net_name scan_hold_net_$scan_buffers
+            incr scan_buffers
+        }
+    }
+}
+puts "ECO: $scan_buffers buffers ahead of scan inputs"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
 # Filler cells, then the final database, netlist and the DEF that the GDS is streamed from
 source [file join [file dirname [info script]] load.tcl]
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # Fill in each threshold flavour that the rows hold, since the placer fills a gap only with its neighbours' flavour
 set fill_cells {}

@@ -283,20 +283,20 @@ proc bus_slice {name low high} {
 set north_pins [concat req_valid req_ready [bus req_data 127] core_clk core_rst_n rsp_valid rsp_ready [bus rsp_data 63]]
 set west_pins [concat aes_req_valid aes_req_ready [bus aes_req_key 5] [bus aes_req_data 127] \
     aes_pad_valid aes_pad_ready [bus aes_pad_data 63]]
-set south_pins [concat axi_awvalid axi_awready [bus axi_awid 3] [bus axi_awaddr 39] [bus axi_awlen 7] [bus axi_awsize 2] \
+# South pins
+# Each slice's read and write data stand over the channel of its FIFO pair, read data on the read FIFO's
+# side. Spread evenly along the edge, they lay about 25 um east of their pair, and those wires crossed the
+# write FIFOs on M6 or under them: 3,200 of the 4,236 global-route overflows of run route_76f4bff lay there.
+set south_west_pins [concat axi_awvalid axi_awready [bus axi_awid 3] [bus axi_awaddr 39] [bus axi_awlen 7] [bus axi_awsize 2] \
     [bus axi_awburst 1] axi_wvalid axi_wready axi_wlast [bus axi_wstrb 31] axi_bvalid axi_bready [bus axi_bid 3] [bus axi_bresp 1]]
-foreach slice {0 1} {
-    lappend south_pins {*}[bus_slice axi_wdata [expr {64 * $slice}] [expr {64 * $slice + 63}]]
+set south_east_pins [concat axi_rvalid axi_rready [bus axi_rid 3] [bus axi_rresp 1] axi_rlast \
+    axi_arvalid axi_arready [bus axi_arid 3] [bus axi_araddr 39] [bus axi_arlen 7] [bus axi_arsize 2] [bus axi_arburst 1]]
+set south_clock_pins [list mem_clk mem_rst_n]
+set south_pins [concat $south_west_pins $south_east_pins $south_clock_pins]
+for {set slice 0} {$slice < 4} {incr slice} {
     lappend south_pins {*}[bus_slice axi_rdata [expr {64 * $slice}] [expr {64 * $slice + 63}]]
-}
-lappend south_pins mem_clk mem_rst_n
-foreach slice {2 3} {
     lappend south_pins {*}[bus_slice axi_wdata [expr {64 * $slice}] [expr {64 * $slice + 63}]]
-    lappend south_pins {*}[bus_slice axi_rdata [expr {64 * $slice}] [expr {64 * $slice + 63}]]
 }
-lappend south_pins axi_rvalid axi_rready [bus axi_rid 3] [bus axi_rresp 1] axi_rlast \
-    axi_arvalid axi_arready [bus axi_arid 3] [bus axi_araddr 39] [bus axi_arlen 7] [bus axi_arsize 2] [bus axi_arburst 1]
-set south_pins [concat {*}$south_pins]
 set east_pins [list scan_en test_mode]
 foreach chain {14 15 0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
     lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -325,7 +325,16 @@ proc spread_pins {names edge from to} {
 }
 spread_pins $north_pins north [expr {0.15 * $die_width}] [expr {0.85 * $die_width}]
 spread_pins $west_pins west [expr {0.10 * $die_height}] [expr {0.90 * $die_height}]
-spread_pins $south_pins south [expr {0.08 * $die_width}] [expr {0.92 * $die_width}]
+spread_pins $south_west_pins south [expr {0.08 * $die_width}] [expr {$field_x - 1.0}]
+spread_pins $south_east_pins south [expr {$field_x + $field_width + 1.0}] [expr {0.92 * $die_width}]
+set slice_gap_x [expr {$field_x + $fifo_pair_width + ($fifo_pair_pitch - $fifo_pair_width) / 2}]
+spread_pins $south_clock_pins south [expr {$slice_gap_x + $fifo_pair_pitch - 1.0}] [expr {$slice_gap_x + $fifo_pair_pitch + 1.0}]
+for {set slice 0} {$slice < 4} {incr slice} {
+    set pair_x [expr {$field_x + $slice * $fifo_pair_pitch}]
+    set data_pins [concat [bus_slice axi_rdata [expr {64 * $slice}] [expr {64 * $slice + 63}]] \
+        [bus_slice axi_wdata [expr {64 * $slice}] [expr {64 * $slice + 63}]]]
+    spread_pins $data_pins south $pair_x [expr {$pair_x + $fifo_pair_width}]
+}
 spread_pins $east_pins east [expr {0.10 * $die_height}] [expr {0.90 * $die_height}]
 set placed_pins [llength [concat $north_pins $west_pins $south_pins $east_pins]]
 if {$placed_pins != [llength [$block getBTerms]]} {
