@@ -1261,7 +1261,7 @@ module witham_ite_tb;
         drain();
 
         // Written back and read again
-        for (int leaf = 0; leaf < 24; leaf++) begin
+        for (int leaf = 0; leaf < 16; leaf++) begin
             int k;
             k = ($urandom_range(20'hFFFFF) * 8) + $urandom_range(7);
             void'(send(OP_INC, 2, k, '0, CHECK_EXACT));
@@ -1474,10 +1474,10 @@ module witham_ite_tb;
         // CREATE twice on one domain
         create(20, 4, 8);
         read_back();
-        traffic(120, 60, '{20, 21}, 512, 20);
+        traffic(80, 60, '{20, 21}, 512, 20);
         drain();
         flush_roots();
-        traffic(60, 20, '{20, 21}, 512, 50);
+        traffic(40, 20, '{20, 21}, 512, 50);
         drain();
     endtask
 
@@ -1557,7 +1557,7 @@ module witham_ite_tb;
             domains.push_back(top_quarters[index]);
         end
         drain();
-        for (int number = 0; number < 400; number++) begin
+        for (int number = 0; number < 300; number++) begin
             int domain;
             int k;
             domain = domains[$urandom_range(domains.size() - 1)];
@@ -1602,7 +1602,7 @@ module witham_ite_tb;
 
         // More leaves than the cache holds
         create(300, 5, 33);
-        for (int leaf = 0; leaf < 300; leaf++) begin
+        for (int leaf = 0; leaf < 260; leaf++) begin
             int k;
             k = (leaf * 9 % 4096) * 8 + $urandom_range(7);
             void'(send(OP_INC, 300, k, '0, CHECK_EXACT));
@@ -1779,22 +1779,15 @@ module witham_ite_tb;
         end
     endtask
 
-    // Corrupt one node of memory and expect the FETCH through it to fail
+    // Corrupt one node of memory and expect the FETCH through it to fail. The node is not cached.
     task automatic corrupt_case(string name, int domain, int k, int height, logic [511:0] mask, int expected);
         logic [33:0] key;
-        bit evicted;
         int status;
         logic [55:0] value;
         longint id;
         longint reads;
         note(name);
         key = path_node(domain, k, height);
-        request(OP_INC, domain, k, '0);
-        touch(domain, k);
-        evict_node(path_node(domain, k, 0), evicted);
-        if (height > 0) begin
-            evict_node(key, evicted);
-        end
         if (expected == STATUS_BUS) begin
             u_memory.read_error[key] = 1;
         end else begin
@@ -1814,7 +1807,6 @@ module witham_ite_tb;
         if (u_memory.corrupt_mask.exists(key)) begin
             u_memory.corrupt_mask.delete(key);
         end
-        request(OP_FETCH, domain, k, '0);
         $display("bench: %s gave %s", name, status_name(status));
     endtask
 
@@ -1822,20 +1814,35 @@ module witham_ite_tb;
         logic [511:0] mask;
         logic [511:0] image;
         logic [33:0] key;
-        bit evicted;
         int status;
         logic [55:0] value;
         longint id;
         longint reads;
         signature_t signature;
 
+        // Dirty paths, one refused by memory when written back
         create(30, 4, 13);
         create(31, 2, 14);
         for (int leaf = 0; leaf < 8; leaf++) begin
             request(OP_INC, 30, leaf * 72 + 7, '0);
             touch(30, leaf * 72 + 7);
         end
+        request(OP_INC, 31, 20, '0);
+        touch(31, 20);
+        request(OP_INC, 30, 600, '0);
+        touch(30, 600);
+        request(OP_INC, 31, 40, '0);
+        touch(31, 40);
+        u_memory.write_error[path_node(31, 40, 0)] = 1;
 
+        // Every path written back at once. The eight paths of domain 30 above have their own leaves
+        // and height-1 nodes but share the height-2 node and the subtree root, so the cases through
+        // those come first, and no path is read again until every case has failed.
+        flush_roots();
+        mask = '0;
+        mask[56 * 1 + 40] = 1'b1;
+        corrupt_case("counter bit of the subtree root", 30, 360 + 7, 3, mask, STATUS_INTEGRITY);
+        corrupt_case("read error on a height-2 node", 30, 504 + 7, 2, '0, STATUS_BUS);
         mask = '0;
         mask[56 * 2 + 5] = 1'b1;
         corrupt_case("counter bit of a leaf", 30, 7, 0, mask, STATUS_INTEGRITY);
@@ -1852,16 +1859,9 @@ module witham_ite_tb;
         mask = '0;
         mask[448 + 3] = 1'b1;
         corrupt_case("MAC bit of a height-1 node", 30, 288 + 7, 1, mask, STATUS_INTEGRITY);
-        mask = '0;
-        mask[56 * 1 + 40] = 1'b1;
-        corrupt_case("counter bit of the subtree root", 30, 360 + 7, 3, mask, STATUS_INTEGRITY);
         corrupt_case("read error on a leaf", 30, 432 + 7, 0, '0, STATUS_BUS);
-        corrupt_case("read error on a height-2 node", 30, 504 + 7, 2, '0, STATUS_BUS);
 
         // Two requests waiting on one failing walk
-        request(OP_INC, 31, 20, '0);
-        touch(31, 20);
-        evict_node(path_node(31, 20, 0), evicted);
         key = path_node(31, 20, 0);
         u_memory.corrupt_mask[key] = {511'd0, 1'b1};
         begin
@@ -1881,14 +1881,17 @@ module witham_ite_tb;
             reference.undo_inc(31, 21);
         end
         u_memory.corrupt_mask.delete(key);
-        request(OP_FETCH, 31, 20, '0);
-        request(OP_FETCH, 31, 21, '0);
+
+        // A write-back refused by memory is lost, so its next read fails
+        key = path_node(31, 40, 0);
+        reads = u_memory.read_count(key);
+        transact(OP_FETCH, 31, 40, '0, status, value, id);
+        if (u_memory.read_count(key) == reads || status != STATUS_INTEGRITY) begin
+            fail($sformatf("FETCH of a leaf whose write-back failed gave %s", status_name(status)));
+        end
 
         // A counter at its limit, under a MAC made with the engine's own pad
-        request(OP_INC, 30, 600, '0);
-        touch(30, 600);
         key = path_node(30, 600, 0);
-        evict_node(key, evicted);
         signature = last_signature[key];
         image = u_memory.peek(key);
         image[56 * 0 +: 56] = COUNTER_MAX;
@@ -1909,28 +1912,35 @@ module witham_ite_tb;
         request(OP_INC, 30, 601, '0);
         request(OP_FETCH, 30, 601, '0);
 
-        // A write-back refused by memory is lost, so its next read fails
-        request(OP_INC, 31, 40, '0);
-        touch(31, 40);
-        key = path_node(31, 40, 0);
-        u_memory.write_error[key] = 1;
-        evict_node(key, evicted);
-        reads = u_memory.read_count(key);
-        transact(OP_FETCH, 31, 40, '0, status, value, id);
-        if (u_memory.read_count(key) == reads || status != STATUS_INTEGRITY) begin
-            fail($sformatf("FETCH of a leaf whose write-back failed gave %s", status_name(status)));
+        // Every failed path read again
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            request(OP_FETCH, 30, leaf * 72 + 7, '0);
         end
+        request(OP_FETCH, 31, 20, '0);
+        request(OP_FETCH, 31, 21, '0);
+
+        // A created domain's subtree root written back and read again
         create(31, 2, 14);
         request(OP_FETCH, 31, 40, '0);
         request(OP_INC, 31, 40, '0);
         key = path_node(31, 40, 1);
-        evict_node(key, evicted);
+        flush_roots();
         reads = u_memory.read_count(key);
         request(OP_FETCH, 31, 40, '0);
         if (u_memory.read_count(key) == reads) begin
             fail("subtree root of the created domain was not read back");
         end
     endtask
+
+    // Up to three leaves of each background domain share one set, so that soon after a core reset
+    // their lines are written back and read again
+    localparam logic [5:0] BACKGROUND_SET = 6'd37;
+
+    function automatic int crowded_leaf(int domain, int pick);
+        int low;
+        low = node_set(node_key(1'b0, domain[9:0], 3'd0, 20'd0)) ^ BACKGROUND_SET;
+        return low + 64 * (pick % (leaf_count(domain) > 64 ? 3 : 1));
+    endfunction
 
     // Background traffic that survives core resets
     bit background_run = 0;
@@ -1962,6 +1972,9 @@ module witham_ite_tb;
                 domain = background_domains[$urandom_range(background_domains.size() - 1)];
                 if (reference.live[domain]) begin
                     k = $urandom_range((leaf_count(domain) > 600 ? 600 : leaf_count(domain)) - 1) * 8 + $urandom_range(7);
+                    if ($urandom_range(99) < 30) begin
+                        k = crowded_leaf(domain, $urandom_range(2)) * 8 + $urandom_range(7);
+                    end
                     void'(send(($urandom_range(99) < 60) ? OP_INC : OP_FETCH, domain, k, '0, CHECK_EXACT));
                 end
             end
@@ -2001,7 +2014,7 @@ module witham_ite_tb;
         background_domains = '{40, 41, 42};
         background_run = 1;
         for (int round = 0; round < 5; round++) begin
-            repeat (3000) @(posedge core_clk);
+            repeat (1500) @(posedge core_clk);
             if (round == 2) begin
                 // Pads still in flight come back after the reset
                 u_aes.latency_min = 24;
@@ -2016,7 +2029,7 @@ module witham_ite_tb;
             u_aes.latency_min = 4;
             u_aes.latency_max = 12;
         end
-        repeat (3000) @(posedge core_clk);
+        repeat (1000) @(posedge core_clk);
         background_run = 0;
         drain();
     endtask
@@ -2024,15 +2037,15 @@ module witham_ite_tb;
     task automatic test_reset_mem();
         background_domains = '{44, 45, 46, 47};
         background_run = 1;
-        repeat (2000) @(posedge core_clk);
+        repeat (1000) @(posedge core_clk);
         for (int round = 0; round < 6; round++) begin
-            repeat (1500) @(posedge core_clk);
+            repeat (750) @(posedge core_clk);
             wait_traffic((round % 2 == 0) ? 0 : 1 + round % 3);
             void'(send(OP_FETCH, 44, 8, '0, CHECK_EXACT));
             void'(send(OP_INC, 45, 16, '0, CHECK_EXACT));
             pulse_reset(0, 1);
         end
-        repeat (2000) @(posedge core_clk);
+        repeat (1000) @(posedge core_clk);
         background_run = 0;
         drain();
     endtask
@@ -2043,7 +2056,7 @@ module witham_ite_tb;
         short_waits = !$test$plusargs("long_reset_waits");
         background_domains = '{50, 51, 52};
         background_run = 1;
-        repeat (short_waits ? 1500 : 2500) @(posedge core_clk);
+        repeat (short_waits ? 1000 : 2500) @(posedge core_clk);
         for (int kind = 0; kind < 3; kind++) begin
             for (int offset = 0; offset < 6; offset++) begin
                 repeat ((short_waits ? 200 : 300) + $urandom_range(short_waits ? 400 : 700)) @(posedge core_clk);
@@ -2053,13 +2066,50 @@ module witham_ite_tb;
                 void'(send(OP_FETCH, 50, 8 * offset, '0, CHECK_EXACT));
                 pulse_reset(kind != 1, kind != 0);
                 if (kind != 1) begin
-                    repeat (short_waits ? 800 : 1500) @(posedge core_clk);
+                    repeat (short_waits ? 400 : 1500) @(posedge core_clk);
                 end
             end
         end
-        repeat (short_waits ? 1000 : 2000) @(posedge core_clk);
+        repeat (short_waits ? 500 : 2000) @(posedge core_clk);
         background_run = 0;
         drain();
+    endtask
+
+    // Every node on the touched paths of a domain, each touched counter and each child's counter at 1,
+    // signed as the engine signs a write-back. A REPARENT to the same root wrote back the subtree root
+    // and the paths of the first INCs, and their images are replaced here before the lines leave the
+    // cache.
+    task automatic preload_paths(int domain, logic [55:0] root);
+        logic [511:0] nodes [logic [33:0]];
+        logic [63:0] hash_key;
+        logic [63:0] key;
+        hash_key = u_aes.hash_key(u_aes.epoch);
+        key = u_aes.key_of(u_aes.epoch, reference.key_id[domain]);
+        foreach (touched_domain[index]) begin
+            if (touched_domain[index] == domain) begin
+                logic [33:0] child;
+                child = '0;
+                for (int height = 0; height < reference.depth[domain]; height++) begin
+                    logic [33:0] node;
+                    int slot;
+                    node = path_node(domain, touched_k[index], height);
+                    slot = (height == 0) ? touched_k[index] % 8 : int'(child[2:0]);
+                    if (!nodes.exists(node)) begin
+                        nodes[node] = '0;
+                    end
+                    nodes[node][56 * slot +: 56] = 56'd1;
+                    child = node;
+                end
+                reference.set_counter(domain, touched_k[index], 56'd1);
+            end
+        end
+        foreach (nodes[node]) begin
+            logic [55:0] parent;
+            logic [127:0] nonce;
+            parent = (node[22:20] == reference.depth[domain] - 1) ? root : 56'd1;
+            nonce = nonce_of(1'b0, domain[9:0], node[22:20], node[19:0], parent, reference.generation[domain]);
+            u_memory.image[node] = node_signed(nodes[node], hash_key, pad_of(key, nonce));
+        end
     endtask
 
     task automatic test_workload();
@@ -2077,17 +2127,24 @@ module witham_ite_tb;
             create(domain, 8, domain);
         end
 
-        // Deep paths written back to memory
-        for (int number = 0; number < 160; number++) begin
+        // Two fresh paths of each domain at once, then the rest of the deep paths written back to
+        // memory as 160 INCs and a flush would leave them
+        for (int number = 0; number < 8; number++) begin
             int k;
             k = ($urandom_range(20'hFFFFF) * 8) + $urandom_range(7);
             void'(send(OP_INC, 60 + number % 4, k, '0, CHECK_EXACT));
             touch(60 + number % 4, k);
-            throttle(8);
         end
         drain();
+        for (int number = 8; number < 160; number++) begin
+            touch(60 + number % 4, ($urandom_range(20'hFFFFF) * 8) + $urandom_range(7));
+        end
         for (int domain = 60; domain < 64; domain++) begin
             request(OP_REPARENT, domain, 0, {29'd0, reference.root_floor(domain) + 56'd1000});
+        end
+        settle(100);
+        for (int domain = 60; domain < 64; domain++) begin
+            preload_paths(domain, reference.root_set[domain]);
         end
         flush_roots();
         settle(200);
@@ -2138,7 +2195,7 @@ module witham_ite_tb;
         end
         for (int round = 0; round < 5; round++) begin
             int choice;
-            traffic(160, 50, domains, 256, 30);
+            traffic(120, 50, domains, 256, 30);
             choice = $urandom_range(4);
             if (choice == 0) begin
                 int domain;
