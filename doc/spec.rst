@@ -177,7 +177,7 @@ A walk of four missing nodes was first estimated at about 33 + L + 8 core cycles
    replay of a waiting request                                   up to 1
    ============================================================= ==============================
 
-For four missing nodes with free ways, setup grows by 5 cycles. After the read, the last node verified waits up to about 6 cycles longer (its beats or its parent's, its pad request, the pad's two cycles to the lane and its install). So the walk takes up to about 38 + L + 14 core cycles. At the testbench's latency (L about 50 cycles) that is about 102 cycles, and each victim or descendant search adds more. To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only. With one lane it measures 47.02 core cycles per verified node, so the walks and not the lane set the rate.
+For four missing nodes with free ways, setup grows by 5 cycles. After the read, the last node verified waits up to about 6 cycles longer (its beats or its parent's, its pad request, the pad's two cycles to the lane and its install). So the walk takes up to about 38 + L + 14 core cycles. At the testbench's latency (L about 50 cycles) that is about 102 cycles, and each victim or descendant search adds more. To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only. With one lane it measures 46.04 core cycles per verified node (bench at commit ``338629a``), so the walks and not the lane set the rate.
 
 Clocks, resets and modes
 ------------------------
