@@ -220,7 +220,7 @@ The keep-out is 10 x 10 um, centred at x = 100 um and y = 91.9 um, so it spans x
    fakeregfile_64x64 8     8.36 x 28.00     read-data and write-data FIFOs
    ================= ===== ================ ============================================
 
-The data macros sit in two rows of four, low halves in the lower row and high halves in the upper one. Within a row ways 0 and 1 face each other across one pin channel (the left macro flipped), and ways 2 and 3 across another. Macros stay in R0 or MY so their M4 pins are reached along M4. The four macros of a row take 133 um of the 165 um centre, which leaves about 16 um for each pin channel.
+The data macros sit in two rows of four, in two blocks of two columns that face each other across a pin channel (the west column flipped). The plan put the low halves in the lower row and the high halves in the upper one, ways 0 and 1 in the west block and ways 2 and 3 in the east. Each of the three 4:1 way selects over a line then joined two ways from one channel with two from the other, across 69 um of back-to-back macros where only M6 runs horizontally, and global routing either overflowed there (5,869 overflows after five passes) or cleared it by detours that cost the node cache's paths 750 ps (129 overflows after twenty passes). The flow therefore puts the four low halves in the west block and the four high halves in the east block (ways 0 and 1 in the upper row, 2 and 3 in the lower), so that each select finds its four ways in one channel. With that field, global routing left no overflow after sixteen passes (``runs/grt_fieldhalves.rst``). ``DATA_FIELD=rows`` still builds the plan's field. Macros stay in R0 or MY so their M4 pins are reached along M4. The four macros of a row take 133 um of the 165 um centre, which leaves 12 um for each pin channel.
 
 .. table:: Regions
 
@@ -228,9 +228,9 @@ The data macros sit in two rows of four, low halves in the lower row and high ha
    Region       Extent                Contents
    ============ ===================== =========================================================
    South strip  y 0 to 37              eight 64x64 macros in facing pairs, AXI registers, mem_clk logic
-   Lower row    y 37.2 to 84.0         four low-half data macros
+   Lower row    y 37.2 to 84.0         data macros of ways 2 and 3, low halves west, high east
    Row gap      y 84 to 100            keep-out, four tag macros, hit logic, 25 x 12 um B0 region
-   Upper row    y 100.0 to 146.8       four high-half data macros
+   Upper row    y 100.0 to 146.8       data macros of ways 0 and 1, low halves west, high east
    North strip  y 146.8 to 167         front end, request and response registers
    West strip   x 0 to 40              MAC lanes and pad link
    East strip   x 205 to 250           walker and its macros, root store

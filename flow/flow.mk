@@ -31,10 +31,12 @@ CONGESTION_ITERATIONS ?= 20
 ALLOW_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
 REPAIR_SETTINGS = $(TNS_END_PERCENT) $(SKIP_SETUP_REPAIR)
+# Data macro arrangement: halves (low halves west, high east; runs/grt_fieldhalves.rst) or rows (as planned)
+DATA_FIELD ?= halves
 
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/config.mk,$(SYNTH_DONT_USE))
-FLOORPLAN_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl,$(SYNTH_KEY) $(DATA_FIELD))
 GLOBAL_PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),$(FLOORPLAN_KEY))
 PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(SDC_FILES),$(GLOBAL_PLACE_KEY) $(REPAIR_SETTINGS))
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
@@ -60,11 +62,11 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
+STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) DATA_FIELD=$(DATA_FIELD) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-.PHONY: synth floorplan place cts clock_report global_route route eco final pictures power_sources
+.PHONY: synth floorplan place cts clock_report global_route route eco final pictures power_sources grt_trial
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -193,3 +195,7 @@ pictures: $(PLACE_STAMP)
 power_sources: $(PLACE_STAMP)
 	SOURCES_DB=$(BUILD_DIR)/3_place.odb SOURCES_OUT=flow/witham_ite.power_sources.toml \
 		$(RUN_STAGE) scripts/power_sources.tcl
+
+# Global-routing trial on the clock-tree database, without repair, for judging floorplans
+grt_trial: $(CTS_STAMP)
+	$(TIMED) -o $(BUILD_DIR)/logs/5_0_grt_trial.time $(RUN_STAGE) flow/scripts/grt_trial.tcl > $(BUILD_DIR)/logs/5_0_grt_trial.log 2>&1

@@ -185,6 +185,28 @@ memory macros' typical-only views are estimates.
      - 58,284 (router)
      - 98,560 without fill, decap and taps
      - 29,451 (cells 13,852 and macros 15,599)
+   * - :doc:`route_e0cbd52`
+     - 2026-12-26
+     - commit ``e0cbd52`` (RTL frozen at ``e5b72e2``)
+     - ``make signoff`` from a clean checkout, stopped in setup repair at global routing after 11,285 s
+     - -1,035 at the start of repair at global routing (+5.3 placed, -31.8 after the tree)
+     - -76.3 (global routing)
+     - -7.5 after the tree
+     - 129 (20 passes)
+     - not routed
+     - about 101,000 after repair_design at global routing
+     - 29,733 after the tree (59%)
+   * - :doc:`grt_fieldhalves`
+     - 2026-12-26
+     - commit ``e0cbd52`` with ``DATA_FIELD=halves`` (RTL frozen at ``e5b72e2``)
+     - global-routing trial without repair, 20 passes
+     - -476 (global routing, no repair; -25.2 placed, -45.8 after the tree)
+     - -264.2 (global routing, no repair)
+     - -3.4 after the tree, -151 on global-route parasitics
+     - 0 (after 16 passes)
+     - not routed
+     - not counted
+     - 29,588 after the tree (59%)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

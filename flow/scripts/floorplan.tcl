@@ -89,8 +89,17 @@ set keepout [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $k
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 
 # Macro field
-# Data macros sit in two rows of four around a 16 um gap centred on the keep-out. In each row, ways 0 and 1
-# face each other across a pin channel (way 0 flipped MY, so its left-edge pins face right), as do ways 2 and 3.
+# Data macros sit in two rows of four around a 16 um gap centred on the keep-out, in two blocks of two columns
+# that face each other across a pin channel (the west column flipped MY, so its left-edge pins face right).
+# With DATA_FIELD=rows, as the plan has it, the low halves fill the lower row and the high halves the upper,
+# ways 0 and 1 in the west block. Each way select then joins ways from both channels, and on run route_e0cbd52
+# those wires crossed the macros on M6 at the router's capacity. With DATA_FIELD=halves, the default, the west
+# block holds the four low halves and the east block the four high halves, so each select finds its four ways
+# in one channel.
+set data_field [expr {[info exists ::env(DATA_FIELD)] ? $::env(DATA_FIELD) : "halves"}]
+if {$data_field ni {rows halves}} {
+    error "floorplan: DATA_FIELD is '$data_field', not rows or halves"
+}
 set row_gap 16.0
 set pin_channel 12.0
 # Back-to-back pairs stand 2 um apart, so that no row is left between them: a row there reaches no strap.
@@ -149,15 +158,21 @@ set position 0
 foreach inst $data_macros {
     set way [way_of $inst [expr {$position / 2}]]
     set half [half_of $inst $position]
-    set pair [expr {$way / 2}]
-    set x [expr {$field_x + $pair * (2 * $data_width + $pin_channel + $pair_gap)}]
+    if {$data_field eq "rows"} {
+        set column_pair [expr {$way / 2}]
+        set upper $half
+    } else {
+        set column_pair $half
+        set upper [expr {$way < 2}]
+    }
+    set x [expr {$field_x + $column_pair * (2 * $data_width + $pin_channel + $pair_gap)}]
     if {$way % 2 == 1} {
         set x [expr {$x + $data_width + $pin_channel}]
         set orientation R0
     } else {
         set orientation MY
     }
-    set y [expr {$half ? $upper_row_y : $lower_row_y}]
+    set y [expr {$upper ? $upper_row_y : $lower_row_y}]
     place_at $inst $x $y $orientation
     incr position
 }

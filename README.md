@@ -16,6 +16,13 @@ against the RTL and static IR drop (2.22%), which the first pass failed, met eve
 they and record failed only because their rows still stood in `signoff/pending`; those rows are removed. Routing, DRC,
 LVS, slack, clocks, electrical and the throughput goal stay open, each in `signoff/pending` with its
 figure: detailed routing was cut after one iteration, so that this pass could reach sign-off.
+A third pass, `make signoff` from a clean checkout of commit `e0cbd52` (`runs/route_e0cbd52.rst`), moved the
+AXI data pins over their FIFO pairs and gave global routing twenty passes: overflow fell from 5,869 to 129,
+but the router cleared the macro field by detours that left setup at -1,035 ps, and the run was stopped in
+repair at global routing after 11,285 s. The cause is the plan's data field, where each way select joins two
+ways from each of two pin channels across 69 um of macros. With the low halves in one block and the high
+halves in the other, a trial routed with no overflow at all and half the setup loss (`runs/grt_fieldhalves.rst`),
+and that field is now the flow's default; it has not yet been taken past global routing.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. No RTL change has been made since. Revision B0 (the late
 re-parent change) is not started.
@@ -35,6 +42,12 @@ The third is the routed design of that run after one detailed-routing iteration,
 the macros on M5 to M7. `doc/images/placed_congestion.png` is the placer's
 congestion estimate for `route_76f4bff`.
 
+![Global-route congestion with the data macros by half](doc/images/grt_fieldhalves_congestion.png)
+
+The fourth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
+block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
+the AXI data pins stand over them, and the macro field runs full but not over.
+
 ## Targets and results
 
 Figures come from the runs named; the run records in `runs/` give the commands and report lines.
@@ -47,7 +60,7 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew at sign-off 56.7 ps against 50 (29 of 900 over; 268 ps on the first pass), 34.8 ps after the tree at placement parasitics | route_76f4bff |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7; 5,869 global-route overflows and 58,284 detailed-route violations after one iteration (2,668 shorts at sign-off) | route_76f4bff |
+| Signals on M1 to M7 | routed on M2 to M7; 5,869 global-route overflows and 58,284 detailed-route violations after one iteration (2,668 shorts at sign-off); global routing with no overflow in the trial of the data macros by half, not yet detail-routed | route_76f4bff, grt_fieldhalves |
 | Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 382.1 ps on the final database (mean 294.2 ps, skew 142.7 ps); 516 ps on the first pass | route_76f4bff |
 | Static IR drop within 3% per rail | met at sign-off: 2.22% on VDD and 1.38% on VSS (9.59% and 7.31% on the first pass) | route_76f4bff |
 | SLVT at most 28% of cells | 8.1% on the final database (`scripts/check_final.tcl`) | route_76f4bff |
@@ -74,7 +87,8 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
 | `make eco` | post-route repair on extracted parasitics with incremental rerouting, into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. With the default settings it stops at detailed routing while global routing leaves overflow; run `route_76f4bff` was made with `CONGESTION_ITERATIONS=5 ALLOW_OVERFLOW=1 DROUTE_END_ITER=0` and 14 threads for detailed routing |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow. From a clean checkout of `e0cbd52` (the plan's data field) it was stopped by hand after 11,285 s in repair at global routing (`runs/route_e0cbd52.rst`); it has not been run with the data macros by half. Run `route_76f4bff` was made with `CONGESTION_ITERATIONS=5 ALLOW_OVERFLOW=1 DROUTE_END_ITER=0` and 14 threads for detailed routing |
+| `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
 
 `build/` is where every result goes; nothing in it is committed.
 
@@ -96,12 +110,21 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-- Routing: the horizontal wires across the data macros of ways 1 and 2, which stand back to back and
-  leave only M6 across 69 um, and beside the keep-out in the row gap, exceed the tracks there. Thirty
-  global-routing passes left 274 overflows after 1 h 49 min and five left 6,939 (`runs/grt_301809c.rst`).
-  Detailed routing of the first pass, cut after two iterations, left 24,882 violations, mostly at M2 pin
-  access across the logic area. The second pass routed over 5,869 overflows (`ALLOW_OVERFLOW=1`) with one
-  detailed-routing iteration, which left 58,284 violations, again mostly on M2.
+- Routing: with the plan's data field, the way selects' wires across the data macros of ways 1 and 2,
+  which stand back to back and leave only M6 across 69 um, exceed the tracks there, and so did the AXI
+  data wires in the south strip until the pins moved over their FIFO pairs. Twenty passes then left 129
+  overflows but cost 750 ps of setup in detours (`runs/route_e0cbd52.rst`). With the data macros by half
+  (now the default) global routing leaves no overflow, but setup on its parasitics is -476 ps before any
+  repair, on the lane clock gate's enable and the node cache's increment path, which now picks a counter
+  from both blocks (`runs/grt_fieldhalves.rst`). Detailed routing has not run on either. The first two passes
+  were detail-routed over overflow and cut after two and one iterations (24,882 and 58,284 violations,
+  mostly at M2 pin access).
+- `make signoff` from a clean checkout has not reached the GDS: with the plan's field it was stopped in
+  repair at global routing after 11,285 s, and repair_design on global-route parasitics alone took about
+  80 minutes there. It has not been run with the data macros by half.
+- Post-route ECO: the stage is now ahead of the final stage. On the routed database of `route_76f4bff`,
+  up to its rerouting, it took setup from -172.3 to -51.2 ps and hold from -51.5 to +5.0 ps (1,515 buffers
+  in front of 509 scan inputs, then 166 hold buffers), with no stall; the rerouting has not been run.
 - Timing: sign-off setup is -172 ps at SS on the node cache's set-select to increment-prefix path, and
   hold -50 ps at FF on scan inputs where a chain hops between units. Hold repair at global routing
   stalled on scan inputs and is left out there. `make eco` (post-route repair on extracted parasitics
@@ -115,10 +138,27 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   routing check fails on 50 signal shapes that the single router iteration left inside the keep-out;
   SLVT share, keep-out cells and supplies and the scan shift through all 16 chains pass on the final
   database, and the floorplan checks on the placed one.
-- Clock tree: insertion delay 382 ps at the latest pin on the final database against 300 (mean 294 ps). Three tree structures
-  were tried (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`).
+- Clock tree: insertion delay 382 ps at the latest pin on the final database of `route_76f4bff` against 300
+  (mean 294 ps), and 418 ps after the tree of `route_e0cbd52`. Three tree structures were tried
+  (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`). A fourth, on the placed database
+  of `route_e0cbd52` and not committed, rebuilt the trees under the large clock gates and removed the root
+  buffer: 328.6 ps at the latest pin (mean 281.3), but hold after repair went from -7.5 to -14.1 ps with 1,200
+  more hold buffers, the macro lead left its 20 to 60 ps band (11.4 to 62.5) and more clock pins passed 60 ps
+  of slew. What limits it: the MAC lane's 1,551 gated registers spread over the core, 5 to 9 buffers below
+  their gate, and the memory port's 32 table-entry gates in the corner farthest from the clock port, which
+  need their clock about 100 ps ahead of the registers; the tree builder's own ungated tree has a mean of
+  257 ps before anything is hung.
 - Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
-  (node_cycles 46.04 against 8).
+  (node_cycles 46.04 against 8). In the frozen RTL's workload, descendant searches took 17,677 of 44,251
+  cycles, mostly set off by stale child flags, and at most two walks were active at once. A change to the
+  walker and node cache (a second child flag cleared on eviction, child lists kept through a descendant
+  search, a separate read issuer) reached 28.77 on the bench before its shortening, with every check passing
+  there and 4,032 more cells, but deadlocked in the current bench's workload run (11 requests outstanding, no
+  response for 20,000 cycles); it was not taken.
+- Ordering: reading the walker suggests that a node's line is released one cycle before its last replay
+  leaves LK, so that a request accepted just before that replay could see the line free and be answered
+  ahead of an older request to the same leaf. A changed walker hit this in `reset_mem`; no run of the frozen
+  RTL has shown it.
 - Size: about twice the planned cell count, mostly in the walker and node cache.
 - While a CREATE, KEY or REPARENT is handled, requests of every domain wait at req_ready. A long
   REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
