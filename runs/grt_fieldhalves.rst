@@ -62,6 +62,31 @@ macro field and the row gap run full but not over.
 The halves field routes without overflow, with 8% less wire and less than half the setup loss of the plan's
 field at the same number of passes, and it is now the flow's default (``DATA_FIELD ?= halves``). It is not yet
 timing-clean: the increment path (``rs_prefix``, ``rs_byte_full``) now picks a counter from both halves, which
-stand in different blocks, and the placed design starts 30 ps worse. Repair at global routing and the
-post-route ECO have not yet been run on it. ``scripts/check_floorplan.tcl``, the constraint checks of the CI
-flow and ``signoff run --early`` were run on its placed database.
+stand in different blocks, and the placed design starts 30 ps worse. ``scripts/check_floorplan.tcl``, the
+constraint checks of the CI flow and ``signoff run --early`` were run on its placed database.
+
+Global routing with repair
+--------------------------
+
+The global-routing stage itself (``flow/scripts/route.tcl`` with ``ROUTE_STEP=global``, twenty passes, four
+threads) was then run on the halves' clock-tree database. It took 3,518 s, against about 9,300 s before it was
+stopped on the plan's field in :doc:`route_e0cbd52`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - global routing
+     - no overflow, 24 min
+   * - repair_design on global-route parasitics
+     - 1,382 buffers on 578 nets (578 slew and 111 capacitance misses), about 10 min
+   * - setup repair, 10 passes on the worst endpoint
+     - -653.9 ps (2,308 endpoints) at its start, -212.8 ps and TNS -72.7 ns (1,445 endpoints) at its end;
+       worst endpoints the walker's beat counters and the data macros' write inputs
+   * - incremental routing after each repair
+     - no overflow
+   * - hold on global-route parasitics, not repaired at this stage
+     - -86.4 ps, on scan inputs and the node cache's ``line_way_hot``
+
+With no overflow, detailed routing may start on this database without the overflow guard's override.
