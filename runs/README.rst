@@ -199,9 +199,9 @@ memory macros' typical-only views are estimates.
    * - :doc:`grt_fieldhalves`
      - 2026-12-26
      - commit ``e0cbd52`` with ``DATA_FIELD=halves`` (RTL frozen at ``e5b72e2``)
-     - global-routing trial without repair, 20 passes
-     - -476 (global routing, no repair; -25.2 placed, -45.8 after the tree)
-     - -264.2 (global routing, no repair)
+     - global-routing trial without repair, 20 passes, then the global-routing stage with repair
+     - -476 (global routing, no repair), -212.8 after the stage's repair (-25.2 placed, -45.8 after the tree)
+     - -264.2 (no repair), -72.7 after repair
      - -3.4 after the tree, -151 on global-route parasitics
      - 0 (after 16 passes)
      - not routed
