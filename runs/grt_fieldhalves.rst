@@ -90,3 +90,25 @@ stopped on the plan's field in :doc:`route_e0cbd52`.
      - -86.4 ps, on scan inputs and the node cache's ``line_way_hot``
 
 With no overflow, detailed routing may start on this database without the overflow guard's override.
+
+Detailed routing, started
+-------------------------
+
+Detailed routing (``ROUTE_STEP=detailed``, 14 threads, up to 64 iterations) was started on that database at
+the end of the session and had not finished when the session ended. The router's own counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time (min)
+   * - 0
+     - 57,823 (M2 end-of-line keep-out 16,019, M2 shorts 6,349, rechecks 4,999 on M2 and 3,711 on M3)
+     - 19.5
+   * - 1
+     - 16,784
+     - 18.0
+
+Iteration 0 left about as many violations as on ``route_76f4bff`` (58,284), so they come from pin access in
+the dense logic rather than from global-route overflow; iteration 1 removed 71% of them.
