@@ -109,6 +109,9 @@ the end of the session and had not finished when the session ended. The router's
    * - 1
      - 16,784
      - 18.0
+   * - 2
+     - 13,533
+     - 16.0
 
 Iteration 0 left about as many violations as on ``route_76f4bff`` (58,284), so they come from pin access in
 the dense logic rather than from global-route overflow; iteration 1 removed 71% of them.

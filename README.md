@@ -118,7 +118,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   repair, on the lane clock gate's enable and the node cache's increment path, which now picks a counter
   from both blocks, and -212.8 ps after the stage's repair (`runs/grt_fieldhalves.rst`). Detailed routing
   has not completed on either; on the halves it left 57,823 violations after iteration 0, mostly at M2 pin
-  access, and 16,784 after iteration 1, when the session ended. The first two passes
+  access, 16,784 after iteration 1 and 13,533 after iteration 2, when the session ended. The first two passes
   were detail-routed over overflow and cut after two and one iterations (24,882 and 58,284 violations,
   mostly at M2 pin access).
 - `make signoff` from a clean checkout has not reached the GDS: with the plan's field it was stopped in
