@@ -95,7 +95,7 @@ Detailed routing, started
 -------------------------
 
 Detailed routing (``ROUTE_STEP=detailed``, 14 threads, up to 64 iterations) was started on that database at
-the end of the session and had not finished when the session ended. The router's own counts:
+the end of the session and stopped by hand during iteration 3, as the session ended. The router's own counts:
 
 .. list-table::
    :header-rows: 1
