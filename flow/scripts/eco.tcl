@@ -124,7 +124,35 @@ foreach net [$block getNets] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration
+# The detailed router can stop on a pin left without an access point, on a net that the repair did not touch
+# (DRT-1231, seen on other ASAP7 blocks). The nets of that pin's cell then lose their wires too and routing
+# runs again, at most twice; any other error, or the same stop a third time, ends the stage.
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]} {
+        break
+    }
+    set cells [regexp -all -inline {No access point for (\S+)/\S+ \(} $message]
+    if {$attempt >= 2 || ![string match *DRT-1231* $message] || [llength $cells] == 0} {
+        error "ECO: detailed routing stopped: $message"
+    }
+    global_route -start_incremental
+    set cleared 0
+    foreach {match cell} $cells {
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            error "ECO: detailed routing stopped on $cell, which is not in the database: $message"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "ECO: detailed routing stopped without an access point, $cleared more nets cleared, attempt [expr {$attempt + 2}]"
+    global_route -end_incremental -allow_congestion
+}
 global_connect
 # Written ahead of extraction, which drops the router's patches
 write_db $build_dir/5_3_eco.odb
