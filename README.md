@@ -159,8 +159,13 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   response for 20,000 cycles); it was not taken.
 - Ordering: reading the walker suggests that a node's line is released one cycle before its last replay
   leaves LK, so that a request accepted just before that replay could see the line free and be answered
-  ahead of an older request to the same leaf. A changed walker hit this in `reset_mem`; no run of the frozen
-  RTL has shown it.
+  ahead of an older request to the same leaf. A changed walker hit this in `reset_mem`. On the frozen RTL a
+  monitor bound in from outside `rtl/` (not committed) counted 3,400 of the 3,408 releases in the twelve
+  sign-off runs, and 19,643 in 48 runs at other seeds, in exactly that cycle, but none of them with a request
+  to the same leaf in TG, so no run of the frozen RTL has given a wrong order.
+- The evict run fails one of its scenario checks ("could not be evicted", or "no REPARENT found its subtree
+  root uncached") at 4 of the 8 seeds 21 to 28 on the frozen RTL. These check that a scenario was reached,
+  not a value; the sign-off seeds reach every scenario.
 - Size: about twice the planned cell count, mostly in the walker and node cache.
 - While a CREATE, KEY or REPARENT is handled, requests of every domain wait at req_ready. A long
   REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
