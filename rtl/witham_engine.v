@@ -193,6 +193,7 @@ module witham_engine #(
     wire [3:0]   query_pending;
     wire [3:0]   query_dirty;
     wire [3:0]   query_childless;
+    wire [3:0]   query_shared;
     wire [2:0]   query_order;
     wire         aux_request;
     wire         aux_write;
@@ -260,6 +261,7 @@ module witham_engine #(
         .query_pending        (query_pending),
         .query_dirty          (query_dirty),
         .query_childless      (query_childless),
+        .query_shared         (query_shared),
         .query_order          (query_order),
         .aux_request          (aux_request),
         .aux_write            (aux_write),
@@ -379,6 +381,7 @@ module witham_engine #(
         .query_pending          (query_pending),
         .query_dirty            (query_dirty),
         .query_childless        (query_childless),
+        .query_shared           (query_shared),
         .query_order            (query_order),
         .aux_request            (aux_request),
         .aux_write              (aux_write),

@@ -75,6 +75,7 @@ module witham_node_cache (
     output wire [3:0]   query_pending,
     output wire [3:0]   query_dirty,
     output wire [3:0]   query_childless,
+    output wire [3:0]   query_shared,
     output wire [2:0]   query_order,
 
     // auxiliary data port
@@ -101,6 +102,7 @@ module witham_node_cache (
     localparam OP_RELEASE    = 3'd1;
     localparam OP_CLEAN      = 3'd2;
     localparam OP_PARENT     = 3'd3;
+    localparam OP_UNPARENT   = 3'd4;
     localparam OP_TOUCH      = 3'd5;
 
     localparam STATUS_OK      = 2'd0;
@@ -119,6 +121,7 @@ module witham_node_cache (
     wire [255:0]  line_pending;
     wire [255:0]  line_dirty;
     wire [255:0]  line_parent;
+    wire [255:0]  line_many;
     wire [191:0]  set_order;
 
     // LK: set and tag address
@@ -767,26 +770,31 @@ module witham_node_cache (
             reg pending_q;
             reg dirty_q;
             reg parent_q;
+            reg many_q;
 
-            // parent_q is set once a child is reserved below the line and cleared only with the
-            // line itself, so a line without it has no cached children.
+            // parent_q is set once a child is reserved below the line, so a line without it has
+            // no cached children. many_q marks a second reservation below it. While many_q is
+            // clear, the eviction of the one child clears parent_q again.
             always @(posedge clk) begin
                 if (line_reset) begin
                     valid_q <= 1'b0;
                     pending_q <= 1'b0;
                     dirty_q <= 1'b0;
                     parent_q <= 1'b0;
+                    many_q <= 1'b0;
                 end else if (reserve_here) begin
                     valid_q <= 1'b0;
                     pending_q <= 1'b1;
                     dirty_q <= 1'b0;
                     parent_q <= 1'b0;
+                    many_q <= 1'b0;
                 end else begin
                     // dirty stays, so a write-back can follow the drain of older lookups
                     if (state_here && state_late_op == OP_INVALIDATE) begin
                         valid_q <= 1'b0;
                         pending_q <= 1'b0;
                         parent_q <= 1'b0;
+                        many_q <= 1'b0;
                     end
                     if (state_here && state_late_op == OP_RELEASE) begin
                         pending_q <= 1'b0;
@@ -796,6 +804,10 @@ module witham_node_cache (
                     end
                     if (state_here && state_late_op == OP_PARENT) begin
                         parent_q <= 1'b1;
+                        many_q <= parent_q;
+                    end
+                    if (state_here && state_late_op == OP_UNPARENT && !many_q) begin
+                        parent_q <= 1'b0;
                     end
                     if (install_here) begin
                         valid_q <= 1'b1;
@@ -811,6 +823,7 @@ module witham_node_cache (
             assign line_pending[l] = pending_q;
             assign line_dirty[l] = dirty_q;
             assign line_parent[l] = parent_q;
+            assign line_many[l] = many_q;
         end
     endgenerate
 
@@ -868,6 +881,7 @@ module witham_node_cache (
             assign query_pending[w] = line_pending[w * 64 + query_set] && !late_invalidate
                                       && !(late_here && state_late_op == OP_RELEASE);
             assign query_dirty[w] = line_dirty[w * 64 + query_set] && !(late_here && state_late_op == OP_CLEAN);
+            assign query_shared[w] = line_many[w * 64 + query_set];
             assign query_childless[w] = late_invalidate
                                         || (!line_parent[w * 64 + query_set] && !(late_here && state_late_op == OP_PARENT));
         end

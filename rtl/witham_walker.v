@@ -1,7 +1,8 @@
 // Walks for missing nodes, their wait lists, and one slow sequencer for everything rare.
 // The sequencer sets up one walk at a time (domain root, probes, way reservations with their
-// evictions, reads); from then on each node moves by itself from read beats to pad, lane and
-// install, top down. Configuration packets, spills and fills also run in the sequencer.
+// evictions) and hands its reads to a read issuer; from then on each node moves by itself from
+// read beats to pad, lane and install, top down. Configuration packets, spills and fills also
+// run in the sequencer.
 module witham_walker #(
     parameter MAC_LANES = 2
 ) (
@@ -62,6 +63,7 @@ module witham_walker #(
     input  wire [3:0]   query_pending,
     input  wire [3:0]   query_dirty,
     input  wire [3:0]   query_childless,
+    input  wire [3:0]   query_shared,
     input  wire [2:0]   query_order,
 
     // auxiliary data port
@@ -169,6 +171,7 @@ module witham_walker #(
     localparam OP_RELEASE    = 3'd1;
     localparam OP_CLEAN      = 3'd2;
     localparam OP_PARENT     = 3'd3;
+    localparam OP_UNPARENT   = 3'd4;
     localparam OP_TOUCH      = 3'd5;
 
     localparam STATUS_OK        = 2'd0;
@@ -191,7 +194,7 @@ module witham_walker #(
     localparam OPCODE_KEY      = 3'd4;
 
     genvar g;
-    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16, loop_17, loop_18, loop_19;
+    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16, loop_17, loop_18, loop_19, loop_20, loop_21;
 
     // walk table
     reg  [2:0]  walk_state [0:7];
@@ -791,7 +794,9 @@ module witham_walker #(
     wire step_aux_selected;
 
     // A held beat takes the port even when it does not write, so the others wait one cycle.
-    assign beat_aux_selected = beat_valid;
+    // A written beat that waits for the pad register lets the others in, because that wait can
+    // depend on a lane start through this port.
+    assign beat_aux_selected = beat_valid && (!beat_written || beat_consume);
     assign start_aux_selected = !beat_aux_selected && start_aux_request && !start_granted;
     assign zero_aux_selected = !beat_aux_selected && !start_aux_selected && zero_found && !zero_granted;
     assign step_aux_selected = !beat_aux_selected && !start_aux_selected && !zero_aux_selected && step_aux_request;
@@ -807,7 +812,8 @@ module witham_walker #(
     assign beat_next_slot = beat_written ? !beat_slot : beat_slot;
     assign beat_next_id = slot_id[beat_next_slot];
     assign beat_next_writes = walk_state[beat_next_id[5:3]] != WALK_FAILED && !node_zero[beat_next_id];
-    assign beat_next_request = beat_written ? beat_count == 2'd2 && beat_next_writes : beat_valid && beat_next_writes;
+    assign beat_next_request = beat_written ? beat_consume && beat_count == 2'd2 && beat_next_writes
+                                            : beat_valid && beat_next_writes;
 
     reg          aux_beat_q;
     reg          aux_start_q;
@@ -831,10 +837,10 @@ module witham_walker #(
             aux_zero_q <= zero_aux_selected;
             aux_step_q <= step_aux_selected;
         end
-        aux_way_q <= beat_valid ? slot_way[beat_next_slot] : start_aux_selected ? start_way : step_aux_way;
-        aux_set_q <= beat_valid ? slot_set[beat_next_slot] : start_aux_selected ? start_set : step_aux_set;
-        aux_low_q <= beat_valid ? !slot_second[beat_next_slot] : !(step_aux_selected && step_aux_high);
-        aux_high_q <= beat_valid ? slot_second[beat_next_slot] : !step_aux_selected || step_aux_high;
+        aux_way_q <= beat_aux_selected ? slot_way[beat_next_slot] : start_aux_selected ? start_way : step_aux_way;
+        aux_set_q <= beat_aux_selected ? slot_set[beat_next_slot] : start_aux_selected ? start_set : step_aux_set;
+        aux_low_q <= beat_aux_selected ? !slot_second[beat_next_slot] : !(step_aux_selected && step_aux_high);
+        aux_high_q <= beat_aux_selected ? slot_second[beat_next_slot] : !step_aux_selected || step_aux_high;
         aux_lane_q <= lane_pick;
     end
 
@@ -942,14 +948,12 @@ module witham_walker #(
     localparam STEP_CHOOSE        = 7'd8;
     localparam STEP_EVICT         = 7'd9;
     localparam STEP_DRAIN         = 7'd10;
-    localparam STEP_PARENT_DOWN   = 7'd11;
     localparam STEP_RESERVE       = 7'd12;
     localparam STEP_RESERVE_UP    = 7'd13;
     localparam STEP_RESERVE_TOUCH = 7'd14;
     localparam STEP_GIVE_BACK     = 7'd15;
     localparam STEP_GIVE_PARENT   = 7'd16;
     localparam STEP_ISSUE         = 7'd17;
-    localparam STEP_READ          = 7'd18;
     localparam STEP_WB_LOOKUP     = 7'd19;
     localparam STEP_WB_WAIT       = 7'd20;
     localparam STEP_WB_ENTRY      = 7'd21;
@@ -975,7 +979,6 @@ module witham_walker #(
     localparam STEP_WB_CAPTURE_HIGH = 7'd41;
     localparam STEP_NO_WAY        = 7'd42;
     localparam STEP_DFS_STEP      = 7'd43;
-    localparam STEP_DFS_SELF      = 7'd44;
     localparam STEP_DFS_CHILD     = 7'd45;
     localparam STEP_DFS_CHILD_HIT = 7'd46;
     localparam STEP_DFS_UP        = 7'd47;
@@ -1006,7 +1009,10 @@ module witham_walker #(
     localparam STEP_TAKE_WAY      = 7'd72;
     localparam STEP_DFS_CHILD_TAKE = 7'd73;
     localparam STEP_SETUP_LOAD    = 7'd74;
-    localparam STEPS              = 75;
+    localparam STEP_FREE_WAIT     = 7'd75;
+    localparam STEP_FREE_GATHER   = 7'd76;
+    localparam STEP_FREE_CHECK    = 7'd77;
+    localparam STEPS              = 78;
 
     // one-hot sequencer state
     function [STEPS-1:0] state_hot;
@@ -1043,6 +1049,13 @@ module witham_walker #(
     reg          search_clean;
     reg          writeback_given;
 
+    // parent of a victim, whose child flag is cleared once the victim has gone
+    reg          unparent_want;
+    reg          unparent_done;
+    reg          unparent_hit;
+    reg  [1:0]   unparent_way;
+    reg  [5:0]   unparent_set;
+
     // domain root fill and spill through the top tree
     reg          fill_config;
     reg  [9:0]   fill_domain;
@@ -1077,9 +1090,27 @@ module witham_walker #(
     reg          search_gathered;
     reg          search_check;
     reg          search_checked;
+    reg          check_reusable;
+    reg  [1:0]   check_way;
     reg  [7:0]   search_hits;
     reg  [7:0]   search_pendings;
     reg  [1:0]   search_ways [0:7];
+
+    // children found at each height above the one being searched, kept while the search is
+    // below, since nothing else reserves or fills a line in the meantime
+    reg  [7:0]   level_hits [0:7];
+    reg  [15:0]  level_ways [0:7];
+    wire [15:0]  search_ways_packed;
+    wire [7:0]   parent_level_hits;
+    wire [15:0]  parent_level_ways;
+    wire [1:0]   search_own_way;
+
+    assign search_ways_packed = {search_ways[7], search_ways[6], search_ways[5], search_ways[4],
+                                 search_ways[3], search_ways[2], search_ways[1], search_ways[0]};
+    assign parent_level_hits = level_hits[search_height + 3'd1];
+    assign parent_level_ways = level_ways[search_height + 3'd1];
+    assign search_own_way = parent_level_ways[2 * search_index[2:0] +: 2];
+
     reg  [2:0]   search_next;
     reg          search_next_found;
 
@@ -1369,6 +1400,7 @@ module witham_walker #(
     reg  [3:0] scan_valid;
     reg  [3:0] scan_pending;
     reg  [3:0] scan_childless;
+    reg  [3:0] scan_shared;
     reg  [2:0] scan_order;
     reg  [3:0] scan_excluded;
     reg  [3:0] scan_on_path;
@@ -1382,6 +1414,8 @@ module witham_walker #(
 
     // The queried set is a flop, loaded in the state before each state that reads line state.
     reg  [5:0] query_set_q;
+    wire [5:0] step_child_set_next;
+    reg  [5:0] step_child_set;
     wire [5:0] next_child_set;
 
     witham_node_cache_set u_dfs_next_set (
@@ -1395,8 +1429,10 @@ module witham_walker #(
     always @(posedge clk) begin
         if (step[STEP_EVICT] || step[STEP_DRAIN]) begin
             query_set_q <= writeback_set;
-        end else if (step[STEP_DFS_SELF]) begin
+        end else if (step[STEP_DFS_STEP]) begin
             query_set_q <= search_set;
+        end else if (step[STEP_RESERVE_UP]) begin
+            query_set_q <= step_child_set;
         end else if (step[STEP_DFS_CHILD] && search_gathered && !(search_check && |search_hits) && !(|search_pendings)) begin
             query_set_q <= next_child_set;
         end else begin
@@ -1413,6 +1449,7 @@ module witham_walker #(
             scan_valid <= query_valid;
             scan_pending <= query_pending;
             scan_childless <= query_childless;
+            scan_shared <= query_shared;
             scan_order <= query_order;
             scan_excluded <= way_excluded;
             scan_on_path <= way_on_path;
@@ -1425,6 +1462,8 @@ module witham_walker #(
         end
     end
 
+    reg  [3:0] free_ways;
+    reg  [1:0] free_pick;
     wire [3:0] way_free;
     wire [3:0] way_evictable;
     wire [1:0] order_way;
@@ -1440,10 +1479,11 @@ module witham_walker #(
     wire [1:0] subtree_way;
     wire       order_flagged;
 
-    // A line that once had a child stays flagged; when the replacement order points at it,
-    // its children are probed, and it goes if none is cached.
+    // A line that has had more than one child keeps its child flag after they have gone. When
+    // the replacement order points at such a line, its children are probed, and it goes if none
+    // is cached.
     assign order_flagged = scan_valid[order_way] && !scan_pending[order_way] && !scan_childless[order_way]
-                           && !scan_excluded[order_way] && !scan_on_path[order_way];
+                           && scan_shared[order_way] && !scan_excluded[order_way] && !scan_on_path[order_way];
 
     assign way_subtree = scan_valid & ~scan_pending & ~scan_on_path & scan_inner;
 
@@ -1463,6 +1503,15 @@ module witham_walker #(
     end
 
     assign subtree_way = {subtree_hot[3] | subtree_hot[2], subtree_hot[3] | subtree_hot[1]};
+
+    always @(*) begin
+        free_pick = 2'd0;
+        for (loop_20 = 3; loop_20 >= 0; loop_20 = loop_20 - 1) begin
+            if (free_ways[loop_20]) begin
+                free_pick = loop_20;
+            end
+        end
+    end
 
     always @(*) begin
         free_way = 2'd0;
@@ -1575,6 +1624,25 @@ module witham_walker #(
         .set       (rp_root_set)
     );
 
+    // A victim taken for a reservation clears its parent's child flag, unless the parent is a
+    // domain root or the top root. The write-back that may follow still finds the parent, since
+    // only the sequencer evicts.
+    wire       victim_parent_line;
+    wire       drain_end;
+    wire [5:0] victim_parent_set;
+
+    assign victim_parent_line = evict_next[STEP_RESERVE] && writeback_height != 3'd7
+                                && !(writeback_top && writeback_height == 3'd2);
+    assign drain_end = drain_count == 3'd0 && (!unparent_want || unparent_done);
+
+    witham_node_cache_set u_victim_parent_set (
+        .top       (writeback_top),
+        .domain    (writeback_domain),
+        .height    (writeback_height + 3'd1),
+        .index_low (writeback_index[8:3]),
+        .set       (victim_parent_set)
+    );
+
     witham_node_cache_set u_spill_root_set (
         .top       (1'b0),
         .domain    (spill_domain),
@@ -1628,7 +1696,6 @@ module witham_walker #(
     reg  [63:0]  step_write_entry_value;
     reg          step_claim;
     reg          step_top_increment;
-    reg          step_read_want;
 
     assign root_lookup_valid = step_root_lookup;
     assign root_lookup_domain = step_root_domain;
@@ -1645,9 +1712,49 @@ module witham_walker #(
     assign top_increment = step_top_increment;
     assign top_slot = step[STEP_WB_PARENT] ? writeback_index[1:0] : step_index[7:6];
 
-    assign rd_valid = step_read_want && !guard_hit;
-    assign rd_key = step_node_key;
-    assign rd_id = {step_walk, step_height};
+    // reads of a walk that has been set up, top down, while the sequencer goes on
+    reg          issue_valid;
+    reg  [2:0]   issue_walk;
+    reg  [2:0]   issue_height;
+    reg  [33:0]  issue_key;
+    wire         issue_accept;
+    wire         issue_handoff;
+    wire [33:0]  issue_key_below;
+
+    witham_walker_node u_issue_node (
+        .top        (node_top[issue_walk]),
+        .domain     (node_domain[issue_walk]),
+        .leaf_index (node_index[issue_walk]),
+        .height     (issue_height - 3'd1),
+        .index      (),
+        .set        (),
+        .child_slot (),
+        .key        (issue_key_below)
+    );
+
+    assign rd_valid = issue_valid && !guard_hit;
+    assign rd_key = issue_key;
+    assign rd_id = {issue_walk, issue_height};
+    assign issue_accept = rd_valid && rd_ready;
+    assign issue_handoff = step[STEP_ISSUE] && step_pad_granted;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            issue_valid <= 1'b0;
+        end else if (issue_handoff) begin
+            issue_valid <= 1'b1;
+        end else if (issue_accept && issue_height == 3'd0) begin
+            issue_valid <= 1'b0;
+        end
+        if (issue_handoff) begin
+            issue_walk <= step_walk;
+            issue_height <= step_height;
+            issue_key <= step_node_key;
+        end else if (issue_accept) begin
+            issue_height <= issue_height - 3'd1;
+            issue_key <= issue_key_below;
+        end
+    end
 
     assign wr_valid = write_valid_q;
     assign wr_key = {writeback_top, writeback_domain, writeback_height, writeback_index};
@@ -1656,7 +1763,7 @@ module witham_walker #(
     assign guard_push = write_valid_q && wr_ready && !write_beat_q;
 
     always @(*) begin
-        guard_probe = step_node_key;
+        guard_probe = issue_key;
     end
 
     assign config_take = step[STEP_CFG_RELEASE];
@@ -1703,7 +1810,6 @@ module witham_walker #(
         step_write_entry_value = writeback_entry | 64'd2;
         step_claim = 1'b0;
         step_top_increment = 1'b0;
-        step_read_want = 1'b0;
         (* parallel_case *)
         case (1'b1)
             step[STEP_ROOT_LOOKUP]: begin
@@ -1768,6 +1874,26 @@ module witham_walker #(
             step[STEP_EVICT]: begin
                 step_state_want = 1'b1;
                 step_state_op = OP_INVALIDATE;
+                step_token_want = victim_parent_line;
+                step_token_kind = KIND_PROBE;
+                step_token_top = writeback_top;
+                step_token_domain = writeback_domain;
+                step_token_height = writeback_height + 3'd1;
+                step_token_index = {3'd0, writeback_index[19:3]};
+                step_token_slot = 3'd0;
+            end
+            step[STEP_DRAIN]: begin
+                step_token_want = unparent_want && probe_issued == 4'd0;
+                step_token_kind = KIND_PROBE;
+                step_token_top = writeback_top;
+                step_token_domain = writeback_domain;
+                step_token_height = writeback_height + 3'd1;
+                step_token_index = {3'd0, writeback_index[19:3]};
+                step_token_slot = 3'd0;
+                step_state_want = drain_end && unparent_want && unparent_hit;
+                step_state_op = OP_UNPARENT;
+                step_state_way = unparent_way;
+                step_state_set = unparent_set;
             end
             step[STEP_CLEAN]: begin
                 step_state_want = 1'b1;
@@ -1798,14 +1924,10 @@ module witham_walker #(
                 step_token_index = {search_index[16:0], probe_issued[2:0]};
                 step_token_slot = 3'd0;
             end
-            step[STEP_DFS_SELF]: begin
-                step_token_want = probe_issued == 4'd0;
-                step_token_kind = KIND_PROBE;
-                step_token_top = search_top;
-                step_token_domain = search_domain;
-                step_token_height = search_height;
-                step_token_index = search_index;
-                step_token_slot = 3'd0;
+            step[STEP_FREE_CHECK]: begin
+                step_token_want = |free_ways;
+                step_token_kind = KIND_RESERVE;
+                step_token_value = {54'd0, free_pick};
             end
             step[STEP_RESERVE]: begin
                 step_token_want = 1'b1;
@@ -1831,10 +1953,7 @@ module witham_walker #(
                 step_state_set = step_node_set;
             end
             step[STEP_ISSUE]: begin
-                step_pad_want = probe_counter != 56'd0;
-            end
-            step[STEP_READ]: begin
-                step_read_want = 1'b1;
+                step_pad_want = probe_counter != 56'd0 && !issue_valid;
             end
             step[STEP_WB_LOOKUP]: begin
                 step_root_lookup = !writeback_top && writeback_walk_found;
@@ -1974,11 +2093,6 @@ module witham_walker #(
                         step_height_next = step_height + 3'd1;
                     end
                 end
-                step[STEP_READ]: begin
-                    if (rd_valid && rd_ready && step_height != 3'd0) begin
-                        step_height_next = step_height - 3'd1;
-                    end
-                end
                 default: begin
                     step_height_next = step_height;
                 end
@@ -2008,6 +2122,22 @@ module witham_walker #(
         .key        ()
     );
 
+    // set of the node below, queried for a free way while the current one is reserved
+    witham_walker_node u_seq_child (
+        .top        (step_top_next),
+        .domain     (step_domain_next),
+        .leaf_index (step_index_next),
+        .height     (step_height_next - 3'd1),
+        .index      (),
+        .set        (step_child_set_next),
+        .child_slot (),
+        .key        ()
+    );
+
+    always @(posedge clk) begin
+        step_child_set <= step_child_set_next;
+    end
+
     // reserved ways at the next height
     always @(posedge clk) begin
         step_node_way <= node_way[{step_walk, step_height_next}];
@@ -2033,7 +2163,6 @@ module witham_walker #(
     reg [7:0] walk_setup_failed;
     reg [7:0] walk_setup_phase;
     reg       step_mark_zero;
-    reg       step_mark_read;
     reg       step_mark_pad;
     reg       step_set_way;
 
@@ -2272,8 +2401,22 @@ module witham_walker #(
                     if (probe_blocked || (probe_found && probe_height == 3'd0)) begin
                         step <= state_hot(STEP_IDLE);
                     end else begin
-                        step <= state_hot(STEP_SCAN);
+                        step <= state_hot(STEP_FREE_WAIT);
                     end
+                end
+
+                // A set with a free way needs no tag scan, since only the sequencer fills a free way.
+                // The reservation is asked for as the way is picked.
+                step[STEP_FREE_WAIT]: begin
+                    step <= state_hot(STEP_FREE_GATHER);
+                end
+                step[STEP_FREE_GATHER]: begin
+                    free_ways <= ~query_valid & ~query_pending;
+                    step <= state_hot(STEP_FREE_CHECK);
+                end
+                step[STEP_FREE_CHECK]: begin
+                    step_way <= free_pick;
+                    step <= |free_ways ? state_hot(STEP_RESERVE) : state_hot(STEP_SCAN);
                 end
 
                 // way reservation, top down
@@ -2331,7 +2474,8 @@ module witham_walker #(
                         search_height <= choose_tag[16:14];
                         search_index <= way_index[choose_way];
                         search_child <= 4'd0;
-                        search_gathered <= 1'b0;
+                        // the children of a line just checked are not probed again
+                        search_gathered <= search_checked && check_reusable && choose_way == check_way;
                         search_root_height <= choose_tag[16:14];
                         search_root_way <= choose_way;
                         search_root_set <= step_node_set;
@@ -2367,25 +2511,17 @@ module witham_walker #(
                             evict_next <= search_done_next;
                             step <= state_hot(STEP_EVICT);
                         end else begin
-                            step <= state_hot(STEP_DFS_SELF);
+                            writeback_top <= search_top;
+                            writeback_domain <= search_domain;
+                            writeback_height <= search_height;
+                            writeback_index <= search_index;
+                            writeback_way <= search_own_way;
+                            writeback_set <= search_set;
+                            evict_next <= state_hot(STEP_DFS_UP);
+                            step <= search_clean ? state_hot(STEP_DFS_SELF_CHECK) : state_hot(STEP_EVICT);
                         end
                     end else begin
                         step <= state_hot(STEP_DFS_CHILD);
-                    end
-                end
-                step[STEP_DFS_SELF]: begin
-                    if (step_token_granted) begin
-                        probe_issued <= 4'd1;
-                    end
-                    if (rs_result_valid) begin
-                        writeback_top <= search_top;
-                        writeback_domain <= search_domain;
-                        writeback_height <= search_height;
-                        writeback_index <= search_index;
-                        writeback_way <= rs_result_way;
-                        writeback_set <= search_set;
-                        evict_next <= state_hot(STEP_DFS_UP);
-                        step <= !rs_result_hit ? state_hot(STEP_DFS_UP) : search_clean ? state_hot(STEP_DFS_SELF_CHECK) : state_hot(STEP_EVICT);
                     end
                 end
                 // all eight children probed back to back, then taken in order
@@ -2405,6 +2541,8 @@ module witham_walker #(
                         end
                     end else if (search_check && (|search_hits || |search_pendings)) begin
                         search_checked <= 1'b1;
+                        check_reusable <= !(|search_pendings);
+                        check_way <= search_root_way;
                         step <= state_hot(STEP_SCAN_GATHER);
                     end else if (|search_pendings) begin
                         step <= search_abort_next;
@@ -2436,6 +2574,8 @@ module witham_walker #(
                         evict_next <= state_hot(STEP_DFS_NEXT);
                         step <= !search_clean ? state_hot(STEP_EVICT) : child_dirty ? state_hot(STEP_CLEAN) : state_hot(STEP_DFS_NEXT);
                     end else begin
+                        level_hits[search_height] <= search_hits;
+                        level_ways[search_height] <= search_ways_packed;
                         search_height <= search_height - 3'd1;
                         search_index <= search_child_index;
                         search_child <= 4'd0;
@@ -2444,7 +2584,12 @@ module witham_walker #(
                     end
                 end
                 step[STEP_DFS_UP]: begin
-                    search_gathered <= 1'b0;
+                    search_gathered <= 1'b1;
+                    search_hits <= parent_level_hits;
+                    search_pendings <= 8'd0;
+                    for (loop_21 = 0; loop_21 < 8; loop_21 = loop_21 + 1) begin
+                        search_ways[loop_21] <= parent_level_ways[2 * loop_21 +: 2];
+                    end
                     search_child <= {1'b0, search_index[2:0]} + 4'd1;
                     search_height <= search_height + 3'd1;
                     search_index <= {3'd0, search_index[19:3]};
@@ -2455,9 +2600,15 @@ module witham_walker #(
                     step <= state_hot(STEP_DFS_STEP);
                 end
 
-                // Only a domain leaf can be written by a lookup still in the pipeline.
+                // Only a domain leaf can be written by a lookup still in the pipeline. The victim's
+                // parent is probed during the drain.
                 step[STEP_EVICT]: begin
                     drain_count <= (writeback_height == 3'd0 && !writeback_top) ? 3'd6 : 3'd0;
+                    probe_issued <= 4'd0;
+                    unparent_want <= victim_parent_line;
+                    unparent_done <= 1'b0;
+                    unparent_hit <= 1'b0;
+                    unparent_set <= victim_parent_set;
                     step <= state_hot(STEP_DRAIN);
                 end
 
@@ -2475,14 +2626,21 @@ module witham_walker #(
                 end
                 // lookups already past DA may still write the victim
                 step[STEP_DRAIN]: begin
-                    drain_count <= drain_count - 3'd1;
-                    if (drain_count == 3'd0) begin
-                        step_return <= state_hot(STEP_PARENT_DOWN);
-                        step <= query_dirty[writeback_way] ? state_hot(STEP_WB_LOOKUP) : state_hot(STEP_PARENT_DOWN);
+                    if (drain_count != 3'd0) begin
+                        drain_count <= drain_count - 3'd1;
                     end
-                end
-                step[STEP_PARENT_DOWN]: begin
-                    step <= evict_next;
+                    if (step_token_granted) begin
+                        probe_issued <= 4'd1;
+                    end
+                    if (rs_result_valid) begin
+                        unparent_done <= 1'b1;
+                        unparent_hit <= rs_result_hit;
+                        unparent_way <= rs_result_way;
+                    end
+                    if (drain_end) begin
+                        step_return <= evict_next;
+                        step <= query_dirty[writeback_way] ? state_hot(STEP_WB_LOOKUP) : evict_next;
+                    end
                 end
                 step[STEP_RESERVE]: begin
                     if (step_token_granted) begin
@@ -2492,11 +2650,13 @@ module witham_walker #(
                 step[STEP_RESERVE_UP]: begin
                     step <= state_hot(STEP_RESERVE_TOUCH);
                 end
+                // The set below was queried in the cycle before, after this reservation had landed.
                 step[STEP_RESERVE_TOUCH]: begin
+                    free_ways <= ~query_valid & ~query_pending;
                     if (step_height == 3'd0) begin
                         step <= state_hot(STEP_ISSUE);
                     end else begin
-                        step <= state_hot(STEP_SCAN);
+                        step <= state_hot(STEP_FREE_CHECK);
                     end
                 end
                 step[STEP_GIVE_BACK]: begin
@@ -2508,19 +2668,10 @@ module witham_walker #(
                     step <= state_hot(STEP_IDLE);
                 end
 
-                // reads and the first pad
+                // first pad, then the reads go to the read issuer
                 step[STEP_ISSUE]: begin
-                    if (probe_counter == 56'd0) begin
+                    if (probe_counter == 56'd0 || step_pad_granted) begin
                         step <= state_hot(STEP_IDLE);
-                    end else if (step_pad_granted) begin
-                        step <= state_hot(STEP_READ);
-                    end
-                end
-                step[STEP_READ]: begin
-                    if (rd_valid && rd_ready) begin
-                        if (step_height == 3'd0) begin
-                            step <= state_hot(STEP_IDLE);
-                        end
                     end
                 end
 
@@ -2779,7 +2930,6 @@ module witham_walker #(
         walk_setup_failed = 8'd0;
         walk_setup_phase = 8'd0;
         step_mark_zero = 1'b0;
-        step_mark_read = 1'b0;
         step_mark_pad = 1'b0;
         step_set_way = 1'b0;
         (* parallel_case *)
@@ -2811,13 +2961,12 @@ module witham_walker #(
                 walk_setup_done[step_walk] = probe_counter == 56'd0;
                 step_mark_pad = step_pad_granted;
             end
-            step[STEP_READ]: begin
-                step_mark_read = rd_valid && rd_ready;
-                walk_setup_done[step_walk] = rd_valid && rd_ready && step_height == 3'd0;
-            end
             default: begin
             end
         endcase
+        if (issue_accept && issue_height == 3'd0) begin
+            walk_setup_done[issue_walk] = 1'b1;
+        end
     end
 
     // finish engine, which drops or replays and then frees a walk
@@ -2875,9 +3024,21 @@ module witham_walker #(
 
     assign finish_list_filled = list_nonempty[{1'b0, finish_walk}];
 
-    // The walk may go only when no lookup can still join it in this cycle.
+    // The walk may go only when no lookup can still join it in this cycle. The release also
+    // waits until the last replay has left LK, because a request accepted just before the replay
+    // would otherwise see the line released in TG and be answered ahead of it.
+    reg token_granted_before;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            token_granted_before <= 1'b0;
+        end else begin
+            token_granted_before <= token_grant;
+        end
+    end
+
     assign finish_quiet = !finish_list_filled && !(push_q_valid && push_q_list == {1'b0, finish_walk})
-                       && !token_grant && !da_miss;
+                       && !token_grant && !token_granted_before && !da_miss;
 
     // replay tokens come from the request queue read in the cycle before
     assign finish_token_kind = finish == FINISH_NOWALK ? KIND_REQUEST
@@ -3116,6 +3277,14 @@ module witham_walker #(
         .hot    (step_hot)
     );
 
+    wire [63:0] read_hot;
+
+    witham_walker_decode u_read_decode (
+        .enable (issue_accept),
+        .id     ({issue_walk, issue_height}),
+        .hot    (read_hot)
+    );
+
     // A taken beat marks its node and child one cycle later, so the beat's counter compare
     // reaches only these flops. The node still reads as outstanding in that cycle.
     reg         beat_mark_valid;
@@ -3178,7 +3347,7 @@ module witham_walker #(
             node_lane <= 64'd0;
             node_ok <= 64'd0;
         end else begin
-            node_read <= (node_read & ~beat_hot & ~walk_clear) | (step_mark_read ? step_hot : 64'd0);
+            node_read <= (node_read & ~beat_hot & ~walk_clear) | read_hot;
             node_data <= (node_data | beat_hot) & ~walk_clear;
             node_zero <= (node_zero | zero_mark | (beat_mark_zero ? child_hot : 64'd0)) & ~walk_clear;
             node_pad <= ((node_pad & ~pad_hot) | (step_mark_pad ? step_hot : 64'd0) | (beat_mark_pad ? child_hot : 64'd0))
