@@ -70,7 +70,7 @@ With MAC_LANES = 2 the estimate is about 47,500 cells. One lane hashes a node ev
 Node cache
 ----------
 
-The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. The valid, pending and dirty bits of each line, a flag that the line has had a child, and the PLRU order of each set are flops, so a core reset clears the cache without touching the macros. These 1,216 flops take their reset from a register one cycle behind the rest of the core, to keep them off the long reset net, so they clear one cycle late and stay cleared for one cycle after the reset is released. Nothing writes line state in that cycle, because req_ready stays low until H has arrived.
+The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. The valid, pending and dirty bits of each line, its two child flags and the PLRU order of each set are flops, so a core reset clears the cache without touching the macros. These 1,472 flops take their reset from a register one cycle behind the rest of the core, to keep them off the long reset net, so they clear one cycle late and stay cleared for one cycle after the reset is released. Nothing writes line state in that cycle, because req_ready stays low until H has arrived.
 
 Set function
 ~~~~~~~~~~~~
@@ -98,9 +98,11 @@ With this table no path puts more than four nodes in one set, and paths of domai
 Inclusion and victims
 ~~~~~~~~~~~~~~~~~~~~~
 
-The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU. The child flag is cleared only with the line, so when the PLRU order points at a flagged line, its children are probed first and the line is evicted if none of them is cached.
+The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU.
 
-When a set has no such line, the walker evicts the cached descendants of the least recently used unpinned valid line, lowest first, writing back the dirty ones, and then the line itself. Without this rule a request can hang. For example, once a deep domain's path holds a set through its subtree root, a walk of another domain whose root node maps to the same set never finds a way, since nothing else evicts the leaf below. If descendants are themselves pending, the walk gives back its reservations and waits in the request queue.
+The walker tells which lines have cached children from two child flags per line. The first is set when a way is reserved for a child of the line, and the second when a child is reserved while the first is already set. While only the first is set, the line has had a single child reserved since that flag was set. When a line is evicted to make room for a reservation, the walker probes its parent in the tags while the victim drains, and at the end of the drain clears the parent's first flag unless the second is set. The parent can then be a victim again without a search. No probe is made for a victim at height 7 or a top node at height 2, whose parent counter is a domain root or the top root. The parent of any other subtree root is never cached, so its probe misses and changes nothing. The probe overlaps the wait for older lookups that a leaf victim needs anyway, and holds the eviction of an inner victim for about six cycles. A line that leaves in any other way, such as a line of a failed walk or a descendant evicted in a search, leaves its parent's flags as they are. A flag can therefore be set without a cached child, but a line with a cached child always has its first flag set. A line with both flags keeps them until it is itself evicted. When the PLRU order points at such a line, its children are probed first and the line is evicted if none of them is cached.
+
+When a set has no victim, the walker evicts the cached descendants of the least recently used unpinned valid line, lowest first, writing back the dirty ones, and then the line itself. Without this rule a request can hang. For example, once a deep domain's path holds a set through its subtree root, a walk of another domain whose root node maps to the same set never finds a way, since nothing else evicts the leaf below. If descendants are themselves pending, the walk gives back its reservations and waits in the request queue. The search probes the eight children of a line once and keeps the results for every height above the one it is working on, because no way can be reserved while the search runs. On its way back up it goes on with the next cached child and takes each line's own way from its parent's results, without probing again.
 
 Hit pipeline
 ~~~~~~~~~~~~
@@ -126,16 +128,18 @@ An undisturbed hit answers 5 cycles after its handshake, and every hit answers w
 1. After accepting an INC, req_ready is held low for two cycles. The second empty slot keeps the INC's write in cycle 5 away from any DA read of the same way. The first one means that no younger lookup reads a line while an older INC to it is in SE or RS, so no forwarding path is needed. The walker's own increment tokens hold req_ready low in the same way. Every INC that hits writes its line in RS. An INC of a counter at 2^56-1 is refused, and its line is written back with the counter unchanged and is not marked dirty, so the write enables come from flops and not from the counter read in SE.
 2. Every walker token (replay, request taken from the queue, probe, tag read, reservation, parent increment or response) takes a slot by holding req_ready low in the cycle before, so an accepted request never waits for LK. Fill writes and lane reads take no slot. They use a way's data macros in any cycle in which no lookup, probe or increment hits that way at DA, no increment in SE holds it and RS does not write it. A fill write also waits for any RS write, because writes share one data bus per macro half. Lookups therefore have priority over fills and lane reads, and a way that is hit in every cycle holds them back until the hits stop.
 3. A lookup that misses, or hits a pending way, joins the wait list of the walk that owns the node, in arrival order. The walk CAM is compared in TG with the walks that exist, and DA also compares with the walk allocated in the cycle before, so two requests to one node never start two walks. Otherwise the lookup takes a free walk, or waits in the request queue. A lookup whose leaf already has a request in the queue also goes to the queue, behind it. A waiting lookup is written into its list in the cycle after DA. Until then the pending entry counts in every test of the lists (a request waiting without a walk, a walk's list being empty when the walk finishes, and the free count), so the order is kept and a replay can start one cycle later.
-4. A node stays pending until its wait list has replayed through LK in order, and newer requests to it join the end of the list.
+4. A node stays pending until its wait list has replayed through LK in order, and newer requests to it join the end of the list. The line is released only once the last replay has left LK. A request accepted just ahead of that replay therefore still finds the line pending in TG, joins the list and is replayed after it.
 
 Without rule 1, and with a lookup slipping one cycle at DA whenever it meets a write to its way, INCs to one line at edges 0, 2 and 3 and a FETCH at edge 4 hold the FETCH back three cycles, so it answers in its eighth cycle. Five such requests reach nine.
 
 Walker and memory traffic
 -------------------------
 
-A walk first makes its domain root live in the root store, through the top tree if the root has spilled. It then probes its path bottom-up in the tags until a hit or the root, reserves a way for every missing node and issues all its reads at once. The two read beats go straight into the reserved way's low and high macros, through a two-entry beat buffer. A beat that writes its way takes two cycles, because it leaves the buffer only in the cycle after its write is granted. So the walker takes at most one node every 4 cycles from the read-data FIFO, which is the rate of two lanes. A probe that meets a node pending under another walk waits on that walk and takes its result.
+A walk first makes its domain root live in the root store, through the top tree if the root has spilled. It then probes its path bottom-up in the tags until a hit or the root, reserves a way for every missing node from the top down and requests the pad of the highest one. The walker's sequencer does this for one walk at a time. It then hands the walk's reads to a read issuer and goes on with the next walk. The issuer sends the reads top down, one in each cycle in which the memory port takes one, so all of a walk's reads are in flight together. It holds the reads of one walk, so the next walk's first pad request waits until they have all gone. The two read beats go straight into the reserved way's low and high macros, through a two-entry beat buffer. A beat that writes its way takes two cycles, because it leaves the buffer only in the cycle after its write is granted. So the walker takes at most one node every 4 cycles from the read-data FIFO, which is the rate of two lanes. A probe that meets a node pending under another walk waits on that walk and takes its result.
 
 A node's pad is requested as soon as its parent counter is known, taken as read from memory when the parent arrives in the same walk, so the levels of one walk hash in parallel. Valid is set from the top down, each node once its own MAC and its parent have passed. A MAC mismatch drops the walk's lines and answers every waiting request with INTEGRITY. A read error answers them with BUS.
+
+The second beat of an inner node requests its child's pad once it is written, and may have to wait for the pad register. While it waits it leaves the walker's port to the data macros to the other users. The pad register waits for room in the pad link, that room comes only as lanes start, and a lane start reads its line through the same port, so holding the port while waiting could deadlock the walker.
 
 A victim's write enters the memory port's write-address table when it is chosen, before any read of that key can be issued, and a read whose key matches a write not yet acknowledged waits for the B response. All writes use one AXI write ID, so they complete in issue order. Two writes of one key can therefore be in flight at once (a subtree root sealed by a re-parent and then evicted), and memory ends with the later one.
 
@@ -166,7 +170,7 @@ A walk of four missing nodes was first estimated at about 33 + L + 8 core cycles
    Step                                                          Added
    ============================================================= ==============================
    walk setup, the walk's key loaded before the root lookup      1 per walk
-   way reservation, the set's line state and tag heights held    1 per reserved way
+   way reservation by tag read, line state and tag heights held  1 per such reservation
    way choice that needs a victim or a descendant search         1 more per such reservation
    descendant search, a cached child's line state registered     1 per cached child
    pad request, through an output register                       1 per request
@@ -175,9 +179,14 @@ A walk of four missing nodes was first estimated at about 33 + L + 8 core cycles
    install of a verified node                                    1
    zero-line write of a node under a zero parent counter         1
    replay of a waiting request                                   up to 1
+   line release, held until the last replay has left LK          1 per walk
    ============================================================= ==============================
 
-For four missing nodes with free ways, setup grows by 5 cycles. After the read, the last node verified waits up to about 6 cycles longer (its beats or its parent's, its pad request, the pad's two cycles to the lane and its install). So the walk takes up to about 38 + L + 14 core cycles. At the testbench's latency (L about 50 cycles) that is about 102 cycles, and each victim or descendant search adds more. To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only. With one lane it measures 46.04 core cycles per verified node (bench at commit ``338629a``), so the walks and not the lane set the rate.
+For four missing nodes reserved by tag reads, setup grows by 5 cycles. After the read, the last node verified waits up to about 6 cycles longer (its beats or its parent's, its pad request, the pad's two cycles to the lane and its install). So the walk takes up to about 38 + L + 14 core cycles. At the testbench's latency (L about 50 cycles) that is about 102 cycles, and each victim or descendant search adds more.
+
+A reservation in a set with a free way needs no tag read, since line state alone shows a free way and only the sequencer fills one. The sequencer takes the free ways from line state, for the highest missing node in two cycles after its probes and for each lower one while the way above is being reserved. It asks for the reservation in the cycle in which it picks the way. Such a reservation takes at least 4 sequencer cycles (6 for the highest missing node), and one by tag read at least 11, so a walk into free ways sets up faster than the estimate above. The read issuer adds no cycle to a walk, since it sends the first read in the cycle after the first pad request is taken and then one read per cycle. It takes the reads out of the sequencer's time per walk, so the next walk is set up while they go out.
+
+To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only. With one lane the bench workload with the read issuer (commit ``cc3f3cb``) measures 29.02 core cycles per verified node, or 27,856 cycles for 960 verified nodes. At most 11 reads and 32 pads (the pad link's full queue) were in flight at once. The RTL frozen at commit ``e5b72e2``, before the read issuer and the changes to eviction above, measured 46.04 (bench at commit ``338629a``). The walks and not the lane still set the rate.
 
 Clocks, resets and modes
 ------------------------
@@ -311,4 +320,4 @@ We had to decide these points, and the text above now states them:
 * Two writes of one key may be in flight. One AXI write ID keeps them in order.
 * When a set has no victim, the descendants of one line are evicted, lowest first.
 
-The models leave out the top tree and root spills, the INTEGRITY and BUS paths, CREATE and KEY, both resets, pads and lane timing beyond an arbitrary delay, more than one counter per leaf, PLRU (victims are chosen freely) and the request queue in the pipeline model. Response backpressure is not modelled, since the bound holds only while rsp_ready is high. Both models run at the smallest size at which requests meet on one line, one set and one way. The pipeline model with three outstanding requests did not finish in 10 minutes.
+The models leave out the top tree and root spills, the INTEGRITY and BUS paths, CREATE and KEY, both resets, pads and lane timing beyond an arbitrary delay, more than one counter per leaf, PLRU, the child flags (a victim is chosen freely among lines without cached children) and the request queue in the pipeline model. Response backpressure is not modelled, since the bound holds only while rsp_ready is high. Both models run at the smallest size at which requests meet on one line, one set and one way. The pipeline model with three outstanding requests did not finish in 10 minutes.

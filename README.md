@@ -24,7 +24,9 @@ ways from each of two pin channels across 69 um of macros. With the low halves i
 halves in the other, a trial routed with no overflow at all and half the setup loss (`runs/grt_fieldhalves.rst`),
 and that field is now the flow's default; it has not yet been taken past global routing.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
-a failing test, written in its commit message. No RTL change has been made since. Revision B0 (the late
+a failing test, written in its commit message. One has been made since: `cc3f3cb` adds a read issuer
+to the walker and clears child flags on eviction, for the throughput goal (node_cycles 46.04 to 29.02).
+Every layout run recorded here, `route_fieldhalves` included, is of the RTL before it. Revision B0 (the late
 re-parent change) is not started.
 
 ![Placed layout](doc/images/placed.png)
@@ -66,10 +68,10 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 | SLVT at most 28% of cells | 8.1% on the final database (`scripts/check_final.tcl`) | route_76f4bff |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
-| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 46.04 at one lane (47.02 before the bench's shorter preamble) | bench workload at `338629a` |
+| Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 29.02 at one lane (27,856 cycles for 960 verified nodes), 46.04 on the frozen RTL | bench workload at `cc3f3cb` |
 | About 50,000 placed cells | not met: 98,560 cells on the final database without fill, decap and taps (86,937 synthesised at one lane) | route_76f4bff |
-| Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught | signoff function check |
-| Coverage 90% of lines and branches | 99.3% of lines, 98.8% of branches | signoff coverage |
+| Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught; again 16 of 16 and the same mutant figures at `cc3f3cb` | signoff function check |
+| Coverage 90% of lines and branches | 99.2% of lines, 98.7% of branches at `cc3f3cb` (99.3% and 98.8% on the frozen RTL) | signoff coverage |
 
 ## Using it
 
@@ -150,19 +152,38 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   their gate, and the memory port's 32 table-entry gates in the corner farthest from the clock port, which
   need their clock about 100 ps ahead of the registers; the tree builder's own ungated tree has a mean of
   257 ps before anything is hung.
-- Throughput: one sequencer sets up every walk, so walks do not overlap as the plan needs
-  (node_cycles 46.04 against 8). In the frozen RTL's workload, descendant searches took 17,677 of 44,251
-  cycles, mostly set off by stale child flags, and at most two walks were active at once. A change to the
-  walker and node cache (a second child flag cleared on eviction, child lists kept through a descendant
-  search, a separate read issuer) reached 28.77 on the bench before its shortening, with every check passing
-  there and 4,032 more cells, but deadlocked in the current bench's workload run (11 requests outstanding, no
-  response for 20,000 cycles); it was not taken.
-- Ordering: reading the walker suggests that a node's line is released one cycle before its last replay
-  leaves LK, so that a request accepted just before that replay could see the line free and be answered
-  ahead of an older request to the same leaf. A changed walker hit this in `reset_mem`. On the frozen RTL a
-  monitor bound in from outside `rtl/` (not committed) counted 3,400 of the 3,408 releases in the twelve
-  sign-off runs, and 19,643 in 48 runs at other seeds, in exactly that cycle, but none of them with a request
-  to the same leaf in TG, so no run of the frozen RTL has given a wrong order.
+- Throughput: node_cycles is 29.02 at one lane against the goal of 8 (27,856 cycles for 960 verified
+  nodes in the bench's workload run with the read issuer, commit `cc3f3cb`), where the frozen RTL
+  measured 46.04 (bench at `338629a`). On the frozen RTL one sequencer set up every walk and issued its
+  reads itself, and descendant searches took 17,677 of 44,251 cycles of the workload, mostly set off by
+  child flags that stayed set after the child had gone. The walker now hands each walk's reads to a
+  separate read issuer, so the next walk is set up while they go out. A line's child flag is cleared
+  when its only child is evicted, a descendant search keeps its child lists on its way back up, and a
+  set with a free way is reserved without a tag read (specification, Inclusion and victims, and Walker
+  and memory traffic). In the workload run at most 11 reads and 32 pads were in flight. The lane is not
+  what sets the rate, and what does has not been measured yet. With the change the bench passes 16 of 16
+  items, mutants are 30 of 30 and 19 of 20 (the same survivor), and coverage is 99.2% of lines and 98.7%
+  of branches. Synthesis gives 90,901 cells against 86,937 (chip area 26,888 against 26,423 um2). On the
+  same floorplan, setup after placement with repair is -29.0 ps against -25.2 ps, and after the clock
+  tree setup is -52.8 ps and hold -11.4 ps with 5,018 hold buffers, against -45.8 ps and -3.4 ps.
+  Routing, gate-level simulation, equivalence and the full sign-off have not been run on it. An earlier
+  version of the change deadlocked in the workload run (11 requests outstanding, no response for 20,000
+  cycles). A read beat that had been written and was waiting for the pad register held the walker's port
+  to the data macros, while the pad register waited for room in the pad link that only lane starts
+  through that port could free. Such a beat now lets the port go while it waits. Reading the RTL shows
+  that a loop of the same kind is still possible, though no run has shown it. A held pad whose node data
+  has not arrived blocks every later pad, and if 32 pad requests pile up meanwhile, the pad register
+  stops and can hold back the read beats that bring that data. In the runs at most 7 pad IDs were in use
+  during such a wait.
+- Ordering: on the frozen RTL a node's line is released one cycle before its last replay leaves LK, so a
+  request accepted just before that replay could find the line free in TG and be answered ahead of an
+  older request to the same leaf. An earlier version of the walker change hit this in `reset_mem`. A
+  monitor bound in from outside `rtl/` (not committed) found 3,400 of the 3,408 releases in the twelve
+  sign-off runs of the frozen RTL, and 19,643 in 48 runs at other seeds, in that cycle, none of them
+  with a request to the same leaf in TG, so no run of the frozen RTL has given a wrong order. With the
+  walker change the release waits until the last replay has left LK (specification, Hit pipeline, rule
+  4), and the bench passes all 16 items, `reset_mem` included. No run forces a request into that cycle,
+  so the fix rests on reading the RTL and on the bench.
 - The evict run fails one of its scenario checks ("could not be evicted", or "no REPARENT found its subtree
   root uncached") at 4 of the 8 seeds 21 to 28 on the frozen RTL. These check that a scenario was reached,
   not a value; the sign-off seeds reach every scenario.
