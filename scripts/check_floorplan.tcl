@@ -231,6 +231,8 @@ proc check_all {} {
             incr all_scan
         }
     }
+    # Repair at global routing left runs of seven buffers on long scan wires of run route_fieldhalves
+    set buffer_depth 16
     set chains {}
     set clocks {}
     set chained 0
@@ -242,7 +244,7 @@ proc check_all {} {
         set chain_clocks {}
         set length 0
         while {1} {
-            set next [next_in_chain $net 6]
+            set next [next_in_chain $net $buffer_depth]
             if {$next eq ""} {
                 break
             }
@@ -261,7 +263,7 @@ proc check_all {} {
                 break
             }
         }
-        if {![reaches_port $net $end 4]} {
+        if {![reaches_port $net $end $buffer_depth]} {
             lappend faults "$chain:open"
         }
         if {[llength $chain_clocks] != 1} {
