@@ -147,3 +147,90 @@ database of the eight iterations, with that database standing in for the ECO's, 
 The picture is the final database: the eight data macros by half in the centre with the keep-out between the
 rows, the two FIFO macros of each pair along the south edge, the walker and root store macros on the east edge,
 wiring over the macros on M5 to M7.
+
+Sign-off
+--------
+
+``signoff run signoff/witham_ite.toml -j 13 --record`` on that final database, its GDS and the synthesised
+netlist, from a checkout of ``bce3f47`` (the RTL before ``cc3f3cb``), took about 44 minutes::
+
+    SIGNOFF OPEN witham_ite (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical,
+    goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failure is on the pending list, whose rows now carry this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route_76f4bff
+     - route_fieldhalves
+   * - routing items failing
+     - 39 of 42 (58,284 router violations)
+     - 27 of 30 (803 router violations, one patch)
+   * - drc items failing
+     - 17 of 20
+     - 7 of 10, 2 to 4 markers each, all at x 75 to 79 um, y 44 to 49 um
+   * - lvs, shorts
+     - 2,668
+     - 53
+   * - slack, setup at SS
+     - -172 ps, 1,115 endpoints
+     - -277 ps, 2,829 endpoints
+   * - slack, hold at FF
+     - -50 ps, 357 endpoints
+     - -102 ps, 277 endpoints
+   * - electrical, slew at SS
+     - 680 pins
+     - 863 pins, and 3 capacitance misses
+   * - clocks, port skew at SS
+     - 56.7 ps, 29 of 900 over
+     - 119.3 ps, 47 of 901 over
+   * - clocks, clock-pin slew at TT
+     - 81 ps on 14 pins
+     - 76 ps on 1 pin
+   * - ir
+     - 2.22% VDD, 1.38% VSS
+     - passes
+   * - power
+     - 116.56 mW
+     - 116.31 mW
+   * - wire
+     - 1,453 mm
+     - 1,501 mm
+
+Worst paths, as sign-off reported them (key lines of its path reports)::
+
+    func, SS, setup
+    Startpoint: u_engine.u_walker.slot_data[1][141]$_DFFE_PP_
+    Endpoint: u_engine.u_walker.beat_count[0]$_SDFF_PN0_
+         51.6465    0.4997    0.2249    0.5790 v u_engine.u_walker.slot_data[1][141]$_DFFE_PP_/QN
+          0.9973    0.0464    0.3433    0.9224 v _111873_/Y (OA211x2_ASAP7_75t_R)
+                                        1.2106   data required time
+                                       -1.4881   data arrival time
+                                       -0.2774   slack (VIOLATED)
+
+    func and shift, FF, hold
+    Startpoint: u_engine.u_node_cache.se_way[1]$_DFF_P_
+    Endpoint: u_engine.u_node_cache.line_way_hot[3]$_DFF_P_
+                                        0.3602   data required time
+                                       -0.2581   data arrival time
+                                       -0.1021   slack (VIOLATED)
+
+    shift, SS, setup
+    Startpoint: mem_rst_n (input port)
+    Endpoint: axi_bready (output port clocked by mem_clk)
+                                        8.8963   slack (MET)
+
+The worst setup path starts on a walker flop whose output drives 51.6 fF at 500 ps of slew, one of the three
+capacitance misses, and loses 570 ps in its first two cells: the electrical repair that the ECO would make
+after routing is missing. The hold misses are those that the tree's repair left and the ECO would mend.
+
+Own checks on the final database: ``scripts/check_final.tcl`` fails placed_cells (98,279) and passes the SLVT
+share (7.9%) and the keep-out cells and supply shapes, final utilisation 58.6%. ``scripts/check_keepout_routing.py``
+passes (no signal shape on M1 to M4 in the keep-out, 1,102,629 segments read). ``scripts/clock_report.tcl``
+fails core_clk insertion at 333.1 ps (mean 299.3, skew 87.7, macro lead 12.6 to 53.9 ps); mem_clk 190.3 ps.
+``scripts/scan_shift.sh`` passes all 16 chains with a 1,024-bit pattern on the final netlist (352 s).
+``scripts/check_floorplan.tcl`` failed its scan-chain item on this database, since repair at global routing
+had put seven buffers on some long scan wires, one more than its trace followed. It now follows sixteen and
+then finds all 13,623 scan flops in 16 chains, and every other item passes.
