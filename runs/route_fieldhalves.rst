@@ -152,7 +152,7 @@ Sign-off
 --------
 
 ``signoff run signoff/witham_ite.toml -j 13 --record`` on that final database, its GDS and the synthesised
-netlist, from a checkout of ``bce3f47`` (the RTL before ``cc3f3cb``), took about 44 minutes::
+netlist, from a checkout of ``bce3f47`` (the RTL before ``cc3f3cb``), took 2,536 s::
 
     SIGNOFF OPEN witham_ite (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical,
     goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -191,7 +191,7 @@ Every failure is on the pending list, whose rows now carry this run's figures.
      - 76 ps on 1 pin
    * - ir
      - 2.22% VDD, 1.38% VSS
-     - passes
+     - 2.21% VDD, 1.38% VSS
    * - power
      - 116.56 mW
      - 116.31 mW
