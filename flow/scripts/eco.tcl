@@ -10,13 +10,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-# Extraction
-# The kit has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
+# Parasitics as routed, extracted in a session of its own (flow/scripts/extract.tcl)
+set spef $build_dir/5_3_eco_before.spef
+if {![file exists $spef]} {
+    error "ECO: $spef is missing, extract the routed database first"
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_eco_before.spef
+    read_spef -corner $corner $spef
 }
 puts "ECO: timing before repair"
 report_worst_slack -max
@@ -158,6 +158,7 @@ global_connect
 write_db $build_dir/5_3_eco.odb
 
 # Timing after the ECO
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco.spef
 foreach corner {slow fast} {
