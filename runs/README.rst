@@ -207,6 +207,18 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - 29,588 after the tree (59%)
+   * - :doc:`route_fieldhalves`
+     - 2026-12-27
+     - ``grt_fieldhalves``'s databases, then commits ``91d7602`` and ``bce3f47`` (RTL frozen at ``e5b72e2``)
+     - detailed routing to 15 iterations (stopped), a copy to 8; GDS and full sign-off of the copy without
+       the ECO, whose rerouting failed
+     - -277 (sign-off, SS)
+     - -213.1 (sign-off, SS)
+     - -102 (sign-off, FF)
+     - 0
+     - 803 (router, 8 iterations); 119 after 15
+     - 98,279 without fill, decap and taps
+     - 29,643 (cells 14,044 and macros 15,599)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

@@ -8,21 +8,20 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off (SIGNOFF OPEN on run `route_76f4bff`: 21 checks pass, every other is on the pending list).** The frozen RTL of revision A0 has been taken through placement, clock tree,
-routing, GDS and a full `signoff run` twice. The second pass (run `route_76f4bff`, `runs/route_76f4bff.rst`)
-carries the fixes that the first (`route_e5b72e2`) called for: synthesis that keeps every register's RTL
-name, a denser upper supply mesh and a reworked clock tree. Its sign-off run passed 19 checks. The check
-against the RTL and static IR drop (2.22%), which the first pass failed, met every item of their own, and
-they and record failed only because their rows still stood in `signoff/pending`; those rows are removed. Routing, DRC,
-LVS, slack, clocks, electrical and the throughput goal stay open, each in `signoff/pending` with its
-figure: detailed routing was cut after one iteration, so that this pass could reach sign-off.
-A third pass, `make signoff` from a clean checkout of commit `e0cbd52` (`runs/route_e0cbd52.rst`), moved the
-AXI data pins over their FIFO pairs and gave global routing twenty passes: overflow fell from 5,869 to 129,
-but the router cleared the macro field by detours that left setup at -1,035 ps, and the run was stopped in
-repair at global routing after 11,285 s. The cause is the plan's data field, where each way select joins two
-ways from each of two pin channels across 69 um of macros. With the low halves in one block and the high
-halves in the other, a trial routed with no overflow at all and half the setup loss (`runs/grt_fieldhalves.rst`),
-and that field is now the flow's default; it has not yet been taken past global routing.
+**Status: not signed off (SIGNOFF OPEN on run `route_fieldhalves`: 21 checks pass, every other is on the pending list).**
+The frozen RTL of revision A0 has been taken through placement, clock tree, routing, GDS and a full
+`signoff run` three times. The latest pass (`route_fieldhalves`, `runs/route_fieldhalves.rst`) has the data
+macros by half, the low halves in the west block and the high halves in the east, which global routing
+took with no overflow (`runs/grt_fieldhalves.rst`). Detailed routing brought it from 57,823 violations to 119
+in fifteen iterations, all but a few in one patch at the south mouth of the pin channel between the low
+halves of ways 2 and 3, and was then stopped at a quarter of an hour an iteration. A copy cut at eight
+iterations (803 violations) went to the GDS and sign-off: DRC and routing misses stand only in that patch,
+LVS finds 53 shorts (2,668 on the pass before), IR drop is 2.21%, and setup is -277 ps and hold -102 ps
+without the post-route ECO, whose rerouting failed on that database because the extraction before it, in the
+same session, had rewritten the routed wires. The ECO now extracts in a session of its own.
+The earlier passes, `route_76f4bff` (one router iteration over the plan's field, setup -172 ps) and
+`make signoff` from a clean checkout of `e0cbd52` (stopped in repair at global routing after 11,285 s), have
+their own records. `make signoff` from a clean checkout has not yet reached the GDS.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. One has been made since: `cc3f3cb` adds a read issuer
 to the walker and clears child flags on eviction, for the throughput goal (node_cycles 46.04 to 29.02).
@@ -35,18 +34,21 @@ re-parent change) is not started.
 
 ![Routed layout](doc/images/routed.png)
 
+![Routed layout with the data macros by half](doc/images/routed_fieldhalves.png)
+
 The first picture is the placed design of run `route_76f4bff` (`runs/route_76f4bff.rst`, one lane): data
 macros in two rows of four in the centre, tag macros and the keep-out in the row gap, the eight
 two-clock FIFO macros along the south edge and the walker and root store macros on the east edge.
 The second picture is the global-route congestion of run `route_76f4bff` after five passes: the worst
 is over the data macros of ways 1 and 2, in the row gap beside the keep-out and among the FIFO macros.
 The third is the routed design of that run after one detailed-routing iteration, with the wiring over
-the macros on M5 to M7. `doc/images/placed_congestion.png` is the placer's
+the macros on M5 to M7. The fourth is the final database of run `route_fieldhalves` after eight
+detailed-routing iterations, low halves west and high halves east of the keep-out. `doc/images/placed_congestion.png` is the placer's
 congestion estimate for `route_76f4bff`.
 
 ![Global-route congestion with the data macros by half](doc/images/grt_fieldhalves_congestion.png)
 
-The fourth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
+The fifth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
 block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
 the AXI data pins stand over them, and the macro field runs full but not over.
 
@@ -56,20 +58,20 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -172 ps at SS, 1,115 endpoints (-890 ps on the first pass); +9.1 ps at placement and -13.1 ps after the tree | route_76f4bff |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -277 ps at SS, 2,829 endpoints, without the post-route ECO (-172 ps on route_76f4bff); -25.2 ps at placement, -45.8 ps after the tree, -212.8 ps after repair at global routing; the ECO's repairs reached -131.6 ps on estimates before its rerouting failed | route_fieldhalves |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -50 ps at FF and -13 ps at SS, worst on scan inputs (-171 ps on the first pass); -17.5 ps after the tree with 5,211 hold buffers | route_76f4bff |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew at sign-off 56.7 ps against 50 (29 of 900 over; 268 ps on the first pass), 34.8 ps after the tree at placement parasitics | route_76f4bff |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -102 ps at FF and -60 ps at SS, without the ECO (-50 ps at FF on route_76f4bff); -3.4 ps after the tree with 4,710 hold buffers; +5.0 ps on estimates after the ECO's repairs | route_fieldhalves |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew at sign-off 119.3 ps against 50 (47 of 901 over; 56.7 ps on route_76f4bff) | route_fieldhalves |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7; 5,869 global-route overflows and 58,284 detailed-route violations after one iteration (2,668 shorts at sign-off); global routing with no overflow in the trial of the data macros by half, not yet detail-routed | route_76f4bff, grt_fieldhalves |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 382.1 ps on the final database (mean 294.2 ps, skew 142.7 ps); 516 ps on the first pass | route_76f4bff |
-| Static IR drop within 3% per rail | met at sign-off: 2.22% on VDD and 1.38% on VSS (9.59% and 7.31% on the first pass) | route_76f4bff |
-| SLVT at most 28% of cells | 8.1% on the final database (`scripts/check_final.tcl`) | route_76f4bff |
+| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 803 detailed-route violations after eight iterations (119 after fifteen), in one patch; 53 shorts at sign-off | route_fieldhalves |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 333.1 ps on the final database (mean 299.3 ps, skew 87.7 ps); 382.1 ps on route_76f4bff | route_fieldhalves |
+| Static IR drop within 3% per rail | met at sign-off: 2.21% on VDD and 1.38% on VSS | route_fieldhalves |
+| SLVT at most 28% of cells | 7.9% on the final database (`scripts/check_final.tcl`) | route_fieldhalves |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 29.02 at one lane (27,856 cycles for 960 verified nodes), 46.04 on the frozen RTL | bench workload at `cc3f3cb` |
-| About 50,000 placed cells | not met: 98,560 cells on the final database without fill, decap and taps (86,937 synthesised at one lane) | route_76f4bff |
+| About 50,000 placed cells | not met: 98,279 cells on the final database without fill, decap and taps (86,937 synthesised at one lane; 90,901 at `cc3f3cb`) | route_fieldhalves |
 | Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught; again 16 of 16 and the same mutant figures at `cc3f3cb` | signoff function check |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.7% of branches at `cc3f3cb` (99.3% and 98.8% on the frozen RTL) | signoff coverage |
 
@@ -87,9 +89,9 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
-| `make eco` | post-route repair on extracted parasitics with incremental rerouting, into `5_3_eco.odb`, which the final stage takes |
+| `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics with incremental rerouting, into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow. From a clean checkout of `e0cbd52` (the plan's data field) it was stopped by hand after 11,285 s in repair at global routing (`runs/route_e0cbd52.rst`); it has not been run with the data macros by half. Run `route_76f4bff` was made with `CONGESTION_ITERATIONS=5 ALLOW_OVERFLOW=1 DROUTE_END_ITER=0` and 14 threads for detailed routing |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow. It has not reached the GDS from a clean checkout (`runs/route_e0cbd52.rst`); run `route_fieldhalves` was made stage by stage, with `DROUTE_END_ITER=8` for its signed-off copy |
 | `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
 
 `build/` is where every result goes; nothing in it is committed.
@@ -112,38 +114,42 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-- Routing: with the plan's data field, the way selects' wires across the data macros of ways 1 and 2,
-  which stand back to back and leave only M6 across 69 um, exceed the tracks there, and so did the AXI
-  data wires in the south strip until the pins moved over their FIFO pairs. Twenty passes then left 129
-  overflows but cost 750 ps of setup in detours (`runs/route_e0cbd52.rst`). With the data macros by half
-  (now the default) global routing leaves no overflow, but setup on its parasitics is -476 ps before any
-  repair, on the lane clock gate's enable and the node cache's increment path, which now picks a counter
-  from both blocks, and -212.8 ps after the stage's repair (`runs/grt_fieldhalves.rst`). Detailed routing
-  has not completed on either; on the halves it left 57,823 violations after iteration 0, mostly at M2 pin
-  access, 16,784 after iteration 1 and 13,533 after iteration 2, when the session ended. The first two passes
-  were detail-routed over overflow and cut after two and one iterations (24,882 and 58,284 violations,
-  mostly at M2 pin access).
-- `make signoff` from a clean checkout has not reached the GDS: with the plan's field it was stopped in
-  repair at global routing after 11,285 s, and repair_design on global-route parasitics alone took about
-  80 minutes there. It has not been run with the data macros by half.
-- Post-route ECO: the stage is now ahead of the final stage. On the routed database of `route_76f4bff`,
-  up to its rerouting, it took setup from -172.3 to -51.2 ps and hold from -51.5 to +5.0 ps (1,515 buffers
-  in front of 509 scan inputs, then 166 hold buffers), with no stall; the rerouting has not been run.
-- Timing: sign-off setup is -172 ps at SS on the node cache's set-select to increment-prefix path, and
-  hold -50 ps at FF on scan inputs where a chain hops between units. Hold repair at global routing
-  stalled on scan inputs and is left out there. `make eco` (post-route repair on extracted parasitics
-  with incremental rerouting) exists but has not yet completed on a routed design.
-- The sign-off run of route_76f4bff leaves open routing (39 of 42 items), DRC (17 of 20), LVS (2,668
-  shorts), slack, clocks (port skew 56.7 ps against 50, clock-pin slew 81 ps against 60 on 14 pins),
-  electrical (680 slew pins at SS) and the throughput goal, each in `signoff/pending` with its figure.
-  It passes bench, mutants, coverage, gate simulation on both netlists, equivalence, the check against
-  the RTL, static IR drop, power, grid, macros, crossings, structure and the constraint checks.
-- Own checks on route_76f4bff: placed cells (98,560) and clock insertion (382 ps) fail; the keep-out
-  routing check fails on 50 signal shapes that the single router iteration left inside the keep-out;
-  SLVT share, keep-out cells and supplies and the scan shift through all 16 chains pass on the final
-  database, and the floorplan checks on the placed one.
-- Clock tree: insertion delay 382 ps at the latest pin on the final database of `route_76f4bff` against 300
-  (mean 294 ps), and 418 ps after the tree of `route_e0cbd52`. Three tree structures were tried
+- Routing: with the data macros by half (the default), global routing leaves no overflow, but detailed
+  routing stalls in one patch at the south mouth of the pin channel between the low halves of ways 2 and 3
+  (`runs/route_fieldhalves.rst`): 119 violations after fifteen iterations, each of the last taking a quarter
+  of an hour on one thread. A data macro's 256 read-data pins fill the lowest 12.3 um of its pin edge, so in
+  the lower row the read data of two macros leaves the channel at its south mouth, and the way selects that
+  take it were placed south and west of the lower west macro, so the upper row's low read data comes down
+  the same channel. Not yet tried: the lower row turned over so that its read-data pins face the row gap,
+  and a soft placement blockage over the channel mouths. With the plan's field, twenty passes left 129
+  overflows but cost 750 ps of setup in detours (`runs/route_e0cbd52.rst`).
+- `make signoff` from a clean checkout has not reached the GDS. With the plan's field it was stopped in
+  repair at global routing after 11,285 s. With the data macros by half its stages were run one by one
+  (`runs/grt_fieldhalves.rst`, `runs/route_fieldhalves.rst`): global routing with repair took 3,518 s at
+  four threads and detailed routing to eight iterations 5,874 s at thirteen. At 64 iterations the stall
+  above would keep detailed routing going for hours.
+- Post-route ECO: on `route_fieldhalves` its repairs took setup from -268 to -132 ps and hold to +5 ps on
+  estimates (141 buffers for slew, 2,399 cells resized, 625 buffers ahead of 247 scan inputs, 556 hold
+  buffers), but its rerouting then read guides for all 101,663 nets and counted 2.36 million violations
+  half-way through its first iteration. The extraction ahead of it, in the same session, had rewritten the
+  routed wires (their encoded length fell from 14.6M to 6.4M). The stage now extracts in a session of its
+  own (`flow/scripts/extract.tcl`); on the same database the router then counted 14,640 violations at the
+  point where it had counted 2.36 million. The ECO has not yet completed on a routed design.
+- Timing: sign-off setup is -277 ps at SS on `route_fieldhalves`, whose worst path starts on a walker flop
+  that drives 51.6 fF at 500 ps of slew, and hold -102 ps at FF in the node cache's way select; both are
+  what the ECO repairs. On `route_76f4bff` setup was -172 ps on the node cache's set-select to
+  increment-prefix path. Hold repair at global routing stalled on scan inputs and is left out there.
+- The sign-off run of `route_fieldhalves` leaves open routing (27 of 30 items), DRC (7 of 10, in the patch
+  above, on the 107 of 532 windows that the deck ran on), LVS (53 shorts), slack, clocks (port skew 119.3 ps
+  against 50, clock-pin slew 76 ps against 60 on one pin), electrical (863 slew pins and 3 capacitance
+  pins at SS) and the throughput goal, each in `signoff/pending` with its figure. It passes bench, mutants,
+  coverage, gate simulation on both netlists, equivalence, the check against the RTL, static IR drop,
+  power, grid, macros, crossings, structure and the constraint checks.
+- Own checks on `route_fieldhalves`: placed cells (98,279) and clock insertion (333.1 ps) fail, and stand in
+  `signoff/pending` under keys of their own; the SLVT share, keep-out cells, supplies and routing, the
+  floorplan checks and the scan shift through all 16 chains pass on the final database.
+- Clock tree: insertion delay 333.1 ps at the latest pin on the final database of `route_fieldhalves` against
+  300 (mean 299.3 ps; 382 ps on `route_76f4bff`), and 418 ps after the tree of `route_e0cbd52`. Three tree structures were tried
   (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`). A fourth, on the placed database
   of `route_e0cbd52` and not committed, rebuilt the trees under the large clock gates and removed the root
   buffer: 328.6 ps at the latest pin (mean 281.3), but hold after repair went from -7.5 to -14.1 ps with 1,200
