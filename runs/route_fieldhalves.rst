@@ -148,6 +148,17 @@ The picture is the final database: the eight data macros by half in the centre w
 rows, the two FIFO macros of each pair along the south edge, the walker and root store macros on the east edge,
 wiring over the macros on M5 to M7.
 
+The stage was then changed to extract the routed database in a session of its own
+(``flow/scripts/extract.tcl``): on this database extraction had rewritten the routed wires it read, whose
+encoded length (``dbWire::length`` summed over the nets) fell from 14,564,891 to 6,369,980. Run again by hand
+on the same routed database at ten threads beside the sign-off run, the repairs gave the same figures, and the
+router counted 14,640 violations at 30% of its iteration 0, where it had counted 2,361,319. It still read
+1,253,853 guides, one set for every net, and ended iteration 0 with 46,909 violations after 19 minutes (57,823
+for the first detailed routing of this database), so it was still routing most of the design again. It was
+stopped there, at the end of the session. The global router, started incrementally in a fresh session, gave
+every net a new guide (it warned of congestion, GRT-0115), and that is the likely cause; it has not been
+checked.
+
 Sign-off
 --------
 

@@ -134,7 +134,10 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   half-way through its first iteration. The extraction ahead of it, in the same session, had rewritten the
   routed wires (their encoded length fell from 14.6M to 6.4M). The stage now extracts in a session of its
   own (`flow/scripts/extract.tcl`); on the same database the router then counted 14,640 violations at the
-  point where it had counted 2.36 million. The ECO has not yet completed on a routed design.
+  point where it had counted 2.36 million, but it still read guides for every net and ended its first
+  iteration with 46,909 violations (57,823 for the first routing), so it was still routing most of the
+  design again, likely because the global router, started incrementally in a fresh session, guides every
+  net anew. The ECO has not yet completed on a routed design.
 - Timing: sign-off setup is -277 ps at SS on `route_fieldhalves`, whose worst path starts on a walker flop
   that drives 51.6 fF at 500 ps of slew, and hold -102 ps at FF in the node cache's way select; both are
   what the ECO repairs. On `route_76f4bff` setup was -172 ps on the node cache's set-select to
