@@ -15,10 +15,12 @@ macros by half, the low halves in the west block and the high halves in the east
 took with no overflow (`runs/grt_fieldhalves.rst`). Detailed routing brought it from 57,823 violations to 119
 in fifteen iterations, all but a few in one patch at the south mouth of the pin channel between the low
 halves of ways 2 and 3, and was then stopped at a quarter of an hour an iteration. A copy cut at eight
-iterations (803 violations) went to the GDS and sign-off: DRC and routing misses stand only in that patch,
+iterations (803 violations) went to the GDS and sign-off: DRC misses (on the 107 of 532 windows that the deck ran on) and routing
+misses stand only in that patch,
 LVS finds 53 shorts (2,668 on the pass before), IR drop is 2.21%, and setup is -277 ps and hold -102 ps
 without the post-route ECO, whose rerouting failed on that database because the extraction before it, in the
-same session, had rewritten the routed wires. The ECO now extracts in a session of its own.
+same session, had rewritten the routed wires. The ECO now extracts in a session of its own, but its
+rerouting still takes most of the design anew.
 The earlier passes, `route_76f4bff` (one router iteration over the plan's field, setup -172 ps) and
 `make signoff` from a clean checkout of `e0cbd52` (stopped in repair at global routing after 11,285 s), have
 their own records. `make signoff` from a clean checkout has not yet reached the GDS.
