@@ -27,9 +27,12 @@ SKIP_SETUP_REPAIR ?= 0
 # 6,939. On run route_76f4bff 3,200 of the 4,236 left after repair lay in the south strip, where the AXI data
 # pins now stand over their FIFO pairs.
 CONGESTION_ITERATIONS ?= 20
-# Detailed routing over global-route overflow, only for trials of the later stages, and its iteration limit
+# Detailed routing over global-route overflow, only for trials of the later stages
 ALLOW_OVERFLOW ?= 0
-DROUTE_END_ITER ?= 64
+# Detailed routing's iteration limit. On run route_fieldhalves iterations 9 to 15 took 1 h 26 min and removed
+# 684 of 803 violations, each of the last on one thread in one patch, and the router's own limit of 64 would have
+# kept it going for many hours more. What is left after 20 stands in the route report and at sign-off.
+DROUTE_END_ITER ?= 20
 REPAIR_SETTINGS = $(TNS_END_PERCENT) $(SKIP_SETUP_REPAIR)
 # Data macro arrangement: halves (low halves west, high east; runs/grt_fieldhalves.rst) or rows (as planned)
 DATA_FIELD ?= halves

@@ -101,7 +101,12 @@ if {$data_field ni {rows halves}} {
     error "floorplan: DATA_FIELD is '$data_field', not rows or halves"
 }
 set row_gap 16.0
-set pin_channel 12.0
+# Pin channels of 16 um (12 um on runs up to route_fieldhalves). The low halves' read data leaves the west
+# channel at its south mouth: on run route_fieldhalves about a thousand nets crossed that mouth over some 250
+# M5 tracks, and detailed routing stalled there for its last seven iterations at 112 of 119 violations. The
+# macros stay in R0 or MY, so the read-data pins keep the lowest 12.3 um of each macro's pin edge; the wider
+# channel gives the mouth a third more tracks on every vertical layer.
+set pin_channel 16.0
 # Back-to-back pairs stand 2 um apart, so that no row is left between them: a row there reaches no strap.
 set pair_gap 2.0
 set west_strip 40.0
@@ -226,6 +231,22 @@ for {set slice 0} {$slice < 4} {incr slice} {
     place_at [lindex $read_fifos $slice] $x $fifo_y MY
     place_at [lindex $write_fifos $slice] [expr {$x + $fifo_width + $fifo_channel}] $fifo_y R0
 }
+
+# South mouths of the pin channels, between the FIFO pairs and the lower row, held at low placement density
+# so that the wires leaving the channels there have the lower layers to themselves
+set mouth_density 20
+set fifo_height [expr {[[[lindex $fifo_macros 0] getMaster] getHeight] / double($dbu)}]
+set mouth_y1 [expr {$fifo_y + $fifo_height + 2.0}]
+set mouth_y2 [expr {$lower_row_y - 2.0}]
+set mouths {}
+for {set pair 0} {$pair < 2} {incr pair} {
+    set channel_x [expr {$field_x + $pair * (2 * $data_width + $pin_channel + $pair_gap) + $data_width}]
+    set mouth [list [expr {$channel_x - 2.0}] $mouth_y1 [expr {$channel_x + $pin_channel + 2.0}] $mouth_y2]
+    set mouth_blockage [odb::dbBlockage_create $block {*}[lmap value $mouth {um $value}]]
+    $mouth_blockage setMaxDensity $mouth_density
+    lappend mouths $mouth
+}
+odb::dbStringProperty_create $block channel_mouths_um [join $mouths ";"]
 
 # Root store and walker macros on the east edge, pins facing west
 set edge_gap 2.0
