@@ -123,6 +123,26 @@ foreach net [$block getNets] {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
+
+# The routed database keeps the global router's guides for every net (1.21 million on run route_fieldhalves),
+# and with them the detailed router routed the whole design again: its first iteration ended with 46,909
+# violations, against 57,823 in the first routing. Nets that kept their wires lose their guides here. On the
+# same database with 50 nets' wires removed and the other nets' guides cleared, its first iteration counted
+# 645 violations at 60% (the database held 803), where with every guide kept it had counted tens of thousands.
+proc keep_routed_nets {block} {
+    set kept 0
+    set guided 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+            incr kept
+        } elseif {[llength [$net getGuides]] > 0} {
+            incr guided
+        }
+    }
+    puts "ECO: $kept nets keep their wires, $guided nets to route"
+}
+keep_routed_nets $block
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 # The detailed router can stop on a pin left without an access point, on a net that the repair did not touch
 # (DRT-1231, seen on other ASAP7 blocks). The nets of that pin's cell then lose their wires too and routing
@@ -152,6 +172,7 @@ for {set attempt 0} {1} {incr attempt} {
     }
     puts "ECO: detailed routing stopped without an access point, $cleared more nets cleared, attempt [expr {$attempt + 2}]"
     global_route -end_incremental -allow_congestion
+    keep_routed_nets $block
 }
 global_connect
 # Written ahead of extraction, which drops the router's patches
