@@ -232,22 +232,6 @@ for {set slice 0} {$slice < 4} {incr slice} {
     place_at [lindex $write_fifos $slice] [expr {$x + $fifo_width + $fifo_channel}] $fifo_y R0
 }
 
-# South mouths of the pin channels, between the FIFO pairs and the lower row, held at low placement density
-# so that the wires leaving the channels there have the lower layers to themselves
-set mouth_density 20
-set fifo_height [expr {[[[lindex $fifo_macros 0] getMaster] getHeight] / double($dbu)}]
-set mouth_y1 [expr {$fifo_y + $fifo_height + 2.0}]
-set mouth_y2 [expr {$lower_row_y - 2.0}]
-set mouths {}
-for {set pair 0} {$pair < 2} {incr pair} {
-    set channel_x [expr {$field_x + $pair * (2 * $data_width + $pin_channel + $pair_gap) + $data_width}]
-    set mouth [list [expr {$channel_x - 2.0}] $mouth_y1 [expr {$channel_x + $pin_channel + 2.0}] $mouth_y2]
-    set mouth_blockage [odb::dbBlockage_create $block {*}[lmap value $mouth {um $value}]]
-    $mouth_blockage setMaxDensity $mouth_density
-    lappend mouths $mouth
-}
-odb::dbStringProperty_create $block channel_mouths_um [join $mouths ";"]
-
 # Root store and walker macros on the east edge, pins facing west
 set edge_gap 2.0
 set y [expr {$upper_row_y}]
