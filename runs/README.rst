@@ -219,6 +219,17 @@ memory macros' typical-only views are estimates.
      - 803 (router, 8 iterations); 119 after 15
      - 98,279 without fill, decap and taps
      - 29,643 (cells 14,044 and macros 15,599)
+   * - :doc:`eco_guides`
+     - 2026-12-27
+     - ``route_fieldhalves``'s routed copy (8 iterations), trial script outside the flow
+     - detailed routing of 50 cleared nets with every other net's guides removed, three iterations
+     - not read
+     - not read
+     - not read
+     - not counted
+     - 803 (router; 1,027 after the first iteration)
+     - 98,279 (unchanged)
+     - unchanged
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
