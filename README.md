@@ -93,7 +93,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
 | `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics with incremental rerouting, into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow. It has not reached the GDS from a clean checkout (`runs/route_e0cbd52.rst`); run `route_fieldhalves` was made stage by stage, with `DROUTE_END_ITER=8` for its signed-off copy |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). It has not reached the GDS from a clean checkout (`runs/route_e0cbd52.rst`); run `route_fieldhalves` was made stage by stage, with `DROUTE_END_ITER=8` for its signed-off copy |
 | `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
 
 `build/` is where every result goes; nothing in it is committed.
@@ -116,30 +116,34 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-- Routing: with the data macros by half (the default), global routing leaves no overflow, but detailed
-  routing stalls in one patch at the south mouth of the pin channel between the low halves of ways 2 and 3
-  (`runs/route_fieldhalves.rst`): 119 violations after fifteen iterations, each of the last taking a quarter
-  of an hour on one thread. A data macro's 256 read-data pins fill the lowest 12.3 um of its pin edge, so in
-  the lower row the read data of two macros leaves the channel at its south mouth, and the way selects that
-  take it were placed south and west of the lower west macro, so the upper row's low read data comes down
-  the same channel. Not yet tried: the lower row turned over so that its read-data pins face the row gap,
-  and a soft placement blockage over the channel mouths. With the plan's field, twenty passes left 129
-  overflows but cost 750 ps of setup in detours (`runs/route_e0cbd52.rst`).
+- Routing: with the data macros by half (the default), global routing leaves no overflow, but on
+  `route_fieldhalves` detailed routing stalled in one patch at the south mouth of the pin channel between the
+  low halves of ways 2 and 3 (`runs/route_fieldhalves.rst`): 119 violations after fifteen iterations, each of
+  the last taking a quarter of an hour on one thread. A data macro's 256 read-data pins fill the lowest
+  12.3 um of its pin edge, so in the lower row the read data of two macros leaves the channel at its south
+  mouth, and the way selects that take it were placed south and west of the lower west macro, so the upper
+  row's low read data comes down the same channel. The pin channels are now 16 um wide instead of 12, a third
+  more tracks on every vertical layer. Turning the lower row over would face its read data to the row gap,
+  but the plan keeps macros in R0 or MY. Partial placement blockages below the channel mouths made global
+  placement diverge (GPL-0305), since the placer counted their area into the B0 fence's region as well, and
+  were left out. Detailed routing now stops after 20 iterations (`DROUTE_END_ITER`), and what is left stands
+  at sign-off. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
+  setup in detours (`runs/route_e0cbd52.rst`).
 - `make signoff` from a clean checkout has not reached the GDS. With the plan's field it was stopped in
   repair at global routing after 11,285 s. With the data macros by half its stages were run one by one
   (`runs/grt_fieldhalves.rst`, `runs/route_fieldhalves.rst`): global routing with repair took 3,518 s at
-  four threads and detailed routing to eight iterations 5,874 s at thirteen. At 64 iterations the stall
-  above would keep detailed routing going for hours.
+  four threads and detailed routing to eight iterations 5,874 s at thirteen.
 - Post-route ECO: on `route_fieldhalves` its repairs took setup from -268 to -132 ps and hold to +5 ps on
   estimates (141 buffers for slew, 2,399 cells resized, 625 buffers ahead of 247 scan inputs, 556 hold
-  buffers), but its rerouting then read guides for all 101,663 nets and counted 2.36 million violations
-  half-way through its first iteration. The extraction ahead of it, in the same session, had rewritten the
-  routed wires (their encoded length fell from 14.6M to 6.4M). The stage now extracts in a session of its
-  own (`flow/scripts/extract.tcl`); on the same database the router then counted 14,640 violations at the
-  point where it had counted 2.36 million, but it still read guides for every net and ended its first
-  iteration with 46,909 violations (57,823 for the first routing), so it was still routing most of the
-  design again, likely because the global router, started incrementally in a fresh session, guides every
-  net anew. The ECO has not yet completed on a routed design.
+  buffers), but its rerouting took the whole design for new. Two causes were found. Extraction in the same
+  session rewrote the routed wires (their encoded length fell from 14.6M to 6.4M); it now runs in a session of
+  its own (`flow/scripts/extract.tcl`). And the routed database keeps the global router's guides for every
+  net (1.21 million), so the detailed router routed every net again (46,909 violations after its first
+  iteration, against 57,823 in the first routing). The stage now clears the guides of every net that kept its
+  wires: on the same database with 50 nets cleared, the router kept all 101,585 nets' wires and ended at the
+  803 violations that the database held (`runs/eco_guides.rst`). Its first two iterations still walk the whole
+  die, about a quarter of an hour each at eight threads. The ECO as a whole has not yet completed on a
+  routed design.
 - Timing: sign-off setup is -277 ps at SS on `route_fieldhalves`, whose worst path starts on a walker flop
   that drives 51.6 fF at 500 ps of slew, and hold -102 ps at FF in the node cache's way select; both are
   what the ECO repairs. On `route_76f4bff` setup was -172 ps on the node cache's set-select to
