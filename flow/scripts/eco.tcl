@@ -143,7 +143,10 @@ proc keep_routed_nets {block} {
     puts "ECO: $kept nets keep their wires, $guided nets to route"
 }
 keep_routed_nets $block
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+# The ECO's routing stops after ECO_DROUTE_END_ITER iterations (8 by default), not the routing stage's 20. Nets
+# that keep their wires have no guides, and in the trial of record eco_guides the violations that the routing
+# stage had left among them stayed: 803 in the database, 1,027, 806 and 803 after three iterations.
+set end_iteration [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 8}]
 # The detailed router can stop on a pin left without an access point, on a net that the repair did not touch
 # (DRT-1231, seen on other ASAP7 blocks). The nets of that pin's cell then lose their wires too and routing
 # runs again, at most twice; any other error, or the same stop a third time, ends the stage.
