@@ -230,6 +230,17 @@ memory macros' typical-only views are estimates.
      - 803 (router; 1,027 after the first iteration)
      - 98,279 (unchanged)
      - unchanged
+   * - :doc:`clean_d10fc93`
+     - 2026-12-27
+     - commit ``d10fc93`` (RTL of ``cc3f3cb``), 16 um pin channels
+     - ``make signoff`` from a clean checkout through detailed routing (iterations 0 to 20, 18,843 s of stages), then final, GDS and sign-off by hand
+     - -238.6 after repair at global routing (-7.75 placed, -44.9 after the tree)
+     - -74.4 (global routing)
+     - +0.93 after the tree, -114.2 on global-route parasitics
+     - 0 (after 18 passes)
+     - 29 (router, 21 iterations)
+     - not counted
+     - 29,931 after the tree (58%)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

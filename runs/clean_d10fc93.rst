@@ -1,0 +1,193 @@
+clean_d10fc93: make signoff from a clean checkout, 16 um pin channels, RTL of cc3f3cb
+=====================================================================================
+
+This run is ``make signoff NUM_THREADS=12`` from a fresh clone of commit ``d10fc93`` into an empty
+``build/``, started at 08:44:49 UTC. It is the first layout run of the RTL after the change of ``cc3f3cb``
+(walker read issuer, child flags cleared on eviction), and the first with pin channels of 16 um instead of
+12 (``flow/scripts/floorplan.tcl``), made because detailed routing of :doc:`route_fieldhalves` stalled at
+the south mouth of the west channel. Detailed routing stops after 20 iterations (``DROUTE_END_ITER``).
+
+An earlier start, from ``ce9a34e``, also held the area below each channel's south mouth at 20% placement
+density. Its global placement stopped:
+
+::
+
+   [INFO GPL-0014] Region name: b0_hit.
+   [INFO GPL-0015] Region area:                   300.000 um^2
+   [INFO GPL-0017] Fixed instances area:          630.789 um^2
+   [INFO GPL-0019] Utilization:                    -3.856 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The placer counts every partial blockage into the B0 fence's region. The same floorplan read with and without
+the two mouth blockages gave 630.8 and 258.6 um2 of fixed cells in that region. The blockages were taken out
+(``d10fc93``), and the clone was made again from that commit.
+
+Stages
+------
+
+Times are the stage logs' own (``/usr/bin/time``), at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 415.9
+     - 90,901 cells, 26,888 um2 (as at ``cc3f3cb``)
+   * - floorplan, scan swap, grid
+     - 26.9 + 4.4 + 7.2
+     - core 277.83 x 185.22 um, 52.02% from synthesis; floorplan check passes on the placed database
+   * - global placement and scan stitching
+     - 695.2
+     - 16 chains, 14,137 scan flops
+   * - repair after placement
+     - 221.5
+     - setup -7.75 ps, TNS -38.9 ps, hold +8.41 ps (SS, estimated); -29.0 ps with 12 um channels
+   * - clock tree and repair
+     - 845.5
+     - setup -44.94 ps, TNS -570.5 ps, hold +0.93 ps, 4,979 hold buffers
+   * - global routing and repair
+     - 6,399.1
+     - no overflow after 18 passes (45 min 11 s); repair_design put 2,710 buffers on 1,157 nets; setup
+       -606.5 ps before repair_timing, -238.6 ps after (TNS -74.4 ns, 1,900 endpoints), hold -114.2 ps on
+       global-route parasitics
+   * - detailed routing
+     - see below
+     - see below
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl`` on the tree's database:
+
+::
+
+   clock      registers  mean (ps)   min (ps)   max (ps) skew (ps)  macro lead (ps)
+   core_clk       13488      305.6      254.3      359.5     105.2     18.3 to 52.2
+   FAIL  core_clk insertion delay 359.5 ps, limit 300.0 ps
+   mem_clk          729      157.7      124.6      169.1      44.5     20.2 to 55.4
+
+Counting buffers from each register's clock pin back to the port on the same database: the 45 latest pins
+(mean 353.3 ps, up to 359.5) are gated registers twelve buffers deep in the south strip, below the memory
+port's clock gates; the 9,775 pins ten deep reach up to 335.9 ps. The tree itself, ten levels from a port in
+the middle of the north edge to the far corners, sets the mean; the gated branches set the latest pin.
+
+Detailed routing
+----------------
+
+The router's own counts (``DRT-0199`` and ``DRT-0267`` lines of ``logs/5_2_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Elapsed (min)
+     - CPU (min)
+   * - 0
+     - 64,296
+     - 26.6
+     - 297.7
+   * - 1
+     - 18,218
+     - 24.0
+     - 269.7
+   * - 2
+     - 16,437
+     - 18.7
+     - 207.2
+   * - 3
+     - 3,238
+     - 9.0
+     - 96.0
+   * - 4
+     - 1,455
+     - 4.0
+     - 29.1
+   * - 5
+     - 865
+     - 3.1
+     - 15.4
+   * - 6
+     - 562
+     - 3.2
+     - 11.7
+   * - 7
+     - 440
+     - 2.8
+     - 9.0
+   * - 8
+     - 346
+     - 4.4
+     - 9.3
+   * - 9
+     - 324
+     - 5.0
+     - 11.7
+   * - 10
+     - 216
+     - 5.5
+     - 8.7
+   * - 11
+     - 183
+     - 8.0
+     - 11.5
+   * - 12
+     - 158
+     - 12.3
+     - 16.5
+   * - 13
+     - 87
+     - 8.7
+     - 9.9
+   * - 14
+     - 60
+     - 5.5
+     - 6.1
+   * - 15
+     - 59
+     - 3.8
+     - 4.4
+   * - 16
+     - 59
+     - 4.3
+     - 5.0
+   * - 17
+     - 61
+     - 8.3
+     - 24.6
+   * - 18
+     - 45
+     - 2.8
+     - 3.3
+   * - 19
+     - 34
+     - 1.0
+     - 1.6
+   * - 20
+     - 29
+     - 0.8
+     - 1.3
+
+The stage took 10,227.6 s (2 h 50 min, 23.6 GB at its peak) and ended after iteration 20 with 29 violations
+(14 metal spacing, 7 shorts, 6 end-of-line keep-out, 2 end-of-line spacing), 1,624.0 mm of wire and no
+antenna violation. Iterations 14 to 16 and 18 to 20 are the router's "guides tiles" iterations. Of the 29,
+19 lie at x 70 to 100 um and y 40 to 60 um.
+
+Against :doc:`route_fieldhalves` (12 um channels, frozen RTL), the counts after iteration 5 are 865 against
+1,231 and after iteration 11, 183 against 281. The router's report after iteration 5 places 513 of the 865 in
+the 20 um square at x 80 to 100 um, y 40 to 60 um: the south mouth of the west channel (now x 75.4 to
+91.4 um, the lower row's bottom at y 49.4 um) is still where most are left, now with fewer.
+
+After detailed routing
+----------------------
+
+Sign-off of this run's GDS had to fit in the same session, and ``make signoff`` would have gone on with the
+ECO stage of ``d10fc93``, whose routing limit was then 20 iterations. So the make was stopped as soon as the
+routing stage had written its database (its run up to there is the clean-checkout figure above). The final
+stage and the GDS were then run by hand with the same scripts on the routed database, linked as
+``5_3_eco.odb`` (16.2 s and 36.4 s), followed by the full ``signoff run`` (``-j 12 --record``) and the own
+checks. The ECO stage of ``057c5a4`` (guides cleared on nets that keep their wires, 8 iterations) ran beside
+them at 6 threads, on a hard-linked copy of the build folder.
