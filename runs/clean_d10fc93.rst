@@ -191,3 +191,7 @@ stage and the GDS were then run by hand with the same scripts on the routed data
 ``5_3_eco.odb`` (16.2 s and 36.4 s), followed by the full ``signoff run`` (``-j 12 --record``) and the own
 checks. The ECO stage of ``057c5a4`` (guides cleared on nets that keep their wires, 8 iterations) ran beside
 them at 6 threads, on a hard-linked copy of the build folder.
+
+Pictures: ``doc/images/grt_congestion_clean_d10fc93.png`` (global-route congestion after the stage's repair)
+and ``doc/images/routed_clean_d10fc93.png`` (final database, supply nets hidden), both saved by the flow's
+own picture steps.
