@@ -1,19 +1,19 @@
 name,figure,value
 witham_ite,bench_mac_lanes,1
-witham_ite,bench_node_cycles,46.04
-witham_ite,bench_workload_end_ns,59691
-witham_ite,bench_workload_start_ns,16231
-witham_ite,cell_area_um2,14044.5
-witham_ite,core_area_um2,50563.4
-witham_ite,die_area_um2,52565
-witham_ite,excepted_endpoints,9922
+witham_ite,bench_node_cycles,29.02
+witham_ite,bench_workload_end_ns,41439
+witham_ite,bench_workload_start_ns,13581
+witham_ite,cell_area_um2,14732.7
+witham_ite,core_area_um2,51459.7
+witham_ite,die_area_um2,53478.7
+witham_ite,excepted_endpoints,10426
 witham_ite,exceptions,12
-witham_ite,hold_slack_ns,-0.102059
-witham_ite,lane_node_cycles,46.04
+witham_ite,hold_slack_ns,-0.134508
+witham_ite,lane_node_cycles,29.02
 witham_ite,max_delays_ns,12.25
 witham_ite,period_ns,1
-witham_ite,power_mw,116.308
-witham_ite,setup_slack_ns,-0.277413
-witham_ite,synth_cells,86913
-witham_ite,timed_endpoints,62112
-witham_ite,wire_length_um,1.50066e+06
+witham_ite,power_mw,119.073
+witham_ite,setup_slack_ns,-0.359051
+witham_ite,synth_cells,90877
+witham_ite,timed_endpoints,64169
+witham_ite,wire_length_um,1.62396e+06

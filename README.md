@@ -8,26 +8,23 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off (SIGNOFF OPEN on run `route_fieldhalves`: 21 checks pass, every other is on the pending list).**
-The frozen RTL of revision A0 has been taken through placement, clock tree, routing, GDS and a full
-`signoff run` three times. The latest pass (`route_fieldhalves`, `runs/route_fieldhalves.rst`) has the data
-macros by half, the low halves in the west block and the high halves in the east, which global routing
-took with no overflow (`runs/grt_fieldhalves.rst`). Detailed routing brought it from 57,823 violations to 119
-in fifteen iterations, all but a few in one patch at the south mouth of the pin channel between the low
-halves of ways 2 and 3, and was then stopped at a quarter of an hour an iteration. A copy cut at eight
-iterations (803 violations) went to the GDS and sign-off: DRC misses (on the 107 of 532 windows that the deck ran on) and routing
-misses stand only in that patch,
-LVS finds 53 shorts (2,668 on the pass before), IR drop is 2.21%, and setup is -277 ps and hold -102 ps
-without the post-route ECO, whose rerouting failed on that database because the extraction before it, in the
-same session, had rewritten the routed wires. The ECO now extracts in a session of its own, but its
-rerouting still takes most of the design anew.
-The earlier passes, `route_76f4bff` (one router iteration over the plan's field, setup -172 ps) and
-`make signoff` from a clean checkout of `e0cbd52` (stopped in repair at global routing after 11,285 s), have
-their own records. `make signoff` from a clean checkout has not yet reached the GDS.
+**Status: not signed off (SIGNOFF OPEN on run `clean_d10fc93`; every open check is on the pending list).**
+The latest pass, `clean_d10fc93` (`runs/clean_d10fc93.rst`), is `make signoff` from a clean checkout of
+`d10fc93`, on the RTL of `cc3f3cb` with pin channels of 16 um. Its stages reached the routed database in
+18,843 s at 12 threads: global routing left no overflow, and detailed routing ended after 21 iterations
+with 29 violations, most at the south mouth of the west pin channel (119 and stalled on `route_fieldhalves`,
+whose channels were 12 um). The make was then stopped before its ECO so that sign-off fitted in the session,
+and the final stage, the GDS and the full `signoff run` were run by hand on the routed database: DRC leaves one
+rule with 2 markers, LVS 7 shorts, the routing check the router's 29, clock port skew passes, IR drop passes,
+and setup is -359 ps and hold -134 ps without the post-route ECO. The ECO stage itself, which now keeps the
+routed wires (`runs/eco_guides.rst`), ran beside sign-off on a copy of that database; see below.
+The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at eight router iterations),
+`route_76f4bff` (one router iteration over the plan's field) and `make signoff` from a clean checkout of
+`e0cbd52` (stopped in repair at global routing after 11,285 s), have their own records.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. One has been made since: `cc3f3cb` adds a read issuer
 to the walker and clears child flags on eviction, for the throughput goal (node_cycles 46.04 to 29.02).
-Every layout run recorded here, `route_fieldhalves` included, is of the RTL before it. Revision B0 (the late
+`clean_d10fc93` is the first layout run of it; the runs before it are of the frozen RTL. Revision B0 (the late
 re-parent change) is not started.
 
 ![Placed layout](doc/images/placed.png)
@@ -50,9 +47,15 @@ congestion estimate for `route_76f4bff`.
 
 ![Global-route congestion with the data macros by half](doc/images/grt_fieldhalves_congestion.png)
 
+![Routed layout of clean_d10fc93](doc/images/routed_clean_d10fc93.png)
+
+![Global-route congestion of clean_d10fc93](doc/images/grt_congestion_clean_d10fc93.png)
+
 The fifth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
 block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
-the AXI data pins stand over them, and the macro field runs full but not over.
+the AXI data pins stand over them, and the macro field runs full but not over. The sixth and seventh are the final
+database of run `clean_d10fc93` (16 um pin channels, 21 router iterations) and its global-route congestion
+after the stage's repair.
 
 ## Targets and results
 
