@@ -195,3 +195,67 @@ them at 6 threads, on a hard-linked copy of the build folder.
 Pictures: ``doc/images/grt_congestion_clean_d10fc93.png`` (global-route congestion after the stage's repair)
 and ``doc/images/routed_clean_d10fc93.png`` (final database, supply nets hidden), both saved by the flow's
 own picture steps.
+
+Sign-off
+--------
+
+``signoff run signoff/witham_ite.toml -j 12 --record --out build/signoff/full`` from the clone, on the final
+database and GDS of the routed design without the ECO, took 2,841 s:
+
+::
+
+   OPEN  electrical   6 of 13 items passed, 1054 s
+   OPEN  lvs          6 of 7 items passed, 1067 s
+   OPEN  slack        32 of 42 items passed, 1069 s
+   OPEN  drc          3 of 4 items passed, 1962 s
+   OPEN  clocks       14 of 16 items passed, 2112 s
+   OPEN  routing      3 of 11 items passed, 2592 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN witham_ite (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against :doc:`route_fieldhalves`: LVS shorts 7 (53), DRC one rule with 2 markers (7 rules), routing 8 of 11
+items (27 of 30), clock port skew now passes (119.3 ps), clock-pin slew 130.7 ps on 21 pins (76 ps on
+one), IR drop 2.32% on VDD and 1.53% on VSS (2.21% and 1.38%), power 119.1 mW (116.3). The new electrical
+miss is ``port_buffers``: eight scan ports meet logic with no buffer between. Bench (16 of 16), mutants,
+coverage, gate simulation (24 of 24), equivalence and the check against the RTL pass on the RTL of
+``cc3f3cb``, which no layout run had reached before.
+
+Worst setup path, func at SS (``timing/func/SS/setup.rpt``), the launching clock's last stages and the data
+path:
+
+::
+
+        1   25.6093    0.0327    0.0317    0.2921 ^ clkhang_21/Y (BUFx12_ASAP7_75t_SL)
+                       0.0254    0.0035    0.2956 ^ u_engine.u_node_cache.data_way[3].u_low.u_macro/clk (fakeram7_64x256)
+        3   90.3898    0.0466    0.2398    0.5354 v u_engine.u_node_cache.data_way[3].u_low.u_macro/rd_out[185] (fakeram7_64x256)
+        1    0.8553    0.0236    0.3645    0.8999 v _097379_/Y (AO221x1_ASAP7_75t_R)
+        1   44.6985    0.1287    0.0373    0.9372 v place22439/Y (BUFx3_ASAP7_75t_SL)
+        1   37.2705    0.0359    0.1539    1.0911 v wire34830/Y (BUFx16f_ASAP7_75t_SL)
+        1    0.6573    0.0217    0.1117    1.2028 v _097384_/Y (OR4x1_ASAP7_75t_SL)
+        1    6.9778    0.0661    0.0579    1.2607 v _097394_/Y (OR4x1_ASAP7_75t_SL)
+        1   37.4517    0.0364    0.0381    1.2988 v place21114/Y (BUFx6f_ASAP7_75t_SL)
+        3   28.7640    0.0565    0.1485    1.4473 v place21113/Y (BUFx6f_ASAP7_75t_SL)
+        ...
+                       0.0208    0.0000    1.6225 v u_engine.u_node_cache.rs_prefix[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   setup/func/SS: -0.35905 ns; 3822 of 31534 endpoints miss
+
+The macro's read data (90.4 fF on three loads) and two long wires carry most of it: the way select and the
+increment prefix sit away from the macro. Shift mode has no setup miss at its 10 ns clocks.
+
+Worst hold path, func at FF (``timing/func/FF/hold.rpt``), the same in shift at FF:
+
+::
+
+                       0.0114    0.0010    0.1923 ^ u_engine.u_walker.write_data_q[173]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.8501    0.0177    0.0323    0.2247 ^ u_engine.u_walker.write_data_q[173]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.7166    0.0080    0.0069    0.2316 v _087633_/Y (INVx1_ASAP7_75t_R)
+        3    9.2270    0.0268    0.0168    0.2484 v place25801/Y (BUFx2_ASAP7_75t_L)
+                       0.0243    0.0060    0.2544 v u_mem_port.fifo[2].u_write_data.u_macro/wdata_in[45] (fakeregfile_64x64)
+   hold/func/FF: -0.13451 ns; 451 of 31505 endpoints miss
+   hold/shift/FF: -0.13451 ns; 451 of 31503 endpoints miss
+
+Own checks on the final database (``scripts/check_floorplan.tcl``, ``scripts/check_final.tcl``,
+``scripts/check_keepout_routing.py``, ``scripts/clock_report.tcl``, ``scripts/scan_shift.sh``): floorplan
+checks pass, keep-out routing passes (1,178,412 low-layer segments read), SLVT 7.3%, final utilization
+58.9%, placed cells 104,171 (fail), core_clk insertion 362.2 ps at the latest pin, mean 307.3 ps, skew
+107.7 ps (fail), mem_clk 170.4 ps, and the scan shift passes all 16 chains in 410 s.

@@ -63,20 +63,20 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -277 ps at SS, 2,829 endpoints, without the post-route ECO (-172 ps on route_76f4bff); -25.2 ps at placement, -45.8 ps after the tree, -212.8 ps after repair at global routing; the ECO's repairs reached -131.6 ps on estimates before its rerouting failed | route_fieldhalves |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -359 ps at SS, 3,822 endpoints (data macro read data through the way select), without the post-route ECO; -7.75 ps placed, -44.9 ps after the tree, -238.6 ps after repair at global routing; the ECO's repairs reached -178.4 ps on the routed database's extracted parasitics (-277 ps at sign-off on route_fieldhalves) | clean_d10fc93 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -102 ps at FF and -60 ps at SS, without the ECO (-50 ps at FF on route_76f4bff); -3.4 ps after the tree with 4,710 hold buffers; +5.0 ps on estimates after the ECO's repairs | route_fieldhalves |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew at sign-off 119.3 ps against 50 (47 of 901 over; 56.7 ps on route_76f4bff) | route_fieldhalves |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -135 ps at FF and -87 ps at SS, without the ECO; +0.93 ps after the tree with 4,979 hold buffers; +5.0 ps after the ECO's repairs on extracted parasitics (986 hold buffers) | clean_d10fc93 |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew passes at sign-off (119.3 ps against 50 on route_fieldhalves); output setup -31 ps at aes_req_valid | clean_d10fc93 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 803 detailed-route violations after eight iterations (119 after fifteen), in one patch; 53 shorts at sign-off | route_fieldhalves |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 333.1 ps on the final database (mean 299.3 ps, skew 87.7 ps); 382.1 ps on route_76f4bff | route_fieldhalves |
-| Static IR drop within 3% per rail | met at sign-off: 2.21% on VDD and 1.38% on VSS | route_fieldhalves |
-| SLVT at most 28% of cells | 7.9% on the final database (`scripts/check_final.tcl`) | route_fieldhalves |
+| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 29 detailed-route violations after 21 iterations, 19 at the south mouth of the west pin channel; 7 shorts and one DRC rule (2 markers) at sign-off | clean_d10fc93 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 362.2 ps on the final database (mean 307.3 ps, skew 107.7 ps); the latest are gated registers of the memory port twelve buffers deep; 333.1 ps on route_fieldhalves | clean_d10fc93 |
+| Static IR drop within 3% per rail | met at sign-off: 2.32% on VDD and 1.53% on VSS | clean_d10fc93 |
+| SLVT at most 28% of cells | 7.3% on the final database (`scripts/check_final.tcl`) | clean_d10fc93 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 29.02 at one lane (27,856 cycles for 960 verified nodes), 46.04 on the frozen RTL | bench workload at `cc3f3cb` |
-| About 50,000 placed cells | not met: 98,279 cells on the final database without fill, decap and taps (86,937 synthesised at one lane; 90,901 at `cc3f3cb`) | route_fieldhalves |
+| About 50,000 placed cells | not met: 104,171 cells on the final database without fill, decap and taps (90,901 synthesised at `cc3f3cb`; 98,279 on route_fieldhalves) | clean_d10fc93 |
 | Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught; again 16 of 16 and the same mutant figures at `cc3f3cb` | signoff function check |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.7% of branches at `cc3f3cb` (99.3% and 98.8% on the frozen RTL) | signoff coverage |
 
@@ -147,21 +147,24 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   803 violations that the database held (`runs/eco_guides.rst`). Its first two iterations still walk the whole
   die, about a quarter of an hour each at eight threads. The ECO as a whole has not yet completed on a
   routed design.
-- Timing: sign-off setup is -277 ps at SS on `route_fieldhalves`, whose worst path starts on a walker flop
-  that drives 51.6 fF at 500 ps of slew, and hold -102 ps at FF in the node cache's way select; both are
-  what the ECO repairs. On `route_76f4bff` setup was -172 ps on the node cache's set-select to
-  increment-prefix path. Hold repair at global routing stalled on scan inputs and is left out there.
-- The sign-off run of `route_fieldhalves` leaves open routing (27 of 30 items), DRC (7 of 10, in the patch
-  above, on the 107 of 532 windows that the deck ran on), LVS (53 shorts), slack, clocks (port skew 119.3 ps
-  against 50, clock-pin slew 76 ps against 60 on one pin), electrical (863 slew pins and 3 capacitance
-  pins at SS) and the throughput goal, each in `signoff/pending` with its figure. It passes bench, mutants,
-  coverage, gate simulation on both netlists, equivalence, the check against the RTL, static IR drop,
-  power, grid, macros, crossings, structure and the constraint checks.
-- Own checks on `route_fieldhalves`: placed cells (98,279) and clock insertion (333.1 ps) fail, and stand in
-  `signoff/pending` under keys of their own; the SLVT share, keep-out cells, supplies and routing, the
-  floorplan checks and the scan shift through all 16 chains pass on the final database.
-- Clock tree: insertion delay 333.1 ps at the latest pin on the final database of `route_fieldhalves` against
-  300 (mean 299.3 ps; 382 ps on `route_76f4bff`), and 418 ps after the tree of `route_e0cbd52`. Three tree structures were tried
+- Timing: sign-off setup is -359 ps at SS on `clean_d10fc93`, from a data macro's read data of way 3 low
+  through the way select to the node cache's rs_prefix registers (the select logic sits south and west of
+  the macros), and hold -135 ps at FF from the walker's write data to a write-data FIFO macro; both are what
+  the post-route ECO repairs, and no ECO-repaired design has been signed off yet. On `route_fieldhalves`
+  setup was -277 ps and hold -102 ps. Hold repair at global routing stalled on scan inputs and is left out
+  there.
+- The sign-off run of `clean_d10fc93` (2,841 s at `-j 12`) leaves open routing (8 of 11 items, the router's
+  29), DRC (1 of 4 items, 2 markers of M4 spacing in the west pin channel), LVS (7 shorts), slack, clocks
+  (clock-pin slew 130.7 ps against 60 on 21 gated registers of the memory port), electrical (1,224 slew pins
+  at SS, and 8 scan ports with no buffer between port and logic, where the flow buffers no scan port) and the
+  throughput goal, each in `signoff/pending` with its figure. It passes bench, mutants, coverage, gate
+  simulation, equivalence and the check against the RTL on the RTL of `cc3f3cb`, and static IR drop (2.32%),
+  power (119.1 mW), grid, macros, crossings, structure, corners, parasitics and the constraint checks.
+- Own checks on `clean_d10fc93`'s final database: placed cells (104,171) and clock insertion (362.2 ps) fail,
+  and stand in `signoff/pending` under keys of their own; the SLVT share (7.3%), keep-out cells, supplies
+  and routing, the floorplan checks and the scan shift through all 16 chains (410 s) pass.
+- Clock tree: insertion delay 362.2 ps at the latest pin on the final database of `clean_d10fc93` against
+  300 (mean 307.3 ps), 333.1 ps on `route_fieldhalves` (mean 299.3 ps; 382 ps on `route_76f4bff`), and 418 ps after the tree of `route_e0cbd52`. Three tree structures were tried
   (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`). A fourth, on the placed database
   of `route_e0cbd52` and not committed, rebuilt the trees under the large clock gates and removed the root
   buffer: 328.6 ps at the latest pin (mean 281.3), but hold after repair went from -7.5 to -14.1 ps with 1,200
@@ -184,7 +187,8 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   of branches. Synthesis gives 90,901 cells against 86,937 (chip area 26,888 against 26,423 um2). On the
   same floorplan, setup after placement with repair is -29.0 ps against -25.2 ps, and after the clock
   tree setup is -52.8 ps and hold -11.4 ps with 5,018 hold buffers, against -45.8 ps and -3.4 ps.
-  Routing, gate-level simulation, equivalence and the full sign-off have not been run on it. An earlier
+  On `clean_d10fc93` it was routed and signed off, and gate-level simulation (24 of 24) and equivalence
+  pass on its netlist. An earlier
   version of the change deadlocked in the workload run (11 requests outstanding, no response for 20,000
   cycles). A read beat that had been written and was waiting for the pad register held the walker's port
   to the data macros, while the pad register waited for room in the pad link that only lane starts
