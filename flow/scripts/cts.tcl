@@ -656,6 +656,42 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Port buffers of the scan ports
+# The placement stage buffers every port. Joined straight to the port nets, the reordered chains left eight
+# scan ports of run clean_d10fc93 with no buffer between port and logic, and those buffers were removed as
+# unloaded. The chains now start behind scan_in's buffer and end ahead of scan_out's.
+proc port_buffer_input {net output_pin} {
+    # Input pin of the one buffer on a port net: for an output port the buffer that drives it (Y on the net),
+    # for an input port the buffer that it drives (A on the net); empty where there is none
+    set found ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        if {$found ne ""} {
+            return ""
+        }
+        set found $inst
+    }
+    if {$found eq ""} {
+        return ""
+    }
+    set pin [$found findITerm $output_pin]
+    if {[$pin getNet] ne $net} {
+        return ""
+    }
+    return [$found findITerm A]
+}
+proc scan_in_net {bterm} {
+    set net [$bterm getNet]
+    set buffer_input [port_buffer_input $net A]
+    if {$buffer_input eq ""} {
+        return $net
+    }
+    return [[[$buffer_input getInst] findITerm Y] getNet]
+}
+
 # Scan chains reordered by clock arrival
 # A chain joins QN straight to the next SI, so a neighbour clocked more than about 40 ps later fails hold,
 # and 2,458 scan inputs did so in chains stitched by location alone. Steps of 30 ps still left 2,362 at the
@@ -726,7 +762,7 @@ dict for {chain members} $chain_members {
     }
     set ordered [concat [lrange $ends 0 0] $middle [lrange $ends 1 1]]
 
-    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_net [scan_in_net [$block findBTerm "scan_in\[$chain\]"]]
     foreach entry $ordered {
         set inst [lindex $entry 0]
         set scan_input [$inst findITerm SI]
@@ -739,7 +775,13 @@ dict for {chain members} $chain_members {
         set previous_net [[$inst findITerm QN] getNet]
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {[$scan_out getNet] ne $previous_net} {
+    set out_buffer [port_buffer_input [$scan_out getNet] Y]
+    if {$out_buffer ne ""} {
+        if {[$out_buffer getNet] ne $previous_net} {
+            $out_buffer disconnect
+            $out_buffer connect $previous_net
+        }
+    } elseif {[$scan_out getNet] ne $previous_net} {
         $scan_out disconnect
         $scan_out connect $previous_net
     }
