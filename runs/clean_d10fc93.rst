@@ -216,7 +216,7 @@ database and GDS of the routed design without the ECO, took 2,841 s:
 Against :doc:`route_fieldhalves`: LVS shorts 7 (53), DRC one rule with 2 markers (7 rules), routing 8 of 11
 items (27 of 30), clock port skew now passes (119.3 ps), clock-pin slew 130.7 ps on 21 pins (76 ps on
 one), IR drop 2.32% on VDD and 1.53% on VSS (2.21% and 1.38%), power 119.1 mW (116.3). The new electrical
-miss is ``port_buffers``: eight scan ports meet logic with no buffer between. Bench (16 of 16), mutants,
+miss is ``port_buffers``: eight scan ports meet logic with no buffer between. The clock tree stage's chain reorder had joined scan_in and scan_out straight to the flops, and the placement stage's port buffers, left without loads, were removed. The stage now keeps them (``b395b30``); run again on this run's placed database, it left no port without a buffer (25 scan ports on this run's tree database), and its timing matched (setup -44.96 ps, hold +1.17 ps, 4,972 hold buffers). Bench (16 of 16), mutants,
 coverage, gate simulation (24 of 24), equivalence and the check against the RTL pass on the RTL of
 ``cc3f3cb``, which no layout run had reached before.
 

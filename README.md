@@ -156,7 +156,8 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 - The sign-off run of `clean_d10fc93` (2,841 s at `-j 12`) leaves open routing (8 of 11 items, the router's
   29), DRC (1 of 4 items, 2 markers of M4 spacing in the west pin channel), LVS (7 shorts), slack, clocks
   (clock-pin slew 130.7 ps against 60 on 21 gated registers of the memory port), electrical (1,224 slew pins
-  at SS, and 8 scan ports with no buffer between port and logic, where the flow buffers no scan port) and the
+  at SS, and 8 scan ports with no buffer between port and logic, since the tree stage's chain reorder dropped
+  their buffers; fixed in the flow at `b395b30`, not yet in a signed-off run) and the
   throughput goal, each in `signoff/pending` with its figure. It passes bench, mutants, coverage, gate
   simulation, equivalence and the check against the RTL on the RTL of `cc3f3cb`, and static IR drop (2.32%),
   power (119.1 mW), grid, macros, crossings, structure, corners, parasitics and the constraint checks.
