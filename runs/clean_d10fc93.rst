@@ -190,7 +190,8 @@ routing stage had written its database (its run up to there is the clean-checkou
 stage and the GDS were then run by hand with the same scripts on the routed database, linked as
 ``5_3_eco.odb`` (16.2 s and 36.4 s), followed by the full ``signoff run`` (``-j 12 --record``) and the own
 checks. The ECO stage of ``057c5a4`` (guides cleared on nets that keep their wires, 8 iterations) ran beside
-them at 6 threads, on a hard-linked copy of the build folder.
+them at 6 threads, on a hard-linked copy of the build folder (``make eco`` from the main checkout with
+``BUILD_DIR`` set there, which took every earlier stage by its key).
 
 Pictures: ``doc/images/grt_congestion_clean_d10fc93.png`` (global-route congestion after the stage's repair)
 and ``doc/images/routed_clean_d10fc93.png`` (final database, supply nets hidden), both saved by the flow's
@@ -259,3 +260,29 @@ Own checks on the final database (``scripts/check_floorplan.tcl``, ``scripts/che
 checks pass, keep-out routing passes (1,178,412 low-layer segments read), SLVT 7.3%, final utilization
 58.9%, placed cells 104,171 (fail), core_clk insertion 362.2 ps at the latest pin, mean 307.3 ps, skew
 107.7 ps (fail), mem_clk 170.4 ps, and the scan shift passes all 16 chains in 410 s.
+
+ECO stage beside sign-off
+-------------------------
+
+Extraction in its own session took 155.5 s. On those parasitics the ECO read setup -359.05 ps, hold
+-134.51 ps and TNS -290.8 ns, the same as sign-off. Its repairs then worked as on
+:doc:`route_fieldhalves`:
+
+::
+
+   [INFO RSZ-0038] Inserted 219 buffers in 345 nets.
+       final |       0 |    2894 |        2 |     50 |   335 |    +0.1% | -178.387 |   -31545.6 |    -5700.4 |    191 | u_engine.u_node_cache.rs_prefix\[23\]$_DFF_P_/D
+   ECO: 1234 buffers ahead of scan inputs
+       final |       0 |     986 |            0 |    +0.2% |   5.001 |   0.000 | u_mem_port.fifo[2].u_write_data.u_macro/wdata_in[20]
+   ECO: 2491 cells added, 6013 nets rerouted
+   ECO: 101450 nets keep their wires, 8518 nets to route
+   [INFO DRT-0157] Number of guides:     236883
+
+Setup went from -355.8 to -178.4 ps (191 endpoints left) and hold to +5.0 ps, on estimates for the new nets.
+The routing did not hold: its first iteration counted 27,203 violations at 30% and 47,281 at 70%, where the
+trial of :doc:`eco_guides`, which added no cells, counted 645 at 60%. The 2,491 new cells and the 2,894
+resized ones were legalised among the routed wires, and the 101,450 nets that kept their wires have no
+guides, so the router treats them as fixed and cannot move them off the new cells' pins. The trial was
+stopped in its first iteration; no ECO-repaired database exists. What would cure it, not yet tried: also
+removing the wires of every net whose routing passes over a new or resized cell (or keeping those nets'
+guides), and fewer new cells (the 1,234 buffers ahead of scan inputs are half of them).

@@ -145,8 +145,13 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   iteration, against 57,823 in the first routing). The stage now clears the guides of every net that kept its
   wires: on the same database with 50 nets cleared, the router kept all 101,585 nets' wires and ended at the
   803 violations that the database held (`runs/eco_guides.rst`). Its first two iterations still walk the whole
-  die, about a quarter of an hour each at eight threads. The ECO as a whole has not yet completed on a
-  routed design.
+  die, about a quarter of an hour each at eight threads. On the routed database of `clean_d10fc93` the whole
+  stage then repaired setup from -356 to -178 ps and hold to +5.0 ps on estimates, with 2,491 new cells and
+  2,894 resized, but its routing counted 47,281 violations at 70% of its first iteration and was stopped:
+  the new and resized cells were legalised among wires of nets that now have no guides and that the router
+  therefore cannot move (`runs/clean_d10fc93.rst`). Not yet tried: removing the wires of nets that pass over
+  new or resized cells too, and fewer new cells (1,234 of them are buffers ahead of scan inputs). The ECO
+  has not completed on a routed design.
 - Timing: sign-off setup is -359 ps at SS on `clean_d10fc93`, from a data macro's read data of way 3 low
   through the way select to the node cache's rs_prefix registers (the select logic sits south and west of
   the macros), and hold -135 ps at FF from the walker's write data to a write-data FIFO macro; both are what
