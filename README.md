@@ -96,7 +96,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
 | `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics; only the nets that lost their wires keep guides and are routed again, for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). It has not reached the GDS from a clean checkout (`runs/route_e0cbd52.rst`); run `route_fieldhalves` was made stage by stage, with `DROUTE_END_ITER=8` for its signed-off copy |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 18,843 s of stages (`runs/clean_d10fc93.rst`), not yet the GDS in one go |
 | `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
 
 `build/` is where every result goes; nothing in it is committed.
@@ -132,10 +132,11 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   were left out. Detailed routing now stops after 20 iterations (`DROUTE_END_ITER`), and what is left stands
   at sign-off. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
   setup in detours (`runs/route_e0cbd52.rst`).
-- `make signoff` from a clean checkout has not reached the GDS. With the plan's field it was stopped in
-  repair at global routing after 11,285 s. With the data macros by half its stages were run one by one
-  (`runs/grt_fieldhalves.rst`, `runs/route_fieldhalves.rst`): global routing with repair took 3,518 s at
-  four threads and detailed routing to eight iterations 5,874 s at thirteen.
+- `make signoff` from a clean checkout has not reached the GDS in one go. On `clean_d10fc93` it reached the
+  routed database in 18,843 s of stages at 12 threads (synthesis 416 s, placement 917 s, tree 846 s, global
+  routing with repair 6,399 s, detailed routing 10,228 s), and was stopped before its ECO so that the final
+  stage, the GDS (52 s) and sign-off (2,841 s) fitted in the session; those were run by hand with the same
+  scripts. With the plan's field it was stopped in repair at global routing after 11,285 s.
 - Post-route ECO: on `route_fieldhalves` its repairs took setup from -268 to -132 ps and hold to +5 ps on
   estimates (141 buffers for slew, 2,399 cells resized, 625 buffers ahead of 247 scan inputs, 556 hold
   buffers), but its rerouting took the whole design for new. Two causes were found. Extraction in the same
