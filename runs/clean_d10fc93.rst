@@ -7,7 +7,8 @@ This run is ``make signoff NUM_THREADS=12`` from a fresh clone of commit ``d10fc
 12 (``flow/scripts/floorplan.tcl``), made because detailed routing of :doc:`route_fieldhalves` stalled at
 the south mouth of the west channel. Detailed routing stops after 20 iterations (``DROUTE_END_ITER``).
 
-An earlier start, from ``ce9a34e``, also held the area below each channel's south mouth at 20% placement
+A first start, from ``ec7575a``, was stopped in synthesis so that the ECO change of ``ce9a34e`` went in. A second
+start, from ``ce9a34e``, also held the area below each channel's south mouth at 20% placement
 density. Its global placement stopped:
 
 ::
@@ -18,7 +19,7 @@ density. Its global placement stopped:
    [INFO GPL-0019] Utilization:                    -3.856 %
    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
 
-The placer counts every partial blockage into the B0 fence's region. The same floorplan read with and without
+The placer counted the mouth blockages into the B0 fence's region as well: the same floorplan read with and without
 the two mouth blockages gave 630.8 and 258.6 um2 of fixed cells in that region. The blockages were taken out
 (``d10fc93``), and the clone was made again from that commit.
 
