@@ -45,9 +45,9 @@ FLOORPLAN_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/floorplan
 GLOBAL_PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),$(FLOORPLAN_KEY))
 PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(SDC_FILES),$(GLOBAL_PLACE_KEY) $(REPAIR_SETTINGS))
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
-GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
+GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl flow/scripts/hold.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
 ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
-ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILES),$(ROUTE_KEY) $(ECO_DROUTE_END_ITER))
+ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(ECO_DROUTE_END_ITER))
 FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ECO_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)

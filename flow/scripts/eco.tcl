@@ -1,6 +1,7 @@
 # Post-route ECO: timing and electrical repair on extracted parasitics, then only the changed nets rerouted
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 read_db $build_dir/5_2_route.odb
 read_corner_views
 set ::clock_tree_built 1
@@ -28,6 +29,10 @@ set before_cells [dict create]
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
+set before_places [dict create]
+foreach inst [$block getInsts] {
+    dict set before_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
 set before_nets [dict create]
 foreach net [$block getNets] {
     set pins {}
@@ -44,41 +49,8 @@ repair_design -verbose
 # Both repairs are bounded: on endpoints that cannot be met they kept trying for hundreds of iterations.
 repair_timing -setup -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
 
-# Scan inputs first
-# Slack and margins are in ps, the constraints' unit.
-# Hold repair at global routing stalled twice on a scan input of the walker, adding and removing buffers for
-# hundreds of iterations past both of its bounds. Those inputs get a bounded chain of buffers in front of the
-# pin here, sized from their slack, so that the general repair starts with them met.
-set scan_hold_target 8.0
-set scan_buffer BUFx2_ASAP7_75t_R
-set scan_buffer_delay 8.0
-set scan_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-    set short {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
-                          -slack_max $scan_hold_target] {
-        set pin [get_property $path_end endpoint]
-        if {[get_property $pin lib_pin_name] eq "SI"} {
-            lappend short [list $pin [get_property $path_end slack]]
-        }
-    }
-    puts "ECO: round $round, [llength $short] scan inputs under $scan_hold_target ps of hold slack"
-    if {[llength $short] == 0} {
-        break
-    }
-    foreach entry $short {
-        lassign $entry pin slack
-        set count [expr {min(8, int(ceil(($scan_hold_target - $slack) / $scan_buffer_delay)))}]
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $scan_buffer -load_pins [list $pin] -location $location \
-                -buffer_name scan_hold_$scan_buffers -net_name scan_hold_net_$scan_buffers
-            incr scan_buffers
-        }
-    }
-}
-puts "ECO: $scan_buffers buffers ahead of scan inputs"
+# Scan inputs first (flow/scripts/hold.tcl)
+buffer_scan_inputs $block eco_scan_hold
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 set locked {}
 foreach inst [$block getInsts] {
@@ -94,7 +66,68 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed lose their wires and are routed again
+# A change of master that keeps the cell's outline, pins and obstructions (a change of threshold voltage in
+# this library: 2,107 of the 2,894 resized cells on run clean_d10fc93) leaves its routing valid.
+proc master_shapes {master} {
+    set shapes [dict create outline [list [$master getWidth] [$master getHeight]]]
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes pin:[$mterm getName] [lsort $boxes]
+    }
+    # Obstructions on routing and cut layers only: the implant layers differ with the threshold voltage.
+    set boxes {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    dict set shapes obstructions [lsort $boxes]
+    return [lsort -stride 2 -index 0 $shapes]
+}
+set ::footprints [dict create]
+proc same_footprint {old_name master} {
+    set key $old_name/[$master getName]
+    if {![dict exists $::footprints $key]} {
+        set old [[ord::get_db] findMaster $old_name]
+        dict set ::footprints $key [expr {$old ne "NULL" && [master_shapes $old] eq [master_shapes $master]}]
+    }
+    return [dict get $::footprints $key]
+}
+
+# Cells whose shapes are new where they stand: added, moved, or given a master of another footprint
+set swapped 0
+set disturbed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        lappend disturbed_insts $inst
+        continue
+    }
+    set moved [expr {[dict get $before_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
+    set old_master [dict get $before_cells $name]
+    if {$old_master ne [[$inst getMaster] getName]} {
+        if {$moved || ![same_footprint $old_master [$inst getMaster]]} {
+            lappend disturbed_insts $inst
+        } else {
+            incr swapped
+        }
+    } elseif {$moved} {
+        lappend disturbed_insts $inst
+    }
+}
+puts "ECO: [llength $disturbed_insts] cells added, moved or of another footprint; $swapped changed master in place"
+
+# Nets whose pins changed, or that reach one of those cells, lose their wires and are routed again
+set disturbed_names [dict create]
+foreach inst $disturbed_insts {
+    dict set disturbed_names [$inst getName] 1
+}
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -108,9 +141,7 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[dict exists $before_cells [$inst getName]]
-                && [dict get $before_cells [$inst getName]] ne [[$inst getMaster] getName]} {
+            if {[dict exists $disturbed_names [[$iterm getInst] getName]]} {
                 set changed 1
                 break
             }
@@ -121,6 +152,91 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
+
+# Wires of other nets on M1 and M2 over those cells block their pins, and the detailed router cannot move a wire
+# whose net has no guide: on run clean_d10fc93 the ECO's first routing iteration counted 47,281 violations at
+# 70% with those wires kept. Such nets lose their wires as well and are routed again from their guides.
+proc nets_over_cells {block insts margin_um top_level} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($margin_um * $dbu)}]
+    set bin [expr {5 * $dbu}]
+    set bins [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set xl [expr {[$box xMin] - $margin}]
+        set yl [expr {[$box yMin] - $margin}]
+        set xh [expr {[$box xMax] + $margin}]
+        set yh [expr {[$box yMax] + $margin}]
+        for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+            for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+                dict lappend bins $bx,$by [list $xl $yl $xh $yh]
+            }
+        }
+    }
+    set path_itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set nets {}
+    set shapes 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set hit 0
+        $path_itr begin $wire
+        while {!$hit && [$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                incr shapes
+                if {[$shape isVia]} {
+                    set layer [[$shape getTechVia] getBottomLayer]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                if {[$layer getRoutingLevel] > $top_level} {
+                    continue
+                }
+                set sxl [$shape xMin]
+                set syl [$shape yMin]
+                set sxh [$shape xMax]
+                set syh [$shape yMax]
+                for {set bx [expr {$sxl / $bin}]} {!$hit && $bx <= $sxh / $bin} {incr bx} {
+                    for {set by [expr {$syl / $bin}]} {!$hit && $by <= $syh / $bin} {incr by} {
+                        if {![dict exists $bins $bx,$by]} {
+                            continue
+                        }
+                        foreach box [dict get $bins $bx,$by] {
+                            lassign $box xl yl xh yh
+                            if {$sxl < $xh && $sxh > $xl && $syl < $yh && $syh > $yl} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$hit} {
+                    break
+                }
+            }
+        }
+        if {$hit} {
+            lappend nets $net
+        }
+    }
+    puts "ECO: $shapes wire shapes read, [llength $nets] nets over the new cells"
+    return $nets
+}
+set cleared 0
+foreach net [nets_over_cells $block $disturbed_insts 0.05 2] {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "ECO: $cleared more nets lose their wires over added, moved or resized cells"
+
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 
@@ -143,6 +259,8 @@ proc keep_routed_nets {block} {
     puts "ECO: $kept nets keep their wires, $guided nets to route"
 }
 keep_routed_nets $block
+# The placed and unrouted state, for routing trials without the repair before it
+write_db $build_dir/5_3_eco_placed.odb
 # The ECO's routing stops after ECO_DROUTE_END_ITER iterations (8 by default), not the routing stage's 20. Nets
 # that keep their wires have no guides, and in the trial of record eco_guides the violations that the routing
 # stage had left among them stayed: 803 in the database, 1,027, 806 and 803 after three iterations.

@@ -1,6 +1,7 @@
 # Routing on M2 to M7: global routing with its congestion report, or detailed routing of those guides
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 set step $::env(ROUTE_STEP)
 file mkdir $build_dir/reports
 
@@ -41,9 +42,12 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
     repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
-    # No hold repair here: on scan inputs and gated registers it kept adding buffers for hundreds of iterations
-    # without gain, and neither -max_iterations nor -max_buffer_percent stopped it. Hold was repaired after
-    # the tree, and the post-route ECO repairs it on extracted parasitics.
+    # Hold repair, scan inputs first (flow/scripts/hold.tcl). Without it run clean_d10fc93 reached detailed
+    # routing at -114.2 ps of hold on these parasitics, and its post-route ECO then added 2,220 hold buffers
+    # among routed wires. The ECO's sequence (bounded buffers ahead of scan inputs, then the general repair
+    # bounded to 1% of the cells) took hold from -134.5 to +5.0 ps on that run's extracted parasitics.
+    buffer_scan_inputs [ord::get_db_block] grt_scan_hold
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
     global_route -start_incremental
     detailed_placement
     file delete -force $build_dir/reports/congestion.rpt
