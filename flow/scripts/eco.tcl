@@ -42,9 +42,61 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [lsort $pins]
 }
 
+# Clock pins over the slew limit
+# Sign-off allows 60 ps of slew at a register's clock pin. On run clean_d10fc93 21 pins below the memory port's
+# clock gates had up to 130.7 ps at the typical corner and 133.2 ps at the slow one: their branch nets were
+# routed with 66 um of M3 and 18 um of M2, which the tree's estimate on M5 did not foresee. The slow corner
+# here counted the same 21 pins over 60 ps as sign-off's typical one. Each such net gets a buffer beside its
+# slow pins, one for each group within 20 um, and those pins move to it.
+proc clock_pin_slews {limit} {
+    set slow [dict create]
+    foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            dict lappend slow [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+        }
+    }
+    return $slow
+}
+proc repair_clock_pin_slew {block limit} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set slow [clock_pin_slews $limit]
+    set buffers 0
+    set pins 0
+    dict for {net_name entries} $slow {
+        set entries [lsort -real -decreasing -index 1 $entries]
+        while {[llength $entries]} {
+            lassign [[sta::sta_to_db_pin [lindex $entries 0 0]] getAvgXY] found seed_x seed_y
+            set group {}
+            set rest {}
+            set total_x 0.0
+            set total_y 0.0
+            foreach entry $entries {
+                lassign [[sta::sta_to_db_pin [lindex $entry 0]] getAvgXY] found x y
+                if {(abs($x - $seed_x) + abs($y - $seed_y)) / $dbu <= 20.0} {
+                    lappend group [lindex $entry 0]
+                    set total_x [expr {$total_x + $x}]
+                    set total_y [expr {$total_y + $y}]
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set location [list [expr {$total_x / [llength $group] / $dbu}] [expr {$total_y / [llength $group] / $dbu}]]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $net_name] -load_pins $group \
+                -location $location -buffer_name eco_clock_slew -net_name eco_clock_slew_net
+            incr buffers
+            incr pins [llength $group]
+            set entries $rest
+        }
+    }
+    puts "ECO: $pins clock pins over $limit ps of slew at the slow corner, $buffers buffers beside them"
+}
+set clock_slew_limit 55.0
+
 # Repair
 # Only new and resized cells may move in legalisation, so the routing of the rest stays valid.
 global_route -start_incremental
+repair_clock_pin_slew $block $clock_slew_limit
 repair_design -verbose
 # Both repairs are bounded: on endpoints that cannot be met they kept trying for hundreds of iterations.
 repair_timing -setup -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
@@ -311,3 +363,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "ECO: [llength [concat {*}[dict values [clock_pin_slews 60.0]]]] clock pins over 60 ps of slew at the slow corner after the ECO"
