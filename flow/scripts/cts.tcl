@@ -37,9 +37,13 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins held off the tree
 # Without -no_insertion_delay the builder delays the register tree by seven buffers, 137 ps, to match the
 # clock gates' branches, which are hung on the register tree below instead.
 # Tree buffers are SLVT: in LVT the tree reached 516 ps at its latest pin against the 300 ps limit.
+# Leaf clusters of up to 30 registers within 60 um: with the builder's own sizes, core_clk's 9,396 sinks made 541
+# clusters and a six-level H-tree (mean register arrival 305.6 ps, latest 359.5, on clean_d10fc93's placement);
+# with these, 317 clusters and five levels (297.7 and 351.6 ps on the same placement, setup -5.2 ps after the
+# stage against -44.9). BUFx16f and BUFx24 in the list, with a BUFx24 root, gave 324.3 and 372.8 ps there.
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -718,7 +722,8 @@ while {[gets $order_in line] >= 0} {
     dict set chain_clock $chain $clock
 }
 close $order_in
-set order_out [open $order_path w]
+# Written beside the file and renamed over it, so that a copy of the build folder made with hard links keeps its own
+set order_out [open $order_path.new w]
 set rewired 0
 dict for {chain members} $chain_members {
     set keyed {}
@@ -787,6 +792,7 @@ dict for {chain members} $chain_members {
     }
 }
 close $order_out
+file rename -force $order_path.new $order_path
 
 # Buffers that repair had put on scan connections and that now drive nothing
 set removed 1
