@@ -241,6 +241,17 @@ memory macros' typical-only views are estimates.
      - 29 (router, 21 iterations)
      - not counted
      - 29,931 after the tree (58%)
+   * - :doc:`cts_clusters`
+     - 2026-12-27
+     - ``clean_d10fc93``'s placed database, clock tree stage of ``3c2fec9`` with one change per trial
+     - clock tree stage and clock report, two trials (leaf clusters of 30 registers in 60 um; with larger buffers too)
+     - -5.2 (A), -58.1 (B) after the tree
+     - not read
+     - -2.0 (A), +2.6 (B) after the tree
+     - not routed
+     - not routed
+     - not counted
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
