@@ -98,26 +98,16 @@ set clock_slew_limit 55.0
 global_route -start_incremental
 repair_clock_pin_slew $block $clock_slew_limit
 repair_design -verbose
-# Both repairs are bounded: on endpoints that cannot be met they kept trying for hundreds of iterations.
-repair_timing -setup -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
+# Setup is repaired by changes of threshold voltage only, which keep every cell's footprint and so its routing.
+# With every move allowed, the ECO on run clean_d10fc93 also resized 787 cells up, swapped pins on 335 and
+# cloned 50 (setup -355.8 to -178.4 ps), and the routing of a few thousand nets among fixed wires did not
+# converge: 141,877 violations after the router's first iteration (record eco_neighbours). The repair is
+# bounded: on endpoints that cannot be met it kept trying for hundreds of iterations.
+repair_timing -setup -sequence vt_swap -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
 
 # Scan inputs first (flow/scripts/hold.tcl)
 buffer_scan_inputs $block eco_scan_hold
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
 # A change of master that keeps the cell's outline, pins and obstructions (a change of threshold voltage in
 # this library: 2,107 of the 2,894 resized cells on run clean_d10fc93) leaves its routing valid.
 proc master_shapes {master} {
@@ -150,6 +140,24 @@ proc same_footprint {old_name master} {
         dict set ::footprints $key [expr {$old ne "NULL" && [master_shapes $old] eq [master_shapes $master]}]
     }
     return [dict get $::footprints $key]
+}
+
+# Cells that kept their master or footprint stay where they are in legalisation. Without this, in the ECO trial
+# on run clean_d10fc93, 491 cells that were there before were moved or changed footprint, while 1,711 changed
+# master in place.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && ([dict get $before_cells $name] eq [[$inst getMaster] getName]
+            || [same_footprint [dict get $before_cells $name] [$inst getMaster]])} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # Cells whose shapes are new where they stand: added, moved, or given a master of another footprint
