@@ -252,6 +252,18 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`eco_neighbours`
+     - 2026-12-27
+     - ``clean_d10fc93``'s routed database, ECO stage of ``3c2fec9``
+     - ECO repairs and legalisation; its routing stopped in the first iteration, then routed by hand for three
+       iterations
+     - -178.4 (ECO estimate on extracted parasitics)
+     - not read
+     - +5.0 (ECO estimate)
+     - not counted
+     - 17,848 (router, after the second iteration)
+     - 2,491 added
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
