@@ -287,3 +287,33 @@ guides, so the router treats them as fixed and cannot move them off the new cell
 stopped in its first iteration; no ECO-repaired database exists. What would cure it, not yet tried: also
 removing the wires of every net whose routing passes over a new or resized cell (or keeping those nets'
 guides), and fewer new cells (the 1,234 buffers ahead of scan inputs are half of them).
+
+That cure was tried afterwards (:doc:`eco_neighbours`): the routing of the nets over new cells again, with
+the other repairs unchanged, routed like a full routing (141,877 violations after the first iteration).
+
+Where the setup misses come from
+--------------------------------
+
+After sign-off, the failing setup endpoints of the functional mode at SS were counted from sign-off's own
+timing table of this run (``timing/func/SS/sta.tsv``, its ``slack max`` rows), and the worst paths into the
+largest groups were reported again by OpenSTA on the final database with sign-off's SS parasitics, each
+cell's position read from the database. Of the 3,823 failing endpoints, 1,433 are write-data inputs of the
+data macros (822 on low halves, 611 on high), 1,013 the node cache's line-state registers, 317 the front
+end's response entries, 158 the walker's write data and 42 the node cache's rs_prefix registers.
+
+The worst path into a data macro's write data (-351 ps) starts at the walker's spill_entry_done register in
+the east strip and reaches way 3 low's wd_in[153] through cells at these positions (um):
+
+::
+
+   (242,130) walker register, fan-out buffers  (221,140)  select (222,152)  (170,153)
+   repair buffer (165,69)  repair buffer (125,161)  mux (29,70) (34,75)  repair buffer (39,126)
+   last buffer (82,76)  macro pin
+
+About 660 um of wire for a path whose ends are 160 um apart, with four wires of 135 to 222 ps each. The worst
+path into a high half's write data (-226 ps) starts in the walker at (213,99) and runs by (178,161), (94,167),
+(34,97), (21,64), (40,102) and (134,162) to (164,75). The select and mux cells of these paths sit in other
+pin channels and strips than the macro they feed, and the repair buffers follow the routed detours. The
+largest groups of misses are paths between the strips and the data macros across the field, not one slow
+function; what would shorten them (registers at the macros' pins, keeping each macro's select next to it,
+or placement held near the macros' pin edges) has not been tried.

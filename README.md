@@ -94,7 +94,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
-| `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics; only the nets that lost their wires keep guides and are routed again, for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
+| `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, setup by threshold-voltage swaps only (which keep every wire), hold with scan inputs first; nets whose pins changed, and nets with wires on M1 or M2 over a new or moved cell, are routed again for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
 | `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 18,843 s of stages (`runs/clean_d10fc93.rst`), not yet the GDS in one go |
 | `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
