@@ -326,33 +326,52 @@ write_db $build_dir/5_3_eco_placed.odb
 # stage had left among them stayed: 803 in the database, 1,027, 806 and 803 after three iterations.
 set end_iteration [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 8}]
 # The detailed router can stop on a pin left without an access point, on a net that the repair did not touch
-# (DRT-1231, seen on other ASAP7 blocks). The nets of that pin's cell then lose their wires too and routing
-# runs again, at most twice; any other error, or the same stop a third time, ends the stage.
+# (DRT-1231). On clean_f463fd8 it stopped so in its first iteration on the scan-enable pin of an unchanged flop
+# whose clock net was being routed again. The router's report names the pin, and only in its log, so the log is
+# captured. The nets of that pin's cell then lose their wires too; their guides were cleared with the other
+# nets' that kept their wires, so each gets guides over its pins' extent, one gcell wider, on M2 to M7. Routing
+# then runs again, at most four more times; any other error ends the stage.
+proc guide_over_pins {block net} {
+    set tech [[ord::get_db] getTech]
+    set box [$net getTermBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set rect [odb::Rect]
+    $rect init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    $net clearGuides
+    foreach name {M2 M3 M4 M5 M6 M7} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+}
 for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    set cells [regexp -all -inline {No access point for (\S+)/\S+ \(} $message]
-    if {$attempt >= 2 || ![string match *DRT-1231* $message] || [llength $cells] == 0} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
         error "ECO: detailed routing stopped: $message"
     }
-    global_route -start_incremental
     set cleared 0
-    foreach {match cell} $cells {
+    foreach {match pin} $pins {
+        set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
         set inst [$block findInst $cell]
         if {$inst eq "NULL"} {
-            error "ECO: detailed routing stopped on $cell, which is not in the database: $message"
+            error "ECO: detailed routing stopped on $pin, whose cell is not in the database: $message"
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                guide_over_pins $block $net
                 incr cleared
             }
         }
     }
     puts "ECO: detailed routing stopped without an access point, $cleared more nets cleared, attempt [expr {$attempt + 2}]"
-    global_route -end_incremental -allow_congestion
     keep_routed_nets $block
 }
 global_connect
