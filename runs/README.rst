@@ -264,6 +264,18 @@ memory macros' typical-only views are estimates.
      - 17,848 (router, after the second iteration)
      - 2,491 added
      - not read
+   * - :doc:`clean_f463fd8`
+     - 2026-12-27
+     - commit ``f463fd8`` (RTL of ``cc3f3cb``), hold repaired at global routing, tree leaf clusters of 30
+     - ``make signoff`` from a clean checkout through detailed routing (17,416.8 s of stages), then final, GDS
+       and sign-off of the routed database beside the make's ECO
+     - -394.1 (sign-off, SS, no ECO); -301.7 after repair at global routing
+     - -327.3 (sign-off, SS)
+     - -23.0 (sign-off, FF)
+     - 0 (after 18 passes)
+     - 6 (router, 21 iterations); DRC passes
+     - 105,221 without fill, decap and taps
+     - 14,719 (cells, sign-off)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

@@ -8,16 +8,18 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off (SIGNOFF OPEN on run `clean_d10fc93`; every open check is on the pending list).**
-The latest pass, `clean_d10fc93` (`runs/clean_d10fc93.rst`), is `make signoff` from a clean checkout of
-`d10fc93`, on the RTL of `cc3f3cb` with pin channels of 16 um. Its stages reached the routed database in
-18,843 s at 12 threads: global routing left no overflow, and detailed routing ended after 21 iterations
-with 29 violations, most at the south mouth of the west pin channel (119 and stalled on `route_fieldhalves`,
-whose channels were 12 um). The make was then stopped before its ECO so that sign-off fitted in the session,
-and the final stage, the GDS and the full `signoff run` were run by hand on the routed database: DRC leaves one
-rule with 2 markers, LVS 7 shorts, the routing check the router's 29, clock port skew passes, IR drop passes,
-and setup is -359 ps and hold -134 ps without the post-route ECO. The ECO stage itself, which now keeps the
-routed wires (`runs/eco_guides.rst`), ran beside sign-off on a copy of that database; see below.
+**Status: not signed off (SIGNOFF FAIL on run `clean_f463fd8`, only because its DRC now passes and the
+pending row for DRC was still there; that row is removed, and every open check is on the pending list).**
+The latest pass, `clean_f463fd8` (`runs/clean_f463fd8.rst`), is `make signoff` from a clean checkout of
+`f463fd8`, on the RTL of `cc3f3cb`, with hold repaired at global routing and the clock tree's leaf clusters
+of 30 registers. Its stages reached the routed database in 17,416.8 s at 12 threads: global routing left no
+overflow, and detailed routing ended after 21 iterations with 6 violations (29 on `clean_d10fc93`), all at
+the south mouths of the low halves' pin channels. A sign-off of that routed database, without the post-route
+ECO, ran beside the make's own ECO: DRC passes, LVS has 3 shorts and the routing check the router's 6, setup
+is -394 ps at SS and hold -23 ps at FF (-135 ps on `clean_d10fc93`), IR drop passes; clock port skew (68.8 ps
+against 50) and clock-pin slew (324 ps on 57 pins) got worse with the larger clusters. The make's ECO stopped
+on a pin without access point in its first routing, was mended (`aa0efef`) and ran again; see the open items.
+`clean_d10fc93` (`runs/clean_d10fc93.rst`) is the pass before, with its own sign-off.
 The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at eight router iterations),
 `route_76f4bff` (one router iteration over the plan's field) and `make signoff` from a clean checkout of
 `e0cbd52` (stopped in repair at global routing after 11,285 s), have their own records.
@@ -51,11 +53,16 @@ congestion estimate for `route_76f4bff`.
 
 ![Global-route congestion of clean_d10fc93](doc/images/grt_congestion_clean_d10fc93.png)
 
+![Routed layout of clean_f463fd8](doc/images/routed_clean_f463fd8.png)
+
+![Global-route congestion of clean_f463fd8](doc/images/grt_congestion_clean_f463fd8.png)
+
 The fifth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
 block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
 the AXI data pins stand over them, and the macro field runs full but not over. The sixth and seventh are the final
 database of run `clean_d10fc93` (16 um pin channels, 21 router iterations) and its global-route congestion
-after the stage's repair.
+after the stage's repair. The eighth and ninth are the same for run `clean_f463fd8`, whose detailed
+routing left 6 violations.
 
 ## Targets and results
 
@@ -63,20 +70,20 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -359 ps at SS, 3,822 endpoints (data macro read data through the way select), without the post-route ECO; -7.75 ps placed, -44.9 ps after the tree, -238.6 ps after repair at global routing; the ECO's repairs reached -178.4 ps on the routed database's extracted parasitics (-277 ps at sign-off on route_fieldhalves) | clean_d10fc93 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -394 ps at SS, 3,658 endpoints (paths across the macro field: node cache to walker write data, data macro read data to rs_prefix, walker to data macro write data), without the post-route ECO; -7.75 ps placed, -61.9 ps after the tree, -301.7 ps after repair at global routing; -359 ps on clean_d10fc93 | clean_f463fd8 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -135 ps at FF and -87 ps at SS, without the ECO; +0.93 ps after the tree with 4,979 hold buffers; +5.0 ps after the ECO's repairs on extracted parasitics (986 hold buffers) | clean_d10fc93 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew passes at sign-off (119.3 ps against 50 on route_fieldhalves); output setup -31 ps at aes_req_valid | clean_d10fc93 |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -23 ps at FF on 63 input-port endpoints (aes_pad_data to u_pad_link.pad_data), SS and TT met, without the ECO; hold is now repaired at global routing (915 buffers ahead of scan inputs, 152 hold buffers); -135 ps at FF on clean_d10fc93 | clean_f463fd8 |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 68.8 ps at SS against 50 (passed at 28.4 ps on clean_d10fc93, before the larger leaf clusters) | clean_f463fd8 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 29 detailed-route violations after 21 iterations, 19 at the south mouth of the west pin channel; 7 shorts and one DRC rule (2 markers) at sign-off | clean_d10fc93 |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 362.2 ps on the final database (mean 307.3 ps, skew 107.7 ps); the latest are gated registers of the memory port twelve buffers deep; 333.1 ps on route_fieldhalves | clean_d10fc93 |
-| Static IR drop within 3% per rail | met at sign-off: 2.32% on VDD and 1.53% on VSS | clean_d10fc93 |
-| SLVT at most 28% of cells | 7.3% on the final database (`scripts/check_final.tcl`) | clean_d10fc93 |
+| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 6 detailed-route violations after 21 iterations, all at the south mouths of the low halves' pin channels; 3 shorts at sign-off, DRC passes | clean_f463fd8 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 346.9 ps on the final database (mean 298.8 ps, skew 105.3 ps); 362.2 ps on clean_d10fc93 | clean_f463fd8 |
+| Static IR drop within 3% per rail | met at sign-off: 2.31% on VDD and 1.53% on VSS | clean_f463fd8 |
+| SLVT at most 28% of cells | 6.5% on the final database (`scripts/check_final.tcl`) | clean_f463fd8 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 29.02 at one lane (27,856 cycles for 960 verified nodes), 46.04 on the frozen RTL | bench workload at `cc3f3cb` |
-| About 50,000 placed cells | not met: 104,171 cells on the final database without fill, decap and taps (90,901 synthesised at `cc3f3cb`; 98,279 on route_fieldhalves) | clean_d10fc93 |
+| About 50,000 placed cells | not met: 105,221 cells on the final database without fill, decap and taps (90,901 synthesised at `cc3f3cb`) | clean_f463fd8 |
 | Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught; again 16 of 16 and the same mutant figures at `cc3f3cb` | signoff function check |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.7% of branches at `cc3f3cb` (99.3% and 98.8% on the frozen RTL) | signoff coverage |
 
@@ -96,7 +103,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
 | `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, setup by threshold-voltage swaps only (which keep every wire), hold with scan inputs first; nets whose pins changed, and nets with wires on M1 or M2 over a new or moved cell, are routed again for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 18,843 s of stages (`runs/clean_d10fc93.rst`), not yet the GDS in one go |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 17,416.8 s of stages (`runs/clean_f463fd8.rst`), not yet the GDS in one go |
 | `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
 
 `build/` is where every result goes; nothing in it is committed.
@@ -130,56 +137,56 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   but the plan keeps macros in R0 or MY. Partial placement blockages below the channel mouths made global
   placement diverge (GPL-0305), since the placer counted their area into the B0 fence's region as well, and
   were left out. Detailed routing now stops after 20 iterations (`DROUTE_END_ITER`), and what is left stands
-  at sign-off. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
+  at sign-off: 29 violations on `clean_d10fc93` and 6 on `clean_f463fd8`, still at the south mouths of the
+  low halves' channels. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
   setup in detours (`runs/route_e0cbd52.rst`).
-- `make signoff` from a clean checkout has not reached the GDS in one go. On `clean_d10fc93` it reached the
-  routed database in 18,843 s of stages at 12 threads (synthesis 416 s, placement 917 s, tree 846 s, global
-  routing with repair 6,399 s, detailed routing 10,228 s), and was stopped before its ECO so that the final
-  stage, the GDS (52 s) and sign-off (2,841 s) fitted in the session; those were run by hand with the same
-  scripts. With the plan's field it was stopped in repair at global routing after 11,285 s.
-- Post-route ECO: on `route_fieldhalves` its repairs took setup from -268 to -132 ps and hold to +5 ps on
-  estimates (141 buffers for slew, 2,399 cells resized, 625 buffers ahead of 247 scan inputs, 556 hold
-  buffers), but its rerouting took the whole design for new. Two causes were found. Extraction in the same
-  session rewrote the routed wires (their encoded length fell from 14.6M to 6.4M); it now runs in a session of
-  its own (`flow/scripts/extract.tcl`). And the routed database keeps the global router's guides for every
-  net (1.21 million), so the detailed router routed every net again (46,909 violations after its first
-  iteration, against 57,823 in the first routing). The stage now clears the guides of every net that kept its
-  wires: on the same database with 50 nets cleared, the router kept all 101,585 nets' wires and ended at the
-  803 violations that the database held (`runs/eco_guides.rst`). Its first two iterations still walk the whole
-  die, about a quarter of an hour each at eight threads. On the routed database of `clean_d10fc93` the whole
-  stage then repaired setup from -356 to -178 ps and hold to +5.0 ps on estimates, with 2,491 new cells and
-  2,894 resized, but its routing counted 47,281 violations at 70% of its first iteration and was stopped:
-  the new and resized cells were legalised among wires of nets that now have no guides and that the router
-  therefore cannot move (`runs/clean_d10fc93.rst`). Not yet tried: removing the wires of nets that pass over
-  new or resized cells too, and fewer new cells (1,234 of them are buffers ahead of scan inputs). The ECO
-  has not completed on a routed design.
-- Timing: sign-off setup is -359 ps at SS on `clean_d10fc93`, from a data macro's read data of way 3 low
-  through the way select to the node cache's rs_prefix registers (the select logic sits south and west of
-  the macros), and hold -135 ps at FF from the walker's write data to a write-data FIFO macro; both are what
-  the post-route ECO repairs, and no ECO-repaired design has been signed off yet. On `route_fieldhalves`
-  setup was -277 ps and hold -102 ps. Hold repair at global routing stalled on scan inputs and is left out
-  there.
-- The sign-off run of `clean_d10fc93` (2,841 s at `-j 12`) leaves open routing (8 of 11 items, the router's
-  29), DRC (1 of 4 items, 2 markers of M4 spacing in the west pin channel), LVS (7 shorts), slack, clocks
-  (clock-pin slew 130.7 ps against 60 on 21 gated registers of the memory port), electrical (1,224 slew pins
-  at SS, and 8 scan ports with no buffer between port and logic, since the tree stage's chain reorder dropped
-  their buffers; fixed in the flow at `b395b30`, not yet in a signed-off run) and the
-  throughput goal, each in `signoff/pending` with its figure. It passes bench, mutants, coverage, gate
-  simulation, equivalence and the check against the RTL on the RTL of `cc3f3cb`, and static IR drop (2.32%),
-  power (119.1 mW), grid, macros, crossings, structure, corners, parasitics and the constraint checks.
-- Own checks on `clean_d10fc93`'s final database: placed cells (104,171) and clock insertion (362.2 ps) fail,
-  and stand in `signoff/pending` under keys of their own; the SLVT share (7.3%), keep-out cells, supplies
-  and routing, the floorplan checks and the scan shift through all 16 chains (410 s) pass.
-- Clock tree: insertion delay 362.2 ps at the latest pin on the final database of `clean_d10fc93` against
-  300 (mean 307.3 ps), 333.1 ps on `route_fieldhalves` (mean 299.3 ps; 382 ps on `route_76f4bff`), and 418 ps after the tree of `route_e0cbd52`. Three tree structures were tried
-  (`runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst`, `runs/route_76f4bff.rst`). A fourth, on the placed database
-  of `route_e0cbd52` and not committed, rebuilt the trees under the large clock gates and removed the root
-  buffer: 328.6 ps at the latest pin (mean 281.3), but hold after repair went from -7.5 to -14.1 ps with 1,200
-  more hold buffers, the macro lead left its 20 to 60 ps band (11.4 to 62.5) and more clock pins passed 60 ps
-  of slew. What limits it: the MAC lane's 1,551 gated registers spread over the core, 5 to 9 buffers below
-  their gate, and the memory port's 32 table-entry gates in the corner farthest from the clock port, which
-  need their clock about 100 ps ahead of the registers; the tree builder's own ungated tree has a mean of
-  257 ps before anything is hung.
+- `make signoff` from a clean checkout has not reached the GDS in one go. On `clean_f463fd8` it reached the
+  routed database in 17,416.8 s of stages at 12 threads (synthesis 279 s, placement 712 s, tree 579 s,
+  global routing with repair 6,497 s, detailed routing 9,326 s); its ECO, final stage, GDS and sign-off
+  (about 50 minutes) do not fit in the same working session as well. The sign-off of that run was made on
+  the routed database without the ECO, by hand with the same scripts, beside the make's ECO.
+- Post-route ECO: the routed database keeps guides for every net, so the stage clears the guides of every net
+  that keeps its wires (`runs/eco_guides.rst`). With every repair allowed, the ECO on `clean_d10fc93` added
+  2,491 cells and resized 2,894 (setup -356 to -178 ps, hold to +5.0 ps on estimates), and its routing of the
+  nets they touched, among fixed wires, cost as much as a full routing: 141,877 violations after the first
+  iteration and 17,848 after the second, also with the nets over new cells routed again
+  (`runs/eco_neighbours.rst`). The stage now repairs setup by threshold-voltage swaps only, which keep every
+  wire (on `clean_f463fd8`: 2,560 swaps, setup -394 to -386 ps only), keeps swapped cells in place, buffers
+  clock pins over 55 ps of slew (108 pins, 23 buffers there), and relies on the routing stage's hold repair
+  (its hold repair then added 127 buffers ahead of scan inputs and 116 others, to +5.1 ps). On
+  `clean_f463fd8` that left 440 new cells and 7,646 nets to route; the routing stopped on a pin without
+  access point (DRT-1231) in its first iteration, on an unchanged flop's scan enable. The stage now reads the
+  pin from the router's log, reroutes that cell's nets with guides over their pins and tries again
+  (`aa0efef`); the second try was running when this was written. No ECO-repaired design has been signed
+  off yet.
+- Timing: sign-off setup is -394 ps at SS on `clean_f463fd8` without the ECO (-359 ps on `clean_d10fc93`).
+  Of `clean_d10fc93`'s 3,823 failing endpoints, 1,433 are data-macro write inputs, 1,013 line-state
+  registers and 317 response entries; the worst write path runs about 660 um of wire between points 160 um
+  apart, through select and repair cells in other pin channels than its macro (`runs/clean_d10fc93.rst`).
+  These are paths between the strips and the data macros across the field; what would shorten them
+  (registers at the macros' pins, each macro's select kept beside it, or placement held near the pin edges)
+  has not been tried. Hold is now repaired at global routing: -23 ps at FF at sign-off on 63 input-port
+  endpoints, from the port-register skew.
+- The sign-off run of `clean_f463fd8` (2,976 s at `-j 8`, routed database without the ECO) leaves open
+  routing (3 of 6 items, the router's 6), LVS (3 shorts on M2 at one channel mouth), slack, clocks (port skew
+  68.8 ps against 50; clock-pin slew 324 ps against 60 on 57 pins), electrical (1,013 slew pins at SS; the
+  scan ports' buffers now pass) and the throughput goal, each in `signoff/pending` with its figure. DRC
+  passes for the first time. It passes bench, mutants, coverage, gate simulation, equivalence, the check
+  against the RTL, static IR drop (2.31%), power (116.4 mW), grid, macros, crossings, structure, corners,
+  parasitics and the constraint checks. `clean_d10fc93`'s sign-off (2,841 s) is recorded in
+  `runs/clean_d10fc93.rst`.
+- Own checks on `clean_f463fd8`'s final database: placed cells (105,221) and clock insertion (346.9 ps) fail,
+  and stand in `signoff/pending` under keys of their own; the SLVT share (6.5%), keep-out cells, supplies
+  and routing and the floorplan checks pass. The scan shift through all 16 chains passed on
+  `clean_d10fc93` (410 s); on `clean_f463fd8` it was still running when this was written.
+- Clock tree: insertion delay 346.9 ps at the latest pin on the final database of `clean_f463fd8` against
+  300 (mean 298.8 ps), 362.2 ps on `clean_d10fc93`. Leaf clusters of 30 registers within 60 um took the
+  H-tree from six levels to five (`runs/cts_clusters.rst`); on `clean_f463fd8` they also took port skew to
+  68.8 ps and clock-pin slew to 324 ps on 57 pins, both of which had passed or were smaller before, so the
+  change is a trade that the next pass has to settle. Larger buffers in the tree made it later. What limits
+  it: a tree from a port in the middle of the north edge, ten levels to the far corners, with a skew of about
+  105 ps; the latest pins are in the south strip and the south-west corner. Earlier tree structures are in
+  `runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst` and `runs/route_76f4bff.rst`.
 - Throughput: node_cycles is 29.02 at one lane against the goal of 8 (27,856 cycles for 960 verified
   nodes in the bench's workload run with the read issuer, commit `cc3f3cb`), where the frozen RTL
   measured 46.04 (bench at `338629a`). On the frozen RTL one sequencer set up every walk and issued its
