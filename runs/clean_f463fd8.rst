@@ -136,7 +136,7 @@ that the new tree clusters brought (68.8 ps against 28.4 on clean_d10fc93) costs
 
 Own checks on the final database: floorplan checks pass, keep-out routing passes (1,167,777 low-layer
 segments read), SLVT 6.5%, final utilization 58.9%, placed cells 105,221 (fail), core_clk insertion 346.9 ps
-at the latest pin, mean 298.8 ps, skew 105.3 ps (fail; 362.2 ps on clean_d10fc93), mem_clk 184.3 ps.
+at the latest pin, mean 298.8 ps, skew 105.3 ps (fail; 362.2 ps on clean_d10fc93), mem_clk 184.3 ps, and the scan shift passes all 16 chains (a pattern of 1,088 bits, 278 s).
 
 Pictures: ``doc/images/routed_clean_f463fd8.png`` (final database, supply nets hidden) and
 ``doc/images/grt_congestion_clean_f463fd8.png`` (global-route congestion after the stage's repair), saved by
