@@ -141,3 +141,39 @@ at the latest pin, mean 298.8 ps, skew 105.3 ps (fail; 362.2 ps on clean_d10fc93
 Pictures: ``doc/images/routed_clean_f463fd8.png`` (final database, supply nets hidden) and
 ``doc/images/grt_congestion_clean_f463fd8.png`` (global-route congestion after the stage's repair), saved by
 the flow's own picture steps.
+
+The make's ECO
+--------------
+
+The restarted make ran the ECO stage of ``04edbd5`` on the routed database: extraction in its own session,
+then on those parasitics setup -394.14 ps, hold -18.65 ps, TNS -328.1 ns. Its repairs:
+
+::
+
+   ECO: 108 clock pins over 55.0 ps of slew at the slow corner, 23 buffers beside them
+   [INFO RSZ-0038] Inserted 174 buffers in 317 nets.
+       final |       0 |    2560 |        0 |      0 |     0 |    +0.0% | -385.731 |   -48555.6 |   -37633.4 |    632 | u_engine.u_node_cache.rs_prefix\[55\]$_DFF_P_/D
+   Hold: 127 buffers ahead of scan inputs
+       final |       0 |     116 |            0 |    +0.0% |   5.050 |   0.000 | u_mem_port.fifo[3].u_read_data.u_macro/wdata_in[38]
+   ECO: 448 cells added, moved or of another footprint; 2552 changed master in place
+   ECO: 1603 more nets lose their wires over added, moved or resized cells
+   ECO: 440 cells added, 427 nets rerouted
+   ECO: 101321 nets keep their wires, 7646 nets to route
+
+Threshold-voltage swaps alone took setup only from -394 to -386 ps (2,560 swaps); the hold repair needed 243
+buffers where clean_d10fc93's needed 2,220. The routing then stopped 23.5 minutes into the stage, in its first
+iteration:
+
+::
+
+   [ERROR DRT-1231] Pin u_engine.u_walker.write_data_q\[35\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 357 ECO: detailed routing stopped: DRT-1231
+
+The flop was unchanged and its scan-enable net kept its wires; its clock net was one of those routed again.
+The stage's retry for this error looked for the pin's name in the error message, which holds only
+``DRT-1231``, so it never matched, and the make stopped. ``aa0efef`` captures the router's log, reads the
+pin from it, removes the wires of that cell's nets and gives them guides over their pins, and routes again.
+The clone took that commit and ``make signoff`` started again at 21:49, repeating the ECO stage from its
+extraction. Its second routing attempt cleared the flop's 4 nets and went on past the point of the first stop;
+it counted 28,148 violations at 30% to 50% of its first iteration, and was still running when this record was
+written.
