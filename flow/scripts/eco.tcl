@@ -297,6 +297,29 @@ foreach net [nets_over_cells $block $disturbed_insts 0.05 2] {
 }
 puts "ECO: $cleared more nets lose their wires over added, moved or resized cells"
 
+# Scan-enable nets of flops that have a net to route lose their wires as well. On clean_f463fd8 the router
+# stopped twice, each time 10 to 25 minutes into its first iteration, on the scan-enable pin of an unchanged
+# flop whose clock or data net it was routing while the scan-enable net kept its wires (DRT-1231, pin without
+# access point); 2,200 flops on 222 scan-enable nets were in that state there.
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set scan_enable [$inst findITerm SE]
+    if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL" || [[$scan_enable getNet] getWire] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+            dict set scan_enable_nets [[$scan_enable getNet] getName] [$scan_enable getNet]
+            break
+        }
+    }
+}
+foreach net [dict values $scan_enable_nets] {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: [dict size $scan_enable_nets] scan-enable nets lose their wires beside nets to route"
+
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 
