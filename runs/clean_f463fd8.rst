@@ -174,6 +174,18 @@ The stage's retry for this error looked for the pin's name in the error message,
 ``DRT-1231``, so it never matched, and the make stopped. ``aa0efef`` captures the router's log, reads the
 pin from it, removes the wires of that cell's nets and gives them guides over their pins, and routes again.
 The clone took that commit and ``make signoff`` started again at 21:49, repeating the ECO stage from its
-extraction. Its second routing attempt cleared the flop's 4 nets and went on past the point of the first stop;
-it counted 28,148 violations at 30% to 50% of its first iteration, and was still running when this record was
-written.
+extraction. Its second routing attempt cleared the flop's 4 nets and went on past the point of the first stop (28,148
+violations at 30% to 50% of its first iteration), then stopped again the same way 25 minutes into that
+iteration:
+
+::
+
+   [ERROR DRT-1231] Pin u_engine.u_walker.slot_data\[1\]\[246\]$_DFFE_PP_/SE does not have access point
+   ECO: detailed routing stopped without an access point, 5 more nets cleared, attempt 3
+
+Both stops were on the scan-enable pin of an unchanged flop whose other net was being routed while its
+scan-enable net kept its wires. A script on the ECO's saved placed state counted 2,200 such flops on 222
+scan-enable nets. Found one stop at a time, at about 25 minutes each, they would not fit in the stage's five
+attempts, so the make was stopped in its third attempt and ``ca9cf56`` routes those scan-enable nets again
+from the start. The clone took that commit and ``make signoff`` started again at 22:48, once more from the
+ECO's extraction; it was running when this record was written.

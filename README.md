@@ -157,8 +157,10 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   `clean_f463fd8` that left 440 new cells and 7,646 nets to route; the routing stopped on a pin without
   access point (DRT-1231) in its first iteration, on an unchanged flop's scan enable. The stage now reads the
   pin from the router's log, reroutes that cell's nets with guides over their pins and tries again
-  (`aa0efef`); the second try was running when this was written. No ECO-repaired design has been signed
-  off yet.
+  (`aa0efef`); the second try stopped the same way on another flop's scan enable. Both were unchanged flops
+  with a net to route and a scan-enable net that kept its wires (2,200 such flops on 222 nets), so the
+  stage now routes those scan-enable nets again from the start (`ca9cf56`); that run of the ECO was going
+  when this was written. No ECO-repaired design has been signed off yet.
 - Timing: sign-off setup is -394 ps at SS on `clean_f463fd8` without the ECO (-359 ps on `clean_d10fc93`).
   Of `clean_d10fc93`'s 3,823 failing endpoints, 1,433 are data-macro write inputs, 1,013 line-state
   registers and 317 response entries; the worst write path runs about 660 um of wire between points 160 um
