@@ -188,4 +188,17 @@ scan-enable net kept its wires. A script on the ECO's saved placed state counted
 scan-enable nets. Found one stop at a time, at about 25 minutes each, they would not fit in the stage's five
 attempts, so the make was stopped in its third attempt and ``ca9cf56`` routes those scan-enable nets again
 from the start. The clone took that commit and ``make signoff`` started again at 22:48, once more from the
-ECO's extraction; it was running when this record was written.
+ECO's extraction. The repairs came out as before, and 196 scan-enable nets lost their wires besides
+(7,842 nets to route). This time the first iteration of its routing finished without a stop, in 16.5 minutes
+at 12 threads (25.5 GB at its peak), with 93,011 violations (36,550 shorts on M2 to M7):
+
+::
+
+   ECO: 196 scan-enable nets lose their wires beside nets to route
+   ECO: 101125 nets keep their wires, 7842 nets to route
+   [INFO DRT-0199]   Number of violations = 93011.
+
+The second iteration counted 71,279 at 30% to 50%. As in :doc:`eco_neighbours`, routing some thousands of
+nets among fixed wires starts like a full routing, and eight iterations of it take about as long. That
+routing was still running when this record was written, and the working session ended before it could
+finish; the ECO has not yet completed on a routed database.

@@ -159,8 +159,12 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   pin from the router's log, reroutes that cell's nets with guides over their pins and tries again
   (`aa0efef`); the second try stopped the same way on another flop's scan enable. Both were unchanged flops
   with a net to route and a scan-enable net that kept its wires (2,200 such flops on 222 nets), so the
-  stage now routes those scan-enable nets again from the start (`ca9cf56`); that run of the ECO was going
-  when this was written. No ECO-repaired design has been signed off yet.
+  stage now routes those scan-enable nets again from the start (`ca9cf56`). With that, the first routing
+  iteration finished without a stop but with 93,011 violations for 7,842 nets (16.5 minutes at 12
+  threads), and the routing was still going when this was written: the ECO has not completed on a routed
+  database, and no ECO-repaired design has been signed off. Routing a few thousand nets among fixed wires
+  starts like a full routing; an ECO that adds few cells, or a routing of its nets that may move the wires
+  around them, is what is left to try.
 - Timing: sign-off setup is -394 ps at SS on `clean_f463fd8` without the ECO (-359 ps on `clean_d10fc93`).
   Of `clean_d10fc93`'s 3,823 failing endpoints, 1,433 are data-macro write inputs, 1,013 line-state
   registers and 317 response entries; the worst write path runs about 660 um of wire between points 160 um
