@@ -190,7 +190,7 @@ attempts, so the make was stopped in its third attempt and ``ca9cf56`` routes th
 from the start. The clone took that commit and ``make signoff`` started again at 22:48, once more from the
 ECO's extraction. The repairs came out as before, and 196 scan-enable nets lost their wires besides
 (7,842 nets to route). This time the first iteration of its routing finished without a stop, in 16.5 minutes
-at 12 threads (25.5 GB at its peak), with 93,011 violations (36,550 shorts on M2 to M7):
+at 12 threads (25.5 GB at its peak), with 93,011 violations (40,884 of them shorts):
 
 ::
 
