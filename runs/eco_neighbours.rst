@@ -46,7 +46,7 @@ the routing stage of :doc:`clean_d10fc93`, which routed every net:
      - ECO, 14,149 nets
      - Routing stage, every net
    * - 0
-     - 141,877 (58,630 of them shorts on M2 to M7)
+     - 141,877 (60,523 of them shorts)
      - 64,296
    * - 1
      - 17,848
