@@ -37,13 +37,16 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins held off the tree
 # Without -no_insertion_delay the builder delays the register tree by seven buffers, 137 ps, to match the
 # clock gates' branches, which are hung on the register tree below instead.
 # Tree buffers are SLVT: in LVT the tree reached 516 ps at its latest pin against the 300 ps limit.
-# Leaf clusters of up to 30 registers within 60 um: with the builder's own sizes, core_clk's 9,396 sinks made 541
-# clusters and a six-level H-tree (mean register arrival 305.6 ps, latest 359.5, on clean_d10fc93's placement);
-# with these, 317 clusters and five levels (297.7 and 351.6 ps on the same placement, setup -5.2 ps after the
-# stage against -44.9). BUFx16f and BUFx24 in the list, with a BUFx24 root, gave 324.3 and 372.8 ps there.
+# Leaf clusters take the builder's own sizes. Clusters of up to 30 registers within 60 um (runs/cts_clusters.rst)
+# gave core_clk 317 clusters and a five-level H-tree in place of 541 and six levels, and on clean_d10fc93's
+# placement a latest register arrival of 351.6 ps against 359.5. On run clean_f463fd8 they also brought sign-off's
+# port-register skew to 68.8 ps against its limit of 50 (28.4 ps on clean_d10fc93) and 324 ps of slew on 57
+# register clock pins, two sign-off misses for 15 ps on the latest arrival, which misses its 300 ps limit either
+# way; so they are not taken. BUFx16f and BUFx24 in the list, with a BUFx24 root, came out later (324.3 and
+# 372.8 ps mean and latest on clean_d10fc93's placement).
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
