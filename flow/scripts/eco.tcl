@@ -93,17 +93,35 @@ proc repair_clock_pin_slew {block limit} {
 }
 set clock_slew_limit 55.0
 
-# Repair
-# Only new and resized cells may move in legalisation, so the routing of the rest stays valid.
-global_route -start_incremental
-repair_clock_pin_slew $block $clock_slew_limit
-repair_design -verbose
+# Signal nets of two pins or more that have no wires, counted at each step below
+proc nets_without_wires {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+puts "ECO: [nets_without_wires $block] signal nets without wires in the routed database"
+
 # Setup is repaired by changes of threshold voltage only, which keep every cell's footprint and so its routing.
 # With every move allowed, the ECO on run clean_d10fc93 also resized 787 cells up, swapped pins on 335 and
 # cloned 50 (setup -355.8 to -178.4 ps), and the routing of a few thousand nets among fixed wires did not
 # converge: 141,877 violations after the router's first iteration (record eco_neighbours). The repair is
 # bounded: on endpoints that cannot be met it kept trying for hundreds of iterations.
+# It runs before the global router's incremental mode starts. On clean_f463fd8, with the swaps inside it, 7,646
+# nets were left to route where the ECO had removed the wires of about 2,200 and added about 440: the nets of
+# the 2,552 swapped cells, whose routing a change of threshold voltage keeps valid, are the likely rest.
 repair_timing -setup -sequence vt_swap -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
+puts "ECO: [nets_without_wires $block] signal nets without wires after the threshold-voltage swaps"
+
+# Repair
+# Only new and resized cells may move in legalisation, so the routing of the rest stays valid.
+global_route -start_incremental
+repair_clock_pin_slew $block $clock_slew_limit
+repair_design -verbose
 
 # Scan inputs first (flow/scripts/hold.tcl)
 buffer_scan_inputs $block eco_scan_hold
@@ -321,7 +339,9 @@ foreach net [dict values $scan_enable_nets] {
 puts "ECO: [dict size $scan_enable_nets] scan-enable nets lose their wires beside nets to route"
 
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets rerouted"
+puts "ECO: [nets_without_wires $block] signal nets without wires before incremental global routing ends"
 global_route -end_incremental -allow_congestion
+puts "ECO: [nets_without_wires $block] signal nets without wires after it"
 
 # The routed database keeps the global router's guides for every net (1.21 million on run route_fieldhalves),
 # and with them the detailed router routed the whole design again: its first iteration ended with 46,909
