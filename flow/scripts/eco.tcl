@@ -111,9 +111,11 @@ puts "ECO: [nets_without_wires $block] signal nets without wires in the routed d
 # cloned 50 (setup -355.8 to -178.4 ps), and the routing of a few thousand nets among fixed wires did not
 # converge: 141,877 violations after the router's first iteration (record eco_neighbours). The repair is
 # bounded: on endpoints that cannot be met it kept trying for hundreds of iterations.
-# It runs before the global router's incremental mode starts. On clean_f463fd8, with the swaps inside it, 7,646
-# nets were left to route where the ECO had removed the wires of about 2,200 and added about 440: the nets of
-# the 2,552 swapped cells, whose routing a change of threshold voltage keeps valid, are the likely rest.
+# It runs before the global router's incremental mode starts: the router takes the wires off every net of a
+# cell that changed master while that mode was on, when the mode ends. On the flow's routed example design (gcd
+# in ASAP7), 40 swaps from RVT to LVT inside the mode left 85 nets without wires, and the same swaps before it
+# none. On clean_f463fd8, with the swaps inside it, 7,646 nets were left to route where the ECO had removed
+# the wires of about 2,200 and added about 440 cells; the nets of its 2,552 swapped cells were the rest.
 repair_timing -setup -sequence vt_swap -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
 puts "ECO: [nets_without_wires $block] signal nets without wires after the threshold-voltage swaps"
 
