@@ -71,7 +71,7 @@ STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-.PHONY: synth floorplan place cts clock_report global_route route eco final pictures power_sources grt_trial
+.PHONY: synth floorplan place cts clock_report global_route route eco final handoff pictures power_sources grt_trial
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -190,6 +190,29 @@ $(FINAL_STAMP): | $(ECO_STAMP)
 	$(TIMED) -o $(BUILD_DIR)/logs/6_gds.time $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*' do-gds > $(BUILD_DIR)/logs/6_gds.log 2>&1
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/6_final.gds
 	touch $@
+
+# Hand-off views of the final database
+# Each Liberty corner is written in an openroad session of its own (flow/scripts/handoff.tcl).
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/witham_ite,.gds .lef .v .spef .func.sdc .shift.sdc _slow.lib _typical.lib _fast.lib)
+
+handoff: $(FINAL_STAMP)
+	mkdir -p $(HANDOFF_DIR) $(BUILD_DIR)/logs
+	rm -f $(HANDOFF_FILES)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/witham_ite.gds
+	$(TIMED) -o $(BUILD_DIR)/logs/7_1_extract.time env EXTRACT_DB=$(BUILD_DIR)/6_final.odb EXTRACT_SPEF=$(HANDOFF_DIR)/witham_ite.spef \
+		$(RUN_STAGE) flow/scripts/extract.tcl > $(BUILD_DIR)/logs/7_1_extract.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/7_2_handoff_slow.time env HANDOFF_CORNER=slow HANDOFF_MODE=func HANDOFF_VIEWS="lef netlist sdc liberty" \
+		$(RUN_STAGE) flow/scripts/handoff.tcl > $(BUILD_DIR)/logs/7_2_handoff_slow.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/7_3_handoff_typical.time env HANDOFF_CORNER=typical HANDOFF_MODE=func HANDOFF_VIEWS=liberty \
+		$(RUN_STAGE) flow/scripts/handoff.tcl > $(BUILD_DIR)/logs/7_3_handoff_typical.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/7_4_handoff_fast.time env HANDOFF_CORNER=fast HANDOFF_MODE=func HANDOFF_VIEWS=liberty \
+		$(RUN_STAGE) flow/scripts/handoff.tcl > $(BUILD_DIR)/logs/7_4_handoff_fast.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/7_5_handoff_shift.time env HANDOFF_CORNER=slow HANDOFF_MODE=shift HANDOFF_VIEWS=sdc \
+		$(RUN_STAGE) flow/scripts/handoff.tcl > $(BUILD_DIR)/logs/7_5_handoff_shift.log 2>&1
+	for file in $(HANDOFF_FILES); do \
+		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
 
 # Pictures of the floorplan and the placement
 pictures: $(PLACE_STAMP)
