@@ -42,6 +42,10 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
     repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
+    # Setup repair undoes some of the slew repair. On run clean_ad79ad7 repair_design had left no slew miss,
+    # and after setup repair the stage's report showed slews up to 854 ps against 320 (a pin of
+    # u_engine.u_walker.install_set_q[4] among them), which detailed routing and sign-off then carry.
+    repair_design -verbose
     # Hold repair, scan inputs first (flow/scripts/hold.tcl). Without it run clean_d10fc93 reached detailed
     # routing at -114.2 ps of hold on these parasitics, and its post-route ECO then added 2,220 hold buffers
     # among routed wires. The ECO's sequence (bounded buffers ahead of scan inputs, then the general repair
