@@ -276,6 +276,17 @@ memory macros' typical-only views are estimates.
      - 6 (router, 21 iterations); DRC passes
      - 105,221 without fill, decap and taps
      - 14,719 (cells, sign-off)
+   * - :doc:`clean_ad79ad7`
+     - 2026-12-28
+     - commit ``ad79ad7`` (RTL of ``cc3f3cb``), tree leaf clusters of the builder's own sizes
+     - ``make route`` from a clean checkout at 14 threads; detailed routing running at the time of writing
+     - -314.6 after repair at global routing
+     - -66.2 (global-route estimate)
+     - -36.0 (global-route estimate, worst of SS and FF)
+     - 0 (after 17 passes)
+     - not yet routed
+     - not counted
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

@@ -1,0 +1,114 @@
+clean_ad79ad7: make from a clean checkout with the tree's own leaf clusters
+==========================================================================
+
+``make route NUM_THREADS=14`` in a fresh clone of ``ad79ad7`` into an empty ``build/``, on a new machine of
+15 cores, started at 00:00 UTC. The RTL is that of ``cc3f3cb``, as on :doc:`clean_f463fd8`. The one change
+from that run is in the clock tree: its leaf clusters take the builder's own sizes again, since the clusters
+of 30 registers within 60 um had brought two sign-off misses (port-register skew and clock-pin slew) for 15 ps
+on the latest arrival. Figures are the stage logs' own (``/usr/bin/time``), 14 threads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 329.2
+     - 90,901 cells (same keys as clean_f463fd8)
+   * - floorplan, scan swap, grid
+     - 20.5 + 3.6 + 8.0
+     - 14,137 flops swapped, 52 synchroniser flops kept
+   * - global placement and scan stitching
+     - 506.5
+     - 16 chains
+   * - repair after placement
+     - 188.6
+     - setup -7.75 ps, TNS -38.9 ps, hold +8.41 ps (SS, estimated), as clean_f463fd8
+   * - clock tree and repair
+     - 803.2
+     - setup -44.94 ps, hold +0.93 ps, 4,979 hold buffers; core_clk mean arrival 308.1 ps, 760 buffers
+   * - global routing and repair
+     - 9,854.4
+     - no overflow after 17 passes (49 min 48 s); repair_design put 2,608 buffers on 1,139 nets; setup
+       -314.6 ps after repair (TNS -66.2 ns, 2,250 endpoints before it); 1,297 buffers ahead of 645 scan
+       inputs and 119 hold buffers, hold -36.0 ps left on u_mem_port.fifo[2]'s write-data macro
+       (RSZ-0064)
+
+The routing stage took 3,358 s longer than on clean_f463fd8.
+
+Slew after setup repair
+-----------------------
+
+The stage's slew repair left no miss (``final | +2.0% | 94 | 2608 | 1139 | 0``), and its report after hold
+repair listed slews up to 854 ps against 320:
+
+::
+
+   _093769_/A2                           320.00  853.84 -533.84 (VIOLATED)
+   u_engine.u_walker.install_set_q[4]$_DFF_P_/D  320.00  820.56 -500.56 (VIOLATED)
+   place18478/A                          320.00  723.93 -403.93 (VIOLATED)
+
+So setup repair undoes part of the slew repair, and the routed database carries these nets to sign-off
+(1,013 slew misses at SS on clean_f463fd8). ``9498594`` runs repair_design again between setup and hold
+repair. This run's routing stage is from ``ad79ad7`` and does not have it.
+
+Hold at the FIFO macro
+----------------------
+
+Hold repair at global routing stopped at -36.0 ps on the write-data inputs of ``u_mem_port.fifo[2]``'s
+write macro. Its first iteration read -132.2 ps there. On the same database, timed at FF alone with
+placement parasitics, the path to ``wdata_in[16]`` has ten hold buffers and +92.4 ps of slack. The macro's
+clock pin comes at 251.1 ps through ``clkhang_42`` and two repeaters, 24 ps after the launching register.
+The 128 ps between the two readings has not been traced further.
+
+Cell count by unit
+------------------
+
+A synthesis with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``, otherwise as the flow's, was run
+on one core to see where the cells are. It gave 95,958 cells, where the flow's flat synthesis gives 90,901.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (own logic, without submodules)
+     - Plan's estimate
+   * - walker
+     - 30,623 (3,869 flops)
+     - 4,000
+   * - node cache
+     - 22,562
+     - 10,000
+   * - memory port
+     - 10,212
+     -
+   * - root store
+     - 8,491
+     - 6,000
+   * - MAC lane (one), with its multiplier and reduction
+     - 4,676 + 2,178 + 370
+     - 9,000
+   * - front end
+     - 4,460
+     - 3,000
+   * - walker queue
+     - 2,209
+     -
+   * - pad link
+     - 2,042
+     - 1,500
+
+The walker is seven times its estimate and makes up a third of the block, and the node cache is twice its
+estimate. On the tree's database of this run, 62,655 cells are combinational logic, 14,296 registers, latches
+and clock gates, 6,755 other buffers and inverters of synthesis, 11,554 repair buffers, 4,979 hold buffers
+and 1,258 clock buffers. Fill, decap and taps are not counted. The 50,000-cell estimate cannot be reached
+by the flow: it needs a smaller walker and node cache in the RTL.
+
+Detailed routing
+----------------
+
+Detailed routing started at 03:12 UTC and was running when this record was first written.
