@@ -279,12 +279,12 @@ memory macros' typical-only views are estimates.
    * - :doc:`clean_ad79ad7`
      - 2026-12-28
      - commit ``ad79ad7`` (RTL of ``cc3f3cb``), tree leaf clusters of the builder's own sizes
-     - ``make route`` from a clean checkout at 14 threads; detailed routing running at the time of writing
+     - ``make route`` from a clean checkout at 14 threads (21,298.0 s of stages)
      - -314.6 after repair at global routing
      - -66.2 (global-route estimate)
      - -36.0 (global-route estimate, worst of SS and FF)
      - 0 (after 17 passes)
-     - not yet routed
+     - 15 (router, 21 iterations)
      - not counted
      - not read
 

@@ -2,7 +2,7 @@ clean_ad79ad7: make from a clean checkout with the tree's own leaf clusters
 ==========================================================================
 
 ``make route NUM_THREADS=14`` in a fresh clone of ``ad79ad7`` into an empty ``build/``, on a new machine of
-15 cores, started at 00:00 UTC. The RTL is that of ``cc3f3cb``, as on :doc:`clean_f463fd8`. The one change
+15 cores, started at 00:00 UTC and ended at 05:49. The RTL is that of ``cc3f3cb``, as on :doc:`clean_f463fd8`. The one change
 from that run is in the clock tree: its leaf clusters take the builder's own sizes again, since the clusters
 of 30 registers within 60 um had brought two sign-off misses (port-register skew and clock-pin slew) for 15 ps
 on the latest arrival. Figures are the stage logs' own (``/usr/bin/time``), 14 threads.
@@ -37,6 +37,12 @@ Stages
        -314.6 ps after repair (TNS -66.2 ns, 2,250 endpoints before it); 1,297 buffers ahead of 645 scan
        inputs and 119 hold buffers, hold -36.0 ps left on u_mem_port.fifo[2]'s write-data macro
        (RSZ-0064)
+   * - detailed routing
+     - 9,584.0
+     - 15 violations after 21 iterations, 1,632.9 mm of wire, 24.4 GB at its peak
+
+Synthesis to the routed database took 21,298.0 s of stages (5 h 55 min), against 17,416.8 s at 12 threads on
+clean_f463fd8.
 
 The routing stage took 3,358 s longer than on clean_f463fd8.
 
@@ -111,4 +117,8 @@ by the flow: it needs a smaller walker and node cache in the RTL.
 Detailed routing
 ----------------
 
-Detailed routing started at 03:12 UTC and was running when this record was first written.
+The router's counts after each iteration (``DRT-0199``): 67,896; 21,212; 18,227; 3,757; 2,205; 1,410; 928;
+789; 483; 360; 199; 110; 76; 33; 28; 26; 26; 26; 15; 15; 15. Of the 15 left, 7 are M3 spacing, 7 are M4
+spacing and end-of-line rules (6 of them at one spot, x 83.7 um, y 76.9 um) and one is an M3 short, all at
+x 50 to 97 um, y 42 to 80 um, in the low halves' pin channels and their south mouths. clean_f463fd8 left 6 at
+those mouths.
