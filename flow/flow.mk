@@ -47,7 +47,7 @@ PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl flow/scripts/hold.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
 ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
-ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(ECO_DROUTE_END_ITER))
+ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(ECO_DROUTE_END_ITER))
 FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ECO_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
@@ -178,6 +178,8 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(KEY_DIR)/eco.* $(BUILD_DIR)/5_3_eco.odb
 	$(TIMED) -o $(BUILD_DIR)/logs/5_3_extract.time env EXTRACT_DB=$(BUILD_DIR)/5_2_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco_before.spef \
 		$(RUN_STAGE) flow/scripts/extract.tcl > $(BUILD_DIR)/logs/5_3_extract.log 2>&1
+	rm -f $(BUILD_DIR)/5_3_eco_swaps.txt
+	$(TIMED) -o $(BUILD_DIR)/logs/5_3_eco_swaps.time $(RUN_STAGE) flow/scripts/eco_swaps.tcl > $(BUILD_DIR)/logs/5_3_eco_swaps.log 2>&1
 	$(TIMED) -o $(BUILD_DIR)/logs/5_3_eco.time $(RUN_STAGE) flow/scripts/eco.tcl > $(BUILD_DIR)/logs/5_3_eco.log 2>&1
 	touch $@
 

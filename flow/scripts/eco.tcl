@@ -109,14 +109,28 @@ puts "ECO: [nets_without_wires $block] signal nets without wires in the routed d
 # Setup is repaired by changes of threshold voltage only, which keep every cell's footprint and so its routing.
 # With every move allowed, the ECO on run clean_d10fc93 also resized 787 cells up, swapped pins on 335 and
 # cloned 50 (setup -355.8 to -178.4 ps), and the routing of a few thousand nets among fixed wires did not
-# converge: 141,877 violations after the router's first iteration (record eco_neighbours). The repair is
-# bounded: on endpoints that cannot be met it kept trying for hundreds of iterations.
-# It runs before the global router's incremental mode starts: the router takes the wires off every net of a
-# cell that changed master while that mode was on, when the mode ends. On the flow's routed example design (gcd
-# in ASAP7), 40 swaps from RVT to LVT inside the mode left 85 nets without wires, and the same swaps before it
-# none. On clean_f463fd8, with the swaps inside it, 7,646 nets were left to route where the ECO had removed
-# the wires of about 2,200 and added about 440 cells; the nets of its 2,552 swapped cells were the rest.
-repair_timing -setup -sequence vt_swap -repair_tns 100 -max_passes 10 -max_iterations 3000 -verbose
+# converge: 141,877 violations after the router's first iteration (record eco_neighbours).
+# The swaps are chosen in a session of their own (flow/scripts/eco_swaps.tcl) and applied here before the
+# global router's incremental mode starts: the router takes the wires off every net of a cell that changed
+# master while that mode was on, when the mode ends. On the flow's routed example design (gcd in ASAP7), 40
+# swaps inside the mode left 85 nets without wires, and the same swaps outside it none. On clean_f463fd8,
+# with the swaps inside it, 7,646 nets were left to route where the ECO had removed the wires of about 2,200
+# and added about 440 cells.
+set swaps [open $build_dir/5_3_eco_swaps.txt]
+set swapped_in_place 0
+while {[gets $swaps line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "ECO: swap list names $name or $master_name, which the database does not hold"
+    }
+    $inst swapMaster $master
+    incr swapped_in_place
+}
+close $swaps
+puts "ECO: $swapped_in_place threshold-voltage swaps applied"
+report_worst_slack -max
 puts "ECO: [nets_without_wires $block] signal nets without wires after the threshold-voltage swaps"
 
 # Repair
