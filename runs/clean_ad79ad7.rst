@@ -122,3 +122,36 @@ The router's counts after each iteration (``DRT-0199``): 67,896; 21,212; 18,227;
 spacing and end-of-line rules (6 of them at one spot, x 83.7 um, y 76.9 um) and one is an M3 short, all at
 x 50 to 97 um, y 42 to 80 um, in the low halves' pin channels and their south mouths. clean_f463fd8 left 6 at
 those mouths.
+
+The ECO
+-------
+
+The clone then took the ECO of ``850f1f2`` (threshold-voltage swaps moved ahead of the global router's
+incremental mode, ``8b623c4``) and ``make signoff NUM_THREADS=6`` went on from the routed database. Extraction
+in its own session, then on those parasitics:
+
+::
+
+   ECO: timing before repair
+   worst slack max -369.02
+   worst slack min -69.76
+   ECO: 0 signal nets without wires in the routed database
+
+The swap repair found 3,379 failing endpoints and stopped on its first move with a segmentation fault:
+
+::
+
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+   4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+   6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+The flow's routed example design (gcd in ASAP7) stops the same way when ``repair_timing -sequence vt_swap``
+runs with the incremental mode off, while ``swapMaster`` called from Tcl with the mode off works and keeps
+every wire. ``87a0e38`` therefore chooses the swaps in a session of their own (``flow/scripts/eco_swaps.tcl``,
+with the mode on, writing only a list) and has ``eco.tcl`` apply the list before the mode starts. On the
+example design the list held 256 swaps, setup went from -314.9 to -234.9 ps as the resizer's own session had
+read, and no net lost its wires in a later incremental window.
+
+The make with ``87a0e38``'s ECO files (its routing stage files unchanged, so that the earlier stages kept
+their keys) started again at 06:36.
