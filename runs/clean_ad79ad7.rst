@@ -123,6 +123,62 @@ spacing and end-of-line rules (6 of them at one spot, x 83.7 um, y 76.9 um) and 
 x 50 to 97 um, y 42 to 80 um, in the low halves' pin channels and their south mouths. clean_f463fd8 left 6 at
 those mouths.
 
+Sign-off of the routed database
+-------------------------------
+
+A second clone of ``850f1f2`` took the routed database by hard link as ``5_3_eco.odb`` and ran the final
+stage (14.5 s, 149,691 fill cells), the GDS (34.6 s), ``signoff run signoff/witham_ite.toml -j 8 --record``
+(2,775 s, beside the ECO) and the own checks: a sign-off of the design as routed, without the post-route ECO.
+
+::
+
+   SIGNOFF FAIL witham_ite (not signed off): 21 passed; failed: drc; open: routing, lvs, slack, clocks, electrical, goals
+
+DRC fails because it has no pending row: clean_f463fd8 passed it and its row was removed. The row is back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - clean_ad79ad7 (no ECO)
+     - clean_f463fd8 (no ECO)
+   * - drc
+     - M4.S.2, 2 markers at x 83.70 and 83.74 um, y 76.95 um (the router's M4 misses there)
+     - passes
+   * - lvs
+     - 1 short (M3, x 78.6 um, y 44.2 um, net25461 to data_low_read[0][169])
+     - 3 shorts
+   * - routing
+     - 6 of 9 items fail, the router's 15 violations
+     - 3 of 6 fail, 6 violations
+   * - setup, func, SS / TT / FF
+     - -369.0 / -211.0 / -152.5 ps; 3,418 endpoints at SS; output setup -17.6 ps on aes_req_valid
+     - -394.1 / -280.2 / -224.2 ps; 3,658 endpoints
+   * - hold, both modes
+     - -69.8 ps at FF on 63 endpoints (u_mem_port.fifo[2]'s write macro), -14.3 at TT, -10.6 at SS (scan_in[9])
+     - -23.0 ps at FF on 63 input-port endpoints
+   * - clocks
+     - port skew 51.5 ps at SS against 50 (1 of 901, u_pad_link.pad_ready); clock-pin slew 96.5 ps at TT on 30 pins
+     - port skew 68.8 ps (63 of 901); clock-pin slew 324.1 ps on 57 pins
+   * - electrical
+     - slew 1,467 pins at SS, 787 at TT, 772 at FF (worst 0.931 ns against 0.32); 1 capacitance miss
+     - slew 1,013 pins at SS
+   * - power, IR
+     - 119.1 mW; IR 2.32% on VDD and 1.53% on VSS
+     - 116.4 mW; 2.31% and 1.53%
+
+Bench (16 of 16), mutants, coverage, gate simulation (24 of 24), equivalence, the RTL check, crossings,
+structure, macros, grid, corners, parasitics and the constraint checks pass.
+
+The builder's own clusters brought port skew from 68.8 to 51.5 ps and the clock-pin slew misses from 57 pins
+at 324 ps to 30 at 96.5, but neither is back under its limit, and the latest core_clk pin moved from 346.9 to
+362.0 ps. Hold at the FIFO macro is what clean_d10fc93, with the same tree settings, showed before hold was
+repaired at global routing: that repair stopped short here (RSZ-0064).
+
+Own checks on the final database: floorplan checks pass, keep-out routing passes (1,197,828 low-layer
+segments read), SLVT 6.9%, final utilization 59.3%, placed cells 106,468 (fail), core_clk insertion 362.0 ps at
+the latest pin, mean 306.9 ps, skew 107.8 ps (fail), mem_clk 170.4 ps.
+
 The ECO
 -------
 
@@ -155,3 +211,25 @@ read, and no net lost its wires in a later incremental window.
 
 The make with ``87a0e38``'s ECO files (its routing stage files unchanged, so that the earlier stages kept
 their keys) started again at 06:36.
+
+With the swaps chosen in their own session (461.7 s), the ECO applied them and went on:
+
+::
+
+   ECO swaps: 2938 cells change threshold voltage
+   ECO: 2938 threshold-voltage swaps applied
+   worst slack max -369.19
+   ECO: 0 signal nets without wires after the threshold-voltage swaps
+   ECO: 40 clock pins over 55.0 ps of slew at the slow corner, 17 buffers beside them
+   [INFO RSZ-0038] Inserted 218 buffers in 392 nets.
+   Hold: 125 buffers ahead of scan inputs
+       final |       0 |     254 |            0 |    +0.1% |   5.054 |   0.000 | u_pad_link.aes_req_data[22]$_SDFFCE_PN1N_/D
+   ECO: 2102 more nets lose their wires over added, moved or resized cells
+   ECO: 190 scan-enable nets lose their wires beside nets to route
+   ECO: 106860 nets keep their wires, 3528 nets to route
+
+No net of a swapped cell lost its wires, and 3,528 nets were left to route, against 7,646 on clean_f463fd8.
+The swaps cut the failing endpoints from 3,379 to 956 and TNS from -238.2 to -63.5 ns, but not the worst
+path (-369.0 to -369.2 ps): it needs changes that move cells. Hold went from -69.8 ps to +5.1 ps on these
+parasitics with 254 hold buffers and 125 ahead of scan inputs. The ECO's detailed routing was running when
+this record was written, and the ECO-repaired design has not been signed off.

@@ -8,18 +8,20 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off (SIGNOFF FAIL on run `clean_f463fd8`, only because its DRC now passes and the
-pending row for DRC was still there; that row is removed, and every open check is on the pending list).**
-The latest pass, `clean_f463fd8` (`runs/clean_f463fd8.rst`), is `make signoff` from a clean checkout of
-`f463fd8`, on the RTL of `cc3f3cb`, with hold repaired at global routing and the clock tree's leaf clusters
-of 30 registers. Its stages reached the routed database in 17,416.8 s at 12 threads: global routing left no
-overflow, and detailed routing ended after 21 iterations with 6 violations (29 on `clean_d10fc93`), all at
-the south mouths of the low halves' pin channels. A sign-off of that routed database, without the post-route
-ECO, ran beside the make's own ECO: DRC passes, LVS has 3 shorts and the routing check the router's 6, setup
-is -394 ps at SS and hold -23 ps at FF (-135 ps on `clean_d10fc93`), IR drop passes; clock port skew (68.8 ps
-against 50) and clock-pin slew (324 ps on 57 pins) got worse with the larger clusters. The make's ECO stopped
-on a pin without access point in its first routing, was mended (`aa0efef`) and ran again; see the open items.
-`clean_d10fc93` (`runs/clean_d10fc93.rst`) is the pass before, with its own sign-off.
+**Status: not signed off (SIGNOFF FAIL on run `clean_ad79ad7`, without the post-route ECO; every open check
+is on the pending list).**
+The latest pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
+`ad79ad7` at 14 threads, on the RTL of `cc3f3cb`, with the clock tree's leaf clusters back to the builder's own
+sizes. Its stages reached the routed database in 21,298.0 s: global routing left no overflow, and detailed
+routing ended after 21 iterations with 15 violations in the low halves' pin channels. The routed database was
+taken through the final stage, the GDS, `signoff run -j 8` (2,775 s) and the own checks without the ECO. DRC
+fails on two M4 markers at one of the router's misses, LVS has one short, setup is -369 ps at SS and hold
+-69.8 ps at FF at one FIFO macro, slew is over its limit on 1,467 pins, port skew is 51.5 ps against 50 and
+clock-pin slew 96.5 ps on 30 pins; IR drop, power, bench, mutants, coverage, gate simulation and equivalence
+pass. The make's ECO stopped on a segmentation fault in the resizer's threshold-voltage swaps, and was mended
+by choosing the swaps in a session of their own (`87a0e38`); it was running again when this was written.
+`clean_f463fd8` (`runs/clean_f463fd8.rst`, clusters of 30 registers) and `clean_d10fc93` are the passes before,
+with their own sign-offs.
 The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at eight router iterations),
 `route_76f4bff` (one router iteration over the plan's field) and `make signoff` from a clean checkout of
 `e0cbd52` (stopped in repair at global routing after 11,285 s), have their own records.
@@ -57,12 +59,16 @@ congestion estimate for `route_76f4bff`.
 
 ![Global-route congestion of clean_f463fd8](doc/images/grt_congestion_clean_f463fd8.png)
 
+![Routed layout of clean_ad79ad7](doc/images/routed_clean_ad79ad7.png)
+
+![Global-route congestion of clean_ad79ad7](doc/images/grt_congestion_clean_ad79ad7.png)
+
 The fifth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
 block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
 the AXI data pins stand over them, and the macro field runs full but not over. The sixth and seventh are the final
 database of run `clean_d10fc93` (16 um pin channels, 21 router iterations) and its global-route congestion
 after the stage's repair. The eighth and ninth are the same for run `clean_f463fd8`, whose detailed
-routing left 6 violations.
+routing left 6 violations. The tenth and eleventh are the same for run `clean_ad79ad7`, the latest.
 
 ## Targets and results
 
@@ -70,20 +76,20 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -394 ps at SS, 3,658 endpoints (paths across the macro field: node cache to walker write data, data macro read data to rs_prefix, walker to data macro write data), without the post-route ECO; -7.75 ps placed, -61.9 ps after the tree, -301.7 ps after repair at global routing; -359 ps on clean_d10fc93 | clean_f463fd8 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -369 ps at SS, 3,418 endpoints (paths across the macro field: walker pad_out_valid to pad_out_key, data macro read data into another way's write data), -211 ps at TT, without the post-route ECO; -7.75 ps placed, -44.9 ps after the tree, -314.6 ps after repair at global routing; -394 ps on clean_f463fd8 | clean_ad79ad7 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -23 ps at FF on 63 input-port endpoints (aes_pad_data to u_pad_link.pad_data), SS and TT met, without the ECO; hold is now repaired at global routing (915 buffers ahead of scan inputs, 152 hold buffers); -135 ps at FF on clean_d10fc93 | clean_f463fd8 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 68.8 ps at SS against 50 (passed at 28.4 ps on clean_d10fc93, before the larger leaf clusters) | clean_f463fd8 |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -69.8 ps at FF on 63 endpoints (walker write data into `u_mem_port.fifo[2]`'s write macro, where repair at global routing stopped at -36.0 ps), -10.6 ps at SS on one scan input, without the ECO; -23 ps at FF on clean_f463fd8 | clean_ad79ad7 |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 51.5 ps at SS against 50 on 1 of 901 registers (68.8 ps on clean_f463fd8 with larger leaf clusters); output setup -17.6 ps on aes_req_valid | clean_ad79ad7 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 6 detailed-route violations after 21 iterations, all at the south mouths of the low halves' pin channels; 3 shorts at sign-off, DRC passes | clean_f463fd8 |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 346.9 ps on the final database (mean 298.8 ps, skew 105.3 ps); 362.2 ps on clean_d10fc93 | clean_f463fd8 |
-| Static IR drop within 3% per rail | met at sign-off: 2.31% on VDD and 1.53% on VSS | clean_f463fd8 |
-| SLVT at most 28% of cells | 6.5% on the final database (`scripts/check_final.tcl`) | clean_f463fd8 |
+| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 15 detailed-route violations after 21 iterations in the low halves' pin channels; 1 short at sign-off, DRC fails on 2 M4 markers at one of them | clean_ad79ad7 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 362.0 ps on the final database (mean 306.9 ps, skew 107.8 ps); 346.9 ps on clean_f463fd8 with larger leaf clusters | clean_ad79ad7 |
+| Static IR drop within 3% per rail | met at sign-off: 2.32% on VDD and 1.53% on VSS; power 119.1 mW | clean_ad79ad7 |
+| SLVT at most 28% of cells | 6.9% on the final database (`scripts/check_final.tcl`) | clean_ad79ad7 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 29.02 at one lane (27,856 cycles for 960 verified nodes), 46.04 on the frozen RTL | bench workload at `cc3f3cb` |
-| About 50,000 placed cells | not met: 105,221 cells on the final database without fill, decap and taps (90,901 synthesised at `cc3f3cb`) | clean_f463fd8 |
+| About 50,000 placed cells | not met: 106,468 cells on the final database without fill, decap and taps (90,901 synthesised at `cc3f3cb`; the walker has 30,623 of them against an estimate of 4,000) | clean_ad79ad7 |
 | Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught; again 16 of 16 and the same mutant figures at `cc3f3cb` | signoff function check |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.7% of branches at `cc3f3cb` (99.3% and 98.8% on the frozen RTL) | signoff coverage |
 
@@ -101,9 +107,9 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
-| `make eco` | extraction of the routed database in a session of its own, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, setup by threshold-voltage swaps only (which keep every wire), hold with scan inputs first; nets whose pins changed, and nets with wires on M1 or M2 over a new or moved cell, are routed again for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
+| `make eco` | extraction of the routed database in a session of its own, threshold-voltage swaps for setup chosen in a second session and applied to the routed database, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, hold with scan inputs first; nets whose pins changed, and nets with wires on M1 or M2 over a new or moved cell, are routed again for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 17,416.8 s of stages (`runs/clean_f463fd8.rst`), not yet the GDS in one go |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 21,298.0 s of stages at 14 threads (`runs/clean_ad79ad7.rst`), not yet the GDS in one go |
 | `make handoff` | the hand-off views of the final database into `build/witham_ite/handoff/`: GDS, abstract LEF, netlist without fill, decap and tap cells, SPEF, the SDC of each mode after the tree, and Liberty models at SS, TT and FF in func mode, each corner in an openroad session of its own; fails where a view is missing or empty |
 | `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
 
