@@ -175,6 +175,37 @@ at 324 ps to 30 at 96.5, but neither is back under its limit, and the latest cor
 362.0 ps. Hold at the FIFO macro is what clean_d10fc93, with the same tree settings, showed before hold was
 repaired at global routing: that repair stopped short here (RSZ-0064).
 
+The worst setup path at SS in the functional mode (shift mode has no setup miss; its worst is +8.8 ns):
+
+::
+
+   Startpoint: u_engine.u_walker.pad_out_valid$_SDFFE_PN0P_
+   Endpoint: u_engine.u_walker.pad_out_key[4]$_DFFE_PP_
+     2    5.6125    0.0796    0.0925    0.4074 ^ u_engine.u_walker.pad_out_valid$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+     3   22.6274    0.0297    0.1047    0.6264 ^ wire35338/Y (BUFx16f_ASAP7_75t_SL)
+    22   25.5555    0.0769    0.0334    0.9747 v place22332/Y (BUFx3_ASAP7_75t_SL)
+     1   62.7851    0.0416    0.2090    1.3422 v wire34261/Y (BUFx16f_ASAP7_75t_SL)
+     1   12.7232    0.0479    0.2707    1.6130 v place19581/Y (BUFx16f_ASAP7_75t_SL)
+                    0.0197    0.0001    1.6476 v u_engine.u_walker.pad_out_key[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                       -0.3690   slack (VIOLATED)
+
+Eleven of its cells are repair buffers, and 0.48 ns of it is two wire buffers driving long nets: a walker
+path that the placer stretched across the macro field. The worst hold path, the same in both modes at FF:
+
+::
+
+   Startpoint: u_engine.u_walker.write_data_q[173]$_DFFE_PP_
+   Endpoint: u_mem_port.fifo[2].u_write_data.u_macro
+                    0.0116    0.0012    0.1988 ^ u_engine.u_walker.write_data_q[173]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                        0.3564   data arrival time
+                    0.0151    0.0026    0.3757 ^ u_mem_port.fifo[2].u_write_data.u_macro/wclk (fakeregfile_64x64)
+                              0.0500    0.4261   library hold time
+                                       -0.0698   slack (VIOLATED)
+
+The macro's write clock comes 177 ps after the launching register at FF as routed, where the placement
+estimate of the tree's database had it 24 ps after (through ``clkhang_42`` and its two repeaters). So the
+miss is in the routed clock branch of that macro, not in the data path, which already holds ten hold buffers.
+
 Own checks on the final database: floorplan checks pass, keep-out routing passes (1,197,828 low-layer
 segments read), SLVT 6.9%, final utilization 59.3%, placed cells 106,468 (fail), core_clk insertion 362.0 ps at
 the latest pin, mean 306.9 ps, skew 107.8 ps (fail), mem_clk 170.4 ps.
