@@ -208,7 +208,8 @@ miss is in the routed clock branch of that macro, not in the data path, which al
 
 Own checks on the final database: floorplan checks pass, keep-out routing passes (1,197,828 low-layer
 segments read), SLVT 6.9%, final utilization 59.3%, placed cells 106,468 (fail), core_clk insertion 362.0 ps at
-the latest pin, mean 306.9 ps, skew 107.8 ps (fail), mem_clk 170.4 ps.
+the latest pin, mean 306.9 ps, skew 107.8 ps (fail), mem_clk 170.4 ps, and the scan shift passes all 16 chains
+(a pattern of 1,088 bits, 287 s).
 
 The ECO
 -------
