@@ -265,3 +265,31 @@ The swaps cut the failing endpoints from 3,379 to 956 and TNS from -238.2 to -63
 path (-369.0 to -369.2 ps): it needs changes that move cells. Hold went from -69.8 ps to +5.1 ps on these
 parasitics with 254 hold buffers and 125 ahead of scan inputs. The ECO's detailed routing was running when
 this record was written, and the ECO-repaired design has not been signed off.
+
+Hand-off views
+--------------
+
+The recipe of ``make handoff`` (``850f1f2``) was run by hand on the final database of the sign-off above, at
+2 threads beside the ECO: extraction 133.6 s, then one openroad session for each corner and mode (177.8,
+176.2, 165.0 and 120.7 s, 2.5 GB at most). Every view was written: GDS, abstract LEF (176 kB), netlist
+(13.5 MB), SPEF (275 MB), the SDC of both modes, and Liberty models at SS, TT and FF. Each session's own
+timing on the SPEF matches sign-off at that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+   * - SS, func
+     - -369.02
+     - -10.59
+   * - TT, func
+     - -210.97
+     - -14.34
+   * - FF, func
+     - -152.53
+     - -69.76
+   * - SS, shift
+     - +6,626.05
+     - -10.87
