@@ -263,8 +263,15 @@ With the swaps chosen in their own session (461.7 s), the ECO applied them and w
 No net of a swapped cell lost its wires, and 3,528 nets were left to route, against 7,646 on clean_f463fd8.
 The swaps cut the failing endpoints from 3,379 to 956 and TNS from -238.2 to -63.5 ns, but not the worst
 path (-369.0 to -369.2 ps): it needs changes that move cells. Hold went from -69.8 ps to +5.1 ps on these
-parasitics with 254 hold buffers and 125 ahead of scan inputs. The ECO's detailed routing was running when
-this record was written, and the ECO-repaired design has not been signed off.
+parasitics with 254 hold buffers and 125 ahead of scan inputs.
+
+The ECO's detailed routing started its first iteration at about 06:55 and counted 19,163 violations at 50%,
+33,769 at 60% and 47,169 at 80% (on clean_f463fd8, with 7,842 nets to route, the first iteration ended with
+93,011). So halving the nets to route did not make the routing small: 3,528 nets among fixed wires still
+start like a full routing. The run was still in that iteration when the session ended, so the ECO stage has
+not finished and the ECO-repaired design has not been signed off.
+
+CI (``.ci/run`` with an empty HOME, clean clone of ``1763b76``) passed in about 1,290 s beside the ECO.
 
 Hand-off views
 --------------

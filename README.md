@@ -19,7 +19,9 @@ fails on two M4 markers at one of the router's misses, LVS has one short, setup 
 -69.8 ps at FF at one FIFO macro, slew is over its limit on 1,467 pins, port skew is 51.5 ps against 50 and
 clock-pin slew 96.5 ps on 30 pins; IR drop, power, bench, mutants, coverage, gate simulation and equivalence
 pass. The make's ECO stopped on a segmentation fault in the resizer's threshold-voltage swaps, and was mended
-by choosing the swaps in a session of their own (`87a0e38`); it was running again when this was written.
+by choosing the swaps in a session of their own (`87a0e38`). Run again, it applied 2,938 swaps without
+losing a wire and left 3,528 nets to route, whose first routing iteration counted 47,169 violations at 80%:
+the ECO has not finished on a routed database.
 `clean_f463fd8` (`runs/clean_f463fd8.rst`, clusters of 30 registers) and `clean_d10fc93` are the passes before,
 with their own sign-offs.
 The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at eight router iterations),
