@@ -146,13 +146,14 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   but the plan keeps macros in R0 or MY. Partial placement blockages below the channel mouths made global
   placement diverge (GPL-0305), since the placer counted their area into the B0 fence's region as well, and
   were left out. Detailed routing now stops after 20 iterations (`DROUTE_END_ITER`), and what is left stands
-  at sign-off: 29 violations on `clean_d10fc93` and 6 on `clean_f463fd8`, still at the south mouths of the
-  low halves' channels. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
+  at sign-off: 29 violations on `clean_d10fc93`, 6 on `clean_f463fd8` and 15 on `clean_ad79ad7`, still in the
+  low halves' channels and at their south mouths. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
   setup in detours (`runs/route_e0cbd52.rst`).
 - `make signoff` from a clean checkout has not reached the GDS in one go. On `clean_f463fd8` it reached the
   routed database in 17,416.8 s of stages at 12 threads (synthesis 279 s, placement 712 s, tree 579 s,
-  global routing with repair 6,497 s, detailed routing 9,326 s); its ECO, final stage, GDS and sign-off
-  (about 50 minutes) do not fit in the same working session as well. The sign-off of that run was made on
+  global routing with repair 6,497 s, detailed routing 9,326 s), and on `clean_ad79ad7` in 21,298.0 s at 14
+  threads (global routing with repair 9,854 s); its ECO, final stage, GDS and sign-off (about 50 minutes) do
+  not fit in the same working session as well. The sign-off of that run was made on
   the routed database without the ECO, by hand with the same scripts, beside the make's ECO.
 - Post-route ECO: the routed database keeps guides for every net, so the stage clears the guides of every net
   that keeps its wires (`runs/eco_guides.rst`). With every repair allowed, the ECO on `clean_d10fc93` added
@@ -170,7 +171,10 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   with a net to route and a scan-enable net that kept its wires (2,200 such flops on 222 nets), so the
   stage now routes those scan-enable nets again from the start (`ca9cf56`). With that, the first routing
   iteration finished without a stop but with 93,011 violations for 7,842 nets (16.5 minutes at 12
-  threads), and the routing was still going when this was written: the ECO has not completed on a routed
+  threads), and the routing was still going when the session ended. On `clean_ad79ad7` the swap repair crashed in the global
+  router's callback with the router's incremental mode off; the swaps are now chosen in a session of their own and
+  applied to the routed database (`87a0e38`), which kept every wire and left 3,528 nets to route, whose first
+  routing iteration still counted 47,169 violations at 80%. The ECO has not completed on a routed
   database, and no ECO-repaired design has been signed off. Routing a few thousand nets among fixed wires
   starts like a full routing; an ECO that adds few cells, or a routing of its nets that may move the wires
   around them, is what is left to try.
