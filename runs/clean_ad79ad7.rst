@@ -266,9 +266,9 @@ path (-369.0 to -369.2 ps): it needs changes that move cells. Hold went from -69
 parasitics with 254 hold buffers and 125 ahead of scan inputs.
 
 The ECO's detailed routing started its first iteration at about 06:55 and counted 19,163 violations at 50%,
-33,769 at 60% and 47,169 at 80% (on clean_f463fd8, with 7,842 nets to route, the first iteration ended with
-93,011). So halving the nets to route did not make the routing small: 3,528 nets among fixed wires still
-start like a full routing. The run was still in that iteration when the session ended, so the ECO stage has
+33,769 at 60% and 47,169 at 80%, and ended at 07:19 with 65,828 (on clean_f463fd8, with 7,842 nets to
+route, the first iteration ended with 93,011). So halving the nets to route did not make the routing small: 3,528 nets among fixed wires still
+start like a full routing. The run was in its second iteration when the session ended, so the ECO stage has
 not finished and the ECO-repaired design has not been signed off.
 
 CI (``.ci/run`` with an empty HOME, clean clone of ``1763b76``) passed in about 1,290 s beside the ECO.

@@ -20,7 +20,7 @@ fails on two M4 markers at one of the router's misses, LVS has one short, setup 
 clock-pin slew 96.5 ps on 30 pins; IR drop, power, bench, mutants, coverage, gate simulation and equivalence
 pass. The make's ECO stopped on a segmentation fault in the resizer's threshold-voltage swaps, and was mended
 by choosing the swaps in a session of their own (`87a0e38`). Run again, it applied 2,938 swaps without
-losing a wire and left 3,528 nets to route, whose first routing iteration counted 47,169 violations at 80%:
+losing a wire and left 3,528 nets to route, whose first routing iteration ended with 65,828 violations:
 the ECO has not finished on a routed database.
 `clean_f463fd8` (`runs/clean_f463fd8.rst`, clusters of 30 registers) and `clean_d10fc93` are the passes before,
 with their own sign-offs.
@@ -174,7 +174,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   threads), and the routing was still going when the session ended. On `clean_ad79ad7` the swap repair crashed in the global
   router's callback with the router's incremental mode off; the swaps are now chosen in a session of their own and
   applied to the routed database (`87a0e38`), which kept every wire and left 3,528 nets to route, whose first
-  routing iteration still counted 47,169 violations at 80%. The ECO has not completed on a routed
+  routing iteration still ended with 65,828 violations. The ECO has not completed on a routed
   database, and no ECO-repaired design has been signed off. Routing a few thousand nets among fixed wires
   starts like a full routing; an ECO that adds few cells, or a routing of its nets that may move the wires
   around them, is what is left to try.
