@@ -109,7 +109,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
-| `make eco` | extraction of the routed database in a session of its own, threshold-voltage swaps for setup chosen in a second session and applied to the routed database, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, hold with scan inputs first; nets whose pins changed, and nets with wires on M1 or M2 over a new or moved cell, are routed again for at most 8 iterations (`ECO_DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
+| `make eco` | extraction of the routed database in a session of its own, threshold-voltage swaps for setup chosen in a second session and applied to the routed database, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, hold with scan inputs first; then every signal net is routed again from its guides for at most 20 iterations (`DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
 | `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
 | `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 21,298.0 s of stages at 14 threads (`runs/clean_ad79ad7.rst`), not yet the GDS in one go |
 | `make handoff` | the hand-off views of the final database into `build/witham_ite/handoff/`: GDS, abstract LEF, netlist without fill, decap and tap cells, SPEF, the SDC of each mode after the tree, and Liberty models at SS, TT and FF in func mode, each corner in an openroad session of its own; fails where a view is missing or empty. On the final database of `clean_ad79ad7` the views took 773 s at 2 threads, and each corner's timing matched sign-off's |
