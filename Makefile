@@ -23,7 +23,7 @@ model:
 	$(MAKE) -C model
 
 # Landing checks, run by .ci/run
-ci-checks: function xcheck unit
+ci-checks: function b0-function xcheck unit
 	sh scripts/ci_flow.sh
 
 coverage:
@@ -39,11 +39,13 @@ own-checks: final
 	bash scripts/scan_shift.sh $(BUILD_DIR) || status=1; \
 	exit $$status
 
-# Full sign-off of the final database, then the own checks
+# Full sign-off of A0's final database and its own checks, then revision B0's
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-signoff || status=1; \
 	exit $$status
 
 include flow/flow.mk
+include eco/b0.mk

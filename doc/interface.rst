@@ -164,7 +164,7 @@ Requests take effect in acceptance order wherever they share a counter, a leaf o
    a walk and a write-back of one node   The walk's read waits for the write's B response and reads the written node. Values as for the same counter.
    two write-backs of one node           Both are issued in order and memory ends with the later one.
    CREATE or KEY and traffic to d        The change takes effect after every earlier request of d has been answered and before any later one is looked up.
-   REPARENT and traffic to d             Earlier requests of d are answered first. Later ones wait until the root swap commits and then see the new root.
+   REPARENT and traffic to d             Earlier requests of d that were looked up before the pending re-parent register was set are answered first. Later ones, and earlier ones that were still in the request queue then, wait until the root swap commits and then see the new root. In revision A0 such a queued request can instead be served from a node cached while the swap is pending.
    REPARENT and traffic to other domains Order free. Requests of other domains accepted before the REPARENT are not held; later ones wait at req_ready until it has finished.
    two requests to different domains     Order free.
    ===================================== ===============================================================================

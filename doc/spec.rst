@@ -278,6 +278,10 @@ Revision B0
 
 B0 adds the compare of each way's tag domain with the pending re-parent register to the hit term of request lookups. Walk probes and write-backs keep A0's hit term. It is about 60 gates and two flops, placed in the B0 region, and is applied as a scripted change on A0's routed database.
 
+The window is reached from the ports. A request of d accepted a cycle or two before the REPARENT, which misses while every walk is busy, waits in the request queue, and the queue's entries are not held. The REPARENT's own fetch of S can cache that request's leaf, and the request then leaves the queue after the register is set. A0 serves it from that node, and B0 makes it miss, hold, and answer after the commit (bench case reparent_window, which fails on A0's RTL).
+
+Request lookups are the REQUEST and REPLAY tokens. A way hits only on the lookup's own domain, so that domain stands in for the tag's, and the compare with the register's domain is made in LK and registered (tg_reparent_match). The register's domain is packet_domain, which holds d from before the register is set until after it is cleared. A0's synthesis had removed the unread register flops, so B0 adds two flops (reparent_pending and tg_reparent_match) and no copy of the domain. The RTL change is eco/b0_rtl.patch. On A0's database the two flops' next-state cones are copied from B0's synthesised netlist by eco/b0_cones.py, and the forced miss is an AND at the D input of each way-hit flop (eco/b0_netlist.tcl).
+
 Protocol models
 ---------------
 

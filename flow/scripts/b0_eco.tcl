@@ -1,0 +1,218 @@
+# Revision B0: the gate-level change of eco/b0_netlist.tcl on A0's final database
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set a0_dir $::env(A0_BUILD_DIR)
+read_db $a0_dir/6_final.odb
+read_corner_views
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+
+remove_fillers
+
+# Cells and nets of A0
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] 1
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set before_nets [$net getName] [lsort $pins]
+}
+
+# Netlist edits
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "B0: no instance $name in A0's database"
+    }
+    return $inst
+}
+proc pin_net {inst_name pin} {
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "B0: $inst_name/$pin has no net"
+    }
+    return [$iterm getNet]
+}
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "B0: no port $name"
+    }
+    return [$bterm getNet]
+}
+proc new_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        error "B0: net $name already exists"
+    }
+    return [odb::dbNet_create $block $name]
+}
+proc add_cell {name master_name connections} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "B0: no cell $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "B0: $master_name has no pin $pin"
+        }
+        $iterm connect $net
+    }
+    return $inst
+}
+proc move_pin {inst_name pin net} {
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+global_route -start_incremental
+source eco/b0_netlist.tcl
+global_connect
+
+# New cells go to the middle of what they connect, held inside the B0 region, and only they move in legalisation
+lassign [[odb::dbStringProperty_find $block b0_region_um] getValue] region_x1 region_y1 region_x2 region_y2
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_cells [$inst getName]]} {
+        lappend new_insts $inst
+    }
+}
+foreach inst $new_insts {
+    set total_x 0.0
+    set total_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[dict exists $before_cells [[$other getInst] getName]]} {
+                lassign [[$other getInst] getLocation] x y
+                set total_x [expr {$total_x + $x}]
+                set total_y [expr {$total_y + $y}]
+                incr count
+            }
+        }
+    }
+    set x [expr {$count ? $total_x / $count / $dbu : ($region_x1 + $region_x2) / 2}]
+    set y [expr {$count ? $total_y / $count / $dbu : ($region_y1 + $region_y2) / 2}]
+    set x [expr {min(max($x, $region_x1), $region_x2 - 2.0)}]
+    set y [expr {min(max($y, $region_y1), $region_y2 - 0.3)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "B0: [llength $new_insts] cells added"
+
+# Nets whose pins changed lose their wires and are routed again; the others keep wires and lose their guides
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    if {(![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins])} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "B0: $rerouted nets to route"
+global_route -end_incremental -allow_congestion
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+    }
+}
+
+# The detailed router can stop on a pin of an unchanged cell beside the new ones that has no access point left
+# (DRT-1231), since that cell's other nets keep their wires. Those nets then lose their wires too and get guides
+# over their pins, and routing runs again, at most four more times.
+proc guide_over_pins {block net} {
+    set tech [[ord::get_db] getTech]
+    set box [$net getTermBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set rect [odb::Rect]
+    $rect init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    $net clearGuides
+    foreach name {M2 M3 M4 M5 M6 M7} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+}
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/b0_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+        error "B0: detailed routing stopped: $message"
+    }
+    foreach {match pin} $pins {
+        set inst [find_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                guide_over_pins $block $net
+            }
+        }
+    }
+    puts "B0: detailed routing stopped without an access point, attempt [expr {$attempt + 2}]"
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
+}
+check_antennas -report_file $build_dir/reports/b0_antennas.rpt
+
+# Fill as in A0's final stage
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
