@@ -129,8 +129,12 @@ foreach inst $locked {
 check_placement -verbose
 puts "B0: [llength $new_insts] cells added"
 
-# Nets whose pins changed lose their wires and are routed again; the others keep wires and lose their guides
-set rerouted 0
+# Routing
+# Every signal net is routed again from its guides, as in A0's post-route ECO. With only the 79 changed nets routed
+# among the others' fixed wires (on the routed database of clean_ad79ad7), the router stopped twice on scan-enable
+# pins of unchanged flops without an access point (DRT-1231), and its first iteration after the first retry ended
+# with 6,718 violations.
+set changed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -140,66 +144,30 @@ foreach net [$block getNets] {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     set name [$net getName]
-    if {(![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins])} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]} {
+        incr changed
     }
 }
-puts "B0: $rerouted nets to route"
+puts "B0: $changed nets changed"
 global_route -end_incremental -allow_congestion
+set unguided 0
 foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
-        $net clearGuides
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
     }
 }
-
-# The detailed router can stop on a pin of an unchanged cell beside the new ones that has no access point left
-# (DRT-1231), since that cell's other nets keep their wires. Those nets then lose their wires too and get guides
-# over their pins, and routing runs again, at most four more times.
-proc guide_over_pins {block net} {
-    set tech [[ord::get_db] getTech]
-    set box [$net getTermBBox]
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set rect [odb::Rect]
-    $rect init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-    $net clearGuides
-    foreach name {M2 M3 M4 M5 M6 M7} {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $layer $rect 0
-    }
+if {$unguided} {
+    error "B0: $unguided signal nets have no guides to route from"
 }
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/b0_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 4 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-        error "B0: detailed routing stopped: $message"
-    }
-    foreach {match pin} $pins {
-        set inst [find_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                guide_over_pins $block $net
-            }
-        }
-    }
-    puts "B0: detailed routing stopped without an access point, attempt [expr {$attempt + 2}]"
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        }
-    }
-}
+detailed_route -output_drc $build_dir/reports/b0_drc.rpt \
+    -verbose 1 -drc_report_iter_step 5 -droute_end_iter $end_iteration
 check_antennas -report_file $build_dir/reports/b0_antennas.rpt
 
 # Fill as in A0's final stage
