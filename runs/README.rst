@@ -287,6 +287,18 @@ memory macros' typical-only views are estimates.
      - 15 (router, 21 iterations)
      - not counted
      - not read
+   * - :doc:`eco_ad79ad7`
+     - 2026-12-28
+     - ``clean_ad79ad7``'s routed database, ECO stage of ``d3ad0d2`` (every net routed again)
+     - ECO (swaps, slew, clock-pin and hold repair, 20 router iterations, 11,595 s at 12 threads), final, GDS,
+       ``signoff run -j 8`` (3,714 s) and the own checks
+     - -448.9 (sign-off, SS); -369.0 before the ECO
+     - -112.3 (ECO's extraction, SS)
+     - -21.2 (sign-off, FF); -69.8 before the ECO
+     - 0 (global routing of clean_ad79ad7)
+     - 17 (router, 20 iterations); DRC passes, 4 LVS shorts
+     - 107,082 without fill, decap and taps
+     - 14,947 (cells, sign-off)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

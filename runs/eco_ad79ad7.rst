@@ -1,0 +1,96 @@
+eco_ad79ad7: the post-route ECO with every net routed again, and its sign-off
+==============================================================================
+
+The ECO stage of commit ``d3ad0d2`` was run on the routed database of :doc:`clean_ad79ad7` in that run's
+clone, by hand with the make's command line (``flow/scripts/eco.tcl`` at 12 threads,
+``DROUTE_END_ITER=20``), since the routing stage's key had changed with ``9498594`` and make would have
+routed again. Extraction and the threshold-voltage swaps were reused from the session before (same
+scripts). The final stage, the GDS, ``signoff run signoff/witham_ite.toml -j 8 --record`` and the own
+checks followed.
+
+Cause and fix
+-------------
+
+The ECO used to route only the nets that it changed, among the fixed wires of the rest. On clean_ad79ad7
+that was 3,528 nets, and the router's first iteration ended with 65,828 violations, then stopped on a
+scan-enable pin without an access point (DRT-1231). Nets that keep their wires have no guides, so the
+router could not move them out of the way. ``d3ad0d2`` keeps the global router's guides, removes every
+signal wire after the repair, and routes the whole design from the guides.
+
+::
+
+   ECO: 2938 threshold-voltage swaps applied
+   ECO: 40 clock pins over 55.0 ps of slew at the slow corner, 17 buffers beside them
+   [INFO RSZ-0038] Inserted 218 buffers in 392 nets.
+   Hold: 125 buffers ahead of scan inputs
+   [INFO RSZ-0032] Inserted 254 hold buffers.
+   ECO: 614 cells added, 109152 nets to route again
+   [INFO DRT-0199]   Number of violations = 71083.     (iteration 0, 21.6 min)
+   [INFO DRT-0199]   Number of violations = 17.        (iteration 20)
+   ECO: timing after repair
+   worst slack max -448.87
+   worst slack min -21.24
+   11595.34 s elapsed, 27869720 kB peak
+
+The stage ended on a routed database for the first time. The violations went 71,083, 21,412, 18,234,
+4,150, 2,128 and down to 17, against 67,896 to 15 in the routing stage.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF FAIL witham_ite (not signed off): 21 passed; failed: drc; open: routing, lvs, slack, clocks, electrical, goals
+   FAIL  drc          3 of 4 items passed, 2839 s
+           fail pending/*: nothing fails under the pending row witham_ite:drc: remove the row
+   fail setup/func/SS: -0.44887 ns (at least 0), u_engine.u_walker.pad_out_valid$_SDFFE_PN0P_/QN to u_engine.u_walker.pad_out_key[4]$_DFFE_PP_/D; 2077 of 31534 endpoints miss
+   fail hold/func/FF: -0.021243 ns (at least 0), u_mem_port.table_entry[29].key[15]$_DFF_P_/QN to u_mem_port.table_entry[25].key[26]$_DFF_P_/SI; 3 of 31505 endpoints miss
+   fail slew/func/SS: 570 pins over; worst _092853_/A2 0.9573 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.059403 ns (at most 0.05), u_pad_link.pad_ready$_SDFF_PN0_/CLK
+   fail shorts: 7 shorts
+
+The deck found nothing in the 111 windows it ran (of 551), so the DRC row is removed from the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean_ad79ad7 without the ECO
+     - eco_ad79ad7
+   * - Setup at SS, TT, FF (ps)
+     - -369.0, -211.0, -152.5
+     - -448.9, -232.8, -112.6
+   * - Setup endpoints missing at SS
+     - 3,418
+     - 2,077
+   * - Hold at FF, TT, SS (ps)
+     - -69.8, -14.3, -10.6
+     - -21.2, -15.3, -9.6
+   * - Slew misses at SS
+     - 1,467
+     - 570
+   * - Clock-pin slew over 60 ps at TT
+     - 30 pins, 96.5 ps
+     - 1 pin, 69.9 ps
+   * - Port skew at SS (ps)
+     - 51.5
+     - 59.4
+   * - DRC, LVS shorts, router violations
+     - fails (2 M4 markers), 1, 15
+     - passes, 4, 17
+   * - Placed cells, core_clk insertion
+     - 106,468, 362.0 ps
+     - 107,082, 364.2 ps
+
+IR drop, power (119.3 mW), bench, gate simulation, equivalence, rtl, coverage and mutants pass; the scan
+shift passes all 16 chains (326 s), SLVT is 9.6%.
+
+What is left
+------------
+
+The full routing moved the worst setup path from -369 to -449 ps (the walker's pad_out_valid into
+pad_out_key, across the east strip): the swaps had been chosen on the first routing's parasitics, and the
+new routing differs. The slew repair judged slew on wire-load estimates (EST-0027 in the log), not on the
+extracted parasitics, so the worst pins (0.957 ns at ``_092853_/A2``) were not touched. Hold is down to
+three scan inputs in the memory port. The ECO now costs a full detailed routing (3.2 hours at 12 threads),
+which puts ``make signoff`` from a clean checkout well past one working session.

@@ -8,20 +8,20 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off (SIGNOFF FAIL on run `clean_ad79ad7`, without the post-route ECO; every open check
-is on the pending list).**
+**Status: not signed off (SIGNOFF FAIL on run `eco_ad79ad7`, the post-route ECO on `clean_ad79ad7`'s routed
+database; every open check is on the pending list).**
 The latest pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
-`ad79ad7` at 14 threads, on the RTL of `cc3f3cb`, with the clock tree's leaf clusters back to the builder's own
-sizes. Its stages reached the routed database in 21,298.0 s: global routing left no overflow, and detailed
-routing ended after 21 iterations with 15 violations in the low halves' pin channels. The routed database was
-taken through the final stage, the GDS, `signoff run -j 8` (2,775 s) and the own checks without the ECO. DRC
-fails on two M4 markers at one of the router's misses, LVS has one short, setup is -369 ps at SS and hold
--69.8 ps at FF at one FIFO macro, slew is over its limit on 1,467 pins, port skew is 51.5 ps against 50 and
-clock-pin slew 96.5 ps on 30 pins; IR drop, power, bench, mutants, coverage, gate simulation and equivalence
-pass. The make's ECO stopped on a segmentation fault in the resizer's threshold-voltage swaps, and was mended
-by choosing the swaps in a session of their own (`87a0e38`). Run again, it applied 2,938 swaps without
-losing a wire and left 3,528 nets to route, whose first routing iteration ended with 65,828 violations:
-the ECO has not finished on a routed database.
+`ad79ad7` at 14 threads, on the RTL of `cc3f3cb`. Its stages reached the routed database in 21,298.0 s. The ECO
+stage of `d3ad0d2` then ran on that database (`runs/eco_ad79ad7.rst`): threshold-voltage swaps, slew, clock-pin
+and hold repair (614 cells added), and every net routed again from its guides, ending with 17 router violations
+after 20 iterations in 11,595 s at 12 threads. Its sign-off (`signoff run -j 8`, 3,714 s) fails: setup is -449 ps
+at SS (-369 ps before the ECO), hold -21.2 ps at FF on three scan inputs (-69.8 ps), slew is over its limit on
+570 pins (1,467), port skew is 59.4 ps against 50, clock-pin slew 69.9 ps on one pin, LVS has 4 shorts, and the
+routing check sees the router's 17 violations. DRC passes in the windows the deck ran, and IR drop, power,
+bench, mutants, coverage, gate simulation and equivalence pass.
+Revision B0 (`eco/`, `signoff/witham_ite_b0.toml`) has its RTL patch and bench case (which fails on A0's RTL
+and passes on B0's) and a scripted change on A0's final database (`make b0`); B0's layout has not yet been
+routed to the end or signed off.
 `clean_f463fd8` (`runs/clean_f463fd8.rst`, clusters of 30 registers) and `clean_d10fc93` are the passes before,
 with their own sign-offs.
 The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at eight router iterations),
@@ -30,8 +30,7 @@ The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at 
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit message. One has been made since: `cc3f3cb` adds a read issuer
 to the walker and clears child flags on eviction, for the throughput goal (node_cycles 46.04 to 29.02).
-`clean_d10fc93` is the first layout run of it; the runs before it are of the frozen RTL. Revision B0 (the late
-re-parent change) is not started.
+`clean_d10fc93` is the first layout run of it; the runs before it are of the frozen RTL.
 
 ![Placed layout](doc/images/placed.png)
 
@@ -78,9 +77,9 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -369 ps at SS, 3,418 endpoints (paths across the macro field: walker pad_out_valid to pad_out_key, data macro read data into another way's write data), -211 ps at TT, without the post-route ECO; -7.75 ps placed, -44.9 ps after the tree, -314.6 ps after repair at global routing; -394 ps on clean_f463fd8 | clean_ad79ad7 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -449 ps at SS after the post-route ECO on run eco_ad79ad7 (2,077 endpoints, worst walker pad_out_valid to pad_out_key[4]); before it -369 ps at SS, 3,418 endpoints (paths across the macro field: walker pad_out_valid to pad_out_key, data macro read data into another way's write data), -211 ps at TT, without the post-route ECO; -7.75 ps placed, -44.9 ps after the tree, -314.6 ps after repair at global routing; -394 ps on clean_f463fd8 | clean_ad79ad7 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -69.8 ps at FF on 63 endpoints (walker write data into `u_mem_port.fifo[2]`'s write macro, where repair at global routing stopped at -36.0 ps), -10.6 ps at SS on one scan input, without the ECO; -23 ps at FF on clean_f463fd8 | clean_ad79ad7 |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -21.2 ps at FF after the post-route ECO on run eco_ad79ad7 (three scan inputs in the memory port); before it -69.8 ps at FF on 63 endpoints (walker write data into `u_mem_port.fifo[2]`'s write macro, where repair at global routing stopped at -36.0 ps), -10.6 ps at SS on one scan input, without the ECO; -23 ps at FF on clean_f463fd8 | clean_ad79ad7 |
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 51.5 ps at SS against 50 on 1 of 901 registers (68.8 ps on clean_f463fd8 with larger leaf clusters); output setup -17.6 ps on aes_req_valid | clean_ad79ad7 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
