@@ -154,29 +154,23 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   threads (global routing with repair 9,854 s); its ECO, final stage, GDS and sign-off (about 50 minutes) do
   not fit in the same working session as well. The sign-off of that run was made on
   the routed database without the ECO, by hand with the same scripts, beside the make's ECO.
-- Post-route ECO: the routed database keeps guides for every net, so the stage clears the guides of every net
-  that keeps its wires (`runs/eco_guides.rst`). With every repair allowed, the ECO on `clean_d10fc93` added
-  2,491 cells and resized 2,894 (setup -356 to -178 ps, hold to +5.0 ps on estimates), and its routing of the
-  nets they touched, among fixed wires, cost as much as a full routing: 141,877 violations after the first
-  iteration and 17,848 after the second, also with the nets over new cells routed again
-  (`runs/eco_neighbours.rst`). The stage now repairs setup by threshold-voltage swaps only, which keep every
-  wire (on `clean_f463fd8`: 2,560 swaps, setup -394 to -386 ps only), keeps swapped cells in place, buffers
-  clock pins over 55 ps of slew (108 pins, 23 buffers there), and relies on the routing stage's hold repair
-  (its hold repair then added 127 buffers ahead of scan inputs and 116 others, to +5.1 ps). On
-  `clean_f463fd8` that left 440 new cells and 7,646 nets to route; the routing stopped on a pin without
-  access point (DRT-1231) in its first iteration, on an unchanged flop's scan enable. The stage now reads the
-  pin from the router's log, reroutes that cell's nets with guides over their pins and tries again
-  (`aa0efef`); the second try stopped the same way on another flop's scan enable. Both were unchanged flops
-  with a net to route and a scan-enable net that kept its wires (2,200 such flops on 222 nets), so the
-  stage now routes those scan-enable nets again from the start (`ca9cf56`). With that, the first routing
-  iteration finished without a stop but with 93,011 violations for 7,842 nets (16.5 minutes at 12
-  threads), and the routing was still going when the session ended. On `clean_ad79ad7` the swap repair crashed in the global
-  router's callback with the router's incremental mode off; the swaps are now chosen in a session of their own and
-  applied to the routed database (`87a0e38`), which kept every wire and left 3,528 nets to route, whose first
-  routing iteration still ended with 65,828 violations. The ECO has not completed on a routed
-  database, and no ECO-repaired design has been signed off. Routing a few thousand nets among fixed wires
-  starts like a full routing; an ECO that adds few cells, or a routing of its nets that may move the wires
-  around them, is what is left to try.
+- Post-route ECO: routing only the nets that the ECO changed, among the fixed wires of the rest, never ended:
+  141,877 violations after the first iteration on `clean_d10fc93` (`runs/eco_neighbours.rst`), 93,011 on
+  `clean_f463fd8` and 65,828 on `clean_ad79ad7`, with stops on scan-enable pins without an access point
+  (DRT-1231), since a net that keeps its wires has no guides and cannot be moved. Since `d3ad0d2` the stage keeps
+  the global router's guides and routes every net again. On `clean_ad79ad7` (`runs/eco_ad79ad7.rst`) it ended
+  with 17 violations after 20 iterations, in 11,595 s at 12 threads, and its sign-off took hold from -69.8 to
+  -21.2 ps and slew misses from 1,467 to 570, while setup went from -369 to -449 ps, because the swaps were
+  chosen on the first routing's parasitics. Its slew repair judged slew on wire-load estimates (EST-0027), not
+  on the extracted parasitics, and left the worst pins (0.957 ns). A full routing in the ECO makes `make signoff`
+  from a clean checkout about nine hours of stages.
+- Revision B0: the same trial of routing only the changed nets, on `clean_ad79ad7`'s final database, touched 79
+  nets for 39 new cells and stopped twice on scan-enable pins without an access point, the first iteration after
+  the first retry ending with 6,718 violations; it was stopped there. `make b0` now routes every net again from
+  its guides as well (`92db376`), and has not yet been run to the end, so B0 has no layout or sign-off yet. Its
+  bench case reparent_window fails on A0's RTL and passes on B0's. A0 also answers a request of a domain that
+  waited in the request queue while that domain's REPARENT was pending after the REPARENT, which the interface
+  document now states.
 - Timing: sign-off setup is -394 ps at SS on `clean_f463fd8` without the ECO (-359 ps on `clean_d10fc93`).
   Of `clean_d10fc93`'s 3,823 failing endpoints, 1,433 are data-macro write inputs, 1,013 line-state
   registers and 317 response entries; the worst write path runs about 660 um of wire between points 160 um
@@ -264,4 +258,3 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   before; the bench now runs the shorter ones.
 - A write error in an AXI B response is not reported: the specification gives it no outcome, and the
   block only counts B responses.
-- Revision B0 is not started.
