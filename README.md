@@ -64,12 +64,14 @@ congestion estimate for `route_76f4bff`.
 
 ![Global-route congestion of clean_ad79ad7](doc/images/grt_congestion_clean_ad79ad7.png)
 
+![Routed layout of eco_ad79ad7](doc/images/routed_eco_ad79ad7.png)
+
 The fifth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
 block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
 the AXI data pins stand over them, and the macro field runs full but not over. The sixth and seventh are the final
 database of run `clean_d10fc93` (16 um pin channels, 21 router iterations) and its global-route congestion
 after the stage's repair. The eighth and ninth are the same for run `clean_f463fd8`, whose detailed
-routing left 6 violations. The tenth and eleventh are the same for run `clean_ad79ad7`, the latest.
+routing left 6 violations. The tenth and eleventh are the same for run `clean_ad79ad7`, and the twelfth is its final database after the post-route ECO of run `eco_ad79ad7`, with every net routed again.
 
 ## Targets and results
 
