@@ -128,6 +128,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "B0: [llength $new_insts] cells added"
+# The placed change, saved before the long routing, so that the placement and netlist checks can start from it
+write_db $build_dir/6_b0_placed.odb
 
 # Routing
 # Every signal net is routed again from its guides, as in A0's post-route ECO. With only the 79 changed nets routed
