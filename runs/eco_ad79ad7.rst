@@ -94,3 +94,75 @@ new routing differs. The slew repair judged slew on wire-load estimates (EST-002
 extracted parasitics, so the worst pins (0.957 ns at ``_092853_/A2``) were not touched. Hold is down to
 three scan inputs in the memory port. The ECO now costs a full detailed routing (3.2 hours at 12 threads),
 which puts ``make signoff`` from a clean checkout well past one working session.
+
+Slew misses as routed
+---------------------
+
+To see why the ECO's slew repair left the worst pins alone, a short OpenROAD script read the final database
+with the ECO's own extraction (``5_3_eco.spef``, both corners) and, for the ten worst pins of sign-off's slow
+corner, printed the net's driver, its loads, the half-perimeter of its pins and the routed length on each
+layer (from the net's wire). The script is not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Driver
+     - Loads
+     - Pins' half-perimeter (um)
+     - Routed (um)
+     - On M2 and M3 (um)
+     - Slew at SS (ps)
+   * - ``_092853_/A2``
+     - ``BUFx16f``
+     - 1
+     - 105.9
+     - 308
+     - 176
+     - 957
+   * - ``place19225/A``
+     - ``BUFx2``
+     - 1
+     - 178.3
+     - 292
+     - 104
+     - 938
+   * - ``install_set_q[4]/D``
+     - ``BUFx6f``
+     - 1
+     - 110.1
+     - 295
+     - 158
+     - 861
+   * - ``_093252_/A2``
+     - ``BUFx16f``
+     - 1
+     - 119.8
+     - 298
+     - 205
+     - 820
+   * - ``place18478/A``
+     - ``BUFx6f``
+     - 3
+     - 103.7
+     - 340
+     - 142
+     - 755
+   * - ``clkhang_42_repeater1/A``
+     - ``BUFx12``
+     - 1
+     - 82.0
+     - 304
+     - 1
+     - 548
+
+Every one of them is routed two to four times its pins' half-perimeter, and most carry 100 to 200 um on M2
+and M3, the kit's most resistive routing layers. Seven of the ten drivers are BUFx6f or larger, so the
+misses come from the routes more than from the sizing. repair_design judges a net by its placement estimate,
+which knows neither the detour nor the layer, and so it found nothing to do on these nets. The macro clock branch ``clkhang_42`` (M4 to M7) is the same shape: 304 um of route for 82 um
+between its pins.
+
+Two fixes follow, neither yet run: a repeater at the middle of each such route, chosen from the slews of the
+extracted parasitics rather than from repair_design, and global-route adjustments that keep long nets off M2
+and M3. The second needs room that the macro field does not have at this cell count, since the flat 0.10
+adjustment was chosen against overflow.
