@@ -1,5 +1,8 @@
 include = ["signoff/witham_ite.limits.toml", "flow/witham_ite.power_sources.toml"]
 design = "eco/design_b0.json"
+# The RTL check's register matching failed on 796 registers when the run shared the machine with a detailed
+# routing and a flow run, where the same database had passed alone, so the tools get three times their time
+patience = 3
 
 # Revision B0 on the copy patched by make b0-rtl
 [files]
