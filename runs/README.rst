@@ -299,6 +299,18 @@ memory macros' typical-only views are estimates.
      - 17 (router, 20 iterations); DRC passes, 4 LVS shorts
      - 107,082 without fill, decap and taps
      - 14,947 (cells, sign-off)
+   * - :doc:`eco_ad79ad7`, sign-off again
+     - 2026-12-28
+     - the same final database, checkout of ``b2746cb``
+     - ``signoff run -j 4`` (5,776 s): SIGNOFF OPEN, every failed item pending; the attempt before it failed
+       the RTL check's register matching on a loaded machine
+     - -448.9 (sign-off, SS)
+     - -113.2 (sign-off, SS, sum of misses)
+     - -21.2 (sign-off, FF)
+     - 0 (global routing of clean_ad79ad7)
+     - 17 (router); DRC passes, 4 LVS shorts
+     - 107,082 without fill, decap and taps
+     - 14,947 (cells, sign-off)
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

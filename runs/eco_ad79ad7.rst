@@ -95,6 +95,57 @@ extracted parasitics, so the worst pins (0.957 ns at ``_092853_/A2``) were not t
 three scan inputs in the memory port. The ECO now costs a full detailed routing (3.2 hours at 12 threads),
 which puts ``make signoff`` from a clean checkout well past one working session.
 
+Sign-off again, without the drc row
+-----------------------------------
+
+The same final database, GDS and netlist were signed off again from a clean checkout of ``b2746cb`` (hard
+links into its build folder), with the pending list that no longer holds the drc row, at ``-j 4`` beside the
+B0 layout and a flow run (5,776 s, 13.4 GB at its peak). The first attempt, from ``54367b8``, failed only the
+RTL check: its register matching left 796 registers unmatched (``setup_turn`` of the walker only in the
+netlist, 119 bits such as ``rs_prefix`` only in the RTL), where the same database had passed alone. The
+configurations now give the tools three times their time (``patience = 3``), and the second attempt passed
+it:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 5747 s
+   PASS  drc          3 of 3 items passed, 5126 s
+   SIGNOFF OPEN witham_ite (not signed off): 22 passed; open: routing, lvs, slack, clocks, electrical, goals
+
+Every figure is the first sign-off's, and every failed item is on the pending list. The worst paths in
+both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - -448.9, walker ``pad_out_valid`` to ``pad_out_key[4]``
+     - -9.6, ``table_entry[29].key[15]`` to ``table_entry[25].key[26]/SI``
+   * - func, FF
+     - -112.6, the same path
+     - -21.2, the same path
+   * - shift, SS
+     - +6,478, ``even_line[357]`` to ``scan_out[4]``
+     - -9.6, the same scan link
+   * - shift, FF
+     - +6,665, ``scan_in[7]`` to ``even_expected[26]/SI``
+     - -21.2, the same scan link
+
+The hold miss is a scan link between two memory-port table entries under different clock gates, whose
+capture clock comes 48 ps after the launch at FF:
+
+::
+
+   13   33.6954    0.0227    0.0270    0.1074 ^ clkhang_49_repeater1/Y (BUFx12f_ASAP7_75t_SL)
+    1    2.6397    0.0189    0.0224    0.1298 ^ u_mem_port.table_entry[29].u_key_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                   0.0056    0.0001    0.1713 ^ u_mem_port.table_entry[29].key[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                   0.0244    0.0004    0.2057 v u_mem_port.table_entry[25].key[26]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                   0.0250    0.0063    0.2199 ^ u_mem_port.table_entry[25].key[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                      -0.0212   slack (VIOLATED)
+
 Slew misses as routed
 ---------------------
 

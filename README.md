@@ -8,17 +8,18 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off (SIGNOFF FAIL on run `eco_ad79ad7`, the post-route ECO on `clean_ad79ad7`'s routed
-database; every open check is on the pending list).**
+**Status: not signed off (SIGNOFF OPEN on run `eco_ad79ad7`, the post-route ECO on `clean_ad79ad7`'s routed
+database: every failed check is on the pending list).**
 The latest pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
 `ad79ad7` at 14 threads, on the RTL of `cc3f3cb`. Its stages reached the routed database in 21,298.0 s. The ECO
 stage of `d3ad0d2` then ran on that database (`runs/eco_ad79ad7.rst`): threshold-voltage swaps, slew, clock-pin
 and hold repair (614 cells added), and every net routed again from its guides, ending with 17 router violations
-after 20 iterations in 11,595 s at 12 threads. Its sign-off (`signoff run -j 8`, 3,714 s) fails: setup is -449 ps
+after 20 iterations in 11,595 s at 12 threads. Its sign-off (`signoff run -j 4`, 5,776 s, from a checkout of `b2746cb`) is SIGNOFF OPEN: setup is -449 ps
 at SS (-369 ps before the ECO), hold -21.2 ps at FF on three scan inputs (-69.8 ps), slew is over its limit on
 570 pins (1,467), port skew is 59.4 ps against 50, clock-pin slew 69.9 ps on one pin, LVS has 4 shorts, and the
 routing check sees the router's 17 violations. DRC passes in the windows the deck ran, and IR drop, power,
-bench, mutants, coverage, gate simulation and equivalence pass.
+bench, mutants, coverage, gate simulation, equivalence and the check against the RTL pass. The worst slew
+misses are routes two to four times longer than their pins' spread, much of it on M2 and M3.
 Revision B0 (`eco/`, `signoff/witham_ite_b0.toml`) has its RTL patch and bench case (which fails on A0's RTL
 and passes on B0's) and a scripted change on A0's final database (`make b0`); B0's layout has not yet been
 routed to the end or signed off.
@@ -79,20 +80,20 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -449 ps at SS after the post-route ECO on run eco_ad79ad7 (2,077 endpoints, worst walker pad_out_valid to pad_out_key[4]); before it -369 ps at SS, 3,418 endpoints (paths across the macro field: walker pad_out_valid to pad_out_key, data macro read data into another way's write data), -211 ps at TT, without the post-route ECO; -7.75 ps placed, -44.9 ps after the tree, -314.6 ps after repair at global routing; -394 ps on clean_f463fd8 | clean_ad79ad7 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -449 ps at SS, -233 ps at TT, -113 ps at FF (2,077 endpoints at SS; worst walker pad_out_valid to pad_out_key[4], a path placed across the die four times); -369 ps at SS before the post-route ECO; -314.6 ps after repair at global routing on clean_ad79ad7 | eco_ad79ad7 |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -21.2 ps at FF after the post-route ECO on run eco_ad79ad7 (three scan inputs in the memory port); before it -69.8 ps at FF on 63 endpoints (walker write data into `u_mem_port.fifo[2]`'s write macro, where repair at global routing stopped at -36.0 ps), -10.6 ps at SS on one scan input, without the ECO; -23 ps at FF on clean_f463fd8 | clean_ad79ad7 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 51.5 ps at SS against 50 on 1 of 901 registers (68.8 ps on clean_f463fd8 with larger leaf clusters); output setup -17.6 ps on aes_req_valid | clean_ad79ad7 |
+| Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -21.2 ps at FF, -9.6 ps at SS, in both modes, on three scan links between memory-port table entries under different clock gates; -69.8 ps before the post-route ECO | eco_ad79ad7 |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 59.4 ps at SS against 50 on 1 of 901 registers (u_pad_link.pad_ready) | eco_ad79ad7 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 15 detailed-route violations after 21 iterations in the low halves' pin channels; 1 short at sign-off, DRC fails on 2 M4 markers at one of them | clean_ad79ad7 |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 362.0 ps on the final database (mean 306.9 ps, skew 107.8 ps); 346.9 ps on clean_f463fd8 with larger leaf clusters | clean_ad79ad7 |
-| Static IR drop within 3% per rail | met at sign-off: 2.32% on VDD and 1.53% on VSS; power 119.1 mW | clean_ad79ad7 |
-| SLVT at most 28% of cells | 6.9% on the final database (`scripts/check_final.tcl`) | clean_ad79ad7 |
+| Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 17 detailed-route violations after 20 iterations of the post-route ECO, at the data macros' south pin edges; 4 LVS shorts; DRC passes in the windows the deck ran | eco_ad79ad7 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 364.2 ps on the final database (mean 307.0 ps, skew 110.0 ps); 346.9 ps on clean_f463fd8 with larger leaf clusters | eco_ad79ad7 |
+| Static IR drop within 3% per rail | met at sign-off: 2.32% on VDD and 1.53% on VSS; power 119.3 mW | eco_ad79ad7 |
+| SLVT at most 28% of cells | 9.6% on the final database (`scripts/check_final.tcl`) | eco_ad79ad7 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 (bench) | bench |
 | Each lane verifies a node every 8 cycles (`lane_node_cycles` at most 8) | not met: node_cycles 29.02 at one lane (27,856 cycles for 960 verified nodes), 46.04 on the frozen RTL | bench workload at `cc3f3cb` |
-| About 50,000 placed cells | not met: 106,468 cells on the final database without fill, decap and taps (90,901 synthesised at `cc3f3cb`; the walker has 30,623 of them against an estimate of 4,000) | clean_ad79ad7 |
+| About 50,000 placed cells | not met: 107,082 cells on the final database without fill, decap and taps (90,877 synthesised; the walker has 30,623 of them against an estimate of 4,000) | eco_ad79ad7 |
 | Testbench passes on RTL | twelve runs, 16 of 16 items, 38.2 s in all (sign-off bench run at commit `338629a`, two jobs beside a flow run); mutants 30 of 30 and 19 of 20 caught; again 16 of 16 and the same mutant figures at `cc3f3cb` | signoff function check |
 | Coverage 90% of lines and branches | 99.2% of lines, 98.7% of branches at `cc3f3cb` (99.3% and 98.8% on the frozen RTL) | signoff coverage |
 
