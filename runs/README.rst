@@ -311,6 +311,17 @@ memory macros' typical-only views are estimates.
      - 17 (router); DRC passes, 4 LVS shorts
      - 107,082 without fill, decap and taps
      - 14,947 (cells, sign-off)
+   * - :doc:`b0_54367b8`
+     - 2026-12-28
+     - revision B0 (``eco/b0_rtl.patch``) on eco_ad79ad7's final database, ``b0_eco.tcl`` of ``54367b8``
+     - B0 change (37 cells), every net routed again (20 iterations, 13,865 s at 10 threads), fill, GDS
+     - not read at routing
+     - not read at routing
+     - not read at routing
+     - 0 (A0's guides)
+     - 18 (router, 20 iterations)
+     - 107,119 without fill, decap and taps (A0's and 37 more)
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
