@@ -153,11 +153,13 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   low halves' channels and at their south mouths. With the plan's field, twenty passes of global routing left 129 overflows but cost 750 ps of
   setup in detours (`runs/route_e0cbd52.rst`).
 - `make signoff` from a clean checkout has not reached the GDS in one go. On `clean_f463fd8` it reached the
-  routed database in 17,416.8 s of stages at 12 threads (synthesis 279 s, placement 712 s, tree 579 s,
-  global routing with repair 6,497 s, detailed routing 9,326 s), and on `clean_ad79ad7` in 21,298.0 s at 14
-  threads (global routing with repair 9,854 s); its ECO, final stage, GDS and sign-off (about 50 minutes) do
-  not fit in the same working session as well. The sign-off of that run was made on
-  the routed database without the ECO, by hand with the same scripts, beside the make's ECO.
+  routed database in 17,416.8 s of stages at 12 threads, and on `clean_ad79ad7` in 21,298.0 s at 14 threads
+  (global routing with repair 9,854 s); the ECO (11,595 s), final stage, GDS and sign-off (about 1.6 hours)
+  and B0's layout (13,865 s) and sign-off come on top, about fifteen hours in all. A clean checkout of
+  `dd273fb` took 11,705.7 s to the end of global routing at 12 threads, beside the B0 layout, and was in
+  detailed routing when this was written. Its global routing ended at -591 ps of setup where `clean_ad79ad7`
+  ended at -314.6 ps (TNS -52.2 ns against -66.2 ns): the slew repair that `9498594` added after setup repair
+  left a 1.30 ns slew at `_136195_/A2`, which the worst path has not yet been traced through.
 - Post-route ECO: routing only the nets that the ECO changed, among the fixed wires of the rest, never ended:
   141,877 violations after the first iteration on `clean_d10fc93` (`runs/eco_neighbours.rst`), 93,011 on
   `clean_f463fd8` and 65,828 on `clean_ad79ad7`, with stops on scan-enable pins without an access point
@@ -166,15 +168,18 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   with 17 violations after 20 iterations, in 11,595 s at 12 threads, and its sign-off took hold from -69.8 to
   -21.2 ps and slew misses from 1,467 to 570, while setup went from -369 to -449 ps, because the swaps were
   chosen on the first routing's parasitics. Its slew repair judged slew on wire-load estimates (EST-0027), not
-  on the extracted parasitics, and left the worst pins (0.957 ns). A full routing in the ECO makes `make signoff`
-  from a clean checkout about nine hours of stages.
-- Revision B0: the same trial of routing only the changed nets, on `clean_ad79ad7`'s final database, touched 79
-  nets for 39 new cells and stopped twice on scan-enable pins without an access point, the first iteration after
-  the first retry ending with 6,718 violations; it was stopped there. `make b0` now routes every net again from
-  its guides as well (`92db376`), and has not yet been run to the end, so B0 has no layout or sign-off yet. Its
-  bench case reparent_window fails on A0's RTL and passes on B0's. A0 also answers a request of a domain that
-  waited in the request queue while that domain's REPARENT was pending after the REPARENT, which the interface
-  document now states.
+  on the extracted parasitics, and left the worst pins (0.957 ns). Those pins sit on routes two to four times
+  as long as their pins' spread, with 100 to 200 um on M2 and M3 (`runs/eco_ad79ad7.rst`, Slew misses as
+  routed), which no placement estimate shows. A full routing in the ECO makes `make signoff` from a clean
+  checkout about nine hours of A0's stages.
+- Revision B0: routing only the changed nets on `clean_ad79ad7`'s final database stopped twice on scan-enable
+  pins without an access point. `make b0` therefore routes every net again from A0's guides. On the final
+  database of `eco_ad79ad7` (`runs/b0_54367b8.rst`) the change added 37 cells on 77 changed nets, and routing
+  ended with 18 violations after 20 iterations in 13,865 s at 10 threads. The `[frozen]` check on the placed
+  change saw only the two new registers on the clock tree, which are now listed under `except`. B0's
+  sign-off was running when this was written. Its bench case reparent_window fails on A0's RTL and passes on
+  B0's. A0 also answers a request of a domain that waited in the request queue while that domain's REPARENT
+  was pending after the REPARENT, which the interface document now states.
 - Timing: sign-off setup is -394 ps at SS on `clean_f463fd8` without the ECO (-359 ps on `clean_d10fc93`).
   Of `clean_d10fc93`'s 3,823 failing endpoints, 1,433 are data-macro write inputs, 1,013 line-state
   registers and 317 response entries; the worst write path runs about 660 um of wire between points 160 um
