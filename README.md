@@ -180,14 +180,16 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   sign-off was running when this was written. Its bench case reparent_window fails on A0's RTL and passes on
   B0's. A0 also answers a request of a domain that waited in the request queue while that domain's REPARENT
   was pending after the REPARENT, which the interface document now states.
-- Timing: sign-off setup is -394 ps at SS on `clean_f463fd8` without the ECO (-359 ps on `clean_d10fc93`).
-  Of `clean_d10fc93`'s 3,823 failing endpoints, 1,433 are data-macro write inputs, 1,013 line-state
-  registers and 317 response entries; the worst write path runs about 660 um of wire between points 160 um
-  apart, through select and repair cells in other pin channels than its macro (`runs/clean_d10fc93.rst`).
-  These are paths between the strips and the data macros across the field; what would shorten them
-  (registers at the macros' pins, each macro's select kept beside it, or placement held near the pin edges)
-  has not been tried. Hold is now repaired at global routing: -23 ps at FF at sign-off on 63 input-port
-  endpoints, from the port-register skew.
+- Timing: sign-off setup is -449 ps at SS on `eco_ad79ad7`. Of its 2,077 failing endpoints, 1,246 miss by
+  less than 50 ps and 81 by more than 200. Grouped by start and end register, most of the misses come from
+  single control registers that fan out across the die: the walker's `aux_zero_q` into the data macros'
+  write data (191 endpoints, -390 ps), the node cache's `rs_byte_full` into the low halves' write data (145,
+  -218 ps), `da_valid` into the walker's walk registers (264, -105 ps) and the front end's `lk_height` into
+  the line state (475, -66 ps). The worst path, walker `pad_out_valid` to `pad_out_key[4]`, crosses the die
+  four times between the walker near the east strip and the AES request registers on the west edge.
+  Copies of those registers beside each destination, and a register stage on the AES request handshake,
+  would shorten these paths. They are RTL changes after freeze, and B0's change is made on A0's final
+  database, so they have not been made. Hold is -21.2 ps at FF on three scan links in the memory port.
 - The sign-off run of `clean_f463fd8` (2,976 s at `-j 8`, routed database without the ECO) leaves open
   routing (3 of 6 items, the router's 6), LVS (3 shorts on M2 at one channel mouth), slack, clocks (port skew
   68.8 ps against 50; clock-pin slew 324 ps against 60 on 57 pins), electrical (1,013 slew pins at SS; the
