@@ -198,9 +198,9 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   against the RTL, static IR drop (2.31%), power (116.4 mW), grid, macros, crossings, structure, corners,
   parasitics and the constraint checks. `clean_d10fc93`'s sign-off (2,841 s) is recorded in
   `runs/clean_d10fc93.rst`.
-- Own checks on `clean_f463fd8`'s final database: placed cells (105,221) and clock insertion (346.9 ps) fail,
-  and stand in `signoff/pending` under keys of their own; the SLVT share (6.5%), keep-out cells, supplies
-  and routing, the floorplan checks and the scan shift through all 16 chains (278 s) pass.
+- Own checks on `eco_ad79ad7`'s final database: placed cells (107,082) and clock insertion (364.2 ps) fail,
+  and stand in `signoff/pending` under keys of their own; the SLVT share (9.6%), keep-out cells, supplies
+  and routing, the floorplan checks and the scan shift through all 16 chains (326 s) pass.
 - Clock tree: insertion delay 346.9 ps at the latest pin on the final database of `clean_f463fd8` against
   300 (mean 298.8 ps), 362.2 ps on `clean_d10fc93`. Leaf clusters of 30 registers within 60 um took the
   H-tree from six levels to five (`runs/cts_clusters.rst`); on `clean_f463fd8` they also took port skew to
