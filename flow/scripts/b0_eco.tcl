@@ -126,8 +126,112 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# Taps of the new inputs on A0's nets
+# Hung straight on A0's nets, the cones of run b0_54367b8 loaded the root of the core reset's buffer tree and
+# the walker's hold_domain outputs (65.7 fF against 46.1), and sign-off setup at SS went from -449 to -467 ps
+# on 6,698 endpoints. A new input on a buffered net now moves to the copy whose driver is nearest, and the new
+# inputs left on each A0 net far from its driver get one buffer beside that driver.
+proc buffered_copies {net} {
+    set copies [list $net]
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        foreach iterm [[lindex $copies $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend copies [$output getNet]
+                }
+            }
+        }
+    }
+    return $copies
+}
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return {}
+}
+set retapped 0
+set new_loads [dict create]
+foreach inst $new_insts {
+    lassign [$inst getLocation] inst_x inst_y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}
+            || ![dict exists $before_nets [$net getName]]} {
+            continue
+        }
+        set best $net
+        set best_distance inf
+        foreach copy [buffered_copies $net] {
+            set location [driver_location $copy]
+            if {[llength $location]} {
+                set distance [expr {abs([lindex $location 0] - $inst_x) + abs([lindex $location 1] - $inst_y)}]
+                if {$distance < $best_distance} {
+                    set best $copy
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr retapped
+        }
+        dict lappend new_loads [$best getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+}
+set tap_buffers 0
+dict for {net_name pins} $new_loads {
+    set net [$block findNet $net_name]
+    set location [driver_location $net]
+    set total_x 0.0
+    set total_y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set distance [expr {(abs($total_x / [llength $pins] - [lindex $location 0])
+        + abs($total_y / [llength $pins] - [lindex $location 1])) / $dbu}]
+    if {$distance > 20.0} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $net_name] -load_pins [get_pins $pins] \
+            -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+            -buffer_name b0_tap -net_name b0_tap_net
+        incr tap_buffers
+    }
+}
+puts "B0: $retapped new inputs moved to a nearer copy of their net, $tap_buffers tap buffers"
+set new_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_cells [$inst getName]]} {
+        lappend new_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 puts "B0: [llength $new_insts] cells added"
+if {[info exists ::env(B0_PLACE_ONLY)]} {
+    write_db $build_dir/6_b0_placed.odb
+    exit
+}
 # The placed change, saved before the long routing, so that the placement and netlist checks can start from it
 write_db $build_dir/6_b0_placed.odb
 
