@@ -212,6 +212,24 @@ dict for {net_name pins} $new_loads {
     }
 }
 puts "B0: $retapped new inputs moved to a nearer copy of their net, $tap_buffers tap buffers"
+
+# The new registers sit in the B0 region, away from the way-hit registers whose clock leaf they join. On run
+# b0_54367b8 that leaf's 14 clock pins reached 202 ps of slew at TT against 60, so their clock pins get a
+# buffer beside the leaf's driver.
+set clock_pins {}
+foreach inst $new_insts {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+        lappend clock_pins "[$inst getName]/CLK"
+        set clock_net_name [[$clock_iterm getNet] getName]
+    }
+}
+if {[llength $clock_pins]} {
+    set location [driver_location [$block findNet $clock_net_name]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $clock_net_name] -load_pins [get_pins $clock_pins] \
+        -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+        -buffer_name b0_clock_tap -net_name b0_clock_tap_net
+}
 set new_insts {}
 set locked {}
 foreach inst [$block getInsts] {
