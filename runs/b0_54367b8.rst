@@ -51,10 +51,90 @@ outline and the upper grid layers passed on the placed database.
 Sign-off
 --------
 
-``signoff run signoff/witham_ite_b0.toml -j 6 --record`` started at 20:10 UTC from the same clone at
-``b2746cb``, beside the detailed routing of a flow run, with pending rows for B0 added to that clone's list
-for the checks that A0's sign-off leaves open (slack, electrical, clocks, lvs, routing and the throughput
-goal). It had not ended when this record was written; its figures follow in a later revision of this
-record.
+``signoff run signoff/witham_ite_b0.toml -j 6 --record`` ran from the same clone at ``b2746cb``, beside the
+detailed routing of a flow run, with rows for B0 added to that clone's pending list for the checks that
+A0's sign-off leaves open (slack, electrical, clocks, lvs, routing and the throughput goal). The frozen
+check passed with the two registers under ``except``, as did bench (16 of 16), coverage, gate simulation,
+DRC, IR drop, power, grid, macros, crossings and the constraint checks.
 
-The routed B0 database is in ``doc/images/routed_b0_54367b8.png``.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco_ad79ad7 (A0)
+     - b0_54367b8 (B0)
+   * - Setup at SS, TT, FF (ps)
+     - -448.9, -232.8, -112.6
+     - -466.8, -226.9, -106.3
+   * - Setup endpoints missing at SS, total
+     - 2,077, 113.2 ns
+     - 6,698, 781.5 ns
+   * - Output setup at SS (aes_req_valid)
+     - passes
+     - -251.4 ps
+   * - Hold at FF (ps)
+     - -21.2
+     - -20.8
+   * - Slew misses at SS, capacitance misses
+     - 570, none
+     - 780 (worst 1.068 ns at ``b0_cone_19/A``), 24 (``hold_domain[3]`` 65.7 fF against 46.1)
+   * - Clock pins over 60 ps at TT, port skew at SS
+     - 1 pin (69.9 ps), 59.4 ps
+     - 14 pins (202.3 ps at ``da_way_hit[1]/CLK``), 53.1 ps
+   * - LVS shorts, routing items failing
+     - 4, 5 of 8
+     - 1, 5 of 8
+
+The worst SS path starts at the core reset synchroniser:
+
+::
+
+   fail setup/func/SS: -0.46681 ns (at least 0), u_core_reset_sync.sync_second$_DFF_PN0_/QN to clone_1_g_lane[0].u_lane.u_lane_gate.u_icg/ENA; 6698 of 31539 endpoints miss, by 781.5 ns in all
+   fail capacitance/func/SS: 24 pins over; worst u_engine.u_walker.hold_domain[3]$_DFFE_PP_/QN 65.71 fF (at most 46.08)
+   fail slew/func/TT: 202.26 ps (at most 60), u_engine.u_node_cache.da_way_hit[1]$_SDFF_PN0_/CLK; 14 of 14195 pins over
+
+Of the failing endpoints at SS, 1,621 start at the reset synchroniser, 1,445 at the walker's ``step``, 1,308
+at the front end's ``lk_domain`` and 767 at the node cache's ``rs_kind``. The copied cones had been hung
+straight on A0's nets: one gate on the root net of the reset's buffer tree, one on the ``core_rst_n`` port,
+and the tag compare on the ``hold_domain`` and ``lk_domain`` register outputs, all wired to the B0 region.
+The two new registers joined the way-hit registers' clock leaf from the same region, which stretched that
+leaf.
+
+Fix
+---
+
+``9856407`` and ``0d1c6e0`` change ``b0_eco.tcl``: a new input on a buffered net moves to the copy whose
+driver is nearest (14 inputs), new inputs left far from their net's driver get one buffer beside it (36
+buffers), and the two registers' clock pins get one buffer beside their leaf's driver. The change then adds
+74 cells instead of 37. On the placed change alone, with placement estimates for every net, the two
+versions compare as follows (``B0_PLACE_ONLY=1``, a short OpenROAD script that is not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement estimate
+     - Change of b0_54367b8
+     - With the taps
+   * - TNS at SS (ns)
+     - -54.5
+     - -9.8
+   * - Reset synchroniser to ``clone_1_g_lane[0]`` gate enable (ps)
+     - -218.3
+     - -104.4
+   * - aes_req_valid output (ps)
+     - -159.8
+     - -48.2
+   * - ``da_way_hit[2]/D`` (ps)
+     - -134.4
+     - -40.0
+   * - New cells' inputs over 320 ps of slew
+     - 21
+     - 0
+   * - Way-hit leaf clock-pin slew (ps)
+     - 36.7
+     - 27.0
+
+The B0 layout with these taps has not been routed or signed off. ``make b0`` will route it, since the
+stage's key follows ``b0_eco.tcl``.
+
+The routed B0 database of this run is in ``doc/images/routed_b0_54367b8.png``.
