@@ -177,7 +177,12 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   database of `eco_ad79ad7` (`runs/b0_54367b8.rst`) the change added 37 cells on 77 changed nets, and routing
   ended with 18 violations after 20 iterations in 13,865 s at 10 threads. The `[frozen]` check on the placed
   change saw only the two new registers on the clock tree, which are now listed under `except`. B0's
-  sign-off was running when this was written. Its bench case reparent_window fails on A0's RTL and passes on
+  sign-off kept every A0 check that passes and the frozen check, but setup fell to -467 ps at SS on 6,698
+  endpoints, with 780 slew and 24 capacitance misses and 202 ps of clock-pin slew on the way-hit leaf,
+  because the copied cones hung on the root of the reset tree and on register outputs far from the B0
+  region. `b0_eco.tcl` now taps the nearest buffered copy of each net and buffers far loads and the new
+  clock pins beside their drivers, which took the placed change's estimated TNS from -54.5 to -9.8 ns; that
+  version has not been routed. Its bench case reparent_window fails on A0's RTL and passes on
   B0's. A0 also answers a request of a domain that waited in the request queue while that domain's REPARENT
   was pending after the REPARENT, which the interface document now states.
 - Timing: sign-off setup is -449 ps at SS on `eco_ad79ad7`. Of its 2,077 failing endpoints, 1,246 miss by
