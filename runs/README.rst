@@ -323,6 +323,19 @@ memory macros' typical-only views are estimates.
      - 107,119 without fill, decap and taps (A0's and 37 more)
      - not read
 
+   * - :doc:`clean_dd273fb`
+     - 2026-12-28
+     - commit ``dd273fb`` (RTL of ``cc3f3cb``), slew repaired again after setup repair at global routing
+     - ``make global_route``, then ``make signoff``, from a clean checkout at 12 threads; in detailed routing
+       when recorded (11,705.7 s to global routing)
+     - -591.2 after repair at global routing
+     - -52.2 (global-route estimate)
+     - -47.1 (global-route estimate)
+     - 0
+     - not routed yet
+     - not counted
+     - not read
+
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast
