@@ -314,15 +314,15 @@ memory macros' typical-only views are estimates.
    * - :doc:`b0_54367b8`
      - 2026-12-28
      - revision B0 (``eco/b0_rtl.patch``) on eco_ad79ad7's final database, ``b0_eco.tcl`` of ``54367b8``
-     - B0 change (37 cells), every net routed again (20 iterations, 13,865 s at 10 threads), fill, GDS
-     - not read at routing
-     - not read at routing
-     - not read at routing
+     - B0 change (37 cells), every net routed again (20 iterations, 13,865 s at 10 threads), fill, GDS,
+       ``signoff run -j 6``
+     - -466.8 (sign-off, SS)
+     - -781.5 (sign-off, SS, sum of misses)
+     - -20.8 (sign-off, FF)
      - 0 (A0's guides)
-     - 18 (router, 20 iterations)
+     - 18 (router, 20 iterations); DRC passes, 1 LVS short
      - 107,119 without fill, decap and taps (A0's and 37 more)
      - not read
-
    * - :doc:`clean_dd273fb`
      - 2026-12-28
      - commit ``dd273fb`` (RTL of ``cc3f3cb``), slew repaired again after setup repair at global routing
