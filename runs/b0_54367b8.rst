@@ -54,8 +54,22 @@ Sign-off
 ``signoff run signoff/witham_ite_b0.toml -j 6 --record`` ran from the same clone at ``b2746cb``, beside the
 detailed routing of a flow run, with rows for B0 added to that clone's pending list for the checks that
 A0's sign-off leaves open (slack, electrical, clocks, lvs, routing and the throughput goal). The frozen
-check passed with the two registers under ``except``, as did bench (16 of 16), coverage, gate simulation,
-DRC, IR drop, power, grid, macros, crossings and the constraint checks.
+check passed with the two registers under ``except``, as did bench (16 of 16), coverage, mutants, gate
+simulation, the check against B0's RTL, DRC, IR drop, power, grid, macros, crossings and the constraint
+checks, and the goal of at most 300 cells added or moved (37). It took 4,179 s and ended:
+
+::
+
+   ERROR equiv        5 of 6 items passed, 1137 s
+           error registers: 11 of 14195 registers' next states are undecided: g_lane[0].u_lane.stage_high[30], g_lane[0].u_lane.stage_high[31], g_lane[0].u_lane.stage_high[32], g_lane[0].u_lane.stage_low[25], g_lane[0].u_lane.stage_low[28] and 6 more
+   SIGNOFF FAIL witham_ite_b0 (not signed off): 22 passed; failed: equiv; open: routing, lvs, slack, clocks, electrical, goals
+
+The undecided registers are in the MAC lane's multiplier, which B0 does not touch. The final netlist keeps
+A0's mapping of it, while ``files.synth`` is B0's own synthesis of the whole design, whose multiplier ABC
+mapped differently; the proof of those XOR trees ran out of its conflict limit. The check against B0's RTL
+passed all 7 items on the same netlist. The item is now on the pending list; the run was not repeated.
+Comparing against A0's synthesised netlist with the same gate-level change applied would keep the
+structures alike, and has not been tried.
 
 .. list-table::
    :header-rows: 1
