@@ -114,6 +114,10 @@ and the tag compare on the ``hold_domain`` and ``lk_domain`` register outputs, a
 The two new registers joined the way-hit registers' clock leaf from the same region, which stretched that
 leaf.
 
+The own checks on B0's final database pass the floorplan, keep-out and SLVT (9.7%) checks and the scan
+shift through all 16 chains (306 s, the two new registers included), and fail, as A0's do, on placed cells
+(107,119) and core_clk insertion (364.2 ps).
+
 Fix
 ---
 
