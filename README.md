@@ -177,7 +177,9 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   database of `eco_ad79ad7` (`runs/b0_54367b8.rst`) the change added 37 cells on 77 changed nets, and routing
   ended with 18 violations after 20 iterations in 13,865 s at 10 threads. The `[frozen]` check on the placed
   change saw only the two new registers on the clock tree, which are now listed under `except`. B0's
-  sign-off kept every A0 check that passes and the frozen check, but setup fell to -467 ps at SS on 6,698
+  sign-off (SIGNOFF FAIL) passes the frozen check, the check against B0's RTL and the other checks that A0
+  passes, except equivalence, which left 11 multiplier registers undecided against B0's own synthesis and is
+  now on the pending list. Setup fell to -467 ps at SS on 6,698
   endpoints, with 780 slew and 24 capacitance misses and 202 ps of clock-pin slew on the way-hit leaf,
   because the copied cones hung on the root of the reset tree and on register outputs far from the B0
   region. `b0_eco.tcl` now taps the nearest buffered copy of each net and buffers far loads and the new
