@@ -39,13 +39,12 @@ own-checks: final
 	bash scripts/scan_shift.sh $(BUILD_DIR) || status=1; \
 	exit $$status
 
-# Full sign-off of A0's final database and its own checks. Revision B0's layout and sign-off are make b0-signoff:
-# its change routes every net again (about three hours at 12 threads), which A0's flow of about nine hours
-# cannot carry in the same run.
+# Full sign-off of A0's final database and its own checks, then revision B0's
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-signoff || status=1; \
 	exit $$status
 
 include flow/flow.mk
