@@ -5,7 +5,8 @@ clean_dd273fb: make signoff from a clean checkout, through global routing
 NUM_THREADS=12`` in the same clone once the B0 layout of :doc:`b0_54367b8` had left the memory, so that two
 detailed routings (26 and 24 GB) would not run together. The RTL is that of ``cc3f3cb``; the flow differs from
 :doc:`clean_ad79ad7` in the routing stage, which since ``9498594`` repairs slew once more after setup repair, and
-in the ECO, which routes every net again. Figures are the stage logs' own, with the machine shared with the
+in the ECO, which routes every net again. At ``dd273fb`` the ``signoff`` target signs off A0 alone (``388329e``
+puts B0 back), so this run's make leaves B0 to ``make b0-signoff``. Figures are the stage logs' own, with the machine shared with the
 B0 layout and two sign-off runs.
 
 .. list-table::
