@@ -156,8 +156,8 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   routed database in 17,416.8 s of stages at 12 threads, and on `clean_ad79ad7` in 21,298.0 s at 14 threads
   (global routing with repair 9,854 s); the ECO (11,595 s), final stage, GDS and sign-off (about 1.6 hours)
   and B0's layout (13,865 s) and sign-off come on top, about fifteen hours in all. A clean checkout of
-  `dd273fb` took 11,705.7 s to the end of global routing at 12 threads, beside the B0 layout, and was in
-  detailed routing when this was written. Its global routing ended at -591 ps of setup where `clean_ad79ad7`
+  `dd273fb` (whose `signoff` target leaves B0 out) took 11,705.7 s to the end of global routing at 12
+  threads, beside the B0 layout, and was in detailed routing when this was written. Its global routing ended at -591 ps of setup where `clean_ad79ad7`
   ended at -314.6 ps (TNS -52.2 ns against -66.2 ns): the slew repair that `9498594` added after setup repair
   left a 1.30 ns slew at `_136195_/A2`, which the worst path has not yet been traced through.
 - Post-route ECO: routing only the nets that the ECO changed, among the fixed wires of the rest, never ended:
