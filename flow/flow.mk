@@ -69,7 +69,7 @@ STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-.PHONY: synth floorplan place cts clock_report global_route route eco final handoff pictures power_sources grt_trial
+.PHONY: synth floorplan place cts clock_report global_route route eco final handoff pictures power_sources grt_trial cts_trial
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -227,5 +227,21 @@ power_sources: $(PLACE_STAMP)
 		$(RUN_STAGE) scripts/power_sources.tcl
 
 # Global-routing trial on the clock-tree database, without repair, for judging floorplans
+# Trial of the clock tree alone on the placed database, with CTS_TRIAL_ARGS added to the builder's options,
+# then the clock report on it; CTS_TRIAL_NAME names the database and logs
+CTS_TRIAL_NAME ?= trial
+CTS_TRIAL_ARGS ?=
+cts_trial: $(PLACE_STAMP)
+	$(TIMED) -o $(BUILD_DIR)/logs/4_0_cts_$(CTS_TRIAL_NAME).time env CTS_TRIAL_ARGS='$(CTS_TRIAL_ARGS)' \
+		CTS_TRIAL_OUT=$(BUILD_DIR)/4_0_cts_$(CTS_TRIAL_NAME).odb $(RUN_STAGE) flow/scripts/cts.tcl \
+		> $(BUILD_DIR)/logs/4_0_cts_$(CTS_TRIAL_NAME).log 2>&1
+	set -o pipefail; CLOCK_DB=$(BUILD_DIR)/4_0_cts_$(CTS_TRIAL_NAME).odb $(RUN_STAGE) scripts/clock_report.tcl \
+		| tee $(BUILD_DIR)/logs/4_0_cts_$(CTS_TRIAL_NAME)_clocks.log
+
+# GRT_TRIAL_ARGS adds global_route options, and GRT_TRIAL_NAME names the trial's log, report and picture.
+GRT_TRIAL_NAME ?=
+GRT_TRIAL_ARGS ?=
+GRT_TRIAL_LOG = 5_0_grt_trial$(if $(GRT_TRIAL_NAME),_$(GRT_TRIAL_NAME))
 grt_trial: $(CTS_STAMP)
-	$(TIMED) -o $(BUILD_DIR)/logs/5_0_grt_trial.time $(RUN_STAGE) flow/scripts/grt_trial.tcl > $(BUILD_DIR)/logs/5_0_grt_trial.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/$(GRT_TRIAL_LOG).time env GRT_TRIAL_NAME='$(GRT_TRIAL_NAME)' GRT_TRIAL_ARGS='$(GRT_TRIAL_ARGS)' \
+		$(RUN_STAGE) flow/scripts/grt_trial.tcl > $(BUILD_DIR)/logs/$(GRT_TRIAL_LOG).log 2>&1

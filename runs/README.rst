@@ -335,7 +335,39 @@ memory macros' typical-only views are estimates.
      - not routed yet
      - not counted
      - not read
-
+   * - :doc:`clean_321c815`
+     - 2026-12-29
+     - commit ``321c815`` (RTL of ``cc3f3cb``)
+     - ``make global_route`` from a clean checkout at 8 threads on a new machine
+     - -44.9 after the tree
+     - -0.57 after the tree
+     - +0.93 after the tree
+     - not read yet
+     - not routed
+     - not counted
+     - 29,933 after the tree (58%)
+   * - :doc:`cts_distance`
+     - 2026-12-29
+     - ``clean_321c815``'s placed database, clock tree stage with buffer spacing options
+     - clock tree and clock report, one trial
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not counted
+     - not read
+   * - :doc:`grt_resistance`
+     - 2026-12-29
+     - ``clean_321c815``'s tree database, global routing trials without repair
+     - global routing, four trials
+     - -1,152.8 as the stage routes, -78.4 with ``-resistance_aware``
+     - -1,187.7 and -8.4
+     - -165.4 and +2.2
+     - 0 in each
+     - not routed
+     - not counted
+     - not read
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast

@@ -44,9 +44,11 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins held off the tree
 # register clock pins, two sign-off misses for 15 ps on the latest arrival, which misses its 300 ps limit either
 # way; so they are not taken. BUFx16f and BUFx24 in the list, with a BUFx24 root, came out later (324.3 and
 # 372.8 ps mean and latest on clean_d10fc93's placement).
+# CTS_TRIAL_ARGS adds builder options for a trial of the tree alone (make cts_trial).
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set trial_args [expr {[info exists ::env(CTS_TRIAL_ARGS)] ? $::env(CTS_TRIAL_ARGS) : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay {*}$trial_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -652,6 +654,12 @@ while {$removed} {
     }
 }
 puts "Clock tree: $dangling buffers without loads removed"
+
+# A trial of the tree stops here, before timing repair
+if {[info exists ::env(CTS_TRIAL_OUT)]} {
+    write_db $::env(CTS_TRIAL_OUT)
+    exit
+}
 
 # Timing with the built tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now.

@@ -1,4 +1,6 @@
-# Global-routing trial: routes the clock-tree database and reports overflow and timing, with no repair
+# Global-routing trial: routes the clock-tree database and reports overflow and timing, with no repair.
+# GRT_TRIAL_ARGS adds options to global_route (such as -resistance_aware or -critical_nets_percentage N), and
+# GRT_TRIAL_NAME names the trial's congestion report and picture, so that trials on one database sit side by side.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/4_cts.odb
@@ -9,10 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
 file mkdir $build_dir/reports $build_dir/pictures
 
+set trial_args [expr {[info exists ::env(GRT_TRIAL_ARGS)] ? $::env(GRT_TRIAL_ARGS) : {}}]
+set trial_name [expr {[info exists ::env(GRT_TRIAL_NAME)] && $::env(GRT_TRIAL_NAME) ne {} ? "_$::env(GRT_TRIAL_NAME)" : {}}]
+puts "Global-routing trial options: [expr {$trial_args eq {} ? {none} : $trial_args}]"
 set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 20}]
-file delete -force $build_dir/reports/congestion_trial.rpt
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion_trial.rpt \
-    -allow_congestion -verbose
+file delete -force $build_dir/reports/congestion_trial$trial_name.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion_trial$trial_name.rpt \
+    -allow_congestion -verbose {*}$trial_args
 
 estimate_parasitics -global_routing
 report_tns
@@ -20,6 +25,17 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+# Register clock arrivals on these parasitics, against the placement estimate of the clock report
+foreach clock {core_clk mem_clk} {
+    set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "Clock arrivals of %s: %d registers, mean %.1f ps, earliest %.1f ps, latest %.1f ps" $clock \
+        [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Slew and capacitance misses on these parasitics, which detailed routing carries to sign-off
+report_check_types -max_slew -max_capacitance -violators
 save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    [file normalize $build_dir/pictures/grt_trial_congestion.png]
+    [file normalize $build_dir/pictures/grt_trial${trial_name}_congestion.png]
