@@ -35,7 +35,10 @@ own-checks: final
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/check_final.tcl || status=1; \
 	python3 scripts/check_keepout_routing.py $(BUILD_DIR)/6_final.def || status=1; \
-	CLOCK_DB=$(BUILD_DIR)/6_final.odb $(RUN_STAGE) scripts/clock_report.tcl || status=1; \
+	rm -f $(BUILD_DIR)/6_final.spef; \
+	$(TIMED) -o $(BUILD_DIR)/logs/7_0_extract.time env EXTRACT_DB=$(BUILD_DIR)/6_final.odb EXTRACT_SPEF=$(BUILD_DIR)/6_final.spef \
+		$(RUN_STAGE) flow/scripts/extract.tcl > $(BUILD_DIR)/logs/7_0_extract.log 2>&1 || status=1; \
+	CLOCK_DB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF=$(BUILD_DIR)/6_final.spef $(RUN_STAGE) scripts/clock_report.tcl || status=1; \
 	bash scripts/scan_shift.sh $(BUILD_DIR) || status=1; \
 	exit $$status
 

@@ -57,7 +57,10 @@ b0-own-checks: b0
 	CHECK_DB=$(B0_DIR)/6_final.odb $(RUN_STAGE) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(B0_DIR)/6_final.odb $(RUN_STAGE) scripts/check_final.tcl || status=1; \
 	python3 scripts/check_keepout_routing.py $(B0_DIR)/6_final.def || status=1; \
-	CLOCK_DB=$(B0_DIR)/6_final.odb $(RUN_STAGE) scripts/clock_report.tcl || status=1; \
+	rm -f $(B0_DIR)/6_final.spef; \
+	$(TIMED) -o $(B0_DIR)/logs/7_0_extract.time env EXTRACT_DB=$(B0_DIR)/6_final.odb EXTRACT_SPEF=$(B0_DIR)/6_final.spef \
+		$(RUN_STAGE) flow/scripts/extract.tcl > $(B0_DIR)/logs/7_0_extract.log 2>&1 || status=1; \
+	CLOCK_DB=$(B0_DIR)/6_final.odb CLOCK_SPEF=$(B0_DIR)/6_final.spef $(RUN_STAGE) scripts/clock_report.tcl || status=1; \
 	bash scripts/scan_shift.sh $(B0_DIR) || status=1; \
 	exit $$status
 

@@ -1,5 +1,8 @@
 # Clock insertion delay, skew and macro lead at the slow corner, against the limit on core_clk's insertion delay
 # Usage: CLOCK_DB=build/witham_ite/4_cts.odb PLATFORM_DIR=... BUILD_DIR=... openroad -exit -no_init scripts/clock_report.tcl
+# With CLOCK_SPEF the arrivals come from those extracted parasitics, else from the placement estimate with the
+# tree's wire on M5. A routed database is judged on its extraction, since at global routing the clock nets'
+# detours came out far slower than the estimate.
 set insertion_limits {core_clk 300.0}
 set failures 0
 
@@ -10,9 +13,18 @@ proc report_clocks {} {
     read_views SS
     set ::clock_tree_built 1
     read_flow_constraints
-    set_wire_rc -clock -layer M5
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+        if {![file exists $::env(CLOCK_SPEF)]} {
+            error "no parasitics at $::env(CLOCK_SPEF)"
+        }
+        read_spef $::env(CLOCK_SPEF)
+        puts "Parasitics: extracted, $::env(CLOCK_SPEF)"
+    } else {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        puts "Parasitics: placement estimate"
+    }
 
     # Clock pins of each macro master, from the Liberty; every instance must have them connected
     set ::macro_clock_pins [dict create]
