@@ -78,7 +78,7 @@ proc move_pin {inst_name pin net} {
     $iterm connect $net
 }
 
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 source eco/b0_netlist.tcl
 global_connect
 
@@ -273,7 +273,7 @@ foreach net [$block getNets] {
     }
 }
 puts "B0: $changed nets changed"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -resistance_aware -allow_congestion
 set unguided 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

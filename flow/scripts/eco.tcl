@@ -123,7 +123,7 @@ puts "ECO: [nets_without_wires $block] signal nets without wires after the thres
 
 # Repair
 # Only new and resized cells may move in legalisation, so the guides of the rest stay valid.
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 repair_clock_pin_slew $block $clock_slew_limit
 repair_design -verbose
 
@@ -188,7 +188,7 @@ foreach inst $locked {
 # routed among the others' fixed wires, the router's first iteration ended with 93,011 violations on
 # clean_f463fd8 (7,646 nets) and 65,828 on clean_ad79ad7 (3,528 nets), and the wires that were in the way
 # could not be moved since their nets had no guides.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -resistance_aware -allow_congestion
 set rerouted 0
 set unguided 0
 foreach net [$block getNets] {
