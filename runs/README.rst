@@ -326,8 +326,8 @@ memory macros' typical-only views are estimates.
    * - :doc:`clean_dd273fb`
      - 2026-12-28
      - commit ``dd273fb`` (RTL of ``cc3f3cb``), slew repaired again after setup repair at global routing
-     - ``make global_route``, then ``make signoff``, from a clean checkout at 12 threads; in detailed routing
-       when recorded (11,705.7 s to global routing)
+     - ``make global_route``, then ``make signoff``, from a clean checkout at 12 threads (11,705.7 s to global
+       routing); lost with the machine in detailed routing
      - -591.2 after repair at global routing
      - -52.2 (global-route estimate)
      - -47.1 (global-route estimate)
@@ -338,11 +338,11 @@ memory macros' typical-only views are estimates.
    * - :doc:`clean_321c815`
      - 2026-12-29
      - commit ``321c815`` (RTL of ``cc3f3cb``)
-     - ``make global_route`` from a clean checkout at 8 threads on a new machine
-     - -44.9 after the tree
-     - -0.57 after the tree
-     - +0.93 after the tree
-     - not read yet
+     - ``make global_route`` from a clean checkout at 8 threads on a new machine (8,934.4 s)
+     - -374.1 after repair at global routing (-44.9 after the tree)
+     - -62.9 (global-route estimate)
+     - +4.49 (global-route estimate)
+     - 0
      - not routed
      - not counted
      - 29,933 after the tree (58%)

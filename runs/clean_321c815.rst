@@ -26,3 +26,25 @@ is ``make global_route NUM_THREADS=8`` in a fresh clone of ``321c815`` into an e
      - 586.8
      - setup -44.94 ps, hold +0.93 ps, as clean_dd273fb; latest core_clk pin 359.5 ps, mean 305.6 ps on the
        placement estimate
+   * - global routing and repair
+     - 7,388.8
+     - no overflow; setup -374.1 ps, TNS -62.9 ns, hold +4.49 ps after repair
+
+The make took 8,934.4 s in all. Global routing as the stage stood at ``321c815``, without the resistance
+option of :doc:`grt_resistance`, then repair: slew and capacitance first (2,652 buffers on 1,116 nets), setup
+on 2,283 failing endpoints (1,321 cells resized, ending at -599.3 ps and TNS -67.6 ns, ``RSZ-0062``), slew
+again (214 buffers on 145 nets) and hold (377 endpoints, 246 buffers), then the last incremental routing:
+
+::
+
+   Global routing after repair: no overflow
+   tns max -62892.25
+   wns max -374.13
+   worst slack max -374.13
+   worst slack min 4.49
+
+The same stage, with the same scripts and RTL, ended at -591.2 ps on :doc:`clean_dd273fb` at 12 threads, so
+the thread count alone moved the result of this repair by 217 ps. :doc:`clean_ad79ad7`, at 14 threads and
+without the second slew repair, ended at -314.6 ps. Slews
+up to 823 ps remain (``_088300_/A``). The run stopped here by its target, and its database was kept for
+the trials.

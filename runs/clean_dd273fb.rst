@@ -32,7 +32,8 @@ B0 layout and two sign-off runs.
      - no overflow; setup -591.2 ps, TNS -52.2 ns, hold -47.1 ps after repair
 
 The first make took 11,705.7 s to the end of global routing. Detailed routing started at 20:10 UTC and was
-in its second iteration when this record was written.
+in its second iteration when this record was written. The machine was then replaced, and the run and its
+build folder were lost before detailed routing ended, so this run has no routed database.
 
 Global routing
 --------------
