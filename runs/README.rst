@@ -368,6 +368,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`keep_lane`
+     - 2026-12-29
+     - commit ``9a1279d`` with ``SYNTH_KEEP_MODULES = witham_mac_lane``
+     - clock tree stage, then a global routing trial with ``-resistance_aware``
+     - -110.6 after the tree, -33.2 at the trial
+     - -1.27 after the tree, -1.03 at the trial
+     - -52.1 after the tree, -43.9 at the trial
+     - 0
+     - not routed
+     - not counted
+     - not read
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast

@@ -61,6 +61,33 @@ path launched at 543.8 ps of clock network delay against 298.9 ps with it, and t
 the option the worst endpoints are the walker queue's list heads (-78 ps), the reset path into the lane clock
 gate passes, and so does the AES request output that failed sign-off on B0.
 
+Two more trials of base and ``-resistance_aware`` with the clock arrivals added to the trial's report came out
+with the same slacks, and read the register clock arrivals of core_clk on these parasitics, against the
+placement estimate of the clock report on the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+   * - placement estimate, tree wire on M5
+     - 305.6
+     - 254.3
+     - 359.5
+   * - global routing as the stage routes
+     - 375.8
+     - 297.4
+     - 561.3
+   * - global routing with ``-resistance_aware``
+     - 295.8
+     - 243.8
+     - 347.3
+
+So the tree's detours without the option were worth 200 ps at its latest pin, which the clock report, then
+reading the placement estimate also on the routed database, could not show.
+
 The critical-nets option changed nothing here. ``-resistance_aware`` is now on every ``global_route`` call of
 the routing, ECO and B0 stages, since each call sets the router's flag again.
 
