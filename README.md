@@ -10,7 +10,14 @@ block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macr
 
 **Status: not signed off (SIGNOFF OPEN on run `eco_ad79ad7`, the post-route ECO on `clean_ad79ad7`'s routed
 database: every failed check is on the pending list).**
-The latest pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
+The databases of every run below were lost when the machine was replaced on 2026-12-29, so the next pass
+starts from a clean checkout. Since then global routing weighs layer resistance in every stage
+(`runs/grt_resistance.rst`). On the tree database of `clean_321c815` (`runs/clean_321c815.rst`, `make
+global_route` from a clean checkout on the new machine), global routing without repair read -78 ps of
+setup, -8.4 ns of TNS and +2.2 ps of hold with it, against -1,153 ps, -1,188 ns and -165 ps without, and
+the latest core_clk register clock came at 347 ps instead of 561 ps. That flow has not yet been routed in
+detail or signed off. The figures below are from the runs named with them.
+The latest signed-off pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
 `ad79ad7` at 14 threads, on the RTL of `cc3f3cb`. Its stages reached the routed database in 21,298.0 s. The ECO
 stage of `d3ad0d2` then ran on that database (`runs/eco_ad79ad7.rst`): threshold-voltage swaps, slew, clock-pin
 and hold repair (614 cells added), and every net routed again from its guides, ending with 17 router violations
@@ -21,8 +28,9 @@ routing check sees the router's 17 violations. DRC passes in the windows the dec
 bench, mutants, coverage, gate simulation, equivalence and the check against the RTL pass. The worst slew
 misses are routes two to four times longer than their pins' spread, much of it on M2 and M3.
 Revision B0 (`eco/`, `signoff/witham_ite_b0.toml`) has its RTL patch and bench case (which fails on A0's RTL
-and passes on B0's) and a scripted change on A0's final database (`make b0`); B0's layout has not yet been
-routed to the end or signed off.
+and passes on B0's) and a scripted change on A0's final database (`make b0`). Its layout on `eco_ad79ad7`'s
+final database was signed off on run `b0_54367b8` (SIGNOFF FAIL, on an undecided equivalence that is now on
+the pending list); the taps that `b0_eco.tcl` has added since have not been routed.
 `clean_f463fd8` (`runs/clean_f463fd8.rst`, clusters of 30 registers) and `clean_d10fc93` are the passes before,
 with their own sign-offs.
 The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at eight router iterations),
@@ -80,14 +88,14 @@ Figures come from the runs named; the run records in `runs/` give the commands a
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -449 ps at SS, -233 ps at TT, -113 ps at FF (2,077 endpoints at SS; worst walker pad_out_valid to pad_out_key[4], a path placed across the die four times); -369 ps at SS before the post-route ECO; -314.6 ps after repair at global routing on clean_ad79ad7 | eco_ad79ad7 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: sign-off setup -449 ps at SS, -233 ps at TT, -113 ps at FF (2,077 endpoints at SS; worst walker pad_out_valid to pad_out_key[4], a path placed across the die four times); -369 ps at SS before the post-route ECO; -314.6 ps after repair at global routing on clean_ad79ad7. On clean_321c815's tree, global routing with the resistance option reads -78.4 ps before repair, against -1,152.8 ps without it | eco_ad79ad7, grt_resistance |
 | mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps | place_c20aa56 |
 | Hold 10 ps uncertainty, SS and FF | not met: sign-off hold -21.2 ps at FF, -9.6 ps at SS, in both modes, on three scan links between memory-port table entries under different clock gates; -69.8 ps before the post-route ECO | eco_ad79ad7 |
 | Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained (`sdc`, `constrained`, `exceptions` pass); port-register skew on core_clk 59.4 ps at SS against 50 on 1 of 901 registers (u_pad_link.pad_ready) | eco_ad79ad7 |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); routed check in `scripts/check_final.tcl` | ci flow |
 | Signals on M1 to M7 | routed on M2 to M7 with no global-route overflow; 17 detailed-route violations after 20 iterations of the post-route ECO, at the data macros' south pin edges; 4 LVS shorts; DRC passes in the windows the deck ran | eco_ad79ad7 |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 364.2 ps on the final database (mean 307.0 ps, skew 110.0 ps); 346.9 ps on clean_f463fd8 with larger leaf clusters | eco_ad79ad7 |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro clock pin at 364.2 ps on the final database (mean 307.0 ps, skew 110.0 ps), read then on the placement estimate; on clean_321c815's tree, 347.3 ps on global-route parasitics with the resistance option and 561.3 ps without it. The report now reads the final database's extraction | eco_ad79ad7, grt_resistance |
 | Static IR drop within 3% per rail | met at sign-off: 2.32% on VDD and 1.53% on VSS; power 119.3 mW | eco_ad79ad7 |
 | SLVT at most 28% of cells | 9.6% on the final database (`scripts/check_final.tcl`) | eco_ad79ad7 |
 | Tag path registered in one cycle, 80 ps kept for B0 | +116.9 ps at the worst way-hit register, at placement | route_e5b72e2 |
@@ -112,11 +120,12 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi message and pipeline models and the set-function search (outside CI) |
 | `make synth floorplan place cts global_route route eco final` | the flow stages into `build/witham_ite/`, each keyed on its inputs, to the routed database and GDS |
 | `make eco` | extraction of the routed database in a session of its own, threshold-voltage swaps for setup chosen in a second session and applied to the routed database, then post-route repair on those parasitics: buffers beside clock pins over 55 ps of slew, slew and capacitance repair, hold with scan inputs first; then every signal net is routed again from its guides for at most 20 iterations (`DROUTE_END_ITER`), into `5_3_eco.odb`, which the final stage takes |
-| `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database |
+| `make own-checks` | floorplan, final-database, clock and scan-shift checks on the final database; the clock check reads the final database's extraction |
 | `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 21,298.0 s of stages at 14 threads (`runs/clean_ad79ad7.rst`), not yet the GDS in one go |
 | `make b0-function`, `make b0`, `make b0-signoff` | revision B0: the patched RTL's bench through `signoff` (also in CI); the change of `eco/b0_netlist.tcl` on A0's final database with every net routed again, fill and GDS into `build/witham_ite_b0/`; B0's `signoff run` with its `[frozen]` table against A0's final database, and the own checks. `make signoff` runs B0's sign-off after A0's |
 | `make handoff` | the hand-off views of the final database into `build/witham_ite/handoff/`: GDS, abstract LEF, netlist without fill, decap and tap cells, SPEF, the SDC of each mode after the tree, and Liberty models at SS, TT and FF in func mode, each corner in an openroad session of its own; fails where a view is missing or empty. On the final database of `clean_ad79ad7` the views took 773 s at 2 threads, and each corner's timing matched sign-off's |
-| `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing and congestion picture, for judging floorplans |
+| `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing, slews, clock arrivals and congestion picture, for judging floorplans and router options (`GRT_TRIAL_ARGS`, `GRT_TRIAL_NAME`) |
+| `make cts_trial` | the clock tree stage on the placed database up to the built tree, with `CTS_TRIAL_ARGS` added to the builder's options, then the clock report on it |
 
 `build/` is where every result goes; nothing in it is committed.
 
@@ -156,10 +165,11 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   routed database in 17,416.8 s of stages at 12 threads, and on `clean_ad79ad7` in 21,298.0 s at 14 threads
   (global routing with repair 9,854 s); the ECO (11,595 s), final stage, GDS and sign-off (about 1.6 hours)
   and B0's layout (13,865 s) and sign-off come on top, about fifteen hours in all. A clean checkout of
-  `dd273fb` (whose `signoff` target leaves B0 out) took 11,705.7 s to the end of global routing at 12
-  threads, beside the B0 layout, and was in detailed routing when this was written. Its global routing ended at -591 ps of setup where `clean_ad79ad7`
-  ended at -314.6 ps (TNS -52.2 ns against -66.2 ns): the slew repair that `9498594` added after setup repair
-  left a 1.30 ns slew at `_136195_/A2`, which the worst path has not yet been traced through.
+  `dd273fb` took 11,705.7 s to the end of global routing at 12 threads and was lost with the machine in
+  detailed routing. On the new machine `clean_321c815` (`runs/clean_321c815.rst`) took 8,934.4 s to the same
+  point at 8 threads and ended at -374.1 ps of setup, where `dd273fb`'s identical scripts ended at -591.2 ps:
+  the thread count alone moves that repair's result by 217 ps. The worst path of `dd273fb` was not traced,
+  since its database was lost.
 - Post-route ECO: routing only the nets that the ECO changed, among the fixed wires of the rest, never ended:
   141,877 violations after the first iteration on `clean_d10fc93` (`runs/eco_neighbours.rst`), 93,011 on
   `clean_f463fd8` and 65,828 on `clean_ad79ad7`, with stops on scan-enable pins without an access point
@@ -179,7 +189,11 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   change saw only the two new registers on the clock tree, which are now listed under `except`. B0's
   sign-off (SIGNOFF FAIL) passes the frozen check, the check against B0's RTL and the other checks that A0
   passes, except equivalence, which left 11 multiplier registers undecided against B0's own synthesis and is
-  now on the pending list. Setup fell to -467 ps at SS on 6,698
+  now on the pending list. ABC maps the whole flat design at once, so B0's change regrouped the untouched
+  lane's XOR trees, and the check's conflict limit, which patience does not raise, left the deepest columns
+  undecided. Keeping the lane as a module in both revisions decided it, but in a flow trial that missed hold
+  after the tree by 52 ps on lane registers whose names then carry a '/' (`runs/keep_lane.rst`), so it was
+  not taken. Setup fell to -467 ps at SS on 6,698
   endpoints, with 780 slew and 24 capacitance misses and 202 ps of clock-pin slew on the way-hit leaf,
   because the copied cones hung on the root of the reset tree and on register outputs far from the B0
   region. `b0_eco.tcl` now taps the nearest buffered copy of each net and buffers far loads and the new
@@ -197,6 +211,10 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   Copies of those registers beside each destination, and a register stage on the AES request handshake,
   would shorten these paths. They are RTL changes after freeze, and B0's change is made on A0's final
   database, so they have not been made. Hold is -21.2 ps at FF on three scan links in the memory port.
+  Much of this came from the router rather than the placement. Global routing as the stage stood put long
+  nets and clock branches on M2 and M3 with detours, and on `clean_321c815`'s tree it read -1,153 ps before
+  repair. With `-resistance_aware`, now on every global routing call, it read -78 ps, with 9% less wire, and
+  the worst endpoints were the walker queue's list heads, not the groups above (`runs/grt_resistance.rst`).
 - The sign-off run of `clean_f463fd8` (2,976 s at `-j 8`, routed database without the ECO) leaves open
   routing (3 of 6 items, the router's 6), LVS (3 shorts on M2 at one channel mouth), slack, clocks (port skew
   68.8 ps against 50; clock-pin slew 324 ps against 60 on 57 pins), electrical (1,013 slew pins at SS; the
@@ -215,7 +233,14 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   change is a trade that the next pass has to settle. Larger buffers in the tree made it later. What limits
   it: a tree from a port in the middle of the north edge, ten levels to the far corners, with a skew of about
   105 ps; the latest pins are in the south strip and the south-west corner. Earlier tree structures are in
-  `runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst` and `runs/route_76f4bff.rst`.
+  `runs/cts_ctrl3.rst`, `runs/route_e5b72e2.rst` and `runs/route_76f4bff.rst`. A fourth attempt, buffers only
+  every 70 um of wire and at branches over 30 um, made the tree later (412.7 ps against 360.1 ps on the same
+  placement, `runs/cts_distance.rst`). At the slow corner every level costs 25 to 34 ps, and the Liberty
+  tables show that fewer levels with more load each would cost about the same, so the tree is limited by its
+  load. The insertion figures above were read on the placement estimate. On global-route parasitics the
+  latest pin of `clean_321c815`'s tree came at 561.3 ps as the routing stage then routed, and at 347.3 ps
+  once global routing weighs layer resistance (`runs/grt_resistance.rst`); the clock report on a final
+  database now reads its extraction.
 - Throughput: node_cycles is 29.02 at one lane against the goal of 8 (27,856 cycles for 960 verified
   nodes in the bench's workload run with the read issuer, commit `cc3f3cb`), where the frozen RTL
   measured 46.04 (bench at `338629a`). On the frozen RTL one sequencer set up every walk and issued its
