@@ -360,11 +360,11 @@ memory macros' typical-only views are estimates.
    * - :doc:`grt_resistance`
      - 2026-12-29
      - ``clean_321c815``'s tree database, global routing trials without repair
-     - global routing, four trials
-     - -1,152.8 as the stage routes, -78.4 with ``-resistance_aware``
-     - -1,187.7 and -8.4
-     - -165.4 and +2.2
-     - 0 in each
+     - global routing, four trials without repair, then the routing stage's global step with the option
+     - -1,152.8 as the stage routes, -78.4 with ``-resistance_aware``; -32.3 after the stage's repair
+     - -1,187.7 and -8.4; -0.14 after repair
+     - -165.4 and +2.2; +5.73 after repair
+     - 0 in each trial; 3 (one track each) after the stage's last incremental routing
      - not routed
      - not counted
      - not read

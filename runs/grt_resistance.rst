@@ -91,6 +91,49 @@ reading the placement estimate also on the routed database, could not show.
 The critical-nets option changed nothing here. ``-resistance_aware`` is now on every ``global_route`` call of
 the routing, ECO and B0 stages, since each call sets the router's flag again.
 
-Not yet run: the routing stage's repair with the option, detailed routing and sign-off. The router keeps
+The routing stage with the option
+---------------------------------
+
+The global step of ``flow/scripts/route.tcl`` of ``9a1279d`` then ran by hand on the same tree database at 8
+threads (the stage's own command, outside make, since the tree stage's key had changed with the trial hooks
+of ``f96d86c`` and the tree would otherwise have been built again). Against the same stage without the
+option on :doc:`clean_321c815`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - As the stage stood
+     - With ``-resistance_aware``
+   * - first slew and capacitance repair
+     - 2,652 buffers on 1,116 nets
+     - 1,497 buffers on 602 nets
+   * - setup repair
+     - 2,283 failing endpoints, ended at -599.3 ps, TNS -67.6 ns
+     - 84 failing endpoints, from -57.9 to +0.46 ps, 62 cells resized and one buffer
+   * - second slew repair
+     - 214 buffers on 145 nets
+     - 31 buffers on 19 nets
+   * - hold repair
+     - 377 endpoints, 246 buffers
+     - 74 buffers ahead of scan inputs, then one endpoint, one buffer
+   * - after the last incremental routing
+     - setup -374.1 ps, TNS -62.9 ns, hold +4.49 ps, no overflow
+     - setup -32.3 ps, TNS -0.14 ns, hold +5.73 ps, overflow 1 in each of 3 places
+   * - stage time
+     - 7,388.8 s
+     - 7,866.9 s
+
+The first incremental routing, after the slew repair, and the setup repair after it took about 45 minutes
+together with the option (from the log's times), and the last incremental routing a few. The stage's last incremental routing left three gcells one track over their capacity, at
+the FIFO pairs along the south edge (x 88.9 um, y 1.7 um; x 137.4 um, y 5.7 um) and at x 91.8 um, y 42.2 um,
+with a hint from the router (``GRT-0704``) to lower the layer adjustment from 10% to 7%. The flow refuses to
+route in detail over any overflow, so this database stops there. The first routing had none, so more
+congestion passes in the last incremental call, or the smaller adjustment, are the next step.
+
+The picture is the trial's congestion with the option (``doc/images/grt_resistance_clean_321c815.png``),
+beside the trial without it (``doc/images/grt_trial_clean_321c815.png``).
+
+Not yet run: detailed routing and sign-off. The router keeps
 the guides' layers, so the gain should carry to the routed database, but that is still to be measured on
 extracted parasitics.

@@ -15,8 +15,10 @@ starts from a clean checkout. Since then global routing weighs layer resistance 
 (`runs/grt_resistance.rst`). On the tree database of `clean_321c815` (`runs/clean_321c815.rst`, `make
 global_route` from a clean checkout on the new machine), global routing without repair read -78 ps of
 setup, -8.4 ns of TNS and +2.2 ps of hold with it, against -1,153 ps, -1,188 ns and -165 ps without, and
-the latest core_clk register clock came at 347 ps instead of 561 ps. That flow has not yet been routed in
-detail or signed off. The figures below are from the runs named with them.
+the latest core_clk register clock came at 347 ps instead of 561 ps. The routing stage's global step with
+the option then ended at -32.3 ps of setup, -0.14 ns of TNS and +5.73 ps of hold, against -374.1 ps, -62.9 ns
+and +4.49 ps as it stood, but its last incremental routing left three gcells one track over capacity, so
+that database was not routed in detail. That flow has not yet been routed in detail or signed off. The figures below are from the runs named with them.
 The latest signed-off pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
 `ad79ad7` at 14 threads, on the RTL of `cc3f3cb`. Its stages reached the routed database in 21,298.0 s. The ECO
 stage of `d3ad0d2` then ran on that database (`runs/eco_ad79ad7.rst`): threshold-voltage swaps, slew, clock-pin
@@ -75,12 +77,16 @@ congestion estimate for `route_76f4bff`.
 
 ![Routed layout of eco_ad79ad7](doc/images/routed_eco_ad79ad7.png)
 
+![Global-route congestion of clean_321c815's tree, weighing layer resistance](doc/images/grt_resistance_clean_321c815.png)
+
+![Global-route congestion of clean_321c815's tree, as the stage routed](doc/images/grt_trial_clean_321c815.png)
+
 The fifth picture is the global-route congestion of the trial `grt_fieldhalves`, low halves in the west
 block and high halves in the east, after sixteen passes with no overflow: the FIFO pairs are clear since
 the AXI data pins stand over them, and the macro field runs full but not over. The sixth and seventh are the final
 database of run `clean_d10fc93` (16 um pin channels, 21 router iterations) and its global-route congestion
 after the stage's repair. The eighth and ninth are the same for run `clean_f463fd8`, whose detailed
-routing left 6 violations. The tenth and eleventh are the same for run `clean_ad79ad7`, and the twelfth is its final database after the post-route ECO of run `eco_ad79ad7`, with every net routed again.
+routing left 6 violations. The tenth and eleventh are the same for run `clean_ad79ad7`, and the twelfth is its final database after the post-route ECO of run `eco_ad79ad7`, with every net routed again. The last two are the global-route congestion of `clean_321c815`'s tree without repair, with and without `-resistance_aware` (`runs/grt_resistance.rst`).
 
 ## Targets and results
 
