@@ -241,7 +241,9 @@ cts_trial: $(PLACE_STAMP)
 # GRT_TRIAL_ARGS adds global_route options, and GRT_TRIAL_NAME names the trial's log, report and picture.
 GRT_TRIAL_NAME ?=
 GRT_TRIAL_ARGS ?=
+GRT_TRIAL_ADJUSTMENT ?=
 GRT_TRIAL_LOG = 5_0_grt_trial$(if $(GRT_TRIAL_NAME),_$(GRT_TRIAL_NAME))
 grt_trial: $(CTS_STAMP)
 	$(TIMED) -o $(BUILD_DIR)/logs/$(GRT_TRIAL_LOG).time env GRT_TRIAL_NAME='$(GRT_TRIAL_NAME)' GRT_TRIAL_ARGS='$(GRT_TRIAL_ARGS)' \
+		GRT_TRIAL_ADJUSTMENT='$(GRT_TRIAL_ADJUSTMENT)' \
 		$(RUN_STAGE) flow/scripts/grt_trial.tcl > $(BUILD_DIR)/logs/$(GRT_TRIAL_LOG).log 2>&1

@@ -1,6 +1,7 @@
 # Global-routing trial: routes the clock-tree database and reports overflow and timing, with no repair.
 # GRT_TRIAL_ARGS adds options to global_route (such as -resistance_aware or -critical_nets_percentage N), and
 # GRT_TRIAL_NAME names the trial's congestion report and picture, so that trials on one database sit side by side.
+# GRT_TRIAL_ADJUSTMENT replaces the stage's layer adjustment of 0.10.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/4_cts.odb
@@ -8,7 +9,9 @@ read_corner_views
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.10
+set adjustment [expr {[info exists ::env(GRT_TRIAL_ADJUSTMENT)] && $::env(GRT_TRIAL_ADJUSTMENT) ne {} ? $::env(GRT_TRIAL_ADJUSTMENT) : 0.10}]
+puts "Global-routing trial layer adjustment: $adjustment"
+set_global_routing_layer_adjustment $signal_layers $adjustment
 file mkdir $build_dir/reports $build_dir/pictures
 
 set trial_args [expr {[info exists ::env(GRT_TRIAL_ARGS)] ? $::env(GRT_TRIAL_ARGS) : {}}]
