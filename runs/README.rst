@@ -360,7 +360,8 @@ memory macros' typical-only views are estimates.
    * - :doc:`grt_resistance`
      - 2026-12-29
      - ``clean_321c815``'s tree database, global routing trials without repair
-     - global routing, four trials without repair, then the routing stage's global step with the option
+     - global routing, five trials without repair (one at an adjustment of 0.07), then the routing stage's
+       global step with the option
      - -1,152.8 as the stage routes, -78.4 with ``-resistance_aware``; -32.3 after the stage's repair
      - -1,187.7 and -8.4; -0.14 after repair
      - -165.4 and +2.2; +5.73 after repair

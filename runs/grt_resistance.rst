@@ -131,6 +131,13 @@ with a hint from the router (``GRT-0704``) to lower the layer adjustment from 10
 route in detail over any overflow, so this database stops there. The first routing had none, so more
 congestion passes in the last incremental call, or the smaller adjustment, are the next step.
 
+A further trial with the option and an adjustment of 0.07 in place of 0.10 (``make grt_trial
+GRT_TRIAL_ADJUSTMENT=0.07``, here at 4 threads) routed with no overflow in 50 minutes, at setup -72.1 ps, TNS
+-4.7 ns and hold +3.0 ps, with 1,701,828 um of wire and 1,807 slew misses, and the same clock arrivals (latest
+347.5 ps). The stage now uses 0.07. That gives the router 4% more tracks than it had, and whether the
+detailed router lives with them, in the data macros' pin channels above all, is not yet known; the stage
+with it has not been run.
+
 The picture is the trial's congestion with the option (``doc/images/grt_resistance_clean_321c815.png``),
 beside the trial without it (``doc/images/grt_trial_clean_321c815.png``).
 

@@ -16,8 +16,10 @@ if {$step eq "global"} {
     # Routing resources
     # At the stock adjustment of 0.25 the placed design of the committed RTL overflowed in 43,088 places after
     # one pass, and each further pass took two minutes; at 0.10, in 14,676. The supply rails and macro
-    # obstructions are counted from their shapes in either case.
-    set_global_routing_layer_adjustment $signal_layers 0.10
+    # obstructions are counted from their shapes in either case. With layer resistance weighed, the stage's last
+    # incremental routing at 0.10 left three gcells one track over capacity (GRT-0704 suggested 0.07), and a
+    # trial at 0.07 routed with no overflow, -72 ps against -78 ps and 2% less wire (runs/grt_resistance.rst).
+    set_global_routing_layer_adjustment $signal_layers 0.07
 
     # Global routing
     # Overflow is allowed here so that the congestion report and database are written; detailed
