@@ -4,7 +4,7 @@ clean_321c815: the flow from a clean checkout on a new machine, through global r
 The build folder of every earlier run was lost with the machine, so the final database of
 :doc:`eco_ad79ad7` and B0's layout went with it, and :doc:`clean_dd273fb` ended in detailed routing. This run
 is ``make global_route NUM_THREADS=8`` in a fresh clone of ``321c815`` into an empty ``build/``, on the RTL of
-``cc3f3cb``, with trials and a helper run beside it. Its tree database served the trials of
+``cc3f3cb``, with trials and other runs beside it. Its tree database served the trials of
 :doc:`grt_resistance` and :doc:`cts_distance`.
 
 .. list-table::
