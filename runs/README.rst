@@ -380,6 +380,18 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`clean_ea3b485`
+     - 2026-12-29
+     - ``ea3b485``, RTL of ``cc3f3cb``
+     - global route with repair (resistance option, adjustment 0.07)
+     - +0.18
+     - 0
+     - +5.09
+     - 0
+     - not routed
+     - 102,907 movable cells after repair
+     - not read
+
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast

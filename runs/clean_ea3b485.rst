@@ -1,0 +1,62 @@
+clean_ea3b485: the flow from a clean checkout with global routing weighing layer resistance
+==========================================================================================
+
+This run is ``make route NUM_THREADS=12`` in a fresh clone of ``ea3b485`` on the RTL of ``cc3f3cb``. It is the
+first run of the routing stage as it now stands, with ``-resistance_aware`` on every global routing call and a
+layer adjustment of 0.07 (:doc:`grt_resistance`). The stages up to placement were taken by hard link from
+:doc:`clean_321c815`, since their keys are unchanged, and the clock tree stage ran again because its script
+changed (the trial mode of ``make cts_trial``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis to placement
+     - from clean_321c815
+     - 90,901 cells; setup -7.75 ps, TNS -38.9 ps, hold +8.41 ps after placement repair
+   * - clock tree and repair
+     - 856.0
+     - setup -44.96 ps, TNS -0.57 ns, hold +1.17 ps (4,972 hold buffers); core_clk mean arrival 305.2 ps
+       on the placement estimate, as clean_321c815
+   * - global routing and repair
+     - 8,961.0
+     - no overflow; setup +0.18 ps, TNS 0, hold +5.09 ps after repair
+
+Global routing found no overflow in its first pass (1 h 8 min, 1,700,871 um of wire). Repair then put 1,332
+buffers on 525 nets over their slew or capacitance limit, and setup repair found 30 failing endpoints, the worst
+-53.4 ps at a data macro's write-data pin. It resized 33 cells (29 of them by threshold
+voltage) and inserted one buffer. Slew repair again added 36 buffers, 86 scan inputs under 8 ps of hold slack took
+88 buffers, after which hold repair found no violation. The last incremental routing kept the design free of
+overflow:
+
+::
+
+   Global routing after repair: no overflow
+   tns max 0.00
+   wns max 0.00
+   worst slack max 0.18
+   worst slack min 5.09
+
+Against :doc:`clean_321c815`, whose stage routed without the resistance option and at an adjustment of 0.10,
+setup went from -374.1 to +0.18 ps, TNS from -62.9 ns to 0 and hold from +4.49 to +5.09 ps, with 1,332
+repair buffers instead of 2,652 and 214. The routing stage's global step with the option at 0.10
+(:doc:`grt_resistance`) had ended at -32.3 ps with three gcells one track over capacity, so the lower
+adjustment cost nothing in timing here. The stage still takes about 2.5 hours, most of it in repair.
+
+.. image:: ../doc/images/grt_congestion_clean_ea3b485.png
+
+The congestion picture after repair shows the busiest gcells in the channels between the data macros, under
+the lower row of data macros and at the mouths of the FIFO macros along the south edge.
+
+Detailed routing of the trial database
+--------------------------------------
+
+Beside this run, the database of :doc:`grt_resistance`'s routing-stage trial (adjustment 0.10, three gcells
+over capacity) was routed in detail at 10 threads with ``ALLOW_OVERFLOW=1``, to reach a routed database
+earlier. The router's counts after each iteration were 67,069; 23,041; 20,850; 10,031; 7,974; 6,921; 6,044,
+against 67,896 down to 1,410 over the same iterations on :doc:`clean_ad79ad7`, with 12 to 28 minutes an
+iteration. It was stopped after 2 h 53 min, so that this run's detailed routing could have the memory.
+
+Not run yet: detailed routing, the post-route ECO, the final stage and sign-off of this run.

@@ -18,8 +18,11 @@ setup, -8.4 ns of TNS and +2.2 ps of hold with it, against -1,153 ps, -1,188 ns 
 the latest core_clk register clock came at 347 ps instead of 561 ps. The routing stage's global step with
 the option then ended at -32.3 ps of setup, -0.14 ns of TNS and +5.73 ps of hold, against -374.1 ps, -62.9 ns
 and +4.49 ps as it stood, but its last incremental routing left three gcells one track over capacity, so
-that database was not routed in detail. The stage now routes at a layer adjustment of 0.07 instead of 0.10,
-which routed the trial with no overflow and slightly better timing; it has not yet been run in the stage. That flow has not yet been routed in detail or signed off. The figures below are from the runs named with them.
+that database was not routed in detail. The stage now routes at a layer adjustment of 0.07 instead of 0.10.
+Run `clean_ea3b485` (`runs/clean_ea3b485.rst`, `make route` from a clean checkout at 12 threads) is the first
+of the stage as it now stands: global routing and repair ended with no overflow, setup +0.18 ps, TNS 0 and
+hold +5.09 ps, against -374.1 ps on `clean_321c815`. That run has not yet been routed in detail or signed
+off. The figures below are from the runs named with them.
 The latest signed-off pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
 `ad79ad7` at 14 threads, on the RTL of `cc3f3cb`. Its stages reached the routed database in 21,298.0 s. The ECO
 stage of `d3ad0d2` then ran on that database (`runs/eco_ad79ad7.rst`): threshold-voltage swaps, slew, clock-pin
