@@ -126,7 +126,7 @@ TG also registers, for each way, whether a lookup would be served there and whet
 An undisturbed hit answers 5 cycles after its handshake, and every hit answers within 7 while rsp_ready is high. The pipeline never stalls a lookup. Instead, every other user of the tag macros takes an LK slot in which no request was accepted, and every other user of the data macros gives way to lookups:
 
 1. After accepting an INC, req_ready is held low for two cycles. The second empty slot keeps the INC's write in cycle 5 away from any DA read of the same way. The first one means that no younger lookup reads a line while an older INC to it is in SE or RS, so no forwarding path is needed. The walker's own increment tokens hold req_ready low in the same way. Every INC that hits writes its line in RS. An INC of a counter at 2^56-1 is refused, and its line is written back with the counter unchanged and is not marked dirty, so the write enables come from flops and not from the counter read in SE.
-2. Every walker token (replay, request taken from the queue, probe, tag read, reservation, parent increment or response) takes a slot by holding req_ready low in the cycle before, so an accepted request never waits for LK. Fill writes and lane reads take no slot. They use a way's data macros in any cycle in which no lookup, probe or increment hits that way at DA, no increment in SE holds it and RS does not write it. A fill write also waits for any RS write, because writes share one data bus per macro half. Lookups therefore have priority over fills and lane reads, and a way that is hit in every cycle holds them back until the hits stop.
+2. Every walker token (replay, request taken from the queue, probe, tag read, reservation, parent increment or response) takes a slot by holding req_ready low in the cycle before, so an accepted request never waits for LK. Fill writes and lane reads take no slot. They use a way's data macros in any cycle in which no lookup, probe or increment hits that way at DA, no increment in SE holds it and RS does not write it. A fill write also waits for any RS write, because writes share one data bus per macro half. A lane or write-back read also waits while an increment is in SE, in any way, because its read data and the RS write's line share one 4:1 way select. Lookups therefore have priority over fills and lane reads, and a way that is hit in every cycle holds them back until the hits stop.
 3. A lookup that misses, or hits a pending way, joins the wait list of the walk that owns the node, in arrival order. The walk CAM is compared in TG with the walks that exist, and DA also compares with the walk allocated in the cycle before, so two requests to one node never start two walks. Otherwise the lookup takes a free walk, or waits in the request queue. A lookup whose leaf already has a request in the queue also goes to the queue, behind it. A waiting lookup is written into its list in the cycle after DA. Until then the pending entry counts in every test of the lists (a request waiting without a walk, a walk's list being empty when the walk finishes, and the free count), so the order is kept and a replay can start one cycle later.
 4. A node stays pending until its wait list has replayed through LK in order, and newer requests to it join the end of the list. The line is released only once the last replay has left LK. A request accepted just ahead of that replay therefore still finds the line pending in TG, joins the list and is replayed after it.
 

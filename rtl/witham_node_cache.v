@@ -408,8 +408,9 @@ module witham_node_cache (
     assign way_line[2] = {data_high_read[2], data_low_read[2]};
     assign way_line[3] = {data_high_read[3], data_low_read[3]};
 
-    // An increment in RS leaves SE empty, as LK took nothing in the two cycles after it,
-    // so the RS write uses its own way select, registered one-hot a cycle ahead.
+    // One way select serves the RS write and the auxiliary port's read data. An increment in RS
+    // leaves SE empty, as LK took nothing in the two cycles after it, and holds back every auxiliary
+    // read in its SE cycle, so the select is registered one-hot a cycle ahead for either user.
     assign line_read = (way_line[0] & {512{line_way_hot[0]}})
                        | (way_line[1] & {512{line_way_hot[1]}})
                        | (way_line[2] & {512{line_way_hot[2]}})
@@ -451,15 +452,17 @@ module witham_node_cache (
 
     // Every increment writes its line in RS, a refused one with the counter unchanged, so the
     // write enables come from flops and not from the counter read in this cycle.
-    wire se_writes;
+    wire       se_writes;
+    wire [7:0] se_slot_hot;
 
     assign se_writes = se_increments;
+    assign se_slot_hot = 8'b00000001 << se_slot;
 
     always @(posedge clk) begin
         if (se_increments) begin
             line_way_hot <= 4'b0001 << se_way;
-        end else begin
-            line_way_hot <= 4'b0001 << da_way;
+        end else if (aux_grant && !aux_write) begin
+            line_way_hot <= 4'b0001 << aux_way;
         end
     end
 
@@ -478,7 +481,9 @@ module witham_node_cache (
     reg         rs_write_low;
     reg         rs_write_high;
     reg  [3:0]  rs_way_writes;
-    reg  [7:0]  rs_slot_hot;
+    reg  [7:0]  rs_slot_put;
+    reg  [4:0]  rs_keep_low;
+    reg  [7:4]  rs_keep_high;
     reg         rs_sets;
     reg  [6:0]  rs_byte_full;
     reg  [55:0] rs_prefix;
@@ -499,7 +504,9 @@ module witham_node_cache (
             rs_write_high <= se_writes && se_slot >= 3'd4;
             rs_way_writes <= {4{se_writes}} & (4'b0001 << se_way);
         end
-        rs_slot_hot <= 8'b00000001 << se_slot;
+        rs_slot_put <= {8{se_writes}} & se_slot_hot;
+        rs_keep_low <= {5{se_writes && se_slot <= 3'd4}} & ~se_slot_hot[4:0];
+        rs_keep_high <= {4{se_writes && se_slot >= 3'd4}} & ~se_slot_hot[7:4];
         rs_kind <= se_kind;
         rs_increment <= se_increment;
         rs_tag <= se_tag;
@@ -520,7 +527,6 @@ module witham_node_cache (
     wire         rs_is_lookup;
     wire         rs_updates;
     wire [511:0] rs_line;
-    wire [511:0] rs_line_next;
 
     // Increment from the registered carries. A full counter gets no carry, so a refused
     // increment writes it back unchanged.
@@ -551,13 +557,34 @@ module witham_node_cache (
     // The line read in DA is still at the macro outputs, since nothing reads this way in SE.
     assign rs_line = line_read;
 
+    // Write data of both halves, one AND-OR per bit under registered selects: the new counter in
+    // its slot, the rest of the line as read, or the auxiliary data when RS leaves that half alone.
+    wire [511:0] write_keep;
+    wire [511:0] write_put;
+    wire [511:0] write_aux;
+    wire [511:0] write_line;
+
     generate
-        for (s = 0; s < 8; s = s + 1) begin : slot_merge
-            assign rs_line_next[56 * s +: 56] = rs_slot_hot[s] ? rs_counter_next : rs_line[56 * s +: 56];
+        for (l = 0; l < 512; l = l + 1) begin : write_bit
+            if (l < 256) begin : low
+                assign write_aux[l] = !rs_write_low;
+                assign write_keep[l] = rs_keep_low[l / 56];
+                assign write_put[l] = rs_slot_put[l / 56];
+            end else if (l < 448) begin : high
+                assign write_aux[l] = !rs_write_high;
+                assign write_keep[l] = rs_keep_high[l / 56];
+                assign write_put[l] = rs_slot_put[l / 56];
+            end else begin : mac
+                assign write_aux[l] = !rs_write_high;
+                assign write_keep[l] = rs_write_high;
+                assign write_put[l] = 1'b0;
+            end
         end
     endgenerate
 
-    assign rs_line_next[511:448] = rs_line[511:448];
+    assign write_line = ({2{aux_write_data}} & write_aux)
+                        | (rs_line & write_keep)
+                        | ({64'd0, {8{rs_counter_next}}} & write_put);
 
     reg  [1:0]  response_status;
     reg  [55:0] response_value;
@@ -587,12 +614,13 @@ module witham_node_cache (
     // data port of each way
     wire [3:0]   aux_blocked;
     wire [3:0]   aux_granted;
-    reg  [1:0]   aux_read_way;
+    wire         aux_read_held;
     wire [255:0] low_write_data;
     wire [255:0] high_write_data;
 
-    assign low_write_data = rs_write_low ? rs_line_next[255:0] : aux_write_data;
-    assign high_write_data = rs_write_high ? rs_line_next[511:256] : aux_write_data;
+    assign aux_read_held = !aux_write && se_increments;
+    assign low_write_data = write_line[255:0];
+    assign high_write_data = write_line[511:256];
 
     generate
         for (w = 0; w < 4; w = w + 1) begin : data_way
@@ -613,7 +641,7 @@ module witham_node_cache (
             assign aux_blocked[w] = (da_is_lookup || da_is_internal) && da_way_hit[w] || rs_way_writes[w] || (se_increments && se_way == w);
 
             // Writes share one data bus per half, so an auxiliary write also yields to any RS write.
-            assign aux_here = aux_request && aux_way == w && !aux_blocked[w] && !(aux_write && rs_writes);
+            assign aux_here = aux_request && aux_way == w && !aux_blocked[w] && !(aux_write && rs_writes) && !aux_read_held;
             assign aux_granted[w] = aux_here;
             assign aux_low_here = aux_here && aux_low;
             assign aux_high_here = aux_here && aux_high;
@@ -641,15 +669,7 @@ module witham_node_cache (
 
     assign aux_grant = |aux_granted;
 
-    always @(posedge clk) begin
-        if (aux_grant && !aux_write) begin
-            aux_read_way <= aux_way;
-        end
-    end
-
-    assign aux_read_line = aux_read_way[1]
-                           ? (aux_read_way[0] ? {data_high_read[3], data_low_read[3]} : {data_high_read[2], data_low_read[2]})
-                           : (aux_read_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
+    assign aux_read_line = line_read;
 
     // line state flops, written through one-hot decoders of way and set
 
