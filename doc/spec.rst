@@ -70,7 +70,7 @@ With MAC_LANES = 2 the estimate is about 47,500 cells. One lane hashes a node ev
 Node cache
 ----------
 
-The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. The valid, pending and dirty bits of each line, its two child flags and the PLRU order of each set are flops, so a core reset clears the cache without touching the macros. These 1,472 flops take their reset from a register one cycle behind the rest of the core, to keep them off the long reset net, so they clear one cycle late and stay cleared for one cycle after the reset is released. Nothing writes line state in that cycle, because req_ready stays low until H has arrived.
+The cache has 64 sets of 4 ways. Each way's line sits in two 64x256 macros (low half bits 255:0, high half 511:256) and its tag in one 64x28 macro. The tag is {top, domain, height, index[19:6]}, exactly 28 bits, and index[5:0] is recovered from the set. The valid, pending and dirty bits of each line, its two child flags and the PLRU order of each set are flops, so a core reset clears the cache without touching the macros. These 1,472 flops take their reset from a register one cycle behind the rest of the core, to keep them off the long reset net, so they clear one cycle late and stay cleared for one cycle after the reset is released. The 1,280 line flops take it through the line state write port, as an invalidate and clean of every line, so that they need no reset gate of their own. Nothing writes line state in that cycle, because req_ready stays low until H has arrived.
 
 Set function
 ~~~~~~~~~~~~

@@ -673,6 +673,16 @@ module witham_node_cache (
 
     // line state flops, written through one-hot decoders of way and set
 
+    // Line state and replacement order take the reset one cycle late, from a register and not
+    // from the pin's long net. The line flops take it through the state port, as an invalidate
+    // and clean of every line, so they need no reset term of their own. The other write ports
+    // are held off meanwhile, so the reset still wins over them.
+    reg line_reset;
+
+    always @(posedge clk) begin
+        line_reset <= rst;
+    end
+
     wire [3:0]  reserve_way_hot;
     wire [3:0]  install_way_hot;
     wire [3:0]  state_way_hot;
@@ -685,7 +695,8 @@ module witham_node_cache (
     wire [63:0] rs_set_hot;
 
     witham_node_cache_decode u_reserve_decode (
-        .enable   (reserve_token),
+        .all      (1'b0),
+        .enable   (reserve_token && !line_reset),
         .way      (lk_value[1:0]),
         .set      (lk_set),
         .way_hot  (reserve_way_hot),
@@ -693,7 +704,8 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_install_decode (
-        .enable   (install_valid),
+        .all      (1'b0),
+        .enable   (install_valid && !line_reset),
         .way      (install_way),
         .set      (install_set),
         .way_hot  (install_way_hot),
@@ -743,6 +755,7 @@ module witham_node_cache (
     assign state_late_valid = state_late_request && !state_reserved && !state_dirtied && !state_touched;
 
     witham_node_cache_decode u_state_decode (
+        .all      (line_reset),
         .enable   (state_late_valid),
         .way      (state_late_way),
         .set      (state_late_set),
@@ -751,6 +764,7 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_lookup_decode (
+        .all      (1'b0),
         .enable   (da_served),
         .way      (da_way),
         .set      (da_set),
@@ -759,20 +773,25 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_dirty_decode (
-        .enable   (rs_updates),
+        .all      (1'b0),
+        .enable   (rs_updates && !line_reset),
         .way      (rs_way),
         .set      (rs_set),
         .way_hot  (dirty_way_hot),
         .set_hot  (rs_set_hot)
     );
 
-    // Line state and replacement order take the reset one cycle late, so their 1,216 flops
-    // are reset from a register and not from the pin's long net.
-    reg line_reset;
+    wire state_invalidate;
+    wire state_release;
+    wire state_clean;
+    wire state_parent;
+    wire state_unparent;
 
-    always @(posedge clk) begin
-        line_reset <= rst;
-    end
+    assign state_invalidate = line_reset || state_late_op == OP_INVALIDATE;
+    assign state_release = state_late_op == OP_RELEASE;
+    assign state_clean = line_reset || state_late_op == OP_CLEAN;
+    assign state_parent = !line_reset && state_late_op == OP_PARENT;
+    assign state_unparent = state_late_op == OP_UNPARENT;
 
     generate
         for (l = 0; l < 256; l = l + 1) begin : line_state
@@ -796,13 +815,7 @@ module witham_node_cache (
             // no cached children. many_q marks a second reservation below it. While many_q is
             // clear, the eviction of the one child clears parent_q again.
             always @(posedge clk) begin
-                if (line_reset) begin
-                    valid_q <= 1'b0;
-                    pending_q <= 1'b0;
-                    dirty_q <= 1'b0;
-                    parent_q <= 1'b0;
-                    many_q <= 1'b0;
-                end else if (reserve_here) begin
+                if (reserve_here) begin
                     valid_q <= 1'b0;
                     pending_q <= 1'b1;
                     dirty_q <= 1'b0;
@@ -810,23 +823,23 @@ module witham_node_cache (
                     many_q <= 1'b0;
                 end else begin
                     // dirty stays, so a write-back can follow the drain of older lookups
-                    if (state_here && state_late_op == OP_INVALIDATE) begin
+                    if (state_here && state_invalidate) begin
                         valid_q <= 1'b0;
                         pending_q <= 1'b0;
                         parent_q <= 1'b0;
                         many_q <= 1'b0;
                     end
-                    if (state_here && state_late_op == OP_RELEASE) begin
+                    if (state_here && state_release) begin
                         pending_q <= 1'b0;
                     end
-                    if (state_here && state_late_op == OP_CLEAN) begin
+                    if (state_here && state_clean) begin
                         dirty_q <= 1'b0;
                     end
-                    if (state_here && state_late_op == OP_PARENT) begin
+                    if (state_here && state_parent) begin
                         parent_q <= 1'b1;
                         many_q <= parent_q;
                     end
-                    if (state_here && state_late_op == OP_UNPARENT && !many_q) begin
+                    if (state_here && state_unparent && !many_q) begin
                         parent_q <= 1'b0;
                     end
                     if (install_here) begin

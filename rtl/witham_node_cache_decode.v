@@ -1,5 +1,7 @@
-// One-hot way and set of a line state port, the set decoded from two three-bit halves
+// One-hot way and set of a line state port, the set decoded from two three-bit halves.
+// The all input selects every way and set, for the line reset.
 module witham_node_cache_decode (
+    input  wire        all,
     input  wire        enable,
     input  wire [1:0]  way,
     input  wire [5:0]  set,
@@ -14,8 +16,8 @@ module witham_node_cache_decode (
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : half
-            assign high_hot[i] = set[5:3] == i;
-            assign low_hot[i] = set[2:0] == i;
+            assign high_hot[i] = all || set[5:3] == i;
+            assign low_hot[i] = all || set[2:0] == i;
         end
 
         for (i = 0; i < 64; i = i + 1) begin : line_set
@@ -23,7 +25,7 @@ module witham_node_cache_decode (
         end
 
         for (i = 0; i < 4; i = i + 1) begin : line_way
-            assign way_hot[i] = enable && way == i;
+            assign way_hot[i] = all || (enable && way == i);
         end
     endgenerate
 
