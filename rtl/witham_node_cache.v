@@ -211,13 +211,29 @@ module witham_node_cache (
     wire [3:0] tg_way_valid;
     wire [3:0] tg_way_pending;
 
+    // line state of the set in TG, read through a one-hot set select
+    wire [63:0] tg_set_hot;
+
+    witham_node_cache_decode u_tg_decode (
+        .all      (1'b0),
+        .enable   (1'b0),
+        .way      (2'd0),
+        .set      (tg_set),
+        .way_hot  (),
+        .set_hot  (tg_set_hot)
+    );
+
     generate
         for (w = 0; w < 4; w = w + 1) begin : tg_state
             wire late_here;
+            wire stored_valid;
+            wire stored_pending;
 
             assign late_here = state_late_valid && state_late_way == w && state_late_set == tg_set;
-            assign tg_way_valid[w] = line_valid[w * 64 + tg_set] && !(late_here && state_late_op == OP_INVALIDATE);
-            assign tg_way_pending[w] = line_pending[w * 64 + tg_set]
+            assign stored_valid = |(line_valid[64 * w +: 64] & tg_set_hot);
+            assign stored_pending = |(line_pending[64 * w +: 64] & tg_set_hot);
+            assign tg_way_valid[w] = stored_valid && !(late_here && state_late_op == OP_INVALIDATE);
+            assign tg_way_pending[w] = stored_pending
                                        && !(late_here && (state_late_op == OP_INVALIDATE || state_late_op == OP_RELEASE));
         end
     endgenerate
@@ -901,22 +917,42 @@ module witham_node_cache (
         end
     endgenerate
 
-    // state of one set
+    // state of one set, read through a one-hot set select
+    wire [63:0] query_set_hot;
+
+    witham_node_cache_decode u_query_decode (
+        .all      (1'b0),
+        .enable   (1'b0),
+        .way      (2'd0),
+        .set      (query_set),
+        .way_hot  (),
+        .set_hot  (query_set_hot)
+    );
+
     generate
         for (w = 0; w < 4; w = w + 1) begin : query_way
             wire late_here;
             wire late_invalidate;
+            wire stored_valid;
+            wire stored_pending;
+            wire stored_dirty;
+            wire stored_many;
+            wire stored_parent;
 
             assign late_here = state_late_valid && state_late_way == w && state_late_set == query_set;
             assign late_invalidate = late_here && state_late_op == OP_INVALIDATE;
 
-            assign query_valid[w] = line_valid[w * 64 + query_set] && !late_invalidate;
-            assign query_pending[w] = line_pending[w * 64 + query_set] && !late_invalidate
-                                      && !(late_here && state_late_op == OP_RELEASE);
-            assign query_dirty[w] = line_dirty[w * 64 + query_set] && !(late_here && state_late_op == OP_CLEAN);
-            assign query_shared[w] = line_many[w * 64 + query_set];
-            assign query_childless[w] = late_invalidate
-                                        || (!line_parent[w * 64 + query_set] && !(late_here && state_late_op == OP_PARENT));
+            assign stored_valid = |(line_valid[64 * w +: 64] & query_set_hot);
+            assign stored_pending = |(line_pending[64 * w +: 64] & query_set_hot);
+            assign stored_dirty = |(line_dirty[64 * w +: 64] & query_set_hot);
+            assign stored_many = |(line_many[64 * w +: 64] & query_set_hot);
+            assign stored_parent = |(line_parent[64 * w +: 64] & query_set_hot);
+
+            assign query_valid[w] = stored_valid && !late_invalidate;
+            assign query_pending[w] = stored_pending && !late_invalidate && !(late_here && state_late_op == OP_RELEASE);
+            assign query_dirty[w] = stored_dirty && !(late_here && state_late_op == OP_CLEAN);
+            assign query_shared[w] = stored_many;
+            assign query_childless[w] = late_invalidate || (!stored_parent && !(late_here && state_late_op == OP_PARENT));
         end
     endgenerate
 
@@ -924,7 +960,9 @@ module witham_node_cache (
     wire [2:0] query_order_stored;
     wire       query_touch;
 
-    assign query_order_stored = {set_order[128 + query_set], set_order[64 + query_set], set_order[query_set]};
+    assign query_order_stored[0] = |(set_order[63:0] & query_set_hot);
+    assign query_order_stored[1] = |(set_order[127:64] & query_set_hot);
+    assign query_order_stored[2] = |(set_order[191:128] & query_set_hot);
     assign query_touch = state_late_valid && state_late_op == OP_TOUCH && state_late_set == query_set;
     assign query_order[0] = query_touch ? !state_late_way[1] : query_order_stored[0];
     assign query_order[1] = query_touch && !state_late_way[1] ? !state_late_way[0] : query_order_stored[1];

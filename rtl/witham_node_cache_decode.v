@@ -1,4 +1,4 @@
-// One-hot way and set of a line state port, the set decoded from two three-bit halves.
+// One-hot way and set of a line state write or read, the set decoded from two three-bit halves.
 // The all input selects every way and set, for the line reset.
 module witham_node_cache_decode (
     input  wire        all,
