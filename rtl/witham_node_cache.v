@@ -211,17 +211,22 @@ module witham_node_cache (
     wire [3:0] tg_way_valid;
     wire [3:0] tg_way_pending;
 
-    // line state of the set in TG, read through a one-hot set select
+    // Line state of the set in TG, read through a one-hot set select. The set's two halves are
+    // decoded in LK, which keeps most of the decode off the path to the way-hit flops.
+    reg  [7:0]  tg_set_high_hot;
+    reg  [7:0]  tg_set_low_hot;
     wire [63:0] tg_set_hot;
 
-    witham_node_cache_decode u_tg_decode (
-        .all      (1'b0),
-        .enable   (1'b0),
-        .way      (2'd0),
-        .set      (tg_set),
-        .way_hot  (),
-        .set_hot  (tg_set_hot)
-    );
+    always @(posedge clk) begin
+        tg_set_high_hot <= 8'b00000001 << lk_set[5:3];
+        tg_set_low_hot <= 8'b00000001 << lk_set[2:0];
+    end
+
+    generate
+        for (s = 0; s < 64; s = s + 1) begin : tg_set_select
+            assign tg_set_hot[s] = tg_set_high_hot[s / 8] && tg_set_low_hot[s % 8];
+        end
+    endgenerate
 
     generate
         for (w = 0; w < 4; w = w + 1) begin : tg_state
