@@ -115,6 +115,7 @@ module witham_node_cache (
     // line state
     wire [255:0]  line_valid;
     wire          state_late_valid;
+    wire          state_late_clears;
     reg  [2:0]    state_late_op;
     reg  [1:0]    state_late_way;
     reg  [5:0]    state_late_set;
@@ -234,7 +235,7 @@ module witham_node_cache (
             wire stored_valid;
             wire stored_pending;
 
-            assign late_here = state_late_valid && state_late_way == w && state_late_set == tg_set;
+            assign late_here = state_late_clears && state_late_way == w && state_late_set == tg_set;
             assign stored_valid = |(line_valid[64 * w +: 64] & tg_set_hot);
             assign stored_pending = |(line_pending[64 * w +: 64] & tg_set_hot);
             assign tg_way_valid[w] = stored_valid && !(late_here && state_late_op == OP_INVALIDATE);
@@ -774,6 +775,10 @@ module witham_node_cache (
     assign state_touched = cancel_touch && se_set == state_late_set && state_late_op == OP_TOUCH;
 
     assign state_late_valid = state_late_request && !state_reserved && !state_dirtied && !state_touched;
+
+    // Only a reserve cancels an invalidate or release, so TG's line state read, which looks at
+    // those two alone, leaves the other cancels and their set compares off its path.
+    assign state_late_clears = state_late_request && !state_reserved;
 
     witham_node_cache_decode u_state_decode (
         .all      (line_reset),
