@@ -380,6 +380,40 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`place_ee12197` (place_f04fa65)
+     - 2026-12-29
+     - commit ``f04fa65``
+     - placement, with setup repair on the worst path
+     - +1.56
+     - 0
+     - +10.18
+     - not routed
+     - not routed
+     - 95,684
+     - 28,792
+   * - :doc:`place_ee12197` (place_0737799)
+     - 2026-12-29
+     - commit ``0737799``
+     - placement, with setup repair on the worst path
+     - +2.33
+     - 0
+     - +10.14
+     - not routed
+     - not routed
+     - 96,711
+     - 28,892
+   * - :doc:`place_ee12197`
+     - 2026-12-29
+     - commit ``ee12197``
+     - placement, with setup repair on the worst path
+     - +2.11
+     - 0
+     - +7.35
+     - not routed
+     - not routed
+     - 96,103
+     - 28,671
+
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast

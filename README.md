@@ -284,7 +284,11 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 - The evict run fails one of its scenario checks ("could not be evicted", or "no REPARENT found its subtree
   root uncached") at 4 of the 8 seeds 21 to 28 on the frozen RTL. These check that a scenario was reached,
   not a value; the sign-off seeds reach every scenario.
-- Size: about twice the planned cell count, mostly in the walker and node cache.
+- Size: about twice the planned cell count, mostly in the walker and node cache. The node cache's own
+  logic has since gone from 22,562 to 17,345 cells in a hierarchical synthesis (1,967 flops, 1,472 of them
+  line state), and the flow's synthesis from 90,901 to 83,800 cells. Placement of that RTL has 88,668 cells
+  without taps against 95,082 and setup +2.11 ps after repair against -7.75 ps (`runs/place_ee12197.rst`).
+  The final database has not been rebuilt, so the table above still gives the older figures.
 - While a CREATE, KEY or REPARENT is handled, requests of every domain wait at req_ready. A long
   REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
 - A way that is hit in every cycle holds back its fills and lane reads until the hits stop; nothing
