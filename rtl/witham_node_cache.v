@@ -115,6 +115,7 @@ module witham_node_cache (
     // line state
     wire [255:0]  line_valid;
     wire          state_late_valid;
+    wire          state_late_clears;
     reg  [2:0]    state_late_op;
     reg  [1:0]    state_late_way;
     reg  [5:0]    state_late_set;
@@ -211,13 +212,34 @@ module witham_node_cache (
     wire [3:0] tg_way_valid;
     wire [3:0] tg_way_pending;
 
+    // Line state of the set in TG, read through a one-hot set select. The set's two halves are
+    // decoded in LK, which keeps most of the decode off the path to the way-hit flops.
+    reg  [7:0]  tg_set_high_hot;
+    reg  [7:0]  tg_set_low_hot;
+    wire [63:0] tg_set_hot;
+
+    always @(posedge clk) begin
+        tg_set_high_hot <= 8'b00000001 << lk_set[5:3];
+        tg_set_low_hot <= 8'b00000001 << lk_set[2:0];
+    end
+
+    generate
+        for (s = 0; s < 64; s = s + 1) begin : tg_set_select
+            assign tg_set_hot[s] = tg_set_high_hot[s / 8] && tg_set_low_hot[s % 8];
+        end
+    endgenerate
+
     generate
         for (w = 0; w < 4; w = w + 1) begin : tg_state
             wire late_here;
+            wire stored_valid;
+            wire stored_pending;
 
-            assign late_here = state_late_valid && state_late_way == w && state_late_set == tg_set;
-            assign tg_way_valid[w] = line_valid[w * 64 + tg_set] && !(late_here && state_late_op == OP_INVALIDATE);
-            assign tg_way_pending[w] = line_pending[w * 64 + tg_set]
+            assign late_here = state_late_clears && state_late_way == w && state_late_set == tg_set;
+            assign stored_valid = |(line_valid[64 * w +: 64] & tg_set_hot);
+            assign stored_pending = |(line_pending[64 * w +: 64] & tg_set_hot);
+            assign tg_way_valid[w] = stored_valid && !(late_here && state_late_op == OP_INVALIDATE);
+            assign tg_way_pending[w] = stored_pending
                                        && !(late_here && (state_late_op == OP_INVALIDATE || state_late_op == OP_RELEASE));
         end
     endgenerate
@@ -408,8 +430,9 @@ module witham_node_cache (
     assign way_line[2] = {data_high_read[2], data_low_read[2]};
     assign way_line[3] = {data_high_read[3], data_low_read[3]};
 
-    // An increment in RS leaves SE empty, as LK took nothing in the two cycles after it,
-    // so the RS write uses its own way select, registered one-hot a cycle ahead.
+    // One way select serves the RS write and the auxiliary port's read data. An increment in RS
+    // leaves SE empty, as LK took nothing in the two cycles after it, and holds back every auxiliary
+    // read in its SE cycle, so the select is registered one-hot a cycle ahead for either user.
     assign line_read = (way_line[0] & {512{line_way_hot[0]}})
                        | (way_line[1] & {512{line_way_hot[1]}})
                        | (way_line[2] & {512{line_way_hot[2]}})
@@ -451,15 +474,17 @@ module witham_node_cache (
 
     // Every increment writes its line in RS, a refused one with the counter unchanged, so the
     // write enables come from flops and not from the counter read in this cycle.
-    wire se_writes;
+    wire       se_writes;
+    wire [7:0] se_slot_hot;
 
     assign se_writes = se_increments;
+    assign se_slot_hot = 8'b00000001 << se_slot;
 
     always @(posedge clk) begin
         if (se_increments) begin
             line_way_hot <= 4'b0001 << se_way;
-        end else begin
-            line_way_hot <= 4'b0001 << da_way;
+        end else if (aux_grant && !aux_write) begin
+            line_way_hot <= 4'b0001 << aux_way;
         end
     end
 
@@ -478,7 +503,9 @@ module witham_node_cache (
     reg         rs_write_low;
     reg         rs_write_high;
     reg  [3:0]  rs_way_writes;
-    reg  [7:0]  rs_slot_hot;
+    reg  [7:0]  rs_slot_put;
+    reg  [4:0]  rs_keep_low;
+    reg  [7:4]  rs_keep_high;
     reg         rs_sets;
     reg  [6:0]  rs_byte_full;
     reg  [55:0] rs_prefix;
@@ -499,7 +526,9 @@ module witham_node_cache (
             rs_write_high <= se_writes && se_slot >= 3'd4;
             rs_way_writes <= {4{se_writes}} & (4'b0001 << se_way);
         end
-        rs_slot_hot <= 8'b00000001 << se_slot;
+        rs_slot_put <= {8{se_writes}} & se_slot_hot;
+        rs_keep_low <= {5{se_writes && se_slot <= 3'd4}} & ~se_slot_hot[4:0];
+        rs_keep_high <= {4{se_writes && se_slot >= 3'd4}} & ~se_slot_hot[7:4];
         rs_kind <= se_kind;
         rs_increment <= se_increment;
         rs_tag <= se_tag;
@@ -520,7 +549,6 @@ module witham_node_cache (
     wire         rs_is_lookup;
     wire         rs_updates;
     wire [511:0] rs_line;
-    wire [511:0] rs_line_next;
 
     // Increment from the registered carries. A full counter gets no carry, so a refused
     // increment writes it back unchanged.
@@ -551,13 +579,34 @@ module witham_node_cache (
     // The line read in DA is still at the macro outputs, since nothing reads this way in SE.
     assign rs_line = line_read;
 
+    // Write data of both halves, one AND-OR per bit under registered selects: the new counter in
+    // its slot, the rest of the line as read, or the auxiliary data when RS leaves that half alone.
+    wire [511:0] write_keep;
+    wire [511:0] write_put;
+    wire [511:0] write_aux;
+    wire [511:0] write_line;
+
     generate
-        for (s = 0; s < 8; s = s + 1) begin : slot_merge
-            assign rs_line_next[56 * s +: 56] = rs_slot_hot[s] ? rs_counter_next : rs_line[56 * s +: 56];
+        for (l = 0; l < 512; l = l + 1) begin : write_bit
+            if (l < 256) begin : low
+                assign write_aux[l] = !rs_write_low;
+                assign write_keep[l] = rs_keep_low[l / 56];
+                assign write_put[l] = rs_slot_put[l / 56];
+            end else if (l < 448) begin : high
+                assign write_aux[l] = !rs_write_high;
+                assign write_keep[l] = rs_keep_high[l / 56];
+                assign write_put[l] = rs_slot_put[l / 56];
+            end else begin : mac
+                assign write_aux[l] = !rs_write_high;
+                assign write_keep[l] = rs_write_high;
+                assign write_put[l] = 1'b0;
+            end
         end
     endgenerate
 
-    assign rs_line_next[511:448] = rs_line[511:448];
+    assign write_line = ({2{aux_write_data}} & write_aux)
+                        | (rs_line & write_keep)
+                        | ({64'd0, {8{rs_counter_next}}} & write_put);
 
     reg  [1:0]  response_status;
     reg  [55:0] response_value;
@@ -587,12 +636,13 @@ module witham_node_cache (
     // data port of each way
     wire [3:0]   aux_blocked;
     wire [3:0]   aux_granted;
-    reg  [1:0]   aux_read_way;
+    wire         aux_read_held;
     wire [255:0] low_write_data;
     wire [255:0] high_write_data;
 
-    assign low_write_data = rs_write_low ? rs_line_next[255:0] : aux_write_data;
-    assign high_write_data = rs_write_high ? rs_line_next[511:256] : aux_write_data;
+    assign aux_read_held = !aux_write && se_increments;
+    assign low_write_data = write_line[255:0];
+    assign high_write_data = write_line[511:256];
 
     generate
         for (w = 0; w < 4; w = w + 1) begin : data_way
@@ -613,7 +663,7 @@ module witham_node_cache (
             assign aux_blocked[w] = (da_is_lookup || da_is_internal) && da_way_hit[w] || rs_way_writes[w] || (se_increments && se_way == w);
 
             // Writes share one data bus per half, so an auxiliary write also yields to any RS write.
-            assign aux_here = aux_request && aux_way == w && !aux_blocked[w] && !(aux_write && rs_writes);
+            assign aux_here = aux_request && aux_way == w && !aux_blocked[w] && !(aux_write && rs_writes) && !aux_read_held;
             assign aux_granted[w] = aux_here;
             assign aux_low_here = aux_here && aux_low;
             assign aux_high_here = aux_here && aux_high;
@@ -641,17 +691,19 @@ module witham_node_cache (
 
     assign aux_grant = |aux_granted;
 
-    always @(posedge clk) begin
-        if (aux_grant && !aux_write) begin
-            aux_read_way <= aux_way;
-        end
-    end
-
-    assign aux_read_line = aux_read_way[1]
-                           ? (aux_read_way[0] ? {data_high_read[3], data_low_read[3]} : {data_high_read[2], data_low_read[2]})
-                           : (aux_read_way[0] ? {data_high_read[1], data_low_read[1]} : {data_high_read[0], data_low_read[0]});
+    assign aux_read_line = line_read;
 
     // line state flops, written through one-hot decoders of way and set
+
+    // Line state and replacement order take the reset one cycle late, from a register and not
+    // from the pin's long net. The line flops take it through the state port, as an invalidate
+    // and clean of every line, so they need no reset term of their own. The other write ports
+    // are held off meanwhile, so the reset still wins over them.
+    reg line_reset;
+
+    always @(posedge clk) begin
+        line_reset <= rst;
+    end
 
     wire [3:0]  reserve_way_hot;
     wire [3:0]  install_way_hot;
@@ -665,7 +717,8 @@ module witham_node_cache (
     wire [63:0] rs_set_hot;
 
     witham_node_cache_decode u_reserve_decode (
-        .enable   (reserve_token),
+        .all      (1'b0),
+        .enable   (reserve_token && !line_reset),
         .way      (lk_value[1:0]),
         .set      (lk_set),
         .way_hot  (reserve_way_hot),
@@ -673,7 +726,8 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_install_decode (
-        .enable   (install_valid),
+        .all      (1'b0),
+        .enable   (install_valid && !line_reset),
         .way      (install_way),
         .set      (install_set),
         .way_hot  (install_way_hot),
@@ -722,7 +776,12 @@ module witham_node_cache (
 
     assign state_late_valid = state_late_request && !state_reserved && !state_dirtied && !state_touched;
 
+    // Only a reserve cancels an invalidate or release, so TG's line state read, which looks at
+    // those two alone, leaves the other cancels and their set compares off its path.
+    assign state_late_clears = state_late_request && !state_reserved;
+
     witham_node_cache_decode u_state_decode (
+        .all      (line_reset),
         .enable   (state_late_valid),
         .way      (state_late_way),
         .set      (state_late_set),
@@ -731,6 +790,7 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_lookup_decode (
+        .all      (1'b0),
         .enable   (da_served),
         .way      (da_way),
         .set      (da_set),
@@ -739,20 +799,25 @@ module witham_node_cache (
     );
 
     witham_node_cache_decode u_dirty_decode (
-        .enable   (rs_updates),
+        .all      (1'b0),
+        .enable   (rs_updates && !line_reset),
         .way      (rs_way),
         .set      (rs_set),
         .way_hot  (dirty_way_hot),
         .set_hot  (rs_set_hot)
     );
 
-    // Line state and replacement order take the reset one cycle late, so their 1,216 flops
-    // are reset from a register and not from the pin's long net.
-    reg line_reset;
+    wire state_invalidate;
+    wire state_release;
+    wire state_clean;
+    wire state_parent;
+    wire state_unparent;
 
-    always @(posedge clk) begin
-        line_reset <= rst;
-    end
+    assign state_invalidate = line_reset || state_late_op == OP_INVALIDATE;
+    assign state_release = state_late_op == OP_RELEASE;
+    assign state_clean = line_reset || state_late_op == OP_CLEAN;
+    assign state_parent = !line_reset && state_late_op == OP_PARENT;
+    assign state_unparent = state_late_op == OP_UNPARENT;
 
     generate
         for (l = 0; l < 256; l = l + 1) begin : line_state
@@ -776,13 +841,7 @@ module witham_node_cache (
             // no cached children. many_q marks a second reservation below it. While many_q is
             // clear, the eviction of the one child clears parent_q again.
             always @(posedge clk) begin
-                if (line_reset) begin
-                    valid_q <= 1'b0;
-                    pending_q <= 1'b0;
-                    dirty_q <= 1'b0;
-                    parent_q <= 1'b0;
-                    many_q <= 1'b0;
-                end else if (reserve_here) begin
+                if (reserve_here) begin
                     valid_q <= 1'b0;
                     pending_q <= 1'b1;
                     dirty_q <= 1'b0;
@@ -790,23 +849,23 @@ module witham_node_cache (
                     many_q <= 1'b0;
                 end else begin
                     // dirty stays, so a write-back can follow the drain of older lookups
-                    if (state_here && state_late_op == OP_INVALIDATE) begin
+                    if (state_here && state_invalidate) begin
                         valid_q <= 1'b0;
                         pending_q <= 1'b0;
                         parent_q <= 1'b0;
                         many_q <= 1'b0;
                     end
-                    if (state_here && state_late_op == OP_RELEASE) begin
+                    if (state_here && state_release) begin
                         pending_q <= 1'b0;
                     end
-                    if (state_here && state_late_op == OP_CLEAN) begin
+                    if (state_here && state_clean) begin
                         dirty_q <= 1'b0;
                     end
-                    if (state_here && state_late_op == OP_PARENT) begin
+                    if (state_here && state_parent) begin
                         parent_q <= 1'b1;
                         many_q <= parent_q;
                     end
-                    if (state_here && state_late_op == OP_UNPARENT && !many_q) begin
+                    if (state_here && state_unparent && !many_q) begin
                         parent_q <= 1'b0;
                     end
                     if (install_here) begin
@@ -868,22 +927,42 @@ module witham_node_cache (
         end
     endgenerate
 
-    // state of one set
+    // state of one set, read through a one-hot set select
+    wire [63:0] query_set_hot;
+
+    witham_node_cache_decode u_query_decode (
+        .all      (1'b0),
+        .enable   (1'b0),
+        .way      (2'd0),
+        .set      (query_set),
+        .way_hot  (),
+        .set_hot  (query_set_hot)
+    );
+
     generate
         for (w = 0; w < 4; w = w + 1) begin : query_way
             wire late_here;
             wire late_invalidate;
+            wire stored_valid;
+            wire stored_pending;
+            wire stored_dirty;
+            wire stored_many;
+            wire stored_parent;
 
             assign late_here = state_late_valid && state_late_way == w && state_late_set == query_set;
             assign late_invalidate = late_here && state_late_op == OP_INVALIDATE;
 
-            assign query_valid[w] = line_valid[w * 64 + query_set] && !late_invalidate;
-            assign query_pending[w] = line_pending[w * 64 + query_set] && !late_invalidate
-                                      && !(late_here && state_late_op == OP_RELEASE);
-            assign query_dirty[w] = line_dirty[w * 64 + query_set] && !(late_here && state_late_op == OP_CLEAN);
-            assign query_shared[w] = line_many[w * 64 + query_set];
-            assign query_childless[w] = late_invalidate
-                                        || (!line_parent[w * 64 + query_set] && !(late_here && state_late_op == OP_PARENT));
+            assign stored_valid = |(line_valid[64 * w +: 64] & query_set_hot);
+            assign stored_pending = |(line_pending[64 * w +: 64] & query_set_hot);
+            assign stored_dirty = |(line_dirty[64 * w +: 64] & query_set_hot);
+            assign stored_many = |(line_many[64 * w +: 64] & query_set_hot);
+            assign stored_parent = |(line_parent[64 * w +: 64] & query_set_hot);
+
+            assign query_valid[w] = stored_valid && !late_invalidate;
+            assign query_pending[w] = stored_pending && !late_invalidate && !(late_here && state_late_op == OP_RELEASE);
+            assign query_dirty[w] = stored_dirty && !(late_here && state_late_op == OP_CLEAN);
+            assign query_shared[w] = stored_many;
+            assign query_childless[w] = late_invalidate || (!stored_parent && !(late_here && state_late_op == OP_PARENT));
         end
     endgenerate
 
@@ -891,7 +970,9 @@ module witham_node_cache (
     wire [2:0] query_order_stored;
     wire       query_touch;
 
-    assign query_order_stored = {set_order[128 + query_set], set_order[64 + query_set], set_order[query_set]};
+    assign query_order_stored[0] = |(set_order[63:0] & query_set_hot);
+    assign query_order_stored[1] = |(set_order[127:64] & query_set_hot);
+    assign query_order_stored[2] = |(set_order[191:128] & query_set_hot);
     assign query_touch = state_late_valid && state_late_op == OP_TOUCH && state_late_set == query_set;
     assign query_order[0] = query_touch ? !state_late_way[1] : query_order_stored[0];
     assign query_order[1] = query_touch && !state_late_way[1] ? !state_late_way[0] : query_order_stored[1];
