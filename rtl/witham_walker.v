@@ -252,12 +252,11 @@ module witham_walker #(
         end
     end
 
-    // node flags, node n = {walk, height}
+    // node flags, node n = {walk, height}; node_hash spans the pad request and the lane hash
     reg [63:0] node_read;
     reg [63:0] node_data;
     reg [63:0] node_zero;
-    reg [63:0] node_pad;
-    reg [63:0] node_lane;
+    reg [63:0] node_hash;
     reg [63:0] node_ok;
     reg [1:0]  node_way [0:63];
 
@@ -265,7 +264,7 @@ module witham_walker #(
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : walk_busy
-            assign walk_outstanding[g] = |(node_read[8 * g +: 8] | node_pad[8 * g +: 8] | node_lane[8 * g +: 8]);
+            assign walk_outstanding[g] = |(node_read[8 * g +: 8] | node_hash[8 * g +: 8]);
         end
     endgenerate
 
@@ -452,6 +451,7 @@ module witham_walker #(
     assign beat_child_key = slot_child_key[beat_slot];
 
     // set, way and child slot of the arriving node, looked up ahead of the beat register
+    wire [19:0] arrival_index;
     wire [5:0]  arrival_set;
     wire [2:0]  arrival_child_slot;
 
@@ -460,7 +460,7 @@ module witham_walker #(
         .domain     (node_domain[rdd_id[5:3]]),
         .leaf_index (node_index[rdd_id[5:3]]),
         .height     (rdd_id[2:0]),
-        .index      (),
+        .index      (arrival_index),
         .set        (arrival_set),
         .child_slot (arrival_child_slot),
         .key        ()
@@ -506,7 +506,7 @@ module witham_walker #(
             slot_way[fill_slot] <= node_way[rdd_id];
             slot_info[fill_slot] <= walk_info[21:0];
             slot_child_key[fill_slot] <= {node_top[rdd_id[5:3]], node_domain[rdd_id[5:3]], rdd_id[2:0] - 3'd1,
-                                          node_index[rdd_id[5:3]] >> (3 * rdd_id[2:0] - 3)};
+                                          arrival_index[16:0], arrival_child_slot};
         end
     end
 
@@ -1022,8 +1022,33 @@ module witham_walker #(
         end
     endfunction
 
+    // states that a search, an eviction or a write-back returns to
+    localparam JUMP_RESERVE      = 4'd0;
+    localparam JUMP_DFS_UP       = 4'd1;
+    localparam JUMP_DFS_NEXT     = 4'd2;
+    localparam JUMP_RP_COMMIT    = 4'd3;
+    localparam JUMP_SPILL_REREAD = 4'd4;
+    localparam JUMP_RP_ROOT_NODE = 4'd5;
+    localparam JUMP_WAIT_TOP     = 4'd6;
+    localparam JUMP_SCAN_GATHER  = 4'd7;
+    localparam JUMP_NO_WAY       = 4'd8;
+
+    function [STEPS-1:0] jump_hot;
+        input [3:0] jump;
+        begin
+            jump_hot = ({STEPS{jump == JUMP_RESERVE}} & state_hot(STEP_RESERVE))
+                     | ({STEPS{jump == JUMP_DFS_UP}} & state_hot(STEP_DFS_UP))
+                     | ({STEPS{jump == JUMP_DFS_NEXT}} & state_hot(STEP_DFS_NEXT))
+                     | ({STEPS{jump == JUMP_RP_COMMIT}} & state_hot(STEP_RP_COMMIT))
+                     | ({STEPS{jump == JUMP_SPILL_REREAD}} & state_hot(STEP_SPILL_REREAD))
+                     | ({STEPS{jump == JUMP_RP_ROOT_NODE}} & state_hot(STEP_RP_ROOT_NODE))
+                     | ({STEPS{jump == JUMP_WAIT_TOP}} & state_hot(STEP_WAIT_TOP))
+                     | ({STEPS{jump == JUMP_SCAN_GATHER}} & state_hot(STEP_SCAN_GATHER))
+                     | ({STEPS{jump == JUMP_NO_WAY}} & state_hot(STEP_NO_WAY));
+        end
+    endfunction
+
     reg  [STEPS-1:0] step;
-    reg  [STEPS-1:0] step_return;
     reg  [2:0]   step_walk;
     reg          step_top;
     reg  [9:0]   step_domain;
@@ -1031,7 +1056,6 @@ module witham_walker #(
     reg  [3:0]   step_depth;
     reg  [5:0]   step_key_id;
     reg  [15:0]  step_generation;
-    reg  [55:0]  step_root;
     reg  [2:0]   step_height;
     reg  [3:0]   probe_issued;
     reg  [3:0]   probe_count;
@@ -1043,9 +1067,9 @@ module witham_walker #(
     reg  [2:0]   step_last;
     reg  [2:0]   drain_count;
     reg  [1:0]   step_way;
-    reg  [STEPS-1:0] evict_next;
-    reg  [STEPS-1:0] search_done_next;
-    reg  [STEPS-1:0] search_abort_next;
+    reg  [3:0]   evict_next;
+    reg  [3:0]   search_done_next;
+    reg  [3:0]   search_abort_next;
     reg          search_clean;
     reg          writeback_given;
 
@@ -1596,6 +1620,15 @@ module witham_walker #(
 
     assign step_allocate_root = step[STEP_RP_FETCH] && |walk_free && !allocate;
 
+    // key of a walk that the sequencer starts, a top leaf or a subtree root
+    wire        internal_allocate;
+    wire [9:0]  internal_domain;
+    wire [19:0] internal_index;
+
+    assign internal_allocate = step_allocate || step_allocate_root;
+    assign internal_domain = {10{step_allocate_root}} & packet_domain;
+    assign internal_index = {12'd0, {8{step_allocate}} & top_need_index};
+
     // spill candidate, a resident domain with no walk in flight
     // The root store keeps each entry's domain in bits 63:54 of the entry word.
     wire [9:0] spill_candidate;
@@ -1631,7 +1664,7 @@ module witham_walker #(
     wire       drain_end;
     wire [5:0] victim_parent_set;
 
-    assign victim_parent_line = evict_next[STEP_RESERVE] && writeback_height != 3'd7
+    assign victim_parent_line = evict_next == JUMP_RESERVE && writeback_height != 3'd7
                                 && !(writeback_top && writeback_height == 3'd2);
     assign drain_end = drain_count == 3'd0 && (!unparent_want || unparent_done);
 
@@ -1673,11 +1706,22 @@ module witham_walker #(
     assign setup_generation = setup_entry[27:12];
 
     // leaf index below 8^(depth-1)
-    wire [22:0]  range_limit;
+    // index_within[d] is set when the leaf index has no bit at or above 3(d-1); depths outside 1 to 8 never fit.
+    wire [15:0]  index_within;
     wire         in_range;
 
-    assign range_limit = 23'd1 << (3 * setup_depth - 3);
-    assign in_range = step_top || {3'd0, step_index} < range_limit;
+    assign index_within[0] = 1'b0;
+    assign index_within[8] = 1'b1;
+    assign index_within[7] = index_within[8] && step_index[19:18] == 2'd0;
+
+    generate
+        for (g = 1; g < 7; g = g + 1) begin : depth_range
+            assign index_within[g] = index_within[g + 1] && step_index[3 * g - 1 -: 3] == 3'd0;
+        end
+    endgenerate
+
+    assign index_within[15:9] = 7'd0;
+    assign in_range = step_top || index_within[setup_depth];
 
     // new counter of a written-back subtree root in its domain root or the top root
     wire [55:0] writeback_parent_next;
@@ -1717,20 +1761,22 @@ module witham_walker #(
     reg  [2:0]   issue_walk;
     reg  [2:0]   issue_height;
     reg  [33:0]  issue_key;
+    reg  [20:0]  issue_leaf;
     wire         issue_accept;
     wire         issue_handoff;
     wire [33:0]  issue_key_below;
 
-    witham_walker_node u_issue_node (
-        .top        (node_top[issue_walk]),
-        .domain     (node_domain[issue_walk]),
-        .leaf_index (node_index[issue_walk]),
-        .height     (issue_height - 3'd1),
-        .index      (),
-        .set        (),
-        .child_slot (),
-        .key        (issue_key_below)
-    );
+    // index one level down, the leaf's next three bits under the current index
+    wire [2:0]   issue_digit [0:7];
+
+    generate
+        for (g = 0; g < 7; g = g + 1) begin : issue_digits
+            assign issue_digit[g + 1] = issue_leaf[3 * g +: 3];
+        end
+    endgenerate
+
+    assign issue_digit[0] = 3'd0;
+    assign issue_key_below = {issue_key[33:23], issue_height - 3'd1, issue_key[16:0], issue_digit[issue_height]};
 
     assign rd_valid = issue_valid && !guard_hit;
     assign rd_key = issue_key;
@@ -1750,6 +1796,7 @@ module witham_walker #(
             issue_walk <= step_walk;
             issue_height <= step_height;
             issue_key <= step_node_key;
+            issue_leaf <= {1'b0, step_index};
         end else if (issue_accept) begin
             issue_height <= issue_height - 3'd1;
             issue_key <= issue_key_below;
@@ -2240,7 +2287,7 @@ module witham_walker #(
                     step_depth <= setup_depth;
                     step_key_id <= setup_key;
                     step_generation <= setup_generation;
-                    step_root <= setup_root;
+                    probe_counter <= setup_root;
                     walk_info_write <= 1'b1;
                     walk_info_address <= step_walk;
                     walk_info_data <= {setup_key, setup_generation};
@@ -2338,8 +2385,8 @@ module witham_walker #(
                         search_root_height <= spill_entry[10:8] - 3'd1;
                         search_root_way <= rs_result_way;
                         search_root_set <= spill_root_set;
-                        search_done_next <= state_hot(STEP_SPILL_REREAD);
-                        search_abort_next <= state_hot(STEP_WAIT_TOP);
+                        search_done_next <= JUMP_SPILL_REREAD;
+                        search_abort_next <= JUMP_WAIT_TOP;
                         search_check <= 1'b0;
                         search_clean <= 1'b0;
                         step <= rs_result_hit ? state_hot(STEP_DFS_STEP) : state_hot(STEP_SPILL_REREAD);
@@ -2397,7 +2444,6 @@ module witham_walker #(
                 end
                 step[STEP_DECIDE]: begin
                     step_last <= probe_found ? probe_height - 3'd1 : step_depth[2:0] - 3'd1;
-                    probe_counter <= probe_found ? probe_counter : step_root;
                     if (probe_blocked || (probe_found && probe_height == 3'd0)) begin
                         step <= state_hot(STEP_IDLE);
                     end else begin
@@ -2465,7 +2511,7 @@ module witham_walker #(
                         writeback_index <= way_index[choose_way];
                         writeback_way <= choose_way;
                         writeback_set <= step_node_set;
-                        evict_next <= state_hot(STEP_RESERVE);
+                        evict_next <= JUMP_RESERVE;
                         step <= state_hot(STEP_EVICT);
                     end else begin
                         search_check <= choose_check;
@@ -2479,8 +2525,8 @@ module witham_walker #(
                         search_root_height <= choose_tag[16:14];
                         search_root_way <= choose_way;
                         search_root_set <= step_node_set;
-                        search_done_next <= state_hot(STEP_RESERVE);
-                        search_abort_next <= choose_check ? state_hot(STEP_SCAN_GATHER) : state_hot(STEP_NO_WAY);
+                        search_done_next <= JUMP_RESERVE;
+                        search_abort_next <= choose_check ? JUMP_SCAN_GATHER : JUMP_NO_WAY;
                         search_clean <= 1'b0;
                         step <= state_hot(STEP_DFS_STEP);
                     end
@@ -2499,7 +2545,7 @@ module witham_walker #(
                     probe_count <= 4'd0;
                     if (search_height == 3'd0 || search_child[3]) begin
                         if (search_height == search_root_height && search_clean) begin
-                            step <= search_done_next;
+                            step <= jump_hot(search_done_next);
                         end else if (search_height == search_root_height) begin
                             writeback_top <= search_top;
                             writeback_domain <= search_domain;
@@ -2517,7 +2563,7 @@ module witham_walker #(
                             writeback_index <= search_index;
                             writeback_way <= search_own_way;
                             writeback_set <= search_set;
-                            evict_next <= state_hot(STEP_DFS_UP);
+                            evict_next <= JUMP_DFS_UP;
                             step <= search_clean ? state_hot(STEP_DFS_SELF_CHECK) : state_hot(STEP_EVICT);
                         end
                     end else begin
@@ -2545,7 +2591,7 @@ module witham_walker #(
                         check_way <= search_root_way;
                         step <= state_hot(STEP_SCAN_GATHER);
                     end else if (|search_pendings) begin
-                        step <= search_abort_next;
+                        step <= jump_hot(search_abort_next);
                     end else if (search_next_found) begin
                         search_child <= {1'b0, search_next};
                         search_hit_way <= search_ways[search_next];
@@ -2571,7 +2617,7 @@ module witham_walker #(
                         writeback_index <= search_child_index;
                         writeback_way <= search_hit_way;
                         writeback_set <= search_child_set;
-                        evict_next <= state_hot(STEP_DFS_NEXT);
+                        evict_next <= JUMP_DFS_NEXT;
                         step <= !search_clean ? state_hot(STEP_EVICT) : child_dirty ? state_hot(STEP_CLEAN) : state_hot(STEP_DFS_NEXT);
                     end else begin
                         level_hits[search_height] <= search_hits;
@@ -2620,7 +2666,6 @@ module witham_walker #(
                 step[STEP_CLEAN_DRAIN]: begin
                     drain_count <= drain_count - 3'd1;
                     if (drain_count == 3'd0) begin
-                        step_return <= evict_next;
                         step <= state_hot(STEP_WB_LOOKUP);
                     end
                 end
@@ -2638,8 +2683,7 @@ module witham_walker #(
                         unparent_way <= rs_result_way;
                     end
                     if (drain_end) begin
-                        step_return <= evict_next;
-                        step <= query_dirty[writeback_way] ? state_hot(STEP_WB_LOOKUP) : evict_next;
+                        step <= query_dirty[writeback_way] ? state_hot(STEP_WB_LOOKUP) : jump_hot(evict_next);
                     end
                 end
                 step[STEP_RESERVE]: begin
@@ -2768,7 +2812,7 @@ module witham_walker #(
                 step[STEP_WB_SEND_HIGH]: begin
                     if (wr_ready) begin
                         write_valid_q <= 1'b0;
-                        step <= step_return;
+                        step <= jump_hot(evict_next);
                     end
                 end
 
@@ -2839,8 +2883,8 @@ module witham_walker #(
                         search_root_height <= packet_entry[10:8] - 3'd1;
                         search_root_way <= rs_result_way;
                         search_root_set <= rp_root_set;
-                        search_done_next <= state_hot(STEP_RP_ROOT_NODE);
-                        search_abort_next <= state_hot(STEP_WAIT_TOP);
+                        search_done_next <= JUMP_RP_ROOT_NODE;
+                        search_abort_next <= JUMP_WAIT_TOP;
                         search_check <= 1'b0;
                         search_clean <= 1'b1;
                         if (rs_result_hit) begin
@@ -2863,7 +2907,7 @@ module witham_walker #(
                     writeback_way <= search_root_way;
                     writeback_set <= search_root_set;
                     writeback_given <= 1'b1;
-                    evict_next <= state_hot(STEP_RP_COMMIT);
+                    evict_next <= JUMP_RP_COMMIT;
                     step <= state_hot(STEP_CLEAN);
                 end
                 step[STEP_RP_COMMIT]: begin
@@ -3098,7 +3142,7 @@ module witham_walker #(
                         finish_status <= walk_status[done_walk];
                         finish_drop_want <= walk_nodes[done_walk];
                         finish_release <= walk_owns_leaf[done_walk] && !walk_internal[done_walk] && walk_status[done_walk] == STATUS_OK;
-                        finish_way <= node_way[{done_walk, 3'd0}];
+                        finish_way <= node_way[{finish_walk_load, finish_height_load}];
                         finish_set <= finish_load_set;
                         finish <= walk_state[done_walk] == WALK_FAILED ? FINISH_DROP : FINISH_REPLAY;
                     end else if (list_nonempty[LIST_NOWALK] && |walk_free && !nowalk_in_flight) begin
@@ -3115,7 +3159,7 @@ module witham_walker #(
                         end else begin
                             finish_height <= finish_height + 3'd1;
                             finish_drop_want <= finish_height + 3'd1 <= walk_next[finish_walk];
-                            finish_way <= node_way[{finish_walk, finish_height + 3'd1}];
+                            finish_way <= node_way[{finish_walk_load, finish_height_load}];
                             finish_set <= finish_load_set;
                         end
                     end
@@ -3234,28 +3278,20 @@ module witham_walker #(
 
                 // Allocations only take a free walk, which no other update touches, so they come
                 // last and the late lookup result passes through one select.
+                if (internal_allocate && free_walk == loop_13) begin
+                    walk_state[loop_13] <= WALK_QUEUED;
+                    walk_top[loop_13] <= step_allocate;
+                    walk_domain[loop_13] <= internal_domain;
+                    walk_index[loop_13] <= internal_index;
+                    walk_internal[loop_13] <= 1'b1;
+                    walk_phase_top[loop_13] <= 1'b0;
+                end
                 if (allocate && free_walk == loop_13) begin
                     walk_state[loop_13] <= WALK_QUEUED;
                     walk_top[loop_13] <= 1'b0;
                     walk_domain[loop_13] <= da_domain;
                     walk_index[loop_13] <= da_index;
                     walk_internal[loop_13] <= 1'b0;
-                    walk_phase_top[loop_13] <= 1'b0;
-                end
-                if (step_allocate && free_walk == loop_13) begin
-                    walk_state[loop_13] <= WALK_QUEUED;
-                    walk_top[loop_13] <= 1'b1;
-                    walk_domain[loop_13] <= 10'd0;
-                    walk_index[loop_13] <= {12'd0, top_need_index};
-                    walk_internal[loop_13] <= 1'b1;
-                    walk_phase_top[loop_13] <= 1'b0;
-                end
-                if (step_allocate_root && free_walk == loop_13) begin
-                    walk_state[loop_13] <= WALK_QUEUED;
-                    walk_top[loop_13] <= 1'b0;
-                    walk_domain[loop_13] <= packet_domain;
-                    walk_index[loop_13] <= 20'd0;
-                    walk_internal[loop_13] <= 1'b1;
                     walk_phase_top[loop_13] <= 1'b0;
                 end
             end
@@ -3310,7 +3346,7 @@ module witham_walker #(
     );
 
     witham_walker_decode u_pad_decode (
-        .enable (pad_drop || (start_pending && !start_sign)),
+        .enable (pad_drop),
         .id     (pad_id),
         .hot    (pad_hot)
     );
@@ -3343,16 +3379,14 @@ module witham_walker #(
             node_read <= 64'd0;
             node_data <= 64'd0;
             node_zero <= 64'd0;
-            node_pad <= 64'd0;
-            node_lane <= 64'd0;
+            node_hash <= 64'd0;
             node_ok <= 64'd0;
         end else begin
             node_read <= (node_read & ~beat_hot & ~walk_clear) | read_hot;
             node_data <= (node_data | beat_hot) & ~walk_clear;
             node_zero <= (node_zero | zero_mark | (beat_mark_zero ? child_hot : 64'd0)) & ~walk_clear;
-            node_pad <= ((node_pad & ~pad_hot) | (step_mark_pad ? step_hot : 64'd0) | (beat_mark_pad ? child_hot : 64'd0))
-                        & ~walk_clear;
-            node_lane <= ((node_lane & ~done_clear) | (start_sign ? 64'd0 : pad_hot & ~{64{pad_drop}})) & ~walk_clear;
+            node_hash <= ((node_hash & ~pad_hot & ~done_clear) | (step_mark_pad ? step_hot : 64'd0) | (beat_mark_pad ? child_hot : 64'd0))
+                         & ~walk_clear;
             node_ok <= (node_ok | done_ok_set | service_hot) & ~walk_clear;
         end
     end

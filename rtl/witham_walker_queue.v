@@ -48,11 +48,13 @@ module witham_walker_queue (
 
     wire [4:0] read_entry;
     wire [4:0] pop_entry;
+    wire [4:0] pop_next;
     wire       read_enable;
 
     assign read_entry = list_head[read_list];
     assign read_enable = read_request && list_filled[read_list];
     assign pop_entry = list_head[read_list];
+    assign pop_next = entry_next[pop_entry];
     assign concat_done = concat_request && !push_valid && !pop;
 
     wire [45:0] macro_read;
@@ -116,7 +118,7 @@ module witham_walker_queue (
                         if (single) begin
                             list_filled[i] <= 1'b0;
                         end else begin
-                            list_head[i] <= entry_next[list_head[i]];
+                            list_head[i] <= pop_next;
                         end
                     end
                     if (push_here) begin
