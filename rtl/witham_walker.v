@@ -1122,8 +1122,8 @@ module witham_walker #(
 
     // children found at each height above the one being searched, kept while the search is
     // below, since nothing else reserves or fills a line in the meantime
-    reg  [7:0]   level_hits [0:7];
-    reg  [15:0]  level_ways [0:7];
+    reg  [7:0]   level_hits [1:7];
+    reg  [15:0]  level_ways [1:7];
     wire [15:0]  search_ways_packed;
     wire [7:0]   parent_level_hits;
     wire [15:0]  parent_level_ways;
@@ -1577,17 +1577,21 @@ module witham_walker #(
         end
     end
 
-    // held domain drained
-    wire [7:0] walk_of_hold;
+    // walks of one domain, the spill candidate while it is checked and the held domain otherwise
+    wire [9:0] walk_check_domain;
+    wire [7:0] walk_of_domain;
     wire       hold_drained;
+    wire [9:0] spill_candidate;
+
+    assign walk_check_domain = ({10{step[STEP_SPILL_CHECK]}} & spill_candidate) | ({10{!step[STEP_SPILL_CHECK]}} & hold_domain);
 
     generate
-        for (g = 0; g < 8; g = g + 1) begin : hold_walks
-            assign walk_of_hold[g] = walk_live[g] && !walk_top[g] && walk_domain[g] == hold_domain;
+        for (g = 0; g < 8; g = g + 1) begin : domain_walks
+            assign walk_of_domain[g] = walk_live[g] && !walk_top[g] && walk_domain[g] == walk_check_domain;
         end
     endgenerate
 
-    assign hold_drained = !(|walk_of_hold);
+    assign hold_drained = !(|walk_of_domain);
 
     // configuration packets and walk setups take turns
     wire idle_latch;
@@ -1631,19 +1635,10 @@ module witham_walker #(
 
     // spill candidate, a resident domain with no walk in flight
     // The root store keeps each entry's domain in bits 63:54 of the entry word.
-    wire [9:0] spill_candidate;
-    wire [7:0] spill_candidate_walks;
     wire       spill_candidate_free;
 
     assign spill_candidate = root_read_entry[63:54];
-
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : spill_walks
-            assign spill_candidate_walks[g] = walk_live[g] && !walk_top[g] && walk_domain[g] == spill_candidate;
-        end
-    endgenerate
-
-    assign spill_candidate_free = !(|spill_candidate_walks)
+    assign spill_candidate_free = !(|walk_of_domain)
                                   && !(hold_active && hold_domain == spill_candidate) && spill_candidate != fill_domain;
 
     wire [5:0] spill_root_set;
