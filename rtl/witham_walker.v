@@ -254,7 +254,6 @@ module witham_walker #(
 
     // node flags, node n = {walk, height}; node_hash spans the pad request and the lane hash
     reg [63:0] node_read;
-    reg [63:0] node_data;
     reg [63:0] node_zero;
     reg [63:0] node_hash;
     reg [63:0] node_ok;
@@ -632,6 +631,7 @@ module witham_walker #(
     // A pad or a read beat can come back while its walk is still issuing reads in setup.
     // The held pad is checked against its node one cycle before it asks for the port. A walk
     // that fails in that cycle still hashes the node, and its finish waits for the lane.
+    // An active walk has issued all its reads, so a node with no read outstanding has its beats.
     reg         pad_check;
     wire        start_granted;
 
@@ -640,7 +640,7 @@ module witham_walker #(
             pad_check <= 1'b0;
         end else begin
             pad_check <= pad_valid && !pad_rsp_ready && !start_granted
-                         && (pad_for_writeback || (walk_state[pad_walk] == WALK_ACTIVE && node_data[pad_id]));
+                         && (pad_for_writeback || (walk_state[pad_walk] == WALK_ACTIVE && !node_read[pad_id]));
         end
     end
 
@@ -1337,10 +1337,10 @@ module witham_walker #(
     reg  [2:0]   step_node_child_slot;
     wire [33:0]  step_node_key;
 
-    // the node above the current height, parent of a reservation
+    // the node above the current height, parent of a reservation, whose way was reserved just before
     reg  [5:0]   step_parent_set;
     reg  [1:0]   step_node_way;
-    reg  [1:0]   step_parent_way;
+    reg  [1:0]   step_above_way;
 
     assign step_node_key = {step_top, step_domain, step_height, step_node_index};
 
@@ -1979,7 +1979,7 @@ module witham_walker #(
             step[STEP_RESERVE_UP]: begin
                 step_state_want = step_height != step_last || probe_found;
                 step_state_op = OP_PARENT;
-                step_state_way = step_height == step_last ? probe_way : step_parent_way;
+                step_state_way = step_height == step_last ? probe_way : step_above_way;
                 step_state_set = step_parent_set;
             end
             step[STEP_RESERVE_TOUCH]: begin
@@ -2183,7 +2183,6 @@ module witham_walker #(
     // reserved ways at the next height
     always @(posedge clk) begin
         step_node_way <= node_way[{step_walk, step_height_next}];
-        step_parent_way <= node_way[{step_walk, step_height_next + 3'd1}];
     end
 
     always @(posedge clk) begin
@@ -2692,6 +2691,7 @@ module witham_walker #(
                 // The set below was queried in the cycle before, after this reservation had landed.
                 step[STEP_RESERVE_TOUCH]: begin
                     free_ways <= ~query_valid & ~query_pending;
+                    step_above_way <= step_way;
                     if (step_height == 3'd0) begin
                         step <= state_hot(STEP_ISSUE);
                     end else begin
@@ -3372,13 +3372,11 @@ module witham_walker #(
     always @(posedge clk) begin
         if (rst) begin
             node_read <= 64'd0;
-            node_data <= 64'd0;
             node_zero <= 64'd0;
             node_hash <= 64'd0;
             node_ok <= 64'd0;
         end else begin
             node_read <= (node_read & ~beat_hot & ~walk_clear) | read_hot;
-            node_data <= (node_data | beat_hot) & ~walk_clear;
             node_zero <= (node_zero | zero_mark | (beat_mark_zero ? child_hot : 64'd0)) & ~walk_clear;
             node_hash <= ((node_hash & ~pad_hot & ~done_clear) | (step_mark_pad ? step_hot : 64'd0) | (beat_mark_pad ? child_hot : 64'd0))
                          & ~walk_clear;
