@@ -1366,7 +1366,12 @@ module witham_walker #(
             );
 
             assign way_index[g] = {tag[13:0], index_low};
-            assign path_index = step_index >> (3 * tag[16:14]);
+            wire [19:0] path_index_1;
+            wire [19:0] path_index_2;
+
+            assign path_index_1 = tag[14] ? step_index >> 3 : step_index;
+            assign path_index_2 = tag[15] ? path_index_1 >> 6 : path_index_1;
+            assign path_index = tag[16] ? path_index_2 >> 12 : path_index_2;
             assign way_on_path[g] = tag[27] == step_top && tag[26:17] == step_domain && path_index == way_index[g];
             assign way_inner[g] = tag[16:14] != 3'd0;
         end
