@@ -1308,8 +1308,6 @@ module witham_walker #(
     reg  [5:0]   writeback_key_id;
     reg  [15:0]  writeback_generation;
     reg  [3:0]   writeback_depth;
-    reg  [55:0]  writeback_root;
-    reg  [63:0]  writeback_entry;
     reg  [6:0]   writeback_root_index;
     reg  [55:0]  writeback_counter;
     reg          write_valid_q;
@@ -1724,9 +1722,11 @@ module witham_walker #(
     assign in_range = step_top || index_within[setup_depth];
 
     // new counter of a written-back subtree root in its domain root or the top root
+    // The domain's root and entry are taken from the root store's read data, which holds from the
+    // read in STEP_WB_WAIT to the write in STEP_WB_PARENT, since nothing else reads the store.
     wire [55:0] writeback_parent_next;
 
-    assign writeback_parent_next = (writeback_top ? top_counter : writeback_root) + 56'd1;
+    assign writeback_parent_next = (writeback_top ? top_counter : root_read_root) + 56'd1;
 
     // sequencer root store and memory commands
     reg          step_root_lookup;
@@ -1854,7 +1854,7 @@ module witham_walker #(
         step_write_entry = 1'b0;
         step_write_index = writeback_root_index;
         step_write_root_value = writeback_parent_next;
-        step_write_entry_value = writeback_entry | 64'd2;
+        step_write_entry_value = root_read_entry | 64'd2;
         step_claim = 1'b0;
         step_top_increment = 1'b0;
         (* parallel_case *)
@@ -2744,8 +2744,6 @@ module witham_walker #(
                     writeback_key_id <= entry_key;
                     writeback_generation <= entry_generation;
                     writeback_depth <= entry_depth;
-                    writeback_root <= root_read_root;
-                    writeback_entry <= root_read_entry;
                     step <= state_hot(STEP_WB_PARENT);
                 end
                 step[STEP_WB_PARENT]: begin
