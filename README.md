@@ -43,9 +43,11 @@ The passes before, `route_fieldhalves` (frozen RTL, data macros by half, cut at 
 `route_76f4bff` (one router iteration over the plan's field) and `make signoff` from a clean checkout of
 `e0cbd52` (stopped in repair at global routing after 11,285 s), have their own records.
 The RTL is frozen at commit `e5b72e2`: after it, an RTL change needs a reason from a report, a review or
-a failing test, written in its commit message. One has been made since: `cc3f3cb` adds a read issuer
+a failing test, written in its commit message. Three have been made since. `cc3f3cb` adds a read issuer
 to the walker and clears child flags on eviction, for the throughput goal (node_cycles 46.04 to 29.02).
-`clean_d10fc93` is the first layout run of it; the runs before it are of the frozen RTL.
+`clean_d10fc93` is the first layout run of it; the runs before it are of the frozen RTL. The node cache
+(merged at `8ee4416`) and the walker (merged at `7bc6236`) were then restructured for the placed-cell target,
+107,082 cells against about 50,000; every layout run up to `clean_ea3b485` is of the RTL of `cc3f3cb`.
 
 ![Placed layout](doc/images/placed.png)
 
@@ -291,7 +293,21 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   logic has since gone from 22,562 to 17,345 cells in a hierarchical synthesis (1,967 flops, 1,472 of them
   line state), and the flow's synthesis from 90,901 to 83,800 cells. Placement of that RTL has 88,668 cells
   without taps against 95,082 and setup +2.11 ps after repair against -7.75 ps (`runs/place_ee12197.rst`).
-  The final database has not been rebuilt, so the table above still gives the older figures.
+  The walker's own logic has gone from 30,623 to 28,358 cells (3,543 flops) with the same cycle behaviour
+  on every bench run. Most of what is left there is function that the specification gives the walker: a
+  78-state sequencer for configuration, spill and fill, the descendant search, write-backs and re-parent,
+  the two-beat buffer and the per-height search results. No layout run has been made of the two changes
+  together, so the table above still gives the older figures.
+- Throughput: node_cycles stays at 29.02 after the walker change. A state count over the bench's measured
+  window (27,856 cycles, from an instrumented copy of the walker that is not committed) had the sequencer
+  busy 98.6% of the time, about 69% of it finding victims, with 546 child-probe rounds of about 16 cycles
+  each, and about 52 cycles of set-up, probes and reservations per walk. A victim choice without child
+  probes and more than one walk set up at a time would be needed for 8, which is a change of the
+  specification's walker.
+- The evict run fails at seed 13 on the RTL of `cc3f3cb` and on the restructured walker alike ("node
+  03d800000 could not be evicted"). Two further walker changes that moved its timing failed it at seeds
+  4, 6 and 13 and were not taken. Whether the bench's scenario or the RTL's eviction is at fault has not
+  been found.
 - While a CREATE, KEY or REPARENT is handled, requests of every domain wait at req_ready. A long
   REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
 - A way that is hit in every cycle holds back its fills and lane reads until the hits stop; nothing
