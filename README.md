@@ -47,7 +47,7 @@ a failing test, written in its commit message. Three have been made since. `cc3f
 to the walker and clears child flags on eviction, for the throughput goal (node_cycles 46.04 to 29.02).
 `clean_d10fc93` is the first layout run of it; the runs before it are of the frozen RTL. The node cache
 (merged at `8ee4416`) and the walker (merged at `7bc6236`) were then restructured for the placed-cell target,
-107,082 cells against about 50,000; every layout run up to `clean_ea3b485` is of the RTL of `cc3f3cb`.
+107,082 cells against about 50,000. The layout runs from `clean_d10fc93` to `clean_ea3b485` are of the RTL of `cc3f3cb`.
 
 ![Placed layout](doc/images/placed.png)
 
