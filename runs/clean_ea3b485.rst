@@ -65,7 +65,9 @@ Detailed routing
 The routing stage's detailed step started on the database above at 12 threads. The router's counts after
 each iteration were 70,969; 26,766; 24,961; 13,674; 11,275; 9,862; 8,690 for iterations 0 to 6, which took
 32, 33, 21, 21 and 15 minutes for iterations 0 to 4. clean_ad79ad7, routed at an adjustment of 0.10 without the
-resistance option, had 2,205 left after iteration 4 and 1,410 after iteration 6, five to six times fewer than here,
-as the trial database beside it did. Which of the two changes causes it has not been tried.
+resistance option, had 2,205 left after iteration 4 and 1,410 after iteration 6, five to six times fewer than here.
+The trial database beside it, with the option at 0.10, converged almost as slowly (6,044 after iteration 6),
+which points at the option's choice of layers rather than at the adjustment. No detailed routing at 0.07
+without the option was made.
 
 Not run yet: the rest of detailed routing, the post-route ECO, the final stage and sign-off of this run.
