@@ -70,4 +70,83 @@ The trial database beside it, with the option at 0.10, converged almost as slowl
 which points at the option's choice of layers rather than at the adjustment. No detailed routing at 0.07
 without the option was made.
 
+Of the 9,862 violations in the router's report after iteration 5, 4,281 are end-of-line keep-outs, 2,849
+shorts, 911 metal spacing, 908 end-of-line spacing and 797 cut spacing, on M2 (2,441), M4 (2,440), M3 (1,883),
+M5 and M6 (about 1,000 each). In 20 um squares, 3,059 lie at x 80 to 100 um, y 40 to 60 um, the south mouth of
+the west pin channel between the low halves of ways 2 and 3 (x 75.4 to 91.4 um), and 1,561 at x 160 to 180 um,
+y 100 to 120 um, where the east channel crosses the row gap. The data macros' pins are on M4 along those
+channels.
+
+The global router's guides in those windows were summed by layer (guide area in um2) on this run's database
+and on clean_321c815's, which routed without the option at 0.10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - west channel mouth (x 75 to 92, y 34 to 50)
+     - clean_321c815
+     - 4,235
+     - 3,804
+     - 2,940
+     - 2,190
+     - 1,653
+     - 984
+   * - 
+     - clean_ea3b485
+     - 3,400
+     - 2,780
+     - 4,378
+     - 3,226
+     - 2,691
+     - 1,881
+   * - west channel (x 75 to 92, y 50 to 96)
+     - clean_321c815
+     - 7,182
+     - 10,890
+     - 5,364
+     - 7,267
+     - 3,573
+     - 3,883
+   * - 
+     - clean_ea3b485
+     - 4,441
+     - 8,468
+     - 7,209
+     - 10,110
+     - 7,188
+     - 5,564
+   * - east channel at the row gap (x 159 to 177, y 96 to 113)
+     - clean_321c815
+     - 3,807
+     - 4,507
+     - 2,922
+     - 2,894
+     - 1,915
+     - 1,569
+   * - 
+     - clean_ea3b485
+     - 2,143
+     - 3,907
+     - 3,822
+     - 4,265
+     - 3,101
+     - 2,240
+
+With the option the guides in the channels move off M2 and M3 onto M4 to M7, and their sum grows by 13 to
+16%. Every net that climbs there takes a via stack through M4, the macros' pin layer, which fits the end-of-line
+and cut-spacing counts. Keeping M4 free in the channels is the next thing to try. A region adjustment on M4
+over the two channels (``set_global_routing_region_adjustment``, 0.4, tried through the global-routing trial's
+new ``GRT_TRIAL_SETUP``) made the router report M4's derated resources as 22,683,137 against 1,347,663
+original, a reduction of -1,583%, so the region's capacity wraps instead of shrinking; that trial was stopped
+after its resource report. Routing blockages on M4 over the channels, or the option left off there, are the
+other ways.
+
 Not run yet: the rest of detailed routing, the post-route ECO, the final stage and sign-off of this run.

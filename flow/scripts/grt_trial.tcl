@@ -12,6 +12,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set adjustment [expr {[info exists ::env(GRT_TRIAL_ADJUSTMENT)] && $::env(GRT_TRIAL_ADJUSTMENT) ne {} ? $::env(GRT_TRIAL_ADJUSTMENT) : 0.10}]
 puts "Global-routing trial layer adjustment: $adjustment"
 set_global_routing_layer_adjustment $signal_layers $adjustment
+# GRT_TRIAL_SETUP names a Tcl file of further routing settings, such as region adjustments, sourced here
+if {[info exists ::env(GRT_TRIAL_SETUP)] && $::env(GRT_TRIAL_SETUP) ne {}} {
+    puts "Global-routing trial settings from $::env(GRT_TRIAL_SETUP)"
+    source $::env(GRT_TRIAL_SETUP)
+}
 file mkdir $build_dir/reports $build_dir/pictures
 
 set trial_args [expr {[info exists ::env(GRT_TRIAL_ARGS)] ? $::env(GRT_TRIAL_ARGS) : {}}]
