@@ -1,7 +1,7 @@
 # Global-routing trial: routes the clock-tree database and reports overflow and timing, with no repair.
 # GRT_TRIAL_ARGS adds options to global_route (such as -resistance_aware or -critical_nets_percentage N), and
 # GRT_TRIAL_NAME names the trial's congestion report and picture, so that trials on one database sit side by side.
-# GRT_TRIAL_ADJUSTMENT replaces the stage's layer adjustment of 0.10.
+# GRT_TRIAL_ADJUSTMENT replaces the layer adjustment (0.10 unless given).
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/4_cts.odb

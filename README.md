@@ -136,7 +136,7 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
 | `make signoff` | the flow to GDS, the full `signoff run`, then the own checks; fails where any fails. It stops at detailed routing while global routing leaves overflow, and detailed routing stops after 20 iterations (`DROUTE_END_ITER`). From a clean checkout it has reached the routed database in 21,298.0 s of stages at 14 threads (`runs/clean_ad79ad7.rst`), not yet the GDS in one go |
 | `make b0-function`, `make b0`, `make b0-signoff` | revision B0: the patched RTL's bench through `signoff` (also in CI); the change of `eco/b0_netlist.tcl` on A0's final database with every net routed again, fill and GDS into `build/witham_ite_b0/`; B0's `signoff run` with its `[frozen]` table against A0's final database, and the own checks. `make signoff` runs B0's sign-off after A0's |
 | `make handoff` | the hand-off views of the final database into `build/witham_ite/handoff/`: GDS, abstract LEF, netlist without fill, decap and tap cells, SPEF, the SDC of each mode after the tree, and Liberty models at SS, TT and FF in func mode, each corner in an openroad session of its own; fails where a view is missing or empty. On the final database of `clean_ad79ad7` the views took 773 s at 2 threads, and each corner's timing matched sign-off's |
-| `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing, slews, clock arrivals and congestion picture, for judging floorplans and router options (`GRT_TRIAL_ARGS`, `GRT_TRIAL_NAME`) |
+| `make grt_trial` | global routing of the clock-tree database with no repair, with its overflow, timing, slews, clock arrivals and congestion picture, for judging floorplans and router options (`GRT_TRIAL_ARGS`, `GRT_TRIAL_NAME`, `GRT_TRIAL_ADJUSTMENT`, and `GRT_TRIAL_SETUP` for a Tcl file of further settings) |
 | `make cts_trial` | the clock tree stage on the placed database up to the built tree, with `CTS_TRIAL_ARGS` added to the builder's options, then the clock report on it |
 
 `build/` is where every result goes; nothing in it is committed.
