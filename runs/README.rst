@@ -425,6 +425,18 @@ memory macros' typical-only views are estimates.
      - 96,103
      - 28,671
 
+   * - :doc:`clean_37bd484`
+     - 2026-12-29
+     - ``37bd484``
+     - clock tree with repair
+     - -3.68
+     - -0.009
+     - +2.75
+     - not routed
+     - not routed
+     - 92,501 movable cells after the tree
+     - not read
+
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
 shows that nothing is grossly wrong. After the clock tree it is the worst of the slow and fast
