@@ -22,7 +22,9 @@ that database was not routed in detail. The stage now routes at a layer adjustme
 Run `clean_ea3b485` (`runs/clean_ea3b485.rst`, `make route` from a clean checkout at 12 threads) is the first
 of the stage as it now stands: global routing and repair ended with no overflow, setup +0.18 ps, TNS 0 and
 hold +5.09 ps, against -374.1 ps on `clean_321c815`. That run has not yet been routed in detail or signed
-off. The restructured node cache and walker (`runs/clean_37bd484.rst`) synthesise to 81,206 cells instead of
+off: its detailed routing left five to six times as many violations as `clean_ad79ad7`'s after the same
+iterations, most of them in the data macros' pin channels, where the option moves guides onto M4 to M7
+and so through the macros' pin layer. The restructured node cache and walker (`runs/clean_37bd484.rst`) synthesise to 81,206 cells instead of
 90,901 and reach -3.68 ps of setup and +2.75 ps of hold after the tree, against -44.96 ps and +1.17 ps. The figures below are from the runs named with them.
 The latest signed-off pass, `clean_ad79ad7` (`runs/clean_ad79ad7.rst`), is `make route` from a clean checkout of
 `ad79ad7` at 14 threads, on the RTL of `cc3f3cb`. Its stages reached the routed database in 21,298.0 s. The ECO
