@@ -63,8 +63,9 @@ Detailed routing
 ----------------
 
 The routing stage's detailed step started on the database above at 12 threads. The router's counts after
-each iteration were 70,969; 26,766; 24,961; 13,674; 11,275; 9,862; 8,690 for iterations 0 to 6, which took
-32, 33, 21, 21 and 15 minutes for iterations 0 to 4. clean_ad79ad7, routed at an adjustment of 0.10 without the
+each iteration were 70,969; 26,766; 24,961; 13,674; 11,275; 9,862; 8,690; 8,001; 7,127; 6,501 for iterations 0 to 9, which took
+32, 33, 21, 21, 15, 11, 10, 13, 21 and 27 minutes. With the last iterations slowing again, the ten left
+were not expected to end before the session did. clean_ad79ad7, routed at an adjustment of 0.10 without the
 resistance option, had 2,205 left after iteration 4 and 1,410 after iteration 6, five to six times fewer than here.
 The trial database beside it, with the option at 0.10, converged almost as slowly (6,044 after iteration 6),
 which points at the option's choice of layers rather than at the adjustment. No detailed routing at 0.07
