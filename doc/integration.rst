@@ -25,22 +25,40 @@ Ports
    AXI4         mem_clk   1,250            600
    ============ ========= ================ ==================
 
-Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and every output to drive 5 fF. Every port is registered inside the block, so the block adds no combinational path between ports. In the shift mode both clocks run at 10 ns.
+Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and every output to drive 5 fF. In the shift mode both clocks run at 10 ns.
 
-Pins are placed in this order, bit 0 first.
+Every port is registered inside the block, and the only paths between ports end at the gate that ANDs each valid and ready output with its reset (Interface, introduction). core_rst_n reaches req_ready, rsp_valid, aes_req_valid and aes_pad_ready, and mem_rst_n reaches axi_awvalid, axi_wvalid, axi_arvalid, axi_rready and axi_bready, each through the asynchronous clear of its reset synchroniser (straight from the pin in the shift mode) and one AND gate. test_mode, which picks between those two sources of the reset, reaches the same outputs but is constant in each mode. The constraints bound the reset paths by a set_max_delay of one period of the reset's clock from the reset pin, which is 1,000 ps for core_rst_n and 1,250 ps for mem_rst_n in the func mode and 10 ns in the shift mode.
+
+Pins are placed on the 48 nm track grid in the order below, bit 0 first, west to east on the north and south edges and south to north on the west and east edges. Every north and south pin is on M5, and every west and east pin on M4. The north pins are spread evenly from 15% to 85% of the die width, and the west and east pins from 10% to 90% of its height. On the south edge the read and write data of each FIFO pair stand over that pair, mem_clk and mem_rst_n lie 1 um either side of the middle of the gap between pairs 1 and 2, and the control pins fill the rest of the edge west and east of the macro field. Positions are measured from the die's south-west corner for the 277.7 x 186.6 um die that the flow sizes from the current synthesis.
 
 .. table:: Pin order by edge
 
-   ===== ================ ===== ===========================================================================
-   Edge  Order            Count Pins
-   ===== ================ ===== ===========================================================================
-   north west to east     198   core_clk, core_rst_n, req_valid, req_ready, req_data, rsp_valid, rsp_ready, rsp_data
-   west  south to north   202   aes_pad_valid, aes_pad_ready, aes_pad_data, aes_req_valid, aes_req_ready, aes_req_key, aes_req_data
-   south west to east     684   mem_clk, mem_rst_n, then the AR, R, AW, W and B channels, each in the order of its port list
-   east  south to north   34    scan_en, test_mode, scan_in, scan_out
-   ===== ================ ===== ===========================================================================
-
-The south edge carries 684 pins over about 250 um, one every 0.37 um, so they are spread over more than one routing layer.
+   ===== ============================================================================================ ===== =====================
+   Edge  Pins                                                                                         Count Position (um)
+   ===== ============================================================================================ ===== =====================
+   north req_valid, req_ready                                                                         2     41.7, 42.6
+   north req_data                                                                                     128   43.6 to 169.0
+   north core_clk, core_rst_n                                                                         2     169.9, 170.9
+   north rsp_valid, rsp_ready                                                                         2     171.9, 172.9
+   north rsp_data                                                                                     64    173.9 to 236.1
+   west  aes_req_valid, aes_req_ready                                                                 2     18.6, 19.4
+   west  aes_req_key                                                                                  6     20.1 to 23.9
+   west  aes_req_data                                                                                 128   24.6 to 118.9
+   west  aes_pad_valid, aes_pad_ready                                                                 2     119.6, 120.4
+   west  aes_pad_data                                                                                 64    121.1 to 167.9
+   south axi_awvalid, axi_awready, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst           59    22.2 to 33.1
+   south axi_wvalid, axi_wready, axi_wlast, axi_wstrb                                                 35    33.3 to 39.7
+   south axi_bvalid, axi_bready, axi_bid, axi_bresp                                                   8     39.9 to 41.2
+   south axi_rdata[63:0], axi_wdata[63:0] (FIFO pair 0)                                               128   42.2 to 68.9
+   south axi_rdata[127:64], axi_wdata[127:64] (FIFO pair 1)                                           128   88.9 to 115.6
+   south mem_clk, mem_rst_n                                                                           2     124.7, 126.7
+   south axi_rdata[191:128], axi_wdata[191:128] (FIFO pair 2)                                         128   135.7 to 162.4
+   south axi_rdata[255:192], axi_wdata[255:192] (FIFO pair 3)                                         128   182.5 to 209.2
+   south axi_rvalid, axi_rready, axi_rid, axi_rresp, axi_rlast                                        9     210.2 to 215.6
+   south axi_arvalid, axi_arready, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst           59    216.3 to 255.5
+   east  scan_en, test_mode                                                                           2     18.6, 23.2
+   east  scan_in[n] then scan_out[n], for n = 14, 15 and 0 to 13                                      32    27.7 to 167.9, 4.5 apart
+   ===== ============================================================================================ ===== =====================
 
 Resets
 ------

@@ -25,7 +25,7 @@ The top tree authenticates roots that have left the root store. It has top = 1 a
    55:28   zero
    ======= ============ =============================================
 
-A node whose parent counter is zero has never been written back. The walker installs it as eight zero counters without a memory read and does not check its MAC. So a new domain needs no memory initialisation, and after a core reset every domain reads as empty.
+A node whose parent counter is zero has never been written back. The walker installs it as eight zero counters without checking its MAC. Where the zero counter is known when the walk is set up (in a cached node or the domain root), the node is not read. Where its walk reads it together with its parent, the data read is discarded. So a new domain needs no memory initialisation, and after a core reset every domain reads as empty.
 
 MAC and pads
 ~~~~~~~~~~~~
