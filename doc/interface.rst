@@ -1,7 +1,7 @@
 Witham-ITE interface
 ====================
 
-The block answers version requests from the encryption engine on a 128-bit request link and a 64-bit response link, asks the neighbouring AES engine for pads, and reads and writes tree nodes over an AXI4 master. Every port is registered at the block edge. Ready outputs come from flops, and every ready output and every valid output that starts a transfer is ANDed with its clock domain's reset, so no transfer completes at an edge where that reset is asserted. A transfer takes place at a rising edge where valid and ready are both high.
+The block answers version requests from the encryption engine on a 128-bit request link and a 64-bit response link, asks the neighbouring AES engine for pads, and reads and writes tree nodes over an AXI4 master. Every port is registered at the block edge. Ready outputs come from flops, and every valid and every ready output is ANDed with its clock domain's reset, so no transfer completes at an edge where that reset is asserted. A transfer takes place at a rising edge where valid and ready are both high.
 
 Ports
 -----
@@ -60,15 +60,15 @@ Requests
 
 .. table:: req_data
 
-   ========= ============ ======================================================
+   ========= ============ ==========================================================
    Bits      Field        Use
-   ========= ============ ======================================================
+   ========= ============ ==========================================================
    127:124   opcode       0 FETCH, 1 INC, 2 CREATE, 3 REPARENT, 4 KEY
-   123:118   tag          returned in the response
+   123:118   tag          returned in the response, not interpreted, and may repeat
    117:108   domain
    107:85    counter      k, for FETCH and INC
    84:0      payload      see below, other bits ignored
-   ========= ============ ======================================================
+   ========= ============ ==========================================================
 
 .. table:: Payloads
 
@@ -142,10 +142,10 @@ req_ready is low in these cases:
 * for the two cycles after an INC is accepted, and likewise after each counter write the block makes itself (a parent counter for a write-back, or a spilled root written into its top leaf),
 * in a cycle after which the block takes the LK slot for its own work (a replay, a request taken from the queue, a probe, a tag read or reservation, or the response to a configuration request or a failed walk),
 * while a request waits in the request queue for a free walk, which includes requests of a domain released after a CREATE, KEY or REPARENT,
-* from the cycle after a CREATE, KEY or REPARENT is accepted until the walker has finished with it and released its domain, for traffic of every domain,
+* from the cycle after a CREATE, KEY or REPARENT is accepted until the third edge after rsp_valid rises with the packet's response (with the response queue empty), for traffic of every domain,
 * while the request queue or the response queue (counting responses still in the pipeline) is full.
 
-A hit answers 5 cycles after its handshake edge when undisturbed, and within 7 whenever rsp_ready has been high. A request that misses answers once its walk has verified the path. rsp_valid holds with rsp_data unchanged until rsp_ready is high.
+For a hit, rsp_valid rises at the fifth edge after the request's handshake edge when undisturbed, and by the seventh whenever rsp_ready has been high. A request that misses answers once its walk has verified the path. rsp_valid holds with rsp_data unchanged until rsp_ready is high.
 
 Outcomes where requests meet
 ----------------------------
@@ -179,4 +179,4 @@ The block has no software registers. Its visible state is per domain: the domain
 Pad link
 --------
 
-The block requests pads with aes_req_valid, the key ID on aes_req_key and the nonce block on aes_req_data. Pads must come back in request order, one per request. After a core reset the block accepts and drops pads until aes_pad_valid has been low for 32 consecutive cycles, then requests H (all-ones nonce, key ID 0) and raises req_ready once H has arrived. The nonce never repeats under one key between core resets, because the generation advances on each CREATE and never wraps, and the root of a domain only rises.
+The block requests pads with aes_req_valid, the key ID on aes_req_key and the nonce block on aes_req_data. aes_req_valid holds with aes_req_key and aes_req_data unchanged until aes_req_ready is high, unless a core reset withdraws the request. Pads must come back in request order, one per request. After a core reset the block accepts and drops pads until aes_pad_valid has been low for 32 consecutive cycles, then requests H (all-ones nonce, key ID 0) and raises req_ready once H has arrived. The nonce never repeats under one key between core resets, because the generation advances on each CREATE and never wraps, and the root of a domain only rises.
