@@ -6,7 +6,7 @@ One instance of Witham-ITE serves one DDR5 channel. It talks to the encryption e
 AES engine
 ----------
 
-The AES engine must return pads in request order, one for each request. After a core reset the block drops every pad until aes_pad_valid has been low for 32 consecutive cycles, and only then requests the hash subkey. So the AES engine must return each pad within 32 core_clk cycles of its request while aes_pad_ready is high, or share core_rst_n with the block so that its own queue is cleared by the same reset. An engine that can hold a pad longer would have it taken as the subkey, and every MAC would then fail.
+The AES engine must return pads in request order, one for each request. After a core reset the block drops every pad until aes_pad_valid has been low for 32 consecutive cycles, and only then requests the hash subkey. So the AES engine must return each pad within 30 core_clk cycles of its request, counting only cycles in which aes_pad_ready is high (after a reset it rises in the third of the 32 quiet cycles), or share core_rst_n with the block so that its own queue is cleared by the same reset. An engine that can hold a pad longer would have it taken as the subkey, and every MAC would then fail.
 
 After a core reset every counter restarts at zero, so nonces from before the reset repeat. The AES engine must therefore be loaded with new key values for every key ID, key ID 0 included, before the block is used again. Reloading the old values would let an old memory image verify.
 

@@ -14,16 +14,16 @@ The top tree authenticates roots that have left the root store. It has top = 1 a
 
 .. table:: Domain entry (bits 63:56 unused and zero)
 
-   ======= ============ =============================================
+   ======= ============ ================================================================================
    Bits    Field        Meaning
-   ======= ============ =============================================
+   ======= ============ ================================================================================
    0       live         domain created since the last core reset
-   1       written      a node of the domain has been written back
+   1       written      set when a write-back of a node of the domain starts, and at a REPARENT's commit
    7:2     key          key ID used for the domain's pads
    11:8    depth        1 to 8
    27:12   generation   advanced by every CREATE, never wraps
    55:28   zero
-   ======= ============ =============================================
+   ======= ============ ================================================================================
 
 A node whose parent counter is zero has never been written back. The walker installs it as eight zero counters without checking its MAC. Where the zero counter is known when the walk is set up (in a cached node or the domain root), the node is not read. Where its walk reads it together with its parent, the data read is discarded. So a new domain needs no memory initialisation, and after a core reset every domain reads as empty.
 
@@ -148,7 +148,7 @@ REPARENT
 
 REPARENT(d, r) runs in this order:
 
-1. S is fetched by an ordinary walk if it is not cached, and pinned.
+1. S is fetched by a walk of leaf 0 if it is not cached, and pinned.
 2. New requests of d are held in the request queue. Walks of d drain and replay their wait lists.
 3. r is compared with d's current root. If it is not higher, the request is answered REFUSED and S is unpinned. The comparison is made here and not at acceptance, because an eviction of S before it was pinned increments the root.
 4. The pending re-parent register takes {1, d}.
@@ -162,7 +162,7 @@ The front end takes no request of any domain from the cycle after it accepts a C
 Throughput
 ~~~~~~~~~~
 
-A walk of four missing nodes was first estimated at about 33 + L + 8 core cycles, where L is the memory round trip. Registering the walker's decisions for timing adds the cycles below.
+A walk of four missing nodes was first estimated at about 33 + L + 8 core cycles, where L is the memory's read latency from the AR handshake to the first R beat. Registering the walker's decisions for timing adds the cycles below.
 
 .. table:: Cycles added to a walk by registered walker steps
 
@@ -186,12 +186,12 @@ For four missing nodes reserved by tag reads, setup grows by 5 cycles. After the
 
 A reservation in a set with a free way needs no tag read, since line state alone shows a free way and only the sequencer fills one. The sequencer takes the free ways from line state, for the highest missing node in two cycles after its probes and for each lower one while the way above is being reserved. It asks for the reservation in the cycle in which it picks the way. Such a reservation takes at least 4 sequencer cycles (6 for the highest missing node), and one by tag read at least 11, so a walk into free ways sets up faster than the estimate above. The read issuer adds no cycle to a walk, since it sends the first read in the cycle after the first pad request is taken and then one read per cycle. It takes the reads out of the sequencer's time per walk, so the next walk is set up while they go out.
 
-To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains, and ``node_cycles`` counts verified nodes only. With one lane the bench workload with the read issuer (commit ``cc3f3cb``) measures 29.02 core cycles per verified node, or 27,856 cycles for 960 verified nodes. At most 11 reads and 32 pads (the pad link's full queue) were in flight at once. The RTL frozen at commit ``e5b72e2``, before the read issuer and the changes to eviction above, measured 46.04 (bench at commit ``338629a``). The walks and not the lane still set the rate.
+To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains. The bench's workload run (test=workload with +mac_lanes=1) sends 160 FETCHes back to back, of 40 random counters in each of four domains of depth 8 whose paths have all been written back with nonzero counters and whose roots have been spilled to the top tree, so that none of their nodes is cached, and the testbench answers every read 40 mem_clk cycles after its AR handshake (L = 50 ns, or 50 core cycles) and every pad 8 core cycles after its request. ``node_cycles`` is the core cycles from the first FETCH's handshake to the last response, divided by the nodes read from memory in that time, all of which verify. With one lane the bench workload with the read issuer (commit ``cc3f3cb``) measures 29.02 core cycles per verified node, or 27,856 cycles for 960 verified nodes. At most 11 reads and 32 pads (the pad link's full queue) were in flight at once. The RTL frozen at commit ``e5b72e2``, before the read issuer and the changes to eviction above, measured 46.04 (bench at commit ``338629a``). The walks and not the lane still set the rate.
 
 Clocks, resets and modes
 ------------------------
 
-core_clk runs at 1.0 GHz and mem_clk at 800 MHz, asynchronous to each other. Data crosses only through the eight two-clock 64x64 macros, with Gray-coded pointers through ``witham_sync``. Each reset is active low, asserted asynchronously and released through ``witham_reset_sync``. Every other flop uses a synchronous reset, because ASAP7's scan flops have none.
+core_clk runs at 1.0 GHz and mem_clk at 800 MHz, asynchronous to each other. The logic does not depend on the ratio of the two clocks. Timing is signed off at 1.0 GHz and 800 MHz. Data crosses only through the eight two-clock 64x64 macros, with Gray-coded pointers through ``witham_sync``. Each reset is active low, asserted asynchronously and released through ``witham_reset_sync``. Every other flop uses a synchronous reset, because ASAP7's scan flops have none.
 
 A core reset alone clears the engine: cache, root store, top root and H. The memory side finishes every burst already started, discards read data and zeroes its pointer halves. req_ready stays low until the core side has seen that and H is loaded.
 
