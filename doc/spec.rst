@@ -148,7 +148,7 @@ REPARENT
 
 REPARENT(d, r) runs in this order:
 
-1. S is fetched by an ordinary walk if it is not cached, and pinned.
+1. S is fetched by an ordinary walk if it is not cached, and pinned. If that walk fails, the request is answered with its status (INTEGRITY or BUS) and has no effect.
 2. New requests of d are held in the request queue. Walks of d drain and replay their wait lists.
 3. r is compared with d's current root. If it is not higher, the request is answered REFUSED and S is unpinned. The comparison is made here and not at acceptance, because an eviction of S before it was pinned increments the root.
 4. The pending re-parent register takes {1, d}.

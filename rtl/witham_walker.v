@@ -1096,6 +1096,8 @@ module witham_walker #(
     reg          top_fail_valid;
     reg  [7:0]   top_fail_index;
     reg  [1:0]   top_fail_status;
+    reg          root_fetch_failed;
+    reg  [1:0]   root_fetch_status;
     reg          config_turn;
     reg          step_config;
 
@@ -1625,7 +1627,7 @@ module witham_walker #(
     // a re-parent whose subtree root is not cached fetches it with a walk of leaf 0
     wire step_allocate_root;
 
-    assign step_allocate_root = step[STEP_RP_FETCH] && |walk_free && !allocate;
+    assign step_allocate_root = step[STEP_RP_FETCH] && !root_fetch_failed && |walk_free && !allocate;
 
     // key of a walk that the sequencer starts, a top leaf or a subtree root
     wire        internal_allocate;
@@ -2895,7 +2897,12 @@ module witham_walker #(
                     end
                 end
                 step[STEP_RP_FETCH]: begin
-                    step <= state_hot(STEP_WAIT_TOP);
+                    if (root_fetch_failed) begin
+                        packet_status <= root_fetch_status;
+                        step <= state_hot(STEP_CFG_RESPOND);
+                    end else begin
+                        step <= state_hot(STEP_WAIT_TOP);
+                    end
                 end
                 step[STEP_RP_ROOT_NODE]: begin
                     writeback_top <= 1'b0;
@@ -3193,12 +3200,26 @@ module witham_walker #(
             top_fail_valid <= 1'b0;
             top_fail_index <= 8'd0;
             top_fail_status <= STATUS_OK;
-        end else if (|finish_free && walk_internal[finish_walk] && finish_status != STATUS_OK) begin
+        end else if (|finish_free && walk_internal[finish_walk] && walk_top[finish_walk] && finish_status != STATUS_OK) begin
             top_fail_valid <= 1'b1;
             top_fail_index <= walk_index[finish_walk][7:0];
             top_fail_status <= finish_status;
         end else if (step[STEP_TOP_NEED] && top_need_fail) begin
             top_fail_valid <= 1'b0;
+        end
+    end
+
+    // A failed fetch of a subtree root is answered to its re-parent. The walk is of the held
+    // domain, so the packet runs again only after the walk has gone and finds the record set.
+    always @(posedge clk) begin
+        if (rst) begin
+            root_fetch_failed <= 1'b0;
+            root_fetch_status <= STATUS_OK;
+        end else if (|finish_free && walk_internal[finish_walk] && !walk_top[finish_walk] && finish_status != STATUS_OK) begin
+            root_fetch_failed <= 1'b1;
+            root_fetch_status <= finish_status;
+        end else if (step[STEP_RP_FETCH] || step[STEP_CFG_RELEASE]) begin
+            root_fetch_failed <= 1'b0;
         end
     end
 
