@@ -129,6 +129,7 @@ Requests
    d's generation is 0xFFFF                                  CREATE
    d has written back a node (written = 1)                   KEY
    r not above d's root when the re-parent register loads    REPARENT
+   r not below 2^55                                          REPARENT
    ========================================================= ===========================
 
 Every accepted request gets exactly one response. A refused request changes nothing. After INTEGRITY or BUS the request had no effect, the failing walk's lines are dropped, and a later request to the same leaf walks again. A B response with an error is counted only. The node written is lost, and its next read fails its MAC check, which gives INTEGRITY.
@@ -179,4 +180,4 @@ The block has no software registers. Its visible state is per domain: the domain
 Pad link
 --------
 
-The block requests pads with aes_req_valid, the key ID on aes_req_key and the nonce block on aes_req_data. Pads must come back in request order, one per request. After a core reset the block accepts and drops pads until aes_pad_valid has been low for 32 consecutive cycles, then requests H (all-ones nonce, key ID 0) and raises req_ready once H has arrived. The nonce never repeats under one key between core resets, because the generation advances on each CREATE and never wraps, and the root of a domain only rises.
+The block requests pads with aes_req_valid, the key ID on aes_req_key and the nonce block on aes_req_data. Pads must come back in request order, one per request. After a core reset the block accepts and drops pads until aes_pad_valid has been low for 32 consecutive cycles, then requests H (all-ones nonce, key ID 0) and raises req_ready once H has arrived. The nonce never repeats under one key between core resets, because the generation advances on each CREATE and never wraps, and within a generation a domain's root and every other counter that the block increments itself only rise. None of them can wrap before 2^55 write-backs of one node (specification, Inclusion and victims).

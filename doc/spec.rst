@@ -100,6 +100,8 @@ Inclusion and victims
 
 The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU.
 
+Each write-back raises the counter above the node by one. That is a slot of the parent node, the domain root for a subtree root, or a counter of the top root for a top node at height 2. Only a re-parent's own write-back of S is sealed under r instead. These counters start at 0 and a REPARENT leaves a root below 2^55, so a counter that the block increments itself cannot reach 2^56 - 1 in fewer than 2^55 write-backs of one node. At the memory port's full write rate of one node every 2.5 ns (two 256-bit beats at 800 MHz) that takes 2^55 x 2.5 ns = 9.0 x 10^7 s, or about 2.9 years.
+
 The walker tells which lines have cached children from two child flags per line. The first is set when a way is reserved for a child of the line, and the second when a child is reserved while the first is already set. While only the first is set, the line has had a single child reserved since that flag was set. When a line is evicted to make room for a reservation, the walker probes its parent in the tags while the victim drains, and at the end of the drain clears the parent's first flag unless the second is set. The parent can then be a victim again without a search. No probe is made for a victim at height 7 or a top node at height 2, whose parent counter is a domain root or the top root. The parent of any other subtree root is never cached, so its probe misses and changes nothing. The probe overlaps the wait for older lookups that a leaf victim needs anyway, and holds the eviction of an inner victim for about six cycles. A line that leaves in any other way, such as a line of a failed walk or a descendant evicted in a search, leaves its parent's flags as they are. A flag can therefore be set without a cached child, but a line with a cached child always has its first flag set. A line with both flags keeps them until it is itself evicted. When the PLRU order points at such a line, its children are probed first and the line is evicted if none of them is cached.
 
 When a set has no victim, the walker evicts the cached descendants of the least recently used unpinned valid line, lowest first, writing back the dirty ones, and then the line itself. Without this rule a request can hang. For example, once a deep domain's path holds a set through its subtree root, a walk of another domain whose root node maps to the same set never finds a way, since nothing else evicts the leaf below. If descendants are themselves pending, the walk gives back its reservations and waits in the request queue. The search probes the eight children of a line once and keeps the results for every height above the one it is working on, because no way can be reserved while the search runs. On its way back up it goes on with the next cached child and takes each line's own way from its parent's results, without probing again.
@@ -150,7 +152,7 @@ REPARENT(d, r) runs in this order:
 
 1. S is fetched by an ordinary walk if it is not cached, and pinned. If that walk fails, the request is answered with its status (INTEGRITY or BUS) and has no effect.
 2. New requests of d are held in the request queue. Walks of d drain and replay their wait lists.
-3. r is compared with d's current root. If it is not higher, the request is answered REFUSED and S is unpinned. The comparison is made here and not at acceptance, because an eviction of S before it was pinned increments the root.
+3. r is compared with d's current root. If it is not higher, or r is not below 2^55, the request is answered REFUSED and S is unpinned. The comparison is made here and not at acceptance, because an eviction of S before it was pinned increments the root.
 4. The pending re-parent register takes {1, d}.
 5. d's dirty nodes are written back, S is re-MACed under r and written back.
 6. The root store write commits root = r, clears the register and unpins S. The held requests are released.

@@ -2859,7 +2859,7 @@ module witham_walker #(
                         end
                     end else begin
                         probe_issued <= 4'd0;
-                        if (!packet_entry[0] || packet_payload <= packet_root) begin
+                        if (!packet_entry[0] || packet_payload <= packet_root || packet_payload[55]) begin
                             packet_status <= STATUS_REFUSED;
                             step <= state_hot(STEP_CFG_RESPOND);
                         end else begin
