@@ -159,6 +159,8 @@ The register is loaded only after d's walks have drained, so revision B0's force
 
 The front end takes no request of any domain from the cycle after it accepts a CREATE, KEY or REPARENT until the walker has finished with the packet and released its domain. Requests accepted earlier go on as before. Without this stall a FETCH right behind a CREATE was looked up against the old generation, and a new miss could overtake the held requests of a re-parented domain while they rejoined their list (bench runs config_order and evict with the leaf-order check). Configuration packets are rare, so the stall costs no measurable throughput, but a long REPARENT now holds other domains' traffic at req_ready.
 
+The walker starts a CREATE or KEY only when d has no walk and no request of any domain waits in the request queue for a walk, so every earlier request of d is answered first. A REPARENT holds d's queued requests instead, as in step 2.
+
 Throughput
 ~~~~~~~~~~
 

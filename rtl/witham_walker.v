@@ -191,6 +191,7 @@ module witham_walker #(
     localparam LIST_HELD   = 4'd9;
 
     localparam OPCODE_CREATE   = 3'd2;
+    localparam OPCODE_REPARENT = 3'd3;
     localparam OPCODE_KEY      = 3'd4;
 
     genvar g;
@@ -295,6 +296,7 @@ module witham_walker #(
     wire [9:0]  list_nonempty;
     reg         hold_active;
     reg  [9:0]  hold_domain;
+    reg         hold_requests;
     reg         push_q_valid;
     reg  [3:0]  push_q_list;
     reg  [39:0] push_q_data;
@@ -305,7 +307,7 @@ module witham_walker #(
     assign join_found = ahead_match || |walk_match_now;
     assign da_miss = da_lookup && !da_served;
     assign nowalk_empty = !list_nonempty[LIST_NOWALK] && !(push_q_valid && push_q_list == LIST_NOWALK);
-    assign held = hold_active && da_domain == hold_domain;
+    assign held = hold_active && hold_requests && da_domain == hold_domain;
     assign allocate = da_miss && !join_found && !held && (nowalk_empty || da_queued) && |walk_free;
 
     always @(*) begin
@@ -1584,6 +1586,7 @@ module witham_walker #(
     wire [9:0] walk_check_domain;
     wire [7:0] walk_of_domain;
     wire       hold_drained;
+    wire       queue_drained;
     wire [9:0] spill_candidate;
 
     assign walk_check_domain = ({10{step[STEP_SPILL_CHECK]}} & spill_candidate) | ({10{!step[STEP_SPILL_CHECK]}} & hold_domain);
@@ -1594,7 +1597,10 @@ module witham_walker #(
         end
     endgenerate
 
-    assign hold_drained = !(|walk_of_domain);
+    // A CREATE or KEY must follow every earlier request of its domain. The request queue is not
+    // searched by domain, so the packet waits until no request waits there for a walk. A
+    // REPARENT holds its domain's queued requests in the held list instead.
+    assign hold_drained = !(|walk_of_domain) && (hold_requests || queue_drained);
 
     // configuration packets and walk setups take turns
     wire idle_latch;
@@ -2250,6 +2256,7 @@ module witham_walker #(
                         packet_active <= 1'b1;
                         hold_active <= 1'b1;
                         hold_domain <= config_domain;
+                        hold_requests <= config_opcode == OPCODE_REPARENT;
                         packet_opcode <= config_opcode;
                         packet_tag <= config_tag;
                         packet_domain <= config_domain;
@@ -3179,6 +3186,9 @@ module witham_walker #(
             endcase
         end
     end
+
+    // nothing waiting for a walk, none of the held domain in DA
+    assign queue_drained = nowalk_empty && !nowalk_in_flight && !(da_lookup && da_domain == hold_domain);
 
     always @(*) begin
         finish_free = 8'd0;
