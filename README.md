@@ -315,8 +315,6 @@ Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
   REPARENT therefore holds other domains' traffic (`doc/spec.rst`, REPARENT).
 - A way that is hit in every cycle holds back its fills and lane reads until the hits stop; nothing
   bounds that wait (`doc/spec.rst`, hit pipeline rule 2).
-- An earlier request of a domain that reaches the wait list only after that domain's CREATE is taken
-  by the walker would be answered after the packet. No test reaches that window.
 - One mutant survives: the lane clock enable's reset term. Outside reset the lane clock runs freely, an
   idle edge only toggles the phase, and a node starting from idle issues the same in either phase, so
   from any state after a completed reset the outputs match. It differs only from a power-up state with
