@@ -142,7 +142,7 @@ req_ready is low in these cases:
 * after a core reset, until H is loaded and the memory port reports its core side ready,
 * for the two cycles after an INC is accepted, and likewise after each counter write the block makes itself (a parent counter for a write-back, or a spilled root written into its top leaf),
 * in a cycle after which the block takes the LK slot for its own work (a replay, a request taken from the queue, a probe, a tag read or reservation, or the response to a configuration request or a failed walk),
-* while a request waits in the request queue for a free walk, which includes requests of a domain released after a CREATE, KEY or REPARENT,
+* while a request waits in the request queue for a free walk, which includes requests of a domain released after a REPARENT,
 * from the cycle after a CREATE, KEY or REPARENT is accepted until the third edge after rsp_valid rises with the packet's response (with the response queue empty), for traffic of every domain,
 * while the request queue or the response queue (counting responses still in the pipeline) is full.
 
