@@ -275,8 +275,12 @@ module witham_front_end (
 
     // A walker lookup is a replay that gave back its own queue entry, so only responses count.
     // Only a streaming walker source has its next token ready in the cycle of a grant.
-    assign walker_grant_next = walker_request && (!walker_grant_q || walker_stream) && !block
-                               && (response_room || !walker_responds);
+    // Outside a grant the walker holds the token it shows until granted, so its kind decides the
+    // credit. A grant that follows a grant loads a token not yet shown, the next probe or, if the
+    // walker switches source at that edge, a replay or response, so it always needs response room.
+    assign walker_grant_next = walker_request && !block
+                               && (walker_grant_q ? walker_stream && response_room
+                                                  : response_room || !walker_responds);
     assign req_ready_next = accept_enable && !port_hold && !block && response_room && queue_room
                             && config_room && !config_busy && !walker_grant_next;
 
