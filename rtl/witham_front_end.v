@@ -71,6 +71,7 @@ module witham_front_end (
     localparam STATUS_REFUSED = 2'd2;
 
     localparam RESPONSE_DEPTH = 8;
+    localparam RESPONSE_ENTRIES = 4'd8;
 
     reg req_ready_q;
     reg walker_grant_q;
@@ -212,8 +213,11 @@ module witham_front_end (
     assign rsp_data = rsp_data_q;
     assign rsp_pop = rsp_valid && rsp_ready;
     assign output_free = !rsp_valid_q || rsp_pop;
+    // The credit never lets the queue fill. A full queue still refuses a write rather than
+    // overwrite its oldest entry.
     assign queue_pop = output_free && response_count != 4'd0;
-    assign queue_push = response_valid && !(output_free && response_count == 4'd0);
+    assign queue_push = response_valid && !(output_free && response_count == 4'd0)
+                        && response_count != RESPONSE_ENTRIES;
 
     always @(posedge clk) begin
         if (rst) begin
