@@ -71,6 +71,7 @@ module witham_front_end (
     localparam STATUS_REFUSED = 2'd2;
 
     localparam RESPONSE_DEPTH = 8;
+    localparam RESPONSE_ENTRIES = 4'd8;
 
     reg req_ready_q;
     reg walker_grant_q;
@@ -212,8 +213,11 @@ module witham_front_end (
     assign rsp_data = rsp_data_q;
     assign rsp_pop = rsp_valid && rsp_ready;
     assign output_free = !rsp_valid_q || rsp_pop;
+    // The credit never lets the queue fill. A full queue still refuses a write rather than
+    // overwrite its oldest entry.
     assign queue_pop = output_free && response_count != 4'd0;
-    assign queue_push = response_valid && !(output_free && response_count == 4'd0);
+    assign queue_push = response_valid && !(output_free && response_count == 4'd0)
+                        && response_count != RESPONSE_ENTRIES;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -275,8 +279,12 @@ module witham_front_end (
 
     // A walker lookup is a replay that gave back its own queue entry, so only responses count.
     // Only a streaming walker source has its next token ready in the cycle of a grant.
-    assign walker_grant_next = walker_request && (!walker_grant_q || walker_stream) && !block
-                               && (response_room || !walker_responds);
+    // Outside a grant the walker holds the token it shows until granted, so its kind decides the
+    // credit. A grant that follows a grant loads a token not yet shown, the next probe or, if the
+    // walker switches source at that edge, a replay or response, so it always needs response room.
+    assign walker_grant_next = walker_request && !block
+                               && (walker_grant_q ? walker_stream && response_room
+                                                  : response_room || !walker_responds);
     assign req_ready_next = accept_enable && !port_hold && !block && response_room && queue_room
                             && config_room && !config_busy && !walker_grant_next;
 
