@@ -2255,6 +2255,12 @@ module witham_ite_tb;
         case_install_kept(6'd24);
         fresh_start("response_backpressure");
         case_backpressure();
+        fresh_start("reparent_root_corrupt");
+        case_reparent_fetch_fails(0);
+        fresh_start("reparent_root_error_once");
+        case_reparent_fetch_fails(1);
+        fresh_start("reparent_root_error_always");
+        case_reparent_fetch_fails(2);
     endtask
 
     task automatic fresh_start(string name);
@@ -2756,6 +2762,137 @@ module witham_ite_tb;
         if (reached == 0) begin
             fail("no REPARENT was overtaken by its root");
         end
+    endtask
+
+    // Bounds on the cases below, well above the slowest correct answer
+    localparam int CASE_LIMIT = 3000;
+
+    // A case that finds the block stuck, or answering so that the reference no longer holds, ends
+    // with a core reset so that the next case starts clean
+    task automatic abandon_case();
+        send_queue.delete();
+        u_memory.read_latency = 40;
+        u_memory.corrupt_mask.delete();
+        u_memory.read_error.delete();
+        u_memory.read_error_once.delete();
+        reset_at_phase(1, 0);
+    endtask
+
+    task automatic wait_answers(longint ids [$], int limit, output bit answered);
+        longint started;
+        started = core_cycle;
+        answered = 0;
+        while (!answered && core_cycle - started < limit) begin
+            @(posedge core_clk);
+            answered = 1;
+            foreach (ids[index]) begin
+                if (!result_status.exists(ids[index])) begin
+                    answered = 0;
+                end
+            end
+        end
+    endtask
+
+    task automatic ask(int opcode, int domain, int k, logic [84:0] payload, int check, int limit,
+                       output longint id, output bit answered);
+        id = send(opcode, domain, k, payload, check);
+        wait_answers('{id}, limit, answered);
+        if (!answered) begin
+            fail($sformatf("%s of domain %0d k %0d payload %h unanswered after %0d cycles, req_ready %b: every accepted request gets exactly one response",
+                           opcode_name(opcode), domain, k, payload, limit, req_ready));
+        end
+    endtask
+
+    // A REPARENT whose read of its subtree root fails its MAC check (fault 0), returns SLVERR once
+    // (fault 1) or on every read (fault 2) is answered INTEGRITY or BUS and changes nothing. The
+    // FETCH of another domain offered right behind it is taken and answered.
+    task automatic case_reparent_fetch_fails(int fault);
+        string what;
+        int expected;
+        logic [33:0] root;
+        logic [55:0] kept;
+        logic [511:0] mask;
+        longint reparent;
+        longint other;
+        longint id;
+        longint reads;
+        bit evicted;
+        bit answered;
+        what = (fault == 0) ? "fails its MAC check" : (fault == 1) ? "returns SLVERR once" : "returns SLVERR on every read";
+        expected = (fault == 0) ? STATUS_INTEGRITY : STATUS_BUS;
+        root = path_node(77, 0, 2);
+        create(77, 3, 9);
+        create(78, 1, 10);
+        request(OP_INC, 77, 5, '0);
+        request(OP_FETCH, 78, 3, '0);
+        touch(77, 5);
+        evict_node(root, evicted);
+        if (!evicted) begin
+            abandon_case();
+            return;
+        end
+
+        // Subtree root spoilt in memory
+        if (fault == 0) begin
+            mask = '0;
+            mask[448] = 1'b1;
+            u_memory.corrupt_mask[root] = mask;
+        end else if (fault == 1) begin
+            u_memory.read_error_once[root] = 1;
+        end else begin
+            u_memory.read_error[root] = 1;
+        end
+        kept = reference.root_set[77];
+        reads = u_memory.read_count(root);
+        reparent = send(OP_REPARENT, 77, 0, {29'd0, 56'd1 << 30}, CHECK_NONE);
+        other = send(OP_FETCH, 78, 3, '0, CHECK_EXACT);
+        wait_answers('{reparent, other}, CASE_LIMIT, answered);
+        if (!result_status.exists(reparent)) begin
+            fail($sformatf("REPARENT of domain 77 whose subtree root %s unanswered after %0d cycles, %0d reads of that node, the FETCH of domain 78 behind it %s, req_ready %b: every accepted request gets exactly one response",
+                           what, CASE_LIMIT, u_memory.read_count(root) - reads,
+                           (last_accepted_id >= other) ? "taken" : "never taken", req_ready));
+            abandon_case();
+            return;
+        end
+        if (u_memory.read_count(root) == reads) begin
+            fail($sformatf("REPARENT of domain 77 did not read its subtree root %h", root));
+        end
+        if (result_status[reparent] != expected) begin
+            fail($sformatf("REPARENT of domain 77 whose subtree root %s gave %s %0d after %0d reads of that node, expected %s: a failed MAC check on the request's path gives INTEGRITY, an SLVERR gives BUS, and the request has no effect",
+                           what, status_name(result_status[reparent]), result_value[reparent],
+                           u_memory.read_count(root) - reads, status_name(expected)));
+            abandon_case();
+            return;
+        end
+        reference.root_set[77] = kept;
+        if (!answered) begin
+            fail($sformatf("FETCH of domain 78 offered behind the failed REPARENT of domain 77 %s after %0d cycles: every accepted request gets exactly one response",
+                           (last_accepted_id >= other) ? "unanswered" : "not taken", CASE_LIMIT));
+            abandon_case();
+            return;
+        end
+
+        // A new walk while the node is still spoilt, then one after it is repaired, finds the old root
+        if (fault != 1) begin
+            reads = u_memory.read_count(root);
+            ask(OP_FETCH, 77, 5, '0, CHECK_NONE, CASE_LIMIT, id, answered);
+            if (!answered) begin
+                abandon_case();
+                return;
+            end
+            if (result_status[id] != expected || u_memory.read_count(root) == reads) begin
+                fail($sformatf("FETCH of domain 77 while its subtree root %s gave %s after %0d reads of that node, expected %s from a new walk",
+                               what, status_name(result_status[id]), u_memory.read_count(root) - reads, status_name(expected)));
+            end
+        end
+        u_memory.corrupt_mask.delete(root);
+        u_memory.read_error.delete(root);
+        reads = u_memory.read_count(root);
+        ask(OP_FETCH, 77, 5, '0, CHECK_EXACT, CASE_LIMIT, id, answered);
+        if (answered && u_memory.read_count(root) == reads) begin
+            fail("FETCH of domain 77 after the failed REPARENT did not read its subtree root again: the failing walk's lines must be dropped");
+        end
+        $display("bench: REPARENT whose subtree root %s gave %s", what, status_name(result_status[reparent]));
     endtask
 
     // Clocks

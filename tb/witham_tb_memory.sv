@@ -68,6 +68,7 @@ module witham_tb_memory
     logic [511:0] image [logic [33:0]];
     logic [511:0] corrupt_mask [logic [33:0]];
     bit read_error [logic [33:0]];
+    bit read_error_once [logic [33:0]];
     bit write_error [logic [33:0]];
     int unacknowledged [logic [33:0]];
     bit reissue_due [logic [33:0]];
@@ -247,12 +248,15 @@ module witham_tb_memory
                     data = data ^ corrupt_mask[key];
                     corrupt_reads++;
                 end
-                if (read_error.exists(key)) begin
+                if (read_error.exists(key) || read_error_once.exists(key)) begin
                     error_reads++;
                 end
                 reads.push_back('{key: key, id: axi_arid, data: data,
-                                  resp: read_error.exists(key) ? 2'b10 : 2'b00,
+                                  resp: (read_error.exists(key) || read_error_once.exists(key)) ? 2'b10 : 2'b00,
                                   due: cycle + read_latency - 1});
+                if (read_error_once.exists(key)) begin
+                    read_error_once.delete(key);
+                end
                 last_read[key] = cycle;
                 if (reads.size() > most_reads_in_flight) begin
                     most_reads_in_flight = reads.size();
