@@ -2261,6 +2261,8 @@ module witham_ite_tb;
         case_reparent_fetch_fails(1);
         fresh_start("reparent_root_error_always");
         case_reparent_fetch_fails(2);
+        fresh_start("root_limit");
+        case_root_limit();
     endtask
 
     task automatic fresh_start(string name);
@@ -2893,6 +2895,65 @@ module witham_ite_tb;
             fail("FETCH of domain 77 after the failed REPARENT did not read its subtree root again: the failing walk's lines must be dropped");
         end
         $display("bench: REPARENT whose subtree root %s gave %s", what, status_name(result_status[reparent]));
+    endtask
+
+    // REPARENT values from the root limit up are refused. Below it the root rises past the REPARENT
+    // value as the subtree root is written back, and the counter reads back unchanged.
+    task automatic case_root_limit();
+        logic [33:0] root;
+        logic [55:0] values [3];
+        logic [55:0] parent;
+        longint id;
+        longint reads;
+        int expected;
+        bit evicted;
+        bit answered;
+        values = '{COUNTER_MAX, ROOT_LIMIT, ROOT_LIMIT - 56'd1};
+        root = path_node(95, 0, 1);
+        create(95, 2, 28);
+        request(OP_INC, 95, 5, '0);
+        foreach (values[index]) begin
+            expected = (values[index] < ROOT_LIMIT) ? STATUS_OK : STATUS_REFUSED;
+            ask(OP_REPARENT, 95, 0, {29'd0, values[index]}, CHECK_NONE, CASE_LIMIT, id, answered);
+            if (!answered) begin
+                abandon_case();
+                return;
+            end
+            if (result_status[id] != expected || (expected == STATUS_OK && result_value[id] != values[index])) begin
+                fail($sformatf("REPARENT of domain 95 to %h gave %s %h, expected %s: r must be below 2^55 (%h), so that the root never wraps",
+                               values[index], status_name(result_status[id]), result_value[id],
+                               status_name(expected), ROOT_LIMIT));
+                abandon_case();
+                return;
+            end
+        end
+
+        // Leaf and subtree root written back, then read again
+        request(OP_INC, 95, 5, '0);
+        touch(95, 5);
+        reads = u_memory.read_count(root);
+        evict_node(root, evicted);
+        if (!evicted) begin
+            abandon_case();
+            return;
+        end
+        parent = write_parent[root][write_parent[root].size() - 1];
+        if (parent < ROOT_LIMIT - 56'd1) begin
+            fail($sformatf("subtree root of domain 95 written back under root %h after a REPARENT to %h: the root wrapped",
+                           parent, ROOT_LIMIT - 56'd1));
+        end
+        ask(OP_FETCH, 95, 5, '0, CHECK_NONE, CASE_LIMIT, id, answered);
+        if (!answered) begin
+            abandon_case();
+            return;
+        end
+        if (u_memory.read_count(root) == reads) begin
+            fail("FETCH of domain 95 did not read its subtree root back");
+        end
+        if (result_status[id] != STATUS_OK || result_value[id] != reference.counter(95, 5)) begin
+            fail($sformatf("FETCH of domain 95 k 5 read back through a root near the limit gave %s %0d, expected OK %0d",
+                           status_name(result_status[id]), result_value[id], reference.counter(95, 5)));
+        end
     endtask
 
     // Clocks

@@ -16,6 +16,9 @@ package witham_tb_pkg;
 
     localparam logic [55:0] COUNTER_MAX = {56{1'b1}};
 
+    // A REPARENT to this value or above is refused, which leaves the root room for its write-backs
+    localparam logic [55:0] ROOT_LIMIT = 56'h80_0000_0000_0000;
+
     typedef struct {
         int           epoch;
         logic [5:0]   key_id;

@@ -95,7 +95,7 @@ package witham_tb_reference_pkg;
                     end
                 end
                 OP_REPARENT: begin
-                    if (live[domain] && payload[55:0] > root_floor(domain)) begin
+                    if (live[domain] && payload[55:0] > root_floor(domain) && payload[55:0] < ROOT_LIMIT) begin
                         root_set[domain] = payload[55:0];
                         status = STATUS_OK;
                         value = payload[55:0];
