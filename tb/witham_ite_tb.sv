@@ -163,6 +163,7 @@ module witham_ite_tb;
     logic [55:0] result_value [longint];
     int result_latency [longint];
     bit result_hit [longint];
+    longint result_rank [longint];
 
     longint accepted_count = 0;
     longint last_accepted_id = 0;
@@ -478,6 +479,7 @@ module witham_ite_tb;
         result_value[slot.id] = value;
         result_latency[slot.id] = latency;
         result_hit[slot.id] = slot.sure_hit;
+        result_rank[slot.id] = response_count;
         response_count++;
         last_response_cycle = core_cycle;
 
@@ -2263,6 +2265,10 @@ module witham_ite_tb;
         case_reparent_fetch_fails(2);
         fresh_start("root_limit");
         case_root_limit();
+        fresh_start("create_behind_fetch");
+        case_config_behind_fetch(OP_CREATE);
+        fresh_start("key_behind_fetch");
+        case_config_behind_fetch(OP_KEY);
     endtask
 
     task automatic fresh_start(string name);
@@ -2768,6 +2774,8 @@ module witham_ite_tb;
 
     // Bounds on the cases below, well above the slowest correct answer
     localparam int CASE_LIMIT = 3000;
+    localparam int SLOW_READ_CYCLES = 600;
+    localparam int SLOW_CASE_LIMIT = 6000;
 
     // A case that finds the block stuck, or answering so that the reference no longer holds, ends
     // with a core reset so that the next case starts clean
@@ -2954,6 +2962,85 @@ module witham_ite_tb;
             fail($sformatf("FETCH of domain 95 k 5 read back through a root near the limit gave %s %0d, expected OK %0d",
                            status_name(result_status[id]), result_value[id], reference.counter(95, 5)));
         end
+    endtask
+
+    // Nine slow misses of domain 641 hold every walk. A FETCH of domain 321 waits for a walk and a
+    // CREATE or KEY of 321 is accepted right behind it. The FETCH must be answered first, and under
+    // the old configuration its counter is in range.
+    task automatic case_config_behind_fetch(int opcode);
+        int groups [3];
+        int slow [$];
+        longint ids [$];
+        longint fetch;
+        longint change;
+        longint started;
+        int waiting;
+        bit answered;
+        groups = '{0, 16, 24};
+        create(641, 4, 40);
+        create(321, 7, 41);
+
+        // Four dirty leaves in each of three sets, pushed out by four clean ones, so that the slow
+        // walks find clean victims and need no write-back
+        foreach (groups[group]) begin
+            for (int way = 0; way < 8; way++) begin
+                request((way < 4) ? OP_INC : OP_FETCH, 641, (groups[group] + 64 * way) * 8 + group, '0);
+            end
+        end
+        settle(50);
+        foreach (groups[group]) begin
+            int taken;
+            taken = 0;
+            for (int way = 0; way < 4; way++) begin
+                logic [33:0] leaf;
+                leaf = leaf_key(10'd641, 23'((groups[group] + 64 * way) * 8));
+                if (taken < 3 && u_memory.write_count(leaf) > 0 && u_memory.written_since_read(leaf)) begin
+                    slow.push_back((groups[group] + 64 * way) * 8 + group);
+                    taken++;
+                end
+            end
+        end
+        if (slow.size() != 9) begin
+            fail($sformatf("only %0d leaves of domain 641 were written back where nine were needed", slow.size()));
+            return;
+        end
+
+        u_memory.read_latency = SLOW_READ_CYCLES;
+        foreach (slow[index]) begin
+            ids.push_back(send(OP_FETCH, 641, slow[index], '0, CHECK_EXACT));
+        end
+        fetch = send(OP_FETCH, 321, 262149, '0, CHECK_EXACT);
+        if (opcode == OP_CREATE) begin
+            change = send(OP_CREATE, 321, 0, {75'd0, 6'd42, 4'd6}, CHECK_EXACT);
+        end else begin
+            change = send(OP_KEY, 321, 0, 85'd42, CHECK_EXACT);
+        end
+        started = core_cycle;
+        while (last_accepted_id < fetch && core_cycle - started < SLOW_CASE_LIMIT) begin
+            @(posedge core_clk);
+        end
+        waiting = 0;
+        foreach (ids[index]) begin
+            if (!result_status.exists(ids[index])) begin
+                waiting++;
+            end
+        end
+        wait_answers('{fetch, change}, SLOW_CASE_LIMIT, answered);
+        u_memory.read_latency = 40;
+        if (!answered) begin
+            fail($sformatf("FETCH of domain 321 and the %s behind it not both answered after %0d cycles: every accepted request gets exactly one response",
+                           opcode_name(opcode), SLOW_CASE_LIMIT));
+            abandon_case();
+            return;
+        end
+        if (waiting < 8) begin
+            fail($sformatf("FETCH of domain 321 accepted while only %0d slow misses held walks, so it did not wait for a walk", waiting));
+        end
+        if (result_rank[change] < result_rank[fetch]) begin
+            fail($sformatf("%s of domain 321 answered before the FETCH of domain 321 accepted ahead of it: a %s takes effect only after every earlier request of its domain has been answered",
+                           opcode_name(opcode), opcode_name(opcode)));
+        end
+        drain();
     endtask
 
     // Clocks
