@@ -163,6 +163,7 @@ module witham_ite_tb;
     logic [55:0] result_value [longint];
     int result_latency [longint];
     bit result_hit [longint];
+    longint result_rank [longint];
 
     longint accepted_count = 0;
     longint last_accepted_id = 0;
@@ -478,6 +479,7 @@ module witham_ite_tb;
         result_value[slot.id] = value;
         result_latency[slot.id] = latency;
         result_hit[slot.id] = slot.sure_hit;
+        result_rank[slot.id] = response_count;
         response_count++;
         last_response_cycle = core_cycle;
 
@@ -2255,6 +2257,18 @@ module witham_ite_tb;
         case_install_kept(6'd24);
         fresh_start("response_backpressure");
         case_backpressure();
+        fresh_start("reparent_root_corrupt");
+        case_reparent_fetch_fails(0);
+        fresh_start("reparent_root_error_once");
+        case_reparent_fetch_fails(1);
+        fresh_start("reparent_root_error_always");
+        case_reparent_fetch_fails(2);
+        fresh_start("root_limit");
+        case_root_limit();
+        fresh_start("create_behind_fetch");
+        case_config_behind_fetch(OP_CREATE);
+        fresh_start("key_behind_fetch");
+        case_config_behind_fetch(OP_KEY);
     endtask
 
     task automatic fresh_start(string name);
@@ -2756,6 +2770,277 @@ module witham_ite_tb;
         if (reached == 0) begin
             fail("no REPARENT was overtaken by its root");
         end
+    endtask
+
+    // Bounds on the cases below, well above the slowest correct answer
+    localparam int CASE_LIMIT = 3000;
+    localparam int SLOW_READ_CYCLES = 600;
+    localparam int SLOW_CASE_LIMIT = 6000;
+
+    // A case that finds the block stuck, or answering so that the reference no longer holds, ends
+    // with a core reset so that the next case starts clean
+    task automatic abandon_case();
+        send_queue.delete();
+        u_memory.read_latency = 40;
+        u_memory.corrupt_mask.delete();
+        u_memory.read_error.delete();
+        u_memory.read_error_once.delete();
+        reset_at_phase(1, 0);
+    endtask
+
+    task automatic wait_answers(longint ids [$], int limit, output bit answered);
+        longint started;
+        started = core_cycle;
+        answered = 0;
+        while (!answered && core_cycle - started < limit) begin
+            @(posedge core_clk);
+            answered = 1;
+            foreach (ids[index]) begin
+                if (!result_status.exists(ids[index])) begin
+                    answered = 0;
+                end
+            end
+        end
+    endtask
+
+    task automatic ask(int opcode, int domain, int k, logic [84:0] payload, int check, int limit,
+                       output longint id, output bit answered);
+        id = send(opcode, domain, k, payload, check);
+        wait_answers('{id}, limit, answered);
+        if (!answered) begin
+            fail($sformatf("%s of domain %0d k %0d payload %h unanswered after %0d cycles, req_ready %b: every accepted request gets exactly one response",
+                           opcode_name(opcode), domain, k, payload, limit, req_ready));
+        end
+    endtask
+
+    // A REPARENT whose read of its subtree root fails its MAC check (fault 0), returns SLVERR once
+    // (fault 1) or on every read (fault 2) is answered INTEGRITY or BUS and changes nothing. The
+    // FETCH of another domain offered right behind it is taken and answered.
+    task automatic case_reparent_fetch_fails(int fault);
+        string what;
+        int expected;
+        logic [33:0] root;
+        logic [55:0] kept;
+        logic [511:0] mask;
+        longint reparent;
+        longint other;
+        longint id;
+        longint reads;
+        bit evicted;
+        bit answered;
+        what = (fault == 0) ? "fails its MAC check" : (fault == 1) ? "returns SLVERR once" : "returns SLVERR on every read";
+        expected = (fault == 0) ? STATUS_INTEGRITY : STATUS_BUS;
+        root = path_node(77, 0, 2);
+        create(77, 3, 9);
+        create(78, 1, 10);
+        request(OP_INC, 77, 5, '0);
+        request(OP_FETCH, 78, 3, '0);
+        touch(77, 5);
+        evict_node(root, evicted);
+        if (!evicted) begin
+            abandon_case();
+            return;
+        end
+
+        // Subtree root spoilt in memory
+        if (fault == 0) begin
+            mask = '0;
+            mask[448] = 1'b1;
+            u_memory.corrupt_mask[root] = mask;
+        end else if (fault == 1) begin
+            u_memory.read_error_once[root] = 1;
+        end else begin
+            u_memory.read_error[root] = 1;
+        end
+        kept = reference.root_set[77];
+        reads = u_memory.read_count(root);
+        reparent = send(OP_REPARENT, 77, 0, {29'd0, 56'd1 << 30}, CHECK_NONE);
+        other = send(OP_FETCH, 78, 3, '0, CHECK_EXACT);
+        wait_answers('{reparent, other}, CASE_LIMIT, answered);
+        if (!result_status.exists(reparent)) begin
+            fail($sformatf("REPARENT of domain 77 whose subtree root %s unanswered after %0d cycles, %0d reads of that node, the FETCH of domain 78 behind it %s, req_ready %b: every accepted request gets exactly one response",
+                           what, CASE_LIMIT, u_memory.read_count(root) - reads,
+                           (last_accepted_id >= other) ? "taken" : "never taken", req_ready));
+            abandon_case();
+            return;
+        end
+        if (u_memory.read_count(root) == reads) begin
+            fail($sformatf("REPARENT of domain 77 did not read its subtree root %h", root));
+        end
+        if (result_status[reparent] != expected) begin
+            fail($sformatf("REPARENT of domain 77 whose subtree root %s gave %s %0d after %0d reads of that node, expected %s: a failed MAC check on the request's path gives INTEGRITY, an SLVERR gives BUS, and the request has no effect",
+                           what, status_name(result_status[reparent]), result_value[reparent],
+                           u_memory.read_count(root) - reads, status_name(expected)));
+            abandon_case();
+            return;
+        end
+        reference.root_set[77] = kept;
+        if (!answered) begin
+            fail($sformatf("FETCH of domain 78 offered behind the failed REPARENT of domain 77 %s after %0d cycles: every accepted request gets exactly one response",
+                           (last_accepted_id >= other) ? "unanswered" : "not taken", CASE_LIMIT));
+            abandon_case();
+            return;
+        end
+
+        // A new walk while the node is still spoilt, then one after it is repaired, finds the old root
+        if (fault != 1) begin
+            reads = u_memory.read_count(root);
+            ask(OP_FETCH, 77, 5, '0, CHECK_NONE, CASE_LIMIT, id, answered);
+            if (!answered) begin
+                abandon_case();
+                return;
+            end
+            if (result_status[id] != expected || u_memory.read_count(root) == reads) begin
+                fail($sformatf("FETCH of domain 77 while its subtree root %s gave %s after %0d reads of that node, expected %s from a new walk",
+                               what, status_name(result_status[id]), u_memory.read_count(root) - reads, status_name(expected)));
+            end
+        end
+        u_memory.corrupt_mask.delete(root);
+        u_memory.read_error.delete(root);
+        reads = u_memory.read_count(root);
+        ask(OP_FETCH, 77, 5, '0, CHECK_EXACT, CASE_LIMIT, id, answered);
+        if (answered && u_memory.read_count(root) == reads) begin
+            fail("FETCH of domain 77 after the failed REPARENT did not read its subtree root again: the failing walk's lines must be dropped");
+        end
+        $display("bench: REPARENT whose subtree root %s gave %s", what, status_name(result_status[reparent]));
+    endtask
+
+    // REPARENT values from the root limit up are refused. Below it the root rises past the REPARENT
+    // value as the subtree root is written back, and the counter reads back unchanged.
+    task automatic case_root_limit();
+        logic [33:0] root;
+        logic [55:0] values [3];
+        logic [55:0] parent;
+        longint id;
+        longint reads;
+        int expected;
+        bit evicted;
+        bit answered;
+        values = '{COUNTER_MAX, ROOT_LIMIT, ROOT_LIMIT - 56'd1};
+        root = path_node(95, 0, 1);
+        create(95, 2, 28);
+        request(OP_INC, 95, 5, '0);
+        foreach (values[index]) begin
+            expected = (values[index] < ROOT_LIMIT) ? STATUS_OK : STATUS_REFUSED;
+            ask(OP_REPARENT, 95, 0, {29'd0, values[index]}, CHECK_NONE, CASE_LIMIT, id, answered);
+            if (!answered) begin
+                abandon_case();
+                return;
+            end
+            if (result_status[id] != expected || (expected == STATUS_OK && result_value[id] != values[index])) begin
+                fail($sformatf("REPARENT of domain 95 to %h gave %s %h, expected %s: r must be below 2^55 (%h), so that the root never wraps",
+                               values[index], status_name(result_status[id]), result_value[id],
+                               status_name(expected), ROOT_LIMIT));
+                abandon_case();
+                return;
+            end
+        end
+
+        // Leaf and subtree root written back, then read again
+        request(OP_INC, 95, 5, '0);
+        touch(95, 5);
+        reads = u_memory.read_count(root);
+        evict_node(root, evicted);
+        if (!evicted) begin
+            abandon_case();
+            return;
+        end
+        parent = write_parent[root][write_parent[root].size() - 1];
+        if (parent < ROOT_LIMIT - 56'd1) begin
+            fail($sformatf("subtree root of domain 95 written back under root %h after a REPARENT to %h: the root wrapped",
+                           parent, ROOT_LIMIT - 56'd1));
+        end
+        ask(OP_FETCH, 95, 5, '0, CHECK_NONE, CASE_LIMIT, id, answered);
+        if (!answered) begin
+            abandon_case();
+            return;
+        end
+        if (u_memory.read_count(root) == reads) begin
+            fail("FETCH of domain 95 did not read its subtree root back");
+        end
+        if (result_status[id] != STATUS_OK || result_value[id] != reference.counter(95, 5)) begin
+            fail($sformatf("FETCH of domain 95 k 5 read back through a root near the limit gave %s %0d, expected OK %0d",
+                           status_name(result_status[id]), result_value[id], reference.counter(95, 5)));
+        end
+    endtask
+
+    // Nine slow misses of domain 641 hold every walk. A FETCH of domain 321 waits for a walk and a
+    // CREATE or KEY of 321 is accepted right behind it. The FETCH must be answered first, and under
+    // the old configuration its counter is in range.
+    task automatic case_config_behind_fetch(int opcode);
+        int groups [3];
+        int slow [$];
+        longint ids [$];
+        longint fetch;
+        longint change;
+        longint started;
+        int waiting;
+        bit answered;
+        groups = '{0, 16, 24};
+        create(641, 4, 40);
+        create(321, 7, 41);
+
+        // Four dirty leaves in each of three sets, pushed out by four clean ones, so that the slow
+        // walks find clean victims and need no write-back
+        foreach (groups[group]) begin
+            for (int way = 0; way < 8; way++) begin
+                request((way < 4) ? OP_INC : OP_FETCH, 641, (groups[group] + 64 * way) * 8 + group, '0);
+            end
+        end
+        settle(50);
+        foreach (groups[group]) begin
+            int taken;
+            taken = 0;
+            for (int way = 0; way < 4; way++) begin
+                logic [33:0] leaf;
+                leaf = leaf_key(10'd641, 23'((groups[group] + 64 * way) * 8));
+                if (taken < 3 && u_memory.write_count(leaf) > 0 && u_memory.written_since_read(leaf)) begin
+                    slow.push_back((groups[group] + 64 * way) * 8 + group);
+                    taken++;
+                end
+            end
+        end
+        if (slow.size() != 9) begin
+            fail($sformatf("only %0d leaves of domain 641 were written back where nine were needed", slow.size()));
+            return;
+        end
+
+        u_memory.read_latency = SLOW_READ_CYCLES;
+        foreach (slow[index]) begin
+            ids.push_back(send(OP_FETCH, 641, slow[index], '0, CHECK_EXACT));
+        end
+        fetch = send(OP_FETCH, 321, 262149, '0, CHECK_EXACT);
+        if (opcode == OP_CREATE) begin
+            change = send(OP_CREATE, 321, 0, {75'd0, 6'd42, 4'd6}, CHECK_EXACT);
+        end else begin
+            change = send(OP_KEY, 321, 0, 85'd42, CHECK_EXACT);
+        end
+        started = core_cycle;
+        while (last_accepted_id < fetch && core_cycle - started < SLOW_CASE_LIMIT) begin
+            @(posedge core_clk);
+        end
+        waiting = 0;
+        foreach (ids[index]) begin
+            if (!result_status.exists(ids[index])) begin
+                waiting++;
+            end
+        end
+        wait_answers('{fetch, change}, SLOW_CASE_LIMIT, answered);
+        u_memory.read_latency = 40;
+        if (!answered) begin
+            fail($sformatf("FETCH of domain 321 and the %s behind it not both answered after %0d cycles: every accepted request gets exactly one response",
+                           opcode_name(opcode), SLOW_CASE_LIMIT));
+            abandon_case();
+            return;
+        end
+        if (waiting < 8) begin
+            fail($sformatf("FETCH of domain 321 accepted while only %0d slow misses held walks, so it did not wait for a walk", waiting));
+        end
+        if (result_rank[change] < result_rank[fetch]) begin
+            fail($sformatf("%s of domain 321 answered before the FETCH of domain 321 accepted ahead of it: a %s takes effect only after every earlier request of its domain has been answered",
+                           opcode_name(opcode), opcode_name(opcode)));
+        end
+        drain();
     endtask
 
     // Clocks
