@@ -65,6 +65,11 @@ module witham_tb_memory
     int ready_percent = 100;
     int valid_percent = 100;
 
+    // Latency ranges and a slower write address channel, off unless set
+    int read_latency_max = 0;
+    int write_latency_max = 0;
+    int address_ready_percent = 100;
+
     logic [511:0] image [logic [33:0]];
     logic [511:0] corrupt_mask [logic [33:0]];
     bit read_error [logic [33:0]];
@@ -145,6 +150,14 @@ module witham_tb_memory
     function automatic bit idle();
         return reads.size() == 0 && responses.size() == 0 && write_addresses.size() == 0
             && write_beats.size() == 0 && write_beat == 0 && !axi_rvalid && !axi_bvalid;
+    endfunction
+
+    // A latency drawn between the setting and its maximum, when the maximum is above it
+    function automatic int latency_of(int low, int high);
+        if (high > low) begin
+            return low + $urandom_range(high - low);
+        end
+        return low;
     endfunction
 
     function automatic bit key_legal(logic [33:0] key);
@@ -252,7 +265,7 @@ module witham_tb_memory
                 end
                 reads.push_back('{key: key, id: axi_arid, data: data,
                                   resp: read_error.exists(key) ? 2'b10 : 2'b00,
-                                  due: cycle + read_latency - 1});
+                                  due: cycle + latency_of(read_latency, read_latency_max) - 1});
                 last_read[key] = cycle;
                 if (reads.size() > most_reads_in_flight) begin
                     most_reads_in_flight = reads.size();
@@ -351,7 +364,7 @@ module witham_tb_memory
                 end
                 node_writes++;
                 responses.push_back('{key: address.key, id: address.id, resp: resp,
-                                      due: cycle + write_latency - 1});
+                                      due: cycle + latency_of(write_latency, write_latency_max) - 1});
             end
 
             // Write response
@@ -379,6 +392,11 @@ module witham_tb_memory
             axi_arready <= ($urandom_range(99) < ready_percent);
             axi_awready <= ($urandom_range(99) < ready_percent);
             axi_wready <= ($urandom_range(99) < ready_percent);
+            if (address_ready_percent < 100) begin
+                if ($urandom_range(99) >= address_ready_percent) begin
+                    axi_awready <= 1'b0;
+                end
+            end
         end
     end
 
