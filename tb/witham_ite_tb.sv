@@ -424,7 +424,7 @@ module witham_ite_tb;
         status = word[57:56];
         value = word[55:0];
         if (!slots[tag].busy) begin
-            fail($sformatf("response with tag %0d, which has no request outstanding", tag));
+            fail($sformatf("response with tag %0d, which has no request outstanding, but every accepted request gets exactly one response", tag));
             return;
         end
         slot = slots[tag];
@@ -2255,6 +2255,12 @@ module witham_ite_tb;
         case_install_kept(6'd24);
         fresh_start("response_backpressure");
         case_backpressure();
+        fresh_start("replay_into_full_queue");
+        case_full_queue_replay();
+        fresh_start("retry_after_last_finish");
+        case_retry_after_finish();
+        fresh_start("top_leaf_pair");
+        case_top_leaf_pair();
     endtask
 
     task automatic fresh_start(string name);
@@ -2756,6 +2762,176 @@ module witham_ite_tb;
         if (reached == 0) begin
             fail("no REPARENT was overtaken by its root");
         end
+    endtask
+
+    // Bounded wait on the requests of a case. One left unanswered breaks the rule that every
+    // accepted request gets exactly one response, and a core reset then clears the block for the
+    // cases that follow.
+    task automatic wait_answers(longint ids [$], int limit, string what, output bit answered);
+        longint started;
+        started = core_cycle;
+        answered = 0;
+        while (!answered && core_cycle - started <= limit) begin
+            @(posedge core_clk);
+            answered = 1;
+            foreach (ids[index]) begin
+                if (!result_status.exists(ids[index])) begin
+                    answered = 0;
+                end
+            end
+        end
+        if (answered) begin
+            return;
+        end
+        for (int tag = 0; tag < 64; tag++) begin
+            if (slots[tag].busy && slots[tag].id inside {ids}) begin
+                fail($sformatf("%s: %s domain %0d k %0d (tag %0d) unanswered %0d cycles after its acceptance, but every accepted request gets exactly one response",
+                               what, opcode_name(slots[tag].opcode), slots[tag].domain, slots[tag].k, tag,
+                               core_cycle - slots[tag].accept_cycle));
+            end
+        end
+        send_queue.delete();
+        staged_valid = 0;
+        rsp_ready_percent = 100;
+        reset_at_phase(1, 0);
+    endtask
+
+    // Walks finish while the response queue is full, each while the sequencer streams the probes of
+    // the next walk. Every miss installs its leaf and the node above it as zero lines, which puts its
+    // replay right inside those probes. Hits to other leaves fill the queue around the misses.
+    task automatic case_full_queue_replay();
+        longint ids [$];
+        bit answered;
+        create(30, 2, 40);
+        create(31, 8, 41);
+        for (int leaf = 0; leaf < 8; leaf++) begin
+            void'(send(OP_FETCH, 30, leaf * 8, '0, CHECK_EXACT));
+        end
+        request(OP_FETCH, 31, 0, '0);
+        settle(20);
+        rsp_ready_percent = 0;
+        repeat (4) @(posedge core_clk);
+        for (int leaf = 0; leaf < 7; leaf++) begin
+            ids.push_back(send(OP_FETCH, 30, leaf * 8 + 1, '0, CHECK_EXACT));
+        end
+        for (int leaf = 8; leaf <= 32; leaf += 8) begin
+            ids.push_back(send(OP_FETCH, 31, leaf * 8, '0, CHECK_EXACT));
+        end
+        ids.push_back(send(OP_FETCH, 30, 7 * 8 + 1, '0, CHECK_EXACT));
+        repeat (150) @(posedge core_clk);
+        rsp_ready_percent = 100;
+        wait_answers(ids, 1000, "replays behind a full response queue", answered);
+    endtask
+
+    // Four depth-2 domains hold every way of their subtree roots' set, each line with a cached leaf.
+    // A FETCH reads a written-back leaf below the first of them, and an INC of a fifth domain then
+    // needs a way in that set. Its search meets the pending leaf and gives up in the cycles in which
+    // that leaf's walk, the last one in flight, finishes.
+    task automatic case_retry_after_finish();
+        int domains [5];
+        int single;
+        logic [33:0] leaf;
+        longint ids [$];
+        bit answered;
+        domains = '{5, 65, 141, 201, 277};
+        single = 336;
+        leaf = path_node(domains[0], 8, 0);
+        foreach (domains[index]) begin
+            if (node_set(path_node(domains[index], 0, 1)) != node_set(path_node(domains[0], 0, 1))) begin
+                fail($sformatf("domain %0d has its subtree root outside the shared set", domains[index]));
+            end
+            create(domains[index], 2, 30 + index);
+        end
+        create(single, 1, 35);
+        for (int index = 0; index < 4; index++) begin
+            request(OP_FETCH, domains[index], 0, '0);
+        end
+
+        // Leaf 1 of the first domain pushed out of its set dirty by three others and a depth-1 domain
+        request(OP_INC, domains[0], 8, '0);
+        for (int index = 1; index < 4; index++) begin
+            request(OP_FETCH, domains[index], 8, '0);
+        end
+        request(OP_FETCH, single, 0, '0);
+        settle(20);
+        if (u_memory.write_count(leaf) == 0) begin
+            fail($sformatf("leaf %h was not written back to set up the late retry", leaf));
+        end
+
+        u_memory.read_latency = 5;
+        ids.push_back(send(OP_FETCH, domains[0], 9, '0, CHECK_EXACT));
+        ids.push_back(send(OP_INC, domains[4], 3, '0, CHECK_EXACT));
+        wait_answers(ids, 1500, "walk put back after the last finish", answered);
+        u_memory.read_latency = 40;
+        if (answered) begin
+            if (u_memory.read_count(leaf) == 0) begin
+                fail($sformatf("leaf %h was not read back for the late retry", leaf));
+            end
+            ids.delete();
+            ids.push_back(send(OP_FETCH, domains[4], 3, '0, CHECK_EXACT));
+            ids.push_back(send(OP_FETCH, domains[1], 8, '0, CHECK_EXACT));
+            wait_answers(ids, 1500, "traffic after the late retry", answered);
+        end
+    endtask
+
+    // Two FETCHes of spilled domains whose top leaves share a set. Three ways there hold lines
+    // without children and the fourth a subtree root with two leaves below it, and the replacement
+    // order points at that root. Reads take one mem_clk cycle and pads two core_clk cycles, so each
+    // top leaf arrives just before the other walk chooses its way.
+    task automatic case_top_leaf_pair();
+        int first;
+        int second;
+        logic [5:0] set_index;
+        longint ids [$];
+        bit answered;
+        first = 537;
+        second = 793;
+        set_index = node_set(top_node(first, 0));
+        if (node_set(top_node(second, 0)) != set_index || node_set(path_node(38, 0, 0)) != set_index
+            || node_set(path_node(98, 0, 0)) != set_index || node_set(path_node(174, 0, 0)) != set_index
+            || node_set(path_node(55, 0, 1)) != set_index) begin
+            fail($sformatf("the lines of the top leaf pair are not all in set %0d", set_index));
+        end
+        u_memory.read_latency = 1;
+        u_memory.write_latency = 1;
+        u_memory.write_latency_max = 60;
+        u_aes.latency_min = 2;
+        u_aes.latency_max = 2;
+
+        // The two domains first in the root store, spilled by the 129th and 130th
+        create(first, 1, 1);
+        create(second, 1, 2);
+        create(38, 1, 3);
+        create(98, 1, 4);
+        create(174, 1, 5);
+        create(55, 2, 6);
+        for (int number = 0; number < 124; number++) begin
+            void'(send(OP_CREATE, 300 + number, 0, {75'd0, 6'd7, 4'd1}, CHECK_EXACT));
+            throttle(4);
+        end
+        drain();
+
+        // The set filled in an order that writes both top leaves back
+        request(OP_FETCH, 38, 0, '0);
+        request(OP_FETCH, 55, 0, '0);
+        request(OP_FETCH, 55, 8, '0);
+        request(OP_FETCH, 38, 1, '0);
+        request(OP_FETCH, 98, 0, '0);
+        request(OP_FETCH, 38, 2, '0);
+        request(OP_FETCH, 174, 0, '0);
+        settle(20);
+        if (u_memory.write_count(top_node(first, 0)) == 0 || u_memory.write_count(top_node(second, 0)) == 0) begin
+            fail($sformatf("top leaves %h and %h were not both written back", top_node(first, 0), top_node(second, 0)));
+        end
+
+        ids.push_back(send(OP_FETCH, first, 0, '0, CHECK_EXACT));
+        ids.push_back(send(OP_FETCH, second, 0, '0, CHECK_EXACT));
+        wait_answers(ids, 1500, "top leaves of one set", answered);
+        u_memory.read_latency = 40;
+        u_memory.write_latency = 20;
+        u_memory.write_latency_max = 0;
+        u_aes.latency_min = 4;
+        u_aes.latency_max = 12;
     endtask
 
     // Clocks
