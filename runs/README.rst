@@ -436,6 +436,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - 92,501 movable cells after the tree
      - not read
+   * - :doc:`route_channels`
+     - 2026-12-30
+     - ``e93d24e``, RTL of ``37bd484``
+     - global route without repair, then four router iterations (three trials)
+     - -44.91 (control)
+     - -4.06
+     - -4.64
+     - 0 (control)
+     - 4,869 router violations after iteration 3 (control)
+     - not counted
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
