@@ -60,6 +60,8 @@ Pins are placed on the 48 nm track grid in the order below, bit 0 first, west to
    east  scan_in[n] then scan_out[n], for n = 14, 15 and 0 to 13                                      32    27.7 to 167.9, 4.5 apart
    ===== ============================================================================================ ===== =====================
 
+The top level's process and thermal monitor sits in the block's keep-out, the 10 x 10 um square from (106.089, 97.614) to (116.089, 107.614) um on the current die (centred 40% across and 55% up), and the abstract leaves it open on M1 to M4 and the implant layers, while M5 to M9 stay blocked because the block's power grid and wiring cross it there.
+
 Resets
 ------
 

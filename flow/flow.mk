@@ -213,6 +213,7 @@ handoff: $(FINAL_STAMP)
 	for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
+	$(PYTHON) scripts/check_abstract_keepout.py $(HANDOFF_DIR)/witham_ite.lef
 
 # Pictures of the floorplan and the placement
 pictures: $(PLACE_STAMP)
