@@ -17,8 +17,8 @@ gds = "build/witham_ite_b0/6_final.gds"
 start = "build/witham_ite/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_engine.u_node_cache.tg_reparent_match$_DFF_P_", "u_engine.u_walker.reparent_pending$_SDFFE_PN0P_", "b0_clock_tap*"]
-reason = "B0's two new registers join the clock leaf of the way-hit registers through one buffer beside the leaf's driver; no other tree cell, place or sink changes"
+except = ["u_engine.u_node_cache.tg_reparent_match$_DFF_P_", "u_engine.u_walker.reparent_pending$_SDFFE_PN0P_"]
+reason = "B0's two new registers are placed beside the way-hit registers and join their clock leaf as two more sinks, and the tree gains no cell and changes no other place or sink"
 
 [[goal]]
 figure = "eco_cells"

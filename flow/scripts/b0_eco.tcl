@@ -91,6 +91,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst $new_insts {
+    if {[$inst findITerm CLK] ne "NULL"} {
+        continue
+    }
     set total_x 0.0
     set total_y 0.0
     set count 0
@@ -115,6 +118,49 @@ foreach inst $new_insts {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
 }
+
+# New registers beside the way-hit registers, on the leaf that b0_netlist.tcl connected them to
+# The frozen tree may gain no cell, so the leaf must reach them where it already runs. Placed by their data in the
+# B0 region, they would stretch the leaf far past the clock-pin slew limit. They go to the leaf's way-hit register
+# nearest the middle of its way-hit registers, and legalisation puts them on the nearest free sites.
+set hit_registers [lmap name $hit_flops {find_inst $name}]
+set new_registers {}
+foreach inst $new_insts {
+    if {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+            error "B0: [$inst getName] is not on the way-hit registers' clock leaf [$clock_net getName]"
+        }
+        lappend new_registers $inst
+    }
+}
+set leaf_hit_registers {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] in $hit_registers} {
+        lappend leaf_hit_registers [$iterm getInst]
+    }
+}
+set total_x 0.0
+set total_y 0.0
+foreach inst $leaf_hit_registers {
+    lassign [$inst getLocation] x y
+    set total_x [expr {$total_x + $x}]
+    set total_y [expr {$total_y + $y}]
+}
+set middle_x [expr {$total_x / [llength $leaf_hit_registers]}]
+set middle_y [expr {$total_y / [llength $leaf_hit_registers]}]
+set nearest {}
+foreach inst $leaf_hit_registers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+    }
+}
+foreach inst $new_registers {
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $inst setPlacementStatus PLACED
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -213,23 +259,6 @@ dict for {net_name pins} $new_loads {
 }
 puts "B0: $retapped new inputs moved to a nearer copy of their net, $tap_buffers tap buffers"
 
-# The new registers sit in the B0 region, away from the way-hit registers whose clock leaf they join. On run
-# b0_54367b8 that leaf's 14 clock pins reached 202 ps of slew at TT against 60, so their clock pins get a
-# buffer beside the leaf's driver.
-set clock_pins {}
-foreach inst $new_insts {
-    set clock_iterm [$inst findITerm CLK]
-    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
-        lappend clock_pins "[$inst getName]/CLK"
-        set clock_net_name [[$clock_iterm getNet] getName]
-    }
-}
-if {[llength $clock_pins]} {
-    set location [driver_location [$block findNet $clock_net_name]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $clock_net_name] -load_pins [get_pins $clock_pins] \
-        -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
-        -buffer_name b0_clock_tap -net_name b0_clock_tap_net
-}
 set new_insts {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -246,6 +275,37 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "B0: [llength $new_insts] cells added"
+
+# Tag path and the way-hit registers' clock leaf, at the slow and fast corners
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, where slews are lower than at the slow one.
+proc report_way_hit {parasitics} {
+    set leaf_net [[[lindex $::new_registers 0] findITerm CLK] getNet]
+    set driver ""
+    set slews {}
+    foreach iterm [$leaf_net getITerms] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[$iterm isOutputSignal]} {
+            set driver [get_full_name $pin]
+        } else {
+            lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+        }
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    lassign [lindex $slews 0] worst_slew worst_pin
+    puts [format "B0: way-hit clock leaf %s from %s, %d clock pins, worst slew %.1f ps at %s (%s)" \
+        [$leaf_net getName] $driver [llength $slews] $worst_slew $worst_pin $parasitics]
+    foreach inst $::new_registers {
+        set pin [get_pins "[$inst getName]/CLK"]
+        puts [format "B0: %s slew %.1f ps (%s)" [get_full_name $pin] [get_property $pin slew_max] $parasitics]
+    }
+    report_net -digits 2 [$leaf_net getName]
+    foreach inst $::hit_registers {
+        set pin [get_pins "[$inst getName]/D"]
+        puts [format "B0: tag path slack %+.1f ps at %s (%s)" [get_property $pin slack_max] [get_full_name $pin] $parasitics]
+    }
+}
+estimate_parasitics -placement
+report_way_hit "placement estimate"
 if {[info exists ::env(B0_PLACE_ONLY)]} {
     write_db $build_dir/6_b0_placed.odb
     exit
@@ -274,6 +334,8 @@ foreach net [$block getNets] {
 }
 puts "B0: $changed nets changed"
 global_route -end_incremental -resistance_aware -allow_congestion
+estimate_parasitics -global_routing
+report_way_hit "global-route estimate"
 set unguided 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
