@@ -1,32 +1,16 @@
 diff -ru a/tb/witham_ite_tb.sv b/tb/witham_ite_tb.sv
 --- a/tb/witham_ite_tb.sv
 +++ b/tb/witham_ite_tb.sv
-@@ -163,6 +163,7 @@
-     logic [55:0] result_value [longint];
-     int result_latency [longint];
-     bit result_hit [longint];
-+    longint result_order [longint];
- 
-     longint accepted_count = 0;
-     longint last_accepted_id = 0;
-@@ -478,6 +479,7 @@
-         result_value[slot.id] = value;
-         result_latency[slot.id] = latency;
-         result_hit[slot.id] = slot.sure_hit;
-+        result_order[slot.id] = response_count;
-         response_count++;
-         last_response_cycle = core_cycle;
- 
-@@ -2255,6 +2257,8 @@
+@@ -2257,6 +2257,8 @@
          case_install_kept(6'd24);
          fresh_start("response_backpressure");
          case_backpressure();
 +        fresh_start("reparent_window");
 +        case_reparent_window();
-     endtask
- 
-     task automatic fresh_start(string name);
-@@ -2527,6 +2531,39 @@
+         fresh_start("reparent_root_corrupt");
+         case_reparent_fetch_fails(0);
+         fresh_start("reparent_root_error_once");
+@@ -2547,6 +2549,39 @@
          rsp_ready_percent = saved_ready;
      endtask
  
@@ -56,7 +40,7 @@ diff -ru a/tb/witham_ite_tb.sv b/tb/witham_ite_tb.sv
 +
 +        wait_result(fetch_id);
 +        wait_result(reparent_id);
-+        if (result_order[fetch_id] < result_order[reparent_id]) begin
++        if (result_rank[fetch_id] < result_rank[reparent_id]) begin
 +            fail("FETCH of domain 30 k 1 answered before its REPARENT, from a node cached while the re-parent was pending");
 +        end
 +        drain();
