@@ -447,6 +447,17 @@ memory macros' typical-only views are estimates.
      - 4,869 router violations after iteration 3 (control)
      - not counted
      - not read
+   * - :doc:`tag_reserve`
+     - 2026-12-30
+     - ``e93d24e``, RTL of ``37bd484``, flow constraints with B0's reserve
+     - clock tree with repair
+     - -0.07
+     - -0.0001
+     - +2.87
+     - not routed
+     - not routed
+     - not counted
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

@@ -5,7 +5,7 @@ set a0_dir $::env(A0_BUILD_DIR)
 read_db $a0_dir/6_final.odb
 read_corner_views
 set ::clock_tree_built 1
-read_flow_constraints
+read_flow_constraints 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -33,12 +33,24 @@ proc read_physical {} {
 
 # Flow timing setup
 # Scan enable and test mode stay free here, so placement and repair also see the shift paths.
-proc read_flow_constraints {} {
+proc read_flow_constraints {{tag_reserve 1}} {
     set ::witham_free_test_ports 1
     read_sdc constraints/witham_ite.func.sdc
     # The test controls are static in both modes, where sign-off holds them by case analysis.
     # Here they only get their electrical repair, and must not steer placement.
     set_false_path -from [get_ports {scan_en test_mode}]
+    # B0 adds its domain compare to the tag path, which must keep 80 ps for it (specification, Budgets).
+    # The flow repairs the way-hit registers against that much more setup uncertainty, and sign-off,
+    # without it, reads their slack as A0's reserve.
+    # B0's own change, which uses the reserve, reads them without it.
+    if {$tag_reserve} {
+        set hit_clock_pins [get_pins -quiet -hierarchical {*da_way_hit*/CLK}]
+        if {[llength $hit_clock_pins] != 4} {
+            error "flow constraints: [llength $hit_clock_pins] way-hit register clock pins found, 4 expected"
+        }
+        # core_clk's 30 ps (constraints/witham_ite.sdc) and the 80 ps reserve
+        set_clock_uncertainty -setup 110 $hit_clock_pins
+    }
     source $::platform_dir/setRC.tcl
 }
 
