@@ -2275,6 +2275,8 @@ module witham_ite_tb;
         case_retry_after_finish();
         fresh_start("top_leaf_pair");
         case_top_leaf_pair();
+        fresh_start("retry_on_top_phase");
+        case_retry_on_top_phase();
     endtask
 
     task automatic fresh_start(string name);
@@ -3222,6 +3224,64 @@ module witham_ite_tb;
         u_memory.write_latency_max = 0;
         u_aes.latency_min = 4;
         u_aes.latency_max = 12;
+    endtask
+
+    // Two FETCHes of spilled domains whose top leaves share their parent, with the leaves and the
+    // parent written back. The first walk reserves both top nodes, so the second finds the parent
+    // pending and waits. Back in its own setup, the first must spill the next root, whose top leaf
+    // is the second walk's, so it waits too. Neither walk has finished in the meantime.
+    task automatic case_retry_on_top_phase();
+        int first;
+        int second;
+        int resident;
+        logic [33:0] evicted [3];
+        longint ids [$];
+        bit answered;
+        first = 64;
+        second = 68;
+        resident = 69;
+        evicted[0] = top_node(first, 0);
+        evicted[1] = top_node(second, 0);
+        evicted[2] = top_node(first, 1);
+        if (top_node(second, 1) != evicted[2] || top_node(resident, 0) != evicted[1]) begin
+            fail("the top nodes of the retry case are not shared as intended");
+        end
+
+        // The two domains first in the root store, spilled by the 129th and 130th, and the next
+        // root to spill under the second one's top leaf
+        create(first, 1, 1);
+        create(second, 1, 2);
+        create(resident, 1, 3);
+        for (int number = 0; number < 127; number++) begin
+            void'(send(OP_CREATE, 300 + number, 0, {75'd0, 6'd7, 4'd2}, CHECK_EXACT));
+            throttle(4);
+        end
+        drain();
+
+        // Leaves of resident domains pushed through the sets of both top leaves, then their parent's
+        foreach (evicted[node]) begin
+            int taken;
+            taken = 0;
+            for (int domain = 300; domain < 427 && taken < 6; domain++) begin
+                for (int leaf = 0; leaf < 8 && taken < 6; leaf++) begin
+                    if (node_set(path_node(domain, leaf * 8, 0)) == node_set(evicted[node])
+                        && node_set(path_node(domain, 0, 1)) != node_set(evicted[node])) begin
+                        request(OP_FETCH, domain, leaf * 8, '0);
+                        taken++;
+                    end
+                end
+            end
+        end
+        settle(20);
+        foreach (evicted[node]) begin
+            if (u_memory.write_count(evicted[node]) == 0) begin
+                fail($sformatf("top node %h was not written back for the retry case", evicted[node]));
+            end
+        end
+
+        ids.push_back(send(OP_FETCH, first, 0, '0, CHECK_EXACT));
+        ids.push_back(send(OP_FETCH, second, 0, '0, CHECK_EXACT));
+        expect_answers(ids, 1500, "walks waiting on each other's top leaves", answered);
     endtask
 
     // Clocks
