@@ -98,7 +98,7 @@ With this table no path puts more than four nodes in one set, and paths of domai
 Inclusion and victims
 ~~~~~~~~~~~~~~~~~~~~~
 
-The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU.
+The cache is inclusive. A node is cached only while its parent is, and a line with cached children is never a victim. So a dirty victim always finds its parent cached, increments its slot there, and is re-MACed and written back without a walk. A victim is a valid line that is not pending, not pinned and has no cached children, chosen by PLRU. A top leaf fetched to fill or spill a root is also no victim for other walks until the walk that fetched it has ended its next setup, or for a packet's top walk until the packet is released. Otherwise two walks whose top leaves share a set can take each other's leaf before it is used.
 
 Each write-back raises the counter above the node by one. That is a slot of the parent node, the domain root for a subtree root, or a counter of the top root for a top node at height 2. Only a re-parent's own write-back of S is sealed under r instead. These counters start at 0 and a REPARENT leaves a root below 2^55, so a counter that the block increments itself cannot reach 2^56 - 1 in fewer than 2^55 write-backs of one node. At the memory port's full write rate of one node every 2.5 ns (two 256-bit beats at 800 MHz) that takes 2^55 x 2.5 ns = 9.0 x 10^7 s, or about 2.9 years.
 

@@ -195,7 +195,7 @@ module witham_walker #(
     localparam OPCODE_KEY      = 3'd4;
 
     genvar g;
-    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16, loop_17, loop_18, loop_19, loop_20, loop_21;
+    integer loop_1, loop_2, loop_3, loop_4, loop_5, loop_7, loop_8, loop_9, loop_10, loop_11, loop_12, loop_13, loop_15, loop_16, loop_17, loop_18, loop_19, loop_20, loop_21, loop_22, loop_23, loop_24;
 
     // walk table
     reg  [2:0]  walk_state [0:7];
@@ -1442,6 +1442,8 @@ module witham_walker #(
     reg        choose_evict;
 
     wire [3:0] way_excluded;
+    wire [3:0] held_ways;
+    wire [5:0] held_query_set;
 
     // The queried set is a flop, loaded in the state before each state that reads line state.
     reg  [5:0] query_set_q;
@@ -1456,6 +1458,19 @@ module witham_walker #(
         .index_low ({search_index[2:0], search_next}),
         .set       (next_child_set)
     );
+
+    // set of the child whose probe result arrives, checked against the held top leaves
+    wire [5:0] result_child_set;
+
+    witham_node_cache_set u_dfs_result_set (
+        .top       (search_top),
+        .domain    (search_domain),
+        .height    (search_height - 3'd1),
+        .index_low ({search_index[2:0], probe_count[2:0]}),
+        .set       (result_child_set)
+    );
+
+    assign held_query_set = step[STEP_DFS_CHILD] ? result_child_set : step_node_set;
 
     always @(posedge clk) begin
         if (step[STEP_EVICT] || step[STEP_DRAIN]) begin
@@ -1482,7 +1497,7 @@ module witham_walker #(
             scan_childless <= query_childless;
             scan_shared <= query_shared;
             scan_order <= query_order;
-            scan_excluded <= way_excluded;
+            scan_excluded <= way_excluded | held_ways;
             scan_on_path <= way_on_path;
             scan_inner <= way_inner;
             for (loop_17 = 0; loop_17 < 4; loop_17 = loop_17 + 1) begin
@@ -1544,16 +1559,29 @@ module witham_walker #(
         end
     end
 
+    // The victim is the evictable way nearest the replacement order: the way it points at, the
+    // other way of that pair, then the other pair in its own order. Falling back to the lowest
+    // evictable way would take the line touched last whenever the order points at a line that
+    // cannot go.
+    wire [1:0] order_pair_way;
+    wire [1:0] other_way;
+
+    assign order_pair_way = order_way ^ 2'b01;
+    assign other_way = {!order_way[1], order_way[1] ? scan_order[1] : scan_order[2]};
+
     always @(*) begin
         free_way = 2'd0;
-        evict_way = 2'd0;
         for (loop_10 = 3; loop_10 >= 0; loop_10 = loop_10 - 1) begin
             if (way_free[loop_10]) begin
                 free_way = loop_10;
             end
-            if (way_evictable[loop_10]) begin
-                evict_way = loop_10;
-            end
+        end
+        evict_way = other_way ^ 2'b01;
+        if (way_evictable[other_way]) begin
+            evict_way = other_way;
+        end
+        if (way_evictable[order_pair_way]) begin
+            evict_way = order_pair_way;
         end
         if (way_evictable[order_way]) begin
             evict_way = order_way;
@@ -2587,7 +2615,7 @@ module witham_walker #(
                         if (rs_result_valid) begin
                             probe_count <= probe_count + 4'd1;
                             search_hits[probe_count[2:0]] <= rs_result_hit;
-                            search_pendings[probe_count[2:0]] <= rs_result_pending;
+                            search_pendings[probe_count[2:0]] <= rs_result_pending || (rs_result_hit && held_ways[rs_result_way]);
                             search_ways[probe_count[2:0]] <= rs_result_way;
                             if (probe_count == 4'd7) begin
                                 search_gathered <= 1'b1;
@@ -3204,18 +3232,20 @@ module witham_walker #(
         end
     end
 
-    // a failed top walk is answered to the next walk that needs its leaf
+    // A failed top walk is answered to the packet that started it, when the packet next needs its
+    // leaf. Only that packet takes the record, since a walk that needs the leaf fetches it itself,
+    // and the record goes with the packet.
     always @(posedge clk) begin
         if (rst) begin
             top_fail_valid <= 1'b0;
             top_fail_index <= 8'd0;
             top_fail_status <= STATUS_OK;
-        end else if (|finish_free && walk_internal[finish_walk] && walk_top[finish_walk] && finish_status != STATUS_OK) begin
+        end else if ((step[STEP_TOP_NEED] && fill_config && top_need_fail) || step[STEP_CFG_RELEASE]) begin
+            top_fail_valid <= 1'b0;
+        end else if (|finish_free && walk_internal[finish_walk] && walk_top[finish_walk] && finish_status != STATUS_OK && packet_active) begin
             top_fail_valid <= 1'b1;
             top_fail_index <= walk_index[finish_walk][7:0];
             top_fail_status <= finish_status;
-        end else if (step[STEP_TOP_NEED] && top_need_fail) begin
-            top_fail_valid <= 1'b0;
         end
     end
 
@@ -3245,6 +3275,95 @@ module witham_walker #(
         end
     endgenerate
 
+    // top leaves held for the walk or packet that fetched them
+    // A top leaf fetched for a walk's root fill or spill is no victim for other walks until that
+    // walk's next setup ends, and one fetched by a packet's top walk until the packet is released.
+    // Otherwise two walks that need top leaves of one set can take each other's leaf before it is
+    // used, for ever.
+    reg  [7:0]  walk_held;
+    reg  [5:0]  walk_held_set [0:7];
+    reg  [1:0]  walk_held_way [0:7];
+    reg         packet_held;
+    reg  [5:0]  packet_held_set;
+    reg  [1:0]  packet_held_way;
+    reg  [3:0]  held_ways_found;
+    wire [7:0]  walk_setup_end;
+    wire        packet_leaf_installed;
+    wire        held_release;
+
+    assign walk_setup_end = walk_setup_done | walk_setup_retry | walk_setup_refused | walk_setup_present | walk_setup_failed;
+    assign packet_leaf_installed = install_found && walk_next[service_walk] == 3'd0 && walk_state[service_walk] == WALK_ACTIVE
+                                   && walk_internal[service_walk] && walk_top[service_walk];
+    assign held_release = |(walk_held & walk_setup_end) || (packet_held && step[STEP_CFG_RELEASE]);
+
+    always @(posedge clk) begin
+        if (rst || step[STEP_CFG_RELEASE]) begin
+            packet_held <= 1'b0;
+        end else if (packet_active && packet_leaf_installed) begin
+            packet_held <= 1'b1;
+        end
+        if (packet_leaf_installed) begin
+            packet_held_set <= service_set;
+            packet_held_way <= node_way[service_node];
+        end
+        for (loop_22 = 0; loop_22 < 8; loop_22 = loop_22 + 1) begin
+            if (rst || walk_setup_end[loop_22]) begin
+                walk_held[loop_22] <= 1'b0;
+            end else if (walk_state[loop_22] == WALK_ACTIVE && leaf_installed[loop_22] && walk_phase_top[loop_22]) begin
+                walk_held[loop_22] <= 1'b1;
+                walk_held_set[loop_22] <= service_set;
+                walk_held_way[loop_22] <= node_way[service_node];
+            end
+        end
+    end
+
+    // held ways of the queried set, the walk being set up excepted
+    always @(*) begin
+        held_ways_found = 4'd0;
+        for (loop_23 = 0; loop_23 < 8; loop_23 = loop_23 + 1) begin
+            if (walk_held[loop_23] && (step_config || step_walk != loop_23[2:0]) && walk_held_set[loop_23] == held_query_set) begin
+                held_ways_found[walk_held_way[loop_23]] = 1'b1;
+            end
+        end
+        if (packet_held && !step_config && !walk_internal[step_walk] && packet_held_set == held_query_set) begin
+            held_ways_found[packet_held_way] = 1'b1;
+        end
+    end
+
+    assign held_ways = held_ways_found;
+
+    // retry wake
+    // A walk in retry waits for a walk to finish or a held top leaf to be released. Such an event
+    // from the start of its setup on is kept, because the walk may give up after it. When no walk
+    // is in setup or in flight, no such event can come, so every waiting walk tries again.
+    reg  [7:0]  walk_woken;
+    reg         walks_quiet;
+    wire        wake_event;
+    wire [7:0]  walk_busy_setup;
+
+    assign wake_event = |finish_free || held_release;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : walk_busy_flags
+            assign walk_busy_setup[g] = walk_state[g] == WALK_SETUP || walk_state[g] == WALK_ACTIVE;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walks_quiet <= 1'b0;
+        end else begin
+            walks_quiet <= !(|walk_busy_setup);
+        end
+        for (loop_24 = 0; loop_24 < 8; loop_24 = loop_24 + 1) begin
+            if (rst || (idle_walk && queued_walk == loop_24)) begin
+                walk_woken[loop_24] <= 1'b0;
+            end else if (wake_event) begin
+                walk_woken[loop_24] <= 1'b1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         for (loop_13 = 0; loop_13 < 8; loop_13 = loop_13 + 1) begin
             if (rst) begin
@@ -3255,7 +3374,7 @@ module witham_walker #(
                     walk_phase_top[loop_13] <= 1'b1;
                     walk_phase_index[loop_13] <= top_need_index;
                 end
-                if (walk_state[loop_13] == WALK_RETRY && |finish_free) begin
+                if (walk_state[loop_13] == WALK_RETRY && (wake_event || walk_woken[loop_13] || walks_quiet)) begin
                     walk_state[loop_13] <= WALK_QUEUED;
                 end
                 if (idle_walk && queued_walk == loop_13) begin
