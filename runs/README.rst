@@ -458,6 +458,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`grt_e93d24e`
+     - 2026-12-30
+     - ``e93d24e``, RTL of ``37bd484``
+     - global route with repair and incremental routing (the stage before ``route_all``)
+     - -481.25
+     - -37.2
+     - -15.94
+     - left
+     - not routed
+     - not counted
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

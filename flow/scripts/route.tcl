@@ -24,27 +24,30 @@ if {$step eq "global"} {
     # Global routing
     # Overflow is allowed here so that the congestion report and database are written; detailed
     # routing refuses a database with overflow.
-    file delete -force $build_dir/reports/congestion.rpt
-    # Layer assignment weighs each layer's resistance, and the incremental calls below must repeat the flag to keep
-    # it. On the tree database of run clean_321c815 it took setup before repair from -1,153 to -78 ps, TNS from
-    # -1,188 to -8.4 ns and the latest launch clock from 544 to 299 ps, and the wire from 1.90 to 1.74 m
-    # (runs/grt_resistance.rst). Without it long nets and clock branches took M2 and M3 with detours.
+    # Layer assignment weighs each layer's resistance. On the tree database of run clean_321c815 it took setup
+    # before repair from -1,153 to -78 ps, TNS from -1,188 to -8.4 ns and the latest launch clock from 544 to
+    # 299 ps, and the wire from 1.90 to 1.74 m (runs/grt_resistance.rst). Without it long nets and clock
+    # branches took M2 and M3 with detours.
     set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 30}]
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion.rpt \
-        -allow_congestion -verbose -resistance_aware
-    # The router writes the congestion report only where overflow remains.
-    set congested [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    proc route_all {build_dir congestion_iterations} {
+        file delete -force $build_dir/reports/congestion.rpt
+        global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion.rpt \
+            -allow_congestion -verbose -resistance_aware
+        # The router writes the congestion report only where overflow remains.
+        return [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    }
+    set congested [route_all $build_dir $congestion_iterations]
     odb::dbIntProperty_create [ord::get_db_block] global_route_congested $congested
     puts "Global routing: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
 
     # Repair on global-route parasitics
-    # Routing detours took setup from -72 ps after the tree to -641 ps here on the first full pass, which
-    # went to detailed routing unrepaired. Each repair is legalised and only the nets it touched are rerouted.
+    # Each repair is legalised and the whole design routed again. Incremental routing of only the changed nets
+    # among the others' fixed routes took them on long detours: on run grt_e93d24e setup went from -73 ps after
+    # slew repair to -625 ps after it, and the stage ended at -481 ps with overflow left.
     estimate_parasitics -global_routing
     repair_design -verbose
-    global_route -start_incremental -resistance_aware
     detailed_placement
-    global_route -end_incremental -resistance_aware -allow_congestion
+    route_all $build_dir $congestion_iterations
     estimate_parasitics -global_routing
     set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
     repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
@@ -58,11 +61,8 @@ if {$step eq "global"} {
     # bounded to 1% of the cells) took hold from -134.5 to +5.0 ps on that run's extracted parasitics.
     buffer_scan_inputs [ord::get_db_block] grt_scan_hold
     repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
-    global_route -start_incremental -resistance_aware
     detailed_placement
-    file delete -force $build_dir/reports/congestion.rpt
-    global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $build_dir/reports/congestion.rpt
-    set congested [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    set congested [route_all $build_dir $congestion_iterations]
     [odb::dbIntProperty_find [ord::get_db_block] global_route_congested] setValue $congested
     puts "Global routing after repair: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
 
