@@ -207,9 +207,14 @@ proc driver_location {net} {
     }
     return {}
 }
+# The AND gates on the hit terms stay on A0's compare nets as they are: they are the tag path, whose reserve
+# is for the gate alone, and a tap buffer in front of way 3's gate cost it 41.8 ps on a trial placement.
 set retapped 0
 set new_loads [dict create]
 foreach inst $new_insts {
+    if {[string match b0_hit_and_* [$inst getName]]} {
+        continue
+    }
     lassign [$inst getLocation] inst_x inst_y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
