@@ -4,7 +4,7 @@ NUM_THREADS ?= 8
 BUILD := build
 SIGNOFF_CONFIG := signoff/witham_ite.toml
 
-.PHONY: all ci-checks function unit xcheck model signoff own-checks coverage
+.PHONY: all ci-checks function unit xcheck cases model signoff own-checks coverage
 
 all: place
 
@@ -19,11 +19,15 @@ unit:
 xcheck:
 	sh tests/xcheck/run.sh
 
+# Longer cases outside the sign-off bench's time budget
+cases:
+	JOBS=$(NUM_THREADS) bash tests/cases/workload_grouped.sh
+
 model:
 	$(MAKE) -C model
 
 # Landing checks, run by .ci/run
-ci-checks: function b0-function xcheck unit
+ci-checks: function b0-function xcheck unit cases
 	sh scripts/ci_flow.sh
 
 coverage:

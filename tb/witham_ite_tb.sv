@@ -89,6 +89,7 @@ module witham_ite_tb;
     int mac_lanes = 0;
     bit debug = 0;
     bit leaf_order = 0;
+    bit grouped = 0;
     int rsp_ready_percent = 100;
     int req_valid_percent = 100;
     longint core_cycle = 0;
@@ -2158,8 +2159,13 @@ module witham_ite_tb;
         u_aes.most_in_flight = 0;
         first_accept_in_window = -1;
         start_ns = $realtime;
-        for (int index = 0; index < touched_domain.size(); index++) begin
-            void'(send(OP_FETCH, touched_domain[index], touched_k[index], '0, CHECK_EXACT));
+        // In turn from the four domains, or with +grouped all of one domain before the next
+        for (int group = 0; group < (grouped ? 4 : 1); group++) begin
+            for (int index = 0; index < touched_domain.size(); index++) begin
+                if (!grouped || touched_domain[index] == 60 + group) begin
+                    void'(send(OP_FETCH, touched_domain[index], touched_k[index], '0, CHECK_EXACT));
+                end
+            end
         end
         drain();
         end_ns = $realtime;
@@ -3372,6 +3378,7 @@ module witham_ite_tb;
         void'($value$plusargs("mac_lanes=%d", mac_lanes));
         debug = $test$plusargs("debug");
         leaf_order = $test$plusargs("leaf_order");
+        grouped = $test$plusargs("grouped");
         void'($urandom(seed));
         u_aes.seed = seed;
 
