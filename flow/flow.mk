@@ -160,7 +160,9 @@ clock_report: $(CTS_STAMP)
 
 $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
 	mkdir -p $(KEY_DIR) $(BUILD_DIR)/logs
-	rm -f $(KEY_DIR)/global_route.* $(BUILD_DIR)/5_1_grt.odb
+	rm -f $(KEY_DIR)/global_route.* $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt_slew.odb $(BUILD_DIR)/5_1_grt_timing.odb
+	$(TIMED) -o $(BUILD_DIR)/logs/5_1_grt_slew.time env ROUTE_STEP=global_slew $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_1_grt_slew.log 2>&1
+	$(TIMED) -o $(BUILD_DIR)/logs/5_1_grt_timing.time env ROUTE_STEP=global_timing $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_1_grt_timing.log 2>&1
 	$(TIMED) -o $(BUILD_DIR)/logs/5_1_grt.time env ROUTE_STEP=global $(RUN_STAGE) flow/scripts/route.tcl > $(BUILD_DIR)/logs/5_1_grt.log 2>&1
 	touch $@
 

@@ -58,3 +58,8 @@ apart, at x 148 and 60 um on y 40 um along the south strip, and its guides after
 reach y 121 um: the net went 80 um north and back, its load rose to 45.3 fF, and its slew to 716 ps. The
 incremental router routes the nets that the repair and legalisation changed among the fixed routes of all
 others, and with congestion allowed it takes such detours instead of moving other nets out of the way.
+
+A second full global routing in the same session, with the same settings, read -737.05 ps: the router does
+not start afresh when called again. The stage therefore runs as three openroad sessions with one global
+routing each (commit after ``a8a2cbe``): routing and slew repair, routing and timing repair, routing and the
+reports.

@@ -5,8 +5,24 @@ source [file join [file dirname [info script]] hold.tcl]
 set step $::env(ROUTE_STEP)
 file mkdir $build_dir/reports
 
-if {$step eq "global"} {
-    read_db $build_dir/4_cts.odb
+# Global routing runs in three sessions, one global routing each: routing and slew repair, routing again and
+# timing repair, routing again and the reports. A second global_route in one session does not start afresh.
+# On the repaired database of run grt_e93d24e a first call read -30.6 ps of setup and a second call in the
+# same session -737 ps, with the same settings.
+set global_steps {
+    global_slew   4_cts.odb            5_1_grt_slew.odb
+    global_timing 5_1_grt_slew.odb     5_1_grt_timing.odb
+    global        5_1_grt_timing.odb   5_1_grt.odb
+}
+set global_inputs [dict create]
+set global_outputs [dict create]
+foreach {name input output} $global_steps {
+    dict set global_inputs $name $input
+    dict set global_outputs $name $output
+}
+
+if {[dict exists $global_inputs $step]} {
+    read_db $build_dir/[dict get $global_inputs $step]
     read_corner_views
     set ::clock_tree_built 1
     read_flow_constraints
@@ -29,45 +45,51 @@ if {$step eq "global"} {
     # 299 ps, and the wire from 1.90 to 1.74 m (runs/grt_resistance.rst). Without it long nets and clock
     # branches took M2 and M3 with detours.
     set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 30}]
-    proc route_all {build_dir congestion_iterations} {
-        file delete -force $build_dir/reports/congestion.rpt
-        global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion.rpt \
-            -allow_congestion -verbose -resistance_aware
-        # The router writes the congestion report only where overflow remains.
-        return [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    file delete -force $build_dir/reports/congestion.rpt
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/reports/congestion.rpt \
+        -allow_congestion -verbose -resistance_aware
+    # The router writes the congestion report only where overflow remains.
+    set congested [expr {[file exists $build_dir/reports/congestion.rpt] && [file size $build_dir/reports/congestion.rpt] > 0}]
+    set property [odb::dbIntProperty_find [ord::get_db_block] global_route_congested]
+    if {$property eq "NULL"} {
+        odb::dbIntProperty_create [ord::get_db_block] global_route_congested $congested
+    } else {
+        $property setValue $congested
     }
-    set congested [route_all $build_dir $congestion_iterations]
-    odb::dbIntProperty_create [ord::get_db_block] global_route_congested $congested
-    puts "Global routing: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
+    puts "Global routing ($step): [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
+    estimate_parasitics -global_routing
+    report_wns
+    report_tns
 
     # Repair on global-route parasitics
-    # Each repair is legalised and the whole design routed again. Incremental routing of only the changed nets
-    # among the others' fixed routes took them on long detours: on run grt_e93d24e setup went from -73 ps after
-    # slew repair to -625 ps after it, and the stage ended at -481 ps with overflow left.
-    estimate_parasitics -global_routing
-    repair_design -verbose
-    detailed_placement
-    route_all $build_dir $congestion_iterations
-    estimate_parasitics -global_routing
-    set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
-    repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
-    # Setup repair undoes some of the slew repair. On run clean_ad79ad7 repair_design had left no slew miss,
-    # and after setup repair the stage's report showed slews up to 854 ps against 320 (a pin of
-    # u_engine.u_walker.install_set_q[4] among them), which detailed routing and sign-off then carry.
-    repair_design -verbose
-    # Hold repair, scan inputs first (flow/scripts/hold.tcl). Without it run clean_d10fc93 reached detailed
-    # routing at -114.2 ps of hold on these parasitics, and its post-route ECO then added 2,220 hold buffers
-    # among routed wires. The ECO's sequence (bounded buffers ahead of scan inputs, then the general repair
-    # bounded to 1% of the cells) took hold from -134.5 to +5.0 ps on that run's extracted parasitics.
-    buffer_scan_inputs [ord::get_db_block] grt_scan_hold
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
-    detailed_placement
-    set congested [route_all $build_dir $congestion_iterations]
-    [odb::dbIntProperty_find [ord::get_db_block] global_route_congested] setValue $congested
-    puts "Global routing after repair: [expr {$congested ? {overflow left, see the congestion report} : {no overflow}}]"
+    # Each repair is legalised, and the next session routes the whole design again. Incremental routing of only
+    # the changed nets among the others' fixed routes took them on long detours: on run grt_e93d24e setup went
+    # from -73 ps after slew repair to -625 ps after it, and the stage ended at -481 ps with overflow left.
+    if {$step eq "global_slew"} {
+        repair_design -verbose
+        detailed_placement
+        write_db $build_dir/[dict get $global_outputs $step]
+        exit
+    }
+    if {$step eq "global_timing"} {
+        set tns_end_percent [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 0}]
+        repair_timing -setup -repair_tns $tns_end_percent -max_passes 10 -verbose
+        # Setup repair undoes some of the slew repair. On run clean_ad79ad7 repair_design had left no slew miss,
+        # and after setup repair the stage's report showed slews up to 854 ps against 320 (a pin of
+        # u_engine.u_walker.install_set_q[4] among them), which detailed routing and sign-off then carry.
+        repair_design -verbose
+        # Hold repair, scan inputs first (flow/scripts/hold.tcl). Without it run clean_d10fc93 reached detailed
+        # routing at -114.2 ps of hold on these parasitics, and its post-route ECO then added 2,220 hold buffers
+        # among routed wires. The ECO's sequence (bounded buffers ahead of scan inputs, then the general repair
+        # bounded to 1% of the cells) took hold from -134.5 to +5.0 ps on that run's extracted parasitics.
+        buffer_scan_inputs [ord::get_db_block] grt_scan_hold
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+        detailed_placement
+        write_db $build_dir/[dict get $global_outputs $step]
+        exit
+    }
 
     # Timing on global-route parasitics
-    estimate_parasitics -global_routing
     report_tns
     report_wns
     report_worst_slack -max
@@ -112,4 +134,4 @@ if {$step eq "detailed"} {
     exit
 }
 
-error "route: ROUTE_STEP is '$step', not global or detailed"
+error "route: ROUTE_STEP is '$step', not global_slew, global_timing, global or detailed"
