@@ -2691,16 +2691,19 @@ module witham_ite_tb;
         end
     endtask
 
-    // A REPARENT to root + 1 queued behind misses that evict its subtree root dirty, which raises the root
+    // A REPARENT to root + 1 accepted during the setup of a miss in its subtree root's set. Even
+    // rounds leave the PLRU order at the dirty subtree root, so the miss evicts it and raises the
+    // root before the REPARENT pins it. Odd rounds touch the subtree root last.
     task automatic case_root_overtaken();
         int reached;
         int refused;
+        int lines [$];
         logic [5:0] set_index;
         logic [33:0] root_node;
         create(94, 1, 27);
-        create(95, 5, 28);
         root_node = path_node(94, 0, 0);
         set_index = node_set(root_node);
+        leaves_in_set(95, set_index, set_index, 4, lines);
         reached = 0;
         refused = 0;
         for (int round = 0; round < 8; round++) begin
@@ -2710,23 +2713,36 @@ module witham_ite_tb;
             int writes;
             int status;
             longint id;
+            longint miss;
             longint accepted;
-            int crowd;
-            request(OP_INC, 94, round % 8, '0);
+
+            // Subtree root dirty, three more lines in its set
+            create(95, 5, 28);
+            if (round % 2 == 0) begin
+                request(OP_INC, 94, round % 8, '0);
+            end
+            for (int line = 0; line < 3; line++) begin
+                request(OP_FETCH, 95, lines[line] * 8, '0);
+            end
+
+            // Touching the second line again leaves the order at the subtree root, whichever way it holds
+            if (round % 2 == 0) begin
+                request(OP_FETCH, 95, lines[1] * 8 + 1, '0);
+            end else begin
+                request(OP_INC, 94, round % 8, '0);
+            end
             root_before = reference.root_floor(94);
             wanted = root_before + 56'd1;
             kept = reference.root_set[94];
             writes = write_parent.exists(root_node) ? write_parent[root_node].size() : 0;
 
-            // Misses into the subtree root's set, some before the REPARENT and some after
-            crowd = 2 + round % 4;
-            for (int way = 0; way < 6; way++) begin
-                if (way == crowd) begin
-                    id = send(OP_REPARENT, 94, 0, {29'd0, wanted}, CHECK_NONE);
-                end
-                void'(send(OP_FETCH, 95, ((round * 6 + way + 1) * 64 + (set_index ^ node_set(node_key(1'b0, 10'd95, 3'd0, 20'd0)))) * 8,
-                           '0, CHECK_EXACT));
-            end
+            // A fourth line misses. The REPARENT follows 8 cycles later, once the miss's setup has
+            // started, because a packet that reaches an idle walker beside a queued setup goes first.
+            miss = send(OP_FETCH, 95, lines[3] * 8, '0, CHECK_EXACT);
+            wait_accepted(miss);
+            repeat (8) @(posedge core_clk);
+            id = send(OP_REPARENT, 94, 0, {29'd0, wanted}, CHECK_NONE);
+            void'(send(OP_FETCH, 95, lines[0] * 8 + 2, '0, CHECK_EXACT));
             wait_accepted(id);
             accepted = core_cycle;
             wait_result(id);
