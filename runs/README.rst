@@ -469,6 +469,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`clean_6b77ea8`
+     - 2026-12-30
+     - ``6b77ea8``, routing stage of ``284d269``
+     - clock tree with repair; global routing's first session
+     - -2.20
+     - -0.004
+     - -0.60
+     - 0
+     - not routed
+     - 92,256 after the tree
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
