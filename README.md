@@ -143,8 +143,8 @@ Each item says what was run or read; figures name their run.
 - **Bench.** Two control mutants survive. One is the lane clock enable's reset term, which differs only from a
   power-up state that a completed reset excludes (read from the RTL, not proved). The other (`'!pop'`
   stuck at 0 in the walker queue's concat_done) survives because no bench run splices requests held
-  behind a REPARENT back onto the waiting list: that path is the one uncovered branch of the walker's
-  queue handling, and a case for it has not been written yet. The evict run failed its
+  behind a REPARENT back onto the waiting list: coverage shows that path as never taken,
+  and a case for it has not been written yet. The evict run failed its
   scenario check at seed 13 on the RTL of `cc3f3cb`; whether the scenario or the eviction is at fault was
   not found. `tests/cases/reset_sweep_long.sh` runs reset_sweep with longer reset waits than the bench.
 - **Kept ECO scripts.** `eco/b0_netlist.tcl`, `eco/b0_cones.py` and `flow/scripts/b0_eco.tcl` are B0's
