@@ -2283,6 +2283,8 @@ module witham_ite_tb;
         case_top_leaf_pair();
         fresh_start("retry_on_top_phase");
         case_retry_on_top_phase();
+        fresh_start("reparent_held_misses");
+        case_reparent_held();
     endtask
 
     task automatic fresh_start(string name);
@@ -3304,6 +3306,59 @@ module witham_ite_tb;
         ids.push_back(send(OP_FETCH, first, 0, '0, CHECK_EXACT));
         ids.push_back(send(OP_FETCH, second, 0, '0, CHECK_EXACT));
         expect_answers(ids, 1500, "walks waiting on each other's top leaves", answered);
+    endtask
+
+    // Misses of a domain that wait for a walk when its REPARENT is taken are held until the root
+    // swap commits. Eight walks of the domain fill the walker, so the REPARENT waits for them while
+    // the two misses behind them move to the held list as walks free. The misses then walk again
+    // and must leave after the REPARENT, in acceptance order, with the counters written back before.
+    task automatic case_reparent_held();
+        longint held [$];
+        longint ids [$];
+        longint reparent;
+        bit evicted;
+        bit answered;
+        create(96, 3, 29);
+
+        // Two counters of leaf 8 raised and written back
+        request(OP_INC, 96, 65, '0);
+        request(OP_INC, 96, 65, '0);
+        request(OP_INC, 96, 66, '0);
+        evict_node(leaf_key(10'd96, 23'd64), evicted);
+        if (!evicted) begin
+            abandon_case();
+            return;
+        end
+        settle(20);
+
+        // Eight walks, then two misses of leaf 8 and the REPARENT right behind them
+        for (int walk = 0; walk < 8; walk++) begin
+            ids.push_back(send(OP_FETCH, 96, walk * 8 + 3, '0, CHECK_EXACT));
+        end
+        held.push_back(send(OP_FETCH, 96, 65, '0, CHECK_EXACT));
+        held.push_back(send(OP_FETCH, 96, 66, '0, CHECK_EXACT));
+        reparent = send(OP_REPARENT, 96, 0, {29'd0, reference.root_floor(96) + 56'h100}, CHECK_EXACT);
+        ids.push_back(held[0]);
+        ids.push_back(held[1]);
+        ids.push_back(reparent);
+        expect_answers(ids, CASE_LIMIT, "misses queued behind eight walks and a REPARENT of their domain", answered);
+        if (!answered) begin
+            return;
+        end
+        foreach (held[index]) begin
+            if (result_rank[held[index]] < result_rank[reparent]) begin
+                fail($sformatf("FETCH of domain 96 k %0d, queued for a walk when the REPARENT was taken, answered before it: such a request waits until the root swap commits",
+                               65 + index));
+            end
+        end
+        if (result_rank[held[1]] < result_rank[held[0]]) begin
+            fail("FETCHes of one leaf of domain 96 released after a REPARENT answered out of acceptance order");
+        end
+
+        // No second answer, and the leaf reads the same under the new root
+        settle(50);
+        request(OP_FETCH, 96, 65, '0);
+        request(OP_INC, 96, 66, '0);
     endtask
 
     // Clocks
