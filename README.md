@@ -46,7 +46,7 @@ before `clean_37bd484` are of the RTL of `cc3f3cb`.
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 | bench |
 | Each lane verifies a node every 8 cycles | not met: node_cycles 29.2 at one lane | bench at `6b77ea8` |
 | About 50,000 placed cells | not met: 81,689 synthesised and 92,256 placed after the clock tree | clean_6b77ea8 |
-| Testbench passes on RTL | 16 of 16 items in twelve runs, 29.2 s of simulation; mutants 30 of 30 and 18 of 20 control mutants caught (two survivors, under Open items); the grouped workload passes at 12 of 12 seeds (`make cases`) | function run at `e91cd1b` |
+| Testbench passes on RTL | 16 of 16 items in twelve runs, 29.2 s of simulation; mutants 30 of 30 and 19 of 20 control mutants caught at `49f83ae` (the survivor under Open items); the grouped workload passes at 12 of 12 seeds (`make cases`) | function run at `e91cd1b` |
 | Coverage 90% of lines and branches | 99.1% of lines, 98.7% of branches | coverage run at `e21bcf9` |
 
 ## Using it
@@ -140,12 +140,11 @@ Each item says what was run or read; figures name their run.
 - **Interface behaviour.** While a CREATE, KEY or REPARENT is handled, requests of every domain wait at
   req_ready. A way that is hit in every cycle holds back its fills until the hits stop, with no bound
   (specification, Hit pipeline rule 2). A write error in an AXI B response is not reported.
-- **Bench.** Two control mutants survive. One is the lane clock enable's reset term, which differs only from a
-  power-up state that a completed reset excludes (read from the RTL, not proved). The other (`'!pop'`
-  stuck at 0 in the walker queue's concat_done) survived at `e91cd1b` because no bench run spliced
-  requests held behind a REPARENT back onto the waiting list. Case reparent_held_misses now takes that
-  path (bench 16 of 16, 33.6 s of simulation, 99.1% of lines and 98.7% of branches at `e21bcf9`);
-  mutants have not been run again since. The evict run failed its
+- **Bench.** One control mutant survives (19 of 20 caught at `49f83ae`): the lane clock enable's reset
+  term, which differs only from a power-up state that a completed reset excludes (read from the RTL, not
+  proved). A second (`'!pop'` stuck at 0 in the walker queue's concat_done) survived at `e91cd1b`, when no
+  bench run spliced requests held behind a REPARENT back onto the waiting list; case reparent_held_misses
+  now takes that path and catches it (bench 16 of 16, 33.6 s of simulation). The evict run failed its
   scenario check at seed 13 on the RTL of `cc3f3cb`; whether the scenario or the eviction is at fault was
   not found. `tests/cases/reset_sweep_long.sh` runs reset_sweep with longer reset waits than the bench.
 - **Kept ECO scripts.** `eco/b0_netlist.tcl`, `eco/b0_cones.py` and `flow/scripts/b0_eco.tcl` are B0's
