@@ -45,7 +45,7 @@ PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl flow/scripts/hold.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
 ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
-ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(DROUTE_END_ITER))
+ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl flow/scripts/eco_in_place.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(DROUTE_END_ITER))
 FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ECO_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)

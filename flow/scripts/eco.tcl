@@ -1,7 +1,10 @@
-# Post-route ECO: timing and electrical repair on extracted parasitics, then only the changed nets rerouted
+# Post-route ECO: timing and electrical repair on extracted parasitics. When threshold-voltage swaps alone meet
+# every check the routed wires are kept; otherwise the repair adds cells and the design is routed again from
+# its guides.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] eco_in_place.tcl]
 read_db $build_dir/5_2_route.odb
 read_corner_views
 set ::clock_tree_built 1
@@ -121,15 +124,22 @@ puts "ECO: $swapped_in_place threshold-voltage swaps applied"
 report_worst_slack -max
 puts "ECO: [nets_without_wires $block] signal nets without wires after the threshold-voltage swaps"
 
-# Repair
-# Only new and resized cells may move in legalisation, so the guides of the rest stay valid.
-global_route -start_incremental -resistance_aware
-repair_clock_pin_slew $block $clock_slew_limit
-repair_design -verbose
+# Timing after the ECO
+proc report_after_eco {build_dir platform_dir} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/5_3_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/5_3_eco.spef
+    }
+    puts "ECO: timing after repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts "ECO: [llength [concat {*}[dict values [clock_pin_slews 60.0]]]] clock pins over 60 ps of slew at the slow corner after the ECO"
+}
 
-# Scan inputs first (flow/scripts/hold.tcl)
-buffer_scan_inputs $block eco_scan_hold
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 # A change of master that keeps the cell's outline, pins and obstructions (a change of threshold voltage in
 # this library: 2,107 of the 2,894 resized cells on run clean_d10fc93) leaves its routing valid.
 proc master_shapes {master} {
@@ -163,6 +173,45 @@ proc same_footprint {old_name master} {
     }
     return [dict get $::footprints $key]
 }
+
+# Hold by threshold-voltage swaps, which keep the wires too (flow/scripts/eco_in_place.tcl)
+swap_for_hold $block 3.0 10.0
+
+# A routed database that needs no more than the swaps keeps every wire
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set slow_clock_pins [llength [concat {*}[dict values [clock_pin_slews $clock_slew_limit]]]]
+puts [format "ECO: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses, %d clock pins over %.0f ps" \
+    $setup_slack $hold_slack $slew_misses $capacitance_misses $slow_clock_pins $clock_slew_limit]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0 && $slow_clock_pins == 0} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set old_master [dict get $before_cells [$inst getName]]
+        if {$old_master ne [[$inst getMaster] getName]} {
+            if {![same_footprint $old_master [$inst getMaster]]} {
+                error "ECO: [$inst getName] changed from $old_master to [[$inst getMaster] getName], another footprint"
+            }
+            incr changed
+        }
+    }
+    puts "ECO: no repair needed, the routed database is kept with its wires ($changed cells changed threshold voltage)"
+    global_connect
+    write_db $build_dir/5_3_eco.odb
+    report_after_eco $build_dir $platform_dir
+    exit
+}
+
+# Repair
+# Only new and resized cells may move in legalisation, so the guides of the rest stay valid.
+global_route -start_incremental -resistance_aware
+repair_clock_pin_slew $block $clock_slew_limit
+repair_design -verbose
+
+# Scan inputs first (flow/scripts/hold.tcl)
+buffer_scan_inputs $block eco_scan_hold
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 
 # Cells that kept their master or footprint stay where they are in legalisation. Without this, in the ECO trial
 # on run clean_d10fc93, 491 cells that were there before were moved or changed footprint, while 1,711 changed
@@ -217,16 +266,4 @@ global_connect
 # Written ahead of extraction, which drops the router's patches
 write_db $build_dir/5_3_eco.odb
 
-# Timing after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_eco.spef
-}
-puts "ECO: timing after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts "ECO: [llength [concat {*}[dict values [clock_pin_slews 60.0]]]] clock pins over 60 ps of slew at the slow corner after the ECO"
+report_after_eco $build_dir $platform_dir
