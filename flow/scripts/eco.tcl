@@ -177,14 +177,15 @@ proc same_footprint {old_name master} {
 # Hold by threshold-voltage swaps, which keep the wires too (flow/scripts/eco_in_place.tcl)
 swap_for_hold $block 3.0 10.0
 
-# A routed database that needs no more than the swaps keeps every wire
+# A routed database that needs no more than the swaps keeps every wire. Its clock pins are held to sign-off's
+# 60 ps at the slow corner, where the repair below aims 5 ps lower to leave room for the routing it redoes.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-set slow_clock_pins [llength [concat {*}[dict values [clock_pin_slews $clock_slew_limit]]]]
-puts [format "ECO: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses, %d clock pins over %.0f ps" \
-    $setup_slack $hold_slack $slew_misses $capacitance_misses $slow_clock_pins $clock_slew_limit]
+set slow_clock_pins [llength [concat {*}[dict values [clock_pin_slews 60.0]]]]
+puts [format "ECO: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses, %d clock pins over 60 ps" \
+    $setup_slack $hold_slack $slew_misses $capacitance_misses $slow_clock_pins]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0 && $slow_clock_pins == 0} {
     set changed 0
     foreach inst [$block getInsts] {
