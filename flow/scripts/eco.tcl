@@ -174,8 +174,12 @@ proc same_footprint {old_name master} {
     return [dict get $::footprints $key]
 }
 
-# Hold by threshold-voltage swaps, which keep the wires too (flow/scripts/eco_in_place.tcl)
+# Slew and then hold by threshold-voltage swaps, which keep the wires too (flow/scripts/eco_in_place.tcl)
+swap_for_slew $block 3.0 $build_dir/reports/eco_slew_violators.rpt
 swap_for_hold $block 3.0 10.0
+# The worst slack kept from before the swaps is not brought up to date by them: on a routed trial database it
+# read -923.7 ps after 568 swaps where the paths themselves gave -175.1 ps, as before the swaps.
+sta::find_timing -full_update
 
 # A routed database that needs no more than the swaps keeps every wire. Its clock pins are held to sign-off's
 # 60 ps at the slow corner, where the repair below aims 5 ps lower to leave room for the routing it redoes.
