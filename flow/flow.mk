@@ -33,6 +33,8 @@ ALLOW_OVERFLOW ?= 0
 # 684 of 803 violations, each of the last on one thread in one patch, and the router's own limit of 64 would have
 # kept it going for many hours more. What is left after 20 stands in the route report and at sign-off.
 DROUTE_END_ITER ?= 20
+# 0 keeps the routed wires in the post-route ECO whatever is left to repair (flow/scripts/eco.tcl)
+ECO_REROUTE ?= 1
 REPAIR_SETTINGS = $(TNS_END_PERCENT) $(SKIP_SETUP_REPAIR)
 # Data macro arrangement: halves (low halves west, high east; runs/grt_fieldhalves.rst) or rows (as planned)
 DATA_FIELD ?= halves
@@ -45,7 +47,7 @@ PLACE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/resize.tcl $(
 CTS_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl $(SDC_FILES),$(PLACE_KEY) $(REPAIR_SETTINGS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl flow/scripts/hold.tcl $(SDC_FILES),$(CTS_KEY) $(CONGESTION_ITERATIONS))
 ROUTE_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/route.tcl,$(GLOBAL_ROUTE_KEY) $(ALLOW_OVERFLOW) $(DROUTE_END_ITER))
-ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl flow/scripts/eco_in_place.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(DROUTE_END_ITER))
+ECO_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl flow/scripts/eco_in_place.tcl flow/scripts/hold.tcl $(SDC_FILES),$(ROUTE_KEY) $(DROUTE_END_ITER) $(ECO_REROUTE))
 FINAL_KEY := $(call content_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(ECO_KEY))
 
 SYNTH_STAMP = $(KEY_DIR)/synth.$(SYNTH_KEY)
@@ -65,7 +67,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) DATA_FIELD=$(DATA_FIELD) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER)
+STAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) DATA_FIELD=$(DATA_FIELD) NUM_CORES=$(NUM_CORES) TNS_END_PERCENT=$(TNS_END_PERCENT) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REROUTE=$(ECO_REROUTE)
 RUN_STAGE = env $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak'
 

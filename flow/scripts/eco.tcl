@@ -97,49 +97,6 @@ proc nets_without_wires {block} {
 }
 puts "ECO: [nets_without_wires $block] signal nets without wires in the routed database"
 
-# Setup is repaired by changes of threshold voltage only, which keep every cell's footprint and so its routing.
-# With every move allowed, the ECO on run clean_d10fc93 also resized 787 cells up, swapped pins on 335 and
-# cloned 50 (setup -355.8 to -178.4 ps), and the routing of a few thousand nets among fixed wires did not
-# converge: 141,877 violations after the router's first iteration (record eco_neighbours).
-# The swaps are chosen in a session of their own (flow/scripts/eco_swaps.tcl) and applied here before the
-# global router's incremental mode starts: the router takes the wires off every net of a cell that changed
-# master while that mode was on, when the mode ends. On the flow's routed example design (gcd in ASAP7), 40
-# swaps inside the mode left 85 nets without wires, and the same swaps outside it none. On clean_f463fd8,
-# with the swaps inside it, 7,646 nets were left to route where the ECO had removed the wires of about 2,200
-# and added about 440 cells.
-set swaps [open $build_dir/5_3_eco_swaps.txt]
-set swapped_in_place 0
-while {[gets $swaps line] >= 0} {
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        error "ECO: swap list names $name or $master_name, which the database does not hold"
-    }
-    $inst swapMaster $master
-    incr swapped_in_place
-}
-close $swaps
-puts "ECO: $swapped_in_place threshold-voltage swaps applied"
-report_worst_slack -max
-puts "ECO: [nets_without_wires $block] signal nets without wires after the threshold-voltage swaps"
-
-# Timing after the ECO
-proc report_after_eco {build_dir platform_dir} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/5_3_eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/5_3_eco.spef
-    }
-    puts "ECO: timing after repair"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    puts "ECO: [llength [concat {*}[dict values [clock_pin_slews 60.0]]]] clock pins over 60 ps of slew at the slow corner after the ECO"
-}
-
 # A change of master that keeps the cell's outline, pins and obstructions (a change of threshold voltage in
 # this library: 2,107 of the 2,894 resized cells on run clean_d10fc93) leaves its routing valid.
 proc master_shapes {master} {
@@ -174,6 +131,76 @@ proc same_footprint {old_name master} {
     return [dict get $::footprints $key]
 }
 
+# Setup is repaired by changes of threshold voltage only, which keep every cell's footprint and so its routing.
+# With every move allowed, the ECO on run clean_d10fc93 also resized 787 cells up, swapped pins on 335 and
+# cloned 50 (setup -355.8 to -178.4 ps), and the routing of a few thousand nets among fixed wires did not
+# converge: 141,877 violations after the router's first iteration (record eco_neighbours).
+# The swaps are chosen in a session of their own (flow/scripts/eco_swaps.tcl) and applied here before the
+# global router's incremental mode starts: the router takes the wires off every net of a cell that changed
+# master while that mode was on, when the mode ends. On the flow's routed example design (gcd in ASAP7), 40
+# swaps inside the mode left 85 nets without wires, and the same swaps outside it none. On clean_f463fd8,
+# with the swaps inside it, 7,646 nets were left to route where the ECO had removed the wires of about 2,200
+# and added about 440 cells.
+set swaps [open $build_dir/5_3_eco_swaps.txt]
+set swapped_in_place 0
+while {[gets $swaps line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "ECO: swap list names $name or $master_name, which the database does not hold"
+    }
+    $inst swapMaster $master
+    incr swapped_in_place
+}
+close $swaps
+puts "ECO: $swapped_in_place threshold-voltage swaps applied"
+
+# ECO_REROUTE=0 keeps the routed wires whatever is left to repair, for a run that cannot afford a second full
+# detailed routing (about 3 hours at 14 threads on run clean_6b77ea8): the swaps that change a cell's footprint
+# (repair_timing's vt_swap sequence also sizes a few cells up) are then taken back, and what is left is reported.
+set reroute [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE)}]
+proc footprint_changes {block before_cells} {
+    set changes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_cells $name]} {
+            set old_master [dict get $before_cells $name]
+            if {$old_master ne [[$inst getMaster] getName] && ![same_footprint $old_master [$inst getMaster]]} {
+                lappend changes [list $inst $old_master]
+            }
+        }
+    }
+    return $changes
+}
+if {!$reroute} {
+    set taken_back 0
+    foreach change [footprint_changes $block $before_cells] {
+        lassign $change inst old_master
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+        incr taken_back
+    }
+    puts "ECO: ECO_REROUTE=0, $taken_back swaps that change a footprint taken back"
+}
+report_worst_slack -max
+puts "ECO: [nets_without_wires $block] signal nets without wires after the threshold-voltage swaps"
+
+# Timing after the ECO
+proc report_after_eco {build_dir platform_dir} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/5_3_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/5_3_eco.spef
+    }
+    puts "ECO: timing after repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts "ECO: [llength [concat {*}[dict values [clock_pin_slews 60.0]]]] clock pins over 60 ps of slew at the slow corner after the ECO"
+}
+
 # Slew and then hold by threshold-voltage swaps, which keep the wires too (flow/scripts/eco_in_place.tcl)
 swap_for_slew $block 3.0 $build_dir/reports/eco_slew_violators.rpt
 swap_for_hold $block 3.0 10.0
@@ -190,7 +217,9 @@ set capacitance_misses [sta::max_capacitance_violation_count]
 set slow_clock_pins [llength [concat {*}[dict values [clock_pin_slews 60.0]]]]
 puts [format "ECO: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses, %d clock pins over 60 ps" \
     $setup_slack $hold_slack $slew_misses $capacitance_misses $slow_clock_pins]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0 && $slow_clock_pins == 0} {
+set clean [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0
+                 && $slow_clock_pins == 0}]
+if {($clean && [llength [footprint_changes $block $before_cells]] == 0) || !$reroute} {
     set changed 0
     foreach inst [$block getInsts] {
         set old_master [dict get $before_cells [$inst getName]]
@@ -201,7 +230,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_m
             incr changed
         }
     }
-    puts "ECO: no repair needed, the routed database is kept with its wires ($changed cells changed threshold voltage)"
+    if {$clean} {
+        puts "ECO: no repair needed, the routed database is kept with its wires ($changed cells changed threshold voltage)"
+    } else {
+        puts "ECO: repair left undone with ECO_REROUTE=0, the routed database is kept with its wires ($changed cells changed threshold voltage)"
+    }
     global_connect
     write_db $build_dir/5_3_eco.odb
     report_after_eco $build_dir $platform_dir
