@@ -7,8 +7,9 @@ response credit, CREATE and KEY behind their domain's requests, the root limit, 
 leaves), and the flow constraints with B0's tag-path reserve (:doc:`tag_reserve`). The routing stage was
 started again from the tree database, at 10 threads, once it ran as three sessions that each route the whole
 design (:doc:`grt_e93d24e`, commit ``284d269``); the stages before it are keyed on unchanged inputs and were
-kept. Times are the
-stage logs' own (``/usr/bin/time``).
+kept. Detailed routing ran as ``make route NUM_THREADS=14`` after the session that had started it ended, and
+the ECO and final stage as ``make final ECO_REROUTE=0 NUM_THREADS=14`` at ``7b76681`` (the same RTL, flow
+and constraints, with the ECO's in-place repairs added). Times are the stage logs' own (``/usr/bin/time``).
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +33,64 @@ stage logs' own (``/usr/bin/time``).
      - 340.5
      - setup -2.20 ps, TNS -4.2 ps, hold -0.60 ps, 5,338 hold buffers, 92,256 cells; core_clk 708 buffers,
        9,113 registers, mean arrival 287.6 ps on the placement estimate
-   * - global routing and slew repair (first session)
-     - running
-     - no overflow after 19 min 53 s at 10 threads; setup -32.39 ps and TNS -0.41 ns before repair (with the
-       reserve); 1,006 buffers on 416 nets
+   * - global routing, first session: slew repair
+     - 1,224.7
+     - no overflow at 10 threads; setup -32.39 ps and TNS -0.41 ns before repair (with the reserve); 1,006
+       buffers on 416 nets
+   * - global routing, second session: setup and hold repair
+     - 1,890.2
+     - setup -26.22 ps before, +0.15 ps after 61 resized cells; 42 buffers ahead of scan inputs and 47 hold
+       buffers (hold +5.03 ps)
+   * - global routing, third session: the whole design routed again for the guides
+     - 1,582.3
+     - no overflow; setup -27.46 ps, TNS -466.5 ps, hold +3.96 ps (global-route estimate)
+   * - detailed routing, 20 iterations
+     - 8,078.6
+     - at 14 threads, 22.0 GB at its peak; 42 violations left, no antenna violation
+   * - post-route ECO with ``ECO_REROUTE=0``
+     - 69.8 + 192.9 + 252.0
+     - setup -149.26 ps (784 endpoints) before, -38.78 ps after the swaps; hold -7.94 ps on 8 endpoints;
+       540 slew misses, no capacitance miss, no clock pin over 60 ps
 
-The later sessions of the routing stage, detailed routing, the ECO, the final stage and sign-off had not run
-when this record was written.
+Detailed routing
+----------------
+
+Violations after each of the 21 iterations (0 to 20): 58,039; 18,305; 16,433; 4,082; 2,196; 1,600; 1,272;
+1,060; 860; 714; 475; 380; 299; 271; 234; 170; 127; 127; 57; 43; 42. From iteration 9 on each iteration took
+6 to 11 minutes on less than two cores' worth of work. The 42 left (``reports/route_drc.rpt``): 16 metal
+spacing, 15 end-of-line keep-outs, 5 end-of-line spacings, 4 shorts and 2 cut spacings, all but two at the
+data macros' pin edges (x 83 to 176 um, y 40 to 128 um) on the nets of ``data_low_read`` and
+``data_high_read`` and their neighbours. The shorts: ``net23589`` to VDD on M3 at (159.2, 40.8), ``_024175_``
+to ``net23536`` on M2 at (159.5, 44.7), ``_024183_`` to ``data_high_read[2][89]`` on M4 at (159.5, 44.9),
+and VDD to ``se_prefix[3]`` on M3 at (170.0, 108.8).
+
+Timing moved from -27.5 ps on the global route to -149.3 ps on the extracted routing (setup at SS, with the
+reserve on the way-hit registers). The worst path, from the node cache's ``line_way_hot[0]`` to the walker's
+``write_data_q[226]``, launches at 293.4 ps of clock arrival and captures at 237.5 ps, and crosses nets of 10
+to 37 fF driven by one- and two-fold cells (``AO22x1`` at 162 ps of slew, ``BUFx2`` at 251 ps, ``OA211x2``
+taking 206.7 ps); the next three end at the data macros' write data from ``line_way_hot[3]`` (-141.8 to
+-135.3 ps). The 540 slew misses after the ECO reach 686 ps (``place20522/A``).
+
+Post-route ECO
+--------------
+
+The swaps that ``eco_swaps.tcl`` chose (559 changes of threshold voltage and 9 cells sized up) took setup to
+-38.78 ps; with ``ECO_REROUTE=0`` the 9 size changes were taken back. Faster flavours for the drivers of
+nets over their slew limit kept 161 swaps (709 pins over the limit to 540), and slower flavours on paths
+short of hold kept 3 (30 endpoints under 3 ps to 28; 8 short of hold, at worst -7.94 ps). The database was
+kept with its wires (710 cells changed flavour), and its extraction read setup -38.78 ps, TNS -385.6 ps and
+hold -7.94 ps.
+
+The ECO's default path was started first on the same database: it added 3 clock buffers beside slow clock
+pins and 102 buffers ahead of scan inputs, 253 cells in all, and took 96,696 nets to route again. It was
+stopped there, since its detailed routing (about 3 hours at 14 threads) would not have left time for the
+final stage and sign-off in the same working session. ``ECO_REROUTE=0`` exists for that choice; the default
+is unchanged.
+
+Routing only the changed nets
+-----------------------------
+
+Two trials of keeping the routed wires and routing only what changed both stopped in the detailed router's
+first iteration with DRT-1231 (a scan-enable pin of an unchanged register without an access point): on the
+routed trial database of ``route_channels`` after 87 hold buffers (174 changed nets, 2 threads), and on this
+run's routed database with no change at all (6 threads). The ECO therefore keeps either every wire or none.
