@@ -9,21 +9,22 @@ memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouri
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
 **Status: not signed off.** Neither revision has a SIGNOFF PASS. The RTL as it stands (the restructured
-node cache and walker with the functional repairs of the interface document's rules) has not been taken to
-GDS. Its layout run `clean_6b77ea8` (`runs/clean_6b77ea8.rst`, `make route` in a fresh clone) synthesised it
-to 81,689 cells and reached -2.20 ps of setup and -0.60 ps of hold after the clock tree. Its routing stage, now three sessions that each route the whole design
-(`runs/grt_e93d24e.rst`), had routed with no overflow at -32.4 ps of setup and finished slew repair when this
-was written; detailed routing, the post-route ECO and both sign-offs are still to run. The last
-sign-offs, `eco_ad79ad7` for A0 (SIGNOFF OPEN) and `b0_54367b8` for B0 (SIGNOFF FAIL), are of the older RTL
-of `cc3f3cb` (107,082 cells); their databases were lost with an earlier machine, and their figures stand
-below only as the last ones measured.
+node cache and walker with the functional repairs of the interface document's rules) was taken to GDS by run
+`clean_6b77ea8` (`runs/clean_6b77ea8.rst`): 81,689 cells synthesised, -2.20 ps of setup after the clock tree,
+no overflow and -27.5 ps on the global route, then -149.3 ps of setup on the extracted detailed routing (42
+router violations after 20 iterations, at the data macros' pin edges) and -38.8 ps after the post-route ECO,
+which was run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept) since its full
+reroute would not have fitted the working session; hold is -7.9 ps on 8 scan inputs and 540 slew misses are
+left. A sign-off of that final database was running when this was written. B0 has not been laid out on it.
+The last completed sign-offs, `eco_ad79ad7` for A0 (SIGNOFF OPEN) and `b0_54367b8` for B0 (SIGNOFF FAIL),
+are of the older RTL of `cc3f3cb` (107,082 cells).
 
-![Placed layout of clean_6b77ea8](doc/images/placed_clean_6b77ea8.png)
+![Routed layout of clean_6b77ea8](doc/images/routed_clean_6b77ea8.png)
 
-The placed design of run `clean_6b77ea8`: data macros by half, low halves in the west block and high halves
-in the east, each block two columns facing a pin channel; in the row gap the tag macros, the B0 region (grey)
-and the keep-out (dark green); the eight two-clock FIFO macros along the south edge under their AXI data
-pins; the walker and root store macros on the east edge.
+The final database of run `clean_6b77ea8`: data macros by half, low halves in the west block and high
+halves in the east, each block two columns facing a pin channel; in the row gap the tag macros, the B0 region
+and the keep-out (grey); the eight two-clock FIFO macros along the south edge under their AXI data pins; the
+walker and root store macros on the east edge. The placed view is `doc/images/placed_clean_6b77ea8.png`.
 
 ## Targets and results
 
