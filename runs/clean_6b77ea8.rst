@@ -94,3 +94,17 @@ Two trials of keeping the routed wires and routing only what changed both stoppe
 first iteration with DRT-1231 (a scan-enable pin of an unchanged register without an access point): on the
 routed trial database of ``route_channels`` after 87 hold buffers (174 changed nets, 2 threads), and on this
 run's routed database with no change at all (6 threads). The ECO therefore keeps either every wire or none.
+
+Tag-path reserve and B0's placement on the final database
+---------------------------------------------------------
+
+On the final database with the ECO's extraction and the flow constraints with the reserve (110 ps of setup
+uncertainty on the four way-hit registers), the way-hit inputs read +1.3, +87.4, +38.5 and +38.3 ps at SS
+(ways 0 to 3): all four keep B0's 80 ps.
+
+B0's change was placed on this final database with ``B0_PLACE_ONLY=1`` (``b0_eco.tcl`` at ``7b76681``, B0's
+synthesis and cones from ``make b0-synth`` and ``eco/b0_cones.py``, 3 threads, 98 s), into a scratch folder;
+it was not routed. It added 69 cells (31 tap buffers; 15 new inputs moved to a nearer copy of their net).
+On the placement estimate, without the reserve: the way-hit registers' leaf ``clknet_leaf_24_core_clk``
+has 19 clock pins, worst slew 30.4 ps (at ``tg_height_q[1]``), and the two new registers 24.4 ps each; the
+tag path reads +172.7, +170.1, +79.7 and +104.3 ps at ways 0 to 3.
