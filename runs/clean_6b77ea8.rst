@@ -108,3 +108,54 @@ it was not routed. It added 69 cells (31 tap buffers; 15 new inputs moved to a n
 On the placement estimate, without the reserve: the way-hit registers' leaf ``clknet_leaf_24_core_clk``
 has 19 clock pins, worst slew 30.4 ps (at ``tg_height_q[1]``), and the two new registers 24.4 ps each; the
 tag path reads +172.7, +170.1, +79.7 and +104.3 ps at ways 0 to 3.
+
+Sign-off
+--------
+
+``signoff run signoff/witham_ite.toml -j 10 --out build/signoff/full`` on the final database and GDS, in the
+clone at ``7b76681`` (which has no locked limits beside it, so ``lock`` read N/A), 1,647 s for its longest
+check (rtl):
+
+::
+
+   FAIL  drc          3 of 6 items passed, 1253 s
+   FAIL  record       13 of 20 items passed, 0 s
+   SIGNOFF FAIL witham_ite (not signed off): 20 passed; failed: drc, record; open: routing, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+DRC failed on 5 markers (M4.S.2 twice and V4.S.1-2-3 once at x 91.38, y 52.72 um; M6.S.1 twice at x 91.55,
+y 56.83 um), the router's violations at data_way[3]'s low macro; the pending list had no drc row, since an
+earlier run passed it, and has one again. The record failed on the figures that moved since the older RTL
+(synthesised cells 81,665 against 90,877, setup -38.8 against -448.9 ps, wire length, areas and excepted
+endpoints); it was renewed with ``--only size,placement,exceptions,constrained,slack,routing --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - clean_6b77ea8
+   * - setup, func, SS / TT / FF
+     - -38.8 / +120.2 / +179.8 ps; 14 of 31,118 endpoints at SS, worst walker ``beat_slot`` to
+       ``aux_way_q[0]``; mem_clk +5.9 ps
+   * - hold, both modes
+     - -7.9 ps at FF on 9 endpoints (worst ``g_lane[0].u_lane.odd_line[78]`` to
+       ``u_node_cache.tg_domain_q[8]/SI``), -1.1 ps at SS and -0.3 ps at TT on ``u_pad_link.h_key[25]``
+   * - electrical
+     - slew 501 pins at SS, 239 at TT, 241 at FF (worst 0.686 ns against 0.32 at ``place20522/A``); no
+       capacitance miss
+   * - clocks
+     - port skew 55.2 ps at SS (43 of 900) and 50.3 ps at TT (4 of 900) against 50; no clock-pin slew miss
+   * - routing, lvs
+     - 13 of 16 routing items fail with the router's 42 violations; 3 shorts
+   * - power, IR
+     - 117.4 mW; IR 2.32%
+   * - goals
+     - lane_node_cycles 29.2 against 8
+
+Bench (16 of 16), mutants (30 of 30 and 19 of 20 control), coverage (99.1% lines, 98.6% branches), gate
+simulation (24 of 24), equivalence, the RTL check (80 of 46,741 compare points on random cycles), crossings,
+structure, macros, grid, corners, parasitics, power, IR and the constraint checks pass.
+
+``make own-checks ECO_REROUTE=0`` on the same database: floorplan, keep-out (cells, supply metal and signal
+routing on M1 to M4), macros, routing layers, the B0 region and all 16 scan chains (shift simulation, 202 s)
+pass; placed cells (93,700 against about 50,000) and the core_clk insertion delay (latest pin 437.9 ps,
+mean 289.2 ps, against 300) fail; SLVT is 8.6%.

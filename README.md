@@ -9,15 +9,17 @@ memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouri
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
 **Status: not signed off.** Neither revision has a SIGNOFF PASS. The RTL as it stands (the restructured
-node cache and walker with the functional repairs of the interface document's rules) was taken to GDS by run
-`clean_6b77ea8` (`runs/clean_6b77ea8.rst`): 81,689 cells synthesised, -2.20 ps of setup after the clock tree,
-no overflow and -27.5 ps on the global route, then -149.3 ps of setup on the extracted detailed routing (42
-router violations after 20 iterations, at the data macros' pin edges) and -38.8 ps after the post-route ECO,
-which was run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept) since its full
-reroute would not have fitted the working session; hold is -7.9 ps on 8 scan inputs and 540 slew misses are
-left. A sign-off of that final database was running when this was written. B0 has not been laid out on it.
-The last completed sign-offs, `eco_ad79ad7` for A0 (SIGNOFF OPEN) and `b0_54367b8` for B0 (SIGNOFF FAIL),
-are of the older RTL of `cc3f3cb` (107,082 cells).
+node cache and walker with the functional repairs of the interface document's rules) was taken to GDS and
+signed off by run `clean_6b77ea8` (`runs/clean_6b77ea8.rst`): 81,665 cells synthesised, -2.20 ps of setup
+after the clock tree, no overflow and -27.5 ps on the global route, -149.3 ps on the extracted detailed
+routing (42 router violations left after 20 iterations, at the data macros' pin edges), and -38.8 ps after a
+post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept), since its full
+reroute would not have fitted the working session. Sign-off read -38.8 ps of setup at SS on 14 endpoints,
+hold -7.9 ps at FF on 9, 501 slew misses at SS, port skew 55.2 ps, 3 shorts and 5 DRC markers from the
+router's violations: SIGNOFF FAIL, on the DRC markers (whose pending row had been removed when an earlier run
+passed) and on the record of figures, both now renewed; every other failure is on the pending list. B0 has
+not yet been laid out on this database; its last sign-off, `b0_54367b8` (SIGNOFF FAIL), and A0's last full
+ECO, `eco_ad79ad7`, are of the older RTL of `cc3f3cb`.
 
 ![Routed layout of clean_6b77ea8](doc/images/routed_clean_6b77ea8.png)
 
@@ -33,20 +35,20 @@ before `clean_37bd484` are of the RTL of `cc3f3cb`.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met at the last sign-off: -449 ps at SS (older RTL). The current RTL reads -2.20 ps after the clock tree, not yet routed | eco_ad79ad7, clean_6b77ea8 |
-| mem_clk 800 MHz at SS | met at placement: WNS +35.4 ps (older RTL) | place_c20aa56 |
-| Hold 10 ps uncertainty, SS and FF | not met at the last sign-off: -21.2 ps at FF on three scan links (older RTL). The current RTL reads -0.60 ps after the clock tree | eco_ad79ad7, clean_6b77ea8 |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; port-register skew 59.4 ps at SS against 50 on one register at the last sign-off (older RTL) | eco_ad79ad7 |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: -38.8 ps at SS on 14 of 31,118 endpoints, met at TT (+120.2 ps) and FF (+179.8 ps); the ECO kept the routed wires and swapped threshold voltages only | clean_6b77ea8 sign-off |
+| mem_clk 800 MHz at SS | met: +5.9 ps at SS | clean_6b77ea8 sign-off |
+| Hold 10 ps uncertainty, SS and FF | not met: -7.9 ps at FF on 9 endpoints (scan inputs), -1.1 ps at SS and -0.3 ps at TT on one | clean_6b77ea8 sign-off |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; port-register skew 55.2 ps at SS on 43 of 900 registers and 50.3 ps at TT on 4, against 50 | clean_6b77ea8 sign-off |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); the routed check is in `scripts/check_final.tcl`, and the hand-off abstract leaves it open on M1 to M4 (`scripts/check_abstract_keepout.py`, in `make handoff`) | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7; 17 detailed-route violations after the post-route ECO at the last sign-off (older RTL). The current RTL's routing trial left 4,869 after four iterations | eco_ad79ad7, route_channels |
-| Clock insertion delay under 300 ps on core_clk | not met: 364.2 ps at the latest pin at the last sign-off (older RTL) | eco_ad79ad7 |
-| Static IR drop within 3% per rail | met at the last sign-off: 2.32% on VDD, 1.53% on VSS (older RTL) | eco_ad79ad7 |
-| SLVT at most 28% of cells | 9.6% at the last sign-off (older RTL) | eco_ad79ad7 |
-| Tag path registered in one cycle, 80 ps kept for B0 | the flow now repairs the way-hit registers with the reserve; after the tree all four keep it with 31.6 ps or more beyond it. B0's compare, placed on a copy of route_channels' routed trial database (built before the reserve), costs 39.3 ps at way 0 on the placement estimate | tag_reserve |
+| Signals on M1 to M7 | routed on M2 to M7; the router left 42 violations after 20 iterations at the data macros' pin edges, which sign-off reads as 13 failed routing items, 3 shorts and 5 DRC markers | clean_6b77ea8 sign-off |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro pin at 437.9 ps, mean 289.2 ps, on the final extraction (`scripts/clock_report.tcl`) | clean_6b77ea8 own checks |
+| Static IR drop within 3% per rail | met: 2.32% at 117.4 mW | clean_6b77ea8 sign-off |
+| SLVT at most 28% of cells | 8.6% (8,058 of 93,700) | clean_6b77ea8 own checks |
+| Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +1.3, +87.4, +38.5 and +38.3 ps at SS on the final database. B0's compare, placed (not routed) on it, leaves +79.7 ps or more without the reserve on the placement estimate | clean_6b77ea8 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 | bench |
 | Each lane verifies a node every 8 cycles | not met: node_cycles 29.2 at one lane | bench at `6b77ea8` |
-| About 50,000 placed cells | not met: 81,689 synthesised and 92,256 placed after the clock tree | clean_6b77ea8 |
+| About 50,000 placed cells | not met: 81,665 synthesised and 93,700 placed | clean_6b77ea8 sign-off |
 | Testbench passes on RTL | 16 of 16 items in twelve runs, 29.2 s of simulation; mutants 30 of 30 and 19 of 20 control mutants caught at `49f83ae` (the survivor under Open items); the grouped workload passes at 12 of 12 seeds (`make cases`) | function run at `e91cd1b` |
 | Coverage 90% of lines and branches | 99.1% of lines, 98.7% of branches | coverage run at `e21bcf9` |
 
