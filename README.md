@@ -97,34 +97,39 @@ Icarus Verilog, `patch` and Python 3. `make model` also needs Debian's `rumur`.
 
 Each item says what was run or read; figures name their run.
 
-- **Layout of the current RTL.** Neither revision of the current RTL has been routed in detail or signed
-  off. `clean_6b77ea8` is the pass that lays it out; B0 is then made again on its final database
-  (`make b0`) and both are signed off. The records of the older passes (`clean_ad79ad7`, `eco_ad79ad7`,
-  `b0_54367b8`) hold the last sign-off figures and the pending list gives them per check.
+- **Layout of the current RTL.** A0 of the current RTL is laid out and signed off by `clean_6b77ea8`
+  (SIGNOFF FAIL on the DRC markers, now on the pending list, and on the record of figures, now renewed). Its
+  ECO kept the routed wires, so the hold misses at scan inputs, the slew misses and the router's violations
+  were not repaired; a run with the ECO's default (`make final`), about 3 more hours, has not been made. B0
+  has not been made on this database (`make b0 ECO_REROUTE=0`, about 3.5 hours) nor signed off.
 - **Routing stage.** On the restructured RTL the stage's incremental routing after each repair took nets on
   long detours (-73 to -625 ps, `runs/grt_e93d24e.rst`); the stage now routes the whole design again after
   each repair, in a session of its own since a second global routing in one session read -737 ps where a
-  first read -30.6 ps on the same repaired design. Each full routing takes 20 to 35 minutes at 8 to 10
-  threads. Detailed routing of the restructured RTL has been run for four iterations
-  only (4,869 violations, `runs/route_channels.rst`); M4 obstructions or a higher M4 adjustment in the data
-  macros' pin channels made it worse. A trial database there had one via on M3 to M4 reaching 3 nm into the
-  keep-out before detailed routing had converged.
-- **Post-route ECO.** `make eco` routes every net again from its guides (11,595 s on `eco_ad79ad7`).
-  Routing only the changed nets among fixed wires did not converge (`runs/eco_neighbours.rst`).
+  first read -30.6 ps on the same repaired design. Each full routing takes 20 to 35 minutes at 10 threads.
+  Detailed routing then took setup from -27.5 to -149.3 ps (`clean_6b77ea8`): the worst paths cross nets of
+  10 to 37 fF driven by one- and two-fold cells around the data macros, and it left 42 violations after 20
+  iterations (8,079 s at 14 threads), converging slowly from iteration 9 on.
+- **Post-route ECO.** The ECO first swaps threshold voltages for setup, slew and hold, which keeps every
+  wire; when that meets every check, or with `ECO_REROUTE=0`, it keeps the routed database. Otherwise it adds
+  buffers and routes every net again from its guides (11,595 s on `eco_ad79ad7`). Routing only the changed
+  nets among fixed wires did not converge (`runs/eco_neighbours.rst`), and keeping all wires while routing
+  the changed nets stopped on DRT-1231 twice (`runs/clean_6b77ea8.rst`). On `clean_6b77ea8` the swaps took
+  setup from -149.3 to -38.8 ps and slew misses from 709 to 540 pins; hold swaps fixed few endpoints, since
+  the short paths hold buffers of the slowest flavour already.
 - **B0.** The two new registers now sit on the way-hit registers' own clock leaf, with no clock cell added,
-  and `[frozen] except` names exactly those two. On a copy of a routed trial database the leaf's worst
-  clock-pin slew was 17.4 ps at TT on the placement estimate. `b0_eco.tcl` buffers new inputs more than
-  20 um from their driver, except at the four hit-term AND gates, which are the tag path. B0's layout has
-  not been made on a final database of the current RTL. B0's equivalence left 11 multiplier
-  registers undecided on `b0_54367b8` (pending list).
-- **Timing of the older RTL.** At the last sign-off most setup misses came from single control registers
-  that fan out across the die (walker `aux_zero_q`, node cache `rs_byte_full`, `da_valid`, front end
-  `lk_height`) and from the AES request handshake crossing the die four times (`runs/eco_ad79ad7.rst`).
-  Whether the restructured RTL keeps them is known only up to global routing.
-- **Clock tree.** Insertion was 364.2 ps against 300 on `eco_ad79ad7`, read on the placement estimate.
-  Leaf clusters, larger buffers and sparser buffers were tried (`runs/cts_clusters.rst`,
-  `runs/cts_distance.rst`); the tree is limited by its load at SS.
-- **Size.** 81,689 synthesised cells against about 50,000, most in the walker and node cache, whose
+  and `[frozen] except` names exactly those two. Placed on `clean_6b77ea8`'s final database (not routed),
+  the leaf's worst clock-pin slew is 30.4 ps and the tag path +79.7 ps or more on the placement estimate.
+  `b0_eco.tcl` buffers new inputs more than 20 um from their driver, except at the four hit-term AND gates,
+  which are the tag path. B0's equivalence left 11 multiplier registers undecided on `b0_54367b8` (pending
+  list).
+- **Timing.** On `clean_6b77ea8` the 14 setup misses at SS end in the walker and the data macros' write
+  data, from the node cache's `line_way_hot` and the walker's `beat_slot`; launch clocks arrive up to 56 ps
+  later than capture ones on the worst path.
+- **Clock tree.** Insertion is 437.9 ps at the latest pin, mean 289.2 ps, against 300 on `clean_6b77ea8`'s
+  final extraction (364.2 ps on `eco_ad79ad7`, read on the placement estimate). Leaf clusters, larger
+  buffers and sparser buffers were tried (`runs/cts_clusters.rst`, `runs/cts_distance.rst`); the tree is
+  limited by its load at SS. Port-register skew is 55.2 ps at SS against 50.
+- **Size.** 81,665 synthesised and 93,700 placed cells against about 50,000, most in the walker and node cache, whose
   sequencer, descendant search and per-height search state are function the specification gives them.
 - **Throughput.** node_cycles is 29.2 at one lane against 8 (bench at `6b77ea8`; 29.02 before the
   walker's victim change). The sequencer sets up one walk at a time and is busy about 98.6% of the
