@@ -159,3 +159,8 @@ structure, macros, grid, corners, parasitics, power, IR and the constraint check
 routing on M1 to M4), macros, routing layers, the B0 region and all 16 scan chains (shift simulation, 202 s)
 pass; placed cells (93,700 against about 50,000) and the core_clk insertion delay (latest pin 437.9 ps,
 mean 289.2 ps, against 300) fail; SLVT is 8.6%.
+
+Afterwards, at ``de7901a``: ``signoff run --only drc`` read ``OPEN  drc  3 of 6 items passed, 486 s`` with the
+pending row back, and ``make handoff ECO_REROUTE=0`` wrote the hand-off views, whose abstract passed
+``scripts/check_abstract_keepout.py``: ``witham_ite 278.1 x 186.84 um, keep-out (106.240 97.762) to
+(116.240 107.762), 0 of 252 M1 to M4 shapes over it``.
