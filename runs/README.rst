@@ -471,15 +471,15 @@ memory macros' typical-only views are estimates.
      - not read
    * - :doc:`clean_6b77ea8`
      - 2026-12-30
-     - ``6b77ea8``, routing stage of ``284d269``
-     - clock tree with repair; global routing's first session
-     - -2.20
-     - -0.004
-     - -0.60
+     - ``6b77ea8``, routing stage of ``284d269``, ECO and final stage of ``7b76681`` with ``ECO_REROUTE=0``
+     - sign-off of the final database (SIGNOFF FAIL on drc and record)
+     - -38.8
+     - -0.39
+     - -7.9
      - 0
-     - not routed
-     - 92,256 after the tree
-     - not read
+     - 42 router violations after 20 iterations
+     - 93,700 without fill, decap and taps
+     - 13,454 cells
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
