@@ -253,11 +253,14 @@ module witham_walker #(
         end
     end
 
-    // node flags, node n = {walk, height}; node_hash spans the pad request and the lane hash
+    // node flags, node n = {walk, height}; node_hash spans the pad request and the lane hash;
+    // node_bad marks a node that failed its MAC check or whose read failed, node_bus the latter
     reg [63:0] node_read;
     reg [63:0] node_zero;
     reg [63:0] node_hash;
     reg [63:0] node_ok;
+    reg [63:0] node_bad;
+    reg [63:0] node_bus;
     reg [1:0]  node_way [0:63];
 
     wire [7:0] walk_outstanding;
@@ -675,22 +678,32 @@ module witham_walker #(
     assign lane_start_sign = start_sign;
 
     // install top down, each walk pointing at its next node
+    // A walk fails only when its next node is a failed one, so every node above a failure is
+    // installed first, whatever order the reads and lane results come back in.
     reg  [2:0]  walk_next [0:7];
     wire [7:0]  walk_installing;
     wire [7:0]  walk_zeroing;
+    wire [7:0]  walk_failing;
+    wire [7:0]  walk_failing_bus;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : install_turn
             wire [7:0] ok;
             wire [7:0] zero;
             wire [7:0] reading;
+            wire [7:0] bad;
+            wire [7:0] bus;
 
             assign ok = node_ok[8 * g +: 8];
             assign zero = node_zero[8 * g +: 8];
             assign reading = node_read[8 * g +: 8];
-            assign walk_installing[g] = walk_state[g] == WALK_ACTIVE && walk_nodes[g] && ok[walk_next[g]];
+            assign bad = node_bad[8 * g +: 8];
+            assign bus = node_bus[8 * g +: 8];
+            assign walk_installing[g] = walk_state[g] == WALK_ACTIVE && walk_nodes[g] && ok[walk_next[g]] && !bad[walk_next[g]];
             assign walk_zeroing[g] = walk_state[g] == WALK_ACTIVE && walk_nodes[g] && zero[walk_next[g]]
-                                     && !reading[walk_next[g]] && !ok[walk_next[g]];
+                                     && !reading[walk_next[g]] && !ok[walk_next[g]] && !bad[walk_next[g]];
+            assign walk_failing[g] = walk_state[g] == WALK_ACTIVE && bad[walk_next[g]];
+            assign walk_failing_bus[g] = bus[walk_next[g]];
         end
     endgenerate
 
@@ -886,7 +899,6 @@ module witham_walker #(
     // lane results
     wire [63:0] done_ok_set;
     wire [63:0] done_clear;
-    wire [7:0]  done_fail;
     wire [MAC_LANES-1:0] lane_writeback;
     wire [MAC_LANES-1:0] lane_node;
     wire [64*MAC_LANES-1:0] lane_done_hot;
@@ -932,11 +944,6 @@ module witham_walker #(
     assign done_ok_set = done_ok_any;
     assign done_clear = done_any;
 
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : walk_fail
-            assign done_fail[g] = |done_bad[8 * g +: 8];
-        end
-    endgenerate
 
     // sequencer states and registers
     localparam STEP_IDLE          = 7'd0;
@@ -3251,11 +3258,14 @@ module witham_walker #(
 
     // A failed fetch of a subtree root is answered to its re-parent. The walk is of the held
     // domain, so the packet runs again only after the walk has gone and finds the record set.
+    // Only a failure of the subtree root itself counts: a walk fails at its next node, so one that
+    // fails below the subtree root has installed it, and the packet finds it cached.
     always @(posedge clk) begin
         if (rst) begin
             root_fetch_failed <= 1'b0;
             root_fetch_status <= STATUS_OK;
-        end else if (|finish_free && walk_internal[finish_walk] && !walk_top[finish_walk] && finish_status != STATUS_OK) begin
+        end else if (|finish_free && walk_internal[finish_walk] && !walk_top[finish_walk] && finish_status != STATUS_OK
+                     && walk_next[finish_walk] == packet_entry[10:8] - 3'd1) begin
             root_fetch_failed <= 1'b1;
             root_fetch_status <= finish_status;
         end else if (step[STEP_RP_FETCH] || step[STEP_CFG_RELEASE]) begin
@@ -3265,13 +3275,10 @@ module witham_walker #(
 
     // walk table updates
     wire [7:0] leaf_installed;
-    wire [7:0] beat_fail;
 
-    // A beat with a bus error fails its walk once written, without waiting for the pad register.
     generate
         for (g = 0; g < 8; g = g + 1) begin : walk_events
             assign leaf_installed[g] = install_found && service_walk == g && walk_next[g] == 3'd0;
-            assign beat_fail[g] = beat_valid && beat_error && (!beat_writes || beat_written) && beat_walk == g;
         end
     endgenerate
 
@@ -3412,9 +3419,9 @@ module witham_walker #(
                 if (walk_setup_done[loop_13]) begin
                     walk_state[loop_13] <= WALK_ACTIVE;
                 end
-                if (walk_state[loop_13] == WALK_ACTIVE && (done_fail[loop_13] || beat_fail[loop_13])) begin
+                if (walk_failing[loop_13]) begin
                     walk_state[loop_13] <= WALK_FAILED;
-                    walk_status[loop_13] <= beat_fail[loop_13] ? STATUS_BUS : STATUS_INTEGRITY;
+                    walk_status[loop_13] <= walk_failing_bus[loop_13] ? STATUS_BUS : STATUS_INTEGRITY;
                 end
                 if (walk_state[loop_13] == WALK_ACTIVE && leaf_installed[loop_13]) begin
                     walk_state[loop_13] <= walk_phase_top[loop_13] ? WALK_QUEUED : WALK_DONE;
@@ -3493,6 +3500,15 @@ module witham_walker #(
         .hot    (beat_hot)
     );
 
+    // A beat with a bus error marks its node once written, without waiting for the pad register.
+    wire [63:0] error_hot;
+
+    witham_walker_decode u_error_decode (
+        .enable (beat_valid && beat_error && (!beat_writes || beat_written)),
+        .id     (beat_id),
+        .hot    (error_hot)
+    );
+
     witham_walker_decode u_pad_decode (
         .enable (pad_drop),
         .id     (pad_id),
@@ -3528,12 +3544,16 @@ module witham_walker #(
             node_zero <= 64'd0;
             node_hash <= 64'd0;
             node_ok <= 64'd0;
+            node_bad <= 64'd0;
+            node_bus <= 64'd0;
         end else begin
             node_read <= (node_read & ~beat_hot & ~walk_clear) | read_hot;
             node_zero <= (node_zero | zero_mark | (beat_mark_zero ? child_hot : 64'd0)) & ~walk_clear;
             node_hash <= ((node_hash & ~pad_hot & ~done_clear) | (step_mark_pad ? step_hot : 64'd0) | (beat_mark_pad ? child_hot : 64'd0))
                          & ~walk_clear;
             node_ok <= (node_ok | done_ok_set | service_hot) & ~walk_clear;
+            node_bad <= (node_bad | done_bad | error_hot) & ~walk_clear;
+            node_bus <= (node_bus | error_hot) & ~walk_clear;
         end
     end
 

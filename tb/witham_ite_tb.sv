@@ -2248,6 +2248,9 @@ module witham_ite_tb;
         end
     endtask
 
+    // Read latencies in mem_clk cycles for the REPARENT cases with a failure below the subtree root
+    localparam int BELOW_ROOT_READS [4][2] = '{'{30, 50}, '{30, 50}, '{5, 5}, '{400, 400}};
+
     // Cases from the design review, each after a core reset so the cache starts empty
     task automatic test_cases();
         case_deep_leaf();
@@ -2285,7 +2288,14 @@ module witham_ite_tb;
         case_retry_on_top_phase();
         fresh_start("reparent_held_misses");
         case_reparent_held();
+        foreach (BELOW_ROOT_READS[index]) begin
+            for (int fault = 0; fault < 2; fault++) begin
+                fresh_start($sformatf("reparent_failure_below_root_%0d_%0d", fault, index));
+                case_reparent_failure_below(fault, BELOW_ROOT_READS[index][0], BELOW_ROOT_READS[index][1]);
+            end
+        end
     endtask
+
 
     task automatic fresh_start(string name);
         settle(50);
@@ -2937,6 +2947,101 @@ module witham_ite_tb;
             fail("FETCH of domain 77 after the failed REPARENT did not read its subtree root again: the failing walk's lines must be dropped");
         end
         $display("bench: REPARENT whose subtree root %s gave %s", what, status_name(result_status[reparent]));
+    endtask
+
+    // A REPARENT is answered from its subtree root S alone: when S reads and verifies, a read error
+    // (fault 0) or a failed MAC check (fault 1) of leaf (0,0) below it, on the walk that fetches S,
+    // does not concern it, at any read and pad latency. Reads take read_low to read_high mem_clk
+    // cycles from this REPARENT on, pads 2 to 6 core cycles and B responses 5 to 30.
+    task automatic case_reparent_failure_below(int fault, int read_low, int read_high);
+        string what;
+        logic [33:0] leaf;
+        logic [33:0] nodes [5];
+        logic [511:0] mask;
+        longint reparent;
+        longint id;
+        longint reads;
+        bit evicted;
+        bit answered;
+        if (fault == 0) begin
+            what = "SLVERR on every read of leaf (0,0)";
+        end else begin
+            what = "leaf (0,0) failing its MAC check";
+        end
+        what = $sformatf("%s, reads after %0d to %0d mem_clk cycles", what, read_low, read_high);
+        leaf = path_node(81, 0, 0);
+        nodes[0] = leaf;
+        nodes[1] = path_node(81, 72, 0);
+        nodes[2] = path_node(81, 0, 1);
+        nodes[3] = path_node(81, 72, 1);
+        nodes[4] = path_node(81, 0, 2);
+        create(81, 3, 9);
+        request(OP_INC, 81, 0, '0);
+        request(OP_INC, 81, 72, '0);
+        touch(81, 0);
+        touch(81, 72);
+        foreach (nodes[index]) begin
+            evict_node(nodes[index], evicted);
+            if (!evicted) begin
+                abandon_case();
+                return;
+            end
+        end
+
+        // The leaf spoilt in memory; S and node (1,0) read normally
+        if (fault == 0) begin
+            u_memory.read_error[leaf] = 1;
+        end else begin
+            mask = '0;
+            mask[448] = 1'b1;
+            u_memory.corrupt_mask[leaf] = mask;
+        end
+        u_memory.read_latency = read_low;
+        u_memory.read_latency_max = read_high;
+        u_memory.write_latency = 5;
+        u_memory.write_latency_max = 30;
+        u_aes.latency_min = 2;
+        u_aes.latency_max = 6;
+        reads = u_memory.read_count(nodes[4]);
+        reparent = send(OP_REPARENT, 81, 0, {29'd0, 56'd1 << 31}, CHECK_EXACT);
+        wait_answers('{reparent}, SLOW_CASE_LIMIT, answered);
+        u_memory.read_latency = 40;
+        u_memory.read_latency_max = 0;
+        u_memory.write_latency = 20;
+        u_memory.write_latency_max = 0;
+        u_aes.latency_min = 4;
+        u_aes.latency_max = 12;
+        if (!answered) begin
+            fail($sformatf("REPARENT of domain 81 with %s unanswered after %0d cycles: every accepted request gets exactly one response",
+                           what, SLOW_CASE_LIMIT));
+            abandon_case();
+            return;
+        end
+        if (u_memory.read_count(nodes[4]) == reads) begin
+            fail($sformatf("REPARENT of domain 81 did not read its subtree root %h", nodes[4]));
+        end
+        if (result_status[reparent] != STATUS_OK) begin
+            fail($sformatf("REPARENT of domain 81 with %s gave %s %0d, expected OK: a failure below the subtree root does not concern a REPARENT",
+                           what, status_name(result_status[reparent]), result_value[reparent]));
+            abandon_case();
+            return;
+        end
+
+        // Under the new root the spoilt leaf still fails, and reads back once repaired
+        ask(OP_FETCH, 81, 0, '0, CHECK_NONE, CASE_LIMIT, id, answered);
+        if (!answered) begin
+            abandon_case();
+            return;
+        end
+        if (result_status[id] != ((fault == 0) ? STATUS_BUS : STATUS_INTEGRITY)) begin
+            fail($sformatf("FETCH of domain 81 k 0 with %s gave %s after the REPARENT, expected %s",
+                           what, status_name(result_status[id]), status_name((fault == 0) ? STATUS_BUS : STATUS_INTEGRITY)));
+        end
+        u_memory.read_error.delete(leaf);
+        u_memory.corrupt_mask.delete(leaf);
+        request(OP_FETCH, 81, 0, '0);
+        request(OP_FETCH, 81, 72, '0);
+        $display("bench: REPARENT with %s gave %s", what, status_name(result_status[reparent]));
     endtask
 
     // REPARENT values from the root limit up are refused. Below it the root rises past the REPARENT
