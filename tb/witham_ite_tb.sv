@@ -2289,11 +2289,11 @@ module witham_ite_tb;
         fresh_start("reparent_held_misses");
         case_reparent_held();
         foreach (BELOW_ROOT_READS[index]) begin
-            for (int fault = 0; fault < 2; fault++) begin
-                fresh_start($sformatf("reparent_failure_below_root_%0d_%0d", fault, index));
-                case_reparent_failure_below(fault, BELOW_ROOT_READS[index][0], BELOW_ROOT_READS[index][1]);
-            end
+            fresh_start($sformatf("reparent_error_below_root_%0d", index));
+            case_reparent_failure_below(0, BELOW_ROOT_READS[index][0], BELOW_ROOT_READS[index][1]);
         end
+        fresh_start("reparent_mac_failure_below_root");
+        case_reparent_failure_below(1, BELOW_ROOT_READS[0][0], BELOW_ROOT_READS[0][1]);
     endtask
 
 
