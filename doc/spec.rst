@@ -139,7 +139,7 @@ Walker and memory traffic
 
 A walk first makes its domain root live in the root store, through the top tree if the root has spilled. It then probes its path bottom-up in the tags until a hit or the root, reserves a way for every missing node from the top down and requests the pad of the highest one. The walker's sequencer does this for one walk at a time. It then hands the walk's reads to a read issuer and goes on with the next walk. The issuer sends the reads top down, one in each cycle in which the memory port takes one, so all of a walk's reads are in flight together. It holds the reads of one walk, so the next walk's first pad request waits until they have all gone. The two read beats go straight into the reserved way's low and high macros, through a two-entry beat buffer. A beat that writes its way takes two cycles, because it leaves the buffer only in the cycle after its write is granted. So the walker takes at most one node every 4 cycles from the read-data FIFO, which is the rate of two lanes. A probe that meets a node pending under another walk waits on that walk and takes its result.
 
-A node's pad is requested as soon as its parent counter is known, taken as read from memory when the parent arrives in the same walk, so the levels of one walk hash in parallel. Valid is set from the top down, each node once its own MAC and its parent have passed. A MAC mismatch drops the walk's lines and answers every waiting request with INTEGRITY. A read error answers them with BUS.
+A node's pad is requested as soon as its parent counter is known, taken as read from memory when the parent arrives in the same walk, so the levels of one walk hash in parallel. Valid is set from the top down, each node once its own MAC and its parent have passed. A MAC mismatch or a read error marks its node, and the walk fails when installation reaches the first marked node from the top, whatever order the reads and lane results came back in: the nodes above it stay installed, the walk's other lines are dropped, and every waiting request is answered INTEGRITY for a MAC mismatch at that node or BUS for a read error there.
 
 The second beat of an inner node requests its child's pad once it is written, and may have to wait for the pad register. While it waits it leaves the walker's port to the data macros to the other users. The pad register waits for room in the pad link, that room comes only as lanes start, and a lane start reads its line through the same port, so holding the port while waiting could deadlock the walker.
 
