@@ -190,7 +190,7 @@ For four missing nodes reserved by tag reads, setup grows by 5 cycles. After the
 
 A reservation in a set with a free way needs no tag read, since line state alone shows a free way and only the sequencer fills one. The sequencer takes the free ways from line state, for the highest missing node in two cycles after its probes and for each lower one while the way above is being reserved. It asks for the reservation in the cycle in which it picks the way. Such a reservation takes at least 4 sequencer cycles (6 for the highest missing node), and one by tag read at least 11, so a walk into free ways sets up faster than the estimate above. The read issuer adds no cycle to a walk, since it sends the first read in the cycle after the first pad request is taken and then one read per cycle. It takes the reads out of the sequencer's time per walk, so the next walk is set up while they go out.
 
-To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains. The bench's workload run (test=workload with +mac_lanes=1) sends 160 FETCHes back to back, in turn from four domains of depth 8 with 40 random counters in each, whose paths have all been written back with nonzero counters and whose roots have been spilled to the top tree, with no line of these or of any other domain in the cache, and the testbench answers every read 40 mem_clk cycles after its AR handshake (L = 50 ns, or 50 core cycles) and every pad 8 core cycles after its request. ``node_cycles`` is the core cycles from the first FETCH's handshake to the last response, divided by the nodes read from memory in that time, all of which verify. With one lane the bench workload with the read issuer (commit ``cc3f3cb``) measures 29.02 core cycles per verified node, or 27,856 cycles for 960 verified nodes. At most 11 reads and 32 pads (the pad link's full queue) were in flight at once. The RTL frozen at commit ``e5b72e2``, before the read issuer and the changes to eviction above, measured 46.04 (bench at commit ``338629a``). The walks and not the lane still set the rate.
+To verify a node every 4 cycles we need about 102 / 4 = 26 nodes in flight. Eight walks of four nodes hold 32, which the 32-node read FIFO also holds. Walks that miss one node are bound by memory latency at about (35 + L) / 8 = 10.6 cycles per node. The sustained workload therefore fetches from deep, written-back domains. The bench's workload run (test=workload with +mac_lanes=1) sends 160 FETCHes back to back, in turn from four domains of depth 8 with 40 random counters in each, whose paths have all been written back with nonzero counters and whose roots have been spilled to the top tree, with no line of these or of any other domain in the cache, and the testbench answers every read 40 mem_clk cycles after its AR handshake (L = 50 ns, or 50 core cycles) and every pad 8 core cycles after its request. ``node_cycles`` is the core cycles from the first FETCH's handshake to the last response, divided by the nodes read from memory in that time, all of which verify. With one lane the bench workload measures 29.20 core cycles per verified node, or 28,088 cycles for 962 verified nodes (sign-off bench at commit ``ff787d2``). The walks and not the lane set the rate.
 
 Clocks, resets and modes
 ------------------------

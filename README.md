@@ -47,10 +47,10 @@ before `clean_37bd484` are of the RTL of `cc3f3cb`.
 | SLVT at most 28% of cells | 8.6% (8,058 of 93,700) | clean_6b77ea8 own checks |
 | Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +1.3, +87.4, +38.5 and +38.3 ps at SS on the final database. B0's compare, placed (not routed) on it, leaves +79.7 ps or more without the reserve on the placement estimate | clean_6b77ea8 |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 | bench |
-| Each lane verifies a node every 8 cycles | not met: node_cycles 29.2 at one lane | bench at `6b77ea8` |
+| Each lane verifies a node every 8 cycles | not met: node_cycles 29.20 at one lane | sign-off bench at `ff787d2` |
 | About 50,000 placed cells | not met: 81,665 synthesised and 93,700 placed | clean_6b77ea8 sign-off |
-| Testbench passes on RTL | 16 of 16 items in twelve runs, 29.2 s of simulation; mutants 30 of 30 and 19 of 20 control mutants caught at `49f83ae` (the survivor under Open items); the grouped workload passes at 12 of 12 seeds (`make cases`) | function run at `e91cd1b` |
-| Coverage 90% of lines and branches | 99.1% of lines, 98.7% of branches | coverage run at `e21bcf9` |
+| Testbench passes on RTL | 16 of 16 items in twelve runs, 35.8 s of simulation; mutants 30 of 30 and 19 of 20 control mutants caught (the survivor under Open items); the grouped workload passes at 12 of 12 seeds (`make cases`) | function run at `ff787d2` |
+| Coverage 90% of lines and branches | 99.1% of lines, 98.6% of branches | function run at `ff787d2` |
 
 ## Using it
 
@@ -131,10 +131,10 @@ Each item says what was run or read; figures name their run.
   limited by its load at SS. Port-register skew is 55.2 ps at SS against 50.
 - **Size.** 81,665 synthesised and 93,700 placed cells against about 50,000, most in the walker and node cache, whose
   sequencer, descendant search and per-height search state are function the specification gives them.
-- **Throughput.** node_cycles is 29.2 at one lane against 8 (bench at `6b77ea8`; 29.02 before the
-  walker's victim change). The sequencer sets up one walk at a time and is busy about 98.6% of the
-  workload's window (an instrumented copy of the walker, not committed); a victim choice without child
-  probes and more than one walk in setup would be needed for 8.
+- **Throughput.** node_cycles is 29.20 at one lane against 8 (sign-off bench at `ff787d2`). The sequencer
+  sets up one walk at a time and is busy about 98.6% of the workload's window (an instrumented copy of the
+  walker, not committed); a victim choice without child probes and more than one walk in setup would be
+  needed for 8.
 - **Walker waits.** A retrying walk wakes on any finish or release of a held top leaf seen from the start of
   its setup, and every retrying walk wakes once no walk is in setup or in flight; no bench case separates
   the second rule from the first. A walk holds one fetched top leaf; a walk that needs two for a spill
