@@ -480,6 +480,28 @@ memory macros' typical-only views are estimates.
      - 42 router violations after 20 iterations
      - 93,700 without fill, decap and taps
      - 13,454 cells
+   * - :doc:`b0_6b77ea8`
+     - 2026-12-31
+     - ``de7901a``, RTL of ``6b77ea8`` (before the walker's change of ``98945e9``), revision B0 with ``ECO_REROUTE=0``
+     - sign-off of B0's final database (SIGNOFF FAIL on drc and record)
+     - -30.1
+     - not read
+     - -8.2
+     - 0
+     - 83 router violations after 20 iterations
+     - 93,769 without fill, decap and taps
+     - not read
+   * - :doc:`clean_98945e9`
+     - 2026-12-31
+     - ``98945e9``
+     - global route, three sessions, stopped with overflow
+     - -1,141.6
+     - not read
+     - -107.6
+     - 520
+     - not routed
+     - not counted
+     - 26,181 synthesised
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
