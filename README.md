@@ -8,18 +8,17 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off.** Neither revision has a SIGNOFF PASS. The RTL as it stands (the restructured
-node cache and walker with the functional repairs of the interface document's rules) was taken to GDS and
-signed off by run `clean_6b77ea8` (`runs/clean_6b77ea8.rst`): 81,665 cells synthesised, -2.20 ps of setup
+**Status: not signed off.** Neither revision has a SIGNOFF PASS, and the current RTL has no layout. The
+last layout, run `clean_6b77ea8` (`runs/clean_6b77ea8.rst`), is of the RTL before commit `98945e9` (the
+walker's change that fails a walk at its next failed node): 81,665 cells synthesised, -2.20 ps of setup
 after the clock tree, no overflow and -27.5 ps on the global route, -149.3 ps on the extracted detailed
 routing (42 router violations left after 20 iterations, at the data macros' pin edges), and -38.8 ps after a
-post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept), since its full
-reroute would not have fitted the working session. Sign-off read -38.8 ps of setup at SS on 14 endpoints,
-hold -7.9 ps at FF on 9, 501 slew misses at SS, port skew 55.2 ps, 3 shorts and 5 DRC markers from the
-router's violations: SIGNOFF FAIL, on the DRC markers (whose pending row had been removed when an earlier run
-passed) and on the record of figures, both now renewed; every other failure is on the pending list. B0 has
-not yet been laid out on this database; its last sign-off, `b0_54367b8` (SIGNOFF FAIL), and A0's last full
-ECO, `eco_ad79ad7`, are of the older RTL of `cc3f3cb`.
+post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept). Sign-off read
+-38.8 ps of setup at SS on 14 endpoints, hold -7.9 ps at FF on 9, 501 slew misses at SS, port skew 55.2 ps,
+3 shorts and 5 DRC markers from the router's violations: SIGNOFF FAIL, on the DRC markers and on the record
+of figures. B0 on that database, run `b0_6b77ea8` (`runs/b0_6b77ea8.rst`), failed sign-off on the same kinds
+of item, with the frozen check passing on exactly its two new registers. The current RTL's run
+`clean_98945e9` stopped at global routing with 520 overflows and -1,141.6 ps (`runs/clean_98945e9.rst`).
 
 ![Routed layout of clean_6b77ea8](doc/images/routed_clean_6b77ea8.png)
 
@@ -97,11 +96,10 @@ Icarus Verilog, `patch` and Python 3. `make model` also needs Debian's `rumur`.
 
 Each item says what was run or read; figures name their run.
 
-- **Layout of the current RTL.** A0 of the current RTL is laid out and signed off by `clean_6b77ea8`
-  (SIGNOFF FAIL on the DRC markers, now on the pending list, and on the record of figures, now renewed). Its
-  ECO kept the routed wires, so the hold misses at scan inputs, the slew misses and the router's violations
-  were not repaired; a run with the ECO's default (`make final`), about 3 more hours, has not been made. B0
-  has not been made on this database (`make b0 ECO_REROUTE=0`, about 3.5 hours) nor signed off.
+- **Layout of the current RTL.** None yet. Run `clean_98945e9` stopped at global routing with overflow in
+  the column at x 90 to 98 um along the FIFO row; A0 and B0 of the current RTL are neither routed nor signed
+  off. `clean_6b77ea8` and `b0_6b77ea8` laid out and signed off A0 and B0 of the RTL before `98945e9`
+  (SIGNOFF FAIL on the DRC markers and the record of figures; every other failure on the pending list).
 - **Routing stage.** On the restructured RTL the stage's incremental routing after each repair took nets on
   long detours (-73 to -625 ps, `runs/grt_e93d24e.rst`); the stage now routes the whole design again after
   each repair, in a session of its own since a second global routing in one session read -737 ps where a
