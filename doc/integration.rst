@@ -29,7 +29,7 @@ Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and every output to d
 
 Every port is registered inside the block, and the only paths between ports end at the gate that ANDs each valid and ready output with its reset (Interface, introduction). core_rst_n reaches req_ready, rsp_valid, aes_req_valid and aes_pad_ready, and mem_rst_n reaches axi_awvalid, axi_wvalid, axi_arvalid, axi_rready and axi_bready, each through the asynchronous clear of its reset synchroniser (straight from the pin in the shift mode) and one AND gate. test_mode, which picks between those two sources of the reset, reaches the same outputs but is constant in each mode. The constraints bound the reset paths by a set_max_delay of one period of the reset's clock from the reset pin, which is 1,000 ps for core_rst_n and 1,250 ps for mem_rst_n in the func mode and 10 ns in the shift mode.
 
-Pins are placed on the 48 nm track grid in the order below, bit 0 first, west to east on the north and south edges and south to north on the west and east edges. Every north and south pin is on M5, and every west and east pin on M4. The north pins are spread evenly from 15% to 85% of the die width, and the west and east pins from 10% to 90% of its height. On the south edge the read and write data of each FIFO pair stand over that pair, mem_clk and mem_rst_n lie 1 um either side of the middle of the gap between pairs 1 and 2, and the control pins fill the rest of the edge west and east of the macro field. Positions are measured from the die's south-west corner for the 278.5 x 187.1 um die that the flow sizes from the current synthesis (positions from ``scripts/pin_table.py`` on the floorplan of run clean_98945e9).
+Pins are placed on the 48 nm track grid in the order below, bit 0 first, west to east on the north and south edges and south to north on the west and east edges. Every north and south pin is on M5, and every west and east pin on M4. The north pins are spread evenly from 15% to 85% of the die width, and the west and east pins from 10% to 90% of its height. On the south edge the read and write data of each FIFO pair stand over that pair, the pairs stand under the data macro field's west, third and fourth columns and east of the field (none under the second column, at the mouth of the west pin channel), mem_clk and mem_rst_n lie 1 um either side of the middle of the gap between pairs 1 and 2, and the control pins fill the rest of the edge west of the field and east of pair 3. Positions are measured from the die's south-west corner for the 278.5 x 187.1 um die that the flow sizes from the current synthesis (positions from ``scripts/pin_table.py`` on the floorplan of run fifo_pairs).
 
 .. table:: Pin order by edge
 
@@ -49,13 +49,13 @@ Pins are placed on the 48 nm track grid in the order below, bit 0 first, west to
    south axi_awvalid, axi_awready, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst           59    22.3 to 33.1
    south axi_wvalid, axi_wready, axi_wlast, axi_wstrb                                                 35    33.3 to 39.7
    south axi_bvalid, axi_bready, axi_bid, axi_bresp                                                   8     39.9 to 41.1
-   south axi_rdata[63:0], axi_wdata[63:0] (FIFO pair 0)                                               128   42.2 to 68.9
-   south axi_rdata[127:64], axi_wdata[127:64] (FIFO pair 1)                                           128   88.9 to 115.6
-   south mem_clk, mem_rst_n                                                                           2     124.7, 126.7
-   south axi_rdata[191:128], axi_wdata[191:128] (FIFO pair 2)                                         128   135.7 to 162.4
-   south axi_rdata[255:192], axi_wdata[255:192] (FIFO pair 3)                                         128   182.5 to 209.1
-   south axi_rvalid, axi_rready, axi_rid, axi_rresp, axi_rlast                                        9     210.2 to 215.7
-   south axi_arvalid, axi_arready, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst           59    216.3 to 256.2
+   south axi_rdata[63:0], axi_wdata[63:0] (FIFO pair 0)                                               128   45.4 to 72.2
+   south axi_rdata[127:64], axi_wdata[127:64] (FIFO pair 1)                                           128   129.9 to 156.6
+   south mem_clk, mem_rst_n                                                                           2     166.9, 168.9
+   south axi_rdata[191:128], axi_wdata[191:128] (FIFO pair 2)                                         128   179.2 to 205.9
+   south axi_rdata[255:192], axi_wdata[255:192] (FIFO pair 3)                                         128   212.4 to 239.1
+   south axi_rvalid, axi_rready, axi_rid, axi_rresp, axi_rlast                                        9     240.2 to 242.1
+   south axi_arvalid, axi_arready, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst           59    242.3 to 256.2
    east  scan_en, test_mode                                                                           2     18.7, 23.2
    east  scan_in[n] then scan_out[n], for n = 14, 15 and 0 to 13                                      32    27.8 to 168.4, 4.5 apart
    ===== ============================================================================================ ===== =====================

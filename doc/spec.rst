@@ -235,6 +235,8 @@ The keep-out is 10 x 10 um, centred at x = 100 um and y = 91.9 um, so it spans x
 
 The data macros sit in two rows of four, in two blocks of two columns that face each other across a pin channel (the west column flipped). The plan put the low halves in the lower row and the high halves in the upper one, ways 0 and 1 in the west block and ways 2 and 3 in the east. Each of the three 4:1 way selects over a line then joined two ways from one channel with two from the other, across 69 um of back-to-back macros where only M6 runs horizontally, and global routing either overflowed there (5,869 overflows after five passes) or cleared it by detours that cost the node cache's paths 750 ps (129 overflows after twenty passes). The flow therefore puts the four low halves in the west block and the four high halves in the east block (ways 0 and 1 in the upper row, 2 and 3 in the lower), so that each select finds its four ways in one channel. With that field, global routing left no overflow after sixteen passes (``runs/grt_fieldhalves.rst``). ``DATA_FIELD=rows`` still builds the plan's field. Macros stay in R0 or MY so their M4 pins are reached along M4. The four macros of a row take 133 um; with two pin channels of 16 um and 2 um between the blocks the field is 167 um wide, against the plan's centre of about 165 um. The channels were 12 um wide up to run ``route_fieldhalves``, whose detailed routing stalled at the south mouth of the west channel, where the low halves' read data leaves it (a macro's read-data pins fill the lowest 12.3 um of its pin edge, and the macros stay in R0 or MY). Partial placement blockages below the south mouths were tried and left out: the global placer counted their area into the B0 fence's region as well (630.8 um2 of fixed cells in its 300 um2, against 258.6 without them) and diverged (GPL-0305).
 
+The eight FIFO macros stand in facing pairs along the south edge, read FIFO west, each pair centred under one data macro column: under the west block's west column, under the east block's two columns, and the fourth east of the field. The second column of the west block has no pair under it. With the pairs spread evenly across the field, pair 1 stood at the south mouth of the west pin channel under that column, and at x 95 um the macros then left M2 and M4 for horizontal wires over only 65 of the block's 187 um of height; every wire between the west strip and the rest of the block crosses that column, and run ``clean_98945e9`` kept 85 overflows there after global routing (``runs/place_slots.rst``). Each slice's AXI data pins stand over its pair.
+
 .. table:: Regions
 
    ============ ===================== =========================================================

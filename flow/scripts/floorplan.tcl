@@ -224,10 +224,20 @@ set fifo_width [expr {[[[lindex $fifo_macros 0] getMaster] getWidth] / double($d
 set fifo_channel 10.0
 set fifo_pair_width [expr {2 * $fifo_width + $fifo_channel}]
 set field_width [expr {4 * $data_width + 2 * $pin_channel + $pair_gap}]
-set fifo_pair_pitch [expr {($field_width - $fifo_pair_width) / 3}]
+# Pairs under the outer three data macro columns and one east of the field, none under the west block's east
+# column. Spread evenly across the field, pair 1 stood under that column at the mouth of the west pin channel,
+# so that on a line at x 95 um the macros left M2 and M4 for horizontal wires only from y 0 to 6, 34 to 48, 95
+# to 111 and 158 to 187 um. Everything between the lanes and pad link in the west and the rest of the block
+# crosses there: run clean_98945e9 kept 85 overflows after global routing in the column at x 90 to 98 um, 250
+# of them over that FIFO and in the gap above it. Each pair stands centred under its column.
+set column_xs [list $field_x \
+    [expr {$field_x + 2 * $data_width + $pin_channel + $pair_gap}] \
+    [expr {$field_x + 3 * $data_width + 2 * $pin_channel + $pair_gap}] \
+    [expr {$field_x + $field_width}]]
+set fifo_pair_xs [lmap column_x $column_xs {expr {$column_x + ($data_width - $fifo_pair_width) / 2}}]
 set fifo_y [expr {$core_y1 + 4.0}]
 for {set slice 0} {$slice < 4} {incr slice} {
-    set x [expr {$field_x + $slice * $fifo_pair_pitch}]
+    set x [lindex $fifo_pair_xs $slice]
     place_at [lindex $read_fifos $slice] $x $fifo_y MY
     place_at [lindex $write_fifos $slice] [expr {$x + $fifo_width + $fifo_channel}] $fifo_y R0
 }
@@ -346,11 +356,15 @@ proc spread_pins {names edge from to} {
 spread_pins $north_pins north [expr {0.15 * $die_width}] [expr {0.85 * $die_width}]
 spread_pins $west_pins west [expr {0.10 * $die_height}] [expr {0.90 * $die_height}]
 spread_pins $south_west_pins south [expr {0.08 * $die_width}] [expr {$field_x - 1.0}]
-spread_pins $south_east_pins south [expr {$field_x + $field_width + 1.0}] [expr {0.92 * $die_width}]
-set slice_gap_x [expr {$field_x + $fifo_pair_width + ($fifo_pair_pitch - $fifo_pair_width) / 2}]
-spread_pins $south_clock_pins south [expr {$slice_gap_x + $fifo_pair_pitch - 1.0}] [expr {$slice_gap_x + $fifo_pair_pitch + 1.0}]
+set last_pair_end [expr {[lindex $fifo_pair_xs 3] + $fifo_pair_width}]
+if {$last_pair_end + 1.0 >= 0.92 * $die_width} {
+    error "floorplan: no room for the south-east pins east of FIFO pair 3"
+}
+spread_pins $south_east_pins south [expr {$last_pair_end + 1.0}] [expr {0.92 * $die_width}]
+set slice_gap_x [expr {([lindex $fifo_pair_xs 1] + $fifo_pair_width + [lindex $fifo_pair_xs 2]) / 2}]
+spread_pins $south_clock_pins south [expr {$slice_gap_x - 1.0}] [expr {$slice_gap_x + 1.0}]
 for {set slice 0} {$slice < 4} {incr slice} {
-    set pair_x [expr {$field_x + $slice * $fifo_pair_pitch}]
+    set pair_x [lindex $fifo_pair_xs $slice]
     set data_pins [concat [bus_slice axi_rdata [expr {64 * $slice}] [expr {64 * $slice + 63}]] \
         [bus_slice axi_wdata [expr {64 * $slice}] [expr {64 * $slice + 63}]]]
     spread_pins $data_pins south $pair_x [expr {$pair_x + $fifo_pair_width}]
