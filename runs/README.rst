@@ -502,6 +502,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - 26,181 synthesised
+   * - :doc:`place_slots`
+     - 2026-12-31
+     - ``ef3ba68`` with beat-slot regions in placement (taken back), RTL of ``98945e9``
+     - global route, first session, stopped with overflow
+     - -69.0 (clock tree)
+     - -0.28 (clock tree)
+     - -7.9 (clock tree)
+     - 1,169
+     - not routed
+     - not counted
+     - not read
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only
