@@ -513,6 +513,17 @@ memory macros' typical-only views are estimates.
      - not routed
      - not counted
      - not read
+   * - :doc:`fifo_pairs`
+     - 2026-12-31
+     - ``ef3ba68`` with the floorplan of ``2993535``, RTL of ``98945e9``, ``ECO_REROUTE=0``
+     - sign-off of the final database (SIGNOFF FAIL on pending rows left without a failure, and the record)
+     - -63.9
+     - -0.59
+     - -7.5
+     - 0
+     - 0 router violations after 19 iterations
+     - 94,768 without fill, decap and taps
+     - 13,595 cells
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

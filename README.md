@@ -8,24 +8,23 @@ of SRAM macros, eight walks fetch and verify missing nodes over a 256-bit AXI4 p
 memory clock, and MAC lanes hash nodes in GF(2^64) with pads from the neighbouring AES engine. The
 block is built flat in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with 24 SRAM macros.
 
-**Status: not signed off.** Neither revision has a SIGNOFF PASS, and the current RTL has no layout. The
-last layout, run `clean_6b77ea8` (`runs/clean_6b77ea8.rst`), is of the RTL before commit `98945e9` (the
-walker's change that fails a walk at its next failed node): 81,665 cells synthesised, -2.20 ps of setup
-after the clock tree, no overflow and -27.5 ps on the global route, -149.3 ps on the extracted detailed
-routing (42 router violations left after 20 iterations, at the data macros' pin edges), and -38.8 ps after a
-post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept). Sign-off read
--38.8 ps of setup at SS on 14 endpoints, hold -7.9 ps at FF on 9, 501 slew misses at SS, port skew 55.2 ps,
-3 shorts and 5 DRC markers from the router's violations: SIGNOFF FAIL, on the DRC markers and on the record
-of figures. B0 on that database, run `b0_6b77ea8` (`runs/b0_6b77ea8.rst`), failed sign-off on the same kinds
-of item, with the frozen check passing on exactly its two new registers. The current RTL's run
-`clean_98945e9` stopped at global routing with 520 overflows and -1,141.6 ps (`runs/clean_98945e9.rst`).
+**Status: not signed off.** Neither revision has a SIGNOFF PASS. The current RTL is laid out by run
+`fifo_pairs` (`runs/fifo_pairs.rst`), on the floorplan that keeps the FIFO pairs out from under the west
+block's east column: 82,409 cells synthesised, no overflow in any global routing (-29.86 ps on the global
+route), no violation left by detailed routing after 19 iterations, -137.8 ps on the extraction and -63.9 ps
+after a post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept).
+Sign-off read -63.9 ps of setup at SS on 33 endpoints (met at TT and FF), hold -7.5 ps at FF on 7, 306
+slew misses and one capacitance miss at SS; routing, DRC, LVS and the clock checks pass, and IR drop is
+2.44%. Revision B0 of the current RTL is not yet signed off. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out
+A0 and B0 of the RTL before commit `98945e9`.
 
-![Routed layout of clean_6b77ea8](doc/images/routed_clean_6b77ea8.png)
+![Routed layout of fifo_pairs](doc/images/routed_fifo_pairs.png)
 
-The final database of run `clean_6b77ea8`: data macros by half, low halves in the west block and high
-halves in the east, each block two columns facing a pin channel; in the row gap the tag macros, the B0 region
-and the keep-out (grey); the eight two-clock FIFO macros along the south edge under their AXI data pins; the
-walker and root store macros on the east edge. The placed view is `doc/images/placed_clean_6b77ea8.png`.
+The final database of run `fifo_pairs`: data macros by half, low halves in the west block and high halves
+in the east, each block two columns facing a pin channel; in the row gap the tag macros, the B0 region and
+the keep-out (grey); the eight two-clock FIFO macros along the south edge in facing pairs under their AXI
+data pins, under the field's first, third and fourth columns and east of it; the walker and root store
+macros on the east edge. The placed view is `doc/images/placed_fifo_pairs.png`.
 
 ## Targets and results
 
@@ -34,20 +33,20 @@ before `clean_37bd484` are of the RTL of `cc3f3cb`.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: -38.8 ps at SS on 14 of 31,118 endpoints, met at TT (+120.2 ps) and FF (+179.8 ps); the ECO kept the routed wires and swapped threshold voltages only | clean_6b77ea8 sign-off |
-| mem_clk 800 MHz at SS | met: +5.9 ps at SS | clean_6b77ea8 sign-off |
-| Hold 10 ps uncertainty, SS and FF | not met: -7.9 ps at FF on 9 endpoints (scan inputs), -1.1 ps at SS and -0.3 ps at TT on one | clean_6b77ea8 sign-off |
-| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; port-register skew 55.2 ps at SS on 43 of 900 registers and 50.3 ps at TT on 4, against 50 | clean_6b77ea8 sign-off |
+| core_clk 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | not met: -63.9 ps at SS on 33 of 31,375 endpoints (worst a data macro's read to another way's write data, on the macros' typical-only views), met at TT (+20.1 ps) and FF (+69.2 ps); the ECO kept the routed wires and swapped threshold voltages only | fifo_pairs sign-off |
+| mem_clk 800 MHz at SS | met: +60.5 ps at SS (worst mem_clk path of the sign-off setup report) | fifo_pairs sign-off |
+| Hold 10 ps uncertainty, SS and FF | not met: -7.5 ps at FF on 7 endpoints (worst `u_mem_port.read_entry[0].id[3]` to `rdd_id_q[3]`); met at SS (+22.0 ps) and TT (+11.4 ps) | fifo_pairs sign-off |
+| Port budgets 350 / 400 / 600 ps from the mean clock arrival | constrained; port-register skew 30.6 ps at SS on core_clk and 37.9 ps on mem_clk, none over | fifo_pairs sign-off |
 | Outline 3:2 at 52% starting utilization | met by construction; checked by `scripts/check_floorplan.tcl` | ci flow |
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); the routed check is in `scripts/check_final.tcl`, and the hand-off abstract leaves it open on M1 to M4 (`scripts/check_abstract_keepout.py`, in `make handoff`) | ci flow |
-| Signals on M1 to M7 | routed on M2 to M7; the router left 42 violations after 20 iterations at the data macros' pin edges, which sign-off reads as 13 failed routing items, 3 shorts and 5 DRC markers | clean_6b77ea8 sign-off |
-| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro pin at 437.9 ps, mean 289.2 ps, on the final extraction (`scripts/clock_report.tcl`) | clean_6b77ea8 own checks |
-| Static IR drop within 3% per rail | met: 2.32% at 117.4 mW | clean_6b77ea8 sign-off |
-| SLVT at most 28% of cells | 8.6% (8,058 of 93,700) | clean_6b77ea8 own checks |
-| Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +1.3, +87.4, +38.5 and +38.3 ps at SS on the final database. B0's compare, placed (not routed) on it, leaves +79.7 ps or more without the reserve on the placement estimate | clean_6b77ea8 |
+| Signals on M1 to M7 | met: routed on M2 to M7 with no violation left after 19 iterations; sign-off's routing, DRC (107 of 532 windows drawn) and LVS checks pass | fifo_pairs sign-off |
+| Clock insertion delay under 300 ps on core_clk | not met: latest register or macro pin at 382.2 ps, mean 296.7 ps, on the final extraction (`scripts/clock_report.tcl`) | fifo_pairs own checks |
+| Static IR drop within 3% per rail | met: 2.44% on VDD and 1.46% on VSS at 117.2 mW | fifo_pairs sign-off |
+| SLVT at most 28% of cells | 7.1% (6,725 of 94,768) | fifo_pairs own checks |
+| Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +132.0, +130.1, +36.8 and +30.8 ps at SS on the final extraction (`scripts/way_hit_report.tcl`) | fifo_pairs |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 | bench |
 | Each lane verifies a node every 8 cycles | not met: node_cycles 29.20 at one lane | sign-off bench at `ff787d2` |
-| About 50,000 placed cells | not met: 81,665 synthesised and 93,700 placed | clean_6b77ea8 sign-off |
+| About 50,000 placed cells | not met: 82,409 synthesised and 94,768 placed | fifo_pairs sign-off and own checks |
 | Testbench passes on RTL | 16 of 16 items in twelve runs, 35.8 s of simulation; mutants 30 of 30 and 19 of 20 control mutants caught (the survivor under Open items); the grouped workload passes at 12 of 12 seeds (`make cases`) | function run at `ff787d2` |
 | Coverage 90% of lines and branches | 99.1% of lines, 98.6% of branches | function run at `ff787d2` |
 
@@ -96,10 +95,10 @@ Icarus Verilog, `patch` and Python 3. `make model` also needs Debian's `rumur`.
 
 Each item says what was run or read; figures name their run.
 
-- **Layout of the current RTL.** None yet. Run `clean_98945e9` stopped at global routing with overflow in
-  the column at x 90 to 98 um along the FIFO row; A0 and B0 of the current RTL are neither routed nor signed
-  off. `clean_6b77ea8` and `b0_6b77ea8` laid out and signed off A0 and B0 of the RTL before `98945e9`
-  (SIGNOFF FAIL on the DRC markers and the record of figures; every other failure on the pending list).
+- **Layout of the current RTL.** A0 is laid out and signed off by `fifo_pairs` (SIGNOFF FAIL, with setup,
+  hold at FF, slew and one capacitance miss open on the pending list). Its ECO kept the routed wires, so the
+  hold misses and slew misses were not repaired by buffers; a run with the ECO's default (`make final`) has
+  not been made. B0 of the current RTL is not signed off.
 - **Routing stage.** On the restructured RTL the stage's incremental routing after each repair took nets on
   long detours (-73 to -625 ps, `runs/grt_e93d24e.rst`); the stage now routes the whole design again after
   each repair, in a session of its own since a second global routing in one session read -737 ps where a
