@@ -108,7 +108,7 @@ still described a 279.720 x 187.920 um die), and the changed checks were run aga
    * - routing, lvs, drc
      - pass (DRC on 107 of the die's 532 windows)
    * - power, IR
-     - 117.2 mW; IR 2.44% on VDD, 1.46% on VSS (old power sources)
+     - 117.2 mW; IR 2.44% on VDD, 1.46% on VSS with the old power sources (2.41% with the new)
    * - goals
      - lane_node_cycles 29.2 against 8
 
@@ -123,6 +123,16 @@ ps, mean 296.7 ps, against 300) fail; SLVT is 7.1%. ``scripts/way_hit_report.tcl
 that extraction: tag path +132.0, +130.1, +36.8 and +30.8 ps (ways 0 to 3); the way-hit registers sit on
 the leaves ``clknet_leaf_17_core_clk`` (12 pins, worst 24.3 ps) and ``clknet_leaf_18_core_clk`` (18 pins,
 25.3 ps).
+
+After the rows were removed and the power sources generated again, ``signoff run signoff/witham_ite.toml
+--only lvs,clocks,routing,drc,ir,size,placement,exceptions,constrained,slack,bench,power --record -j 6 --out
+build/signoff/recheck`` read ``SIGNOFF PARTIAL witham_ite (not signed off): 11 passed; open: slack``: lvs 7
+of 7, clocks 16 of 16, routing 5 of 5 and drc 3 of 3 pass, and IR drop is 2.41% on VDD and 1.46% on VSS
+with the new sources. ``runs/signoff.csv`` holds that run's figures.
+
+``make handoff NUM_THREADS=1 ECO_REROUTE=0`` wrote the hand-off views, and their abstract passed
+``scripts/check_abstract_keepout.py``: ``witham_ite 278.532 x 187.11 um, keep-out (106.413 97.911) to
+(116.413 107.911), 0 of 252 M1 to M4 shapes over it``, the die and keep-out that the integration notes give.
 
 A second trial made beside this one kept clean_98945e9's placement and lowered the global router's layer
 adjustment from 0.07 to 0: its first global routing ended with no overflow and 1,623,710 um of wire (-31.5 ps

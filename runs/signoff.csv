@@ -1,22 +1,22 @@
 name,figure,value
 witham_ite,bench_mac_lanes,1
-witham_ite,bench_node_cycles,29.02
-witham_ite,bench_workload_end_ns,41439
+witham_ite,bench_node_cycles,29.2
+witham_ite,bench_workload_end_ns,41669
 witham_ite,bench_workload_start_ns,13581
-witham_ite,cell_area_um2,13454.4
-witham_ite,core_area_um2,49970.3
-witham_ite,die_area_um2,51960.2
-witham_ite,excepted_endpoints,9886
+witham_ite,cell_area_um2,13595.3
+witham_ite,core_area_um2,50123.2
+witham_ite,die_area_um2,52116.1
+witham_ite,excepted_endpoints,10144
 witham_ite,exceptions,12
-witham_ite,hold_slack_ns,-0.007938
+witham_ite,hold_slack_ns,-0.0075
 witham_ite,lane_node_cycles,29.02
 witham_ite,max_delays_ns,12.25
 witham_ite,period_ns,1
-witham_ite,power_mw,119.251
-witham_ite,setup_slack_ns,-0.038781
-witham_ite,synth_cells,81665
-witham_ite,timed_endpoints,63338
-witham_ite,wire_length_um,1.39876e+06
+witham_ite,power_mw,117.239
+witham_ite,setup_slack_ns,-0.063863
+witham_ite,synth_cells,82409
+witham_ite,timed_endpoints,63852
+witham_ite,wire_length_um,1.30208e+06
 witham_ite_b0,bench_mac_lanes,1
 witham_ite_b0,bench_node_cycles,29.02
 witham_ite_b0,bench_workload_end_ns,41439

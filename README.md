@@ -15,7 +15,7 @@ route), no violation left by detailed routing after 19 iterations, -137.8 ps on 
 after a post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept).
 Sign-off read -63.9 ps of setup at SS on 33 endpoints (met at TT and FF), hold -7.5 ps at FF on 7, 306
 slew misses and one capacitance miss at SS; routing, DRC, LVS and the clock checks pass, and IR drop is
-2.44%. Revision B0 of the current RTL is not yet signed off. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out
+2.41%. Revision B0 of the current RTL is not yet signed off. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out
 A0 and B0 of the RTL before commit `98945e9`.
 
 ![Routed layout of fifo_pairs](doc/images/routed_fifo_pairs.png)
@@ -41,7 +41,7 @@ before `clean_37bd484` are of the RTL of `cc3f3cb`.
 | Keep-out 10 x 10 um at 40% / 55%, no cells, no M1 to M4 | met at placement (floorplan check); the routed check is in `scripts/check_final.tcl`, and the hand-off abstract leaves it open on M1 to M4 (`scripts/check_abstract_keepout.py`, in `make handoff`) | ci flow |
 | Signals on M1 to M7 | met: routed on M2 to M7 with no violation left after 19 iterations; sign-off's routing, DRC (107 of 532 windows drawn) and LVS checks pass | fifo_pairs sign-off |
 | Clock insertion delay under 300 ps on core_clk | not met: latest register or macro pin at 382.2 ps, mean 296.7 ps, on the final extraction (`scripts/clock_report.tcl`) | fifo_pairs own checks |
-| Static IR drop within 3% per rail | met: 2.44% on VDD and 1.46% on VSS at 117.2 mW | fifo_pairs sign-off |
+| Static IR drop within 3% per rail | met: 2.41% on VDD and 1.46% on VSS at 117.2 mW, with the power sources of the current die | fifo_pairs sign-off, second run |
 | SLVT at most 28% of cells | 7.1% (6,725 of 94,768) | fifo_pairs own checks |
 | Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +132.0, +130.1, +36.8 and +30.8 ps at SS on the final extraction (`scripts/way_hit_report.tcl`) | fifo_pairs |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 | bench |
