@@ -524,6 +524,17 @@ memory macros' typical-only views are estimates.
      - 0 router violations after 19 iterations
      - 94,768 without fill, decap and taps
      - 13,595 cells
+   * - :doc:`b0_fifo_pairs`
+     - 2026-12-31
+     - as ``fifo_pairs``, revision B0 with ``ECO_REROUTE=0``
+     - sign-off of B0's final database (SIGNOFF FAIL on pending rows left without a failure, and the record)
+     - -50.8
+     - -2.53
+     - -8.6
+     - 0
+     - 1 router violation after 20 iterations
+     - 94,836 without fill, decap and taps
+     - 13,604 cells
 
 The snapshot column gives the time the RTL was copied and the first digits of
 ``sha256sum rtl/*.v | sha256sum``, or the commit once runs were made from commits. Hold is read at the slow corner before the clock tree, so it only

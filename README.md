@@ -15,8 +15,10 @@ route), no violation left by detailed routing after 19 iterations, -137.8 ps on 
 after a post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept).
 Sign-off read -63.9 ps of setup at SS on 33 endpoints (met at TT and FF), hold -7.5 ps at FF on 7, 306
 slew misses and one capacitance miss at SS; routing, DRC, LVS and the clock checks pass, and IR drop is
-2.41%. Revision B0 of the current RTL is not yet signed off. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out
-A0 and B0 of the RTL before commit `98945e9`.
+2.41%. Revision B0 of the current RTL, run `b0_fifo_pairs` (`runs/b0_fifo_pairs.rst`), routed every net again
+with one router violation left; its sign-off passes the frozen check with exactly the two new registers and
+reads -50.8 ps of setup at SS, hold -8.6 ps at FF, 369 slew misses and that violation, all on the pending
+list. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out A0 and B0 of the RTL before commit `98945e9`.
 
 ![Routed layout of fifo_pairs](doc/images/routed_fifo_pairs.png)
 
@@ -43,7 +45,7 @@ before `clean_37bd484` are of the RTL of `cc3f3cb`.
 | Clock insertion delay under 300 ps on core_clk | not met: latest register or macro pin at 382.2 ps, mean 296.7 ps, on the final extraction (`scripts/clock_report.tcl`) | fifo_pairs own checks |
 | Static IR drop within 3% per rail | met: 2.41% on VDD and 1.46% on VSS at 117.2 mW, with the power sources of the current die | fifo_pairs sign-off, second run |
 | SLVT at most 28% of cells | 7.1% (6,725 of 94,768) | fifo_pairs own checks |
-| Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +132.0, +130.1, +36.8 and +30.8 ps at SS on the final extraction (`scripts/way_hit_report.tcl`) | fifo_pairs |
+| Tag path registered in one cycle, 80 ps kept for B0 | met on A0: with the reserve as 110 ps of setup uncertainty the four way-hit inputs read +132.0, +130.1, +36.8 and +30.8 ps at SS on the final extraction (`scripts/way_hit_report.tcl`); B0's compare, routed, leaves +88.2 ps or more without the reserve at SS | fifo_pairs, b0_fifo_pairs |
 | A hit returns within 7 cycles | 5 cycles undisturbed, every provable hit within 7 | bench |
 | Each lane verifies a node every 8 cycles | not met: node_cycles 29.20 at one lane | sign-off bench at `ff787d2` |
 | About 50,000 placed cells | not met: 82,409 synthesised and 94,768 placed | fifo_pairs sign-off and own checks |
@@ -98,7 +100,8 @@ Each item says what was run or read; figures name their run.
 - **Layout of the current RTL.** A0 is laid out and signed off by `fifo_pairs` (SIGNOFF FAIL, with setup,
   hold at FF, slew and one capacitance miss open on the pending list). Its ECO kept the routed wires, so the
   hold misses and slew misses were not repaired by buffers; a run with the ECO's default (`make final`) has
-  not been made. B0 of the current RTL is not signed off.
+  not been made. B0 (`b0_fifo_pairs`) is laid out and signed off on that database (SIGNOFF FAIL, with its
+  open items on the pending list).
 - **Routing stage.** On the restructured RTL the stage's incremental routing after each repair took nets on
   long detours (-73 to -625 ps, `runs/grt_e93d24e.rst`); the stage now routes the whole design again after
   each repair, in a session of its own since a second global routing in one session read -737 ps where a
@@ -113,12 +116,12 @@ Each item says what was run or read; figures name their run.
   the changed nets stopped on DRT-1231 twice (`runs/clean_6b77ea8.rst`). On `clean_6b77ea8` the swaps took
   setup from -149.3 to -38.8 ps and slew misses from 709 to 540 pins; hold swaps fixed few endpoints, since
   the short paths hold buffers of the slowest flavour already.
-- **B0.** The two new registers now sit on the way-hit registers' own clock leaf, with no clock cell added,
-  and `[frozen] except` names exactly those two. Placed on `clean_6b77ea8`'s final database (not routed),
-  the leaf's worst clock-pin slew is 30.4 ps and the tag path +79.7 ps or more on the placement estimate.
-  `b0_eco.tcl` buffers new inputs more than 20 um from their driver, except at the four hit-term AND gates,
-  which are the tag path. B0's equivalence left 11 multiplier registers undecided on `b0_54367b8` (pending
-  list).
+- **B0.** The two new registers sit on the way-hit registers' own clock leaf, with no clock cell added,
+  and `[frozen] except` names exactly those two; the frozen check passes on `b0_fifo_pairs`. On its final
+  extraction the leaf's worst clock-pin slew is 24.4 ps at SS and 19.8 ps at TT, and the tag path reads
+  +88.2 ps or more at SS without the reserve. `b0_eco.tcl` buffers new inputs more than 20 um from their
+  driver, except at the four hit-term AND gates, which are the tag path. B0's routing of every net left one
+  M4 spacing violation, and its equivalence left 11 multiplier registers undecided (pending list).
 - **Timing.** On `clean_6b77ea8` the 14 setup misses at SS end in the walker and the data macros' write
   data, from the node cache's `line_way_hot` and the walker's `beat_slot`; launch clocks arrive up to 56 ps
   later than capture ones on the worst path.
