@@ -36,7 +36,16 @@ its build folder on this run's, 1,893 s for its longest check, rtl):
    PASS  gatesim, rtl, mutants, bench, coverage, power, ir, macros, corners, sdc, constrained, exceptions
 
 DRC drew 107 of the die's 532 windows, and none of them holds the router's violation. The lvs, clocks and
-drc rows were removed and the sign-off run again with ``--record`` (below).
+drc rows were removed and the sign-off run again, ``signoff run signoff/witham_ite_b0.toml -j 11 --record
+--out build/signoff/b0_record``, 1,703 s for its longest check:
+
+::
+
+   SIGNOFF OPEN witham_ite_b0 (not signed off): 24 passed; open: equiv, routing, slack, electrical, goals;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+lvs (7 of 7), clocks (16 of 16) and drc (3 of 3) pass; every open item is on the pending list, and
+``runs/signoff.csv`` holds this run's figures for B0.
 
 Own checks (``make b0-own-checks NUM_THREADS=2 ECO_REROUTE=0``): floorplan, keep-out and scan shift (16
 chains, 324 s) pass; placed cells 94,836 and core_clk insertion 383.8 ps (mean 297.6 ps) fail as on A0.

@@ -18,21 +18,21 @@ witham_ite,synth_cells,82409
 witham_ite,timed_endpoints,63852
 witham_ite,wire_length_um,1.30208e+06
 witham_ite_b0,bench_mac_lanes,1
-witham_ite_b0,bench_node_cycles,29.02
-witham_ite_b0,bench_workload_end_ns,41439
+witham_ite_b0,bench_node_cycles,29.2
+witham_ite_b0,bench_workload_end_ns,41669
 witham_ite_b0,bench_workload_start_ns,13581
-witham_ite_b0,cell_area_um2,14951.4
-witham_ite_b0,core_area_um2,51459.7
-witham_ite_b0,die_area_um2,53478.7
-witham_ite_b0,eco_cells,37
-witham_ite_b0,excepted_endpoints,10430
+witham_ite_b0,cell_area_um2,13603.5
+witham_ite_b0,core_area_um2,50123.2
+witham_ite_b0,die_area_um2,52116.1
+witham_ite_b0,eco_cells,68
+witham_ite_b0,excepted_endpoints,10148
 witham_ite_b0,exceptions,12
-witham_ite_b0,hold_slack_ns,-0.020833
-witham_ite_b0,lane_node_cycles,29.02
+witham_ite_b0,hold_slack_ns,-0.008637
+witham_ite_b0,lane_node_cycles,29.2
 witham_ite_b0,max_delays_ns,12.25
 witham_ite_b0,period_ns,1
-witham_ite_b0,power_mw,119.299
-witham_ite_b0,setup_slack_ns,-0.466811
-witham_ite_b0,synth_cells,90535
-witham_ite_b0,timed_endpoints,64178
-witham_ite_b0,wire_length_um,1.64019e+06
+witham_ite_b0,power_mw,117.266
+witham_ite_b0,setup_slack_ns,-0.050792
+witham_ite_b0,synth_cells,82661
+witham_ite_b0,timed_endpoints,63861
+witham_ite_b0,wire_length_um,1.30644e+06
