@@ -130,6 +130,11 @@ build/signoff/recheck`` read ``SIGNOFF PARTIAL witham_ite (not signed off): 11 p
 of 7, clocks 16 of 16, routing 5 of 5 and drc 3 of 3 pass, and IR drop is 2.41% on VDD and 1.46% on VSS
 with the new sources. ``runs/signoff.csv`` holds that run's figures.
 
+A last full run, ``signoff run signoff/witham_ite.toml -j 12 --out build/signoff/full2``, read::
+
+   SIGNOFF OPEN witham_ite (not signed off): 26 passed; open: slack, electrical, goals; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
 ``make handoff NUM_THREADS=1 ECO_REROUTE=0`` wrote the hand-off views, and their abstract passed
 ``scripts/check_abstract_keepout.py``: ``witham_ite 278.532 x 187.11 um, keep-out (106.413 97.911) to
 (116.413 107.911), 0 of 252 M1 to M4 shapes over it``, the die and keep-out that the integration notes give.

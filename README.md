@@ -15,7 +15,7 @@ route), no violation left by detailed routing after 19 iterations, -137.8 ps on 
 after a post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept).
 Sign-off read -63.9 ps of setup at SS on 33 endpoints (met at TT and FF), hold -7.5 ps at FF on 7, 306
 slew misses and one capacitance miss at SS; routing, DRC, LVS and the clock checks pass, and IR drop is
-2.41%. Revision B0 of the current RTL, run `b0_fifo_pairs` (`runs/b0_fifo_pairs.rst`), routed every net again
+2.41%: SIGNOFF OPEN (26 checks passed; open: slack, electrical, goals), every open item on the pending list. Revision B0 of the current RTL, run `b0_fifo_pairs` (`runs/b0_fifo_pairs.rst`), routed every net again
 with one router violation left; its sign-off passes the frozen check with exactly the two new registers and
 reads -50.8 ps of setup at SS, hold -8.6 ps at FF, 369 slew misses and that violation: SIGNOFF OPEN, every
 open item on the pending list. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out A0 and B0 of the RTL before commit `98945e9`.
