@@ -122,14 +122,14 @@ Each item says what was run or read; figures name their run.
   +88.2 ps or more at SS without the reserve. `b0_eco.tcl` buffers new inputs more than 20 um from their
   driver, except at the four hit-term AND gates, which are the tag path. B0's routing of every net left one
   M4 spacing violation, and its equivalence left 11 multiplier registers undecided (pending list).
-- **Timing.** On `clean_6b77ea8` the 14 setup misses at SS end in the walker and the data macros' write
-  data, from the node cache's `line_way_hot` and the walker's `beat_slot`; launch clocks arrive up to 56 ps
-  later than capture ones on the worst path.
-- **Clock tree.** Insertion is 437.9 ps at the latest pin, mean 289.2 ps, against 300 on `clean_6b77ea8`'s
-  final extraction (364.2 ps on `eco_ad79ad7`, read on the placement estimate). Leaf clusters, larger
-  buffers and sparser buffers were tried (`runs/cts_clusters.rst`, `runs/cts_distance.rst`); the tree is
-  limited by its load at SS. Port-register skew is 55.2 ps at SS against 50.
-- **Size.** 81,665 synthesised and 93,700 placed cells against about 50,000, most in the walker and node cache, whose
+- **Timing.** On `fifo_pairs` the 33 setup misses at SS begin at the data macros' read data and end at
+  other ways' write data and the walker's writes into the root macro, on the macros' typical-only views;
+  they are met at TT and FF. The routed database read -137.8 ps before the ECO's swaps.
+- **Clock tree.** Insertion is 382.2 ps at the latest pin, mean 296.7 ps, against 300 on `fifo_pairs`'
+  final extraction (437.9 ps on `clean_6b77ea8`). Leaf clusters, larger buffers and sparser buffers were
+  tried (`runs/cts_clusters.rst`, `runs/cts_distance.rst`); the tree is limited by its load at SS.
+  Port-register skew is 30.6 ps at SS against 50.
+- **Size.** 82,409 synthesised and 94,768 placed cells (`fifo_pairs`) against about 50,000, most in the walker and node cache, whose
   sequencer, descendant search and per-height search state are function the specification gives them.
 - **Throughput.** node_cycles is 29.20 at one lane against 8 (sign-off bench at `ff787d2`). The sequencer
   sets up one walk at a time and is busy about 98.6% of the workload's window (an instrumented copy of the
