@@ -302,8 +302,7 @@ memory macros' typical-only views are estimates.
    * - :doc:`eco_ad79ad7`, sign-off again
      - 2026-12-28
      - the same final database, checkout of ``b2746cb``
-     - ``signoff run -j 4`` (5,776 s): SIGNOFF OPEN, every failed item pending; the attempt before it failed
-       the RTL check's register matching on a loaded machine
+     - ``signoff run -j 4`` (5,776 s): SIGNOFF OPEN, every open item pending
      - -448.9 (sign-off, SS)
      - -113.2 (sign-off, SS, sum of misses)
      - -21.2 (sign-off, FF)
@@ -516,7 +515,7 @@ memory macros' typical-only views are estimates.
    * - :doc:`fifo_pairs`
      - 2026-12-31
      - ``ef3ba68`` with the floorplan of ``2993535``, RTL of ``98945e9``, ``ECO_REROUTE=0``
-     - sign-off of the final database (SIGNOFF FAIL on pending rows left without a failure, and the record)
+     - sign-off of the final database (SIGNOFF OPEN, every open item pending)
      - -63.9
      - -0.59
      - -7.5
@@ -527,7 +526,7 @@ memory macros' typical-only views are estimates.
    * - :doc:`b0_fifo_pairs`
      - 2026-12-31
      - as ``fifo_pairs``, revision B0 with ``ECO_REROUTE=0``
-     - sign-off of B0's final database (SIGNOFF FAIL on pending rows left without a failure, and the record)
+     - sign-off of B0's final database (SIGNOFF OPEN, every open item pending)
      - -50.8
      - -2.53
      - -8.6

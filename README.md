@@ -15,10 +15,13 @@ route), no violation left by detailed routing after 19 iterations, -137.8 ps on 
 after a post-route ECO run with `ECO_REROUTE=0` (threshold-voltage swaps only, the routed wires kept).
 Sign-off read -63.9 ps of setup at SS on 33 endpoints (met at TT and FF), hold -7.5 ps at FF on 7, 306
 slew misses and one capacitance miss at SS; routing, DRC, LVS and the clock checks pass, and IR drop is
-2.41%: SIGNOFF OPEN (26 checks passed; open: slack, electrical, goals), every open item on the pending list. Revision B0 of the current RTL, run `b0_fifo_pairs` (`runs/b0_fifo_pairs.rst`), routed every net again
-with one router violation left; its sign-off passes the frozen check with exactly the two new registers and
-reads -50.8 ps of setup at SS, hold -8.6 ps at FF, 369 slew misses and that violation: SIGNOFF OPEN, every
-open item on the pending list. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out A0 and B0 of the RTL before commit `98945e9`.
+2.41%. A0's current verdict: SIGNOFF OPEN (26 checks passed; open: slack, electrical, goals), every open
+item on the pending list. Revision B0 of the current RTL, run `b0_fifo_pairs` (`runs/b0_fifo_pairs.rst`),
+routed every net again with one router violation left; its sign-off passes the frozen check with exactly the
+two new registers and reads -50.8 ps of setup at SS, hold -8.6 ps at FF, 369 slew misses and that
+violation. B0's current verdict: SIGNOFF OPEN (24 checks passed; open: equiv, routing, slack, electrical,
+goals), every open item on the pending list. Runs `clean_6b77ea8` and `b0_6b77ea8` laid out A0 and B0 of
+the RTL before commit `98945e9`.
 
 ![Routed layout of fifo_pairs](doc/images/routed_fifo_pairs.png)
 
@@ -97,11 +100,10 @@ Icarus Verilog, `patch` and Python 3. `make model` also needs Debian's `rumur`.
 
 Each item says what was run or read; figures name their run.
 
-- **Layout of the current RTL.** A0 is laid out and signed off by `fifo_pairs` (SIGNOFF FAIL, with setup,
-  hold at FF, slew and one capacitance miss open on the pending list). Its ECO kept the routed wires, so the
-  hold misses and slew misses were not repaired by buffers; a run with the ECO's default (`make final`) has
-  not been made. B0 (`b0_fifo_pairs`) is laid out and signed off on that database (SIGNOFF FAIL, with its
-  open items on the pending list).
+- **Layout of the current RTL.** A0 is laid out and signed off by `fifo_pairs`; setup at SS, hold at FF,
+  slew and one capacitance miss are open. Its ECO kept the routed wires, so the hold misses and slew misses
+  were not repaired by buffers; a run with the ECO's default (`make final`) has not been made. B0 is laid out
+  and signed off on that database by `b0_fifo_pairs`.
 - **Routing stage.** On the restructured RTL the stage's incremental routing after each repair took nets on
   long detours (-73 to -625 ps, `runs/grt_e93d24e.rst`); the stage now routes the whole design again after
   each repair, in a session of its own since a second global routing in one session read -737 ps where a
@@ -152,7 +154,7 @@ Each item says what was run or read; figures name their run.
   term, which differs only from a power-up state that a completed reset excludes (read from the RTL, not
   proved). A second (`'!pop'` stuck at 0 in the walker queue's concat_done) survived at `e91cd1b`, when no
   bench run spliced requests held behind a REPARENT back onto the waiting list; case reparent_held_misses
-  now takes that path and catches it (bench 16 of 16, 33.6 s of simulation). The evict run failed its
+  now takes that path and catches it. The evict run failed its
   scenario check at seed 13 on the RTL of `cc3f3cb`; whether the scenario or the eviction is at fault was
   not found. `tests/cases/reset_sweep_long.sh` runs reset_sweep with longer reset waits than the bench.
 - **Kept ECO scripts.** `eco/b0_netlist.tcl`, `eco/b0_cones.py` and `flow/scripts/b0_eco.tcl` are B0's
